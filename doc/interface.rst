@@ -1,0 +1,249 @@
+Tuxford-SRU interface
+=====================
+
+Tuxford-SRU takes window descriptors from the frame controller on its descriptor port, fetches the two luma tiles of each window over an AXI4 read master, and writes one 32x32 output tile of the 2x grid per window over an AXI4 write master. This page gives everything that is seen at the ports, so that you can verify the block from it. Arithmetic is in the specification, section Arithmetic.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - own
+     - 1,039.5 MHz processing clock (0.962 ns)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     - own
+     - 800 MHz AXI clock (1.25 ns), asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - fabric domain reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in every test mode, 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - scan chain inputs (chains 0 to 13 on ``core_clk``, 14 and 15 on ``fabric_clk``)
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - scan chain outputs
+   * - ``desc_valid``
+     - in
+     - 1
+     - core
+     - descriptor beat valid
+   * - ``desc_ready``
+     - out
+     - 1
+     - core
+     - descriptor beat accepted when both are 1 at a rising edge
+   * - ``desc_data``
+     - in
+     - 64
+     - core
+     - descriptor beat
+   * - ``desc_done``
+     - out
+     - 1
+     - core
+     - one-cycle strobe for each window whose output tile is written and acknowledged
+   * - ``desc_error``
+     - out
+     - 1
+     - core
+     - sticky error flag
+   * - ``axi_rd_ar*``
+     - out/in
+     -
+     - fabric
+     - ``araddr[31:0]``, ``arlen[7:0]``, ``arsize[2:0]``, ``arburst[1:0]``, ``arvalid`` out; ``arready`` in
+   * - ``axi_rd_r*``
+     - in/out
+     -
+     - fabric
+     - ``rdata[63:0]``, ``rresp[1:0]``, ``rlast``, ``rvalid`` in; ``rready`` out
+   * - ``axi_wr_aw*``
+     - out/in
+     -
+     - fabric
+     - ``awaddr[31:0]``, ``awlen[7:0]``, ``awsize[2:0]``, ``awburst[1:0]``, ``awvalid`` out; ``awready`` in
+   * - ``axi_wr_w*``
+     - out/in
+     -
+     - fabric
+     - ``wdata[63:0]``, ``wstrb[7:0]``, ``wlast``, ``wvalid`` out; ``wready`` in
+   * - ``axi_wr_b*``
+     - in/out
+     -
+     - fabric
+     - ``bresp[1:0]``, ``bvalid`` in; ``bready`` out
+
+Every input is sampled on the rising edge of its clock. ``test_mode`` and ``scan_en`` must be 0 in functional use. In the RTL the scan outputs are tied low, and the scan chains are stitched in the layout.
+
+Descriptor port
+---------------
+
+The port is a valid/ready stream of 64-bit beats. The frame controller holds ``desc_data`` stable while ``desc_valid`` is 1 and the beat has not been accepted. Beats form packets, and bits 63:60 of a packet's first beat give its type. Reserved bits are ignored.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Beats
+   * - 1
+     - window descriptor
+     - 2
+   * - 2
+     - configuration
+     - 6
+   * - 3
+     - clear error
+     - 1
+   * - 0, 4 to 15
+     - unknown: the beat is accepted, dropped, and sets ``desc_error``
+     - 1
+
+.. list-table:: Window descriptor
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 63:60
+     - type, 1
+   * - 0
+     - 31:0
+     - ``prev_addr``, byte address of pixel (0,0) of the previous frame's 32x32 window
+   * - 1
+     - 31:0
+     - ``cur_addr``, the same in the current frame
+   * - 1
+     - 63:32
+     - ``out_addr``, byte address of pixel (0,0) of the 32x32 output tile
+
+Address bits 3:0 are ignored and taken as 0, so every tile row starts on a 16-byte boundary.
+
+.. list-table:: Configuration packet
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+     - Value after reset
+   * - 0
+     - 63:60
+     - type, 2
+     -
+   * - 0
+     - 15:0
+     - ``in_pitch``, bytes from one input row to the next (bits 3:0 taken as 0)
+     - 1920
+   * - 0
+     - 31:16
+     - ``out_pitch``, bytes from one output row to the next (bits 3:0 taken as 0)
+     - 3840
+   * - 1
+     - 11:0
+     - ``peak_threshold``, signed; a correlation sample must exceed it to be a peak
+     - 0
+   * - 1
+     - 31:16
+     - ``sad_threshold``, unsigned; the chosen candidate is blended only if its SAD is at most this
+     - 2048
+   * - 1
+     - 36:32
+     - ``blend_static``, weight of the upsampled current tile when the zero vector is chosen (0 to 16; 17 to 31 act as 16)
+     - 8
+   * - 1
+     - 44:40
+     - ``blend_motion``, the same when a peak vector is chosen
+     - 8
+   * - 2 to 5
+     - 8i+7:8i
+     - window coefficient w[8(b-2)+i] of beat b, unsigned, i = 0 to 7
+     - 255
+
+The configuration takes effect for the next window descriptor. The first beat of a configuration packet waits at ``desc_ready`` = 0 until every earlier window has been written and acknowledged (``desc_done`` given), so that each window is processed with one configuration. A clear-error packet clears ``desc_error`` in the cycle after it is accepted. An error event in that same cycle wins, and the flag stays set.
+
+A window descriptor's first beat waits at ``desc_ready`` = 0 until one of the four tile slots is free. Apart from these two rules and reset, ``desc_ready`` is 1.
+
+Completion and errors
+~~~~~~~~~~~~~~~~~~~~~
+
+Windows complete in the order of their descriptors. ``desc_done`` is 1 for one ``core_clk`` cycle for each window, after its last write response has been received. A window that a reset discards gives no ``desc_done``.
+
+``desc_error`` is set by any of these, and stays set until a clear-error packet or a core reset:
+
+- an unknown packet type;
+- a read or write response other than OKAY (the data of such a read beat is used as received, and the window still completes);
+- a fabric reset while the core domain is out of reset.
+
+AXI read master
+---------------
+
+For each window the read master fetches the previous tile (rows 0 to 31) and then the current tile (rows 0 to 31). Row r of a tile starts at ``addr + r * in_pitch``, modulo 2^32. Each row is 32 bytes, read as one INCR burst of four 8-byte beats (``arlen`` = 3, ``arsize`` = 3, ``arburst`` = 1). A row that starts at byte 0xFF0 of a 4 KB page would cross the page, so it is split into two bursts of two beats (``arlen`` = 1), at the row's start and at the next page. The master has no ID signals, so all responses return in order.
+
+At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the read FIFO inside the block is full, which does not happen in normal operation because the core side empties the FIFO at one beat per ``core_clk`` cycle. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to 1 us (see the integration notes).
+
+Pixel x of a row is byte x of the row, so the beat at row offset 8k holds pixels 8k to 8k+7 with pixel 8k in bits 7:0.
+
+AXI write master
+----------------
+
+For each window the write master stores the 32x32 output tile, rows 0 to 31. Row r starts at ``out_addr + r * out_pitch`` and is written as one INCR burst of four beats (``awlen`` = 3, ``awsize`` = 3, ``awburst`` = 1), split into two bursts of two beats at a 4 KB boundary as for reads. ``wstrb`` is 0xFF. The write master presents the AW of a burst before or together with its first W beat, and never presents a W beat of a burst whose AW has not been accepted. At most 32 write bursts are awaiting their B response. ``axi_wr_bready`` is 1 whenever the fabric domain is out of reset. ``wlast`` marks the last beat of each burst.
+
+Back-pressure on any channel (``arready``, ``rvalid`` gaps, ``awready``, ``wready``, ``bvalid`` gaps, ``desc_valid`` gaps) only delays the block, and every AXI output that is valid is held stable until its handshake.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer in its clock. ``core_rst_n`` and ``fabric_rst_n`` must each be held low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk``, with both clocks running. This covers the reset synchronizers, the two-stage crossing of each reset into the other domain and back, and the one-cycle synchronous reset of every pipeline. Both resets may be asserted together, in either order, at any time.
+
+No port accepts a transfer while the logic behind it, or the far side of its crossing, is in reset. Each handshake output (``desc_ready``, ``axi_rd_arvalid``, ``axi_rd_rready``, ``axi_wr_awvalid``, ``axi_wr_wvalid``, ``axi_wr_bready``) falls as soon as its own domain's reset is asserted, without waiting for a clock edge. After a reset ends, each domain keeps its ports closed until the other domain reports that it is out of reset and has finished its drain. The first transfer can then be accepted in the first cycle in which ``desc_ready`` is 1.
+
+.. list-table:: What a reset does
+   :header-rows: 1
+
+   * - Event
+     - Core domain
+     - Fabric domain
+   * - ``core_rst_n`` alone
+     - Every window in flight is discarded. Configuration returns to its reset values, ``desc_error`` is cleared and the packet framing restarts. ``desc_ready`` is 0 until the fabric side reports that its drain has ended.
+     - Sees the core reset through a two-stage synchronizer, on assertion and on release. Issues no new AR or AW. Completes every burst already issued, and a pending AR or AW: read beats are accepted and dropped, a W beat already presented is held unchanged until its handshake, and the burst's remaining W beats carry ``wstrb`` = 0. B responses are accepted.
+   * - ``fabric_rst_n`` alone
+     - Sees the fabric reset through a two-stage synchronizer. Every window in flight is discarded and ``desc_error`` is set. Configuration and packet framing are kept. A descriptor whose first beat was accepted before the core domain ended its part of the reset is discarded, even if its last beat arrives later, and must be sent again. ``desc_ready`` is 0 until the fabric side is out of reset.
+     - Reset. Every AXI handshake output is 0, and bursts in progress are abandoned.
+   * - both
+     - As for ``core_rst_n``.
+     - As for ``fabric_rst_n``.
+
+In test mode (``test_mode`` = 1) both reset synchronizers are bypassed, so the reset inputs act directly.

@@ -1,0 +1,280 @@
+Tuxford-SRU specification
+=========================
+
+Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For every 32x32 window of the incoming 1080p luma frame it measures the motion between the previous and the current frame by phase correlation, picks a quarter-pel vector for each of the four central 8x8 blocks, and writes a 32x32 tile of the 2160p output. Windows are placed at a 16-pixel stride, so each output tile covers the central 16x16 input pixels of its window at twice the resolution.
+
+The block is built flat as one level, ``tuxford_sru``, on ASAP7 with seven metal layers. What is seen at the ports is in the interface document. This document gives the plan: clocks, the window schedule, the arithmetic that the reference model and the RTL share bit for bit, the units, the memories, the floorplan and the power grid.
+
+Rate
+----
+
+The block sustains one window every 2,112 cycles of the 1,039.5 MHz ``core_clk``, or 492,187 windows/s. 1080p60 needs 120 x 68 x 60 = 489,600 windows/s, so the margin is 0.5%.
+
+The rate is set by the three 2-D transforms. Each FFT pipeline streams 1,024 row samples and then 1,024 column samples per window through a transpose RAM with a single port, so the column pass can start only after the last row word is written. All passes start on a boundary of a free-running 32-cycle phase counter, which keeps every stage of every pipeline aligned without a handshake. The column pass starts ``COLUMN_OFFSET`` = 1,088 cycles after its row pass: 1,024 input cycles, then the latency L = 48 of the pipeline, the transpose turnaround t (one cycle to collect the last word, one to write it, two of read latency, so t = 4), rounded up to the next multiple of 32 (1,024 + 52 gives 1,088). The next row pass follows the last column input at once, so the period of each pipeline is 1,088 + 1,024 = 2,112 cycles, exactly the goal. A pipeline latency above 60 cycles would add 32 cycles to every window.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``core_clk``
+     - 0.962 ns (1,039.5 MHz, seven times the 148.5 MHz pixel clock)
+     - all processing, the descriptor port, the core side of both FIFOs
+   * - ``fabric_clk``
+     - 1.25 ns (800 MHz), asynchronous to ``core_clk``
+     - both AXI4 masters, the fabric side of both FIFOs
+
+Two modes are timed: ``func`` (both clocks at speed, ``test_mode`` = ``scan_en`` = 0) and ``shift`` (both clocks at 100 MHz, ``test_mode`` = ``scan_en`` = 1). Every register is a scan flop except the stages of the synchronizers and reset synchronizers, which are DFFASRHQN cells with an asynchronous reset and have no scan twin. Every enabled register bank is clock-gated through the ``clock_gate`` wrapper (ASAP7 ICG cell, test enable from ``scan_en``). The wrapper opens its gate while its domain is in reset, so that every gated register takes its synchronous reset.
+
+Datapath registers use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. Only control state is reset; data registers that are always written before they are read have no reset.
+
+Each reset input passes through a ``reset_sync`` in its own clock (asserted asynchronously, released after two edges, bypassed when ``test_mode`` is 1). Each domain also sees the other domain's reset through a two-stage ``sync_bits``, on assertion and on release, so that no running logic sees a reset event between its clock edges.
+
+.. list-table:: Reset signals inside the block
+   :header-rows: 1
+
+   * - Signal
+     - Domain
+     - Meaning
+   * - ``core_reset``
+     - core
+     - output of the core reset synchronizer; resets the descriptor unit (configuration, framing, ``desc_error``) and gates ``desc_ready``
+   * - ``window_reset``
+     - core
+     - ``core_reset``, or the fabric side not reporting ready (synchronized); resets everything that carries a window: sequencer, fetch, pipelines, peaks, fusion, the core side of both FIFOs
+   * - ``fabric_reset``
+     - fabric
+     - output of the fabric reset synchronizer; resets all fabric logic and gates the AXI handshake outputs
+   * - ``link_reset``
+     - fabric
+     - ``fabric_reset``, or the core domain in reset (synchronized); resets the fabric side of both FIFOs and the request crossings, and starts the drain of issued bursts
+
+The fabric side reports ready to the core when it is out of ``fabric_reset``, sees the core out of reset, and has no burst left to drain. The core leaves ``window_reset`` only when it sees that report. The round trip through the two synchronizers takes at most four cycles of each clock, which the minimum reset length of 16 cycles of each clock covers.
+
+Window schedule
+---------------
+
+Windows are numbered from 0 after reset, in descriptor order. Window n uses tile slot n mod 4. A slot holds the window's two tiles (tile RAM), its addresses, and its peak set, and moves through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - free
+     - reset, or fusion has read the slot for the last time
+     - the first beat of a window descriptor is accepted into it
+   * - claimed
+     - descriptor accepted; the read request goes to the fabric side in window order
+     - all 256 beats of the two tiles are written
+   * - fetched
+     - tiles complete
+     - the forward row pass of this window starts
+   * - transforming
+     - forward row pass started (it reads the slot for 1,024 cycles)
+     - the peak set of this window is stored in the slot
+   * - ready
+     - peak set stored
+     - candidate test of this window starts
+   * - fusing
+     - candidate test started (then fusion reads the slot)
+     - fusion has read the slot for the last time
+
+The forward row pass of the oldest fetched window starts at the first cycle at which the phase counter allows it and at least 2,112 cycles have passed since the previous forward start. Because each window's peak set is stored in its own slot, and a slot cannot be refetched before its fusion is done, a later window can never overwrite the peak set of a window that is still waiting for the candidate test, however long the write port stalls. Candidate test and fusion take windows in order, one at a time, and start a window only when its slot is ready and the fabric side has taken the window's write request. A write stall only holds fusion; the pipelines finish the windows already started and then wait for a free slot.
+
+The inverse pipeline takes the cross-power stream as it arrives and follows the same pass rule. Its row pass arrives 2,112 cycles or more after the previous one, because the forward column passes are spaced so, and its column pass is done 2,112 cycles after its row pass began. It can therefore never be overrun.
+
+Data flow
+---------
+
+1. ``tile_fetch`` writes the read beats of window n into slot n mod 4: previous tile in words 0 to 127 and current tile in words 128 to 255, word ``4r + k`` holding pixels 8k to 8k+7 of row r, pixel 8k in bits 7:0.
+2. ``window_function`` reads the slot at one previous and one current word every eight cycles and feeds pipelines 0 (previous) and 1 (current) in lockstep, row by row in natural order, one windowed sample per cycle each.
+3. Forward pipelines 0 and 1 transform rows and then columns. The row pass writes its output, in bit-reversed frequency order, into its transpose RAM; the column pass reads the RAM column by column in the stored order. The column output leaves in the order (``pos_x``, ``pos_y``), index ``t = 32 pos_x + pos_y``, with frequencies ``kx = bitrev(pos_x)`` and ``ky = bitrev(pos_y)``.
+4. ``cross_power`` forms the normalized conjugate product and multiplies it by (-1)^(kx+ky).
+5. Inverse pipeline 2 takes that stream as its row pass (bit-reversed in, natural ``y`` out for each ``pos_x``), then its column pass, and delivers the correlation surface row by row in natural order, index ``32 y + x``.
+6. ``peak_tracker`` keeps the four largest local maxima; ``peak_refine`` turns them into quarter-pel vectors, stored in the slot.
+7. ``candidate_test`` picks one vector per central 8x8 block; ``fusion`` writes the 32x32 output tile into the write FIFO, eight pixels a beat.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``a >> s`` is an arithmetic shift right (floor). A complex sample is 24 bits, I in bits 11:0 and Q in bits 23:12. No step saturates. The ranges below show that no 12-bit value overflows, and the reference model checks every intermediate value against them.
+
+Window function
+~~~~~~~~~~~~~~~
+
+For pixel ``p`` (0 to 255) at column x and row y of a tile, with configured coefficients ``w[0..31]`` (0 to 255)::
+
+    wxy = (w[x] * w[y] + 128) >> 8          (0 to 254)
+    I   = (p * wxy + 16) >> 5               (0 to 2,024)
+    Q   = 0
+
+FFT pipelines
+~~~~~~~~~~~~~
+
+A pass is 32 frames of 32 samples. Each frame passes five radix-2 stages. Twiddles are 12-bit values in units of 1/1024::
+
+    c(k) = floor(1024 cos(2 pi k / 32) + 0.5)
+    s(k) = floor(1024 sin(2 pi k / 32) + 0.5)
+    forward: W(k) = c(k) - j s(k)           inverse: W(k) = c(k) + j s(k)
+
+    cmul(d, W):  I = (dI*WI - dQ*WQ + 512) >> 10
+                 Q = (dI*WQ + dQ*WI + 512) >> 10
+    half(v):     (v + 1) >> 1, on I and Q separately
+
+cmul with W = 1 or W = -j is exact, so those stages need no multiplier.
+
+**Forward (pipelines 0 and 1), decimation in frequency.** Input in natural order, output in bit-reversed order. Stage s = 1 to 5 has span D = 32 >> s. For each n with (n mod 2D) < D, with a = x[n] and b = x[n+D]::
+
+    x[n]     = half(a + b)
+    x[n + D] = cmul(half(a - b), W((n mod D) * 16 / D))
+
+**Inverse (pipeline 2), decimation in time.** Input in bit-reversed order, output in natural order. Stage s = 1 to 5 has span D = 1 << (s - 1). For each n with (n mod 2D) < D::
+
+    b'       = cmul(x[n+D], W((n mod D) * 16 / D))
+    x[n]     = half(x[n] + b')
+    x[n + D] = half(x[n] - b')
+
+Each 1-D pass therefore gives the DFT (or the inverse DFT without its 1/N) divided by 32. Every complex value that enters a stage has a magnitude of at most 2,024 (window) or 1,898 (cross-power), and neither a butterfly with halving nor a rotation by a twiddle of magnitude at most 1 raises it; the rounding adds under one unit per stage. No component exceeds 2,047.
+
+Cross-power
+~~~~~~~~~~~
+
+For each sample index t (0 to 1,023 in stream order), with A from pipeline 0 (previous frame) and B from pipeline 1 (current frame)::
+
+    PI = AI*BI + AQ*BQ                      P = A * conj(B), exact, 25 bits
+    PQ = AQ*BI - AI*BQ
+
+With this sign the correlation peak lies at v where cur(x) = prev(x + v). If the current picture moves right by 4 pixels, cur(x) = prev(x - 4) and v = -4.
+
+If PI = PQ = 0 the output is 0. Otherwise:
+
+1. Normalize. m = abs(PI) OR abs(PQ) (bitwise); n = number of bits of m. If n <= 15, X = PI << (15 - n) and Y = PQ << (15 - n); else X = PI >> (n - 15) and Y = PQ >> (n - 15).
+2. Half-plane. If X < 0: X = -X, Y = -Y, and the result is negated at step 4.
+3. CORDIC, 12 iterations i = 0 to 11, on (x, y) = (X, Y) in 18 bits and (u, v) = (4608, 0) in 16 bits::
+
+       if y >= 0:  x, y, u, v = x + (y >> i), y - (x >> i), u - (v >> i), v + (u >> i)
+       else:       x, y, u, v = x - (y >> i), y + (x >> i), u + (v >> i), v - (u >> i)
+
+   (u, v) ends as 4608 times the CORDIC gain (1.64676) in the direction of (X, Y).
+4. If step 2 negated: u = -u, v = -v. If t has an odd number of 1 bits: u = -u, v = -v. Because kx and ky are bit reversals of the two halves of t, this is (-1)^(kx+ky), and it moves the zero vector to index (16, 16).
+5. I = (u + 2) >> 2, Q = (v + 2) >> 2 (magnitude about 1,897).
+
+Peak search
+~~~~~~~~~~~
+
+The correlation c(x, y) is the I part of the inverse pipeline's column output. A sample is a peak when 1 <= x <= 30, 1 <= y <= 30, it is greater than each of its four neighbours c(x-1, y), c(x+1, y), c(x, y-1), c(x, y+1), and greater than ``peak_threshold``. The tracker keeps the four largest peaks in rank order. A new peak is inserted above the first held peak that it exceeds; a peak equal to a held one goes below it, so among equal values the earlier in stream order ranks higher. A peak that ranks below four held peaks is dropped.
+
+Each held peak keeps its four neighbours. After the last sample, with l = c(x-1), r = c(x+1), A = r - l and B = 2c - l - r (B > |A| for a strict maximum), the quarter-pel offset is chosen by comparisons::
+
+    q = +2 if 4A >= 3B;   +1 if 4A >= B;   -2 if -4A >= 3B;   -1 if -4A >= B;   else 0
+
+The same along y gives qy. The vector of the peak, in quarter pels, is ``vx = 4 (x - 16) + qx`` and ``vy = 4 (y - 16) + qy`` (-62 to 58).
+
+Candidate test
+~~~~~~~~~~~~~~
+
+Let C be the current tile and P the previous tile. The central blocks are k = 0 to 3, with column ``bx = k mod 2``, row ``by = k div 2`` and origin (8 + 8 bx, 8 + 8 by). The candidates are, in order, the zero vector (index 0) and the held peaks in rank order (indices 1 to 4).
+
+The bilinear reference at quarter-pel position (qx, qy) is::
+
+    ix = qx >> 2, fx = qx & 3, iy = qy >> 2, fy = qy & 3
+    ref = ((4-fx)(4-fy) P[iy][ix] + fx(4-fy) P[iy][ix+1] + (4-fx)fy P[iy+1][ix] + fx fy P[iy+1][ix+1] + 8) >> 4
+
+A pixel with weight 0 is not read. For block k, candidate (vx, vy) is valid when both of its components satisfy ``32 + 32 b + v >= 0`` and ``62 + 32 b + v <= 124``, with b = bx for vx and b = by for vy. This keeps every reference pixel of the block's SAD and of its part of the 2x grid inside the tile. The zero vector is always valid. For the block at x = 16 to 23, for example, vx may be at most 30, so an integer displacement above +7 is skipped.
+
+For each valid candidate::
+
+    SAD = sum over the 64 pixels (x, y) of the block of abs(C[y][x] - ref(4x + vx, 4y + vy))
+
+The block takes the valid candidate with the least SAD; among equal SADs the lower index wins. The block is motion-compensated (``use_mc``) when that SAD is at most ``sad_threshold``.
+
+Fusion
+~~~~~~
+
+Output pixel (X, Y), X and Y from 0 to 31, lies in block k = 2 (Y >> 4) + (X >> 4), whose vector is (vx, vy)::
+
+    ix = 8 + (X >> 1), hx = X & 1, iy = 8 + (Y >> 1), hy = Y & 1
+    up = ((2-hx)(2-hy) C[iy][ix] + hx(2-hy) C[iy][ix+1] + (2-hx)hy C[iy+1][ix] + hx hy C[iy+1][ix+1] + 2) >> 2
+    mc = ref(32 + 2X + vx, 32 + 2Y + vy)
+    w  = min(blend_static, 16) if (vx, vy) = (0, 0), else min(blend_motion, 16)
+    out = (w * up + (16 - w) * mc + 8) >> 4   if use_mc
+    out = up                                  otherwise
+
+Output row Y goes to memory as four beats, beat j holding X = 8j to 8j+7 with X = 8j in bits 7:0.
+
+Units
+-----
+
+Every unit is one module per file. Core-domain units take ``clk`` = ``core_clk``, ``rst`` = ``window_reset`` (the descriptor unit takes ``core_reset``) and the global ``phase[4:0]``, which counts every cycle and is 0 after ``window_reset``. A stream is ``*_valid``, ``*_first`` (first sample of a pass) and ``*_data``. Latencies marked fixed are constants in ``sru_pkg`` that the unit meets exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function and interface
+   * - ``fft_pipeline``
+     - Parameters ``INVERSE`` and ``INPUT_PHASE``. Input stream ``in_*`` (a row pass: 1,024 consecutive samples, first sample when ``phase`` = ``INPUT_PHASE``). Owns its ``transpose_ram``. Starts its column pass ``COLUMN_OFFSET`` cycles after the row pass's first sample. Output stream ``out_*`` is the column pass's output, first sample ``FFT_LATENCY`` (fixed) after the column pass's first input. ``busy`` while a pass is in flight.
+   * - ``transpose_ram``
+     - 256x128 macro wrapper; 4 samples a word in bits 95:0, lane i in bits 24i+23:24i. A row-pass output sample (a, b), a = frame and b = position in it, goes to word 8a + (b >> 2), lane b & 3. The column pass reads in the order b = 0..31, a = 0..31.
+   * - ``window_function``
+     - Reads the slot (``rd_*`` port), applies w[x]w[y], and drives ``prev_*`` and ``cur_*`` in lockstep.
+   * - ``cross_power``
+     - Inputs ``a_*`` (pipeline 0) and ``b_*`` (pipeline 1) in lockstep; output ``out_*`` after ``CROSS_POWER_LATENCY`` (fixed) cycles. Counts t from ``a_first``.
+   * - ``peak_tracker``
+     - Input ``in_*`` (the correlation surface), ``peak_threshold``. After the last sample pulses ``done`` and holds up to four peaks with their neighbours.
+   * - ``peak_refine``
+     - On ``start`` computes the quarter-pel vectors; pulses ``done`` with ``vector_valid[3:0]``, ``vector_x[4]``, ``vector_y[4]`` (8 bits, signed).
+   * - ``candidate_test``
+     - On ``start``, with the slot's peak set and ``sad_threshold``, reads the slot and pulses ``done`` with ``choice_x[4]``, ``choice_y[4]``, ``use_mc[3:0]``.
+   * - ``fusion``
+     - On ``start``, with the choices and blend weights, reads the slot and writes 128 beats into the write FIFO (``out_valid``, ``out_ready``, ``out_data``); pulses ``last_read`` after its last slot read and ``done`` after its last beat.
+   * - ``tile_fetch``
+     - Pops the read FIFO and writes each beat into the slot being fetched; pulses ``fetch_done`` after 256 beats.
+   * - ``descriptor_unit``
+     - Parses packets, holds the configuration, raises ``desc_error``, hands window descriptors to the sequencer.
+   * - ``window_sequencer``
+     - Slot states, read and write requests to the fabric side, pass starts, peak sets, ``desc_done``.
+   * - ``axi_read_master``, ``axi_write_master``
+     - Fabric side: bursts from the requests, the drain after a core reset, the response error flag.
+   * - ``async_fifo``
+     - Gray-pointer FIFO on a ``cdc_ram``; both pointers and their synchronizers reset by either domain's reset.
+   * - ``cdc_request``
+     - A request with held payload crossing from one clock to the other, with a toggle and its acknowledge through ``sync_bits``.
+   * - ``tile_ram``, ``transpose_ram``, ``cdc_ram``, ``clock_gate``, ``sync_bits``, ``reset_sync``
+     - Wrappers: macros (read registered at the macro output, two cycles from request to data), ICG cells and synchronizers.
+
+Tile slot access
+~~~~~~~~~~~~~~~~
+
+Each tile RAM has one port. Within a slot only one unit is active at a time (fetch, then the window function, then candidate test, then fusion), and the top selects the port by the slot's state. A read request in cycle c returns its word at the end of cycle c + 2.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (in the top)
+     - Macro
+     - Size (um)
+     - Use
+   * - ``g_slot[0..3].u_tile_ram.u_macro``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - one window each: previous tile in words 0 to 127, current in 128 to 255
+   * - ``g_pipeline[0..2].u_fft.u_transpose_ram.u_macro``
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - one 1,024-sample spectrum each
+   * - ``u_read_fifo.u_ram.u_macro``, ``u_write_fifo.u_ram.u_macro``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - read-data FIFO (fabric to core) and write-data FIFO (core to fabric)
+
+Macro area is 7,488 um2. The macro models give 218 ps from clock to output and 50 ps of setup and hold, at the typical corner only, so every figure that rests on them is an estimate. The kit ships no correct model of the two-clock macro, so the project has its own, with the LEF's pins.
