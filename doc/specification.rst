@@ -162,8 +162,10 @@ If PI = PQ = 0 the output is 0. Otherwise:
        else:       x, y, u, v = x - (y >> i), y + (x >> i), u + (v >> i), v - (u >> i)
 
    (u, v) ends as 4608 times the CORDIC gain (1.64676) in the direction of (X, Y).
-4. If step 2 negated: u = -u, v = -v. If t has an odd number of 1 bits: u = -u, v = -v. Because kx and ky are bit reversals of the two halves of t, this is (-1)^(kx+ky), and it moves the zero vector to index (16, 16).
-5. I = (u + 2) >> 2, Q = (v + 2) >> 2 (magnitude about 1,897).
+4. If step 2 negated: u = -u, v = -v. If t[9] XOR t[4] is 1: u = -u, v = -v. Because kx and ky are the bit reversals of t[9:5] and t[4:0], their lowest bits are t[9] and t[4], so this is (-1)^(kx+ky). It moves the zero vector to index (16, 16).
+5. I = (u + 2) >> 2, Q = (v + 2) >> 2 (magnitude about 1,897, components at most 1,898).
+
+After step 2, X can reach +32,768, so it needs 17 bits before the CORDIC widens it to 18.
 
 Peak search
 ~~~~~~~~~~~

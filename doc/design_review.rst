@@ -1,0 +1,88 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review read the plan again later. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. Bench runs are named by their plusargs (see the testbench notes).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Window rate. One step barrier for all units puts the forward column, cross-power and inverse row latencies inside one step: at least 2,169 cycles a window against the 2,112 needed.
+     - high
+     - Pipelines run on their own pass control, aligned to a 32-cycle phase; the inverse pipeline is skewed behind the forward pair. Period 1,088 + 1,024 = 2,112 cycles (specification, Rate).
+     - ``test=workload`` prints ``window_cycles``, held to 2,112 by the locked goal
+   * - Peak neighbours at the wrap. A static scene puts the peak at (0,0), whose neighbours arrive 31 and 992 samples later, from another window; a shift of -0.25 pixel refines to 0.
+     - high
+     - Cross-power multiplies by (-1)^(kx+ky), so the zero vector lies at (16,16). Search on indices 1 to 30; the tracker waits for all four neighbours and stores them with each peak.
+     - ``test=motion`` (shifts of 0, -0.25, +0.5, -1.0 pixel) against the model; the model's own sub-pel check
+   * - Vectors beyond the tile. A 12-pixel pan needs previous pixels 28 to 36 for the block at x = 16 to 23, and the address wraps into the next row.
+     - high
+     - A candidate is skipped for a block when any bilinear reference of its SAD or its 2x grid leaves the tile; the zero vector is always valid.
+     - ``test=motion`` (pan of +12 and -12 pixels); the model's check of skipped candidates against the rule worked by hand
+   * - Shared tile RAM port. Both forward pipelines need a word of the same single-port tile RAM in the same cycle.
+     - medium
+     - One reader per slot alternates previous and current words into hold registers; both streams stay in lockstep.
+     - assertion in ``cross_power`` that its two inputs are in lockstep; every bench run's output against the model
+   * - Fetch bandwidth. With credits limited to the 64-entry FIFO, a window needs four round trips, 2,470 ns at 600 ns latency against a 2,032 ns window.
+     - medium
+     - Up to 32 row bursts outstanding; ``axi_rd_rready`` low only when the read FIFO is full; a slot is refetched as soon as fusion releases it.
+     - ``test=latency`` (600 ns read latency) measures the rate
+   * - One-domain reset and the FIFOs. A core reset alone clears the write pointer while the fabric's read pointer stays at 40, and every tile after it is shifted.
+     - high
+     - Both pointers and their synchronizers are reset by either domain's reset; drains run from counters; each side waits for the other's ready report.
+     - ``test=reset_core``, ``test=reset_fabric``, then a full case checked against the model
+   * - Clock gates and synchronous reset. A bank behind a closed gate keeps its value through reset, and fusion writes a window that the reset ended.
+     - high
+     - The ``clock_gate`` wrapper opens while its domain is in reset.
+     - ``test=reset_core`` (no ``desc_done`` or write for a discarded window); the four-state simulation after reset
+   * - Handshake at the reset edge. ``core_rst_n`` falls between edges with ``desc_valid`` and ``desc_ready`` high, and the controller counts a descriptor that the block drops.
+     - medium
+     - Every handshake output is gated by its domain's synchronized reset and falls at once.
+     - bench assertions that no handshake output is 1 while its reset is asserted; the first-cycle access after each reset
+   * - IR drop with boundary feed. The stock grid, fed only at the north and south edges, drops about 7.3%.
+     - medium
+     - Feed points at the boundary listed as sources; M7 straps of about 13% of the die width per rail; wide buses on M4 to M6.
+     - the sign-off IR analysis at the workload's power
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Motion sign. With P = F_cur conj(F_prev), a picture moving right by 4 pixels gives vector +4, but the reference reads prev(x + v) and needs -4; model and RTL would agree and both be wrong.
+     - high
+     - P = F_prev conj(F_cur), so the peak lies at v with cur(x) = prev(x + v) (specification, Cross-power).
+     - the model's motion check against the true shift, worked out from the frames; ``test=motion``
+   * - Peak set overwritten. A long write stall holds fusion of window n while windows n+1 and n+2 finish their transforms; one held peak set is overwritten.
+     - high
+     - Each tile slot stores its own window's peak set, and a slot is refetched only after its fusion, so no later window can overwrite it.
+     - ``test=backpressure`` with a write stall of 5,000 core cycles
+   * - Reset crossing into running logic. The other domain's reset, asserted asynchronously, reaches synchronous logic between edges.
+     - high
+     - Each domain sees the other's reset through a two-stage synchronizer on assertion and release; the minimum reset length covers it.
+     - ``test=reset_both`` sweep over every cycle offset; the sign-off crossing check
+   * - W beat changed under a core reset. A presented W beat with ``wready`` low has its strobes forced to 0 by the drain.
+     - medium
+     - The presented beat is held until its handshake; only later beats carry ``wstrb`` = 0.
+     - ``test=reset_core`` with ``wready`` held low at the reset; the bench's AXI stability check
+   * - AXI during a core reset. One rule closes every port while the far side is in reset, another completes issued bursts.
+     - medium
+     - The fabric side completes every issued burst and a pending AR or AW, and issues nothing new (interface, Resets).
+     - ``test=reset_core``
+   * - Descriptor framing after a fabric reset. A descriptor's first beat is accepted, then the fabric is reset; the second beat would be taken as a new packet.
+     - medium
+     - A fabric reset keeps framing and configuration, and discards every descriptor begun before it; ``desc_error`` is set.
+     - ``test=reset_fabric``
