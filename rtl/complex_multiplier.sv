@@ -1,0 +1,62 @@
+// Complex twiddle multiplier
+module complex_multiplier (
+  input  logic        clk,
+  input  logic [23:0] data,
+  input  logic [23:0] twiddle,
+  output logic [23:0] product
+);
+
+  logic signed [11:0] data_real;
+  logic signed [11:0] data_imag;
+  logic signed [5:0]  twiddle_real_high;
+  logic signed [6:0]  twiddle_real_low;
+  logic signed [5:0]  twiddle_imag_high;
+  logic signed [6:0]  twiddle_imag_low;
+
+  assign data_real = data[11:0];
+  assign data_imag = data[23:12];
+
+  // Split each twiddle into a signed high part (bits 11:6) and a positive low part (bits 5:0),
+  // so that the first cycle holds only 12x6 products.
+  assign twiddle_real_high = twiddle[11:6];
+  assign twiddle_real_low = {1'b0, twiddle[5:0]};
+  assign twiddle_imag_high = twiddle[23:18];
+  assign twiddle_imag_low = {1'b0, twiddle[17:12]};
+
+  // partial products
+  logic signed [17:0] real_real_high;
+  logic signed [18:0] real_real_low;
+  logic signed [17:0] imag_imag_high;
+  logic signed [18:0] imag_imag_low;
+  logic signed [17:0] real_imag_high;
+  logic signed [18:0] real_imag_low;
+  logic signed [17:0] imag_real_high;
+  logic signed [18:0] imag_real_low;
+
+  always_ff @(posedge clk) begin
+    real_real_high <= data_real * twiddle_real_high;
+    real_real_low <= data_real * twiddle_real_low;
+    imag_imag_high <= data_imag * twiddle_imag_high;
+    imag_imag_low <= data_imag * twiddle_imag_low;
+    real_imag_high <= data_real * twiddle_imag_high;
+    real_imag_low <= data_real * twiddle_imag_low;
+    imag_real_high <= data_imag * twiddle_real_high;
+    imag_real_low <= data_imag * twiddle_real_low;
+  end
+
+  // sum, difference and rounding
+  logic signed [24:0] real_high;
+  logic signed [24:0] imag_high;
+  logic signed [24:0] real_sum;
+  logic signed [24:0] imag_sum;
+
+  assign real_high = 25'(real_real_high) - 25'(imag_imag_high);
+  assign imag_high = 25'(real_imag_high) + 25'(imag_real_high);
+  assign real_sum = (real_high <<< 6) + 25'(real_real_low) - 25'(imag_imag_low) + 25'sd512;
+  assign imag_sum = (imag_high <<< 6) + 25'(real_imag_low) + 25'(imag_real_low) + 25'sd512;
+
+  always_ff @(posedge clk) begin
+    product <= {imag_sum[21:10], real_sum[21:10]};
+  end
+
+endmodule
