@@ -1,0 +1,13 @@
+# Tuxford-SRU scan shift mode
+
+set mode shift
+
+# Both clocks at 100 MHz (ps)
+set core_period 10000
+set fabric_period 10000
+
+# Every port takes a fifth of its clock in shift
+set desc_budget [expr {0.2 * $core_period}]
+set axi_budget [expr {0.2 * $fabric_period}]
+
+source constraints/common.sdc

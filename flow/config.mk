@@ -1,0 +1,65 @@
+# Tuxford-SRU layout settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR := $(PROJECT_DIR)/build
+
+# Design
+export DESIGN_NAME = tuxford_sru
+export DESIGN_NICKNAME = tuxford_sru
+export PLATFORM = asap7
+export PLATFORM_DIR = $(BUILD_DIR)/platform/asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/tuxford_sru.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/sdc_check.tcl
+
+# Libraries at the slow corner, LVT first and SLVT for repair
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# Macros, typical views only
+MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export DIE_ASPECT_RATIO = 1.4
+export START_UTILIZATION = 0.52
+export CORE_OFFSET = 2.16
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+
+# Macros and their keep-outs
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_HALO = 2
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export MACRO_CHANNEL = 20
+export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
+
+# Power grid and the SoC's M7 bands
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
+export BAND_WIDTH = 4.8
+export BAND_PITCH = 14.4
+export M7_STRAP_WIDTH = 0.544
+export M7_STRAPS_PER_RAIL = 4
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+
+# Scan
+export SCAN_CHAINS = 16
+export FABRIC_SCAN_CHAINS = 2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Global placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placement.tcl

@@ -1,0 +1,109 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_right - $core_left}]
+set halo $::env(MACRO_HALO)
+set channel $::env(MACRO_CHANNEL)
+
+# Find a macro by master and instance name
+proc find_macro {block master name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    error "macros: no $master named $name"
+  }
+  return $inst
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Place a macro, then step it back inside the core where place_macro has moved it onto the pin tracks
+proc put {block master name x y orientation} {
+  set inst [find_macro $block $master $name]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  set box [$inst getBBox]
+  set over_x [expr {max(0, [$box xMax] - [$core xMax]) / double($dbu)}]
+  set over_y [expr {max(0, [$box yMax] - [$core yMax]) / double($dbu)}]
+  if {$over_x > 0 || $over_y > 0} {
+    $inst setPlacementStatus PLACED
+    set back_x [expr {$over_x > 0 ? $over_x + 0.048 : 0}]
+    set back_y [expr {$over_y > 0 ? $over_y + 0.048 : 0}]
+    place_macro -macro_name $name -location [list [expr {$x - $back_x}] [expr {$y - $back_y}]] -orientation $orientation
+  }
+  $inst setPlacementStatus LOCKED
+  return $inst
+}
+set placed {}
+
+# Transpose RAMs against the north edge, pins towards their pipeline
+set transpose fakeram_256x128
+foreach {pipeline share orientation} {0 0.25 MY 2 0.50 R0 1 0.75 R0} {
+  set name "g_pipeline\[$pipeline\].u_fft.u_transpose_ram.u_macro"
+  lassign [size_of [find_macro $block $transpose $name]] width height
+  lappend placed [put $block $transpose $name [expr {$core_left + $share * $core_width - $width / 2}] [expr {$core_top - $height}] $orientation]
+}
+set transpose_bottom [expr {$core_top - $height}]
+
+# Tile RAMs in two facing pairs in the middle band, slots 0 and 1 west, 2 and 3 east
+set tile fakeram_256x64
+lassign [size_of [find_macro $block $tile "g_slot\[0\].u_tile_ram.u_macro"]] tile_width tile_height
+set tile_bottom [expr {$core_bottom + ($transpose_bottom - $core_bottom - 2 * $halo - $tile_height) / 2}]
+foreach {west east share} {0 1 0.25 2 3 0.75} {
+  set centre [expr {$core_left + $share * $core_width}]
+  lappend placed [put $block $tile "g_slot\[$west\].u_tile_ram.u_macro" [expr {$centre - $channel / 2 - $tile_width}] $tile_bottom MY]
+  lappend placed [put $block $tile "g_slot\[$east\].u_tile_ram.u_macro" [expr {$centre + $channel / 2}] $tile_bottom R0]
+}
+
+# Two-clock RAMs at the south edge, backed onto the inner tile RAMs and facing the AXI pins between them
+set fifo fakeregfile_64x64
+lassign [size_of [find_macro $block $fifo u_read_fifo.u_ram.u_macro]] fifo_width fifo_height
+set west_edge [expr {double([[[$block findInst "g_slot\[1\].u_tile_ram.u_macro"] getBBox] xMax]) / $dbu}]
+set east_edge [expr {double([[[$block findInst "g_slot\[2\].u_tile_ram.u_macro"] getBBox] xMin]) / $dbu}]
+lappend placed [put $block $fifo u_read_fifo.u_ram.u_macro [expr {$west_edge + 0.048}] $core_bottom MY]
+lappend placed [put $block $fifo u_write_fifo.u_ram.u_macro [expr {$east_edge - $fifo_width - 0.048}] $core_bottom R0]
+
+# Check that each macro lies in the core, in R0 or MY, and overlaps no other
+set boxes {}
+foreach inst $placed {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macros: $name lies outside the core"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    error "macros: $name has orientation [$inst getOrient]"
+  }
+  foreach {other x0 y0 x1 y1} $boxes {
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      error "macros: $name overlaps $other"
+    }
+  }
+  lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  puts [format "macros: %-46s %-4s at %8.3f %8.3f" $name [$inst getOrient] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+if {[llength $placed] != 9} {
+  error "macros: placed [llength $placed] of 9"
+}
+
+# Keep cells out of each halo
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst $placed {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo_dbu, [$core xMin])}] [expr {max([$box yMin] - $halo_dbu, [$core yMin])}] \
+    [expr {min([$box xMax] + $halo_dbu, [$core xMax])}] [expr {min([$box yMax] + $halo_dbu, [$core yMax])}]
+}
+
+write_def $::env(RESULTS_DIR)/2_2_floorplan_macro.def

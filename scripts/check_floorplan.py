@@ -1,0 +1,496 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+
+import argparse
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+# Expected orientation of each macro, found by instance name
+MACROS = {
+    "g_pipeline[0].u_fft.u_transpose_ram.u_macro": ("fakeram_256x128", "FN"),
+    "g_pipeline[1].u_fft.u_transpose_ram.u_macro": ("fakeram_256x128", "N"),
+    "g_pipeline[2].u_fft.u_transpose_ram.u_macro": ("fakeram_256x128", "N"),
+    "g_slot[0].u_tile_ram.u_macro": ("fakeram_256x64", "FN"),
+    "g_slot[1].u_tile_ram.u_macro": ("fakeram_256x64", "N"),
+    "g_slot[2].u_tile_ram.u_macro": ("fakeram_256x64", "FN"),
+    "g_slot[3].u_tile_ram.u_macro": ("fakeram_256x64", "N"),
+    "u_read_fifo.u_ram.u_macro": ("fakeregfile_64x64", "FN"),
+    "u_write_fifo.u_ram.u_macro": ("fakeregfile_64x64", "N"),
+}
+
+# Die edge of each port
+SIDES = [
+    (("desc_*", "core_clk"), "west"),
+    (("axi_*", "fabric_clk"), "south"),
+    (("scan_*", "test_mode", "core_rst_n", "fabric_rst_n"), "east"),
+]
+
+LAYERS = {f"M{n}" for n in range(1, 8)} | {f"V{n}" for n in range(0, 7)}
+SIGNAL_LAYERS = {f"M{n}" for n in range(2, 8)}
+CLOCK_PASS = {"ICG": "CLK", "BUF": "A", "HB": "A", "INV": "A", "CKINV": "A"}
+
+failures = []
+
+
+def check(ok, text):
+    print(f"{'pass' if ok else 'FAIL'}: {text}", flush=True)
+    if not ok:
+        failures.append(text)
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    masters = {}
+    layers = []
+    for path in paths:
+        macro = None
+        pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and macro is None and len(words) == 2:
+                layers.append(words[1])
+            elif words[0] == "MACRO":
+                macro = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                masters[words[1]] = macro
+            elif macro is not None and words[0] == "CLASS":
+                macro["class"] = words[1]
+            elif macro is not None and words[0] == "SIZE":
+                macro["size"] = (float(words[1]), float(words[3]))
+            elif macro is not None and words[0] == "PIN":
+                pin = words[1]
+            elif macro is not None and pin and words[0] == "DIRECTION":
+                macro["pins"][pin] = words[1]
+            elif words[0] == "END" and len(words) == 2 and words[1] == pin:
+                pin = None
+    return masters, layers
+
+
+def sections(text):
+    found = {}
+    for match in re.finditer(r"^(\w+)\s+\d+\s*;\s*$(.*?)^END \1\s*$", text, re.M | re.S):
+        found[match.group(1)] = match.group(2)
+    return found
+
+
+def statements(body):
+    for chunk in body.split(";"):
+        words = chunk.split()
+        if words and words[0] == "-":
+            yield words[1:]
+
+
+def points(words, start):
+    """Read ( x y ) groups from position start; '*' repeats the last value."""
+    result = []
+    index = start
+    last = [None, None]
+    while index + 3 < len(words) + 1 and index < len(words) and words[index] == "(":
+        values = []
+        for offset, word in enumerate(words[index + 1:index + 3]):
+            values.append(last[offset] if word == "*" else int(word))
+        last = values
+        result.append(tuple(values))
+        index += 4 if words[index + 3] == ")" else 5
+    return result, index
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    design["die"] = tuple(int(v) for v in die.groups())
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
+        design["rows"].append((x, y, x + count_x * max(step_x, 1), y + count_y * max(step_y, 1)))
+    design["layers_used"] = set(re.findall(r"\b(?:LAYER|ROUTED|NEW|RECT|POLYGON)\s+(M\d+|V\d+|Pad)\b", text))
+    parts = sections(text)
+
+    components = {}
+    for words in statements(parts.get("COMPONENTS", "")):
+        name, master = unescape(words[0]), words[1]
+        entry = {"master": master, "status": "UNPLACED", "at": None, "orient": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                entry["status"] = word
+                entry["at"] = (int(words[index + 2]), int(words[index + 3]))
+                entry["orient"] = words[index + 5]
+        components[name] = entry
+    design["components"] = components
+
+    pins = {}
+    for words in statements(parts.get("PINS", "")):
+        entry = {"layer": None, "at": None, "direction": None, "net": None, "shape": None, "orient": "N"}
+        for index, word in enumerate(words):
+            if word == "LAYER" and entry["layer"] is None:
+                entry["layer"] = words[index + 1]
+                corners = points(words, index + 2)[0]
+                entry["shape"] = corners[0] + corners[1]
+            elif word in ("PLACED", "FIXED") and entry["at"] is None:
+                entry["at"] = (int(words[index + 2]), int(words[index + 3]))
+                entry["orient"] = words[index + 5]
+            elif word == "DIRECTION":
+                entry["direction"] = words[index + 1]
+            elif word == "NET":
+                entry["net"] = unescape(words[index + 1])
+        pins[unescape(words[0])] = entry
+    design["pins"] = pins
+
+    blockages = []
+    for words in statements(parts.get("BLOCKAGES", "")):
+        kind = words[1] if words[0] == "LAYER" else words[0]
+        for index, word in enumerate(words):
+            if word == "RECT":
+                (x0, y0), (x1, y1) = points(words, index + 1)[0][:2]
+                blockages.append((kind, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+    design["blockages"] = blockages
+
+    wires = []
+    for words in statements(parts.get("SPECIALNETS", "")):
+        net = words[0]
+        index = 0
+        while index < len(words):
+            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 2 < len(words):
+                layer = words[index + 1]
+                width = int(words[index + 2]) if words[index + 2].isdigit() else 0
+                start = index + 3
+                while start < len(words) and words[start] != "(":
+                    if words[start] in ("NEW", ";"):
+                        break
+                    start += 1
+                corners, index = points(words, start)
+                if len(corners) >= 2 and width:
+                    (x0, y0), (x1, y1) = corners[0], corners[-1]
+                    half = width // 2
+                    if x0 == x1:
+                        wires.append((net, layer, (x0 - half, min(y0, y1), x0 + half, max(y0, y1))))
+                    else:
+                        wires.append((net, layer, (min(x0, x1), y0 - half, max(x0, x1), y0 + half)))
+                continue
+            if words[index] == "RECT" and index + 1 < len(words):
+                layer = words[index + 1]
+                corners, index = points(words, index + 2)
+                (x0, y0), (x1, y1) = corners[:2]
+                wires.append((net, layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+                continue
+            index += 1
+    design["special_wires"] = wires
+
+    nets = {}
+    for words in statements(parts.get("NETS", "")):
+        members = []
+        index = 1
+        while index + 2 < len(words) and words[index] == "(":
+            members.append((unescape(words[index + 1]), words[index + 2]))
+            index += 4
+        nets[unescape(words[0])] = members
+    design["nets"] = nets
+    return design
+
+
+def pin_rect(pin):
+    """The pin shape on the die, turned by the pin's orientation."""
+    x0, y0, x1, y1 = pin["shape"]
+    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+            "W": lambda x, y: (-y, x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+            "FE": lambda x, y: (y, x), "FW": lambda x, y: (-y, -x)}[pin["orient"]]
+    (a, b), (c, d) = turn(x0, y0), turn(x1, y1)
+    x, y = pin["at"]
+    return (x + min(a, c), y + min(b, d), x + max(a, c), y + max(b, d))
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def damage(source, target):
+    """Write a copy with three faults that the check must find."""
+    text = Path(source).read_text()
+
+    # Turn the transpose RAM of pipeline 0 to R180
+    text, turned = re.subn(r"(- g_pipeline\\\[0\\\]\.u_fft\.u_transpose_ram\.u_macro fakeram_256x128 .*?\) )FN( ;)",
+                           r"\1S\2", text, count=1, flags=re.S)
+
+    # Move desc_valid from the west edge to the east edge
+    die_right = int(re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (\d+) \d+ \)", text).group(1))
+    text, moved = re.subn(r"(- desc_valid \+ NET desc_valid .*?\+ PLACED \( )(\d+)( \d+ \) N ;)",
+                          lambda m: f"{m.group(1)}{die_right - int(m.group(2))}{m.group(3)}", text, count=1, flags=re.S)
+
+    # Drop the M7 blockage over the first band
+    text, dropped = re.subn(r"\s*- LAYER M7\s+RECT \( 0 -?\d+ \) \( \d+ \d+ \) ;", "", text, count=1)
+
+    if (turned, moved, dropped) != (1, 1, 1):
+        sys.exit(f"check_floorplan: expected one of each change, made {turned} turns, {moved} moves, {dropped} drops")
+    Path(target).write_text(text)
+    print(f"check_floorplan: wrote {target} with a macro turned to R180, desc_valid on the east edge and one M7 band open")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed DEF to the floorplan and scan rules.")
+    parser.add_argument("def_file")
+    parser.add_argument("--damage", metavar="COPY", help="write a damaged copy of the DEF and stop")
+    parser.add_argument("--config")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    args = parser.parse_args()
+    if args.damage:
+        damage(args.def_file, args.damage)
+        return 0
+    if not args.config:
+        parser.error("the check needs --config")
+
+    settings = read_settings(args.config)
+    masters, tech_layers = read_lefs(args.lef)
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    die = design["die"]
+    offset = round(float(settings["CORE_OFFSET"]) * dbu)
+    core = (die[0] + offset, die[1] + offset, die[2] - offset, die[3] - offset)
+    halo = round(float(settings["MACRO_HALO"]) * dbu)
+    components = design["components"]
+    print(f"check_floorplan: {args.def_file}, {len(components)} components, {len(design['nets'])} nets")
+
+    def box(name):
+        entry = components[name]
+        width, height = masters[entry["master"]]["size"]
+        x, y = entry["at"]
+        return (x, y, x + round(width * dbu), y + round(height * dbu))
+
+    def area(name):
+        width, height = masters[components[name]["master"]]["size"]
+        return width * height
+
+    # Outline and utilization
+    width = (die[2] - die[0]) / dbu
+    height = (die[3] - die[1]) / dbu
+    aspect = float(settings["DIE_ASPECT_RATIO"])
+    check(abs(width / height - aspect) <= 0.005 * aspect, f"die {width:.3f} x {height:.3f} um, aspect {width / height:.3f}")
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    unknown = sorted({entry["master"] for entry in components.values() if entry["master"] not in masters})
+    check(not unknown, f"every master has a LEF view{'' if not unknown else ', missing ' + ' '.join(unknown[:5])}")
+    if unknown:
+        return finish()
+    placed = sum(area(name) for name in components)
+    target = float(settings["START_UTILIZATION"])
+    print(f"info: placed utilization {placed / core_area:.3f} of a {core_area:.1f} um2 core")
+    if args.netlist:
+        netlist_area = 0.0
+        pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(\s*$")
+        for line in Path(args.netlist).read_text().splitlines():
+            match = pattern.match(line)
+            if match and match.group(1) in masters:
+                netlist_area += masters[match.group(1)]["size"][0] * masters[match.group(1)]["size"][1]
+        start = netlist_area / core_area
+        check(abs(start - target) <= 0.01, f"starting utilization {start:.3f} of the synthesized netlist, target {target}")
+    unplaced = [name for name, entry in components.items() if entry["at"] is None]
+    check(not unplaced, f"every component placed{'' if not unplaced else ', not ' + ' '.join(unplaced[:5])}")
+
+    # Macros by name, orientation and edge
+    found = {name for name, entry in components.items() if masters[entry["master"]]["class"] == "BLOCK"}
+    check(found == set(MACROS), f"macros are exactly the nine of the plan ({len(found)} found)")
+    for name, (master, orient) in MACROS.items():
+        if name not in components:
+            continue
+        entry = components[name]
+        check(entry["master"] == master and entry["orient"] == orient,
+              f"{name} is a {entry['master']} in {entry['orient']}, planned {master} in {orient}")
+        check(covers(core, box(name)), f"{name} lies in the core")
+    macro_boxes = {name: box(name) for name in MACROS if name in components}
+    names = sorted(macro_boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if overlaps(macro_boxes[first], macro_boxes[second]):
+                check(False, f"{first} overlaps {second}")
+    if len(macro_boxes) == 9:
+        transpose = [macro_boxes[f"g_pipeline[{p}].u_fft.u_transpose_ram.u_macro"] for p in range(3)]
+        check(all(abs(b[3] - core[3]) <= dbu // 10 for b in transpose), "transpose RAMs stand against the north edge")
+        check(transpose[0][2] < transpose[2][0] and transpose[2][2] < transpose[1][0],
+              "transpose RAMs of pipelines 0, 2 and 1 run from west to east")
+        fifos = [macro_boxes["u_read_fifo.u_ram.u_macro"], macro_boxes["u_write_fifo.u_ram.u_macro"]]
+        check(all(b[1] == core[1] for b in fifos), "two-clock RAMs stand on the south edge")
+        tiles = [macro_boxes[f"g_slot[{s}].u_tile_ram.u_macro"] for s in range(4)]
+        check(all(b[1] > core[1] and b[3] < min(t[1] for t in transpose) for b in tiles),
+              "tile RAMs lie in the middle band, below the transpose RAMs and clear of the south edge")
+        check(tiles[0][2] < tiles[1][0] and tiles[2][2] < tiles[3][0], "tile RAMs of slots 0 and 1, and 2 and 3, face each other")
+
+    # Keep-outs around the macros
+    placement_blocks = [rect for kind, rect in design["blockages"] if kind == "PLACEMENT"]
+    for name, rect in macro_boxes.items():
+        keep_out = (max(rect[0] - halo, core[0]), max(rect[1] - halo, core[1]),
+                    min(rect[2] + halo, core[2]), min(rect[3] + halo, core[3]))
+        check(any(covers(block, keep_out) for block in placement_blocks), f"placement blockage over the halo of {name}")
+        rows_inside = [row for row in design["rows"] if overlaps(row, keep_out)]
+        check(not rows_inside, f"no row within the halo of {name}")
+    inside = 0
+    for name, entry in components.items():
+        if name in macro_boxes or entry["at"] is None:
+            continue
+        w, h = masters[entry["master"]]["size"]
+        x = entry["at"][0] + w * dbu / 2
+        y = entry["at"][1] + h * dbu / 2
+        if any(r[0] < x < r[2] and r[1] < y < r[3] for r in macro_boxes.values()):
+            inside += 1
+    # Global placement may still overlap a macro edge, which detailed placement clears
+    print(f"info: {inside} standard cells centred inside a macro before legalization")
+
+    # Pin sides and layers
+    misplaced = []
+    for name, pin in design["pins"].items():
+        if pin["net"] in ("VDD", "VSS") or pin["at"] is None:
+            continue
+        side = next((edge for patterns, edge in SIDES if any(fnmatch.fnmatch(name, p) for p in patterns)), None)
+        rect = pin_rect(pin)
+        actual = ("west" if rect[0] == die[0] else "east" if rect[2] == die[2]
+                  else "south" if rect[1] == die[1] else "north" if rect[3] == die[3] else None)
+        if side != actual or pin["layer"] not in SIGNAL_LAYERS:
+            misplaced.append(f"{name} ({actual}, {pin['layer']})")
+    unplaced_pins = [name for name, pin in design["pins"].items() if pin["at"] is None and pin["net"] not in ("VDD", "VSS")]
+    check(not unplaced_pins, f"every signal pin placed ({len(unplaced_pins)} unplaced)")
+    check(not misplaced, f"every pin on its edge and on M2 to M7{'' if not misplaced else ', not ' + ', '.join(misplaced[:6])}")
+
+    # Layers up to M7
+    above = sorted(layer for layer in tech_layers if re.fullmatch(r"M([89]|\d\d)|V([789]|\d\d)|Pad", layer))
+    check(not above, f"technology has no layer above M7{'' if not above else ', has ' + ' '.join(above)}")
+    extra = sorted(design["layers_used"] - LAYERS)
+    check(not extra, f"layout draws on M1 to M7 only{'' if not extra else ', also ' + ' '.join(extra)}")
+    check(settings.get("MAX_ROUTING_LAYER") == "M7" and settings.get("MIN_ROUTING_LAYER") == "M2",
+          "signal routing is set to M2 to M7")
+
+    # Reserved M7 bands
+    band_width = round(float(settings["BAND_WIDTH"]) * dbu)
+    band_pitch = round(float(settings["BAND_PITCH"]) * dbu)
+    m7_blocks = [rect for kind, rect in design["blockages"] if kind == "M7"]
+    m7_wires = [(net, rect) for net, layer, rect in design["special_wires"] if layer == "M7"]
+    bands = []
+    left = die[0]
+    while left < die[2]:
+        bands.append((left, die[1], min(left + band_width, die[2]), die[3]))
+        left += band_pitch
+    uncovered = [band for band in bands if not any(covers(block, band) for block in m7_blocks)]
+    check(not uncovered, f"M7 blockage over each of the {len(bands)} bands"
+          f"{'' if not uncovered else ', missing at x ' + ' '.join(str(b[0] / dbu) for b in uncovered)}")
+    inside_bands = [(net, rect) for net, rect in m7_wires if any(overlaps(rect, band) for band in bands)]
+    check(m7_wires and not inside_bands, f"{len(m7_wires)} M7 straps, none inside a band"
+          f"{'' if not inside_bands else ', ' + str(len(inside_bands)) + ' inside'}")
+
+    # Scan chains
+    check_chains(design, masters, settings)
+    return finish()
+
+
+def check_chains(design, masters, settings):
+    components = design["components"]
+    pin_of = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            pin_of[member] = net
+    port_net = {name: pin["net"] for name, pin in design["pins"].items()}
+    loads = defaultdict(list)
+    driver = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            if inst == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = ("PIN", pin)
+                continue
+            direction = masters.get(components[inst]["master"], {}).get("pins", {}).get(pin)
+            if direction == "OUTPUT":
+                driver[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+
+    def clock_of(inst):
+        net = pin_of.get((inst, "CLK"))
+        for _ in range(64):
+            source = driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            master = components[source[0]]["master"]
+            step = next((pin for prefix, pin in CLOCK_PASS.items() if master.startswith(prefix)), None)
+            if step is None:
+                return None
+            net = pin_of.get((source[0], step))
+        return None
+
+    def buffered(net):
+        """The net and every net that buffers and inverters drive from it."""
+        found = [net]
+        for current in found:
+            for inst, pin in loads.get(current, []):
+                if pin == "A" and re.match(r"(BUF|HB|INV|CKINV)", components[inst]["master"]):
+                    output = pin_of.get((inst, "Y"))
+                    if output and output not in found:
+                        found.append(output)
+        return found
+
+    def scan_loads(net):
+        return [inst for each in buffered(net) for inst, pin in loads.get(each, []) if pin == "SI" and inst in scan_flops]
+
+    chains = int(settings["SCAN_CHAINS"])
+    fabric = int(settings["FABRIC_SCAN_CHAINS"])
+    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDF")}
+    plain = [name for name, entry in components.items()
+             if re.match(r"(DFF|DHL|DLL)", entry["master"]) and not entry["master"].startswith("DFFASRHQN")]
+    check(not plain, f"every flop but the synchronizer stages is a scan flop ({len(plain)} plain)")
+    seen = set()
+    lengths = {"core_clk": [], "fabric_clk": []}
+    for chain in range(chains):
+        expected = "core_clk" if chain < chains - fabric else "fabric_clk"
+        net = port_net.get(f"scan_in[{chain}]")
+        members = []
+        clocks = set()
+        while True:
+            following = scan_loads(net)
+            if len(following) != 1:
+                break
+            inst = following[0]
+            if inst in seen:
+                break
+            seen.add(inst)
+            members.append(inst)
+            clocks.add(clock_of(inst))
+            net = pin_of.get((inst, "QN"))
+        ends = port_net.get(f"scan_out[{chain}]") in buffered(net)
+        check(members and ends and clocks == {expected},
+              f"chain {chain}: {len(members)} flops from scan_in to scan_out on {', '.join(sorted(str(c) for c in clocks)) or 'no clock'}")
+        lengths[expected].append(len(members))
+    check(seen == scan_flops, f"every scan flop is in one chain ({len(scan_flops - seen)} left out)")
+    for clock, counts in lengths.items():
+        if counts:
+            check(max(counts) - min(counts) <= 1, f"{clock} chains balanced, {min(counts)} to {max(counts)} flops")
+
+
+def finish():
+    if failures:
+        print(f"check_floorplan: {len(failures)} failed")
+        return 1
+    print("check_floorplan: all passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
