@@ -196,6 +196,8 @@ The configuration takes effect for the next window descriptor. The first beat of
 
 A window descriptor's first beat waits at ``desc_ready`` = 0 until one of the four tile slots is free. Apart from these two rules and reset, ``desc_ready`` is 1.
 
+``desc_ready`` is driven from registers, so it never depends on ``desc_data`` in the same cycle (the 430 ps budgets on both sides leave no time for that). The block decides one cycle ahead whether the next beat may be a first beat that has to wait. While windows are in flight or no slot is free, a first beat therefore waits one cycle more than the rules above give, and a slot or window that becomes free is seen one cycle later. A transfer is accepted exactly when ``desc_valid`` and ``desc_ready`` are both 1.
+
 Completion and errors
 ~~~~~~~~~~~~~~~~~~~~~
 

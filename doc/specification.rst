@@ -53,6 +53,8 @@ Each reset input passes through a ``reset_sync`` in its own clock (asserted asyn
      - fabric
      - ``fabric_reset``, or the core domain in reset (synchronized); resets the fabric side of both FIFOs and the request crossings, and starts the drain of issued bursts
 
+The logic resets from registered copies of ``core_reset`` and ``fabric_reset``, so that the reset nets do not limit timing. The synchronizer outputs themselves only close the handshake outputs, at once, and clear the synchronizers. Gray pointers and request toggles cross through three-stage synchronizers and the other domain's reset through two, so a value that a reset clears is never seen before that reset.
+
 The fabric side reports ready to the core when it is out of ``fabric_reset``, sees the core out of reset, and has no burst left to drain. The core leaves ``window_reset`` only when it sees that report. The round trip through the two synchronizers takes at most four cycles of each clock, which the minimum reset length of 16 cycles of each clock covers.
 
 Window schedule

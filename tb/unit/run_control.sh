@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# Control, AXI, crossing and top-level unit tests
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit/control}
+jobs=${JOBS:-4}
+mkdir -p "$build"
+
+passed=0
+failed=0
+
+# Build one testbench: name, top module, then its sources.
+build_test() {
+  local name=$1
+  local top=$2
+  shift 2
+  local missing=0
+  for file in "$@"; do
+    if [ ! -f "$file" ]; then
+      echo "$name: missing $file"
+      missing=1
+    fi
+  done
+  if [ "$missing" -ne 0 ]; then
+    return 1
+  fi
+  echo "$name: building"
+  # One C++ function per process, because Verilator 5.046 loses the state of a fork when it
+  # splits a long initial block across functions.
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 -j "$jobs" \
+      --top-module "$top" -Mdir "$build/$name" "$@" > "$build/$name.build.log" 2>&1; then
+    tail -n 20 "$build/$name.build.log"
+    echo "$name: build failed, log in $build/$name.build.log"
+    return 1
+  fi
+}
+
+# Run one built testbench with its plusargs; it passes on a TEST PASS line and exit 0.
+run_test() {
+  local name=$1
+  local top=$2
+  local label=$3
+  shift 3
+  local log="$build/$label.log"
+  local status=0
+  echo "$label: running"
+  "$build/$name/V$top" "$@" > "$log" 2>&1 || status=$?
+  grep -v '^- ' "$log" | grep -v '^top: desc_done ' || true
+  if [ "$status" -eq 0 ] && grep -q '^TEST PASS' "$log" && ! grep -q '^TEST FAIL' "$log"; then
+    echo "$label: passed"
+    passed=$((passed + 1))
+  else
+    echo "$label: FAILED (exit $status), log in $log"
+    failed=$((failed + 1))
+  fi
+}
+
+models=("$root/tb/unit/cell_models.sv" "$root/tb/macros/fakeram_256x64.sv"
+        "$root/tb/macros/fakeram_256x128.sv" "$root/tb/macros/fakeregfile_64x64.sv")
+
+# descriptor unit
+if build_test descriptor control_descriptor_tb "$root/rtl/sru_pkg.sv" "$root/rtl/clock_gate.sv" \
+    "$root/rtl/descriptor_unit.sv" "${models[@]}" "$root/tb/unit/control_descriptor_tb.sv"; then
+  run_test descriptor control_descriptor_tb descriptor
+else
+  failed=$((failed + 1))
+fi
+
+# window function
+if build_test window control_window_tb "$root/rtl/sru_pkg.sv" "$root/rtl/clock_gate.sv" \
+    "$root/rtl/tile_ram.sv" "$root/rtl/window_function.sv" "${models[@]}" \
+    "$root/tb/unit/control_window_tb.sv"; then
+  run_test window control_window_tb window
+else
+  failed=$((failed + 1))
+fi
+
+# AXI masters with the FIFOs and crossings, two seeds
+if build_test axi control_axi_tb "$root/rtl/sru_pkg.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sync_bits.sv" \
+    "$root/rtl/reset_sync.sv" "$root/rtl/cdc_ram.sv" "$root/rtl/async_fifo.sv" "$root/rtl/cdc_request.sv" \
+    "$root/rtl/axi_read_master.sv" "$root/rtl/axi_write_master.sv" "${models[@]}" \
+    "$root/tb/unit/control_axi_tb.sv"; then
+  run_test axi control_axi_tb axi_seed1 +verilator+seed+1
+  run_test axi control_axi_tb axi_seed2 +verilator+seed+2
+else
+  failed=$((failed + 2))
+fi
+
+# whole top: one window, a row of six, and one window after each reset alone
+rtl=("$root/rtl/sru_pkg.sv")
+for file in "$root"/rtl/*.sv; do
+  if [ "$file" != "$root/rtl/sru_pkg.sv" ]; then
+    rtl+=("$file")
+  fi
+done
+for unit in fft_pipeline cross_power peak_tracker peak_refine candidate_test fusion; do
+  rtl+=("$root/rtl/$unit.sv")
+done
+if build_test top control_top_tb $(printf '%s\n' "${rtl[@]}" | awk '!seen[$0]++') "${models[@]}" \
+    "$root/tb/unit/control_top_tb.sv"; then
+  run_test top control_top_tb top_smoke
+  run_test top control_top_tb top_six_windows +windows=6
+  run_test top control_top_tb top_core_reset +reset=core
+  run_test top control_top_tb top_fabric_reset +reset=fabric
+else
+  failed=$((failed + 4))
+fi
+
+echo "control: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  exit 1
+fi
