@@ -1,0 +1,1333 @@
+// Tuxford-SRU top-level testbench
+module tuxford_sru_tb;
+
+  localparam int WORDS = 8192;
+  localparam int MAX_BEATS = 4096;
+  localparam int MAX_WINDOWS = 1024;
+  localparam int RATE_GOAL = 2112;
+  localparam int FILL_WINDOWS = 4;
+  localparam int SWEEP_OFFSETS = 6;
+  localparam logic [15:0] RESET_IN_PITCH = 16'd1920;
+  localparam logic [15:0] RESET_OUT_PITCH = 16'd3840;
+  localparam logic [63:0] CLEAR_PACKET = 64'h3000_0000_0000_0000;
+  localparam logic [63:0] POISON = 64'hdead_beef_0bad_f00d;
+
+  // Edges for a reset or an error to cross two synchronizer stages and a register
+  localparam int GRACE = 4;
+  localparam int ERROR_DELAY = 40;
+
+  // clocks and resets
+  real core_period_ns = 0.962;
+  real fabric_period_ns = 1.25;
+  logic core_clk = 0;
+  logic fabric_clk = 0;
+  logic core_rst_n = 1;
+  logic fabric_rst_n = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0 * 1ns) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(0.23ns);
+    forever #(fabric_period_ns / 2.0 * 1ns) fabric_clk = ~fabric_clk;
+  end
+
+  // device under test
+  logic        desc_valid;
+  logic        desc_ready;
+  logic [63:0] desc_data;
+  logic        desc_done;
+  logic        desc_error;
+  logic [15:0] scan_out;
+
+  logic [31:0] axi_rd_araddr;
+  logic [7:0]  axi_rd_arlen;
+  logic [2:0]  axi_rd_arsize;
+  logic [1:0]  axi_rd_arburst;
+  logic        axi_rd_arvalid;
+  logic        axi_rd_arready;
+  logic [63:0] axi_rd_rdata;
+  logic [1:0]  axi_rd_rresp;
+  logic        axi_rd_rlast;
+  logic        axi_rd_rvalid;
+  logic        axi_rd_rready;
+
+  logic [31:0] axi_wr_awaddr;
+  logic [7:0]  axi_wr_awlen;
+  logic [2:0]  axi_wr_awsize;
+  logic [1:0]  axi_wr_awburst;
+  logic        axi_wr_awvalid;
+  logic        axi_wr_awready;
+  logic [63:0] axi_wr_wdata;
+  logic [7:0]  axi_wr_wstrb;
+  logic        axi_wr_wlast;
+  logic        axi_wr_wvalid;
+  logic        axi_wr_wready;
+  logic [1:0]  axi_wr_bresp;
+  logic        axi_wr_bvalid;
+  logic        axi_wr_bready;
+
+  tuxford_sru dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .fabric_clk     (fabric_clk),
+    .fabric_rst_n   (fabric_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out),
+    .desc_valid     (desc_valid),
+    .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
+    .desc_done      (desc_done),
+    .desc_error     (desc_error),
+    .axi_rd_araddr  (axi_rd_araddr),
+    .axi_rd_arlen   (axi_rd_arlen),
+    .axi_rd_arsize  (axi_rd_arsize),
+    .axi_rd_arburst (axi_rd_arburst),
+    .axi_rd_arvalid (axi_rd_arvalid),
+    .axi_rd_arready (axi_rd_arready),
+    .axi_rd_rdata   (axi_rd_rdata),
+    .axi_rd_rresp   (axi_rd_rresp),
+    .axi_rd_rlast   (axi_rd_rlast),
+    .axi_rd_rvalid  (axi_rd_rvalid),
+    .axi_rd_rready  (axi_rd_rready),
+    .axi_wr_awaddr  (axi_wr_awaddr),
+    .axi_wr_awlen   (axi_wr_awlen),
+    .axi_wr_awsize  (axi_wr_awsize),
+    .axi_wr_awburst (axi_wr_awburst),
+    .axi_wr_awvalid (axi_wr_awvalid),
+    .axi_wr_awready (axi_wr_awready),
+    .axi_wr_wdata   (axi_wr_wdata),
+    .axi_wr_wstrb   (axi_wr_wstrb),
+    .axi_wr_wlast   (axi_wr_wlast),
+    .axi_wr_wvalid  (axi_wr_wvalid),
+    .axi_wr_wready  (axi_wr_wready),
+    .axi_wr_bresp   (axi_wr_bresp),
+    .axi_wr_bvalid  (axi_wr_bvalid),
+    .axi_wr_bready  (axi_wr_bready)
+  );
+
+  axi_memory memory (
+    .clk      (fabric_clk),
+    .rst_n    (fabric_rst_n),
+    .ar_addr  (axi_rd_araddr),
+    .ar_len   (axi_rd_arlen),
+    .ar_valid (axi_rd_arvalid),
+    .ar_ready (axi_rd_arready),
+    .r_data   (axi_rd_rdata),
+    .r_resp   (axi_rd_rresp),
+    .r_last   (axi_rd_rlast),
+    .r_valid  (axi_rd_rvalid),
+    .r_ready  (axi_rd_rready),
+    .aw_addr  (axi_wr_awaddr),
+    .aw_len   (axi_wr_awlen),
+    .aw_valid (axi_wr_awvalid),
+    .aw_ready (axi_wr_awready),
+    .w_data   (axi_wr_wdata),
+    .w_strb   (axi_wr_wstrb),
+    .w_valid  (axi_wr_wvalid),
+    .w_ready  (axi_wr_wready),
+    .b_resp   (axi_wr_bresp),
+    .b_valid  (axi_wr_bvalid),
+    .b_ready  (axi_wr_bready)
+  );
+
+  descriptor_driver driver (
+    .clk   (core_clk),
+    .valid (desc_valid),
+    .data  (desc_data),
+    .ready (desc_ready)
+  );
+
+  axi_protocol_checks checks (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .desc_ready   (desc_ready),
+    .ar_addr      (axi_rd_araddr),
+    .ar_len       (axi_rd_arlen),
+    .ar_size      (axi_rd_arsize),
+    .ar_burst     (axi_rd_arburst),
+    .ar_valid     (axi_rd_arvalid),
+    .ar_ready     (axi_rd_arready),
+    .r_resp       (axi_rd_rresp),
+    .r_valid      (axi_rd_rvalid),
+    .r_ready      (axi_rd_rready),
+    .aw_addr      (axi_wr_awaddr),
+    .aw_len       (axi_wr_awlen),
+    .aw_size      (axi_wr_awsize),
+    .aw_burst     (axi_wr_awburst),
+    .aw_valid     (axi_wr_awvalid),
+    .aw_ready     (axi_wr_awready),
+    .w_data       (axi_wr_wdata),
+    .w_strb       (axi_wr_wstrb),
+    .w_last       (axi_wr_wlast),
+    .w_valid      (axi_wr_wvalid),
+    .w_ready      (axi_wr_wready),
+    .b_valid      (axi_wr_bvalid),
+    .b_ready      (axi_wr_bready)
+  );
+
+  // case data
+  typedef struct packed {
+    logic [31:0] prev_addr;
+    logic [31:0] cur_addr;
+    logic [31:0] out_addr;
+    logic [15:0] in_pitch;
+    logic [15:0] out_pitch;
+    logic [31:0] serial;
+    logic [31:0] epoch;
+  } window_t;
+
+  typedef struct packed {
+    logic [31:0] addr;
+    logic [7:0]  len;
+    logic [31:0] serial;
+  } burst_t;
+
+  logic [63:0] expected [0:WORDS-1];
+  logic [63:0] descriptors [0:MAX_BEATS-1];
+  logic [63:0] info [0:3];
+  int beat_count = 0;
+  int window_count = 0;
+  int coverage [WORDS];
+  int window_first_beat [MAX_WINDOWS];
+  int window_config_beat [MAX_WINDOWS];
+  window_t case_window [MAX_WINDOWS];
+
+  // run state
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  bit finishing = 0;
+  real watchdog_ns = 200000.0;
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+  int r_handshakes = 0;
+  int w_handshakes = 0;
+  int done_count = 0;
+  int case_start = 0;
+  longint done_cycle [$];
+  int done_epoch [$];
+
+  // scoreboard state
+  bit recovering = 1;
+  bit fabric_hit = 0;
+  int core_edges_since_reset = 0;
+  int fabric_edges_since_reset = 0;
+  longint release_cycle = 0;
+  longint core_release_cycle = 0;
+  longint fabric_release_cycle = 0;
+  int windows_discarded = 0;
+  bit powered_up = 0;
+  int max_recovery_cycles = 0;
+
+  window_t live [$];
+  burst_t ar_expect [$];
+  burst_t aw_expect [$];
+  burst_t w_open [$];
+  burst_t b_open [$];
+  int bursts_of [int];
+  int responses_of [int];
+  int w_beat = 0;
+  int serial_next = 0;
+  int epoch = 0;
+
+  logic [15:0] in_pitch = RESET_IN_PITCH;
+  logic [15:0] out_pitch = RESET_OUT_PITCH;
+  int packet_type = 0;
+  int beats_left = 0;
+  bit packet_discard = 0;
+  logic [63:0] first_beat = '0;
+  longint last_done_cycle = -100;
+
+  // desc_error model: 0 expect clear, 1 expect set, 2 either until the next clear
+  int error_state = 0;
+  longint error_cause_cycle = 0;
+  string error_cause = "";
+  bit error_late_reported = 0;
+  bit error_seen = 0;
+  longint clear_cycle = -100;
+
+  logic last_ar_valid = 0;
+  logic last_ar_taken = 0;
+  logic last_aw_valid = 0;
+  logic last_aw_taken = 0;
+  logic last_w_valid = 0;
+  logic last_w_taken = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) $display("ERROR %0.3f ns [%s]: %s", $realtime / 1ns, test_name, message);
+    if (errors == 30) $display("further errors are counted but not shown");
+  endfunction
+
+  // Address arithmetic
+  function automatic logic [31:0] row_address(logic [31:0] base, logic [15:0] pitch, int row);
+    return {base[31:4], 4'h0} + 32'(row) * {16'h0, pitch[15:4], 4'h0};
+  endfunction
+
+  function automatic int word_of(logic [31:0] address);
+    return int'(address[15:3]);
+  endfunction
+
+  function automatic int row_bursts(logic [31:0] address);
+    return address[11:0] == 12'hff0 ? 2 : 1;
+  endfunction
+
+  function automatic int window_write_bursts(window_t window);
+    int count = 0;
+    for (int row = 0; row < 32; row++) count += row_bursts(row_address(window.out_addr, window.out_pitch, row));
+    return count;
+  endfunction
+
+  task automatic add_tile_bursts(ref burst_t queue [$], input logic [31:0] base, input logic [15:0] pitch,
+                                 input int serial);
+    burst_t burst;
+    logic [31:0] address;
+
+    for (int row = 0; row < 32; row++) begin
+      address = row_address(base, pitch, row);
+      burst.serial = 32'(serial);
+      if (row_bursts(address) == 2) begin
+        burst.addr = address;
+        burst.len = 8'd1;
+        queue.push_back(burst);
+        burst.addr = address + 32'd16;
+        queue.push_back(burst);
+      end else begin
+        burst.addr = address;
+        burst.len = 8'd3;
+        queue.push_back(burst);
+      end
+    end
+  endtask
+
+  // Compare one output tile with the expected image
+  function automatic int compare_tile(window_t window, bit report);
+    int mismatches = 0;
+    int index;
+    logic [31:0] address;
+
+    for (int row = 0; row < 32; row++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        address = row_address(window.out_addr, window.out_pitch, row) + 32'(8 * beat);
+        index = word_of(address);
+        if (memory.mem[index] !== expected[index]) begin
+          mismatches++;
+          if (report && mismatches <= 4)
+            fail($sformatf("tile at %h row %0d beat %0d (word %0d): expected %h, seen %h",
+                           window.out_addr, row, beat, index, expected[index], memory.mem[index]));
+        end
+      end
+    end
+    return mismatches;
+  endfunction
+
+  function automatic bit tile_is_unique(window_t window);
+    for (int row = 0; row < 32; row++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        if (coverage[word_of(row_address(window.out_addr, window.out_pitch, row) + 32'(8 * beat))] != 1) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // desc_error events
+  function automatic void error_event(string cause);
+    if (error_state == 0) begin
+      error_state = 1;
+      error_cause_cycle = core_cycle;
+      error_cause = cause;
+      error_late_reported = 0;
+      error_seen = 0;
+    end
+  endfunction
+
+  // Reset bookkeeping
+  function automatic void start_recovery(bit core, bit fabric);
+    recovering = 1;
+    core_edges_since_reset = 0;
+    fabric_edges_since_reset = 0;
+    if (fabric) fabric_hit = 1;
+    if (core) begin
+      beats_left = 0;
+      packet_type = 0;
+      packet_discard = 0;
+      in_pitch = RESET_IN_PITCH;
+      out_pitch = RESET_OUT_PITCH;
+    end
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    start_recovery(1, 0);
+    if (!fabric_rst_n) error_state = 2;
+  end
+
+  always @(negedge fabric_rst_n) begin
+    start_recovery(0, 1);
+    w_open.delete();
+    b_open.delete();
+    w_beat = 0;
+    if (!core_rst_n) error_state = 2;
+    else if (core_cycle - core_release_cycle > GRACE) error_event("fabric reset");
+    else error_state = 2;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release_cycle = core_cycle;
+    if (fabric_rst_n && core_cycle - fabric_release_cycle >= 8) begin
+      error_state = 0;
+      clear_cycle = core_cycle;
+    end else begin
+      error_state = 2;
+    end
+  end
+
+  always @(posedge fabric_rst_n) begin
+    fabric_release_cycle = core_cycle;
+  end
+
+  // End the recovery at the first cycle in which desc_ready is 1 again
+  function automatic void end_recovery();
+    int reads;
+    int writes;
+
+    recovering = 0;
+    if (core_cycle - release_cycle > max_recovery_cycles) max_recovery_cycles = int'(core_cycle - release_cycle);
+    windows_discarded += live.size();
+    live.delete();
+    ar_expect.delete();
+    aw_expect.delete();
+    if (beats_left > 0 && packet_type == 1) packet_discard = 1;
+    reads = memory.reads_in_flight();
+    writes = memory.writes_in_flight();
+    if (reads != 0 || writes != 0 || w_open.size() != 0 || b_open.size() != 0 || axi_rd_arvalid || axi_wr_awvalid
+        || axi_wr_wvalid)
+      fail($sformatf("desc_ready rose before the drain ended (%0d read and %0d write bursts in flight, %0d W bursts open)",
+                     reads, writes, w_open.size()));
+    fabric_hit = 0;
+  endfunction
+
+  // Core clock scoreboard
+  int first_wait = 0;
+  bit held_first;
+
+  always @(posedge core_clk) begin
+    window_t window;
+    int expected_responses;
+    int kind;
+
+    core_cycle++;
+    if (recovering) core_edges_since_reset++;
+    if (!core_rst_n || !fabric_rst_n) release_cycle = core_cycle;
+
+    if (recovering && core_rst_n && fabric_rst_n && desc_ready) end_recovery();
+
+    // outputs known out of reset
+    if (!recovering && $isunknown({desc_ready, desc_done, desc_error}))
+      fail($sformatf("unknown value on desc_ready %b, desc_done %b or desc_error %b", desc_ready, desc_done, desc_error));
+
+    // desc_done
+    if (desc_done) begin
+      if (recovering && core_edges_since_reset > GRACE) begin
+        fail("desc_done during a reset, for a window that the reset discards");
+      end else if (live.size() == 0 && !powered_up) begin
+        // the register still holds its start value before the power-up reset has acted
+      end else if (live.size() == 0) begin
+        fail("desc_done with no window in flight");
+      end else begin
+        window = live.pop_front();
+        expected_responses = bursts_of.exists(int'(window.serial)) ? bursts_of[int'(window.serial)] : 0;
+        if (!responses_of.exists(int'(window.serial)) || responses_of[int'(window.serial)] != expected_responses)
+          fail($sformatf("desc_done for window %0d (tile %h) after %0d of its %0d write responses",
+                         window.serial, window.out_addr,
+                         responses_of.exists(int'(window.serial)) ? responses_of[int'(window.serial)] : 0,
+                         expected_responses));
+        if (tile_is_unique(window)) void'(compare_tile(window, 1));
+        $display("%0.3f ns: window %0d done, tile %h, core cycle %0d", $realtime / 1ns, window.serial, window.out_addr,
+                 core_cycle);
+        done_count++;
+        done_cycle.push_back(core_cycle);
+        done_epoch.push_back(int'(window.epoch));
+        last_done_cycle = core_cycle;
+      end
+    end
+
+    // desc_error
+    if (!core_rst_n) begin
+      if (core_edges_since_reset > GRACE && desc_error) fail("desc_error is 1 during a core reset");
+    end else if (core_cycle > clear_cycle + 1) begin
+      if (error_state == 1 && desc_error) error_seen = 1;
+      if (error_state == 0 && desc_error) fail("desc_error is 1 with no cause");
+      if (error_state == 1 && !desc_error && core_cycle - error_cause_cycle > ERROR_DELAY && !error_late_reported) begin
+        fail($sformatf("desc_error still 0 %0d cycles after a %s", ERROR_DELAY, error_cause));
+        error_late_reported = 1;
+      end
+    end else if (core_cycle == clear_cycle + 1 && error_state == 0 && desc_error) begin
+      fail("desc_error still 1 in the cycle after a clear-error packet");
+    end
+
+    // desc_ready is 0 only for the slot and configuration rules, and for one decision cycle on a first beat
+    // while windows are in flight
+    held_first = desc_valid && !desc_ready && beats_left == 0;
+    if (!recovering && core_rst_n && fabric_rst_n && desc_valid && !desc_ready && core_cycle > last_done_cycle + 2
+        && !(held_first && first_wait == 0 && live.size() > 0)) begin
+      kind = beats_left > 0 ? -1 : int'(desc_data[63:60]);
+      if (kind == -1) fail($sformatf("beat of a type %0d packet refused", packet_type));
+      else if (kind == 1 && live.size() < 4) fail($sformatf("window descriptor refused with %0d windows in flight", live.size()));
+      else if (kind == 2 && live.size() == 0) fail("configuration packet refused with no window in flight");
+      else if (kind != 1 && kind != 2) fail($sformatf("type %0d packet refused", kind));
+    end
+
+    // count the cycles that a first beat has waited
+    if (held_first) first_wait++;
+    else first_wait = 0;
+
+    // accepted beats
+    if (desc_valid && desc_ready) begin
+      if (beats_left == 0) begin
+        packet_type = int'(desc_data[63:60]);
+        packet_discard = 0;
+        first_beat = desc_data;
+        case (packet_type)
+          1: beats_left = 1;
+          2: begin
+            beats_left = 5;
+            if (live.size() > 0) fail($sformatf("configuration accepted with %0d windows in flight", live.size()));
+          end
+          3: begin
+            clear_cycle = core_cycle;
+            // A cause that has not reached desc_error yet may still set it after the clear
+            if (error_state != 1 || error_seen || core_cycle - error_cause_cycle > ERROR_DELAY) error_state = 0;
+          end
+          default: error_event($sformatf("type %0d packet", packet_type));
+        endcase
+      end else begin
+        beats_left--;
+        if (packet_type == 2 && beats_left == 4) begin
+          in_pitch = first_beat[15:0];
+          out_pitch = first_beat[31:16];
+        end
+        if (packet_type == 2 && beats_left == 0) epoch++;
+        if (packet_type == 1 && packet_discard) begin
+          windows_discarded++;
+        end else if (packet_type == 1) begin
+          window.prev_addr = first_beat[31:0];
+          window.cur_addr = desc_data[31:0];
+          window.out_addr = desc_data[63:32];
+          window.in_pitch = in_pitch;
+          window.out_pitch = out_pitch;
+          window.serial = 32'(serial_next);
+          window.epoch = 32'(epoch);
+          serial_next++;
+          live.push_back(window);
+          add_tile_bursts(ar_expect, window.prev_addr, window.in_pitch, int'(window.serial));
+          add_tile_bursts(ar_expect, window.cur_addr, window.in_pitch, int'(window.serial));
+          add_tile_bursts(aw_expect, window.out_addr, window.out_pitch, int'(window.serial));
+          bursts_of[int'(window.serial)] = window_write_bursts(window);
+          responses_of[int'(window.serial)] = 0;
+        end
+      end
+    end
+  end
+
+  // Fabric clock scoreboard
+  always @(posedge fabric_clk) begin
+    burst_t burst;
+    int index;
+    bit draining;
+    bit ar_new;
+    bit aw_new;
+    bit w_new;
+
+    fabric_cycle++;
+    if (recovering) fabric_edges_since_reset++;
+    draining = recovering && fabric_edges_since_reset > GRACE;
+    ar_new = axi_rd_arvalid && (!last_ar_valid || last_ar_taken);
+    aw_new = axi_wr_awvalid && (!last_aw_valid || last_aw_taken);
+    w_new = axi_wr_wvalid && (!last_w_valid || last_w_taken);
+    last_ar_valid = axi_rd_arvalid;
+    last_ar_taken = axi_rd_arvalid && axi_rd_arready;
+    last_aw_valid = axi_wr_awvalid;
+    last_aw_taken = axi_wr_awvalid && axi_wr_awready;
+    last_w_valid = axi_wr_wvalid;
+    last_w_taken = axi_wr_wvalid && axi_wr_wready;
+
+    if (fabric_rst_n) begin
+      // nothing new while a reset drains
+      if (draining && ar_new) fail($sformatf("new AR at %h during a reset", axi_rd_araddr));
+      if (draining && aw_new) fail($sformatf("new AW at %h during a reset", axi_wr_awaddr));
+      if (draining && w_new && fabric_hit) fail("W beat after a fabric reset, whose bursts are abandoned");
+      else if (draining && w_new && axi_wr_wstrb != 8'h00)
+        fail($sformatf("W beat with wstrb %h in the drain after a core reset", axi_wr_wstrb));
+      if (!recovering && axi_wr_wvalid && axi_wr_wstrb != 8'hff)
+        fail($sformatf("wstrb %h outside a reset drain", axi_wr_wstrb));
+
+      // read addresses in window order
+      if (axi_rd_arvalid && axi_rd_arready && !draining) begin
+        if (ar_expect.size() == 0) begin
+          fail($sformatf("AR at %h with no window waiting for it", axi_rd_araddr));
+        end else begin
+          burst = ar_expect.pop_front();
+          if (burst.addr != axi_rd_araddr || burst.len != axi_rd_arlen)
+            fail($sformatf("AR at %h length %0d, expected %h length %0d for window %0d",
+                           axi_rd_araddr, axi_rd_arlen, burst.addr, burst.len, burst.serial));
+        end
+      end
+      if (axi_rd_rvalid && axi_rd_rready) begin
+        r_handshakes++;
+        if (axi_rd_rresp != 2'b00) begin
+          if (recovering) error_state = 2;
+          else error_event("read error response");
+        end
+      end
+
+      // write addresses in window order
+      if (axi_wr_awvalid && axi_wr_awready) begin
+        burst.addr = axi_wr_awaddr;
+        burst.len = axi_wr_awlen;
+        burst.serial = 32'hffff_ffff;
+        if (!draining) begin
+          if (aw_expect.size() == 0) begin
+            fail($sformatf("AW at %h with no window waiting for it", axi_wr_awaddr));
+          end else begin
+            burst = aw_expect.pop_front();
+            if (burst.addr != axi_wr_awaddr || burst.len != axi_wr_awlen)
+              fail($sformatf("AW at %h length %0d, expected %h length %0d for window %0d",
+                             axi_wr_awaddr, axi_wr_awlen, burst.addr, burst.len, burst.serial));
+            burst.addr = axi_wr_awaddr;
+            burst.len = axi_wr_awlen;
+          end
+        end
+        w_open.push_back(burst);
+        b_open.push_back(burst);
+      end
+
+      // write data against the expected image
+      if (axi_wr_wvalid && axi_wr_wready) begin
+        w_handshakes++;
+        if (w_open.size() > 0) begin
+          index = word_of(w_open[0].addr + 32'(8 * w_beat));
+          if (axi_wr_wstrb != 8'h00) begin
+            if (coverage[index] == 0)
+              fail($sformatf("write to %h, outside every output tile", w_open[0].addr + 32'(8 * w_beat)));
+            else if (coverage[index] == 1 && axi_wr_wdata !== expected[index])
+              fail($sformatf("write to %h (window %0d): %h, expected %h", w_open[0].addr + 32'(8 * w_beat),
+                             w_open[0].serial, axi_wr_wdata, expected[index]));
+          end
+          if (w_beat == int'(w_open[0].len)) begin
+            void'(w_open.pop_front());
+            w_beat = 0;
+          end else begin
+            w_beat++;
+          end
+        end
+      end
+
+      // write responses in order
+      if (axi_wr_bvalid && axi_wr_bready) begin
+        if (b_open.size() == 0) begin
+          fail("B response with no write burst open");
+        end else begin
+          burst = b_open.pop_front();
+          if (responses_of.exists(int'(burst.serial))) responses_of[int'(burst.serial)]++;
+        end
+        if (axi_wr_bresp != 2'b00) begin
+          if (recovering) error_state = 2;
+          else error_event("write error response");
+        end
+      end
+    end
+  end
+
+  // Case files
+  function automatic string case_path(string name, string file);
+    return {"tests/cases/", name, "/", file};
+  endfunction
+
+  function automatic bit case_exists(string name);
+    logic [63:0] probe [0:3];
+
+    probe[0] = '0;
+    $readmemh(case_path(name, "info.hex"), probe);
+    return probe[0] != 0;
+  endfunction
+
+  task automatic load_case(string name);
+    int position;
+    int type_code;
+    int length;
+    int config_beat;
+    int windows;
+    logic [15:0] pitch_in;
+    logic [15:0] pitch_out;
+    logic [31:0] address;
+
+    if (!case_exists(name)) begin
+      fail($sformatf("case %s is missing (%s)", name, case_path(name, "info.hex")));
+      finish_run();
+    end
+    for (int i = 0; i < 4; i++) info[i] = '0;
+    for (int i = 0; i < MAX_BEATS; i++) descriptors[i] = '0;
+    for (int i = 0; i < WORDS; i++) begin
+      expected[i] = '0;
+      coverage[i] = 0;
+    end
+    $readmemh(case_path(name, "info.hex"), info);
+    $readmemh(case_path(name, "descriptors.hex"), descriptors);
+    $readmemh(case_path(name, "expected.hex"), expected);
+    memory.load(case_path(name, "memory.hex"));
+    beat_count = int'(info[0]);
+    window_count = int'(info[1]);
+    if (beat_count <= 0 || beat_count > MAX_BEATS || window_count <= 0 || window_count > MAX_WINDOWS) begin
+      fail($sformatf("case %s: info.hex gives %0d beats and %0d windows", name, beat_count, window_count));
+      finish_run();
+    end
+
+    // Split the beats into packets and find each window's tile
+    position = 0;
+    windows = 0;
+    config_beat = -1;
+    pitch_in = RESET_IN_PITCH;
+    pitch_out = RESET_OUT_PITCH;
+    while (position < beat_count) begin
+      type_code = int'(descriptors[position][63:60]);
+      length = type_code == 1 ? 2 : type_code == 2 ? 6 : 1;
+      if (type_code == 2) begin
+        config_beat = position;
+        pitch_in = descriptors[position][15:0];
+        pitch_out = descriptors[position][31:16];
+      end
+      if (type_code == 1 && windows < MAX_WINDOWS) begin
+        window_first_beat[windows] = position;
+        window_config_beat[windows] = config_beat;
+        case_window[windows].prev_addr = descriptors[position][31:0];
+        case_window[windows].cur_addr = descriptors[position + 1][31:0];
+        case_window[windows].out_addr = descriptors[position + 1][63:32];
+        case_window[windows].in_pitch = pitch_in;
+        case_window[windows].out_pitch = pitch_out;
+        case_window[windows].serial = 32'(windows);
+        case_window[windows].epoch = '0;
+        for (int row = 0; row < 32; row++) begin
+          for (int beat = 0; beat < 4; beat++) begin
+            address = row_address(case_window[windows].out_addr, pitch_out, row) + 32'(8 * beat);
+            coverage[word_of(address)]++;
+          end
+        end
+        windows++;
+      end
+      position += length;
+    end
+    if (position != beat_count || windows != window_count)
+      fail($sformatf("case %s: descriptors.hex holds %0d beats in packets and %0d windows, info.hex says %0d and %0d",
+                     name, position, windows, beat_count, window_count));
+    if (info[2][15:0] != pitch_in || info[3][15:0] != pitch_out)
+      $display("note: case %s info.hex gives pitches %0d and %0d, the last configuration %0d and %0d",
+               name, info[2], info[3], pitch_in, pitch_out);
+    $display("case %s: %0d beats, %0d windows, pitches %0d and %0d", name, beat_count, window_count,
+             pitch_in, pitch_out);
+  endtask
+
+  // Waiting with limits
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  task automatic wait_done(int target, int limit, string what);
+    int waited = 0;
+
+    while (done_count < target) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timeout after %0d cycles waiting for %s: %0d of %0d windows done, %0d in flight",
+                       limit, what, done_count, target, live.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_reads(int target, int limit, string what);
+    int waited = 0;
+
+    while (r_handshakes < target) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timeout waiting for %s: %0d read beats of %0d", what, r_handshakes, target));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_writes(int target, int limit, string what);
+    int waited = 0;
+
+    while (w_handshakes < target) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timeout waiting for %s: %0d write beats of %0d", what, w_handshakes, target));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_ready_after_reset(int limit);
+    int waited = 0;
+
+    while (recovering) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("desc_ready still 0 %0d cycles after the reset ended", limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Descriptor traffic
+  task automatic push_case();
+    for (int i = 0; i < beat_count; i++) driver.push(descriptors[i]);
+  endtask
+
+  task automatic push_window(int window);
+    int config_beat;
+
+    config_beat = window_config_beat[window];
+    if (config_beat >= 0) for (int i = 0; i < 6; i++) driver.push(descriptors[config_beat + i]);
+    driver.push(descriptors[window_first_beat[window]]);
+    driver.push(descriptors[window_first_beat[window] + 1]);
+  endtask
+
+  function automatic int window_latency_limit();
+    return 40000 + 4 * memory.read_latency;
+  endfunction
+
+  task automatic run_case_once(string what);
+    int start;
+
+    start = done_count;
+    push_case();
+    wait_done(start + window_count, window_count * 6000 + window_latency_limit(), what);
+  endtask
+
+  // Run one window of the case alone and compare its tile
+  task automatic poison_tile(int window);
+    logic [31:0] address;
+
+    for (int row = 0; row < 32; row++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        address = row_address(case_window[window].out_addr, case_window[window].out_pitch, row) + 32'(8 * beat);
+        memory.mem[word_of(address)] = POISON;
+      end
+    end
+  endtask
+
+  task automatic check_one_window(int window, string what);
+    int start;
+    int mismatches;
+
+    poison_tile(window);
+    start = done_count;
+    driver.push(CLEAR_PACKET);
+    push_window(window);
+    wait_done(start + 1, window_latency_limit(), what);
+    mismatches = compare_tile(case_window[window], 1);
+    if (mismatches > 0) fail($sformatf("%s: %0d words of the tile differ", what, mismatches));
+  endtask
+
+  function automatic int compare_memory(bit tiles_too);
+    int mismatches = 0;
+
+    for (int i = 0; i < WORDS; i++) begin
+      if (!tiles_too && coverage[i] != 0) continue;
+      if (memory.mem[i] !== expected[i]) begin
+        mismatches++;
+        if (mismatches <= 8)
+          fail($sformatf("memory word %0d (address %h): expected %h, seen %h", i, i * 8, expected[i], memory.mem[i]));
+      end
+    end
+    return mismatches;
+  endfunction
+
+  task automatic check_memory(string what);
+    int mismatches;
+
+    mismatches = compare_memory(1);
+    if (mismatches > 0) fail($sformatf("%s: %0d of %0d words differ from expected.hex", what, mismatches, WORDS));
+    else $display("%s: all %0d words equal expected.hex", what, WORDS);
+  endtask
+
+  // Resets held for 16 edges of each clock, released together
+  task automatic apply_reset(bit core, bit fabric, real offset_ns, string what);
+    longint core_start;
+    longint fabric_start;
+    string which;
+
+    // Keep reset changes off the clock edges so that every check samples settled values
+    #((0.05 + offset_ns) * 1ns);
+    driver.flush();
+    which = "fabric";
+    if (core && fabric) which = "core and fabric";
+    else if (core) which = "core";
+    $display("%0.3f ns: %s reset (%s)", $realtime / 1ns, which, what);
+    if (core) core_rst_n = 0;
+    if (fabric) fabric_rst_n = 0;
+    core_start = core_cycle;
+    fabric_start = fabric_cycle;
+    while (core_cycle - core_start < 16 || fabric_cycle - fabric_start < 16) begin
+      @(posedge core_clk or posedge fabric_clk);
+      #(1ps);
+    end
+    #(0.05ns);
+    core_rst_n = 1;
+    fabric_rst_n = 1;
+  endtask
+
+  task automatic power_up();
+    #(0.1ns);
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    fabric_cycles(20);
+    #(0.05ns);
+    fabric_rst_n = 1;
+    core_cycles(12);
+    #(0.05ns);
+    core_rst_n = 1;
+    wait_ready_after_reset(2000);
+    powered_up = 1;
+    $display("%0.3f ns: out of reset, desc_ready after %0d core cycles", $realtime / 1ns, max_recovery_cycles);
+  endtask
+
+  // Steady-state cycles per window over the longest run of one configuration
+  function automatic int window_cycles(int first);
+    int best_start = -1;
+    int best_length = 0;
+    int start;
+    int length;
+    int count;
+    real mean_index;
+    real mean_cycle;
+    real covariance;
+    real variance;
+
+    start = first;
+    while (start < done_cycle.size()) begin
+      length = 1;
+      while (start + length < done_cycle.size() && done_epoch[start + length] == done_epoch[start]) length++;
+      if (length > best_length) begin
+        best_start = start;
+        best_length = length;
+      end
+      start += length;
+    end
+    count = best_length - FILL_WINDOWS;
+    if (count < 5) begin
+      fail($sformatf("too few windows in one configuration to measure the rate (%0d)", best_length));
+      return 0;
+    end
+
+    // Fit a line to the done cycles, because the work after the transforms varies with the picture
+    start = best_start + FILL_WINDOWS;
+    mean_index = 0.0;
+    mean_cycle = 0.0;
+    for (int i = 0; i < count; i++) begin
+      mean_index += real'(i) / count;
+      mean_cycle += real'(done_cycle[start + i]) / count;
+    end
+    covariance = 0.0;
+    variance = 0.0;
+    for (int i = 0; i < count; i++) begin
+      covariance += (real'(i) - mean_index) * (real'(done_cycle[start + i]) - mean_cycle);
+      variance += (real'(i) - mean_index) * (real'(i) - mean_index);
+    end
+    $display("windows %0d to %0d: %0.2f core cycles per window (fit), %0.2f (first to last)", FILL_WINDOWS,
+             best_length - 1, covariance / variance,
+             real'(done_cycle[start + count - 1] - done_cycle[start]) / (count - 1));
+    return int'(covariance / variance);
+  endfunction
+
+  function automatic void report_intervals(int first);
+    longint shortest = 1 << 30;
+    longint longest = 0;
+    longint interval;
+
+    for (int i = first + FILL_WINDOWS + 1; i < done_cycle.size(); i++) begin
+      interval = done_cycle[i] - done_cycle[i - 1];
+      if (interval < shortest) shortest = interval;
+      if (interval > longest) longest = interval;
+    end
+    $display("desc_done intervals after the fill: %0d to %0d core cycles", shortest, longest);
+  endfunction
+
+  // Runs
+  task automatic run_workload();
+    int first;
+    int cycles;
+
+    load_case("workload");
+    memory.read_latency = 16;
+    first = done_cycle.size();
+    run_case_once("the workload");
+    check_memory("workload");
+    report_intervals(first);
+    cycles = window_cycles(first);
+    $display("FIGURE window_cycles %0d", cycles);
+  endtask
+
+  task automatic run_latency();
+    int first;
+    int cycles;
+
+    load_case("workload");
+    memory.read_latency = int'(600.0 / fabric_period_ns);
+    $display("read latency %0d fabric cycles (600 ns)", memory.read_latency);
+    first = done_cycle.size();
+    run_case_once("the workload at 600 ns read latency");
+    check_memory("latency");
+    report_intervals(first);
+    cycles = window_cycles(first);
+    $display("FIGURE latency_window_cycles %0d", cycles);
+    $display("read bursts outstanding at most %0d", checks.max_reads_outstanding);
+    if (cycles > RATE_GOAL) fail($sformatf("%0d core cycles per window at 600 ns read latency, goal %0d", cycles, RATE_GOAL));
+  endtask
+
+  task automatic run_backpressure();
+    load_case("workload");
+    memory.read_latency = 24;
+    memory.set_gaps(30, 30, 30, 40, 30);
+    memory.long_stall_percent = 1;
+    memory.long_stall_cycles = 150;
+    driver.gap_percent = 50;
+    // stall the write data channel for 5,000 core cycles once the third window is writing, so that
+    // later windows finish their transforms while fusion waits
+    fork
+      begin
+        wait_done(2, window_latency_limit() * 4, "the second window");
+        memory.stall_left[memory.W_CHANNEL] = int'(5000.0 * core_period_ns / fabric_period_ns);
+        $display("%0.3f ns: write data stalled for 5000 core cycles", $realtime / 1ns);
+      end
+    join_none
+    run_case_once("the workload under back-pressure");
+    check_memory("backpressure");
+    $display("read bursts outstanding at most %0d, write bursts at most %0d",
+             checks.max_reads_outstanding, checks.max_writes_outstanding);
+  endtask
+
+  task automatic run_errors();
+    load_case("small");
+    memory.read_error[1] = 2'b10;
+    memory.read_error[45] = 2'b11;
+    memory.write_error[2] = 2'b10;
+    memory.write_error[33] = 2'b11;
+    run_case_once("windows with error responses");
+    check_memory("errors");
+    core_cycles(ERROR_DELAY);
+    if (!desc_error) fail("desc_error is 0 after SLVERR and DECERR responses");
+    memory.clear_errors();
+
+    // clear, then an unknown packet of each kind of code
+    driver.push(CLEAR_PACKET);
+    core_cycles(20);
+    if (desc_error) fail("desc_error is 1 after a clear-error packet");
+    driver.push(64'h0123_4567_89ab_cdef);
+    core_cycles(20);
+    if (!desc_error) fail("desc_error is 0 after a type 0 packet");
+    driver.push(CLEAR_PACKET);
+    driver.push(64'hf000_0000_0000_0001);
+    core_cycles(20);
+    if (!desc_error) fail("desc_error is 0 after a type 15 packet");
+    driver.push(CLEAR_PACKET);
+    core_cycles(20);
+    if (desc_error) fail("desc_error is 1 after the second clear-error packet");
+
+    // framing is intact after the unknown packets
+    driver.push(64'h4000_0000_0000_0000);
+    core_cycles(20);
+    if (!desc_error) fail("desc_error is 0 after a type 4 packet");
+    check_one_window(0, "a window after unknown packets");
+    core_cycles(20);
+    if (desc_error) fail("desc_error is 1 after the window that followed a clear-error packet");
+  endtask
+
+  task automatic run_case_test(string name);
+    load_case(name);
+    memory.read_latency = 20;
+    memory.set_gaps(10, 10, 10, 10, 10);
+    driver.gap_percent = 10;
+    run_case_once({"case ", name});
+    check_memory(name);
+  endtask
+
+  // Reset in mid-traffic while the case runs, then send the whole case again
+  task automatic reset_during(bit core, bit fabric, string phase);
+    int reads;
+    int writes;
+
+    reads = r_handshakes;
+    writes = w_handshakes;
+    case (phase)
+      "fetch": wait_reads(reads + 40, 20000, "the fetch");
+      "transform": begin
+        wait_reads(reads + 256, 20000, "the first window's tiles");
+        core_cycles(1500);
+        if (w_handshakes != writes) $display("note: writes began before the transform reset");
+      end
+      default: begin
+        wait_writes(writes + 6, window_latency_limit(), "the first writes");
+        // hold wready low so that a W beat is presented and waiting when the reset comes
+        memory.stall_left[memory.W_CHANNEL] = 60;
+        fabric_cycles(8);
+        if (!axi_wr_wvalid) $display("note: no W beat waiting at the write reset");
+      end
+    endcase
+    apply_reset(core, fabric, 0.137 * (r_handshakes % 7), {"during ", phase});
+    push_case();
+    wait_ready_after_reset(2000 + 4 * memory.read_latency);
+    case_start = done_count;
+    $display("%0.3f ns: desc_ready rose %0d core cycles after the reset ended, %0d windows discarded so far",
+             $realtime / 1ns, core_cycle - release_cycle, windows_discarded);
+  endtask
+
+  task automatic finish_case(string what);
+    wait_done(case_start + window_count, window_count * 6000 + window_latency_limit(), what);
+    core_cycles(200);
+    if (done_count - case_start != window_count)
+      fail($sformatf("%0d desc_done pulses for %0d windows", done_count - case_start, window_count));
+  endtask
+
+  task automatic run_reset(bit core, bit fabric);
+    load_case("small");
+    memory.read_latency = 20;
+    memory.set_gaps(5, 5, 5, 5, 5);
+
+    // a descriptor begun before a fabric reset is discarded
+    if (fabric && !core) begin
+      if (window_config_beat[0] >= 0) for (int i = 0; i < 6; i++) driver.push(descriptors[window_config_beat[0] + i]);
+      driver.push(descriptors[window_first_beat[window_count - 1]]);
+      while (!driver.idle()) @(posedge core_clk);
+      core_cycles(10);
+      apply_reset(0, 1, 0.3, "between the beats of a window descriptor");
+      // The top nibble makes this beat a window start if the block restarted its framing
+      driver.push({4'h1, descriptors[window_first_beat[window_count - 1] + 1][59:0]});
+      wait_ready_after_reset(2000);
+      while (!driver.idle()) @(posedge core_clk);
+      core_cycles(2000);
+      if (!desc_error) fail("desc_error is 0 after a fabric reset");
+      driver.push(CLEAR_PACKET);
+    end
+
+    // a descriptor begun before a core reset is dropped and the framing restarts
+    if (core && !fabric) begin
+      if (window_config_beat[0] >= 0) for (int i = 0; i < 6; i++) driver.push(descriptors[window_config_beat[0] + i]);
+      driver.push(descriptors[window_first_beat[0]]);
+      while (!driver.idle()) @(posedge core_clk);
+      core_cycles(10);
+      apply_reset(1, 0, 0.3, "between the beats of a window descriptor");
+    end
+
+    push_case();
+    if (core && !fabric) wait_ready_after_reset(2000 + 4 * memory.read_latency);
+    reset_during(core, fabric, "fetch");
+    reset_during(core, fabric, "transform");
+    reset_during(core, fabric, "write");
+    finish_case("the case after the resets");
+    check_memory(test_name);
+  endtask
+
+  task automatic run_reset_both();
+    bit kinds [3][2] = '{'{1, 0}, '{0, 1}, '{1, 1}};
+    int window;
+    int reads;
+    int writes;
+    int start;
+    int points = 0;
+
+    load_case("small");
+    memory.read_latency = 12;
+    window = 0;
+
+    // from the idle state after power-up
+    for (int kind = 0; kind < 3; kind++) begin
+      apply_reset(kinds[kind][0], kinds[kind][1], 0.31 * kind, "idle");
+      wait_ready_after_reset(2000);
+      check_one_window(window, "a window after a reset in the idle state");
+      points++;
+    end
+    // overlapping resets in both orders
+    for (int order = 0; order < 2; order++) begin
+      driver.flush();
+      #(0.05ns);
+      if (order == 0) $display("%0.3f ns: overlapping resets, core first", $realtime / 1ns);
+      else $display("%0.3f ns: overlapping resets, fabric first", $realtime / 1ns);
+      if (order == 0) core_rst_n = 0;
+      else fabric_rst_n = 0;
+      core_cycles(3);
+      #(0.05ns);
+      core_rst_n = 0;
+      fabric_rst_n = 0;
+      fabric_cycles(17);
+      #(0.05ns);
+      if (order == 0) fabric_rst_n = 1;
+      else core_rst_n = 1;
+      core_cycles(2);
+      #(0.05ns);
+      core_rst_n = 1;
+      fabric_rst_n = 1;
+      wait_ready_after_reset(2000);
+      check_one_window(window, "a window after overlapping resets");
+      points++;
+    end
+
+    // a read beat crossing into the core domain
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+        reads = r_handshakes;
+        driver.push(CLEAR_PACKET);
+        push_window(window);
+        wait_reads(reads + 17, 20000, "a read beat to cross");
+        core_cycles(offset);
+        apply_reset(kinds[kind][0], kinds[kind][1], 0.173 * offset, $sformatf("read beat crossing, offset %0d", offset));
+        wait_ready_after_reset(2000);
+        check_one_window(window, $sformatf("a window after a reset at read offset %0d", offset));
+        points++;
+      end
+    end
+
+    // a write beat crossing out of the core domain, with the checked window ahead of the one that is hit
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+        poison_tile(window);
+        start = done_count;
+        driver.push(CLEAR_PACKET);
+        push_window(window);
+        push_window(window);
+        wait_done(start + 1, window_latency_limit(), "the window checked before a write reset");
+        if (compare_tile(case_window[window], 1) > 0) fail("the window checked before a write reset differs");
+        writes = w_handshakes;
+        wait_writes(writes + 5, window_latency_limit(), "a write beat to cross");
+        fabric_cycles(offset);
+        apply_reset(kinds[kind][0], kinds[kind][1], 0.211 * offset, $sformatf("write beat crossing, offset %0d", offset));
+        wait_ready_after_reset(2000);
+        points++;
+      end
+    end
+    check_one_window(window, "a window after the last write reset");
+    $display("%0d resets, each followed by one window checked", points);
+  endtask
+
+  task automatic run_seeds();
+    string names [4] = '{"small", "motion", "config", "split4k"};
+    string name;
+    int kind;
+    int other;
+
+    // shuffle the cases
+    for (int i = 3; i > 0; i--) begin
+      other = int'(driver.next_random() % (i + 1));
+      name = names[i];
+      names[i] = names[other];
+      names[other] = name;
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      name = names[round];
+      load_case(name);
+      memory.read_latency = 4 + int'(driver.next_random() % 400);
+      memory.set_gaps(int'(driver.next_random() % 40), int'(driver.next_random() % 40),
+                      int'(driver.next_random() % 40), int'(driver.next_random() % 40),
+                      int'(driver.next_random() % 40));
+      memory.long_stall_percent = int'(driver.next_random() % 2);
+      memory.error_percent = int'(driver.next_random() % 3);
+      driver.gap_percent = int'(driver.next_random() % 60);
+      $display("round %0d: case %s, read latency %0d, error rate %0d%%, descriptor gaps %0d%%", round, name,
+               memory.read_latency, memory.error_percent, driver.gap_percent);
+      case_start = done_count;
+      driver.push(CLEAR_PACKET);
+      push_case();
+      if (driver.next_random() % 2 == 1) begin
+        kind = int'(driver.next_random() % 3);
+        reset_during(kind != 1, kind != 0, (driver.next_random() % 2) == 1 ? "fetch" : "write");
+      end
+      finish_case({"case ", name});
+      check_memory(name);
+      memory.clear_errors();
+    end
+  endtask
+
+  // Summary and verdict
+  task automatic finish_run();
+    int total;
+
+    if (finishing) return;
+    finishing = 1;
+    core_cycles(50);
+    if (compare_memory(0) > 0) fail("a word outside the output tiles changed");
+    total = errors + checks.errors;
+    $display("%0d windows done, %0d discarded by resets, %0d core cycles, %0.1f us", done_count,
+             windows_discarded, core_cycle, $realtime / 1us);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", total);
+      $fatal(1, "%0d errors", total);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    forever begin
+      #(1us);
+      if ($realtime / 1ns > watchdog_ns) begin
+        fail($sformatf("watchdog: the run passed %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+      if (errors + checks.errors >= 200) begin
+        fail("too many errors, run stopped");
+        finish_run();
+      end
+    end
+  end
+
+  // Test selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    memory.seed(seed);
+    driver.seed(seed);
+    $display("test %s, seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns", test_name, seed, core_period_ns,
+             fabric_period_ns);
+    case (test_name)
+      "workload", "latency", "backpressure": watchdog_ns = 150000.0;
+      "reset_both": watchdog_ns = 600000.0;
+      default: watchdog_ns = 200000.0;
+    endcase
+
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "backpressure": run_backpressure();
+      "errors": run_errors();
+      "config", "split4k", "motion", "small": run_case_test(test_name);
+      "reset_core": run_reset(1, 0);
+      "reset_fabric": run_reset(0, 1);
+      "reset_both": run_reset_both();
+      "seeds": run_seeds();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
