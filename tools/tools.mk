@@ -7,5 +7,7 @@ LAYPNR ?= $(shell command -v laypnr)
 SYNTH_COMMAND = TMPDIR=/tmp PLATFORM_DIR=$(abspath $(PLATFORM)) SYNTH_DIR=$(abspath $(SYNTH)) DESIGN_TOP=$(TOP) \
 	$(GATESYN) tools/synth.tcl
 
-# Place and route program for the flow, on pinned threads
-LAYOUT_TOOL = OPENROAD_EXE=$(LAYPNR) NUM_CORES=8
+# Place and route program for the flow, on pinned threads. Its tree builder and timing repair spend clock skew
+# on setup unless a limit is given, and the registers at the ports must stay near the mean arrival. On a routed
+# layout its hold repair pads only the ends that miss, so that few nets are routed again.
+LAYOUT_TOOL = OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 CTS_ARGS='-max_skew 40' ECO_REPAIR_ARGS='-hold_missed_only'
