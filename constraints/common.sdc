@@ -13,6 +13,9 @@ create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
 set_clock_uncertainty -setup 35 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 
+# Edges at every clock pin within the kit's 60 ps for a clock tree, at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # Crossings between the two clocks go through synchronizers, Gray pointers and held payloads only.
 # Bound each crossing to one core period, latency aside, and drop its hold check, which has no meaning between
 # asynchronous clocks.
@@ -28,6 +31,11 @@ if {$mode eq "func"} {
 } else {
   # Scan shift holds test_mode and scan_en at 1, so the reset inputs act directly and every chain shifts.
   set_case_analysis 1 [get_ports {test_mode scan_en}]
+
+  # Both resets are held inactive while the chains shift. Acting directly in test mode, a reset would otherwise
+  # reach the other clock's domain and the handshake outputs within a bound that a fifth of the shift period
+  # at the port already exceeds.
+  set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 }
 
 # Drive and load at every port
@@ -94,13 +102,21 @@ set_input_delay {*}$fabric_outside -max $fabric_test -add_delay $test_inputs
 set_input_delay {*}$fabric_outside -min 0 -add_delay $test_inputs
 
 # Resets
-set_input_delay {*}$core_outside -max $core_test [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside -max $fabric_test [get_ports fabric_rst_n]
-set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
 if {$mode eq "func"} {
   # In functional use both resets are asserted asynchronously and released through their synchronizers.
   # Bound them as the crossings are and drop the hold check, which the synchronizers make safe.
   set_max_delay 962 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
   set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+  # The reset delays count from the clock source, not from the mean arrival. The bound above ignores latency
+  # at its far end, and latency at the port alone would leave a reset too little time for the handshake outputs.
+  set_input_delay -clock core_clk -max $core_test [get_ports core_rst_n]
+  set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+  set_input_delay -clock fabric_clk -max $fabric_test [get_ports fabric_rst_n]
+  set_input_delay -clock fabric_clk -min 0 [get_ports fabric_rst_n]
+} else {
+  set_input_delay {*}$core_outside -max $core_test [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$fabric_outside -max $fabric_test [get_ports fabric_rst_n]
+  set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
 }

@@ -36,6 +36,7 @@ export MACRO_HALO = 2
 export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 export MACRO_CHANNEL = 20
+export MACRO_PIN_BAND = 4
 export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 
 # Power grid and the SoC's M7 bands
@@ -63,3 +64,30 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/placement.tcl
+
+# Placement repair and legalization
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place.tcl
+
+# Timing corners from here on, each with the macros' typical view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock trees, with the memories hung on the register trees and the constraints read again after them
+export LAYOUT_SDC = $(SDC_FILE)
+export CLOCK_WIRE_LAYER = M5
+export MACRO_CLOCK_LEVELS = 1
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+
+# Detailed route, fill and the final report
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route.tcl
+export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/fill.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_layout.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

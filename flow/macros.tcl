@@ -106,4 +106,23 @@ foreach inst $placed {
     [expr {min([$box xMax] + $halo_dbu, [$core xMax])}] [expr {min([$box yMax] + $halo_dbu, [$core yMax])}]
 }
 
+# Keep global placement out of a band in front of each pin edge, where the hold buffers of the macro's inputs
+# gather, so that the wires to its pins keep room. The band is soft, because the rows' end caps and taps stand
+# in it. The pins lie on the west edge in R0 and on the east edge in MY.
+set band_dbu [expr {round($::env(MACRO_PIN_BAND) * $dbu)}]
+foreach inst $placed {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set x0 [expr {max([$box xMin] - $halo_dbu - $band_dbu, [$core xMin])}]
+    set x1 [expr {[$box xMin] - $halo_dbu}]
+  } else {
+    set x0 [expr {[$box xMax] + $halo_dbu}]
+    set x1 [expr {min([$box xMax] + $halo_dbu + $band_dbu, [$core xMax])}]
+  }
+  if {$x1 <= $x0} continue
+  set blockage [odb::dbBlockage_create $block $x0 [expr {max([$box yMin] - $halo_dbu, [$core yMin])}] \
+    $x1 [expr {min([$box yMax] + $halo_dbu, [$core yMax])}]]
+  $blockage setSoft
+}
+
 write_def $::env(RESULTS_DIR)/2_2_floorplan_macro.def

@@ -254,6 +254,7 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--netlist", help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--routed", action="store_true", help="also hold the routed wires to the M7 bands")
     args = parser.parse_args()
     if args.damage:
         damage(args.def_file, args.damage)
@@ -395,9 +396,60 @@ def main():
     check(m7_wires and not inside_bands, f"{len(m7_wires)} M7 straps, none inside a band"
           f"{'' if not inside_bands else ', ' + str(len(inside_bands)) + ' inside'}")
 
+    # Routed wires, on a routed layout
+    if args.routed:
+        check_wires(args.def_file, bands)
+
     # Scan chains
     check_chains(design, masters, settings)
     return finish()
+
+
+def routed_segments(text):
+    """(net, layer, box) of every wire segment, via and patch in the NETS section."""
+    for words in statements(sections(text).get("NETS", "")):
+        net = unescape(words[0])
+        layer = None
+        last = None
+        index = 1
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER") and index + 1 < len(words):
+                layer, last = words[index + 1], None
+                index += 2
+                continue
+            if word == "+":
+                layer = None
+            elif layer and word == "RECT" and last is not None:
+                x0, y0, x1, y1 = (int(value) for value in words[index + 2:index + 6])
+                yield net, layer, (last[0] + x0, last[1] + y0, last[0] + x1, last[1] + y1)
+                index += 7
+                continue
+            elif layer and word == "(":
+                values = [last[offset] if value == "*" else int(value) for offset, value in enumerate(words[index + 1:index + 3])]
+                point = tuple(values)
+                start = point if last is None else last
+                yield net, layer, (min(start[0], point[0]), min(start[1], point[1]), max(start[0], point[0]), max(start[1], point[1]))
+                last = point
+                while words[index] != ")":
+                    index += 1
+            elif layer and last is not None and (via := re.match(r"VIA(\d)(\d)", word)):
+                for metal in via.groups():
+                    yield net, f"M{metal}", (last[0], last[1], last[0], last[1])
+            index += 1
+
+
+def check_wires(path, bands):
+    text = Path(path).read_text()
+    in_bands = set()
+    on_m1 = set()
+    for net, layer, box in routed_segments(text):
+        if layer == "M7" and any(overlaps((box[0], box[1], box[2] + 1, box[3] + 1), band) for band in bands):
+            in_bands.add(net)
+        if layer == "M1" and box[:2] != box[2:]:
+            on_m1.add(net)
+    check(not in_bands, f"no signal wire on M7 inside a band{'' if not in_bands else ', ' + str(len(in_bands)) + ' nets such as ' + ' '.join(sorted(in_bands)[:3])}")
+    print(f"info: {len(on_m1)} nets with a wire along M1")
 
 
 def check_chains(design, masters, settings):

@@ -1,5 +1,5 @@
 # Tuxford-SRU sign-off configuration
-include = "signoff/tuxford_sru.limits.toml"
+include = ["signoff/tuxford_sru.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -7,6 +7,22 @@ patience = 3
 synth = "build/synth/tuxford_sru.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
+
+# corners, with the seven-layer RC rules
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/platform/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/platform/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/platform/asap7/rcx_patterns.rules"
 
 # modes
 [[mode]]
@@ -19,7 +35,7 @@ sdc = ["constraints/shift.sdc"]
 
 # seven-layer platform built by the technology set-up
 [platform]
-lef = ["build/platform/lef/tech_7lm.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 # memories
 [[macro]]

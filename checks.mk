@@ -1,0 +1,65 @@
+# Checks: the landing set and the sign-off set
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := $(BUILD)/signoff
+PLACED_DEF := $(RESULTS)/3_3_place_gp.def
+
+.PHONY: check check-function check-model check-units check-early signoff
+
+# Landing checks, as CI runs them
+check: check-model check-units check-function place check-floorplan check-floorplan-test equiv equiv-test check-early
+	@echo "check: every landing check passed"
+
+# Bench, design description and lock
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
+
+# Reference model self-checks
+check-model:
+	python3 model/check_model.py
+
+# Unit benches of the RTL authors
+check-units:
+	FFT_SCRATCH=$(abspath $(BUILD))/unit/fft bash tb/unit/run_fft.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/peaks bash tb/unit/run_peaks.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/fusion bash tb/unit/run_fusion.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/control bash tb/unit/run_control.sh
+
+# Constraints and taps on the placed layout
+check-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out $(SIGNOFF_OUT)/early
+
+# Sign-off: the layout to GDS with its ECO, the sign-off command, then the project's own checks
+OWN := $(BUILD)/checks
+.PHONY: signoff own-checks own-checks-test power-sources-current
+signoff: eco power-sources-current
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks own-checks-test && exit $${status:-0}
+
+# The committed feed points must be the final layout's
+power-sources-current: eco
+	cmp signoff/power_sources.toml $(LAYOUT)/power_sources.toml || \
+		{ echo "power-sources-current: signoff/power_sources.toml differs from the final layout's feed points"; exit 1; }
+
+# Checks that the sign-off command does not make
+own-checks:
+	python3 scripts/check_layers.py $(LAYOUT)/final.gds
+	python3 scripts/check_targets.py $(LAYOUT)/final.def --floorplan $(RESULTS)/2_1_floorplan.def --netlist $(SYNTH)/$(TOP).v
+	python3 scripts/scan_shift_sim.py $(LAYOUT)/final.v --work $(OWN)/scan_shift
+	python3 scripts/four_state_check.py --netlist $(SYNTH)/$(TOP).v --work $(OWN)/four_state
+	$(MAKE) --no-print-directory clock-slew
+
+# Each own check must fail on a damaged input
+own-checks-test:
+	mkdir -p $(OWN)
+	python3 scripts/check_layers.py $(LAYOUT)/final.gds --damage $(OWN)/bad.gds
+	! python3 scripts/check_layers.py $(OWN)/bad.gds
+	python3 scripts/check_targets.py $(LAYOUT)/final.def --floorplan $(RESULTS)/2_1_floorplan.def --netlist $(SYNTH)/$(TOP).v \
+		--damage $(OWN)/targets_bad
+	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v
+	python3 scripts/scan_shift_sim.py $(LAYOUT)/final.v --work $(OWN)/scan_shift_bad --damage $(OWN)/scan_bad.v
+	! python3 scripts/scan_shift_sim.py $(OWN)/scan_bad.v --work $(OWN)/scan_shift_bad
+	python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad
+	! python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --rtl $(OWN)/rtl_bad
+	$(MAKE) --no-print-directory clock-slew-test
+	@echo "own-checks-test: every own check failed on its damaged input"

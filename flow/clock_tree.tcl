@@ -1,0 +1,117 @@
+# Clock tree completion and repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(PROJECT_DIR)/flow/stage_report.tcl
+
+# Follow a net up the tree to its clock port, counting inversions. A clock gate or any other cell ends
+# the trace, so that no memory is hung behind a gate.
+proc tree_port {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [list [[lindex $bterms 0] getName] $inversions]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName] -> kind]} {
+      return ""
+    }
+    if {[string match *INV $kind]} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Collect the leaf buffers of each tree, those that drive register clock pins in step with the port
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set registers 0
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {!$registers} continue
+  set root [tree_port $output]
+  if {$root eq "" || [lindex $root 1] % 2} continue
+  set box [$inst getBBox]
+  dict lappend leaves [lindex $root 0] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $output]
+}
+
+# Hang each memory clock pin on the net that feeds the nearest leaf buffer of its own clock's tree, through a
+# buffer of its own at the pin. The memory is then clocked with the registers around it, and its 25 fF pin
+# stays off the tree.
+proc above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set upper [[$driver findITerm A] getNet]
+    if {[llength [$upper getBTerms]]} break
+    set net $upper
+  }
+  return $net
+}
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin clock
+  set iterm [[$block findInst $name] findITerm $pin]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf [dict get $leaves $clock] {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  lassign $best distance leaf_net
+  set net [above $leaf_net $::env(MACRO_CLOCK_LEVELS)]
+  $iterm connect $net
+  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [get_pins $name/$pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name macro_clock_buffer -net_name macro_clock
+  puts [format "clock: %s/%s on %s, %.1f um from the nearest leaf" $name $pin [$net getName] [expr {double($distance) / $dbu}]]
+}
+
+# Order the scan chains again by clock leaf, within the same bands
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Read the constraints again now that the tree stands, so that port budgets count from its mean arrival
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at the fast one, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Clock reports
+set reports $::env(REPORTS_DIR)
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner -digits 1 > $reports/4_1_clock_latency_$corner.rpt
+  report_clock_skew -scenes $corner -digits 1 > $reports/4_1_clock_skew_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_1_limits.rpt
+
+stage_report 4_1_cts

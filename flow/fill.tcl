@@ -1,0 +1,3 @@
+# Filled rows
+
+write_def $::env(RESULTS_DIR)/5_3_fillcell.def
