@@ -77,6 +77,7 @@
       "+test=config",
       "+test=split4k",
       "+test=motion",
+      "+test=limits",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",

@@ -258,6 +258,59 @@ Tile slot access
 
 Each tile RAM has one port. Within a slot only one unit is active at a time (fetch, then the window function, then candidate test, then fusion), and the top selects the port by the slot's state. A read request in cycle c returns its word at the end of cycle c + 2.
 
+Floorplan
+---------
+
+The die is a rectangle with its width 1.4 times its height, sized by the floorplan script for 52% starting utilization of the synthesized netlist: 203.3 x 145.3 um for the first netlist of 47,054 cells (7,093 um2 of cells and 7,488 um2 of macros over a core of 28,046 um2). Macros keep orientation R0 or MY, with their pin edge toward the logic that uses them.
+
+::
+
+    north +------+------------+----------------------+------------+------+
+          |      | TR0 (FFT0, |  TR2 (FFT2), cross-  | TR1 (FFT1, |      |
+          |      | previous)  |  power, peaks        | current)   |      |
+    west  | desc +------------+----------------------+------------+      | east
+          | seq  | tile RAM 0,1 (facing) | candidate |tile RAM 2,3|      | (resets,
+          |      | window, fetch         | test,     |  (facing)  |      |  scan)
+          |      | AXI read       rd FIFO|fusion     |wr FIFO  AXI write |
+    south +------+-----------------------+-----------+-------------------+
+
+The three transpose RAMs stand against the north edge with their pin edges facing their pipelines, the two forward pipelines either side of the cross-power unit and the inverse pipeline, so that the cross links are short. The tile RAMs lie in facing pairs in the middle band, and the two-clock RAMs at the south edge near its middle, between the read and write masters and beside the AXI pins. Soft keep-out bands in front of each macro's pin edge leave room for the hold buffers that the 50 ps hold requirement of the SRAM inputs needs.
+
+Signals route on M2 to M7, and M1 is used only inside cells. The SoC reserves M7 bands 4.8 um wide on a 14.4 um pitch from the die's west edge; a routing blockage covers each band, and the block draws nothing in them.
+
+Power grid
+----------
+
+The SoC feeds the block only at its boundary: the M7 straps at the north and south edges and the M6 straps at the east and west edges. The grid is sized so that the M7 straps alone hold the static drop of each rail within 3% (21 mV at the typical 0.70 V), and the M6 feed from the sides is margin.
+
+The block draws about 55 mW (33 mW in the nine macros), or I = 79 mA per rail, spread over the die. A strap fed at both ends, with its current drawn evenly along its length, drops I R / 8 at its middle. With all straps of one rail in parallel across a die of height H, the drop is I ρ H / (8 w), where w is the total strap width of the rail and ρ is the sheet resistance of M7 (0.40 ohm per square). With H = 145.5 um this needs w = 27.3 um, or 13.4% of the die width for each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Width (um)
+     - Pitch (um)
+   * - M7, vertical
+     - four VDD and four VSS in each 9.6 um gap between the reserved bands, on the track grid
+     - 0.544
+     - 14.4 for each strap, 1.152 between neighbours
+   * - M6, horizontal
+     - one VDD and one VSS pair, fed at the east and west edges
+     - 0.288
+     - 5.376
+   * - M5, vertical
+     - one VDD and one VSS pair
+     - 0.12
+     - 5.376
+   * - M1, M2
+     - followpins on every row
+     - 0.018
+     - 0.54
+
+The 14 gaps of the 203.6 um die hold 56 straps per rail, 30.5 um or 15.0% of the width, which gives 18.8 mV (2.7%) on M7 alone. The straps cover 4.35 um of each 9.6 um gap, so signals keep about half of the M7 outside the bands. The M5 and M6 pitch is a whole number of tracks on both layers, and the M6 to M7 vias are cut at a pitch of 0.34 by 0.08 um to meet the V6 spacing rule. The macros connect from their M4 rails to the M5 straps above them. The first IR analysis at the workload's power checks these figures.
+
 Memories
 --------
 

@@ -229,12 +229,43 @@ def small_case():
     return case
 
 
+def limits_case():
+    case = Case("limits")
+    in_pitch, out_pitch = 0x400, 0x200
+    settings = dict(in_pitch=in_pitch, out_pitch=out_pitch, peak_threshold=64, sad_threshold=1600,
+                    blend_static=8, blend_motion=8, coefficients=raised_cosine())
+
+    # Every fourth previous row starts at byte 0xFF0 of a page, so split and whole bursts alternate
+    prev_addr, cur_addr = 0x03F0, 0x0010
+    previous, current = shifted_pair(601, -2.25, 1.0)
+    case.store(prev_addr, in_pitch, previous)
+    case.store(cur_addr, in_pitch, current)
+    case.notes.append("one frame pair moving by (-2.25, +1.00) pixels, previous rows 3, 7, ..., 31 split at 4 KB")
+
+    # Put each threshold exactly at the value that the model finds, and one below
+    tiles = [[int(pixel) for pixel in row] for row in previous], [[int(pixel) for pixel in row] for row in current]
+    result = model.process_window(*tiles, model.Config(**settings))
+    top = result["peaks"][0].value
+    block = result["blocks"][0]
+    sad = block.sads[block.choice]
+    thresholds = [dict(peak_threshold=top - 1), dict(peak_threshold=top),
+                  dict(sad_threshold=sad), dict(sad_threshold=sad - 1)]
+
+    for out_addr, change in zip([0x81F0, 0x8030, 0x8070, 0x80B0], thresholds):
+        case.configure(**dict(settings, **change))
+        case.window(prev_addr, cur_addr, out_addr)
+        name, value = next(iter(change.items()))
+        case.notes.append(f"output at 0x{out_addr:x}: {name} {value}")
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "motion": motion_case,
     "config": config_case,
     "split4k": split4k_case,
     "small": small_case,
+    "limits": limits_case,
 }
 
 

@@ -1009,11 +1009,12 @@ module tuxford_sru_tb;
     memory.long_stall_percent = 1;
     memory.long_stall_cycles = 150;
     driver.gap_percent = 50;
-    // stall the write data channel for 5,000 core cycles once the third window is writing, so that
-    // later windows finish their transforms while fusion waits
+    // Stall the write data channel for 5,000 core cycles 72 beats into the third tile, so that later
+    // windows finish their transforms while fusion waits. The write FIFO then fills with its read
+    // pointer between 64 and 95, where bit 5 of its Gray code is set.
     fork
       begin
-        wait_done(2, window_latency_limit() * 4, "the second window");
+        wait_writes(2 * 128 + 72, window_latency_limit() * 4, "72 beats of the third tile");
         memory.stall_left[memory.W_CHANNEL] = int'(5000.0 * core_period_ns / fabric_period_ns);
         $display("%0.3f ns: write data stalled for 5000 core cycles", $realtime / 1ns);
       end
@@ -1067,6 +1068,32 @@ module tuxford_sru_tb;
     driver.gap_percent = 10;
     run_case_once({"case ", name});
     check_memory(name);
+  endtask
+
+  // Thresholds at their limits, with split reads and a full write FIFO
+  task automatic run_limits();
+    int writes;
+
+    load_case("limits");
+    memory.read_latency = 60;
+    memory.set_gaps(10, 10, 10, 10, 10);
+    driver.gap_percent = 10;
+    writes = w_handshakes;
+    // stall the write data long enough for the write FIFO to fill
+    fork
+      begin
+        wait_writes(writes + 40, window_latency_limit(), "the first 40 write beats");
+        memory.stall_left[memory.W_CHANNEL] = 400;
+        $display("%0.3f ns: write data stalled for 400 fabric cycles", $realtime / 1ns);
+      end
+    join_none
+    run_case_once("the threshold limits");
+    check_memory("limits");
+
+    // the drain after a core reset ends only when every read burst has been counted
+    apply_reset(1, 0, 0.2, "after the case");
+    wait_ready_after_reset(2000 + 4 * memory.read_latency);
+    check_one_window(0, "a window after the reset that follows the limits");
   endtask
 
   // Reset in mid-traffic while the case runs, then send the whole case again
@@ -1321,6 +1348,7 @@ module tuxford_sru_tb;
       "backpressure": run_backpressure();
       "errors": run_errors();
       "config", "split4k", "motion", "small": run_case_test(test_name);
+      "limits": run_limits();
       "reset_core": run_reset(1, 0);
       "reset_fabric": run_reset(0, 1);
       "reset_both": run_reset_both();
