@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one layout run that decided something; its record is the file of the same number. Slack is in ps, setup at the slow corner and hold at the fast one, as the flow reports it, unless the record gives the sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS setup core_clk
+     - TNS setup
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - 01 first placement
+     - global placement
+     - 0 (+11 worst)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 7,093 (synthesis)
+     - 47,054 (synthesis)
+   * - 02 first route
+     - routed, ECO
+     - +39
+     - 0
+     - +10
+     - 0
+     - 0
+     - 8,519
+     - 53,107
