@@ -11,7 +11,7 @@ check: check-model check-units check-function place check-floorplan check-floorp
 	@echo "check: every landing check passed"
 
 # Bench, design description and lock
-check-function:
+check-function: platform
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
 # Reference model self-checks

@@ -86,3 +86,33 @@ Second review
      - medium
      - A fabric reset keeps framing and configuration, and discards every descriptor begun before it; ``desc_error`` is set.
      - ``test=reset_fabric``
+
+Later findings
+--------------
+
+Faults found while the design was built, each worked through as a case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Shift sign. The specification negated samples whose index t has an odd number of 1 bits, which is not (-1)^(kx+ky); a 4-pixel move then gave its largest correlation at the wrong place and vectors of (4, -28).
+     - high
+     - Negate where t[9] XOR t[4] is 1, the lowest bits of kx and ky (specification, Cross-power).
+     - the model's motion and sub-pel checks; ``test=motion``
+   * - Ready from data. With 430 ps of input and of output budget on the descriptor port, a path from ``desc_data`` to ``desc_ready`` has about 72 ps and missed by 74 ps.
+     - medium
+     - ``desc_ready`` is decided a cycle ahead from registers; a first beat may wait one extra cycle while windows are in flight (interface, Descriptor port).
+     - the bench's ready rule on every run; sign-off slack on the port
+   * - Resets in scan shift. With the reset inputs live in shift mode, a reset reached the other clock's domain 1.4 ns late and removal at the reset synchronizers missed by 44 ps.
+     - medium
+     - Both resets are held inactive while the chains shift, by case analysis in the shift constraints.
+     - sign-off slack in mode shift
+   * - Power above the plan. The workload draws 87.8 mW, not 55, and the boundary-fed grid dropped 3.29% on VDD, peaking at the two-clock RAMs near the south edge.
+     - medium
+     - The grid over the two-clock RAMs is strengthened (specification, Power grid).
+     - sign-off IR analysis at the workload's power (runs 03 and 04)
