@@ -174,7 +174,7 @@ Peak search
 
 The correlation c(x, y) is the I part of the inverse pipeline's column output. A sample is a peak when 1 <= x <= 30, 1 <= y <= 30, it is greater than each of its four neighbours c(x-1, y), c(x+1, y), c(x, y-1), c(x, y+1), and greater than ``peak_threshold``. The tracker keeps the four largest peaks in rank order. A new peak is inserted above the first held peak that it exceeds; a peak equal to a held one goes below it, so among equal values the earlier in stream order ranks higher. A peak that ranks below four held peaks is dropped.
 
-Each held peak keeps its four neighbours. After the last sample, with l = c(x-1), r = c(x+1), A = r - l and B = 2c - l - r (B > |A| for a strict maximum), the quarter-pel offset is chosen by comparisons::
+Each held peak keeps its four neighbours. After the last sample, with l = c(x-1), r = c(x+1), A = r - l and B = 2c - l - r (B > abs(A) for a strict maximum), the quarter-pel offset is chosen by comparisons::
 
     q = +2 if 4A >= 3B;   +1 if 4A >= B;   -2 if -4A >= 3B;   -1 if -4A >= B;   else 0
 
@@ -301,15 +301,41 @@ The block draws about 55 mW (33 mW in the nine macros), or I = 79 mA per rail, s
      - 0.288
      - 5.376
    * - M5, vertical
-     - one VDD and one VSS pair
+     - one VDD and one VSS pair, left out over the register files
      - 0.12
      - 5.376
+   * - M5, vertical, over each register file
+     - four VDD and four VSS, 2 um clear of the macro's edges
+     - 0.12
+     - 1.344 for each strap, 0.192 between neighbours
    * - M1, M2
      - followpins on every row
      - 0.018
      - 0.54
 
-The 14 gaps of the 203.6 um die hold 56 straps per rail, 30.5 um or 15.0% of the width, which gives 18.8 mV (2.7%) on M7 alone. The straps cover 4.35 um of each 9.6 um gap, so signals keep about half of the M7 outside the bands. The M5 and M6 pitch is a whole number of tracks on both layers, and the M6 to M7 vias are cut at a pitch of 0.34 by 0.08 um to meet the V6 spacing rule. The macros connect from their M4 rails to the M5 straps above them. The first IR analysis at the workload's power checks these figures.
+The 14 gaps of the 203.6 um die hold 56 straps per rail, 30.5 um or 15.0% of the width, which gives 18.8 mV (2.7%) on M7 alone. The straps cover 4.35 um of each 9.6 um gap, so signals keep about half of the M7 outside the bands. The M5 and M6 pitch is a whole number of tracks on both layers, and the M6 to M7 vias are cut at a pitch of 0.34 by 0.08 um to meet the V6 spacing rule. The macros connect from their M4 rails to the M5 straps above them.
+
+The two register files (``fakeregfile_64x64``, 8.36 x 28 um) at the south edge each draw 6.6 mW at sign-off, or 9.4 mA per rail, about nine times the mean current density of the die. The core pitch puts a single M5 pair over each of them, so all of that current reached the grid through one 0.12 um strap and its six V5 vias to M6, and the drop at the register files exceeded 3% on both rails. A macro grid therefore gives each register file four M5 pairs of its own, joined to every M4 rail below and to the M6 straps that cross them. They are kept 2 um from both edges of the macro, so the pin edge stays open in either orientation. The core M5 straps are cut only over the register file and a 0.2 um halo around it, because the core strap beside each register file also feeds the tile RAM next to it.
+
+The sign-off power analysis adds the locked allowance of each macro to its Liberty power, and gives 88.1 mW, 63.8 mW of it in the macros. The macros stand near the north and south edges, where the M7 straps are fed, so the middle of the die stays at 14 to 17 mV on both rails, below the estimate above. Run ``build/signoff/ir-2`` of 2026-12-24 measured the following static drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Worst point (um)
+     - At the register files
+   * - VDD
+     - 17.1 mV (2.44%)
+     - ``clkbuf_2_0_0_core_clk`` (70.5, 67.8)
+     - 15.8 and 16.4 mV
+   * - VSS
+     - 18.4 mV (2.64%)
+     - ``macro_clock_buffer2413`` (89.7, 28.1)
+     - 14.8 and 16.1 mV
+
+Both worst points are large clock buffers. ``macro_clock_buffer2413`` stands in a row that starts just east of the read FIFO's register file, about 4 um from the first VSS strap that reaches its rails, and is the first place to look if the drop rises.
 
 Memories
 --------
