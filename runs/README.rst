@@ -33,3 +33,21 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,519
      - 53,107
+   * - 03 first sign-off
+     - sign-off (failed ir)
+     - +50 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - 0
+     - 0
+     - 8,519
+     - 53,107
+   * - 04 grid over the two-clock RAMs
+     - sign-off PASS
+     - +50.5 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - 1 (global route)
+     - 0
+     - 8,550
+     - 53,179

@@ -4,29 +4,31 @@ Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV pictu
 
 ![Routed layout, 203.3 x 145.3 um](doc/images/layout.png)
 
-The picture is the routed layout of run 02 (``make finish`` draws it).
+The picture is the routed layout of run 04 (``make eco`` draws it).
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run 03 on the routed layout of run 02 (commit given in runs/), unless the row names another run.
+Figures come from the whole sign-off run of run 04 (``runs/04_signoff_pass.rst``, layout of commit a2641ad), which ended in **SIGNOFF PASS**, and from the project's own checks on the same layout.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +53 ps (func) | sign-off slack |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +6.7 ps | sign-off slack |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +50.5 ps | sign-off slack |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.4 ps | sign-off slack |
 | Fabric clock, 35 ps setup uncertainty | 1.25 ns | met | sign-off slack |
-| Scan shift mode at 100 MHz | met | met | sign-off slack |
-| Port budgets | 430 ps descriptor, 500 ps AXI | held by the constraints | sign-off sdc |
+| Scan shift mode at 100 MHz | met | +732 ps setup | sign-off slack |
+| Port budgets | 430 ps descriptor, 500 ps AXI | held; port skew 11 ps | sign-off sdc, clocks |
 | Window rate | at most 2,112 cycles | 2,111 cycles | bench workload run |
-| SLVT share | at most 28% | 1.4% | own targets check |
-| Outline | width 1.4 x height | 203.31 x 145.26 um (1.400) | own targets check |
+| SLVT share | at most 28% | 0.85% of logic cells | own targets check |
+| Outline | width 1.4 x height | 203.42 x 145.26 um (1.4004) | own targets check |
 | Starting utilization | 52% | 52.0% | own targets check |
-| Static IR drop per rail | at most 3% | see runs/03 | sign-off ir |
+| Static IR drop per rail | at most 3% | 2.44% VDD, 2.64% VSS | sign-off ir |
 | M8, M9 and reserved M7 bands | no shape | none | own layer check |
-| Cells | about 48,000 | 46,923 synthesized, 53,107 placed | synthesis, layout |
-| DRC, LVS | clean | see runs/03 | sign-off drc, lvs |
+| Clock-tree slew, every corner and mode | at most 60 ps | no pin over | own clock slew check |
+| Cells | about 48,000 | 46,923 synthesized, 53,179 placed | synthesis, layout |
+| DRC, LVS | clean | clean | sign-off drc, lvs |
+| Power at the workload | | 88.1 mW (63.8 mW in macros) | sign-off power |
 
-The design is **not signed off** yet: the open items stand in `signoff/pending` with their figures, and runs/03 gives the sign-off report.
+The SRAM models have typical timing and power only, so figures that touch a macro are estimates. Global routing leaves one M6 edge of overflow over the read FIFO; detailed routing is clean.
 
 ## Layout of the repository
 
@@ -64,4 +66,6 @@ It runs the model's self-checks, the unit benches, the sign-off checks of the lo
 
 ## Status
 
-All units of the specification are built at full size with `PIPELINES` = 3 (46,923 cells at synthesis). The bench passes all twelve runs, coverage is 100% of lines and 98.3% of branches, and the mutant check catches 30 of 30 mutants overall and 17 of 20 in control logic (three listed in `tb/README.rst`). The routed layout meets setup and hold in both modes at every corner with no DRC marker from the router.
+All units of the specification are built at full size with `PIPELINES` = 3 (46,923 cells at synthesis). The bench passes all twelve runs, coverage is 100% of lines and 98.3% of branches, and the mutant check catches 30 of 30 mutants overall and 17 of 20 in control logic (the three left are listed in `tb/README.rst`). The whole sign-off of run 04 passes in both modes at every corner, and so do the project's own checks (`make signoff` runs both).
+
+**RTL freeze.** The RTL is frozen from commit a2641ad. The frozen netlist gives a die of 203.42 x 145.26 um (width 1.4004 times the height) at 52% starting utilization. A later RTL change needs a reason from a report, a review or a failing test.
