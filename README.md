@@ -42,7 +42,7 @@ The SRAM models have typical timing and power only, so figures that touch a macr
 | `tech/` | the set-up script for the seven-layer platform |
 | `flow/` | floorplan, power grid, scan, clock, routing and ECO scripts |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration, locked limits, grid feed points |
 | `runs/` | run table and run records |
 | `tools/` | tool settings; `tools/README.rst` names the synthesis, layout, simulation and equivalence tools and which runs each step |
 
