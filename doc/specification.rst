@@ -361,3 +361,14 @@ Memories
      - read-data FIFO (fabric to core) and write-data FIFO (core to fabric)
 
 Macro area is 7,488 um2. The macro models give 218 ps from clock to output and 50 ps of setup and hold, at the typical corner only, so every figure that rests on them is an estimate. The kit ships no correct model of the two-clock macro, so the project has its own, with the LEF's pins.
+
+Known limitations
+-----------------
+
+These were found while the design was built and tested, and are not corrected.
+
+- Every halving rounds half up, which adds about +0.25 of a unit per stage. Small high-frequency values that round alike in both spectra then give a stationary correlation peak at the zero vector, worth 100 to 600 in moving scenes. It takes one of the four peak places but never hides the zero vector, which is always a candidate.
+- The parabolic refinement leans toward whole pixels, because a phase-correlation peak is narrower than a parabola. In the workload case a move of 3.25 pixels is refined to -12 quarter pels instead of -13 in 5 of 21 windows. The candidate test still compares each vector by SAD.
+- The bench never fills the read FIFO, so the path that lowers ``axi_rd_rready`` is not exercised, and it never sets ``test_mode``, so the reset synchronizer bypass is tested only by the scan shift simulation.
+- The equivalence of the placed netlist with the RTL lets registers settle freely rather than pairing them, because synthesis removed 36 unread register bits that the RTL still reads, and it holds ``scan_en`` and ``test_mode`` at 0.
+- The registered copy of each synchronized reset is listed as a crossing of scheme other, which the sign-off takes on its reason and does not verify.
