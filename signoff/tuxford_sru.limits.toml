@@ -78,3 +78,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_window_cycles"
 max = 2112
+
+# Outline at RTL freeze: 203.418 x 145.260 um, width 1.4 times height, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 29548.0
+max = 29549.0
