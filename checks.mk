@@ -12,7 +12,7 @@ check: check-model check-units check-function place check-floorplan check-floorp
 
 # Bench, design description and lock
 check-function: platform
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
 
 # Reference model self-checks
 check-model:

@@ -40,7 +40,7 @@ module fft_pipeline_tb;
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
-      folder = "/var/cache/tuxford-sru/fft/vectors";
+      folder = "build/unit/fft/vectors";
     end
     $display("fft_pipeline_tb: reading vectors from %s", folder);
     $readmemh({folder, "/forward_input.hex"}, forward_stimulus);

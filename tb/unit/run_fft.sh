@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-scratch="${FFT_SCRATCH:-/var/cache/tuxford-sru/fft}"
+scratch="${FFT_SCRATCH:-$root/build/unit/fft}"
 build="$scratch/obj_fft_pipeline_tb"
 mkdir -p "$scratch"
 
