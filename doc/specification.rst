@@ -261,7 +261,21 @@ Each tile RAM has one port. Within a slot only one unit is active at a time (fet
 Floorplan
 ---------
 
-The die is a rectangle with its width 1.4 times its height, sized by the floorplan script for 52% starting utilization of the synthesized netlist: 203.3 x 145.3 um for the first netlist of 47,054 cells (7,093 um2 of cells and 7,488 um2 of macros over a core of 28,046 um2). Macros keep orientation R0 or MY, with their pin edge toward the logic that uses them.
+The outline was derived once, from the netlist of the RTL freeze, and is frozen from then on, so that a later netlist change cannot move the outline that the SoC top plans around. That netlist of 46,923 cells holds 7,102.3 um2 of cells and 7,490.6 um2 of macros, 14,592.9 um2 in all. At 52% starting utilization this needs a core of 28,063 um2. With the width 1.4 times the height and a core offset of 2.16 um on every side, the core snaps to 3,687 sites of 0.054 um by 522 rows of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 203.418 x 145.260 um (29,548.5 um2), width 1.4004 times the height
+   * - Core
+     - 199.098 x 140.940 um (28,060.9 um2), from (2.160, 2.160) to (201.258, 143.100) um
+   * - Starting utilization of the freeze netlist
+     - 52.0%
+
+The floorplan script takes the die and core from these figures and reports the utilization that the netlist at hand gives in them. The targets check compares the final outline with the frozen figures. Macros keep orientation R0 or MY, with their pin edge toward the logic that uses them.
 
 ::
 

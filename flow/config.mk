@@ -23,10 +23,10 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan
-export DIE_ASPECT_RATIO = 1.4
+# Floorplan, frozen at RTL freeze so that a later netlist cannot move the outline
+export DIE_AREA = 0 0 203.418 145.260
+export CORE_AREA = 2.160 2.160 201.258 143.100
 export START_UTILIZATION = 0.52
-export CORE_OFFSET = 2.16
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 

@@ -267,8 +267,7 @@ def main():
     design = read_def(args.def_file)
     dbu = design["dbu"]
     die = design["die"]
-    offset = round(float(settings["CORE_OFFSET"]) * dbu)
-    core = (die[0] + offset, die[1] + offset, die[2] - offset, die[3] - offset)
+    core = tuple(round(float(value) * dbu) for value in settings["CORE_AREA"].split())
     halo = round(float(settings["MACRO_HALO"]) * dbu)
     components = design["components"]
     print(f"check_floorplan: {args.def_file}, {len(components)} components, {len(design['nets'])} nets")
@@ -283,11 +282,11 @@ def main():
         width, height = masters[components[name]["master"]]["size"]
         return width * height
 
-    # Outline and utilization
+    # Frozen outline and utilization
     width = (die[2] - die[0]) / dbu
     height = (die[3] - die[1]) / dbu
-    aspect = float(settings["DIE_ASPECT_RATIO"])
-    check(abs(width / height - aspect) <= 0.005 * aspect, f"die {width:.3f} x {height:.3f} um, aspect {width / height:.3f}")
+    frozen = tuple(round(float(value) * dbu) for value in settings["DIE_AREA"].split())
+    check(die == frozen, f"die {width:.3f} x {height:.3f} um, frozen outline {settings['DIE_AREA']}")
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     unknown = sorted({entry["master"] for entry in components.values() if entry["master"] not in masters})
     check(not unknown, f"every master has a LEF view{'' if not unknown else ', missing ' + ' '.join(unknown[:5])}")

@@ -7,10 +7,8 @@ import sys
 from pathlib import Path
 
 SLVT_LIMIT = 0.28
-ASPECT = 1.4
-ASPECT_TOLERANCE = 0.005
+FROZEN_DIE_UM = (203.418, 145.260)
 START_UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.005
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -93,7 +91,7 @@ def read_sites(paths):
 
 
 def damage(final_def, floorplan_def, folder):
-    """Write copies with a wider die, a third of the logic cells in SLVT and shorter rows."""
+    """Write a copy with a wider die and a third of the logic cells in SLVT."""
     target = Path(folder)
     target.mkdir(parents=True, exist_ok=True)
     text = Path(final_def).read_text()
@@ -122,12 +120,10 @@ def damage(final_def, floorplan_def, folder):
     text = text[:start] + components + text[end:]
     (target / "final.def").write_text(text)
 
-    # Cut every row of the floorplan by a tenth
-    plan = Path(floorplan_def).read_text()
-    plan = re.sub(r"(?m)^(ROW \S+ \S+ -?\d+ -?\d+ \S+ DO )(\d+)", lambda m: f"{m.group(1)}{int(m.group(2)) * 9 // 10}", plan)
-    (target / "floorplan.def").write_text(plan)
+    # Copy the floorplan as it is
+    (target / "floorplan.def").write_text(Path(floorplan_def).read_text())
     print(f"check_targets: wrote {target}/final.def with the die 3% wider and {count // 3} cells turned to SLVT, "
-          f"and {target}/floorplan.def with rows a tenth shorter")
+          f"and a copy of the floorplan as {target}/floorplan.def")
 
 
 def main():
@@ -167,15 +163,15 @@ def main():
     check(logic and share <= SLVT_LIMIT,
           f"SLVT {len(slvt)} of {len(logic)} logic cells, {100.0 * share:.2f}% (at most {100.0 * SLVT_LIMIT:.0f}%)")
 
-    # Measure the die outline
+    # Compare the die with the frozen outline
     dbu = final["dbu"]
     x0, y0, x1, y1 = final["die"]
     width = (x1 - x0) / dbu
     height = (y1 - y0) / dbu
-    aspect = width / height
-    check(abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE,
-          f"die {width:.3f} x {height:.3f} um, width {aspect:.4f} times the height ({ASPECT} within "
-          f"{100.0 * ASPECT_TOLERANCE:.1f}%)")
+    frozen = tuple(round(value * dbu) for value in FROZEN_DIE_UM)
+    check((x0, y0) == (0, 0) and (x1 - x0, y1 - y0) == frozen,
+          f"die {width:.3f} x {height:.3f} um ({width * height:.1f} um2, width {width / height:.4f} times the height), "
+          f"frozen outline {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um")
 
     # Measure the starting utilization on the floorplan's core
     plan = read_def(args.floorplan)
@@ -193,9 +189,9 @@ def main():
     print(f"info: the floorplan DEF holds {plan_area:.1f} um2 ({100.0 * plan_area / core_area:.2f}%), "
           "with the scan flops swapped in")
     start = netlist_area / core_area
-    check(len(netlist) > 0 and abs(start - START_UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"starting utilization {100.0 * start:.2f}% ({100.0 * START_UTILIZATION:.0f}% within "
-          f"{100.0 * UTILIZATION_TOLERANCE:.1f} points)")
+    check(len(netlist) > 0, f"{args.netlist} has {len(netlist)} instances")
+    print(f"info: starting utilization of this netlist {100.0 * start:.2f}% "
+          f"(the outline was frozen at {100.0 * START_UTILIZATION:.0f}% of the freeze netlist)")
     return finish()
 
 
