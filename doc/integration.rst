@@ -1,14 +1,142 @@
-Integration notes
-=================
+Tuxford-SRU integration notes
+=============================
 
-Tuxford-SRU is delivered as a hard block for the SoC top: GDS, an abstract LEF, Liberty timing views at the slow and fast corners, the final netlist, SPEF and the block's SDC. ``make`` builds every one of them from the repository (see the README for the targets). This page lists what you need when you place the block and connect it.
+Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack and closed at 1,039.5 MHz, with nine SRAM macros inside. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
+
+Figures come from run 04 (layout of commit a2641ad, sign-off PASS) unless a table names another run. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
+
+Hand-off views
+--------------
+
+``make views`` writes every view under ``build/views/`` from the final layout, and ``make check-views`` compares them with that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 14 44
+
+   * - View
+     - File
+     - Make target
+     - Contents
+   * - Layout
+     - ``tuxford_sru.gds``
+     - ``make views``
+     - The final merged GDS, with metal up to M7, the same that sign-off reads. The nine SRAM macros are black boxes with no layout inside, so your DRC and LVS must take them from their LEF, as the block's sign-off does.
+   * - Abstract
+     - ``tuxford_sru.lef``
+     - ``make views``
+     - Outline, signal and supply pins, and obstructions per layer. The reserved M7 bands are left open, and nothing is drawn on M8 or M9.
+   * - Timing model
+     - ``tuxford_sru_SS.lib``, ``tuxford_sru_TT.lib``, ``tuxford_sru_FF.lib``
+     - ``make views``
+     - One Liberty cell for each corner (see Timing model below).
+   * - Netlist
+     - ``tuxford_sru.v``
+     - ``make views``
+     - Final netlist without the physical-only cells, for simulation and timing.
+   * - Physical netlist
+     - ``tuxford_sru_physical.v``
+     - ``make views``
+     - Final netlist with the physical-only cells (taps, fill and decaps), for LVS.
+   * - Parasitics
+     - ``tuxford_sru_SS.spef``, ``tuxford_sru_TT.spef``, ``tuxford_sru_FF.spef``
+     - ``make views``
+     - Extracted parasitics at each sign-off corner. ASAP7 has one set of extraction rules, so the three files carry the same wire parasitics (41.42 pF of wire capacitance at each corner in run 04).
+   * - Constraints
+     - ``tuxford_sru_func.sdc``, ``tuxford_sru_shift.sdc``
+     - ``make views``
+     - The block's own constraints for the functional and the scan shift mode. Each stands alone and sources no other file.
+
+Pins and floorplan
+------------------
+
+The descriptor port and ``core_clk`` are on the west edge, both AXI ports and ``fabric_clk`` on the south edge, and the resets, test and scan pins on the east edge. The AXI pins keep to the middle half of the south edge. Signal pins are on M4 on the west and east edges and on M5 on the south edge. The north edge has supply pins only.
+
+The pins of a bus are not in bit order along the edge, because the pin placer ordered them for wire length. Take each pin's position from the LEF. The table gives the range that each port takes.
+
+.. include:: generated/pins.rst
+
+Power
+-----
+
+VDD and VSS are fed at the block's boundary only, at the ends of the M7 straps on the north and south edges and at the ends of the M6 straps on the east and west edges. The supply pins of the LEF are these strap ends. Join your grid to every one of them. Each pin has the width of its strap, so a top strap of the same width on the same centre meets it. The M7 straps stand four VDD and four VSS in each 9.6 um gap between the reserved bands, VDD and VSS alternating 1.152 um apart, and the M6 straps run the full width of the block.
+
+.. include:: generated/straps.rst
+
+The block's static IR drop is analysed with these feed points as its only sources, taken as ideal. The grid was sized so that the M7 straps alone hold each rail within the limit of 3%, and the M6 feed from the sides is margin. The drop of your own grid up to the feed points comes on top of the figures below.
+
+.. list-table:: Static IR drop at the workload (run 04)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Limit
+   * - VDD
+     - 17.1 mV (2.44% of 0.70 V)
+     - 3%
+   * - VSS
+     - 18.4 mV (2.64% of 0.70 V)
+     - 3%
+
+The block draws 88.1 mW at the workload at the typical corner, 63.8 mW of it in the macros (run 04). The SRAM models give typical power only, so the power and the drop are estimates.
+
+Reserved M7 bands
+-----------------
+
+The SoC reserves M7 bands 4.8 um wide on a 14.4 um pitch, counted from the block's west edge. A routing blockage covers each band, and the block draws nothing in them, neither signal wires nor supply straps. The LEF leaves them open, so your M7 routes can cross the block there. The last band is cut to 1.818 um by the east edge. Between the bands the block uses M7 for its straps and for some signal routing, so take that M7 as blocked. M8 and M9 are free over the whole block.
+
+.. include:: generated/bands.rst
 
 Clocks and resets
 -----------------
 
 Connect ``core_clk`` to the 1,039.5 MHz processing clock and ``fabric_clk`` to the 800 MHz clock of the AXI fabric. The two are treated as asynchronous, and every path between them inside the block passes through a synchronizer or a Gray-coded FIFO, so no timing relation between them is needed at the top.
 
-Each reset may be asserted at any time and in any order, asynchronously. Hold each one low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk``, with both clocks running. After a reset, wait for ``desc_ready`` before counting on the block; it rises only when both domains are out of reset and any drain of AXI bursts has ended. A fabric reset alone discards the windows in flight and sets ``desc_error``, so resend every descriptor that has not given ``desc_done``.
+Each reset may be asserted at any time and in any order, asynchronously. Hold each one low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk``, with both clocks running. The 16 cycles cover the reset synchronizer of each domain (two edges), the two-stage crossing of each reset into the other domain and back (at most four cycles of each clock), and the one-cycle synchronous reset of every pipeline. At full speed the fabric clock sets the bound.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Held low for at least
+     - At 1,039.5 and 800 MHz
+   * - ``core_rst_n``
+     - core (``core_clk``)
+     - 16 cycles of each clock, both running
+     - 20 ns (16 x 1.25 ns)
+   * - ``fabric_rst_n``
+     - fabric (``fabric_clk``)
+     - 16 cycles of each clock, both running
+     - 20 ns (16 x 1.25 ns)
+
+To reset the whole block, for example at power-up:
+
+1. Start both clocks, and hold ``test_mode`` and ``scan_en`` at 0.
+2. Pull ``core_rst_n`` and ``fabric_rst_n`` low, together or in either order. Each handshake output (``desc_ready``, ``axi_rd_arvalid``, ``axi_rd_rready``, ``axi_wr_awvalid``, ``axi_wr_wvalid``, ``axi_wr_bready``) falls as soon as its own domain's reset is asserted.
+3. Keep both low for at least the minimum length above, with both clocks running.
+4. Release them in either order. Each is released through a two-stage synchronizer in its own clock.
+5. Wait for ``desc_ready`` before you count on the block. It rises only when both domains are out of reset and any drain of AXI bursts has ended. Send a configuration packet first if the reset values of the configuration do not suit you (interface document, section Descriptor port).
+
+What a reset of one domain alone does is set out in the interface document, section Resets, and summarized here.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - Reset
+     - Core domain
+     - Fabric domain
+   * - ``core_rst_n`` alone
+     - Every window in flight is discarded, the configuration returns to its reset values, ``desc_error`` is cleared and the packet framing restarts.
+     - Issues no new AR or AW, and completes every burst already issued (read beats are dropped, remaining W beats carry ``wstrb`` = 0).
+   * - ``fabric_rst_n`` alone
+     - Every window in flight is discarded and ``desc_error`` is set. The configuration and packet framing are kept.
+     - Every AXI handshake output is 0, and bursts in progress are abandoned.
+   * - both
+     - As for ``core_rst_n``.
+     - As for ``fabric_rst_n``.
+
+While the core domain alone is in reset, keep answering both AXI masters, because ``desc_ready`` stays low until the fabric side has completed its issued bursts. After a fabric reset alone, resend every descriptor that has not given ``desc_done``, including one whose first beat was accepted before the reset.
 
 Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
 
@@ -17,17 +145,130 @@ AXI ports
 
 Both masters are AXI4 without IDs, with 64-bit data and INCR bursts of two or four beats. The read master keeps up to 32 bursts outstanding, which sustains the window rate for a read latency up to about 1 us (32 bursts of 32 bytes cover one window's 2 KB in two round trips inside the 2,032 ns window period). With more latency the rate falls in proportion. The write master stores 1 KB per window and keeps up to 32 bursts awaiting their response.
 
-Pins and floorplan
-------------------
-
-The block is a rectangle with its width 1.4 times its height. The descriptor port and ``core_clk`` are on the west edge, both AXI ports and ``fabric_clk`` on the south edge, and the resets, test and scan pins on the east edge. Signal pins are on M4 and M5. The block draws nothing on M8 or M9, and nothing in the SoC's reserved M7 bands (4.8 um wide on a 14.4 um pitch from the block's west edge), so the top can route across the block there.
-
-Power
------
-
-VDD and VSS are fed at the block's boundary only: at the ends of the M7 straps on the north and south edges, and at the ends of the M6 straps on the east and west edges. Connect the top's grid to those strap ends. The block's static IR drop is analysed with those feed points as its only sources.
-
 Timing at the boundary
 ----------------------
 
 Port budgets are 430 ps for the descriptor port and 500 ps for the AXI ports, counted from the mean clock arrival at the block's registers. Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load.
+
+Because the budgets count from the mean arrival, the clock insertion delay inside the block lies within them. Balance your clock tree against these arrivals. They are timed with the clock pin driven as the constraints drive it, through a ``BUFx4_ASAP7_75t_L``, whose own delay is part of each figure.
+
+.. list-table:: Mean clock arrival at the block's registers (run 04)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 231.6 ps
+     - 173.6 ps
+     - 141.0 ps
+   * - ``fabric_clk``
+     - 136.3 ps
+     - 100.6 ps
+     - 80.4 ps
+
+The registers on port paths lie within 5.3 ps of the mean on ``core_clk`` and 11.3 ps on ``fabric_clk`` (run 04, SS).
+
+``core_rst_n`` reaches ``desc_ready``, and ``fabric_rst_n`` the five AXI handshake outputs, through gates and without a register, so that a reset closes the handshakes at once. ``test_mode`` reaches the same six outputs. The constraints time these paths against the output budgets, and in run 04 the tightest of them, ``fabric_rst_n`` to ``axi_wr_awvalid``, passed at SS with 83.8 ps to spare. Every other output starts at a flop or a tie cell. ``axi_rd_rdata`` ends at the data pins of the read FIFO's register file, and ``axi_rd_rvalid`` also reaches its write enable. The other inputs end at flops, synchronizer stages and clock gates.
+
+.. include:: generated/port_paths.rst
+
+Timing model
+------------
+
+The Liberty views model the block as one cell for each corner. Each corner is written in a timer session of its own, because with several corners loaded every view takes the slow corner's clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+     - Standard cells
+     - SRAM macros
+     - Parasitics
+   * - SS
+     - ``tuxford_sru_SS.lib``
+     - slow, 0.63 V, 100 C
+     - typical view, 0.70 V, 25 C
+     - ``tuxford_sru_SS.spef``
+   * - TT
+     - ``tuxford_sru_TT.lib``
+     - typical, 0.70 V, 25 C
+     - typical view, 0.70 V, 25 C
+     - ``tuxford_sru_TT.spef``
+   * - FF
+     - ``tuxford_sru_FF.lib``
+     - fast, 0.77 V, 0 C
+     - typical view, 0.70 V, 25 C
+     - ``tuxford_sru_FF.spef``
+
+The model is written from the functional constraints. It contains the setup and hold of every data input against the rising edge of its clock, the clock-to-output of every output that a flop drives, the capacitance of every input and clock pin, and the insertion delay of each clock tree as clock-tree arcs on ``core_clk`` and ``fabric_clk``. The resets have setup arcs against both clocks and combinational arcs to the handshake outputs of their domain. ``test_mode`` and ``scan_en``, which the functional constraints hold at 0, have no arcs, and neither have the outputs that tie cells hold constant or the unread ``axi_rd_rlast``. The scan shift mode is not modelled. The arcs carry the on-chip-variation derates of the block's sign-off (5% early and late on cells and nets, 10% on the SRAM macros), so a derate that your constraints apply to every cell derates them a second time.
+
+The model leaves out the following:
+
+- Every path inside the block, from register to register and through the SRAMs. Run 04 signed these off flat with +50.5 ps of setup slack at SS and +9.4 ps of hold slack at FF.
+- Crosstalk. The block's sign-off has no crosstalk analysis, so neither its slack nor the model's arcs include crosstalk delay.
+- Clock uncertainty. The block's sign-off takes 30 ps (``core_clk``) or 35 ps (``fabric_clk``) for setup and 10 ps for hold. Your own uncertainty applies to the paths through the block's ports.
+
+The SRAM macros have a typical view only, which the block's sign-off uses at every corner with the doubled derate. ``axi_rd_rdata`` and ``axi_rd_rvalid`` end at the read FIFO's register file, so their setup and hold arcs at SS and FF can rest on the macro's typical timing and are estimates. No other port arc passes through a macro. Inside the block, every path to or from a macro is an estimate at SS and FF, and so are the power and the IR drop.
+
+Time the top flat as well, with the block's netlist and its SPEF read for its instance (``read_spef -path``) at each corner, and read the flat results against the model as follows:
+
+- Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 04 leaves +9.4 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
+- The model is written without a driving cell on its inputs, the clock ports included, so its arcs start at the clock pin itself and your timer adds the delay of whatever drives ``core_clk`` and ``fabric_clk`` in the top. A model written with the driving cell would carry that cell's delay (about 25 ps) in every arc, and hold at the top would read better than in flat timing.
+
+Test
+----
+
+Every register of the block is a scan flop except the synchronizer stages, which are cells with an asynchronous reset and no scan twin. The flops are stitched into 16 chains in the layout. ``test_mode`` and ``scan_en`` control the test modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_rst_n``, ``fabric_rst_n``
+   * - Functional
+     - 0
+     - 0
+     - as needed
+   * - Scan shift
+     - 1
+     - 1
+     - held at 1
+   * - Capture
+     - 1
+     - 0
+     - as the pattern needs
+
+``test_mode`` bypasses both reset synchronizers, so the reset inputs act directly on the registers. ``scan_en`` switches every scan flop to its scan input and opens every clock gate through its test enable, so that gated registers shift too. Hold both resets at 1 while you shift. The shift constraints hold them there and leave their paths untimed, because a reset that acts directly could not reach the other domain and the handshake outputs within its bound after the 2 ns port delay of the shift mode.
+
+Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No chain mixes the clocks, so none needs a lockup latch. The scan shift simulation of run 04 drove both clocks from one source and shifted every chain correctly. The scan cells have only an inverted output, so a chain inverts once for each flop. The table gives the length of each chain and whether it delivers its bits inverted.
+
+.. include:: generated/scan_chains.rst
+
+.. list-table:: Constraints of the scan shift mode
+   :header-rows: 1
+
+   * - Item
+     - Setting
+   * - Clocks
+     - ``core_clk`` and ``fabric_clk`` at 100 MHz (10 ns)
+   * - Case analysis
+     - ``test_mode`` = ``scan_en`` = 1, ``core_rst_n`` = ``fabric_rst_n`` = 1
+   * - Uncertainty
+     - 30 ps (``core_clk``) or 35 ps (``fabric_clk``) for setup, 10 ps for hold
+   * - Port delays
+     - a fifth of the clock period (2 ns) on every input and output, counted from the mean clock arrival
+   * - Drive and load
+     - ``BUFx4_ASAP7_75t_L`` on every input, 10 fF on every output
+   * - Derates
+     - 5% early and late, 10% on the SRAM macros
+   * - Paths between the clocks
+     - bounded to 962 ps, as in the functional mode
+
+In run 04 the shift mode passed with +731.5 ps of setup slack at SS and +9.4 ps of hold slack at FF.
+
+Capture is not a timed mode of the block's sign-off, and the equivalence and gate-level checks hold ``test_mode`` and ``scan_en`` at 0. The capture cycle is therefore unchecked, the reset bypass is exercised only by the shift simulation, and no test patterns are delivered with the block.
