@@ -182,3 +182,4 @@ clean:
 	rm -rf $(PLATFORM) $(SYNTH) $(LAYOUT)
 include checks.mk
 include tools/equiv.mk
+include picture.mk
