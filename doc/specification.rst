@@ -288,7 +288,7 @@ The floorplan script takes the die and core from these figures and reports the u
           |      | AXI read       rd FIFO|fusion     |wr FIFO  AXI write |
     south +------+-----------------------+-----------+-------------------+
 
-The three transpose RAMs stand against the north edge with their pin edges facing their pipelines, the two forward pipelines either side of the cross-power unit and the inverse pipeline, so that the cross links are short. The tile RAMs lie in facing pairs in the middle band, and the two-clock RAMs at the south edge near its middle, between the read and write masters and beside the AXI pins. Soft keep-out bands in front of each macro's pin edge leave room for the hold buffers that the 50 ps hold requirement of the SRAM inputs needs.
+The three transpose RAMs stand against the north edge with their pin edges facing their pipelines, the two forward pipelines either side of the cross-power unit and the inverse pipeline, so that the cross links are short. The tile RAMs lie in facing pairs in the middle band, and the two-clock RAMs stand level with them near the middle, backed onto the inner tile RAMs, between the read and write masters and above the AXI pins. The band of rows under the tile RAMs and the two-clock RAMs is a channel along the south edge, in which the read data of the outer tile slots reaches the window function in the middle without crossing a macro. Soft keep-out bands in front of each macro's pin edge leave room for the hold buffers that the 50 ps hold requirement of the SRAM inputs needs.
 
 Signals route on M2 to M7, and M1 is used only inside cells. The SoC reserves M7 bands 4.8 um wide on a 14.4 um pitch from the die's west edge; a routing blockage covers each band, and the block draws nothing in them.
 

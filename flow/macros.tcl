@@ -65,13 +65,15 @@ foreach {west east share} {0 1 0.25 2 3 0.75} {
   lappend placed [put $block $tile "g_slot\[$east\].u_tile_ram.u_macro" [expr {$centre + $channel / 2}] $tile_bottom R0]
 }
 
-# Two-clock RAMs at the south edge, backed onto the inner tile RAMs and facing the AXI pins between them
+# Two-clock RAMs level with the tile RAMs, backed onto the inner ones and facing the AXI logic between them.
+# They stand clear of the south edge, so that the read data of the outer tile slots can run east and west to
+# the window function under them instead of crossing their pin edges on M6.
 set fifo fakeregfile_64x64
 lassign [size_of [find_macro $block $fifo u_read_fifo.u_ram.u_macro]] fifo_width fifo_height
 set west_edge [expr {double([[[$block findInst "g_slot\[1\].u_tile_ram.u_macro"] getBBox] xMax]) / $dbu}]
 set east_edge [expr {double([[[$block findInst "g_slot\[2\].u_tile_ram.u_macro"] getBBox] xMin]) / $dbu}]
-lappend placed [put $block $fifo u_read_fifo.u_ram.u_macro [expr {$west_edge + 0.048}] $core_bottom MY]
-lappend placed [put $block $fifo u_write_fifo.u_ram.u_macro [expr {$east_edge - $fifo_width - 0.048}] $core_bottom R0]
+lappend placed [put $block $fifo u_read_fifo.u_ram.u_macro [expr {$west_edge + 0.048}] $tile_bottom MY]
+lappend placed [put $block $fifo u_write_fifo.u_ram.u_macro [expr {$east_edge - $fifo_width - 0.048}] $tile_bottom R0]
 
 # Check that each macro lies in the core, in R0 or MY, and overlaps no other
 set boxes {}

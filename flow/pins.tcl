@@ -20,18 +20,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: [llength $west] west, [llength $south] south, [llength $east] east"
 
-# AXI pins on the middle half of the south edge, clear of the two-clock RAMs that stand on that edge
+# AXI pins on the middle half of the south edge. No macro stands on that edge, so the pins may also lie under
+# the two-clock RAMs, and the read data pins need not crowd the corner of the read FIFO's pin edge.
 set from [expr {double([$die xMax]) / $dbu / 4}]
 set to [expr {3 * double([$die xMax]) / $dbu / 4}]
-set exclude {}
-foreach name {u_read_fifo.u_ram.u_macro u_write_fifo.u_ram.u_macro} {
-  set box [[$block findInst $name] getBBox]
-  set halo $::env(MACRO_HALO)
-  lappend exclude -exclude [format "bottom:%.3f-%.3f" \
-    [expr {double([$box xMin]) / $dbu - $halo}] [expr {double([$box xMax]) / $dbu + $halo}]]
-}
-set ::env(PLACE_PINS_ARGS) $exclude
-
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $south -region [format "bottom:%.3f-%.3f" $from $to]
 set_io_pin_constraint -pin_names $east -region right:*

@@ -329,7 +329,8 @@ def main():
         check(transpose[0][2] < transpose[2][0] and transpose[2][2] < transpose[1][0],
               "transpose RAMs of pipelines 0, 2 and 1 run from west to east")
         fifos = [macro_boxes["u_read_fifo.u_ram.u_macro"], macro_boxes["u_write_fifo.u_ram.u_macro"]]
-        check(all(b[1] == core[1] for b in fifos), "two-clock RAMs stand on the south edge")
+        tile_bottom = min(macro_boxes[f"g_slot[{s}].u_tile_ram.u_macro"][1] for s in range(4))
+        check(all(b[1] == tile_bottom for b in fifos), "two-clock RAMs stand level with the tile RAMs, clear of the south edge")
         tiles = [macro_boxes[f"g_slot[{s}].u_tile_ram.u_macro"] for s in range(4)]
         check(all(b[1] > core[1] and b[3] < min(t[1] for t in transpose) for b in tiles),
               "tile RAMs lie in the middle band, below the transpose RAMs and clear of the south edge")
