@@ -420,7 +420,7 @@ module fusion
 
   logic             product_clk;
   logic             product_valid;
-  logic [7:0][13:0] product_q;
+  logic [7:0][13:3] product_q;
   logic [7:0][7:0]  base_q;
 
   clock_gate u_product_gate (
@@ -431,8 +431,11 @@ module fusion
     .gated_clk  (product_clk)
   );
 
+  // The three low bits of each product lie below the rounding bit and cannot carry into it.
   always_ff @(posedge product_clk) begin
-    product_q <= product;
+    for (int lane = 0; lane < 8; lane++) begin
+      product_q[lane] <= product[lane][13:3];
+    end
     base_q <= motion_q;
   end
 
@@ -441,7 +444,7 @@ module fusion
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       logic signed [13:0] rounded;
-      rounded = ($signed(product_q[lane]) + 14'sd8) >>> 4;
+      rounded = ($signed({product_q[lane], 3'd0}) + 14'sd8) >>> 4;
       blended[8 * lane +: 8] = 8'(base_q[lane] + rounded[7:0]);
     end
   end

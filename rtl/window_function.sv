@@ -58,13 +58,13 @@ module window_function
   logic [7:0]  weight_x;
   logic [7:0]  weight_y;
   logic [11:0] weight_high;
-  logic [11:0] weight_low;
+  logic [11:4] weight_low;
   logic [15:0] weight_rounded;
   logic [7:0]  weight;
   logic [11:0] prev_high;
-  logic [11:0] prev_low;
+  logic [11:4] prev_low;
   logic [11:0] cur_high;
-  logic [11:0] cur_low;
+  logic [11:4] cur_low;
   logic [15:0] prev_rounded;
   logic [15:0] cur_rounded;
 
@@ -168,26 +168,27 @@ module window_function
     weight_x <= coefficients[weight_index[4:0]];
     weight_y <= coefficients[weight_index[9:5]];
     weight_high <= weight_x * weight_y[7:4];
-    weight_low <= weight_x * weight_y[3:0];
+    weight_low <= 8'((12'(weight_x) * 12'(weight_y[3:0])) >> 4);
   end
 
-  assign weight_rounded = {weight_high, 4'd0} + 16'(weight_low) + 16'd128;
+  assign weight_rounded = {weight_high, 4'd0} + {4'd0, weight_low, 4'd0} + 16'd128;
 
   always_ff @(posedge clk) begin
     weight <= weight_rounded[15:8];
   end
 
   // Scale both pixels. As for wxy, each product is formed from two 8x4 halves that the next
-  // stage sums with the rounding, to keep the multipliers short.
+  // stage sums with the rounding, to keep the multipliers short. The low four bits of each low
+  // half lie below the rounding bit and cannot carry into it, so they are not kept.
   always_ff @(posedge clk) begin
     prev_high <= prev_pixel_late * weight[7:4];
-    prev_low <= prev_pixel_late * weight[3:0];
+    prev_low <= 8'((12'(prev_pixel_late) * 12'(weight[3:0])) >> 4);
     cur_high <= cur_pixel * weight[7:4];
-    cur_low <= cur_pixel * weight[3:0];
+    cur_low <= 8'((12'(cur_pixel) * 12'(weight[3:0])) >> 4);
   end
 
-  assign prev_rounded = {prev_high, 4'd0} + 16'(prev_low) + 16'd16;
-  assign cur_rounded = {cur_high, 4'd0} + 16'(cur_low) + 16'd16;
+  assign prev_rounded = {prev_high, 4'd0} + {4'd0, prev_low, 4'd0} + 16'd16;
+  assign cur_rounded = {cur_high, 4'd0} + {4'd0, cur_low, 4'd0} + 16'd16;
 
   always_ff @(posedge clk) begin
     prev_data <= {12'd0, 1'b0, prev_rounded[15:5]};
