@@ -5,7 +5,8 @@ EQUIV := $(BUILD)/equiv
 EQUIV_ODB ?= $(RESULTS)/3_place.odb
 EQUIV_DAMAGE_PORT ?= desc_ready
 EQUIV_THREADS ?= 4
-EQUIV_BUDGET ?= 300
+EQUIV_BUDGET ?= 600
+EQUIV_REGISTERS ?= paired
 EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
 # Quote words as a one-line YAML list
@@ -19,19 +20,32 @@ EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.g
 	$(EQUIV_LIB_DIR)/asap7sc7p5t_$(group))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(EQUIV_LIB_DIR)/$(macro).lib)
 
+# Flip-flop libraries with each state named for Q, in the working folder
+# The kit names the state of every flip-flop for its QN pin, so a paired register would hold the complement of its
+# RTL register. The copies leave every pin as it was, and each rewritten cell is proved equal to the kit's first.
+EQUIV_SEQ_LIBS = $(filter %_SEQ_LVT_SS_nldm_220123.lib %_SEQ_SLVT_SS_nldm_220123.lib,$(EQUIV_LIBS))
+EQUIV_BY_Q = $(addprefix $(EQUIV)/lib/,$(notdir $(EQUIV_SEQ_LIBS)))
+EQUIV_JOB_LIBS = $(foreach lib,$(EQUIV_LIBS),$(if $(filter $(lib),$(EQUIV_SEQ_LIBS)),lib/$(notdir $(lib)),$(lib)))
+
+# Registers paired one to one (paired), or free to settle (free)
+equiv_registers_paired := registers: paired
+equiv_registers_free := mode: settled
+ifeq ($(equiv_registers_$(EQUIV_REGISTERS)),)
+$(error EQUIV_REGISTERS is paired or free, not $(EQUIV_REGISTERS))
+endif
+
 # Job for one candidate in $(EQUIV)/in
-# Registers are free (mode settled), because synthesis removes registers whose bits nothing reads, and a
-# register by register pairing then stops on them. With two clocks the control rule must be off, so glitches
-# and clock crossings go unchecked here. Scan is held off on both sides.
+# With two clocks the control rule must be off, so glitches and clock crossings go unchecked here. Scan is held
+# off on both sides.
 define equiv_job
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/$(1).v', 'in/reference.v.boxes']
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
-liberty_files: $(call equiv_list,$(EQUIV_LIBS))
+liberty_files: $(call equiv_list,$(EQUIV_JOB_LIBS))
 coarse_cells: true
-mode: settled
+$(equiv_registers_$(EQUIV_REGISTERS))
 clock: $(call equiv_list,$(EQUIV_CLOCKS))
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
@@ -42,7 +56,32 @@ report_json: '$(1).json'
 log_file: '$(1).log'
 endef
 
+# Job that compares the kit's and the rewritten flip-flops of one threshold voltage, from $(2) to $(3)
+define equiv_cells_job
+input_paths: ['in/$(2).v', 'in/$(3).v']
+verilog_design1_top: 'flip_flops'
+verilog_design2_top: 'flip_flops'
+liberty_files: ['$(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib', 'in/by_q.lib']
+mode: replace
+clock: ['clk']
+threads: $(EQUIV_THREADS)
+budget_wall_s: 120
+report_json: '$(2).json'
+log_file: '$(2).log'
+endef
+
 .PHONY: equiv equiv-test
+
+# Name the flip-flop states for Q in a copy of the kit's library, and prove both models equal, each way
+$(EQUIV)/lib/asap7sc7p5t_SEQ_%_SS_nldm_220123.lib: export EQUIV_FORWARD = $(call equiv_cells_job,$*,original,by_q)
+$(EQUIV)/lib/asap7sc7p5t_SEQ_%_SS_nldm_220123.lib: export EQUIV_BACKWARD = $(call equiv_cells_job,$*,by_q,original)
+$(EQUIV)/lib/asap7sc7p5t_SEQ_%_SS_nldm_220123.lib: tools/equiv_liberty.py $(PLATFORM)/.done
+	rm -rf $(EQUIV)/cells/$* $@
+	python3 tools/equiv_liberty.py $(EQUIV_LIB_DIR)/$(notdir $@) $@.new --check $(EQUIV)/cells/$*/in
+	printf '%s\n' "$$EQUIV_FORWARD" > $(EQUIV)/cells/$*/original.yaml
+	printf '%s\n' "$$EQUIV_BACKWARD" > $(EQUIV)/cells/$*/by_q.yaml
+	cd -P $(EQUIV)/cells/$* && $(EQCHECK) --config original.yaml && $(EQCHECK) --config by_q.yaml
+	mv $@.new $@
 
 # Write the placed netlist without scan outputs, and a copy with one gate turned into its dual
 $(EQUIV)/in/placed.v $(EQUIV)/in/damaged.v &: $(LAYOUT)/place.done tools/equiv_netlist.tcl
@@ -58,14 +97,16 @@ $(EQUIV)/in/reference.v: $(RTL) design.json $(PLATFORM)/.done tools/equiv.mk
 
 # Prove the placed netlist, in the real folder with the inputs one level down
 equiv: export EQUIV_JOB = $(call equiv_job,placed)
-equiv: $(EQUIV)/in/placed.v $(EQUIV)/in/reference.v
+equiv: $(EQUIV)/in/placed.v $(EQUIV)/in/reference.v $(EQUIV_BY_Q)
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/placed.yaml
 	rm -f $(EQUIV)/placed.json $(EQUIV)/placed.log
 	cd -P $(EQUIV) && $(EQCHECK) --config placed.yaml
 
-# Check that the damaged copy is found to differ (exit 1). A pass or no answer fails the test.
+# Check that the damaged copy is found to differ (exit 1), and that the flip-flop comparison finds a copy with
+# clear and preset left unswapped. A pass or no answer fails the test.
 equiv-test: export EQUIV_JOB = $(call equiv_job,damaged)
-equiv-test: $(EQUIV)/in/damaged.v $(EQUIV)/in/reference.v
+equiv-test: export EQUIV_CELLS_JOB = $(call equiv_cells_job,LVT,original,by_q)
+equiv-test: $(EQUIV)/in/damaged.v $(EQUIV)/in/reference.v $(EQUIV_BY_Q)
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/damaged.yaml
 	rm -f $(EQUIV)/damaged.json $(EQUIV)/damaged.log
 	cd -P $(EQUIV) && $(EQCHECK) --config damaged.yaml; status=$$?; \
@@ -73,4 +114,14 @@ equiv-test: $(EQUIV)/in/damaged.v $(EQUIV)/in/reference.v
 		echo "equiv-test: the damaged netlist differs from the RTL, as it must"; \
 	else \
 		echo "equiv-test: the damaged netlist ended with exit $$status instead of a difference"; exit 1; \
+	fi
+	rm -rf $(EQUIV)/cells/damaged
+	python3 tools/equiv_liberty.py --damage $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		$(EQUIV)/cells/damaged/in/damaged.lib --check $(EQUIV)/cells/damaged/in
+	printf '%s\n' "$$EQUIV_CELLS_JOB" > $(EQUIV)/cells/damaged/original.yaml
+	cd -P $(EQUIV)/cells/damaged && $(EQCHECK) --config original.yaml; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+		echo "equiv-test: the flip-flops with clear and preset unswapped differ from the kit's, as they must"; \
+	else \
+		echo "equiv-test: the flip-flops with clear and preset unswapped ended with exit $$status instead of a difference"; exit 1; \
 	fi
