@@ -183,3 +183,4 @@ clean:
 include checks.mk
 include tools/equiv.mk
 include picture.mk
+include views.mk
