@@ -209,19 +209,21 @@ Windows complete in the order of their descriptors. ``desc_done`` is 1 for one `
 - a read or write response other than OKAY (the data of such a read beat is used as received, and the window still completes);
 - a fabric reset while the core domain is out of reset.
 
+An error response reaches ``desc_error`` through a three-stage synchronizer and the flag register, so the flag is 1 after the fourth rising ``core_clk`` edge that follows the ``fabric_clk`` edge at which the response is accepted. A synchronizer stage that resolves late adds one edge. If the response is accepted while the core domain is still leaving a reset, the edges are counted from the one that ends the first cycle in which ``desc_ready`` is 1, which is then the first of the four.
+
 AXI read master
 ---------------
 
 For each window the read master fetches the previous tile (rows 0 to 31) and then the current tile (rows 0 to 31). Row r of a tile starts at ``addr + r * in_pitch``, modulo 2^32. Each row is 32 bytes, read as one INCR burst of four 8-byte beats (``arlen`` = 3, ``arsize`` = 3, ``arburst`` = 1). A row that starts at byte 0xFF0 of a 4 KB page would cross the page, so it is split into two bursts of two beats (``arlen`` = 1), at the row's start and at the next page. The master has no ID signals, so all responses return in order.
 
-At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the read FIFO inside the block is full, which does not happen in normal operation because the core side empties the FIFO at one beat per ``core_clk`` cycle. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to 1 us (see the integration notes).
+At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the 64-beat read FIFO inside the block is full. The core side takes one beat per ``core_clk`` cycle, so at the stated clocks the FIFO never fills. With a ``core_clk`` slower than ``fabric_clk`` it can: ``axi_rd_rready`` then falls right after the edge that writes the 64th word, and rises again once a word taken by the core side has passed the three-stage pointer synchronizer into the fabric domain. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to 1 us (see the integration notes).
 
 Pixel x of a row is byte x of the row, so the beat at row offset 8k holds pixels 8k to 8k+7 with pixel 8k in bits 7:0.
 
 AXI write master
 ----------------
 
-For each window the write master stores the 32x32 output tile, rows 0 to 31. Row r starts at ``out_addr + r * out_pitch`` and is written as one INCR burst of four beats (``awlen`` = 3, ``awsize`` = 3, ``awburst`` = 1), split into two bursts of two beats at a 4 KB boundary as for reads. ``wstrb`` is 0xFF. The write master presents the AW of a burst before or together with its first W beat, and never presents a W beat of a burst whose AW has not been accepted. At most 32 write bursts are awaiting their B response. ``axi_wr_bready`` is 1 whenever the fabric domain is out of reset. ``wlast`` marks the last beat of each burst.
+For each window the write master stores the 32x32 output tile, rows 0 to 31. Row r starts at ``out_addr + r * out_pitch`` and is written as one INCR burst of four beats (``awlen`` = 3, ``awsize`` = 3, ``awburst`` = 1), split into two bursts of two beats at a 4 KB boundary as for reads. ``wstrb`` is 0xFF. The write master presents the AW of a burst before or together with its first W beat, and never presents a W beat of a burst whose AW has not been accepted. At most 32 write bursts are awaiting their B response. The W channel carries up to one beat per ``fabric_clk`` cycle. While beats wait in the write FIFO and the AW of their burst was accepted at an earlier edge, the next beat is presented in the cycle after each handshake, so the channel idles only while ``axi_wr_wready`` is low. ``axi_wr_bready`` is 1 whenever the fabric domain is out of reset. ``wlast`` marks the last beat of each burst.
 
 Back-pressure on any channel (``arready``, ``rvalid`` gaps, ``awready``, ``wready``, ``bvalid`` gaps, ``desc_valid`` gaps) only delays the block, and every AXI output that is valid is held stable until its handshake.
 

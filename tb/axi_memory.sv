@@ -51,6 +51,8 @@ module axi_memory (
   int error_percent = 0;
   logic [1:0] read_error [int];
   logic [1:0] write_error [int];
+  bit stray_response = 0;
+  int stray_responses = 0;
 
   // state
   longint cycle = 0;
@@ -243,8 +245,14 @@ module axi_memory (
         end
       end
 
+      // A stray SLVERR answers no burst. It is sent on request, at once and for one cycle.
       if (!b_valid || b_ready) begin
-        if (response_queue.size() > 0 && response_queue[0].due <= 64'(cycle) && channel_open(B_CHANNEL)) begin
+        if (stray_response) begin
+          stray_response = 0;
+          stray_responses++;
+          b_resp <= 2'b10;
+          b_valid <= 1;
+        end else if (response_queue.size() > 0 && response_queue[0].due <= 64'(cycle) && channel_open(B_CHANNEL)) begin
           burst = response_queue.pop_front();
           b_resp <= burst.resp;
           b_valid <= 1;

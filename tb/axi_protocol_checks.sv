@@ -4,6 +4,7 @@ module axi_protocol_checks (
   input  logic        core_rst_n,
   input  logic        fabric_clk,
   input  logic        fabric_rst_n,
+  input  logic        test_mode,
 
   input  logic        desc_ready,
 
@@ -34,15 +35,17 @@ module axi_protocol_checks (
 
   localparam int MAX_OUTSTANDING = 32;
 
-  // Edges after release before bready and rready must be high: two synchronizer stages and a register
-  localparam int OPEN_EDGES = 4;
+  // First edge after release at which bready and rready are seen high, after two synchronizer stages and
+  // a register (the register alone in test mode)
+  localparam int OPEN_EDGE = 4;
+  localparam int TEST_OPEN_EDGE = 2;
 
   int errors = 0;
   int max_reads_outstanding = 0;
   int max_writes_outstanding = 0;
-  int rready_low_cycles = 0;
 
   longint fabric_edges_out_of_reset = 0;
+  int open_edge = OPEN_EDGE;
   int reads_outstanding = 0;
   int writes_outstanding = 0;
   int read_beats_left [$];
@@ -126,9 +129,10 @@ module axi_protocol_checks (
       held_w_valid = 0;
     end else begin
       fabric_edges_out_of_reset++;
+      open_edge = test_mode ? TEST_OPEN_EDGE : OPEN_EDGE;
 
       // no unknown control or payload
-      if (fabric_edges_out_of_reset > OPEN_EDGES) begin
+      if (fabric_edges_out_of_reset > OPEN_EDGE) begin
         if ($isunknown({ar_valid, r_ready, aw_valid, w_valid, b_ready}))
           fail($sformatf("unknown AXI handshake output (arvalid %b rready %b awvalid %b wvalid %b bready %b)",
                          ar_valid, r_ready, aw_valid, w_valid, b_ready));
@@ -138,14 +142,15 @@ module axi_protocol_checks (
           fail("unknown W payload");
       end
 
-      // ready outputs that must stay high
-      if (fabric_edges_out_of_reset > OPEN_EDGES) begin
-        if (!b_ready) fail("axi_wr_bready is 0 while the fabric domain is out of reset");
-        if (!r_ready) begin
-          rready_low_cycles++;
-          if (rready_low_cycles == 1) fail("axi_rd_rready fell, the read FIFO filled in normal operation");
-        end
-      end
+      // The reset synchronizer holds the ready outputs low, unless test mode bypasses it. Then bready stays
+      // high, and rready is high until the read FIFO can fill.
+      if (fabric_edges_out_of_reset < open_edge && (b_ready !== 1'b0 || r_ready !== 1'b0))
+        fail($sformatf("bready %b and rready %b at fabric edge %0d after fabric_rst_n rose, before the reset is released (test_mode %b)",
+                       b_ready, r_ready, fabric_edges_out_of_reset, test_mode));
+      if (fabric_edges_out_of_reset >= open_edge && !b_ready)
+        fail($sformatf("axi_wr_bready is 0 at fabric edge %0d after fabric_rst_n rose", fabric_edges_out_of_reset));
+      if (fabric_edges_out_of_reset == open_edge && !r_ready)
+        fail($sformatf("axi_rd_rready is 0 at fabric edge %0d after fabric_rst_n rose", fabric_edges_out_of_reset));
 
       // payload held until the handshake
       if (held_ar_valid && (!ar_valid || held_ar != {ar_addr, ar_len, ar_size, ar_burst[0]}))

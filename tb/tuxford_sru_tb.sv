@@ -7,6 +7,9 @@ module tuxford_sru_tb;
   localparam int RATE_GOAL = 2112;
   localparam int FILL_WINDOWS = 4;
   localparam int SWEEP_OFFSETS = 6;
+  localparam int READ_FIFO_WORDS = 64;
+  localparam int RATE_BEATS = 64;
+  localparam real SLOW_CORE_PERIOD_NS = 2.5;
   localparam logic [15:0] RESET_IN_PITCH = 16'd1920;
   localparam logic [15:0] RESET_OUT_PITCH = 16'd3840;
   localparam logic [63:0] CLEAR_PACKET = 64'h3000_0000_0000_0000;
@@ -16,6 +19,10 @@ module tuxford_sru_tb;
   localparam int GRACE = 4;
   localparam int ERROR_DELAY = 40;
 
+  // Core edges from an error response until desc_error is seen, for three synchronizer stages, the flag
+  // register and the sampling edge
+  localparam int ERROR_EDGES = 5;
+
   // clocks and resets
   real core_period_ns = 0.962;
   real fabric_period_ns = 1.25;
@@ -23,6 +30,7 @@ module tuxford_sru_tb;
   logic fabric_clk = 0;
   logic core_rst_n = 1;
   logic fabric_rst_n = 1;
+  logic test_mode = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
@@ -74,7 +82,7 @@ module tuxford_sru_tb;
     .core_rst_n     (core_rst_n),
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_rst_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (16'h0000),
     .scan_out       (scan_out),
@@ -147,6 +155,7 @@ module tuxford_sru_tb;
     .core_rst_n   (core_rst_n),
     .fabric_clk   (fabric_clk),
     .fabric_rst_n (fabric_rst_n),
+    .test_mode    (test_mode),
     .desc_ready   (desc_ready),
     .ar_addr      (axi_rd_araddr),
     .ar_len       (axi_rd_arlen),
@@ -187,6 +196,7 @@ module tuxford_sru_tb;
     logic [31:0] addr;
     logic [7:0]  len;
     logic [31:0] serial;
+    logic [63:0] accepted;
   } burst_t;
 
   logic [63:0] expected [0:WORDS-1];
@@ -252,6 +262,51 @@ module tuxford_sru_tb;
   bit error_late_reported = 0;
   bit error_seen = 0;
   longint clear_cycle = -100;
+
+  // exact desc_error timing after an error response into a clear flag
+  bit error_timed = 0;
+  realtime error_response_time = 0;
+  int error_edges = 0;
+  string error_timed_cause = "";
+
+  // reset release model
+  int reset_count = 0;
+  int core_resets = 0;
+  int fabric_resets = 0;
+  bit core_free_known = 0;
+  bit fabric_free_known = 0;
+  realtime core_free_time = 0;
+  realtime fabric_free_time = 0;
+  bit report_known = 0;
+  realtime report_time = 0;
+  realtime report_phase = 0;
+  int report_edges = 0;
+  bit idle_at_reset = 1;
+  bit ready_late_reported = 0;
+  int prompt_recoveries = 0;
+  bit stray_wanted = 0;
+  bit stray_expected = 0;
+
+  // read FIFO model
+  bit fifo_model_on = 0;
+  realtime core_edge_time [4] = '{default: 0};
+  realtime fabric_edge_time [4] = '{default: 0};
+  realtime fifo_write_time [$];
+  realtime fifo_pop_time [$];
+  int fifo_writes = 0;
+  int fifo_writes_seen = 0;
+  int fifo_pops = 0;
+  int fifo_pops_seen = 0;
+  int rready_low_cycles = 0;
+  int fifo_full_cycles = 0;
+
+  // W beat rate after a write stall
+  int rate_beats_left = 0;
+  bit rate_follow = 0;
+  int rate_beats = 0;
+  longint rate_first_cycle = 0;
+  longint rate_last_cycle = 0;
+  int rate_ready_cycles = 0;
 
   logic last_ar_valid = 0;
   logic last_ar_taken = 0;
@@ -348,6 +403,24 @@ module tuxford_sru_tb;
     end
   endfunction
 
+  // An error response sets desc_error unless a reset drains it. Into a clear flag its timing is exact.
+  function automatic void response_error(string cause);
+    bit reported;
+
+    reported = recovering && idle_at_reset && report_known && $realtime > report_time;
+    if (recovering && !reported) begin
+      error_state = 2;
+      return;
+    end
+    if (error_state == 0 && !error_timed) begin
+      error_timed = 1;
+      error_response_time = $realtime;
+      error_edges = 0;
+      error_timed_cause = cause;
+    end
+    error_event(cause);
+  endfunction
+
   // Reset bookkeeping
   function automatic void start_recovery(bit core, bit fabric);
     recovering = 1;
@@ -364,11 +437,13 @@ module tuxford_sru_tb;
   endfunction
 
   always @(negedge core_rst_n) begin
+    reset_asserted(1);
     start_recovery(1, 0);
     if (!fabric_rst_n) error_state = 2;
   end
 
   always @(negedge fabric_rst_n) begin
+    reset_asserted(0);
     start_recovery(0, 1);
     w_open.delete();
     b_open.delete();
@@ -390,6 +465,92 @@ module tuxford_sru_tb;
 
   always @(posedge fabric_rst_n) begin
     fabric_release_cycle = core_cycle;
+  end
+
+  // Check that nothing is in flight on either side, so that a reset has nothing to drain
+  function automatic bit block_idle();
+    return live.size() == 0 && memory.reads_in_flight() == 0 && memory.writes_in_flight() == 0
+           && w_open.size() == 0 && b_open.size() == 0 && !axi_rd_arvalid && !axi_wr_awvalid && !axi_wr_wvalid;
+  endfunction
+
+  // Start the release model afresh at every reset
+  function automatic void reset_asserted(bit core);
+    idle_at_reset = recovering ? idle_at_reset && block_idle() : block_idle();
+    reset_count++;
+    if (core) begin
+      core_resets++;
+      core_free_known = 0;
+    end else begin
+      fabric_resets++;
+      fabric_free_known = 0;
+    end
+    report_known = 0;
+    report_edges = 0;
+    ready_late_reported = 0;
+    error_timed = 0;
+    fifo_model_on = 0;
+    rate_beats_left = 0;
+    rate_follow = 0;
+  endfunction
+
+  // Each reset synchronizer releases its domain two edges after its input rises, or at once in test mode
+  always @(posedge core_rst_n) begin
+    int count;
+
+    count = core_resets;
+    if (!test_mode) repeat (2) @(posedge core_clk);
+    if (count == core_resets) begin
+      core_free_time = $realtime;
+      core_free_known = 1;
+    end
+  end
+
+  always @(posedge fabric_rst_n) begin
+    int count;
+
+    count = fabric_resets;
+    if (!test_mode) repeat (2) @(posedge fabric_clk);
+    if (count == fabric_resets) begin
+      fabric_free_time = $realtime;
+      fabric_free_known = 1;
+    end
+  end
+
+  // The fabric side sees the core released after two stages and reports ready at the next edge. The
+  // report is the earliest one, and exact when the reset found nothing to drain.
+  task automatic follow_release();
+    int count;
+    int edges;
+    realtime start;
+
+    count = reset_count;
+    start = core_free_time > fabric_free_time ? core_free_time : fabric_free_time;
+    edges = 0;
+    while (edges < 3) begin
+      @(posedge fabric_clk);
+      if (count != reset_count) return;
+      if ($realtime > start) edges++;
+      // ask the memory for a stray response in the first cycle of the report
+      if (edges == 2 && stray_wanted) begin
+        #(0.1ns);
+        if (count != reset_count) return;
+        memory.stray_response = 1;
+        stray_wanted = 0;
+        stray_expected = 1;
+      end
+    end
+    report_time = $realtime;
+    report_known = 1;
+    do @(posedge core_clk); while ($realtime <= report_time);
+    report_phase = $realtime - report_time;
+  endtask
+
+  initial begin
+    forever begin
+      wait (core_free_known && fabric_free_known && !report_known);
+      follow_release();
+      if (!report_known) @(posedge core_clk);
+    end
   end
 
   // End the recovery at the first cycle in which desc_ready is 1 again
@@ -426,7 +587,52 @@ module tuxford_sru_tb;
     if (recovering) core_edges_since_reset++;
     if (!core_rst_n || !fabric_rst_n) release_cycle = core_cycle;
 
-    if (recovering && core_rst_n && fabric_rst_n && desc_ready) end_recovery();
+    // desc_ready only after the ready report has crossed its two stages, and at once when nothing drained
+    if (recovering && core_rst_n && fabric_rst_n) begin
+      if (report_known && $realtime > report_time) report_edges++;
+      if (desc_ready && report_edges < 3)
+        fail($sformatf("desc_ready rose %0d core edges after the earliest ready report (%s), before the reset synchronizers and the report crossing allow it",
+                       report_edges, report_known ? $sformatf("at %0.3f ns", report_time / 1ns) : "not yet due"));
+      if (!desc_ready && report_edges >= 3 && idle_at_reset && !ready_late_reported) begin
+        fail($sformatf("desc_ready still 0 %0d core edges after the ready report of an idle reset", report_edges));
+        ready_late_reported = 1;
+      end
+    end
+
+    if (recovering && core_rst_n && fabric_rst_n && desc_ready) begin
+      if (idle_at_reset && report_edges == 3) prompt_recoveries++;
+      end_recovery();
+      fifo_model_on = 1;
+      fifo_write_time.delete();
+      fifo_pop_time.delete();
+      fifo_writes = 0;
+      fifo_writes_seen = 0;
+      fifo_pops = 0;
+      fifo_pops_seen = 0;
+    end
+
+    // The core side takes a read beat in each cycle in which its third pointer stage shows one
+    while (fifo_write_time.size() > 0 && fifo_write_time[0] < core_edge_time[2]) begin
+      void'(fifo_write_time.pop_front());
+      fifo_writes_seen++;
+    end
+    if (fifo_model_on && fifo_writes_seen > fifo_pops) begin
+      fifo_pops++;
+      fifo_pop_time.push_back($realtime);
+    end
+    for (int i = 3; i > 0; i--) core_edge_time[i] = core_edge_time[i - 1];
+    core_edge_time[0] = $realtime;
+
+    // desc_error exactly ERROR_EDGES core edges after the response, counted from the recovery if that ends later
+    if (error_timed && !recovering && $realtime > error_response_time) begin
+      error_edges++;
+      if (error_edges == ERROR_EDGES) begin
+        error_timed = 0;
+        if (!desc_error)
+          fail($sformatf("desc_error still 0 %0d core edges after the %s at %0.3f ns", ERROR_EDGES, error_timed_cause,
+                         error_response_time / 1ns));
+      end
+    end
 
     // outputs known out of reset
     if (!recovering && $isunknown({desc_ready, desc_done, desc_error}))
@@ -544,6 +750,7 @@ module tuxford_sru_tb;
     bit ar_new;
     bit aw_new;
     bit w_new;
+    bit full;
 
     fabric_cycle++;
     if (recovering) fabric_edges_since_reset++;
@@ -551,6 +758,31 @@ module tuxford_sru_tb;
     ar_new = axi_rd_arvalid && (!last_ar_valid || last_ar_taken);
     aw_new = axi_wr_awvalid && (!last_aw_valid || last_aw_taken);
     w_new = axi_wr_wvalid && (!last_w_valid || last_w_taken);
+
+    // The fabric side sees a taken read beat after three pointer stages, and rready is low only while full
+    while (fifo_pop_time.size() > 0 && fifo_pop_time[0] < fabric_edge_time[2]) begin
+      void'(fifo_pop_time.pop_front());
+      fifo_pops_seen++;
+    end
+    for (int i = 3; i > 0; i--) fabric_edge_time[i] = fabric_edge_time[i - 1];
+    fabric_edge_time[0] = $realtime;
+    if (fifo_model_on && core_rst_n && fabric_rst_n) begin
+      full = fifo_writes - fifo_pops_seen >= READ_FIFO_WORDS;
+      if (full) fifo_full_cycles++;
+      if (!axi_rd_rready) rready_low_cycles++;
+      if (axi_rd_rready !== !full)
+        fail($sformatf("axi_rd_rready %b with %0d read beats in the FIFO as the fabric side sees it (%0d words)",
+                       axi_rd_rready, fifo_writes - fifo_pops_seen, READ_FIFO_WORDS));
+      if (axi_rd_rvalid && axi_rd_rready) begin
+        fifo_writes++;
+        fifo_write_time.push_back($realtime);
+      end
+    end
+
+    // After a write stall with the write FIFO full, a W beat follows every handshake whose next burst is open
+    if (rate_follow && !axi_wr_wvalid)
+      fail("no W beat in the cycle after a handshake, with the write FIFO full and the next burst's AW accepted");
+    rate_follow = 0;
     last_ar_valid = axi_rd_arvalid;
     last_ar_taken = axi_rd_arvalid && axi_rd_arready;
     last_aw_valid = axi_wr_awvalid;
@@ -581,10 +813,7 @@ module tuxford_sru_tb;
       end
       if (axi_rd_rvalid && axi_rd_rready) begin
         r_handshakes++;
-        if (axi_rd_rresp != 2'b00) begin
-          if (recovering) error_state = 2;
-          else error_event("read error response");
-        end
+        if (axi_rd_rresp != 2'b00) response_error("read error response");
       end
 
       // write addresses in window order
@@ -592,6 +821,7 @@ module tuxford_sru_tb;
         burst.addr = axi_wr_awaddr;
         burst.len = axi_wr_awlen;
         burst.serial = 32'hffff_ffff;
+        burst.accepted = 64'(fabric_cycle);
         if (!draining) begin
           if (aw_expect.size() == 0) begin
             fail($sformatf("AW at %h with no window waiting for it", axi_wr_awaddr));
@@ -602,11 +832,14 @@ module tuxford_sru_tb;
                              axi_wr_awaddr, axi_wr_awlen, burst.addr, burst.len, burst.serial));
             burst.addr = axi_wr_awaddr;
             burst.len = axi_wr_awlen;
+            burst.accepted = 64'(fabric_cycle);
           end
         end
         w_open.push_back(burst);
         b_open.push_back(burst);
       end
+
+      if (rate_beats_left > 0 && (rate_beats > 0 || axi_wr_wvalid) && axi_wr_wready) rate_ready_cycles++;
 
       // write data against the expected image
       if (axi_wr_wvalid && axi_wr_wready) begin
@@ -627,20 +860,29 @@ module tuxford_sru_tb;
             w_beat++;
           end
         end
+        if (rate_beats_left > 0) begin
+          if (rate_beats == 0) rate_first_cycle = fabric_cycle;
+          rate_beats++;
+          rate_last_cycle = fabric_cycle;
+          rate_beats_left--;
+          rate_follow = rate_beats_left > 0 && w_open.size() > 0 && w_open[0].accepted < 64'(fabric_cycle);
+          if (rate_beats_left == 0)
+            $display("%0.3f ns: %0d W beats in %0d fabric cycles after the stall, wready high in %0d of them",
+                     $realtime / 1ns, rate_beats, rate_last_cycle - rate_first_cycle + 1, rate_ready_cycles);
+        end
       end
 
       // write responses in order
       if (axi_wr_bvalid && axi_wr_bready) begin
-        if (b_open.size() == 0) begin
+        if (b_open.size() == 0 && stray_expected) begin
+          stray_expected = 0;
+        end else if (b_open.size() == 0) begin
           fail("B response with no write burst open");
         end else begin
           burst = b_open.pop_front();
           if (responses_of.exists(int'(burst.serial))) responses_of[int'(burst.serial)]++;
         end
-        if (axi_wr_bresp != 2'b00) begin
-          if (recovering) error_state = 2;
-          else error_event("write error response");
-        end
+        if (axi_wr_bresp != 2'b00) response_error("write error response");
       end
     end
   end
@@ -869,7 +1111,7 @@ module tuxford_sru_tb;
   endtask
 
   // Resets held for 16 edges of each clock, released together
-  task automatic apply_reset(bit core, bit fabric, real offset_ns, string what);
+  task automatic apply_reset(bit core, bit fabric, real offset_ns, string what, int mode = -1);
     longint core_start;
     longint fabric_start;
     string which;
@@ -885,6 +1127,11 @@ module tuxford_sru_tb;
     if (fabric) fabric_rst_n = 0;
     core_start = core_cycle;
     fabric_start = fabric_cycle;
+    if (mode >= 0) begin
+      #(1ns);
+      test_mode = mode[0];
+      $display("%0.3f ns: test_mode %0d", $realtime / 1ns, test_mode);
+    end
     while (core_cycle - core_start < 16 || fabric_cycle - fabric_start < 16) begin
       @(posedge core_clk or posedge fabric_clk);
       #(1ps);
@@ -970,6 +1217,14 @@ module tuxford_sru_tb;
     $display("desc_done intervals after the fill: %0d to %0d core cycles", shortest, longest);
   endfunction
 
+  // Check the W beat rate once a write stall ends, while the write FIFO is still full
+  task automatic check_rate_after_stall();
+    while (memory.stall_left[memory.W_CHANNEL] > 0) @(posedge fabric_clk);
+    rate_beats = 0;
+    rate_ready_cycles = 0;
+    rate_beats_left = RATE_BEATS;
+  endtask
+
   // Runs
   task automatic run_workload();
     int first;
@@ -1017,6 +1272,7 @@ module tuxford_sru_tb;
         wait_writes(2 * 128 + 72, window_latency_limit() * 4, "72 beats of the third tile");
         memory.stall_left[memory.W_CHANNEL] = int'(5000.0 * core_period_ns / fabric_period_ns);
         $display("%0.3f ns: write data stalled for 5000 core cycles", $realtime / 1ns);
+        check_rate_after_stall();
       end
     join_none
     run_case_once("the workload under back-pressure");
@@ -1026,6 +1282,9 @@ module tuxford_sru_tb;
   endtask
 
   task automatic run_errors();
+    bit early;
+    bit late;
+
     load_case("small");
     memory.read_error[1] = 2'b10;
     memory.read_error[45] = 2'b11;
@@ -1059,6 +1318,28 @@ module tuxford_sru_tb;
     check_one_window(0, "a window after unknown packets");
     core_cycles(20);
     if (desc_error) fail("desc_error is 1 after the window that followed a clear-error packet");
+
+    // A stray SLVERR in the first fabric cycle after a drain, with the ready report early and late in a core cycle
+    early = 0;
+    late = 0;
+    for (int trial = 0; trial < 8 && !(early && late); trial++) begin
+      core_cycles(40);
+      stray_wanted = 1;
+      apply_reset(1, 0, 0.137 * trial, "a stray write response follows it");
+      wait_ready_after_reset(2000);
+      core_cycles(ERROR_EDGES + 10);
+      if (memory.stray_responses != trial + 1) fail("the memory sent no stray response");
+      if (!desc_error) fail("desc_error is 0 after a stray SLVERR");
+      $display("%0.3f ns: ready report at %0.3f ns, next core edge %0.3f ns later", $realtime / 1ns, report_time / 1ns,
+               report_phase / 1ns);
+      if (report_phase < core_period_ns / 2.0 * 1ns) early = 1;
+      else late = 1;
+      // The stray response counts as an answer to a burst not yet issued, and only a fabric reset clears that
+      apply_reset(0, 1, 0.2, "after the stray response");
+      wait_ready_after_reset(2000);
+    end
+    if (!(early && late)) fail("no stray response came with the ready report in each half of a core cycle");
+    check_one_window(0, "a window after the stray responses");
   endtask
 
   task automatic run_case_test(string name);
@@ -1085,6 +1366,7 @@ module tuxford_sru_tb;
         wait_writes(writes + 40, window_latency_limit(), "the first 40 write beats");
         memory.stall_left[memory.W_CHANNEL] = 400;
         $display("%0.3f ns: write data stalled for 400 fabric cycles", $realtime / 1ns);
+        check_rate_after_stall();
       end
     join_none
     run_case_once("the threshold limits");
@@ -1094,6 +1376,19 @@ module tuxford_sru_tb;
     apply_reset(1, 0, 0.2, "after the case");
     wait_ready_after_reset(2000 + 4 * memory.read_latency);
     check_one_window(0, "a window after the reset that follows the limits");
+
+    // A core clock slower than the fabric clock takes read beats more slowly than they arrive
+    core_cycles(20);
+    load_case("limits");
+    memory.read_latency = 20;
+    core_period_ns = SLOW_CORE_PERIOD_NS;
+    $display("%0.3f ns: core_clk period %0.3f ns", $realtime / 1ns, core_period_ns);
+    rready_low_cycles = 0;
+    fifo_full_cycles = 0;
+    run_case_once("the threshold limits with a slow core clock");
+    check_memory("limits with a slow core clock");
+    $display("axi_rd_rready low in %0d fabric cycles, the read FIFO full in %0d", rready_low_cycles, fifo_full_cycles);
+    if (rready_low_cycles == 0) fail("axi_rd_rready never fell with the slow core clock");
   endtask
 
   // Reset in mid-traffic while the case runs, then send the whole case again
@@ -1250,6 +1545,35 @@ module tuxford_sru_tb;
       end
     end
     check_one_window(window, "a window after the last write reset");
+
+    // Enter capture conditions (test_mode 1, scan_en 0), in which both reset inputs act directly
+    apply_reset(1, 1, 0.0, "entering test mode", 1);
+    wait_ready_after_reset(2000);
+    $display("%0.3f ns: desc_ready %0d core cycles after the release in test mode", $realtime / 1ns,
+             core_cycle - release_cycle);
+    check_one_window(window, "a window in test mode");
+    points++;
+    for (int kind = 0; kind < 3; kind++) begin
+      apply_reset(kinds[kind][0], kinds[kind][1], 0.29 * kind, "idle, test mode");
+      wait_ready_after_reset(2000);
+      check_one_window(window, "a window after a reset in test mode");
+      points++;
+      reads = r_handshakes;
+      driver.push(CLEAR_PACKET);
+      push_window(window);
+      wait_reads(reads + 17, 20000, "a read beat to cross");
+      core_cycles(kind + 2);
+      apply_reset(kinds[kind][0], kinds[kind][1], 0.173 * kind, "read beat crossing, test mode");
+      wait_ready_after_reset(2000);
+      check_one_window(window, "a window after a reset during reads in test mode");
+      points++;
+    end
+    apply_reset(1, 1, 0.0, "leaving test mode", 0);
+    wait_ready_after_reset(2000);
+    $display("%0.3f ns: desc_ready %0d core cycles after the release in functional mode", $realtime / 1ns,
+             core_cycle - release_cycle);
+    check_one_window(window, "a window after test mode");
+    points++;
     $display("%0d resets, each followed by one window checked", points);
   endtask
 
@@ -1303,6 +1627,7 @@ module tuxford_sru_tb;
     total = errors + checks.errors;
     $display("%0d windows done, %0d discarded by resets, %0d core cycles, %0.1f us", done_count,
              windows_discarded, core_cycle, $realtime / 1us);
+    $display("%0d resets ended at the core edge that the synchronizer stages give", prompt_recoveries);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
