@@ -203,20 +203,20 @@ The Liberty views model the block as one cell for each corner. Each corner is wr
      - typical view, 0.70 V, 25 C
      - ``tuxford_sru_FF.spef``
 
-The model is written from the functional constraints. It contains the setup and hold of every data input against the rising edge of its clock, the clock-to-output of every output that a flop drives, the capacitance of every input and clock pin, and the insertion delay of each clock tree as clock-tree arcs on ``core_clk`` and ``fabric_clk``. The resets have setup arcs against both clocks and combinational arcs to the handshake outputs of their domain. ``test_mode`` and ``scan_en``, which the functional constraints hold at 0, have no arcs, and neither have the outputs that tie cells hold constant or the unread ``axi_rd_rlast``. The scan shift mode is not modelled. The arcs carry the on-chip-variation derates of the block's sign-off (5% early and late on cells and nets, 10% on the SRAM macros), so a derate that your constraints apply to every cell derates them a second time.
+The model is written from the functional constraints. It contains the setup and hold of every data input against the rising edge of its clock, the clock-to-output of every output that a flop drives, the capacitance of every input and clock pin, and the insertion delay of each clock tree as clock-tree arcs on ``core_clk`` and ``fabric_clk``. The resets have setup arcs against both clocks and combinational arcs to the handshake outputs of their domain. ``test_mode`` and ``scan_en``, which the functional constraints hold at 0, have no arcs, and neither have the outputs that tie cells hold constant or the unread ``axi_rd_rlast``. The scan shift mode is not modelled. The setup, hold, minimum period and minimum pulse width arcs already contain the on-chip-variation derates of the block's sign-off (5% early and late, 10% on the SRAM macros), because they are taken from the derated paths inside the block. The clock-to-output arcs, the reset arcs to the handshake outputs and the clock-tree arcs contain no derate, so you must apply your own early and late derates to the block instance as to every other cell of the top. A ``set_timing_derate`` without ``-cell_check`` does this and leaves the check arcs alone. Do not apply a cell-check derate to the instance, because its setup and hold arcs would then be derated a second time.
 
 The model leaves out the following:
 
 - Every path inside the block, from register to register and through the SRAMs. Run 04 signed these off flat with +50.5 ps of setup slack at SS and +9.4 ps of hold slack at FF.
 - Crosstalk. The block's sign-off has no crosstalk analysis, so neither its slack nor the model's arcs include crosstalk delay.
-- Clock uncertainty. The block's sign-off takes 30 ps (``core_clk``) or 35 ps (``fabric_clk``) for setup and 10 ps for hold. Your own uncertainty applies to the paths through the block's ports.
+- Clock uncertainty. The block's sign-off takes 30 ps (``core_clk``) or 35 ps (``fabric_clk``) for setup and 10 ps for hold. No port arc contains it, so your own uncertainty applies to every path through the block's ports. Only the minimum period of each clock includes the block's setup uncertainty.
 
 The SRAM macros have a typical view only, which the block's sign-off uses at every corner with the doubled derate. ``axi_rd_rdata`` and ``axi_rd_rvalid`` end at the read FIFO's register file, so their setup and hold arcs at SS and FF can rest on the macro's typical timing and are estimates. No other port arc passes through a macro. Inside the block, every path to or from a macro is an estimate at SS and FF, and so are the power and the IR drop.
 
 Time the top flat as well, with the block's netlist and its SPEF read for its instance (``read_spef -path``) at each corner, and read the flat results against the model as follows:
 
 - Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 04 leaves +9.4 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
-- The model is written without a driving cell on its inputs, the clock ports included, so its arcs start at the clock pin itself and your timer adds the delay of whatever drives ``core_clk`` and ``fabric_clk`` in the top. A model written with the driving cell would carry that cell's delay (about 25 ps) in every arc, and hold at the top would read better than in flat timing.
+- The model does not depend on a driving cell. Its tables are indexed by the transition at each pin, the clock pins included, so your timer adds the delay and transition of whatever drives the block's inputs, ``core_clk`` and ``fabric_clk`` in the top. The constraints that the model is written from leave the driving cells out, and a model written with them came out identical.
 
 Test
 ----

@@ -32,7 +32,7 @@ Two modes are timed: ``func`` (both clocks at speed, ``test_mode`` = ``scan_en``
 
 Datapath registers use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. Only control state is reset; data registers that are always written before they are read have no reset.
 
-Each reset input passes through a ``reset_sync`` in its own clock (asserted asynchronously, released after two edges, bypassed when ``test_mode`` is 1). Each domain also sees the other domain's reset through a two-stage ``sync_bits``, on assertion and on release, so that no running logic sees a reset event between its clock edges.
+Each reset input passes through a ``reset_sync`` in its own clock (asserted asynchronously, released after two edges, bypassed when ``test_mode`` is 1). Each domain also sees the other domain's reset through a two-stage ``sync_bits``, on assertion and on release, so that no running logic sees a reset event between its clock edges. With ``test_mode`` = 1 and ``scan_en`` = 0 (capture), the block works as in functional use, except that each domain leaves reset at the rising edge of its reset input instead of two clock edges later.
 
 .. list-table:: Reset signals inside the block
    :header-rows: 1

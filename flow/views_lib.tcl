@@ -12,7 +12,7 @@ foreach library [dict get $corner_libraries $corner] {
 read_db $::env(VIEWS_ODB)
 read_spef $views/${name}_$corner.spef
 
-# Functional constraints without the driving cell, which the model would otherwise count into every arc
+# Functional constraints without the driving cells, so that no port's driver can enter the model's arcs
 set file [open $views/${name}_func.sdc]
 set lines [lsearch -all -inline -not -glob [split [read $file] \n] set_driving_cell*]
 close $file
