@@ -68,12 +68,42 @@ proc above {net levels} {
   }
   return $net
 }
+# Core M5 straps of the ground net, as centre x and y span
+set ground_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+    lappend ground_straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+  }
+}
+
+# Put a buffer beside the nearest ground strap outside its memory and halo, which crosses the rows. Placed at the pin,
+# both clock buffers of a register file stood at the end of a row next to its pin edge, where the rails reach
+# the first M5 pair only 4.4 um further on, and they set the worst ground drop of the die.
+proc strap_beside {straps inst x y} {
+  set box [$inst getBBox]
+  set halo [expr {round($::env(MACRO_HALO) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set best ""
+  foreach strap $straps {
+    lassign $strap strap_x low high
+    if {$y < $low || $y > $high || ($strap_x > [$box xMin] - $halo && $strap_x < [$box xMax] + $halo)} continue
+    if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
+      set best $strap_x
+    }
+  }
+  if {$best eq ""} {
+    return $x
+  }
+  return $best
+}
+
 foreach entry $::macro_clock_pins {
   lassign $entry name pin clock
-  set iterm [[$block findInst $name] findITerm $pin]
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm $pin]
   set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [strap_beside $ground_straps $inst [expr {([$box xMin] + [$box xMax]) / 2}] $y]
   set best ""
   foreach leaf [dict get $leaves $clock] {
     lassign $leaf leaf_x leaf_y net
