@@ -29,12 +29,16 @@ check-units:
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out $(SIGNOFF_OUT)/early
 
-# Sign-off: the layout to GDS with its ECO, the sign-off command, then the project's own checks
+# Sign-off: the layout to GDS with its ECO and the hand-off views, the sign-off command, then the project's own
+# checks and the view checks
 OWN := $(BUILD)/checks
 .PHONY: signoff own-checks own-checks-test power-sources-current
-signoff: eco power-sources-current
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)/$(TOP) || status=$$?; \
-	$(MAKE) --no-print-directory own-checks own-checks-test && exit $${status:-0}
+# A release run adds --record --release here
+SIGNOFF_FLAGS ?=
+signoff: eco power-sources-current views
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-current \
+		integration-tables-test && exit $${status:-0}
 
 # The committed feed points must be the final layout's
 power-sources-current: eco
@@ -63,3 +67,21 @@ own-checks-test:
 	! python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --rtl $(OWN)/rtl_bad
 	$(MAKE) --no-print-directory clock-slew-test
 	@echo "own-checks-test: every own check failed on its damaged input"
+
+# Layout tables of the integration notes, and a check that the committed ones are the final layout's
+LAYOUT_RUN ?= 07
+INTEGRATION_TABLES = python3 scripts/integration_tables.py $(LAYOUT)/final.def --run $(LAYOUT_RUN)
+.PHONY: integration-tables integration-tables-current integration-tables-test
+integration-tables: eco
+	$(INTEGRATION_TABLES) --out doc/generated
+
+integration-tables-current: eco
+	rm -rf $(OWN)/generated
+	$(INTEGRATION_TABLES) --out $(OWN)/generated
+	diff -r doc/generated $(OWN)/generated || \
+		{ echo "integration-tables-current: doc/generated differs from the final layout's tables"; exit 1; }
+
+# The table generator must refuse a damaged layout
+integration-tables-test: eco
+	python3 scripts/integration_tables.py $(LAYOUT)/final.def --damage $(OWN)/integration_bad.def
+	! python3 scripts/integration_tables.py $(OWN)/integration_bad.def --run $(LAYOUT_RUN) --out $(OWN)/generated_bad
