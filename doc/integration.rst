@@ -3,7 +3,7 @@ Tuxford-SRU integration notes
 
 Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack and closed at 1,039.5 MHz, with nine SRAM macros inside. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
 
-Figures come from run 04 (layout of commit a2641ad, sign-off PASS) unless a table names another run. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
+Figures come from run 07, the build of release 1.0 (layout of commit 75a1771, sign-off PASS), unless a table names another run. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
 
 Hand-off views
 --------------
@@ -41,11 +41,15 @@ Hand-off views
    * - Parasitics
      - ``tuxford_sru_SS.spef``, ``tuxford_sru_TT.spef``, ``tuxford_sru_FF.spef``
      - ``make views``
-     - Extracted parasitics at each sign-off corner. ASAP7 has one set of extraction rules, so the three files carry the same wire parasitics (41.42 pF of wire capacitance at each corner in run 04).
+     - Extracted parasitics at each sign-off corner. ASAP7 has one set of extraction rules, so the three files carry the same wire parasitics (42.35 pF of wire capacitance at each corner in run 07).
    * - Constraints
      - ``tuxford_sru_func.sdc``, ``tuxford_sru_shift.sdc``
      - ``make views``
      - The block's own constraints for the functional and the scan shift mode. Each stands alone and sources no other file.
+
+In run 07 the GDS is 75.6 MB, the abstract 70 KB, each timing model about 0.88 MB, the netlists 15.8 MB and 22.4 MB (with the physical-only cells), each SPEF 53.7 MB and each constraint file 172 KB. ``make views`` takes about a minute, one timer session for each corner's model and each mode's constraints.
+
+``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Each timing model must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input. The constraint files must source nothing. At SS and FF, the setup, hold and clock-to-output of 36 ports on the descriptor, AXI read, AXI write and both scan interfaces are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. In run 07 every value lay on the safe side, by at most 12.4 ps at SS and 7.4 ps at FF. The largest differences are the early arcs of the handshake outputs, which read low even at exact table points. ``make check-views-test`` shows that each check fails on a damaged copy.
 
 Pins and floorplan
 ------------------
@@ -65,20 +69,20 @@ VDD and VSS are fed at the block's boundary only, at the ends of the M7 straps o
 
 The block's static IR drop is analysed with these feed points as its only sources, taken as ideal. The grid was sized so that the M7 straps alone hold each rail within the limit of 3%, and the M6 feed from the sides is margin. The drop of your own grid up to the feed points comes on top of the figures below.
 
-.. list-table:: Static IR drop at the workload (run 04)
+.. list-table:: Static IR drop at the workload (run 07)
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Limit
    * - VDD
-     - 17.1 mV (2.44% of 0.70 V)
+     - 20.7 mV (2.96% of 0.70 V)
      - 3%
    * - VSS
-     - 18.4 mV (2.64% of 0.70 V)
+     - 20.5 mV (2.93% of 0.70 V)
      - 3%
 
-The block draws 88.1 mW at the workload at the typical corner, 63.8 mW of it in the macros (run 04). The SRAM models give typical power only, so the power and the drop are estimates.
+The block draws 88.0 mW at the workload at the typical corner, 63.8 mW of it in the macros (run 07). The worst drop of both rails lies at the write FIFO's register file, and it leaves only 0.3 mV of margin on VDD, so a drop of your own grid at the south edge's feed points near x = 120 um comes straight on top of it. The SRAM models give typical power only, and the analysis counts each macro's power twice (its Liberty power and the specification's allowance), so the power and the drop are conservative estimates.
 
 Reserved M7 bands
 -----------------
@@ -152,7 +156,7 @@ Port budgets are 430 ps for the descriptor port and 500 ps for the AXI ports, co
 
 Because the budgets count from the mean arrival, the clock insertion delay inside the block lies within them. Balance your clock tree against these arrivals. They are timed with the clock pin driven as the constraints drive it, through a ``BUFx4_ASAP7_75t_L``, whose own delay is part of each figure.
 
-.. list-table:: Mean clock arrival at the block's registers (run 04)
+.. list-table:: Mean clock arrival at the block's registers (run 07)
    :header-rows: 1
 
    * - Clock
@@ -160,17 +164,17 @@ Because the budgets count from the mean arrival, the clock insertion delay insid
      - TT
      - FF
    * - ``core_clk``
-     - 231.6 ps
-     - 173.6 ps
-     - 141.0 ps
+     - 225.7 ps
+     - 168.9 ps
+     - 137.0 ps
    * - ``fabric_clk``
-     - 136.3 ps
-     - 100.6 ps
-     - 80.4 ps
+     - 151.4 ps
+     - 110.7 ps
+     - 87.9 ps
 
-The registers on port paths lie within 5.3 ps of the mean on ``core_clk`` and 11.3 ps on ``fabric_clk`` (run 04, SS).
+The registers on port paths lie within 6.2 ps of the mean on ``core_clk`` and 10.8 ps on ``fabric_clk`` (run 07, SS).
 
-``core_rst_n`` reaches ``desc_ready``, and ``fabric_rst_n`` the five AXI handshake outputs, through gates and without a register, so that a reset closes the handshakes at once. ``test_mode`` reaches the same six outputs. The constraints time these paths against the output budgets, and in run 04 the tightest of them, ``fabric_rst_n`` to ``axi_wr_awvalid``, passed at SS with 83.8 ps to spare. Every other output starts at a flop or a tie cell. ``axi_rd_rdata`` ends at the data pins of the read FIFO's register file, and ``axi_rd_rvalid`` also reaches its write enable. The other inputs end at flops, synchronizer stages and clock gates.
+``core_rst_n`` reaches ``desc_ready``, and ``fabric_rst_n`` the five AXI handshake outputs, through gates and without a register, so that a reset closes the handshakes at once. ``test_mode`` reaches the same six outputs. The constraints time these paths against the output budgets, and in run 07 the tightest of them, ``fabric_rst_n`` to ``axi_wr_wvalid``, passed at SS with 50.8 ps to spare. Every other output starts at a flop or a tie cell. ``axi_rd_rdata`` ends at the data pins of the read FIFO's register file, and ``axi_rd_rvalid`` also reaches its write enable. The other inputs end at flops, synchronizer stages and clock gates.
 
 .. include:: generated/port_paths.rst
 
@@ -207,7 +211,7 @@ The model is written from the functional constraints. It contains the setup and 
 
 The model leaves out the following:
 
-- Every path inside the block, from register to register and through the SRAMs. Run 04 signed these off flat with +50.5 ps of setup slack at SS and +9.4 ps of hold slack at FF.
+- Every path inside the block, from register to register and through the SRAMs. Run 07 signed these off flat with +36.1 ps of setup slack at SS and +7.3 ps of hold slack at FF.
 - Crosstalk. The block's sign-off has no crosstalk analysis, so neither its slack nor the model's arcs include crosstalk delay.
 - Clock uncertainty. The block's sign-off takes 30 ps (``core_clk``) or 35 ps (``fabric_clk``) for setup and 10 ps for hold. No port arc contains it, so your own uncertainty applies to every path through the block's ports. Only the minimum period of each clock includes the block's setup uncertainty.
 
@@ -215,7 +219,7 @@ The SRAM macros have a typical view only, which the block's sign-off uses at eve
 
 Time the top flat as well, with the block's netlist and its SPEF read for its instance (``read_spef -path``) at each corner, and read the flat results against the model as follows:
 
-- Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 04 leaves +9.4 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
+- Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 07 leaves +7.3 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
 - The model does not depend on a driving cell. Its tables are indexed by the transition at each pin, the clock pins included, so your timer adds the delay and transition of whatever drives the block's inputs, ``core_clk`` and ``fabric_clk`` in the top. The constraints that the model is written from leave the driving cells out, and a model written with them came out identical.
 
 Test
@@ -245,7 +249,7 @@ Every register of the block is a scan flop except the synchronizer stages, which
 
 ``test_mode`` bypasses both reset synchronizers, so the reset inputs act directly on the registers. ``scan_en`` switches every scan flop to its scan input and opens every clock gate through its test enable, so that gated registers shift too. Hold both resets at 1 while you shift. The shift constraints hold them there and leave their paths untimed, because a reset that acts directly could not reach the other domain and the handshake outputs within its bound after the 2 ns port delay of the shift mode.
 
-Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No chain mixes the clocks, so none needs a lockup latch. The scan shift simulation of run 04 drove both clocks from one source and shifted every chain correctly. The scan cells have only an inverted output, so a chain inverts once for each flop. The table gives the length of each chain and whether it delivers its bits inverted.
+Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No chain mixes the clocks, so none needs a lockup latch. The scan shift simulation of run 07 drove both clocks from one source and shifted every chain correctly. The scan cells have only an inverted output, so a chain inverts once for each flop. The table gives the length of each chain and whether it delivers its bits inverted.
 
 .. include:: generated/scan_chains.rst
 
@@ -269,6 +273,6 @@ Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No 
    * - Paths between the clocks
      - bounded to 962 ps, as in the functional mode
 
-In run 04 the shift mode passed with +731.5 ps of setup slack at SS and +9.4 ps of hold slack at FF.
+In run 07 the shift mode passed with +784.6 ps of setup slack at SS and +7.3 ps of hold slack at FF.
 
 Capture is not a timed mode of the block's sign-off, and the equivalence and gate-level checks hold ``test_mode`` and ``scan_en`` at 0. The capture cycle is therefore unchecked, the reset bypass is exercised only by the shift simulation, and no test patterns are delivered with the block.

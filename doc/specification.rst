@@ -331,7 +331,7 @@ The 14 gaps of the 203.6 um die hold 56 straps per rail, 30.5 um or 15.0% of the
 
 The two register files (``fakeregfile_64x64``, 8.36 x 28 um) at the south edge each draw 6.6 mW at sign-off, or 9.4 mA per rail, about nine times the mean current density of the die. The core pitch puts a single M5 pair over each of them, so all of that current reached the grid through one 0.12 um strap and its six V5 vias to M6, and the drop at the register files exceeded 3% on both rails. A macro grid therefore gives each register file four M5 pairs of its own, joined to every M4 rail below and to the M6 straps that cross them. They are kept 2 um from both edges of the macro, so the pin edge stays open in either orientation. The core M5 straps are cut only over the register file and a 0.2 um halo around it, because the core strap beside each register file also feeds the tile RAM next to it.
 
-The sign-off power analysis adds the locked allowance of each macro to its Liberty power, and gives 88.1 mW, 63.8 mW of it in the macros. The macros stand near the north and south edges, where the M7 straps are fed, so the middle of the die stays at 14 to 17 mV on both rails, below the estimate above. Run ``build/signoff/ir-2`` of 2026-12-24 measured the following static drop.
+The sign-off power analysis adds the power of each macro that this specification allows to the macro's own Liberty power, so each macro is counted twice and the drop figures below are conservative. It gives 88.0 mW at the workload, 63.8 mW of it in the macros. The two-clock RAMs stand level with the tile RAMs, clear of the south edge, to leave a routing channel under them (run 06). Their current then runs up the M7 straps of their gaps as far as the first M6 strap that crosses them, at y = 8.2 um, and they set the worst drop of both rails. Run 07 measured the following static drop.
 
 .. list-table::
    :header-rows: 1
@@ -340,16 +340,19 @@ The sign-off power analysis adds the locked allowance of each macro to its Liber
      - Worst drop
      - Worst point (um)
      - At the register files
+     - Margin to 3% (21 mV)
    * - VDD
-     - 17.1 mV (2.44%)
-     - ``clkbuf_2_0_0_core_clk`` (70.5, 67.8)
-     - 15.8 and 16.4 mV
+     - 20.7 mV (2.96%)
+     - ``u_write_fifo.u_ram.u_macro`` (120.5, 21.6)
+     - 20.0 and 20.7 mV
+     - 0.3 mV
    * - VSS
-     - 18.4 mV (2.64%)
-     - ``macro_clock_buffer2413`` (89.7, 28.1)
-     - 14.8 and 16.1 mV
+     - 20.5 mV (2.93%)
+     - ``u_write_fifo.u_ram.u_macro`` (120.5, 21.6)
+     - 19.1 and 20.5 mV
+     - 0.5 mV
 
-Both worst points are large clock buffers. ``macro_clock_buffer2413`` stands in a row that starts just east of the read FIFO's register file, about 4 um from the first VSS strap that reaches its rails, and is the first place to look if the drop rises.
+The middle of the die reaches 20.1 mV on VDD and 19.6 mV on VSS. The write FIFO's register file is worse than the read FIFO's because a reserved band covers 3.6 um of its width, so fewer M7 straps stand over it. A fifth M7 strap per rail in each gap brings the worst drop down to 2.56%, but it takes the M7 tracks that keep M6 over the register files below capacity, and global routing overflows again (run 06). Each memory clock buffer stands beside the nearest ground strap that crosses its row, because two of them at the end of a row beside a register file set the worst drop (3.03%) before.
 
 Memories
 --------
@@ -379,10 +382,14 @@ Macro area is 7,488 um2. The macro models give 218 ps from clock to output and 5
 Known limitations
 -----------------
 
-These were found while the design was built and tested, and are not corrected.
+These were found while the design was built and tested, and are not corrected. Figures name the run that gave them.
 
 - Every halving rounds half up, which adds about +0.25 of a unit per stage. Small high-frequency values that round alike in both spectra then give a stationary correlation peak at the zero vector, worth 100 to 600 in moving scenes. It takes one of the four peak places but never hides the zero vector, which is always a candidate.
 - The parabolic refinement leans toward whole pixels, because a phase-correlation peak is narrower than a parabola. In the workload case a move of 3.25 pixels is refined to -12 quarter pels instead of -13 in 5 of 21 windows. The candidate test still compares each vector by SAD.
-- The bench never fills the read FIFO, so the path that lowers ``axi_rd_rready`` is not exercised, and it never sets ``test_mode``, so the reset synchronizer bypass is tested only by the scan shift simulation.
-- The equivalence of the placed netlist with the RTL lets registers settle freely rather than pairing them, because synthesis removed 36 unread register bits that the RTL still reads, and it holds ``scan_en`` and ``test_mode`` at 0.
+- The static drop leaves little margin. The two-clock RAMs stand clear of the south edge so that global routing has no overflow, and their supply current then runs further along the M7 straps. Run 07 gives 2.96% (20.7 mV) on VDD and 2.93% (20.5 mV) on VSS against 3%. A fifth M7 strap per rail in each gap lowers the drop to 2.56% but brings the overflow back (run 06), so the grid keeps four. The analysis counts each macro's power twice (its Liberty power and the allowance of this specification), so the figures are conservative.
+- After a write response arrives with no write burst outstanding, which breaks the AXI rules on the memory side, the write master sets ``desc_error`` and issues no further burst until a fabric reset.
+- The equivalence of the placed netlist with the RTL pairs the registers one to one, but it holds ``scan_en`` and ``test_mode`` at 0, and with two clocks it looks for no glitch on clocks and resets and does not check the clock crossings. It reads flip-flop models whose state is named for Q instead of QN, which are proved equal to the kit's only for flip-flops with at most one asynchronous control in use. 180 RTL register bits that no logic reads (such as the two high bits of each lane of the fusion product) are removed by synthesis and have no partner.
+- One control mutant survives: the output valid of FFT pipeline 0 held at 1 changes only the cross-power unit's clock gates and valid flags, and no port. The bench may not reach inside the block, so no run can show it.
 - The registered copy of each synchronized reset is listed as a crossing of scheme other, which the sign-off takes on its reason and does not verify.
+- The SRAM models have typical timing and power only, so every timing, power and drop figure that touches a macro is an estimate at SS and FF. This includes the setup and hold arcs of ``axi_rd_rdata`` and ``axi_rd_rvalid`` in the timing models.
+- The abstract gives the supply pins only at the ends of the M7 and M6 straps on the die edge, and it has not been tried in a place and route of a top. The physical netlist is not compared with the layout by LVS, and the TT timing model is checked for its arcs but not against timing.

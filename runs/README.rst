@@ -51,3 +51,30 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,550
      - 53,179
+   * - 05 equivalence with registers paired
+     - global placement
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 7,102 (synthesis)
+     - 46,923 (synthesis)
+   * - 06 channel under the two-clock RAMs (trial E kept)
+     - routed, ECO, sign-off timing and IR
+     - +36.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 8,543
+     - 53,174
+   * - 07 release 1.0
+     - sign-off PASS, recorded and released
+     - +36.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 0
+     - 0
+     - 8,543
+     - 53,174

@@ -1,71 +1,98 @@
 # Tuxford-SRU
 
-Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers at 1,039.5 MHz: about 53,000 placed cells and nine SRAM macros.
+Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers at 1,039.5 MHz: about 53,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro.
 
-![Routed layout, 203.3 x 145.3 um](doc/images/layout.png)
+![Layout of run 07: macros, cell density, reserved M7 bands and M7 straps](doc/images/layout.png)
 
-The picture is the routed layout of run 04 (``make eco`` draws it).
+The picture shows the final layout of run 07 (`make picture` draws it from the final DEF): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands and the block's M7 power straps.
+
+## Release 1.0
+
+Release 1.0 is built from commit 75a1771, and the commits after it change only documents, run records and the recorded figures. From a clean checkout with an empty build folder, `make signoff` rebuilt the block to GDS with its ECO and its hand-off views. The whole sign-off run with `--record` ended in **SIGNOFF PASS**, and so did the release run with `--release` on the same build (28 checks passed, the comparison with the recorded figures among them). The project's own checks and the view checks passed, and each failed on its damaged input (run 07, `runs/07_release.rst`). `doc/release.rst` lists what the release contains and every known limitation.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of run 04 (``runs/04_signoff_pass.rst``, layout of commit a2641ad), which ended in **SIGNOFF PASS**, and from the project's own checks on the same layout.
+Figures come from run 07 (layout of commit 75a1771).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +50.5 ps | sign-off slack |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +9.4 ps | sign-off slack |
-| Fabric clock, 35 ps setup uncertainty | 1.25 ns | met | sign-off slack |
-| Scan shift mode at 100 MHz | met | +732 ps setup | sign-off slack |
-| Port budgets | 430 ps descriptor, 500 ps AXI | held; port skew 11 ps | sign-off sdc, clocks |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +36.1 ps | sign-off slack |
+| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +7.3 ps | sign-off slack |
+| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +379.9 ps, hold +10.1 ps | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +784.6 ps, hold +7.3 ps | sign-off slack |
+| Port budgets | 430 ps descriptor, 500 ps AXI | held; port skew 10.8 ps | sign-off sdc, clocks |
 | Window rate | at most 2,112 cycles | 2,111 cycles | bench workload run |
-| SLVT share | at most 28% | 0.85% of logic cells | own targets check |
-| Outline | width 1.4 x height | 203.42 x 145.26 um (1.4004) | own targets check |
-| Starting utilization | 52% | 52.0% | own targets check |
-| Static IR drop per rail | at most 3% | 2.44% VDD, 2.64% VSS | sign-off ir |
-| M8, M9 and reserved M7 bands | no shape | none | own layer check |
-| Clock-tree slew, every corner and mode | at most 60 ps | no pin over | own clock slew check |
-| Cells | about 48,000 | 46,923 synthesized, 53,179 placed | synthesis, layout |
+| SLVT share | at most 28% | 2.28% of logic cells | own targets check |
+| Outline, frozen at RTL freeze | 29,548 to 29,549 um2 | 203.418 x 145.260 um, 29,548.5 um2 | sign-off goals, own targets check |
+| Starting utilization | 52% at freeze | 52.0% for this netlist | own targets check |
+| Static IR drop per rail | at most 3% | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | sign-off ir |
+| M8, M9 and reserved M7 bands | no shape | none | own layer check, view check |
+| Clock-tree slew, every corner and mode | at most 60 ps | 48.2 ps worst | own clock slew check |
+| Cells | about 48,000 | 46,923 synthesized, 53,174 placed | synthesis, layout |
+| Global-route overflow | none | none | layout |
 | DRC, LVS | clean | clean | sign-off drc, lvs |
-| Power at the workload | | 88.1 mW (63.8 mW in macros) | sign-off power |
+| Coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | sign-off coverage |
+| Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
+| Power at the workload | | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
 
-The SRAM models have typical timing and power only, so figures that touch a macro are estimates. Global routing leaves one M6 edge of overflow over the read FIFO; detailed routing is clean.
+The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate. The static drop passes with little margin; the specification's Known limitations give the reason.
+
+## What is closed and what is open
+
+Closed in this release: the global-route overflow over the read FIFO (run 06), the W channel rate, the error flag's timing after a stray write response, a read FIFO filled by a slow core clock and test mode with the reset synchronizers (all in the bench), equivalence with the registers paired (run 05), the frozen outline, coverage in CI, and the hand-off views with their checks.
+
+Open, each with its figure in the specification's Known limitations: the thin IR margin (2.96% (20.7 mV) against 3%), one surviving control mutant that no port shows, the write master's halt after a stray write response, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's lean toward whole pixels are properties of the algorithm.
+
+## Hand-off views
+
+`make views` writes them under `build/views/` from the final layout of the ECO stage, and `make check-views` compares them with that layout (`make signoff` runs both). The integration notes (`doc/integration.rst`) are the guide for the SoC team.
+
+| View | File | Size in run 07 |
+|---|---|---|
+| GDS | `tuxford_sru.gds` | 75.6 MB |
+| Abstract | `tuxford_sru.lef` | 70 KB |
+| Timing models | `tuxford_sru_SS.lib`, `_TT.lib`, `_FF.lib` | 0.88 to 0.89 MB each |
+| Netlist | `tuxford_sru.v`, `tuxford_sru_physical.v` (with fill, taps and decaps) | 15.8 MB and 22.4 MB |
+| Parasitics | `tuxford_sru_SS.spef`, `_TT.spef`, `_FF.spef` | 53.7 MB each |
+| Constraints | `tuxford_sru_func.sdc`, `tuxford_sru_shift.sdc` | 171 KB and 172 KB |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, SRAM models, unit benches |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `tech/` | the set-up script for the seven-layer platform |
-| `flow/` | floorplan, power grid, scan, clock, routing and ECO scripts |
-| `scripts/` | the project's own checks |
+| `flow/` | floorplan, power grid, scan, clock, routing, ECO and view scripts |
+| `scripts/` | the project's own checks, the picture and the integration tables |
 | `signoff/` | sign-off configuration, locked limits, grid feed points |
 | `runs/` | run table and run records |
 | `tools/` | tool settings; `tools/README.rst` names the synthesis, layout, simulation and equivalence tools and which runs each step |
 
 ## Use
 
-You need the installed `signoff` command (the project's sign-off), the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Verilator 5, KLayout's Python module and Python 3 with NumPy. Make `build` a link to a folder with a few GB free (for example under `/var/cache`).
+You need the installed `signoff` command (the project's sign-off), the tools named in `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD and OpenSTA, Verilator 5, and Python 3 with NumPy and KLayout's Python module. Make `build` a link to a folder with a few GB free (for example under `/var/cache`).
 
 The test command, which CI runs, is:
 
     make check
 
-It runs the model's self-checks, the unit benches, the sign-off checks of the lock, the design description, the bench and its mutants, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. Other targets:
+It runs the model's self-checks, the unit benches, the sign-off checks of the lock, the design description, the bench, its mutants and its coverage, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. It took 19 minutes in a fresh clone with an empty HOME, with a sign-off run going on beside it on the same machine. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | netlist and the cell count by unit |
 | `make place`, `cts`, `grt`, `route`, `finish` | each layout stage, restarting from the stage that changed |
 | `make eco` | repairs on the routed database, final DEF, netlist and GDS |
-| `make signoff` | everything to GDS with the ECO, the whole sign-off, and the project's own checks with their damaged inputs |
+| `make views`, `make check-views` | hand-off views, and their checks against the layout |
+| `make signoff` | everything to GDS with the ECO and the views, the whole sign-off, the project's own checks and the view checks, each with its damaged inputs |
+| `make signoff SIGNOFF_FLAGS=--record`, then `SIGNOFF_FLAGS=--release` | a release: the figures recorded in `runs/signoff.csv`, then the release bars |
+| `make picture`, `make integration-tables` | the layout picture and the layout tables of the integration notes, from the final layout |
 | `make report` | slack, overflow, DRC, area and run time of each stage |
 
 ## Status
 
-All units of the specification are built at full size with `PIPELINES` = 3 (46,923 cells at synthesis). The bench passes all twelve runs, coverage is 100% of lines and 98.3% of branches, and the mutant check catches 30 of 30 mutants overall and 17 of 20 in control logic (the three left are listed in `tb/README.rst`). The whole sign-off of run 04 passes in both modes at every corner, and so do the project's own checks (`make signoff` runs both).
-
-**RTL freeze.** The RTL is frozen from commit a2641ad. The frozen netlist gives a die of 203.42 x 145.26 um (width 1.4004 times the height) at 52% starting utilization. A later RTL change needs a reason from a report, a review or a failing test.
+All units of the specification are built at full size with `PIPELINES` = 3 (46,923 cells at synthesis). The bench passes all twelve runs. The RTL is frozen from commit a2641ad, and the outline with it: the die is fixed at 203.418 x 145.260 um, whatever the netlist. One RTL change has been made since then. Run 05 removed 36 register bits that the equivalence report showed no output reads.
