@@ -73,10 +73,41 @@ The channel costs static drop. Trial C failed the IR analysis on VSS, at 21.2 mV
     FAIL  ir           1 of 2 items passed
             fail drop/VSS: 3.0254 % (at most 3), 21.2 mV at macro_clock_buffer2364 (89.694, 33.48)
 
-Both clock buffers of the read FIFO stood at the west end of the row beside its clock pins. That row starts at the edge of the macro's halo, and its rails reach the first M5 ground strap 4.4 um further east. Each memory clock buffer is now placed beside the nearest ground strap outside its macro and halo (E). The register files themselves then set the drop, at 20.0 to 20.7 mV on both rails against 15.8 to 16.4 mV in run 04. On the south edge, the lowest M6 strap crossed each register file 0.6 um above the M7 feed points. Raised, a register file first meets M6 at y = 8.2 um, and its 9.4 mA per rail flows that far down the four M7 straps of its gap. Raising it less (F) does not help, because the same M6 strap is still its first.
+Both clock buffers of the read FIFO stood at the west end of the row beside its clock pins. That row starts at the edge of the macro's halo, and its rails reach the first M5 ground strap 4.4 um further east. Each memory clock buffer is now placed beside the nearest ground strap outside its macro and halo (E). The register files themselves then set the drop, at 20.0 to 20.7 mV on both rails against 15.8 to 16.4 mV in run 04. On the south edge, the lowest M6 strap (y = 2.8 um) crossed each register file 0.66 um above its bottom edge and 2.7 um from the M7 feed points. Raised, a register file first meets M6 at y = 8.2 um, and its 9.4 mA per rail flows that far down the four M7 straps of its gap. Raising it less (F) does not help, because the same M6 strap is still its first.
 
-Five M7 straps per rail in each gap cut the worst drop to 17.9 mV (D). They also take a third of the M7 signal tracks, and the few nets that crossed the register files on M7 moved down to M6, so overflow came back over a register file in each of the three trials that had them (D, G and H). M7 carries 1.4% of the signal demand with four straps and 0.15% with five. That small share is exactly what keeps M6 over the register files below capacity.
+Five M7 straps per rail in each gap cut the worst drop to 17.9 mV (D). They also take a third of the M7 signal tracks, and the few nets that crossed the register files on M7 moved down to M6, so overflow came back over a register file in each of the three trials that had them (D, G and H). Signals use 1.4% of the M7 routing resources with four straps and 0.15% with five, and that small share is what keeps M6 over the register files below capacity.
 
 Trial E is kept. It routes with no overflow and meets setup, hold and IR, but the IR margin is thin (0.04 points on VDD and 0.07 on VSS). The closing run 07 rebuilds it from the committed scripts. The grid cannot gain M7 straps without giving the overflow back, so the specification's Known limitations list the margin.
+
+Timing excerpt of trial E
+-------------------------
+
+From the sign-off reports of trial E (``python3 scripts/timing_summary.py`` on its ``--only ir,timing,electrical`` run, with the global-route log of its layout). Run 07 rebuilt the same layout and gives the same lines::
+
+    func SS worst setup (ps, endpoint <- startpoint)
+      by path group: asynchronous 618.4, core_clk 36.1, fabric_clk 379.9, path delay 50.8
+         36.1  g_pipeline[0].u_fft.g_stage[0].g_forward.u_stage.g_full.u_multiplier.imag_imag_low[17]$_DFF_P_/D <- g_pipeline[0].u_fft.g_stage[0].g_forward.u_stage.g_full.twiddle_index[1]$_DFF_P_/QN
+         36.1  g_pipeline[0].u_fft.g_stage[0].g_forward.u_stage.g_full.u_multiplier.imag_imag_low[18]$_DFF_P_/D <- g_pipeline[0].u_fft.g_stage[0].g_forward.u_stage.g_full.twiddle_index[1]$_DFF_P_/QN
+         38.1  g_pipeline[0].u_fft.g_stage[0].g_forward.u_stage.g_full.u_multiplier.real_imag_low[17]$_DFF_P_/D <- g_pipeline[0].u_fft.g_stage[0].g_forward.u_stage.g_full.twiddle_index[1]$_DFF_P_/QN
+      core_clk: 10592 sinks, latency 211.7 to 238.4 ps, spread 26.7 ps
+      fabric_clk: 924 sinks, latency 146.5 to 162.2 ps, spread 15.6 ps
+    func FF worst hold (ps, endpoint <- startpoint)
+      by path group: asynchronous 22.5, core_clk 7.3, fabric_clk 10.1
+          7.3  g_slot[1].u_tile_ram.u_macro/wd_in[51] <- u_tile_fetch.write_data[51]$_DFFE_PP_/QN
+          8.0  g_slot[1].u_tile_ram.u_macro/wd_in[42] <- u_tile_fetch.write_data[42]$_DFFE_PP_/QN
+          8.6  g_slot[0].u_tile_ram.u_macro/wd_in[29] <- u_tile_fetch.write_data[29]$_DFFE_PP_/QN
+      core_clk: 10592 sinks, latency 129.0 to 147.1 ps, spread 18.1 ps
+      fabric_clk: 924 sinks, latency 82.1 to 95.2 ps, spread 13.1 ps
+    shift SS worst setup (ps, endpoint <- startpoint)
+      by path group: asynchronous 9603.2, core_clk 7609.8, fabric_clk 7629.9, path delay 784.6
+        784.6  u_write_request.destination_payload[33]$_DFFE_PP_/D <- u_write_request.held_payload[33]$_DFFE_PP_/QN
+        787.7  u_read_fifo.u_read_pointer_sync.stage[0][6]$_DFF_PN0_/D <- u_read_fifo.read_gray[6]$_DFFE_PP_/QN
+        787.9  u_write_request.destination_payload[32]$_DFFE_PP_/D <- u_write_request.held_payload[32]$_DFFE_PP_/QN
+    shift FF worst hold (ps, endpoint <- startpoint)
+      by path group: asynchronous 33.6, core_clk 7.3, fabric_clk 10.1
+          7.3  g_slot[1].u_tile_ram.u_macro/wd_in[51] <- u_tile_fetch.write_data[51]$_DFFE_PP_/QN
+          8.0  g_slot[1].u_tile_ram.u_macro/wd_in[42] <- u_tile_fetch.write_data[42]$_DFFE_PP_/QN
+          8.6  g_slot[0].u_tile_ram.u_macro/wd_in[29] <- u_tile_fetch.write_data[29]$_DFFE_PP_/QN
+    global route overflow: 0 gcell edges (0 horizontal, 0 vertical)
 
 Not checked in these trials: DRC, LVS, the bench and the other sign-off checks, which run 07 runs whole. Trials B and C were laid out with four threads and the others with eight, so their layouts do not repeat at the flow's thread count.
