@@ -53,7 +53,7 @@ Figures of run 07
    * - Global-route overflow, DRC, LVS
      - none, clean, clean
    * - Coverage, mutants
-     - 100% of lines, 98.5% of branches; 30 of 30 overall, 19 of 20 in control
+     - 100% of lines and 98.5% of branches, 30 of 30 mutants overall and 19 of 20 in control
 
 Known limitations
 -----------------
@@ -66,7 +66,7 @@ Each is described in the specification's Known limitations.
    * - Limitation
      - Figure
    * - Static drop margin
-     - 2.96% (20.7 mV) on VDD and 2.93% (20.5 mV) on VSS against 3%; a fifth M7 strap per rail gives 2.56% but global-route overflow (run 06)
+     - 2.96% (20.7 mV) on VDD and 2.93% (20.5 mV) on VSS against 3%. A fifth M7 strap per rail gives 2.56%, but global routing then overflows (run 06).
    * - SRAM models with typical views only
      - every timing, power and drop figure that touches a macro is an estimate at SS and FF
    * - Surviving control mutant
@@ -74,10 +74,10 @@ Each is described in the specification's Known limitations.
    * - Write master after a stray write response
      - no burst until a fabric reset
    * - Equivalence
-     - registers paired, with ``scan_en`` and ``test_mode`` at 0, no glitch or crossing check; 180 unread RTL register bits have no partner
+     - Registers are paired with ``scan_en`` and ``test_mode`` at 0, and no glitch or crossing is checked. 180 unread RTL register bits have no partner.
    * - Reset copies
      - crossing of scheme other, taken on its reason
    * - Views
-     - supply pins at the strap ends only; abstract not tried in a top's place and route; physical netlist not compared by LVS; TT model checked for its arcs only
+     - The supply pins are the strap ends only. The abstract has not been tried in a top's place and route, the physical netlist is not compared by LVS, and the TT model is checked for its arcs only.
    * - Rounding and refinement
-     - a stationary zero-vector peak of 100 to 600; -12 instead of -13 quarter pels in 5 of 21 windows of the workload
+     - A stationary zero-vector peak of 100 to 600, and -12 instead of -13 quarter pels in 5 of 21 windows of the workload

@@ -35,13 +35,13 @@ Figures come from run 07 (layout of commit 75a1771).
 | Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
 | Power at the workload | | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
 
-The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate. The static drop passes with little margin; the specification's Known limitations give the reason.
+The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate. The static drop passes with little margin, for the reason that the specification's Known limitations give.
 
 ## What is closed and what is open
 
 Closed in this release: the global-route overflow over the read FIFO (run 06), the W channel rate, the error flag's timing after a stray write response, a read FIFO filled by a slow core clock and test mode with the reset synchronizers (all in the bench), equivalence with the registers paired (run 05), the frozen outline, coverage in CI, and the hand-off views with their checks.
 
-Open, each with its figure in the specification's Known limitations: the thin IR margin (2.96% (20.7 mV) against 3%), one surviving control mutant that no port shows, the write master's halt after a stray write response, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's lean toward whole pixels are properties of the algorithm.
+Open, each with its figure in the specification's Known limitations: the thin IR margin of 2.96% against 3%, one surviving control mutant that no port shows, the write master's halt after a stray write response, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's lean toward whole pixels are properties of the algorithm.
 
 ## Hand-off views
 
