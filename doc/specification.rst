@@ -329,7 +329,7 @@ The block draws about 55 mW (33 mW in the nine macros), or I = 79 mA per rail, s
 
 The 14 gaps of the 203.6 um die hold 56 straps per rail, 30.5 um or 15.0% of the width, which gives 18.8 mV (2.7%) on M7 alone. The straps cover 4.35 um of each 9.6 um gap, so signals keep about half of the M7 outside the bands. The M5 and M6 pitch is a whole number of tracks on both layers, and the M6 to M7 vias are cut at a pitch of 0.34 by 0.08 um to meet the V6 spacing rule. The macros connect from their M4 rails to the M5 straps above them.
 
-The two register files (``fakeregfile_64x64``, 8.36 x 28 um) at the south edge each draw 6.6 mW at sign-off, or 9.4 mA per rail, about nine times the mean current density of the die. The core pitch puts a single M5 pair over each of them, so all of that current reached the grid through one 0.12 um strap and its six V5 vias to M6, and the drop at the register files exceeded 3% on both rails. A macro grid therefore gives each register file four M5 pairs of its own, joined to every M4 rail below and to the M6 straps that cross them. They are kept 2 um from both edges of the macro, so the pin edge stays open in either orientation. The core M5 straps are cut only over the register file and a 0.2 um halo around it, because the core strap beside each register file also feeds the tile RAM next to it.
+The two register files (``fakeregfile_64x64``, 8.36 x 28 um) near the south edge each draw 6.6 mW at sign-off, or 9.4 mA per rail, about nine times the mean current density of the die. The core pitch puts a single M5 pair over each of them, so all of that current reached the grid through one 0.12 um strap and its six V5 vias to M6, and the drop at the register files exceeded 3% on both rails. A macro grid therefore gives each register file four M5 pairs of its own, joined to every M4 rail below and to the M6 straps that cross them. They are kept 2 um from both edges of the macro, so the pin edge stays open in either orientation. The core M5 straps are cut only over the register file and a 0.2 um halo around it, because the core strap beside each register file also feeds the tile RAM next to it.
 
 The sign-off power analysis adds the power of each macro that this specification allows to the macro's own Liberty power, so each macro is counted twice and the drop figures below are conservative. It gives 88.0 mW at the workload, 63.8 mW of it in the macros. The two-clock RAMs stand level with the tile RAMs, clear of the south edge, to leave a routing channel under them (run 06). Their current then runs up the M7 straps of their gaps as far as the first M6 strap that crosses them, at y = 8.2 um, and they set the worst drop of both rails. Run 07 measured the following static drop.
 
