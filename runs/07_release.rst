@@ -8,6 +8,8 @@ Run 07 is the closing run of the frozen design and the build of release 1.0. It 
 
 The release run compared its figures with the record of the first run (``record``, 17 of 17), and applied the release bars with nothing open. The lock check had nothing to compare in the clone, which has no copy of the locked files beside it. The final layout is the same, byte for byte, as that of trial E, which was laid out in another folder with the same scripts and thread count.
 
+The release run was repeated from a clean clone of commit f583a30, which adds the recorded figures, this record and the documents to 75a1771 and changes no file that the build reads. Its final DEF has the same SHA-256 as that of the first build (504ced273f441ee6...), and its sign-off with ``--release`` compared the figures with the committed record and ended in SIGNOFF PASS with 28 checks passed. The own checks and the view checks passed again.
+
 Figures
 -------
 

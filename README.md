@@ -8,7 +8,7 @@ The picture shows the final layout of run 07 (`make picture` draws it from the f
 
 ## Release 1.0
 
-Release 1.0 is built from commit 75a1771, and the commits after it change only documents, run records and the recorded figures. From a clean checkout with an empty build folder, `make signoff` rebuilt the block to GDS with its ECO and its hand-off views. The whole sign-off run with `--record` ended in **SIGNOFF PASS**, and so did the release run with `--release` on the same build (28 checks passed, the comparison with the recorded figures among them). The project's own checks and the view checks passed, and each failed on its damaged input (run 07, `runs/07_release.rst`). `doc/release.rst` lists what the release contains and every known limitation.
+Release 1.0 is built from commit 75a1771, and the commits after it change only documents, run records and the recorded figures. From a clean checkout with an empty build folder, `make signoff` rebuilt the block to GDS with its ECO and its hand-off views. The whole sign-off run with `--record` ended in **SIGNOFF PASS**, and so did the release run with `--release` on the same build (28 checks passed, the comparison with the recorded figures among them). The project's own checks and the view checks passed, and each failed on its damaged input. A repeat of the release run from a clean clone of a later commit, with the recorded figures committed, rebuilt the same layout byte for byte and passed again (run 07, `runs/07_release.rst`). `doc/release.rst` lists what the release contains and every known limitation.
 
 ## Targets and results
 
