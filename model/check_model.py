@@ -342,9 +342,10 @@ def tie_rules():
     threshold_held = [(p.x, p.y) for p in model.find_peaks(surface, -1)]
     expect((20, 20) in threshold_held and (10, 10) not in threshold_held, f"strict peaks {threshold_held}")
 
-    # Compare offsets at and just off 4A = 3B and 4A = B
-    for left, centre, right, offset in ((0, 7, 6, 2), (0, 5, 2, 1), (6, 7, 0, -2), (2, 5, 0, -1),
-                                        (0, 6, 2, 0), (0, 8, 6, 1), (1, 3, 1, 0)):
+    # Compare offsets at and just off 2A = B and 7A = B
+    for left, centre, right, offset in ((0, 3, 2, 2), (0, 4, 3, 2), (0, 4, 2, 1), (0, 4, 1, 1), (0, 5, 1, 0),
+                                        (2, 3, 0, -2), (2, 4, 0, -1), (1, 4, 0, -1), (1, 5, 0, 0),
+                                        (1, 3, 1, 0), (-5, 2, -5, 0), (-9, 1, -3, 1)):
         got = model.refine_offset(left, centre, right)
         expect(got == offset, f"offset of ({left}, {centre}, {right}) is {got}, not {offset}")
 
@@ -432,6 +433,40 @@ def sub_pel_motion():
         chosen = [b.vector for b in record.result["blocks"]]
         note(f"picture moves ({dx:+g}, {dy:+g}): blocks chose {chosen}")
         expect(chosen == [true_vector] * 4, f"true vector {true_vector}")
+
+
+# Windows of the workload whose refined vectors hold the motion at the window's centre
+WORKLOAD_TRUE_SHIFT = 16
+RELEASE_1_0_STEPS = ((2, 4, 3), (1, 4, 1))
+
+
+def true_shift_windows(windows):
+    count = 0
+    for record in windows:
+        in_x = record.prev_addr % 128 + 16
+        in_y = record.prev_addr // 128 + 16
+        dx, dy = make_cases.workload_motion(in_x, in_y)
+        if (round(-4 * dx), round(-4 * dy)) in record.result["vectors"]:
+            count += 1
+    return count
+
+
+@check
+def workload_true_shift():
+    case = make_cases.workload_case()
+    _, windows, _ = model.run_block(case.memory, case.beats)
+    count = true_shift_windows(windows)
+    note(f"{count} of {len(windows)} workload windows hold the true shift")
+    expect(count == WORKLOAD_TRUE_SHIFT, f"{count} windows, not {WORKLOAD_TRUE_SHIFT}")
+
+    # Count again with release 1.0's refinement
+    steps = model.refine_offset.__defaults__
+    model.refine_offset.__defaults__ = (RELEASE_1_0_STEPS,)
+    try:
+        _, windows, _ = model.run_block(case.memory, case.beats)
+    finally:
+        model.refine_offset.__defaults__ = steps
+    note(f"{true_shift_windows(windows)} of {len(windows)} with release 1.0's refinement")
 
 
 @check
@@ -568,9 +603,9 @@ def known_answer_window():
 
 
 # Known answer, which the array and float routes reproduce. The last two peaks tie at 67.
-KNOWN_PEAKS = [(14, 17, 1697, (-8, 4)), (29, 8, 74, (51, -32)), (30, 7, 67, (56, -37)), (29, 14, 67, (52, -7))]
-KNOWN_SADS = [[5905, 0, 4848, None, 4367], [5099, 0, None, None, None],
-              [6040, 0, 4068, 4564, 4108], [5729, 0, None, None, None]]
+KNOWN_PEAKS = [(14, 17, 1697, (-8, 4)), (29, 8, 74, (51, -32)), (30, 7, 67, (56, -37)), (29, 14, 67, (51, -7))]
+KNOWN_SADS = [[5905, 0, 4848, None, 4006], [5099, 0, None, None, None],
+              [6040, 0, 4068, 4564, 3983], [5729, 0, None, None, None]]
 KNOWN_OUTPUT_CRC = 0x98F89CE9
 KNOWN_PIXELS = [15, 149, 138]
 

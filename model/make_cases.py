@@ -104,6 +104,12 @@ class Case:
         self.beats += beats
 
 
+# Motion of the workload picture at (x, y), in pixels
+def workload_motion(x, y):
+    bump = np.exp(-((x - 88.0) ** 2 + (y - 36.0) ** 2) / (2.0 * 9.0 ** 2))
+    return 3.25 + 1.5 * bump, -1.5 - 1.0 * bump
+
+
 def workload_case():
     case = Case("workload")
     width, height = 128, 64
@@ -116,9 +122,7 @@ def workload_case():
     field = smooth_field(101)
     patch = smooth_field(102)
     x, y = grid(width, height)
-    bump = np.exp(-((x - 88.0) ** 2 + (y - 36.0) ** 2) / (2.0 * 9.0 ** 2))
-    dx = 3.25 + 1.5 * bump
-    dy = -1.5 - 1.0 * bump
+    dx, dy = workload_motion(x, y)
     previous = field(x, y)
     current = field(x - dx, y - dy)
     inside = (x - 36.0) ** 2 + (y - 44.0) ** 2 < 7.0 ** 2

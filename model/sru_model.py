@@ -258,17 +258,17 @@ def find_peaks(correlation, threshold):
     return held
 
 
-def refine_offset(left, centre, right):
+# Quarter-pel steps of the fit: q = +-step where k * abs(A) >= m * B, the larger step first
+REFINE_STEPS = ((2, 2, 1), (1, 7, 1))
+
+
+def refine_offset(left, centre, right, steps=REFINE_STEPS):
     a = right - left
     b = 2 * centre - left - right
-    if 4 * a >= 3 * b:
-        return 2
-    if 4 * a >= b:
-        return 1
-    if -4 * a >= 3 * b:
-        return -2
-    if -4 * a >= b:
-        return -1
+    for sign in (1, -1):
+        for step, k, m in steps:
+            if k * sign * a >= m * b:
+                return sign * step
     return 0
 
 

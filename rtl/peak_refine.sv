@@ -98,26 +98,26 @@ module peak_refine (
     fit_peak_valid <= peak_valid[rank];
   end
 
-  // choose the quarter-pel offset by comparisons
-  logic signed [17:0] slope4;
+  // choose the quarter-pel offset by comparisons, with thresholds set for this design's narrow peaks
+  logic signed [17:0] slope2;
+  logic signed [17:0] slope7;
   logic signed [17:0] curvature1;
-  logic signed [17:0] curvature3;
   logic signed [2:0]  offset;
   logic signed [7:0]  whole;
   logic [7:0]         component;
 
-  assign slope4 = 18'(fit_slope) * 18'sd4;
+  assign slope2 = 18'(fit_slope) * 18'sd2;
+  assign slope7 = 18'(fit_slope) * 18'sd7;
   assign curvature1 = 18'(fit_curvature);
-  assign curvature3 = 18'(fit_curvature) * 18'sd3;
 
   always_comb begin
-    if (slope4 >= curvature3) begin
+    if (slope2 >= curvature1) begin
       offset = 3'sd2;
-    end else if (slope4 >= curvature1) begin
+    end else if (slope7 >= curvature1) begin
       offset = 3'sd1;
-    end else if (-slope4 >= curvature3) begin
+    end else if (-slope2 >= curvature1) begin
       offset = -3'sd2;
-    end else if (-slope4 >= curvature1) begin
+    end else if (-slope7 >= curvature1) begin
       offset = -3'sd1;
     end else begin
       offset = 3'sd0;
