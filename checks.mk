@@ -24,6 +24,13 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/peaks bash tb/unit/run_peaks.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/fusion bash tb/unit/run_fusion.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/control bash tb/unit/run_control.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/refine bash tb/unit/run_refine.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/refine_mutants bash tb/unit/run_refine_mutants.sh
+
+# Estimator study of the refinement, about nine minutes from an empty cache
+.PHONY: refine-study
+refine-study:
+	python3 model/refine_study.py --work $(abspath $(BUILD))/refine_study --out doc/generated/refine_study.rst --jobs 4
 
 # Constraints and taps on the placed layout
 check-early: place
@@ -35,33 +42,33 @@ OWN := $(BUILD)/checks
 .PHONY: signoff own-checks own-checks-test power-sources-current
 # A release run adds --record --release here
 SIGNOFF_FLAGS ?=
-signoff: eco power-sources-current views
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP) || status=$$?; \
+signoff: patch power-sources-current views
+	signoff run $(PRODUCT_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-current \
 		integration-tables-test && exit $${status:-0}
 
 # The committed feed points must be the final layout's
-power-sources-current: eco
-	cmp signoff/power_sources.toml $(LAYOUT)/power_sources.toml || \
+power-sources-current: patch
+	cmp signoff/power_sources.toml $(FINAL)/power_sources.toml || \
 		{ echo "power-sources-current: signoff/power_sources.toml differs from the final layout's feed points"; exit 1; }
 
 # Checks that the sign-off command does not make
 own-checks:
-	python3 scripts/check_layers.py $(LAYOUT)/final.gds
-	python3 scripts/check_targets.py $(LAYOUT)/final.def --floorplan $(RESULTS)/2_1_floorplan.def --netlist $(SYNTH)/$(TOP).v
-	python3 scripts/scan_shift_sim.py $(LAYOUT)/final.v --work $(OWN)/scan_shift
+	python3 scripts/check_layers.py $(FINAL)/final.gds
+	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v
+	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift
 	python3 scripts/four_state_check.py --netlist $(SYNTH)/$(TOP).v --work $(OWN)/four_state
 	$(MAKE) --no-print-directory clock-slew
 
 # Each own check must fail on a damaged input
 own-checks-test:
 	mkdir -p $(OWN)
-	python3 scripts/check_layers.py $(LAYOUT)/final.gds --damage $(OWN)/bad.gds
+	python3 scripts/check_layers.py $(FINAL)/final.gds --damage $(OWN)/bad.gds
 	! python3 scripts/check_layers.py $(OWN)/bad.gds
-	python3 scripts/check_targets.py $(LAYOUT)/final.def --floorplan $(RESULTS)/2_1_floorplan.def --netlist $(SYNTH)/$(TOP).v \
+	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
 		--damage $(OWN)/targets_bad
 	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v
-	python3 scripts/scan_shift_sim.py $(LAYOUT)/final.v --work $(OWN)/scan_shift_bad --damage $(OWN)/scan_bad.v
+	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift_bad --damage $(OWN)/scan_bad.v
 	! python3 scripts/scan_shift_sim.py $(OWN)/scan_bad.v --work $(OWN)/scan_shift_bad
 	python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad
 	! python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --rtl $(OWN)/rtl_bad
@@ -69,19 +76,19 @@ own-checks-test:
 	@echo "own-checks-test: every own check failed on its damaged input"
 
 # Layout tables of the integration notes, and a check that the committed ones are the final layout's
-LAYOUT_RUN ?= 07
-INTEGRATION_TABLES = python3 scripts/integration_tables.py $(LAYOUT)/final.def --run $(LAYOUT_RUN)
+LAYOUT_RUN ?= 08
+INTEGRATION_TABLES = python3 scripts/integration_tables.py $(FINAL)/final.def --run $(LAYOUT_RUN)
 .PHONY: integration-tables integration-tables-current integration-tables-test
-integration-tables: eco
+integration-tables: patch
 	$(INTEGRATION_TABLES) --out doc/generated
 
-integration-tables-current: eco
+integration-tables-current: patch
 	rm -rf $(OWN)/generated
 	$(INTEGRATION_TABLES) --out $(OWN)/generated
 	diff -r doc/generated $(OWN)/generated || \
 		{ echo "integration-tables-current: doc/generated differs from the final layout's tables"; exit 1; }
 
 # The table generator must refuse a damaged layout
-integration-tables-test: eco
-	python3 scripts/integration_tables.py $(LAYOUT)/final.def --damage $(OWN)/integration_bad.def
+integration-tables-test: patch
+	python3 scripts/integration_tables.py $(FINAL)/final.def --damage $(OWN)/integration_bad.def
 	! python3 scripts/integration_tables.py $(OWN)/integration_bad.def --run $(LAYOUT_RUN) --out $(OWN)/generated_bad
