@@ -10,4 +10,8 @@ SYNTH_COMMAND = TMPDIR=/tmp PLATFORM_DIR=$(abspath $(PLATFORM)) SYNTH_DIR=$(absp
 # Place and route program for the flow, on pinned threads. Its tree builder and timing repair spend clock skew
 # on setup unless a limit is given, and the registers at the ports must stay near the mean arrival. On a routed
 # layout its hold repair pads only the ends that miss, so that few nets are routed again.
-LAYOUT_TOOL = OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 CTS_ARGS='-max_skew 40' ECO_REPAIR_ARGS='-hold_missed_only'
+LAYOUT_TOOL = OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 CTS_ARGS='-max_skew 40' ECO_REPAIR_ARGS='-hold_missed_only' \
+	ECO_SETUP_ARGS='$(PATCH_REPAIR_ARGS)' ECO_HOLD_ARGS='-hold_missed_only $(PATCH_REPAIR_ARGS)'
+
+# A patch's repairs move no placed cell and never place the die again
+PATCH_REPAIR_ARGS = -skip_cell_moves -skip_placing_again
