@@ -151,7 +151,7 @@ check-layout:
 # Slew at every pin of the final layout, clock tree included, at the three corners in both modes
 clock-slew:
 	for mode in func shift; do \
-		CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_DEF=$(abspath $(LAYOUT)/final.def) $(ORFS) run \
+		CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_DEF=$(abspath $(FINAL)/final.def) $(ORFS) run \
 			RUN_SCRIPT=$(abspath flow/clock_slew.tcl) RUN_LOG_NAME_STEM=clock_slew_$$mode || exit 1; \
 	done
 
@@ -161,7 +161,7 @@ clock-slew-test:
 	sed 's/set_max_transition -clock_path 60/set_max_transition -clock_path 20/' constraints/common.sdc \
 		> $(LAYOUT)/clock_slew_test/common.sdc
 	sed 's|constraints/common.sdc|$(abspath $(LAYOUT))/clock_slew_test/common.sdc|' constraints/func.sdc > $(LAYOUT)/clock_slew_test/func.sdc
-	if CLOCK_SLEW_MODE=func CLOCK_SLEW_DEF=$(abspath $(LAYOUT)/final.def) CLOCK_SLEW_SDC=$(abspath $(LAYOUT))/clock_slew_test/func.sdc \
+	if CLOCK_SLEW_MODE=func CLOCK_SLEW_DEF=$(abspath $(FINAL)/final.def) CLOCK_SLEW_SDC=$(abspath $(LAYOUT))/clock_slew_test/func.sdc \
 		$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_slew.tcl) RUN_LOG_NAME_STEM=clock_slew_test; then \
 		echo "clock-slew-test: a 20 ps limit passed"; exit 1; \
 	else \
@@ -180,7 +180,9 @@ check-floorplan-test:
 
 clean:
 	rm -rf $(PLATFORM) $(SYNTH) $(LAYOUT)
-include checks.mk
 include tools/equiv.mk
+include tools/patch.mk
+include patch.mk
+include checks.mk
 include picture.mk
 include views.mk

@@ -4,7 +4,7 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SCRIPTS := $(addprefix flow/,views.tcl views_sdc.tcl views_lib.tcl views_corners.tcl)
-VIEW_RUN = VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_ODB=$(abspath $(ECO_RESULTS))/6_final.odb \
+VIEW_RUN = VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_ODB=$(abspath $(FINAL_ODB)) \
 	$(ORFS) NUM_CORES=4 LOG_DIR=$(abspath $(VIEWS))/logs run
 
 .PHONY: views check-views check-views-test
@@ -12,10 +12,10 @@ VIEW_RUN = VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_ODB=$(abspath $(ECO_RESULTS))/6_f
 # GDS, abstract, netlists and parasitics, then the constraints of each mode and a timing model of each corner,
 # every model in a session of its own
 views: $(VIEWS)/views.done
-$(VIEWS)/views.done: $(LAYOUT)/eco.done $(VIEW_SCRIPTS) $(wildcard constraints/*.sdc)
+$(VIEWS)/views.done: $(FINAL_DONE) $(VIEW_SCRIPTS) $(wildcard constraints/*.sdc)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/work $(VIEWS)/logs
-	cp $(LAYOUT)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(FINAL)/final.gds $(VIEWS)/$(TOP).gds
 	$(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views
 	for mode in $(VIEW_MODES); do \
 		VIEWS_MODE=$$mode $(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
@@ -40,7 +40,7 @@ $(VIEW_CHECK)/%.txt: $(VIEWS)/views.done flow/view_timing.tcl flow/views_corners
 
 # Files, abstract against the final DEF, models against the ports, standalone constraints, and the models'
 # timing against the flat timing
-CHECK_VIEWS = python3 scripts/check_views.py --def $(LAYOUT)/final.def --gds $(LAYOUT)/final.gds --config flow/config.mk \
+CHECK_VIEWS = python3 scripts/check_views.py --def $(FINAL)/final.def --gds $(FINAL)/final.gds --config flow/config.mk \
 	--signoff $(SIGNOFF_CONFIG)
 VIEW_TIMES := $(foreach corner,SS FF,$(VIEW_CHECK)/$(corner)_flat.txt $(VIEW_CHECK)/$(corner)_model.txt)
 check-views: $(VIEW_TIMES)
@@ -50,7 +50,7 @@ check-views: $(VIEW_TIMES)
 # setup arc 30 ps short at SS, a dropped arc, a sourced file, and a missing and a cut view
 VIEW_DAMAGED := $(VIEWS)/damaged
 check-views-test: $(VIEW_CHECK)/SS_flat.txt
-	python3 scripts/check_views.py --views $(VIEWS) --def $(LAYOUT)/final.def --damage $(VIEW_DAMAGED)
+	python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL)/final.def --damage $(VIEW_DAMAGED)
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_edge --only lef
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_band --only lef
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lib_arc --only liberty
