@@ -427,7 +427,7 @@ def sub_pel_motion():
     case = make_cases.motion_case()
     _, windows, _ = model.run_block(case.memory, case.beats)
     for record, (dx, dy) in zip(windows, make_cases.MOTION_SHIFTS):
-        if abs(dx) > 2:
+        if abs(dx) > 2 or (4 * dx) % 1 or (4 * dy) % 1:
             continue
         true_vector = (round(-4 * dx), round(-4 * dy))
         chosen = [b.vector for b in record.result["blocks"]]

@@ -139,7 +139,9 @@ def workload_case():
     return case
 
 
-MOTION_SHIFTS = [(0.0, 0.0), (-0.25, -0.25), (0.5, 0.5), (-1.0, -1.0), (12.0, 0.0), (-12.0, 0.0)]
+# The last two moves put a peak's |A| / B between the refinement's thresholds and their neighbours
+MOTION_SHIFTS = [(0.0, 0.0), (-0.25, -0.25), (0.5, 0.5), (-1.0, -1.0), (12.0, 0.0), (-12.0, 0.0), (-0.35, 0.15),
+                 (0.45, -0.4)]
 
 
 def motion_case():
