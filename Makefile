@@ -186,3 +186,4 @@ include patch.mk
 include checks.mk
 include picture.mk
 include views.mk
+include spares.mk

@@ -45,7 +45,7 @@ SIGNOFF_FLAGS ?=
 signoff: patch power-sources-current views
 	signoff run $(PRODUCT_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-current \
-		integration-tables-test && exit $${status:-0}
+		integration-tables-test spare-table-current spare-table-test && exit $${status:-0}
 
 # The committed feed points must be the final layout's
 power-sources-current: patch
@@ -85,7 +85,7 @@ integration-tables: patch
 integration-tables-current: patch
 	rm -rf $(OWN)/generated
 	$(INTEGRATION_TABLES) --out $(OWN)/generated
-	diff -r doc/generated $(OWN)/generated || \
+	diff -r -x refine_study.rst -x spares.rst doc/generated $(OWN)/generated || \
 		{ echo "integration-tables-current: doc/generated differs from the final layout's tables"; exit 1; }
 
 # The table generator must refuse a damaged layout

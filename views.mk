@@ -41,7 +41,7 @@ $(VIEW_CHECK)/%.txt: $(VIEWS)/views.done flow/view_timing.tcl flow/views_corners
 # Files, abstract against the final DEF, models against the ports, standalone constraints, and the models'
 # timing against the flat timing
 CHECK_VIEWS = python3 scripts/check_views.py --def $(FINAL)/final.def --gds $(FINAL)/final.gds --config flow/config.mk \
-	--signoff $(SIGNOFF_CONFIG)
+	--signoff signoff/settings.toml
 VIEW_TIMES := $(foreach corner,SS FF,$(VIEW_CHECK)/$(corner)_flat.txt $(VIEW_CHECK)/$(corner)_model.txt)
 check-views: $(VIEW_TIMES)
 	$(CHECK_VIEWS) --views $(VIEWS) --timing $(VIEW_CHECK)

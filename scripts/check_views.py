@@ -642,7 +642,7 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="final DEF")
     parser.add_argument("--gds", type=Path, help="final GDS that the views copy")
     parser.add_argument("--config", type=Path, help="flow settings with the M7 bands")
-    parser.add_argument("--signoff", type=Path, help="sign-off configuration with the constant outputs")
+    parser.add_argument("--signoff", type=Path, help="sign-off settings with the constant outputs")
     parser.add_argument("--timing", type=Path, help="folder of the flat and model port timing")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--only", choices=["files", "lef", "liberty", "timing", "sdc"], action="append")

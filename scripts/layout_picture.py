@@ -33,12 +33,17 @@ BAND = (0.98, 0.66, 0.10)
 VDD = (0.82, 0.15, 0.12)
 VSS = (0.12, 0.30, 0.80)
 MACRO = (1.0, 0.97, 0.85)
+PATCH = (0.85, 0.05, 0.75)
+SPARE = (0.05, 0.68, 0.20)
 CELL_ALPHA = 0.75
 BAND_ALPHA = 0.3
 STRAP_ALPHA = 0.33
 MACRO_ALPHA = 0.88
 
 SWAPPED = {"E", "W", "FE", "FW"}
+
+# Cells drawn over the density with --highlight, by instance name
+HIGHLIGHTS = {"patch": re.compile(r"^u_peak_refine\.eco_"), "spare": re.compile(r"^spare_")}
 
 
 class PictureError(Exception):
@@ -95,6 +100,7 @@ def read_components(text, masters, dbu):
     statements = section(text, "COMPONENTS")
     cells = []
     macros = {}
+    marked = {key: [] for key in HIGHLIGHTS}
     for statement in statements:
         match = pattern.match(statement)
         if not match:
@@ -112,7 +118,10 @@ def read_components(text, masters, dbu):
             macros[name.replace("\\", "")] = box
         elif not kind.startswith(LEFT_OUT):
             cells.append(box)
-    return len(statements), cells, macros
+            for key, rule in HIGHLIGHTS.items():
+                if rule.match(name.replace("\\", "")):
+                    marked[key].append(box)
+    return len(statements), cells, macros, marked
 
 
 # Collect the wires of one layer, net by net, as (start, end, width)
@@ -250,6 +259,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEFs")
     parser.add_argument("--config", default="flow/config.mk", help="layout settings with BAND_WIDTH and BAND_PITCH")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
+    parser.add_argument("--highlight", action="store_true", help="draw the refinement patch and the spare gates")
     args = parser.parse_args()
 
     # Read the LEFs, the settings and the DEF
@@ -267,7 +277,7 @@ def main():
         raise PictureError("the DEF gives no UNITS or no rectangular DIEAREA")
     dbu = int(units.group(1))
     die_left, die_bottom, die_right, die_top = (int(value) / dbu for value in die.groups())
-    components, cells, macros = read_components(text, masters, dbu)
+    components, cells, macros, marked = read_components(text, masters, dbu)
     straps = read_special_wires(text, "M7", dbu)
     del text
     bands = band_edges(read_settings(args.config), die_right)
@@ -282,13 +292,16 @@ def main():
     for net in ("VDD", "VSS"):
         if not straps.get(net):
             raise PictureError(f"no M7 wire of {net} in SPECIALNETS")
+    if args.highlight and not all(marked.values()):
+        raise PictureError(f"nothing to highlight: {len(marked['patch'])} patch cells, {len(marked['spare'])} spare cells")
 
     # Place the die and a legend strip under it
     zoom = args.width / 800
     margin = round(10 * zoom)
     scale = (args.width - 2 * margin) / (die_right - die_left)
     legend = margin + (die_top - die_bottom) * scale + 18 * zoom
-    canvas = Canvas(args.width, int(np.ceil(legend + 18 * zoom)))
+    second_line = 22 * zoom if args.highlight else 0
+    canvas = Canvas(args.width, int(np.ceil(legend + 18 * zoom + second_line)))
     height, width, _ = canvas.pixels.shape
 
     def x_of(x):
@@ -325,6 +338,18 @@ def main():
                              y_of(min(y0, y1) - half_y), colour, STRAP_ALPHA)
         print(f"picture: {len(straps[net])} M7 wires of {net}", flush=True)
 
+    # Mark the patch and the spares, each cell at least 3 px across so that it shows at 800 px
+    if args.highlight:
+        least = 3 * zoom
+        for key, colour in (("patch", PATCH), ("spare", SPARE)):
+            for x0, y0, x1, y1 in marked[key]:
+                half_x = max(x1 - x0, least / scale) / 2
+                half_y = max(y1 - y0, least / scale) / 2
+                centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+                canvas.rectangle(x_of(centre_x - half_x), y_of(centre_y + half_y), x_of(centre_x + half_x),
+                                 y_of(centre_y - half_y), colour)
+        print(f"picture: {len(marked['patch'])} patch cells and {len(marked['spare'])} spare cells highlighted", flush=True)
+
     # Outline and name the macros, the labels reading upwards
     for name, (x0, y0, x1, y1) in macros.items():
         canvas.rectangle(x_of(x0), y_of(y1), x_of(x1), y_of(y0), MACRO, MACRO_ALPHA)
@@ -341,8 +366,15 @@ def main():
     size = 11 * zoom
     swatch = 14 * zoom
     x = margin
-    for key, words in (("cells", "cell density"), ("band", "reserved M7 band"), ("VDD", "M7 VDD strap"),
-                       ("VSS", "M7 VSS strap"), ("macro", "macro")):
+    longest = 0
+    entries = [("cells", "cell density"), ("band", "reserved M7 band"), ("VDD", "M7 VDD strap"),
+               ("VSS", "M7 VSS strap"), ("macro", "macro")]
+    if args.highlight:
+        entries += [("patch", "refinement patch"), ("spare", "spare gates")]
+    for key, words in entries:
+        if key == "patch":
+            longest, x = x, margin
+            legend += second_line
         if key == "cells":
             steps = round(20 * zoom)
             for step in range(steps):
@@ -356,6 +388,9 @@ def main():
             canvas.rectangle(x, legend - swatch / 2, x + swatch, legend + swatch / 2, MACRO)
             canvas.frame(x, legend - swatch / 2, x + swatch, legend + swatch / 2, 2 * zoom, INK)
             x += swatch
+        elif key in ("patch", "spare"):
+            canvas.rectangle(x, legend - swatch / 2, x + swatch, legend + swatch / 2, PATCH if key == "patch" else SPARE)
+            x += swatch
         else:
             for line in range(3):
                 left = x + (1 + 4.4 * line) * zoom
@@ -365,8 +400,9 @@ def main():
         length = canvas.text_length(words, size)
         canvas.text(words, x + 6 * zoom + length / 2, legend, size, INK)
         x += (6 + 20) * zoom + length
-    if x - 20 * zoom > width:
-        raise PictureError(f"the legend needs {x:.0f} px of {width}")
+    longest = max(longest, x)
+    if longest - 20 * zoom > width:
+        raise PictureError(f"the legend needs {longest:.0f} px of {width}")
 
     canvas.write_png(args.png, {"Software": "scripts/layout_picture.py", "Source": Path(args.def_file).name})
     print(f"picture: {args.png}, {width} x {height} px, {Path(args.png).stat().st_size} bytes", flush=True)
