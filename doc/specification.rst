@@ -176,9 +176,46 @@ The correlation c(x, y) is the I part of the inverse pipeline's column output. A
 
 Each held peak keeps its four neighbours. After the last sample, with l = c(x-1), r = c(x+1), A = r - l and B = 2c - l - r (B > abs(A) for a strict maximum), the quarter-pel offset is chosen by comparisons::
 
-    q = +2 if 4A >= 3B;   +1 if 4A >= B;   -2 if -4A >= 3B;   -1 if -4A >= B;   else 0
+    q = +2 if 2A >= B;   +1 if 7A >= B;   -2 if -2A >= B;   -1 if -7A >= B;   else 0
 
 The same along y gives qy. The vector of the peak, in quarter pels, is ``vx = 4 (x - 16) + qx`` and ``vy = 4 (y - 16) + qy`` (-62 to 58).
+
+The thresholds are those of a parabola through the three samples, moved to where this design's peaks put a true offset of 1/8 and 3/8 pixel. Release 1.0 used the parabola's own thresholds (q = +2 if 4A >= 3B, +1 if 4A >= B), which lean toward whole pixels because a phase-correlation peak is narrower than a parabola. The next section gives the study that set the new ones.
+
+Refinement study
+~~~~~~~~~~~~~~~~
+
+The estimator was chosen on correlation surfaces that the model itself produces. ``model/refine_study.py`` runs the model from the window function to the peak search on the workload's texture at four window positions and on band-limited pictures (bands of 0.48 and 0.25 cycles per pixel, two seeds each), with and without Gaussian noise of 2 LSB on each tile, at shifts from -1 to +1 pixel in steps of 1/16 along each axis with seven values on the other (6,608 surfaces, 13,216 components). Its generated table, "Quarter-pel refinement study", gives the settings and every figure. You can repeat it with ``make refine-study`` (about nine minutes).
+
+On the noise-free workload and band 0.48 surfaces, the median of A / B is 0.140 at a true offset of 1/8 pixel and 0.518 at 3/8, against 0.25 and 0.75 for a parabola. The rules 7|A| >= B (1/7) and 2|A| >= B (1/2) lie next to these ratios and need only a shift and a subtraction. The release 1.0 fit, this fit and the sinc-model ratio n / (n + c) compare as follows (mean absolute error in quarter pels without and with noise, and the share of exact components without noise):
+
+.. list-table:: Refinement error by class of picture
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 fit
+     - Moved fit (chosen)
+     - Sinc ratio
+   * - workload
+     - 0.382 / 0.376, 73%
+     - 0.237 / 0.236, 97%
+     - 0.326 / 0.324
+   * - band 0.48
+     - 0.383 / 0.380, 74%
+     - 0.244 / 0.236, 97%
+     - 0.337 / 0.327
+   * - band 0.25
+     - 1.570 / 1.665, 15%
+     - 1.334 / 1.357, 19%
+     - 1.160 / 1.169
+   * - all
+     - 0.689
+     - 0.515
+     - 0.537
+
+The moved fit lowers the error on every class and gives q = 0 at every zero shift, with and without noise (528 components each). The sinc ratio is exact only for a full-band peak: at zero shift without noise it gives q = +-1 in 282 of 528 components, so it fails the rule that a still picture must refine to q = 0. It also moves the motion case's whole-pixel pans off their true vectors. The moved fit keeps the fit registers and their contents, so only the comparisons change.
+
+In the workload case, 16 of the 21 windows hold a refined vector equal to the motion at the window's centre, against 13 with release 1.0's fit (the model's check ``workload_true_shift``). Of the other five, four lie in the region of extra motion around (88, 36), where the motion varies across the window, and one covers the disc of new content at (36, 44).
 
 Candidate test
 ~~~~~~~~~~~~~~
@@ -385,7 +422,7 @@ Known limitations
 These were found while the design was built and tested, and are not corrected. Figures name the run that gave them.
 
 - Every halving rounds half up, which adds about +0.25 of a unit per stage. Small high-frequency values that round alike in both spectra then give a stationary correlation peak at the zero vector, worth 100 to 600 in moving scenes. It takes one of the four peak places but never hides the zero vector, which is always a candidate.
-- The parabolic refinement leans toward whole pixels, because a phase-correlation peak is narrower than a parabola. In the workload case a move of 3.25 pixels is refined to -12 quarter pels instead of -13 in 5 of 21 windows. The candidate test still compares each vector by SAD.
+- The refinement still has a residual error of 0.24 quarter pel on the workload's texture and 0.52 over the whole study, in which broad peaks of the 0.25 band dominate (1.33 quarter pels, where the stationary peak at the zero vector often ranks first). The one-step threshold 7|A| >= B clears the motion case's whole-pixel pan of 12 pixels, whose |A| / B is 0.131, by only 9%. The candidate test still compares each vector by SAD.
 - The static drop leaves little margin. The two-clock RAMs stand clear of the south edge so that global routing has no overflow, and their supply current then runs further along the M7 straps. Run 07 gives 2.96% (20.7 mV) on VDD and 2.93% (20.5 mV) on VSS against 3%. A fifth M7 strap per rail in each gap lowers the drop to 2.56% but brings the overflow back (run 06), so the grid keeps four. The analysis counts each macro's power twice (its Liberty power and the allowance of this specification), so the figures are conservative.
 - After a write response arrives with no write burst outstanding, which breaks the AXI rules on the memory side, the write master sets ``desc_error`` and issues no further burst until a fabric reset.
 - The equivalence of the placed netlist with the RTL pairs the registers one to one, but it holds ``scan_en`` and ``test_mode`` at 0, and with two clocks it looks for no glitch on clocks and resets and does not check the clock crossings. It reads flip-flop models whose state is named for Q instead of QN, which are proved equal to the kit's only for flip-flops with at most one asynchronous control in use. 180 RTL register bits that no logic reads (such as the two high bits of each lane of the fusion product) are removed by synthesis and have no partner.
