@@ -1,10 +1,27 @@
-Tuxford-SRU release 1.0
-=======================
+Tuxford-SRU releases
+====================
+
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 sets new thresholds for the quarter-pel refinement (one step where 7|A| >= B, two where 2|A| >= B), chosen by the study in the specification's section Refinement study. It is made as a functional patch on the routed layout of release 1.0, with spare gates added in the same stage (run 08). Nothing outside ``peak_refine`` changes function, and the ports, pins, outline, clock tree and placement of release 1.0 stay, as the sign-off's frozen check compares them.
+
+The 37 spare clusters are listed in the generated table "Spare gates" (``doc/generated/spares.rst``). Each holds inverters, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22 (the kit has no multiplexer cell, so an AO22 with a spare inverter on its select stands for one), XOR2 and XNOR2 gates, with every input on one of four tie-low cells of its cluster. There is no spare flip-flop: every flip-flop must be a scan flop on a chain and the clock tree is frozen. A later change in metal alone can therefore rewire logic between existing registers and add gates from the spares, but it cannot add a register, a pipeline stage, a state bit, a counter bit or a clock-gate enable, and it cannot change a path's clocking.
+
+Open items of release 1.1:
+
+- The corrected sign-off configuration has not yet been run to SIGNOFF PASS; run 08 passed 28 checks and failed the frozen check (its exceptions) and the record check (no row yet).
+- The patch has not been built and signed off from a clean checkout, and ``--record`` and ``--release`` have not been run on it.
+- The refinement keeps a residual error (specification, Known limitations), and the one-step threshold clears the 12-pixel pan of the motion case by only 9%.
+- Every open item of release 1.0 below still holds for release 1.1.
+
+Release 1.0
+-----------
 
 Release 1.0 of the block is built from commit 75a1771. Run 07 rebuilt it from a clean checkout with an empty build folder, and its whole sign-off ended in SIGNOFF PASS, first with ``--record`` and then with ``--release`` on the same build. The project's own checks and the view checks passed on that build. Running ``make signoff`` on the release commit rebuilds the same layout, because every step runs on a fixed number of threads.
 
-Contents
---------
+Contents of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +46,7 @@ Contents
      - ``make views``, under ``build/views/``
 
 Figures of run 07
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +73,7 @@ Figures of run 07
      - 100% of lines and 98.5% of branches, 30 of 30 mutants overall and 19 of 20 in control
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 Each is described in the specification's Known limitations.
 

@@ -78,3 +78,12 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,543
      - 53,174
+   * - 08 release 1.1 patch
+     - sign-off, 28 passed, frozen and record failed (configuration)
+     - +35.9 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - not run (incremental)
+     - 0
+     - 8,633
+     - 54,147

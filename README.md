@@ -6,6 +6,16 @@ Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV pictu
 
 The picture shows the final layout of run 07 (`make picture` draws it from the final DEF): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands and the block's M7 power straps.
 
+## Release 1.1 (in progress)
+
+Release 1.1 changes one thing: the quarter-pel refinement's thresholds, which leaned toward whole pixels in release 1.0. A study on the model's own correlation surfaces set them to one quarter pel where 7|A| >= B and two where 2|A| >= B (specification, section Refinement study). Over the study this lowers the mean error from 0.69 to 0.52 quarter pels, and 16 of the 21 workload windows now hold the true motion, against 13. The RTL, the model, the test cases and the benches of `main` are those of release 1.1.
+
+The layout of release 1.1 is not placed and routed anew. `make start` rebuilds release 1.0 from its commit in `build/release-1.0/` and checks its final DEF against the SHA-256 in `eco/start.mk`. `make patch` then applies the change as a functional patch on that routed database: it finds the changed registers by comparing the two syntheses (the eight bits of the refinement's result register), proves the patch on the netlists, swaps the old cone (172 cells) for the new one (184 cells) with every other cell locked, adds 37 clusters of tied spare gates (1.02% of the logic area), repairs, and routes only the touched nets. `signoff/tuxford_sru_1_1.toml` signs it off with the same locked limits and a `[frozen]` table that keeps ports, pins, outline, the clock tree, the placement and the logic of release 1.0 outside the refinement.
+
+Status: run 08 (`runs/08_refinement_patch.rst`) built the patch in the working build. Its whole sign-off passed 28 checks and failed two, both in the configuration (the frozen check's exceptions and a missing record row), which were corrected, together with a new bench case for a mutant that survived. Setup slack is +35.9 ps at SS, hold +7.2 ps at FF, and the drop 2.96% on VDD, both before routing and after. **Release 1.1 is not signed off yet**: the corrected configuration has not been run to SIGNOFF PASS, and the clean-checkout build with `--record` and `--release` has not been made. `doc/release.rst` lists the open items.
+
+To rebuild release 1.0 itself, check out commit 75a1771 (or run `make start`, which needs the clone's full history) and run `make signoff` there.
+
 ## Release 1.0
 
 Release 1.0 is built from commit 75a1771, and the commits after it change only documents, run records and the recorded figures. From a clean checkout with an empty build folder, `make signoff` rebuilt the block to GDS with its ECO and its hand-off views. The whole sign-off run with `--record` ended in **SIGNOFF PASS**, and so did the release run with `--release` on the same build (28 checks passed, the comparison with the recorded figures among them). The project's own checks and the view checks passed, and each failed on its damaged input. A repeat of the release run from a clean clone of a later commit, with the recorded figures committed, rebuilt the same layout byte for byte and passed again (run 07, `runs/07_release.rst`). `doc/release.rst` lists what the release contains and every known limitation.
@@ -86,9 +96,12 @@ It runs the model's self-checks, the unit benches, the sign-off checks of the lo
 |---|---|
 | `make synth` | netlist and the cell count by unit |
 | `make place`, `cts`, `grt`, `route`, `finish` | each layout stage, restarting from the stage that changed |
-| `make eco` | repairs on the routed database, final DEF, netlist and GDS |
+| `make eco` | repairs on the routed database of the flow, final DEF, netlist and GDS (the release 1.0 steps, on `main`'s RTL) |
+| `make start`, `make patch` | release 1.0 rebuilt from its commit, then the release 1.1 patch and spares on it |
+| `make refine-study` | the refinement study's table |
+| `make picture-1-1`, `make spare-table` | the picture of the patched layout, the spare gate table |
 | `make views`, `make check-views` | hand-off views, and their checks against the layout |
-| `make signoff` | everything to GDS with the ECO and the views, the whole sign-off, the project's own checks and the view checks, each with its damaged inputs |
+| `make signoff` | release 1.0 rebuilt, the release 1.1 patch, the views, the whole sign-off of `tuxford_sru_1_1`, the project's own checks, the view checks and the generated tables, each with its damaged inputs |
 | `make signoff SIGNOFF_FLAGS=--record`, then `SIGNOFF_FLAGS=--release` | a release: the figures recorded in `runs/signoff.csv`, then the release bars |
 | `make picture`, `make integration-tables` | the layout picture and the layout tables of the integration notes, from the final layout |
 | `make report` | slack, overflow, DRC, area and run time of each stage |
