@@ -374,13 +374,13 @@ def find_peaks(surface, threshold):
 def quarter_offset(low, center, high):
     slope = high - low
     curvature = 2 * center - low - high
-    if 4 * slope >= 3 * curvature:
+    if 2 * slope >= curvature:
         return 2
-    if 4 * slope >= curvature:
+    if 7 * slope >= curvature:
         return 1
-    if -4 * slope >= 3 * curvature:
+    if -2 * slope >= curvature:
         return -2
-    if -4 * slope >= curvature:
+    if -7 * slope >= curvature:
         return -1
     return 0
 
@@ -389,7 +389,7 @@ def offset_case(low, center, high):
     """Which rule decides, and whether it holds with equality."""
     slope = high - low
     curvature = 2 * center - low - high
-    tests = [(4 * slope, 3 * curvature), (4 * slope, curvature), (-4 * slope, 3 * curvature), (-4 * slope, curvature)]
+    tests = [(2 * slope, curvature), (7 * slope, curvature), (-2 * slope, curvature), (-7 * slope, curvature)]
     for number, (left, right) in enumerate(tests):
         if left >= right:
             return (2, 1, -2, -1)[number], left == right
@@ -484,14 +484,15 @@ def offset_triples():
     """Neighbour pairs for a centre of 1000 that hit every offset rule at and beside its bound."""
     triples = []
     for sign in (1, -1):
-        # 4A = 3B: A = 6k, B = 8k
+        # 2A = B: A = 2k, B = 4k
         for k in (20, 40):
-            triples.append((1000 - 7 * k, 1000 - k) if sign > 0 else (1000 - k, 1000 - 7 * k))
-        # 4A = B: A = 2k, B = 8k
+            triples.append((1000 - 3 * k, 1000 - k) if sign > 0 else (1000 - k, 1000 - 3 * k))
+        # 7A = B: A = k, B = 7k
         for k in (20, 40):
-            triples.append((1000 - 5 * k, 1000 - 3 * k) if sign > 0 else (1000 - 3 * k, 1000 - 5 * k))
+            triples.append((1000 - 4 * k, 1000 - 3 * k) if sign > 0 else (1000 - 3 * k, 1000 - 4 * k))
     # values near each bound, and equal neighbours
-    triples += [(859, 980), (980, 859), (799, 881), (881, 799), (900, 900), (950, 940), (500, 999), (999, 500)]
+    triples += [(859, 980), (980, 859), (799, 881), (881, 799), (900, 900), (950, 940), (500, 999), (999, 500),
+                (939, 980), (980, 939), (919, 940), (940, 919)]
     return triples
 
 
