@@ -53,7 +53,16 @@ The whole sign-off of ``tuxford_sru_1_1`` passed 28 checks. Two failed:
 - frozen, because the configuration named ``spare_*`` under except, which matches no change (added cells that move no start cell need no entry), and did not name the eight removed hold buffers. The configuration was corrected.
 - record, because ``runs/signoff.csv`` had no row for the new configuration.
 
-The mutants check drew one mutant of the new comparison that survived the bench (5|A| >= B in place of 7|A| >= B). Two windows were added to the motion case whose peaks lie between those thresholds. The corrected configuration and the new case were then run in a whole sign-off with ``--record``, whose outcome is given in the README.
+The mutants check drew one mutant of the new comparison that survived the bench (5|A| >= B in place of 7|A| >= B). Two windows were added to the motion case whose peaks lie between those thresholds. The corrected configuration and the new case were then run in a whole sign-off with ``--record`` on the same layout, which wrote the figures of ``tuxford_sru_1_1`` into ``runs/signoff.csv``::
+
+    PASS  frozen       8 of 8 items passed, 465 s
+            note: placement: frozen.except allows 172 changes
+            note: logic: frozen.except allows 8 changes
+    PASS  mutants      2 of 2 items passed, 2023 s
+            note: survivor 94 (control): rtl/fft_pipeline.sv:236: g_pipeline[0].u_fft.output_active stuck at 1
+    SIGNOFF PASS tuxford_sru_1_1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The mutant of the new comparison is now caught (30 of 30 overall, 19 of 20 in control; the survivor is the one of release 1.0). The project's own checks, the view checks, the integration tables and the spare table passed on this build, and each failed on its damaged input.
 
 .. list-table:: Slack and drop against run 07
    :header-rows: 1
@@ -101,4 +110,4 @@ On 8 threads: start rebuild about 22 minutes, patch comparison and proof under 1
 Not done in this run
 --------------------
 
-The patch has not yet been built and signed off from a clean checkout, and the release bars (``--release``) have not been run on it.
+The patch has not been built and signed off from a clean checkout, and the release bars (``--release``) have not been run on it.

@@ -79,7 +79,7 @@ Each row is one layout run that decided something; its record is the file of the
      - 8,543
      - 53,174
    * - 08 release 1.1 patch
-     - sign-off, 28 passed, frozen and record failed (configuration)
+     - sign-off PASS with --record after two configuration fixes (working build)
      - +35.9 (sign-off)
      - 0
      - +7.2 (sign-off)

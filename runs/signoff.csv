@@ -14,3 +14,18 @@ tuxford_sru,setup_slack_ns,0.036089
 tuxford_sru,synth_cells,46923
 tuxford_sru,timed_endpoints,47992
 tuxford_sru,wire_length_um,291921
+tuxford_sru_1_1,bench_latency_window_cycles,2112
+tuxford_sru_1_1,bench_window_cycles,2112
+tuxford_sru_1_1,cell_area_um2,8632.54
+tuxford_sru_1_1,core_area_um2,28060.9
+tuxford_sru_1_1,die_area_um2,29548.5
+tuxford_sru_1_1,excepted_endpoints,624
+tuxford_sru_1_1,exceptions,9
+tuxford_sru_1_1,hold_slack_ns,0.007192
+tuxford_sru_1_1,max_delays_ns,0.962
+tuxford_sru_1_1,period_ns,0.962
+tuxford_sru_1_1,power_mw,87.9941
+tuxford_sru_1_1,setup_slack_ns,0.035858
+tuxford_sru_1_1,synth_cells,46715
+tuxford_sru_1_1,timed_endpoints,47992
+tuxford_sru_1_1,wire_length_um,293678

@@ -12,7 +12,7 @@ Release 1.1 changes one thing: the quarter-pel refinement's thresholds, which le
 
 The layout of release 1.1 is not placed and routed anew. `make start` rebuilds release 1.0 from its commit in `build/release-1.0/` and checks its final DEF against the SHA-256 in `eco/start.mk`. `make patch` then applies the change as a functional patch on that routed database: it finds the changed registers by comparing the two syntheses (the eight bits of the refinement's result register), proves the patch on the netlists, swaps the old cone (172 cells) for the new one (184 cells) with every other cell locked, adds 37 clusters of tied spare gates (1.02% of the logic area), repairs, and routes only the touched nets. `signoff/tuxford_sru_1_1.toml` signs it off with the same locked limits and a `[frozen]` table that keeps ports, pins, outline, the clock tree, the placement and the logic of release 1.0 outside the refinement.
 
-Status: run 08 (`runs/08_refinement_patch.rst`) built the patch in the working build. Its whole sign-off passed 28 checks and failed two, both in the configuration (the frozen check's exceptions and a missing record row), which were corrected, together with a new bench case for a mutant that survived. Setup slack is +35.9 ps at SS, hold +7.2 ps at FF, and the drop 2.96% on VDD, both before routing and after. **Release 1.1 is not signed off yet**: the corrected configuration has not been run to SIGNOFF PASS, and the clean-checkout build with `--record` and `--release` has not been made. `doc/release.rst` lists the open items.
+Status: run 08 (`runs/08_refinement_patch.rst`) built the patch in the working build. After the first sign-off showed two faults of the configuration (the frozen check's exceptions and a missing record row) and a surviving mutant of the new comparison, the configuration was corrected and the motion case gained two windows. The whole sign-off of the corrected design with `--record` then ended in **SIGNOFF PASS** (29 passed), with 30 of 30 mutants caught overall and 19 of 20 in control, setup slack +35.9 ps at SS, hold +7.2 ps at FF, and a drop of 2.96% on VDD both before routing and after. The project's own checks, the view checks and the generated tables passed on the same build, each failing on its damaged input. **Release 1.1 is not released yet**: that build was made in the working folder, not from a clean checkout, and `--release` has not been run. `doc/release.rst` lists the open items.
 
 To rebuild release 1.0 itself, check out commit 75a1771 (or run `make start`, which needs the clone's full history) and run `make signoff` there.
 
