@@ -116,3 +116,39 @@ Faults found while the design was built, each worked through as a case.
      - medium
      - The grid over the two-clock RAMs is strengthened (specification, Power grid).
      - sign-off IR analysis at the workload's power (runs 03 and 04)
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1, the refinement's correction by a functional patch on the routed layout of release 1.0, was reviewed against the requirements, the plan and the built design of release 1.0 (the plan's design review, part Release 1.1). Its findings are numbered 10 to 14 there. Each row gives the failing case, the fix that the plan and this project carry, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10, estimator. The sinc-model ratio n/(n + c) is exact only for a full-band peak; on a band-limited peak a small noise gives q = +-1 at zero shift.
+     - high
+     - A study on the model's own correlation surfaces (the workload's texture and band-limited pictures, with and without noise, shifts of -1 to +1 pixel in steps of 1/16) chose the parabolic fit with moved thresholds, one step where 7|A| >= B and two where 2|A| >= B. It lowers the mean error on every class and gives q = 0 at every zero shift; the sinc ratio gives q = +-1 in 282 of 528 noise-free zero-shift components (specification, Refinement study).
+     - ``make refine-study`` (``model/refine_study.py``, table in the specification); the refinement unit bench's cases below, at and above each threshold and its 300 mutants of ``peak_refine`` (``make check-units``)
+   * - 11, cases and configuration. Cases regenerated for 1.1 fail the 1.0 RTL; a 1.1 configuration that sets only the netlist still checks the 1.0 RTL; the top bench cannot see refined vectors.
+     - high
+     - The RTL, model, cases and benches of ``main`` move to 1.1 together; ``signoff/tuxford_sru_1_1.toml`` reads the 1.1 design description; the model counts the workload windows that hold the true shift (16 of 21); the unit bench takes the directed threshold cases.
+     - CI on the 1.1 ``main`` (``make check``: the model's checks, the unit benches, the sign-off's design, bench, mutants and coverage checks); the sign-off's rtl, bench and gatesim checks of ``tuxford_sru_1_1`` (runs 08 and 09)
+   * - 12, spare flops. A plain spare flop fails the full-scan check, an unstitched scan flop the one-chain check, a stitched one with a tied clock the shift simulation; a frozen tree takes no new sink unnoticed.
+     - high
+     - Spare gates only, no spare flop; the release notes list what a change in metal alone therefore cannot do.
+     - the floorplan and scan check of the patched layout in ``make patch`` (every flop but the synchronizer stages a scan flop, every scan flop in one chain); the own scan shift simulation of the patched netlist in ``make signoff``; the sign-off's frozen check with ``clock_tree`` kept
+   * - 13, order of the patch. Repair after detailed routing and fill has no free site for hold buffers and leaves their nets open, against a hold margin of 7.3 ps.
+     - high
+     - The order of release 1.0's routed ECO stage: fillers out, incremental global route, the patch placed, setup repair on the new paths, hold repair over the whole design where it misses, legalization, the end of the incremental route, the touched nets routed, fill, supplies connected (``flow/eco_place.tcl``, ``flow/eco_route.tcl``).
+     - the sign-off's slack, placement, routing, drc and lvs checks of ``tuxford_sru_1_1`` (hold +7.2 ps at FF in run 08)
+   * - 14, drop. Tied spares add only leakage, so power finds nothing; clock buffers moved by a row changed the drop by 0.10 points in run 06, against a margin of 0.04 points.
+     - medium
+     - Spares stay out of the rows beside the register files and out of the south channel; the drop is run with the 1.1 workload's power on the placed patch, before its nets are routed.
+     - the spare table's keep-out check and its damaged copy (``make signoff``); the pre-route drop in the run 08 record (2.96% on VDD); the sign-off's ir check of ``tuxford_sru_1_1``
+
+The same review noted that the repository held only a 16-digit prefix of the SHA-256 of release 1.0's final DEF. The full value is in ``eco/start.mk``, and ``make start`` fails unless the rebuilt DEF matches it.
