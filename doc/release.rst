@@ -1,18 +1,97 @@
 Tuxford-SRU releases
 ====================
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1
+-----------
 
-Release 1.1 sets new thresholds for the quarter-pel refinement (one step where 7|A| >= B, two where 2|A| >= B), chosen by the study in the specification's section Refinement study. It is made as a functional patch on the routed layout of release 1.0, with spare gates added in the same stage (run 08). Nothing outside ``peak_refine`` changes function, and the ports, pins, outline, clock tree and placement of release 1.0 stay, as the sign-off's frozen check compares them.
+Release 1.1 of the block is built from commit 3c00a19. It sets new thresholds for the quarter-pel refinement (one step where 7|A| >= B, two where 2|A| >= B), chosen by the study in the specification's section Refinement study. It is made as a functional patch on the routed layout of release 1.0, with spare gates added in the same stage (run 08). Nothing outside ``peak_refine`` changes function, and the ports, pins, outline, clock tree and placement of release 1.0 stay, as the sign-off's frozen check compares them.
+
+Run 09 built it from a clean clone of commit 3c00a19 with an empty build folder. ``make signoff`` rebuilt release 1.0 from its commit (the same final DEF, byte for byte), applied the patch, wrote the views and ran the whole sign-off of ``tuxford_sru_1_1``, which ended in SIGNOFF PASS. On the same build the sign-off with ``--record`` and then the release run with ``--release`` ended in SIGNOFF PASS. The project's own checks, the view checks, the integration tables and the spare table passed in each run.
+
+Why: in release 1.0 the refinement leaned toward whole pixels. In the workload case only 13 of 21 windows held the motion at the window's centre, and over the study the mean error was 0.69 quarter pels. Release 1.1 brings these to 16 of 21 and 0.52 quarter pels, and refines every noise-free zero shift to zero.
+
+What changed, against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+   * - RTL
+     - the two comparisons of ``peak_refine``; its ports, latency and fit registers are kept
+   * - Specification, model, test cases
+     - the new thresholds, the refinement study and its residual error; ``tests/cases/`` regenerated
+   * - Benches
+     - a unit bench of the refinement with cases at every threshold; two windows added to the motion case
+   * - Layout
+     - 172 cells removed and 184 added by the patch, 962 spare cells in 37 clusters, 739 nets routed again; every other cell, wire and the clock tree as in release 1.0
+   * - Sign-off
+     - a configuration of its own, ``signoff/tuxford_sru_1_1.toml``, with the same locked limits and a frozen table against release 1.0's layout
+   * - Views and integration tables
+     - written again from the release 1.1 layout
 
 The 37 spare clusters are listed in the generated table "Spare gates" (``doc/generated/spares.rst``). Each holds inverters, NAND2, NOR2, AOI21, OAI21, AOI22, OAI22, AO22 (the kit has no multiplexer cell, so an AO22 with a spare inverter on its select stands for one), XOR2 and XNOR2 gates, with every input on one of four tie-low cells of its cluster. There is no spare flip-flop: every flip-flop must be a scan flop on a chain and the clock tree is frozen. A later change in metal alone can therefore rewire logic between existing registers and add gates from the spares, but it cannot add a register, a pipeline stage, a state bit, a counter bit or a clock-gate enable, and it cannot change a path's clocking.
 
-Open items of release 1.1:
+Figures of run 09
+~~~~~~~~~~~~~~~~~
 
-- The patch has been signed off (SIGNOFF PASS with ``--record``, run 08) only in the working build. It has not been built from a clean checkout, and ``--release`` has not been run on it.
-- The refinement keeps a residual error (specification, Known limitations), and the one-step threshold clears the 12-pixel pan of the motion case by only 9%.
-- Every open item of release 1.0 below still holds for release 1.1.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1, run 09
+     - Release 1.0, run 07
+   * - Setup slack at SS (``core_clk``, ``fabric_clk``, shift mode)
+     - +35.9, +379.7, +784.6 ps
+     - +36.1, +379.9, +784.6 ps
+   * - Hold slack at FF (``core_clk``, ``fabric_clk``, shift mode)
+     - +7.2, +10.1, +7.2 ps
+     - +7.3, +10.1, +7.3 ps
+   * - Static IR drop, VDD and VSS
+     - 2.96% (20.7 mV), 2.93% (20.5 mV)
+     - 2.96% (20.7 mV), 2.93% (20.5 mV)
+   * - Power at the workload
+     - 88.0 mW
+     - 88.0 mW
+   * - Window rate
+     - 2,112 cycles
+     - 2,111 cycles
+   * - Die
+     - 203.418 x 145.260 um, 29,548.5 um2
+     - the same
+   * - Cells, synthesized and placed
+     - 46,715 and 54,147
+     - 46,923 and 53,174
+   * - Frozen check against release 1.0: cells added, removed, resized, moved; nets rerouted
+     - 1,145, 172, 0, 0; 605
+     - (none)
+   * - DRC, LVS
+     - clean, clean
+     - clean, clean
+   * - Coverage, mutants
+     - 100% of lines and 98.5% of branches, 30 of 30 mutants overall and 19 of 20 in control
+     - the same
+
+Both window rates are least-squares slopes of the window completion times, for a schedule whose period is 2,112 cycles.
+
+Known limitations of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every limitation of release 1.0 below still holds, except the refinement's entry, which the study's residual figures replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limitation
+     - Figure
+   * - Refinement
+     - a residual error of 0.24 quarter pel on the workload's texture and 0.52 over the whole study (1.33 on the broad peaks of the 0.25 band); 5 of 21 workload windows do not hold the motion at their centre, four where the motion varies across the window and one over new content; the one-step threshold clears the motion case's 12-pixel pan (|A| / B = 0.131) by only 9%
+   * - Spare gates
+     - no spare flip-flop, so a change in metal alone cannot add a register or change clocking
+   * - Frozen check
+     - The tied spare gates are counted among the 1,145 added cells. They change no cell or net of release 1.0, so they are not changes to the frozen items, and the frozen table cannot name them: an exception that matches no change fails the check (run 08).
+
+Release 1.0's notes below give -12 in place of -13 quarter pels in 5 of 21 workload windows. The current model, run with release 1.0's thresholds, does not reproduce that count: it gives 3 of 21, and holds the global vector (-13, 6) in 12 of 21 windows (the study's table in the specification). The release 1.0 entry is kept as it was released.
 
 Release 1.0
 -----------

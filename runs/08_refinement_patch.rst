@@ -110,4 +110,4 @@ On 8 threads: start rebuild about 22 minutes, patch comparison and proof under 1
 Not done in this run
 --------------------
 
-The patch has not been built and signed off from a clean checkout, and the release bars (``--release``) have not been run on it.
+The patch has not been built and signed off from a clean checkout, and the release bars (``--release``) have not been run on it. Run 09 did both, from a clean clone of commit 3c00a19, and rebuilt the same final DEF.

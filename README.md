@@ -1,18 +1,18 @@
 # Tuxford-SRU
 
-Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers at 1,039.5 MHz: about 53,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro.
+Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers at 1,039.5 MHz: about 54,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro.
 
-![Layout of run 07: macros, cell density, reserved M7 bands and M7 straps](doc/images/layout.png)
+![Layout of release 1.1 (runs 08 and 09): macros, cell density, reserved M7 bands, M7 straps, the refinement patch and the spare gates](doc/images/layout_1_1.png)
 
-The picture shows the final layout of run 07 (`make picture` draws it from the final DEF): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands and the block's M7 power straps.
+The picture shows the final layout of release 1.1 (`make picture` draws it from the final DEF of runs 08 and 09): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the cells of the refinement patch (magenta) and the 37 clusters of spare gates (green). Release 1.0's picture of run 07 is `doc/images/layout.png`.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 changes one thing: the quarter-pel refinement's thresholds, which leaned toward whole pixels in release 1.0. A study on the model's own correlation surfaces set them to one quarter pel where 7|A| >= B and two where 2|A| >= B (specification, section Refinement study). Over the study this lowers the mean error from 0.69 to 0.52 quarter pels, and 16 of the 21 workload windows now hold the true motion, against 13. The RTL, the model, the test cases and the benches of `main` are those of release 1.1.
+Release 1.1 is built from commit 3c00a19 (run 09, `runs/09_release_1_1.rst`); the commits after it change only documents, run records and the picture's make target. It changes one thing: the quarter-pel refinement's thresholds, which leaned toward whole pixels in release 1.0. A study on the model's own correlation surfaces set them to one quarter pel where 7|A| >= B and two where 2|A| >= B (specification, section Refinement study). Over the study this lowers the mean error from 0.69 to 0.52 quarter pels, and 16 of the 21 workload windows now hold the true motion, against 13. The RTL, the model, the test cases and the benches of `main` are those of release 1.1.
 
-The layout of release 1.1 is not placed and routed anew. `make start` rebuilds release 1.0 from its commit in `build/release-1.0/` and checks its final DEF against the SHA-256 in `eco/start.mk`. `make patch` then applies the change as a functional patch on that routed database: it finds the changed registers by comparing the two syntheses (the eight bits of the refinement's result register), proves the patch on the netlists, swaps the old cone (172 cells) for the new one (184 cells) with every other cell locked, adds 37 clusters of tied spare gates (1.02% of the logic area), repairs, and routes only the touched nets. `signoff/tuxford_sru_1_1.toml` signs it off with the same locked limits and a `[frozen]` table that keeps ports, pins, outline, the clock tree, the placement and the logic of release 1.0 outside the refinement.
+The layout of release 1.1 is not placed and routed anew. `make start` rebuilds release 1.0 from its commit in `build/release-1.0/` and checks its final DEF against the SHA-256 in `eco/start.mk`. `make patch` then applies the change as a functional patch on that routed database: it finds the changed registers by comparing the two syntheses (the eight bits of the refinement's result register), proves the patch on the netlists, swaps the old cone (172 cells) for the new one (184 cells) with every other cell locked, adds 37 clusters of tied spare gates (1.02% of the logic area), repairs, and routes only the touched nets (run 08, `runs/08_refinement_patch.rst`). `signoff/tuxford_sru_1_1.toml` signs it off with the same locked limits and a `[frozen]` table that keeps ports, pins, outline, the clock tree, the placement and the logic of release 1.0 outside the refinement.
 
-Status: run 08 (`runs/08_refinement_patch.rst`) built the patch in the working build. After the first sign-off showed two faults of the configuration (the frozen check's exceptions and a missing record row) and a surviving mutant of the new comparison, the configuration was corrected and the motion case gained two windows. The whole sign-off of the corrected design with `--record` then ended in **SIGNOFF PASS** (29 passed), with 30 of 30 mutants caught overall and 19 of 20 in control, setup slack +35.9 ps at SS, hold +7.2 ps at FF, and a drop of 2.96% on VDD both before routing and after. The project's own checks, the view checks and the generated tables passed on the same build, each failing on its damaged input. **Release 1.1 is not released yet**: that build was made in the working folder, not from a clean checkout, and `--release` has not been run. `doc/release.rst` lists the open items.
+From a clean clone of commit 3c00a19 with an empty build folder, `make signoff` rebuilt release 1.0 (the same final DEF, byte for byte), the patch, the views and the tables, and the whole sign-off ended in **SIGNOFF PASS** (29 passed, the comparison with the figures recorded in run 08 among them). On the same build the sign-off with `--record` ended in SIGNOFF PASS (28 passed; it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release`, which applies the release bars and compares the figures with the record, ended in SIGNOFF PASS (29 passed, nothing open). The project's own checks, the view checks, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged input. The final DEF of the clean build is the same, byte for byte, as that of run 08. `doc/release.rst` lists what changed, the spare gates and what they cannot do, and the open items.
 
 To rebuild release 1.0 itself, check out commit 75a1771 (or run `make start`, which needs the clone's full history) and run `make signoff` there.
 
@@ -22,49 +22,51 @@ Release 1.0 is built from commit 75a1771, and the commits after it change only d
 
 ## Targets and results
 
-Figures come from run 07 (layout of commit 75a1771).
+Figures of release 1.1 come from run 09 (the clean build of commit 3c00a19); the column for release 1.0 gives run 07 (commit 75a1771).
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +36.1 ps | sign-off slack |
-| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +7.3 ps | sign-off slack |
-| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +379.9 ps, hold +10.1 ps | sign-off slack |
-| Scan shift mode at 100 MHz | slack >= 0 | setup +784.6 ps, hold +7.3 ps | sign-off slack |
-| Port budgets | 430 ps descriptor, 500 ps AXI | held; port skew 10.8 ps | sign-off sdc, clocks |
-| Window rate | at most 2,112 cycles | 2,111 cycles | bench workload run |
-| SLVT share | at most 28% | 2.28% of logic cells | own targets check |
-| Outline, frozen at RTL freeze | 29,548 to 29,549 um2 | 203.418 x 145.260 um, 29,548.5 um2 | sign-off goals, own targets check |
-| Starting utilization | 52% at freeze | 52.0% for this netlist | own targets check |
-| Static IR drop per rail | at most 3% | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | sign-off ir |
-| M8, M9 and reserved M7 bands | no shape | none | own layer check, view check |
-| Clock-tree slew, every corner and mode | at most 60 ps | 48.2 ps worst | own clock slew check |
-| Cells | about 48,000 | 46,923 synthesized, 53,174 placed | synthesis, layout |
-| Global-route overflow | none | none | layout |
-| DRC, LVS | clean | clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | sign-off coverage |
-| Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
-| Power at the workload | | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
+| Target | Required | Release 1.1, run 09 | Release 1.0, run 07 | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +35.9 ps | +36.1 ps | sign-off slack |
+| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +7.2 ps | +7.3 ps | sign-off slack |
+| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +379.7 ps, hold +10.1 ps | setup +379.9 ps, hold +10.1 ps | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.3 ps | sign-off slack |
+| Port budgets | 430 ps descriptor, 500 ps AXI | held; port skew 10.7 ps | held; port skew 10.8 ps | sign-off sdc, clocks |
+| Window rate | at most 2,112 cycles | 2,112 cycles | 2,111 cycles | bench workload run |
+| SLVT share | at most 28% | 2.23% of logic cells | 2.28% of logic cells | own targets check |
+| Outline, frozen at RTL freeze | 29,548 to 29,549 um2 | the same, kept by the frozen check | 203.418 x 145.260 um, 29,548.5 um2 | sign-off goals, own targets check |
+| Starting utilization | 52% at freeze | 51.95% for the 1.1 netlist | 52.0% for this netlist | own targets check |
+| Static IR drop per rail | at most 3% | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | sign-off ir |
+| M8, M9 and reserved M7 bands | no shape | none | none | own layer check, view check |
+| Clock-tree slew, every corner and mode | at most 60 ps | 48.2 ps worst | 48.2 ps worst | own clock slew check |
+| Cells | about 48,000 | 46,715 synthesized, 54,147 placed (962 of them spares) | 46,923 synthesized, 53,174 placed | synthesis, layout |
+| Global-route overflow | none | not reported: the patch's incremental route gives no figure; its detailed route ended with 0 violations | none | layout |
+| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | sign-off coverage |
+| Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
+| Power at the workload | | 88.0 mW | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
 
 The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate. The static drop passes with little margin, for the reason that the specification's Known limitations give.
 
 ## What is closed and what is open
 
-Closed in this release: the global-route overflow over the read FIFO (run 06), the W channel rate, the error flag's timing after a stray write response, a read FIFO filled by a slow core clock and test mode with the reset synchronizers (all in the bench), equivalence with the registers paired (run 05), the frozen outline, coverage in CI, and the hand-off views with their checks.
+Closed in release 1.1: the refinement's lean toward whole pixels, by new thresholds chosen by the study (16 of 21 workload windows at the true motion, against 13), and the lack of spare gates (37 clusters). Release 1.1 also names the review findings of its plan with the tests that cover them (`doc/design_review.rst`).
 
-Open, each with its figure in the specification's Known limitations: the thin IR margin of 2.96% against 3%, one surviving control mutant that no port shows, the write master's halt after a stray write response, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's lean toward whole pixels are properties of the algorithm.
+Closed in release 1.0: the global-route overflow over the read FIFO (run 06), the W channel rate, the error flag's timing after a stray write response, a read FIFO filled by a slow core clock and test mode with the reset synchronizers (all in the bench), equivalence with the registers paired (run 05), the frozen outline, coverage in CI, and the hand-off views with their checks.
+
+Open, each with its figure in the specification's Known limitations: the thin IR margin of 2.96% against 3%, one surviving control mutant that no port shows, the write master's halt after a stray write response, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's residual error (0.24 quarter pel on the workload's texture, 0.52 over the study) are properties of the algorithm. Release 1.1 adds one: with no spare flip-flop, a later change in metal alone cannot add a register (`doc/release.rst`).
 
 ## Hand-off views
 
-`make views` writes them under `build/views/` from the final layout of the ECO stage, and `make check-views` compares them with that layout (`make signoff` runs both). The integration notes (`doc/integration.rst`) are the guide for the SoC team.
+`make views` writes them under `build/views/` from the final layout of the patch stage (release 1.1), and `make check-views` compares them with that layout (`make signoff` runs both). The integration notes (`doc/integration.rst`) are the guide for the SoC team.
 
-| View | File | Size in run 07 |
+| View | File | Size in run 09 |
 |---|---|---|
-| GDS | `tuxford_sru.gds` | 75.6 MB |
+| GDS | `tuxford_sru.gds` | 76.3 MB |
 | Abstract | `tuxford_sru.lef` | 70 KB |
 | Timing models | `tuxford_sru_SS.lib`, `_TT.lib`, `_FF.lib` | 0.88 to 0.89 MB each |
-| Netlist | `tuxford_sru.v`, `tuxford_sru_physical.v` (with fill, taps and decaps) | 15.8 MB and 22.4 MB |
-| Parasitics | `tuxford_sru_SS.spef`, `_TT.spef`, `_FF.spef` | 53.7 MB each |
-| Constraints | `tuxford_sru_func.sdc`, `tuxford_sru_shift.sdc` | 171 KB and 172 KB |
+| Netlist | `tuxford_sru.v`, `tuxford_sru_physical.v` (with fill, taps and decaps) | 15.9 MB and 22.5 MB |
+| Parasitics | `tuxford_sru_SS.spef`, `_TT.spef`, `_FF.spef` | 54.5 MB each |
+| Constraints | `tuxford_sru_func.sdc`, `tuxford_sru_shift.sdc` | 173 KB each |
 
 ## Layout of the repository
 
@@ -108,4 +110,4 @@ It runs the model's self-checks, the unit benches, the sign-off checks of the lo
 
 ## Status
 
-All units of the specification are built at full size with `PIPELINES` = 3 (46,923 cells at synthesis). The bench passes all twelve runs. The RTL is frozen from commit a2641ad, and the outline with it: the die is fixed at 203.418 x 145.260 um, whatever the netlist. One RTL change has been made since then. Run 05 removed 36 register bits that the equivalence report showed no output reads.
+All units of the specification are built at full size with `PIPELINES` = 3 (46,923 cells at synthesis in release 1.0). The bench passes all twelve runs. The RTL is frozen from commit a2641ad, and the outline with it: the die is fixed at 203.418 x 145.260 um, whatever the netlist. Two RTL changes have been made since then. Run 05 removed 36 register bits that the equivalence report showed no output reads. Release 1.1 changed the comparisons of `peak_refine` (46,715 cells at synthesis), and its layout is release 1.0's with a functional patch.
