@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 of the block is built from commit 3c00a19. It sets new thresholds for the quarter-pel refinement (one step where 7|A| >= B, two where 2|A| >= B), chosen by the study in the specification's section Refinement study. It is made as a functional patch on the routed layout of release 1.0, with spare gates added in the same stage (run 08). Nothing outside ``peak_refine`` changes function, and the ports, pins, outline, clock tree and placement of release 1.0 stay, as the sign-off's frozen check compares them.
 
-Run 09 built it from a clean clone of commit 3c00a19 with an empty build folder. ``make signoff`` rebuilt release 1.0 from its commit (the same final DEF, byte for byte), applied the patch, wrote the views and ran the whole sign-off of ``tuxford_sru_1_1``, which ended in SIGNOFF PASS. On the same build the sign-off with ``--record`` and then the release run with ``--release`` ended in SIGNOFF PASS. The project's own checks, the view checks, the integration tables and the spare table passed in each run.
+Run 09 built it from a clean clone of commit 3c00a19 with an empty build folder. ``make signoff`` rebuilt release 1.0 from its commit (the same final DEF, byte for byte), applied the patch, wrote the views and ran the whole sign-off of ``tuxford_sru_1_1``, which ended in SIGNOFF PASS. On the same build the sign-off with ``--record`` and then the release run with ``--release`` ended in SIGNOFF PASS. The project's own checks, the view checks, the integration tables and the spare table passed in each run. A repeat of the release run from a clean clone of commit eddc13d, where the lock check compared the locked files, rebuilt the same layout and passed with 30 checks.
 
 Why: in release 1.0 the refinement leaned toward whole pixels. In the workload case only 13 of 21 windows held the motion at the window's centre, and over the study the mean error was 0.69 quarter pels. Release 1.1 brings these to 16 of 21 and 0.52 quarter pels, and refines every noise-free zero shift to zero.
 

@@ -180,7 +180,13 @@ Own checks and view checks of the release run, in short::
     integration tables current; the damaged layout failed 3 checks
     spare table current; the damaged layout failed on its keep-out
 
-Not done in this run
---------------------
+Repeat of the release run
+-------------------------
 
-The lock check was not applicable in the clone (no copy of the locked files beside it); in the working folder, where the locked files are compared, run 08's sign-off passed it.
+The release run was repeated from a clean clone of commit eddc13d, which adds this record and the documents to 3c00a19 and changes no file that the build reads, with an empty build folder, in a folder where the locked files are at hand, so that the lock check compared them. ``make signoff SIGNOFF_FLAGS=--release`` rebuilt release 1.0 (its DEF matched the committed SHA-256), the patch (the same final DEF, 27e5bdb9151f1efb...) and the views, and took 41 minutes::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS tuxford_sru_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks, the view checks, the integration tables and the spare table passed again, and each failed on its damaged input.

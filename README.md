@@ -12,7 +12,7 @@ Release 1.1 is built from commit 3c00a19 (run 09, `runs/09_release_1_1.rst`); th
 
 The layout of release 1.1 is not placed and routed anew. `make start` rebuilds release 1.0 from its commit in `build/release-1.0/` and checks its final DEF against the SHA-256 in `eco/start.mk`. `make patch` then applies the change as a functional patch on that routed database: it finds the changed registers by comparing the two syntheses (the eight bits of the refinement's result register), proves the patch on the netlists, swaps the old cone (172 cells) for the new one (184 cells) with every other cell locked, adds 37 clusters of tied spare gates (1.02% of the logic area), repairs, and routes only the touched nets (run 08, `runs/08_refinement_patch.rst`). `signoff/tuxford_sru_1_1.toml` signs it off with the same locked limits and a `[frozen]` table that keeps ports, pins, outline, the clock tree, the placement and the logic of release 1.0 outside the refinement.
 
-From a clean clone of commit 3c00a19 with an empty build folder, `make signoff` rebuilt release 1.0 (the same final DEF, byte for byte), the patch, the views and the tables, and the whole sign-off ended in **SIGNOFF PASS** (29 passed, the comparison with the figures recorded in run 08 among them). On the same build the sign-off with `--record` ended in SIGNOFF PASS (28 passed; it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release`, which applies the release bars and compares the figures with the record, ended in SIGNOFF PASS (29 passed, nothing open). The project's own checks, the view checks, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged input. The final DEF of the clean build is the same, byte for byte, as that of run 08. `doc/release.rst` lists what changed, the spare gates and what they cannot do, and the open items.
+From a clean clone of commit 3c00a19 with an empty build folder, `make signoff` rebuilt release 1.0 (the same final DEF, byte for byte), the patch, the views and the tables, and the whole sign-off ended in **SIGNOFF PASS** (29 passed, the comparison with the figures recorded in run 08 among them). On the same build the sign-off with `--record` ended in SIGNOFF PASS (28 passed; it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release`, which applies the release bars and compares the figures with the record, ended in SIGNOFF PASS (29 passed, nothing open). The project's own checks, the view checks, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged input. The final DEF of the clean build is the same, byte for byte, as that of run 08. A repeat of the release run from a clean clone of the later commit eddc13d, with the lock check comparing the locked files, rebuilt the same DEF and passed with 30 checks. `doc/release.rst` lists what changed, the spare gates and what they cannot do, and the open items.
 
 To rebuild release 1.0 itself, check out commit 75a1771 (or run `make start`, which needs the clone's full history) and run `make signoff` there.
 
