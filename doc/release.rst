@@ -85,7 +85,7 @@ Every limitation of release 1.0 below still holds, except the refinement's entry
    * - Limitation
      - Figure
    * - Refinement
-     - a residual error of 0.24 quarter pel on the workload's texture and 0.52 over the whole study (1.33 on the broad peaks of the 0.25 band); 5 of 21 workload windows do not hold the motion at their centre, four where the motion varies across the window and one over new content; the one-step threshold clears the motion case's 12-pixel pan (|A| / B = 0.131) by only 9%
+     - a residual error of 0.24 quarter pel on the workload's texture and 0.52 over the whole study (1.33 on the broad peaks of the 0.25 band); 5 of 21 workload windows do not hold the motion at their centre, four where the motion varies across the window and one over new content; the one-step threshold clears the motion case's 12-pixel pan (``|A| / B`` = 0.131) by only 9%
    * - Spare gates
      - no spare flip-flop, so a change in metal alone cannot add a register or change clocking
    * - Frozen check

@@ -1,5 +1,5 @@
 Run 07: release 1.0 from a clean checkout
-========================================
+=========================================
 
 Run 07 is the closing run of the frozen design and the build of release 1.0. It was made from a clean clone of commit 75a1771 with an empty build folder, with the floorplan of trial E of run 06, the RTL of run 05 and the bench that closes the three open bench items. ``make signoff`` rebuilt the platform, synthesis, the layout with its ECO and the hand-off views, and then ran the whole sign-off, the project's own checks and the view checks. The sign-off refuses to record figures in a release run, so the sign-off was made twice on the same build: first with ``--record``, which wrote ``runs/signoff.csv``, and then through ``make signoff SIGNOFF_FLAGS=--release``. Both ended in SIGNOFF PASS::
 
