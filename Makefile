@@ -187,3 +187,4 @@ include checks.mk
 include picture.mk
 include views.mk
 include spares.mk
+include release_1_2.mk
