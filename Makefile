@@ -188,3 +188,4 @@ include picture.mk
 include views.mk
 include spares.mk
 include release_1_2.mk
+include tools/metal.mk

@@ -17,3 +17,52 @@ $(COPY_1_2)/.done: $(PATCHES_1_2) design.json $(RTL) $(wildcard tb/*.sv tb/unit/
 	done
 	python3 scripts/copy_design.py $(COPY_1_2)
 	touch $@
+
+# Synthesis of the copy, as for release 1.1
+SYNTH_1_2 := $(RELEASE_1_2)/synth
+RTL_1_2 = $(shell python3 -c 'import glob, json; files = [f for p in json.load(open("$(COPY_1_2)/design.json"))["files"] for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(files)))')
+.PHONY: synth-1.2
+synth-1.2: $(SYNTH_1_2)/$(TOP).v
+$(SYNTH_1_2)/$(TOP).v: SYNTH := $(SYNTH_1_2)
+$(SYNTH_1_2)/$(TOP).v: $(COPY_1_2)/.done tools/synth.tcl $(wildcard constraints/*.sdc) $(PLATFORM)/.done
+	rm -rf $(SYNTH_1_2)
+	mkdir -p $(SYNTH_1_2)
+	$(SYNTH_COMMAND) $(RTL_1_2) 2>&1 | tee $(SYNTH_1_2)/synth.log
+	test -s $@ && test -s $(SYNTH_1_2)/unit_cells.txt
+	cat $(SYNTH_1_2)/unit_cells.txt
+
+# Release 1.1's routed layout, rebuilt by make patch on this tree, must be the released one
+include eco/1_2/start.mk
+.PHONY: start-1.2
+start-1.2: $(RELEASE_1_2)/start.done
+$(RELEASE_1_2)/start.done: $(PATCH)/patch.done eco/1_2/start.mk
+	echo "$(START_1_1_DEF_SHA256)  $(PATCH)/final.def" | sha256sum --check - || \
+		{ echo "start-1.2: the rebuilt release 1.1 DEF differs from the release's"; exit 1; }
+	mkdir -p $(@D)
+	touch $@
+
+# Registers whose next state changes, from the syntheses of release 1.1 and the copy, against the list in eco/1_2
+.PHONY: diff-1.2
+diff-1.2: $(RELEASE_1_2)/diff/changed.txt
+$(RELEASE_1_2)/diff/changed.txt: $(SYNTH)/$(TOP).v $(SYNTH_1_2)/$(TOP).v eco/1_2/changed_registers.txt tools/metal.mk
+	rm -rf $(RELEASE_1_2)/diff
+	mkdir -p $(RELEASE_1_2)/diff/in
+	cp $(SYNTH)/$(TOP).v $(RELEASE_1_2)/diff/in/old.v
+	cp $(SYNTH_1_2)/$(TOP).v $(RELEASE_1_2)/diff/in/new.v
+	$(DIFF_1_2)
+	grep -v '^#' eco/1_2/changed_registers.txt | diff - $@ || \
+		{ echo "diff-1.2: the changed registers differ from eco/1_2/changed_registers.txt"; rm -f $@; exit 1; }
+
+# Connections of the spare gates on the release 1.1 layout, then the proof that the result is the patched RTL
+METAL := $(RELEASE_1_2)/metal
+METAL_RESULTS := $(METAL)/results/asap7/$(TOP)/base
+METAL_ORFS = $(ORFS) WORK_HOME=$(abspath $(METAL)) METAL_CONNECTIONS=$(abspath eco/1_2/connections.txt)
+.PHONY: metal-edit
+metal-edit: $(METAL_RESULTS)/8_1_edit.odb
+$(METAL_RESULTS)/8_1_edit.odb: $(RELEASE_1_2)/start.done $(RELEASE_1_2)/diff/changed.txt eco/1_2/connections.txt flow/metal_edit.tcl
+	rm -rf $(METAL)
+	mkdir -p $(METAL_RESULTS)
+	cp $(PATCH_RESULTS)/6_final.odb $(METAL_RESULTS)/8_0_start.odb
+	cp $(PATCH_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/8_0_start.sdc
+	$(METAL_ORFS) run RUN_SCRIPT=$(abspath flow/metal_edit.tcl) RUN_LOG_NAME_STEM=8_1_edit
+
