@@ -183,9 +183,10 @@ clean:
 include tools/equiv.mk
 include tools/patch.mk
 include patch.mk
+include release_1_2.mk
+include tools/metal.mk
+include release.mk
 include checks.mk
 include picture.mk
 include views.mk
 include spares.mk
-include release_1_2.mk
-include tools/metal.mk

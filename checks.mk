@@ -10,9 +10,11 @@ PLACED_DEF := $(RESULTS)/3_3_place_gp.def
 check: check-model check-units check-function place check-floorplan check-floorplan-test equiv equiv-test check-early
 	@echo "check: every landing check passed"
 
-# Bench, design description and lock
-check-function: platform
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
+# Bench, design description and lock of the release's RTL: the patched copy of release 1.2, or with RELEASE=1.1 the
+# RTL of this tree
+FUNCTION_CONFIG := $(if $(filter 1.2,$(RELEASE)),$(PRODUCT_CONFIG),$(SIGNOFF_CONFIG))
+check-function: platform $(PRODUCT_SOURCES)
+	signoff run $(FUNCTION_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
 
 # Reference model self-checks
 check-model:
@@ -42,22 +44,22 @@ OWN := $(BUILD)/checks
 .PHONY: signoff own-checks own-checks-test power-sources-current
 # A release run adds --record --release here
 SIGNOFF_FLAGS ?=
-signoff: patch power-sources-current views
+signoff: $(FINAL_DONE) $(PRODUCT_SOURCES) power-sources-current views
 	signoff run $(PRODUCT_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-current \
 		integration-tables-test spare-table-current spare-table-test && exit $${status:-0}
 
 # The committed feed points must be the final layout's
-power-sources-current: patch
+power-sources-current: $(FINAL_DONE)
 	cmp signoff/power_sources.toml $(FINAL)/power_sources.toml || \
 		{ echo "power-sources-current: signoff/power_sources.toml differs from the final layout's feed points"; exit 1; }
 
 # Checks that the sign-off command does not make
 own-checks:
 	python3 scripts/check_layers.py $(FINAL)/final.gds
-	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v
+	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(PRODUCT_SYNTH)
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift
-	python3 scripts/four_state_check.py --netlist $(SYNTH)/$(TOP).v --work $(OWN)/four_state
+	python3 scripts/four_state_check.py --netlist $(PRODUCT_SYNTH) $(PRODUCT_RTL) --work $(OWN)/four_state
 	$(MAKE) --no-print-directory clock-slew
 
 # Each own check must fail on a damaged input
@@ -65,9 +67,9 @@ own-checks-test:
 	mkdir -p $(OWN)
 	python3 scripts/check_layers.py $(FINAL)/final.gds --damage $(OWN)/bad.gds
 	! python3 scripts/check_layers.py $(OWN)/bad.gds
-	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
+	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(PRODUCT_SYNTH) \
 		--damage $(OWN)/targets_bad
-	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v
+	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(PRODUCT_SYNTH)
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift_bad --damage $(OWN)/scan_bad.v
 	! python3 scripts/scan_shift_sim.py $(OWN)/scan_bad.v --work $(OWN)/scan_shift_bad
 	python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad
@@ -79,16 +81,16 @@ own-checks-test:
 LAYOUT_RUN ?= 08
 INTEGRATION_TABLES = python3 scripts/integration_tables.py $(FINAL)/final.def --run $(LAYOUT_RUN)
 .PHONY: integration-tables integration-tables-current integration-tables-test
-integration-tables: patch
+integration-tables: $(FINAL_DONE)
 	$(INTEGRATION_TABLES) --out doc/generated
 
-integration-tables-current: patch
+integration-tables-current: $(FINAL_DONE)
 	rm -rf $(OWN)/generated
 	$(INTEGRATION_TABLES) --out $(OWN)/generated
 	diff -r -x refine_study.rst -x spares.rst doc/generated $(OWN)/generated || \
 		{ echo "integration-tables-current: doc/generated differs from the final layout's tables"; exit 1; }
 
 # The table generator must refuse a damaged layout
-integration-tables-test: patch
+integration-tables-test: $(FINAL_DONE)
 	python3 scripts/integration_tables.py $(FINAL)/final.def --damage $(OWN)/integration_bad.def
 	! python3 scripts/integration_tables.py $(OWN)/integration_bad.def --run $(LAYOUT_RUN) --out $(OWN)/generated_bad

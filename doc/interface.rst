@@ -207,9 +207,10 @@ Windows complete in the order of their descriptors. ``desc_done`` is 1 for one `
 
 - an unknown packet type;
 - a read or write response other than OKAY (the data of such a read beat is used as received, and the window still completes);
+- a stray write response, whatever its ``bresp`` (see Write responses);
 - a fabric reset while the core domain is out of reset.
 
-An error response reaches ``desc_error`` through a three-stage synchronizer and the flag register, so the flag is 1 after the fourth rising ``core_clk`` edge that follows the ``fabric_clk`` edge at which the response is accepted. A synchronizer stage that resolves late adds one edge. If the response is accepted while the core domain is still leaving a reset, the edges are counted from the one that ends the first cycle in which ``desc_ready`` is 1, which is then the first of the four.
+An error response or a stray write response reaches ``desc_error`` through a three-stage synchronizer and the flag register, so the flag is 1 after the fourth rising ``core_clk`` edge that follows the ``fabric_clk`` edge at which the response is accepted. A synchronizer stage that resolves late adds one edge. If the response is accepted while the core domain is still leaving a reset, the edges are counted from the one that ends the first cycle in which ``desc_ready`` is 1, which is then the first of the four.
 
 AXI read master
 ---------------
@@ -224,6 +225,39 @@ AXI write master
 ----------------
 
 For each window the write master stores the 32x32 output tile, rows 0 to 31. Row r starts at ``out_addr + r * out_pitch`` and is written as one INCR burst of four beats (``awlen`` = 3, ``awsize`` = 3, ``awburst`` = 1), split into two bursts of two beats at a 4 KB boundary as for reads. ``wstrb`` is 0xFF. The write master presents the AW of a burst before or together with its first W beat, and never presents a W beat of a burst whose AW has not been accepted. At most 32 write bursts are awaiting their B response. The W channel carries up to one beat per ``fabric_clk`` cycle. While beats wait in the write FIFO and the AW of their burst was accepted at an earlier edge, the next beat is presented in the cycle after each handshake, so the channel idles only while ``axi_wr_wready`` is low. ``axi_wr_bready`` is 1 whenever the fabric domain is out of reset. ``wlast`` marks the last beat of each burst.
+
+Write responses
+~~~~~~~~~~~~~~~
+
+The write master keeps two counts. The data count steps at the ``fabric_clk`` edge that presents the last beat of a burst on W, before ``axi_wr_wready`` takes it. The response count steps for each response that is matched to a burst. A response accepted while the response count is below the data count is matched to the oldest burst whose last beat has been presented and whose response has not come, as the bursts were issued. Its ``bresp`` then counts as that burst's, and the response to a window's last burst completes the window. Because a burst's W beats are never presented before its AW is accepted, a matched response always belongs to a burst whose AW and last beat have both gone out.
+
+A response accepted while the two counts are equal is stray, because no burst with its last beat presented awaits one. A stray response is still accepted (``axi_wr_bready`` stays 1), but it is matched to no burst, completes no window and gives no ``desc_done``. It sets ``desc_error`` whatever its ``bresp``, on the path and with the timing of an error response, and bursts and windows then go on as if it had not come. The one exception is the fabric side's drain after a reset: until the ``fabric_clk`` edge at which the fabric side reports that it is out of reset and its drain has ended (its ready report), error responses are dropped without setting the flag, and so are stray ones. Late responses to bursts that a reset cut off therefore move no count and set no flag.
+
+.. list-table:: Write responses
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - A burst whose last beat has been presented awaits its response
+     - Matched to the oldest such burst. ``desc_error`` is set if ``bresp`` is not OKAY.
+   * - No burst awaits a response, between windows or while a window's bursts wait for their W beats
+     - Stray. ``desc_error`` is set, for OKAY as well as SLVERR or DECERR.
+   * - An early response while the last beat of a burst is presented and waits for ``axi_wr_wready``
+     - Matched to that burst, because its last beat has been presented. Its window can give ``desc_done`` before the beat is taken, and the burst's own response, when it comes, is stray and sets ``desc_error``.
+   * - An early response before a burst's last beat is presented, while no other burst awaits one
+     - Stray. ``desc_error`` is set, and the burst still awaits its own response.
+   * - Stray responses in consecutive cycles
+     - Each is an error event. The error crossing toggles at most every other ``fabric_clk`` cycle, so events that come closer are merged, and ``desc_error`` is set once and stays set.
+   * - Any response while the fabric side drains after a reset (``core_rst_n``, ``fabric_rst_n`` or both), up to and including the cycle that ends at its ready report
+     - Matched if a burst awaits it, else dropped. No response in these cycles sets ``desc_error``.
+   * - A stray response in the first cycle after the ready report, and later
+     - Flagged, as above.
+   * - A response while ``fabric_rst_n`` is asserted, or in the first ``fabric_clk`` cycles after it is released
+     - Not accepted, since ``axi_wr_bready`` is 0 until the fabric domain leaves reset. Responses after that fall in the drain.
+   * - ``test_mode`` = 1 with ``scan_en`` = 0
+     - As in functional use. Test mode only bypasses the reset synchronizers, so the drain and its ready report follow the reset inputs directly.
+   * - ``scan_en`` = 1
+     - Not defined. The registers form the scan chains, and the counts hold whatever the chains shift into them.
 
 Back-pressure on any channel (``arready``, ``rvalid`` gaps, ``awready``, ``wready``, ``bvalid`` gaps, ``desc_valid`` gaps) only delays the block, and every AXI output that is valid is held stable until its handshake.
 

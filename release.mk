@@ -1,0 +1,19 @@
+# The release that sign-off, the views and the own checks read: 1.2 unless RELEASE=1.1 is given
+
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+PRODUCT := $(TOP)_1_2
+PRODUCT_CONFIG := signoff/$(PRODUCT).toml
+FINAL := $(METAL)
+FINAL_DONE := $(METAL)/metal.done
+FINAL_ODB := $(METAL_RESULTS)/6_final.odb
+PRODUCT_SYNTH := $(SYNTH_1_2)/$(TOP).v
+PRODUCT_RTL := --rtl $(COPY_1_2)/rtl
+PRODUCT_SOURCES := $(COPY_1_2)/.done
+else ifeq ($(RELEASE),1.1)
+PRODUCT_SYNTH := $(SYNTH)/$(TOP).v
+PRODUCT_RTL :=
+PRODUCT_SOURCES :=
+else
+$(error RELEASE is 1.2 or 1.1, not $(RELEASE))
+endif
