@@ -10,10 +10,13 @@ FINAL_ODB := $(METAL_RESULTS)/6_final.odb
 PRODUCT_SYNTH := $(SYNTH_1_2)/$(TOP).v
 PRODUCT_RTL := --rtl $(COPY_1_2)/rtl
 PRODUCT_SOURCES := $(COPY_1_2)/.done
+PRODUCT_CHECKS := views-compare views-compare-test metal-proof-test
 else ifeq ($(RELEASE),1.1)
+VIEWS := $(BUILD)/views-1.1
 PRODUCT_SYNTH := $(SYNTH)/$(TOP).v
 PRODUCT_RTL :=
 PRODUCT_SOURCES :=
+PRODUCT_CHECKS :=
 else
 $(error RELEASE is 1.2 or 1.1, not $(RELEASE))
 endif

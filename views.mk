@@ -1,6 +1,6 @@
 # Hand-off views of the block and their checks
 
-VIEWS := $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SCRIPTS := $(addprefix flow/,views.tcl views_sdc.tcl views_lib.tcl views_corners.tcl)
@@ -62,3 +62,22 @@ check-views-test: $(VIEW_CHECK)/SS_flat.txt
 		VIEW_TIMING_OUT=$(abspath $(VIEW_DAMAGED))/timing/SS_model.txt $(VIEW_TIMING) RUN_LOG_NAME_STEM=view_timing_damaged
 	! $(CHECK_VIEWS) --views $(VIEWS) --timing $(VIEW_DAMAGED)/timing --corners SS --only timing
 	@echo "check-views-test: every view check failed on its damaged copy"
+
+# Views of this release against release 1.1's, which make writes in a folder of their own. A metal-only change
+# must leave the abstract and the constraints as they were.
+VIEWS_1_1 := $(BUILD)/views-1.1
+.PHONY: views-compare views-compare-test
+views-compare: $(VIEWS)/views.done
+	$(MAKE) --no-print-directory views RELEASE=1.1
+	python3 scripts/compare_views.py $(VIEWS_1_1) $(VIEWS)
+
+# The comparison must fail on a copy of the abstract with one pin shape widened by 54 nm
+views-compare-test: $(VIEWS)/views.done
+	rm -rf $(VIEW_DAMAGED)/compare
+	mkdir -p $(VIEW_DAMAGED)/compare
+	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_func.sdc $(VIEW_DAMAGED)/compare/
+	python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
+		text = re.sub(r"RECT  ([0-9.]+) ", lambda m: f"RECT  {float(m.group(1)) - 0.054:.3f} ", text, count=1); \
+		open(path, "w").write(text)' $(VIEW_DAMAGED)/compare/$(TOP).lef
+	! python3 scripts/compare_views.py $(VIEWS) $(VIEW_DAMAGED)/compare
+	@echo "views-compare-test: the damaged abstract failed, as it must"

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Hand-off views of two releases compared file by file: the abstract and the constraints must be the same."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Views that a metal-only change must leave as they were
+UNCHANGED = (".lef", ".sdc")
+
+
+def liberty_pins(text):
+    """Timing text of each pin group of a Liberty file."""
+    pins = {}
+    current = None
+    for line in text.splitlines():
+        match = re.match(r"\s*pin\s*\(\s*\"?([^\")]+)\"?\s*\)", line)
+        if match:
+            current = match.group(1)
+            pins[current] = []
+        elif current:
+            pins[current].append(line.strip())
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("old", help="views of the earlier release")
+    parser.add_argument("new", help="views of this release")
+    args = parser.parse_args()
+    old_folder, new_folder = Path(args.old), Path(args.new)
+
+    names = sorted(path.name for path in new_folder.iterdir() if path.is_file() and not path.name.endswith(".done"))
+    if not names:
+        sys.exit(f"compare_views: no views in {new_folder}")
+    failures = []
+    for name in names:
+        old_path, new_path = old_folder / name, new_folder / name
+        if not old_path.is_file():
+            failures.append(f"{name} has no counterpart in {old_folder}")
+            print(f"FAIL: {name}: no earlier view")
+            continue
+        old_bytes, new_bytes = old_path.read_bytes(), new_path.read_bytes()
+        if old_bytes == new_bytes:
+            print(f"same: {name} ({len(new_bytes):,} bytes)")
+            continue
+        detail = ""
+        if name.endswith(".lib"):
+            old_pins = liberty_pins(old_bytes.decode())
+            new_pins = liberty_pins(new_bytes.decode())
+            moved = sorted(pin for pin in set(old_pins) | set(new_pins) if old_pins.get(pin) != new_pins.get(pin))
+            detail = f", {len(moved)} of {len(new_pins)} pins with other figures: {' '.join(moved[:12])}"
+        elif not name.endswith(".gds"):
+            old_lines = old_bytes.decode(errors="replace").splitlines()
+            new_lines = new_bytes.decode(errors="replace").splitlines()
+            changed = sum(1 for a, b in zip(old_lines, new_lines) if a != b) + abs(len(old_lines) - len(new_lines))
+            detail = f", {changed:,} of {len(new_lines):,} lines differ"
+        if name.endswith(UNCHANGED):
+            failures.append(f"{name} differs")
+            print(f"FAIL: {name} differs{detail}")
+        else:
+            print(f"differs: {name} ({len(old_bytes):,} and {len(new_bytes):,} bytes){detail}")
+    if failures:
+        print(f"compare_views: {len(failures)} failures: {'; '.join(failures)}")
+        return 1
+    print(f"compare_views: {len(names)} views compared, the abstract and the constraints unchanged")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
