@@ -1,4 +1,4 @@
-# Spare gate table of the release 1.1 layout
+# Spare gate table of the release layout
 
 SPARE_TABLE = python3 scripts/spare_table.py $(addprefix --lef ,$(PLATFORM_LEFS))
 .PHONY: spare-table spare-table-current spare-table-test
@@ -14,15 +14,23 @@ spare-table-current: $(FINAL_DONE)
 	diff doc/generated/spares.rst $(OWN)/spares/spares.rst || \
 		{ echo "spare-table-current: doc/generated/spares.rst differs from the final layout's spares"; exit 1; }
 
-# The check must fail on a copy with one spare moved into the rows beside a register file, and fail on the
-# keep-out rather than on a crash
+# The check must fail on two damaged copies, each for its own reason rather than on a crash: one spare moved into
+# the rows beside a register file, and one free gate with an input cut from its tie onto a logic net
 spare-table-test: $(FINAL_DONE)
-	mkdir -p $(OWN)/spares_bad
-	$(SPARE_TABLE) $(FINAL)/final.def --damage $(OWN)/spares_bad/final.def
-	$(SPARE_TABLE) $(OWN)/spares_bad/final.def --run $(LAYOUT_RUN) --out $(OWN)/spares_bad/spares.rst \
-		> $(OWN)/spares_bad/check.log 2>&1; status=$$?; cat $(OWN)/spares_bad/check.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL: no spare lies in any' $(OWN)/spares_bad/check.log; then \
-		echo "spare-table-test: the damaged layout failed on its keep-out, as it must"; \
-	else \
-		echo "spare-table-test: the damaged layout did not fail on its keep-out (exit $$status)"; exit 1; \
-	fi
+	rm -rf $(OWN)/spares_bad
+	@set -e; for fault in keep-out half-connected; do \
+		case $$fault in \
+			keep-out) expected='^FAIL: no spare lies in any' ;; \
+			half-connected) expected='^FAIL: every spare gate is free or used, .* is half-connected' ;; \
+		esac; \
+		echo "spare-table-test: $$fault"; \
+		$(SPARE_TABLE) $(FINAL)/final.def --damage $(OWN)/spares_bad/$$fault.def --fault $$fault; \
+		status=0; $(SPARE_TABLE) $(OWN)/spares_bad/$$fault.def --run $(LAYOUT_RUN) --out $(OWN)/spares_bad/$$fault.rst \
+			> $(OWN)/spares_bad/$$fault.log 2>&1 || status=$$?; \
+		grep -v '^pass: cluster' $(OWN)/spares_bad/$$fault.log || true; \
+		if [ $$status -eq 1 ] && grep -q "$$expected" $(OWN)/spares_bad/$$fault.log; then \
+			echo "spare-table-test: the $$fault copy failed for its reason, as it must"; \
+		else \
+			echo "spare-table-test: the $$fault copy did not fail for its reason (exit $$status)"; exit 1; \
+		fi; \
+	done

@@ -35,6 +35,7 @@ VSS = (0.12, 0.30, 0.80)
 MACRO = (1.0, 0.97, 0.85)
 PATCH = (0.85, 0.05, 0.75)
 SPARE = (0.05, 0.68, 0.20)
+USED = (0.95, 0.40, 0.0)
 CELL_ALPHA = 0.75
 BAND_ALPHA = 0.3
 STRAP_ALPHA = 0.33
@@ -44,6 +45,8 @@ SWAPPED = {"E", "W", "FE", "FW"}
 
 # Cells drawn over the density with --highlight, by instance name
 HIGHLIGHTS = {"patch": re.compile(r"^u_peak_refine\.eco_"), "spare": re.compile(r"^spare_")}
+TIE_NET = re.compile(r"^spare_(\d+)_low\d+$")
+SPARE_GATE = re.compile(r"^spare_(\d+)_\d+$")
 
 
 class PictureError(Exception):
@@ -101,6 +104,7 @@ def read_components(text, masters, dbu):
     cells = []
     macros = {}
     marked = {key: [] for key in HIGHLIGHTS}
+    spares = {}
     for statement in statements:
         match = pattern.match(statement)
         if not match:
@@ -121,7 +125,27 @@ def read_components(text, masters, dbu):
             for key, rule in HIGHLIGHTS.items():
                 if rule.match(name.replace("\\", "")):
                     marked[key].append(box)
-    return len(statements), cells, macros, marked
+                    if key == "spare":
+                        spares[name.replace("\\", "")] = box
+    return len(statements), cells, macros, marked, spares
+
+
+# Find the spare gates that have left their ties: any pin on a net other than a tie net of their own cluster
+def used_spares(text):
+    used = set()
+    for statement in section(text, "NETS"):
+        if "spare_" not in statement:
+            continue
+        head = re.match(r"- (\S+)", statement)
+        if not head:
+            raise PictureError(f"NETS: statement not understood: {statement[:120]}")
+        net = head.group(1).replace("\\", "")
+        tie = TIE_NET.match(net)
+        for inst in re.findall(r"\( (spare_\S+) \S+ \)", statement):
+            gate = SPARE_GATE.match(inst.replace("\\", ""))
+            if gate and not (tie and tie.group(1) == gate.group(1)):
+                used.add(gate.group(0))
+    return used
 
 
 # Collect the wires of one layer, net by net, as (start, end, width)
@@ -260,7 +284,10 @@ def main():
     parser.add_argument("--config", default="flow/config.mk", help="layout settings with BAND_WIDTH and BAND_PITCH")
     parser.add_argument("--width", type=int, default=800, help="picture width in pixels")
     parser.add_argument("--highlight", action="store_true", help="draw the refinement patch and the spare gates")
+    parser.add_argument("--highlight-used", action="store_true",
+                        help="as --highlight, with the spare gates in use drawn apart from the free ones")
     args = parser.parse_args()
+    args.highlight = args.highlight or args.highlight_used
 
     # Read the LEFs, the settings and the DEF
     if not args.lef:
@@ -277,8 +304,9 @@ def main():
         raise PictureError("the DEF gives no UNITS or no rectangular DIEAREA")
     dbu = int(units.group(1))
     die_left, die_bottom, die_right, die_top = (int(value) / dbu for value in die.groups())
-    components, cells, macros, marked = read_components(text, masters, dbu)
+    components, cells, macros, marked, spares = read_components(text, masters, dbu)
     straps = read_special_wires(text, "M7", dbu)
+    used = used_spares(text) if args.highlight_used else set()
     del text
     bands = band_edges(read_settings(args.config), die_right)
     print(f"picture: die {die_right - die_left:.3f} x {die_top - die_bottom:.3f} um, {components} components",
@@ -294,6 +322,11 @@ def main():
             raise PictureError(f"no M7 wire of {net} in SPECIALNETS")
     if args.highlight and not all(marked.values()):
         raise PictureError(f"nothing to highlight: {len(marked['patch'])} patch cells, {len(marked['spare'])} spare cells")
+    if args.highlight_used:
+        if not used:
+            raise PictureError("no spare gate in use to highlight")
+        marked["spare"] = [box for name, box in spares.items() if name not in used]
+        marked["used"] = [spares[name] for name in sorted(used)]
 
     # Place the die and a legend strip under it
     zoom = args.width / 800
@@ -341,14 +374,27 @@ def main():
     # Mark the patch and the spares, each cell at least 3 px across so that it shows at 800 px
     if args.highlight:
         least = 3 * zoom
-        for key, colour in (("patch", PATCH), ("spare", SPARE)):
-            for x0, y0, x1, y1 in marked[key]:
+        for key, colour in (("patch", PATCH), ("spare", SPARE), ("used", USED)):
+            for x0, y0, x1, y1 in marked.get(key, []):
                 half_x = max(x1 - x0, least / scale) / 2
                 half_y = max(y1 - y0, least / scale) / 2
                 centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
                 canvas.rectangle(x_of(centre_x - half_x), y_of(centre_y + half_y), x_of(centre_x + half_x),
                                  y_of(centre_y - half_y), colour)
         print(f"picture: {len(marked['patch'])} patch cells and {len(marked['spare'])} spare cells highlighted", flush=True)
+        if args.highlight_used:
+            # Ring the gates in use of each cluster, because a handful of 3 px marks is lost at 800 px
+            rings = {}
+            for name in used:
+                x0, y0, x1, y1 = spares[name]
+                cluster = SPARE_GATE.match(name).group(1)
+                old = rings.get(cluster, (x0, y0, x1, y1))
+                rings[cluster] = (min(old[0], x0), min(old[1], y0), max(old[2], x1), max(old[3], y1))
+            pad = 6 * zoom
+            for x0, y0, x1, y1 in rings.values():
+                canvas.frame(x_of(x0) - pad, y_of(y1) - pad, x_of(x1) + pad, y_of(y0) + pad, 1.5 * zoom, USED)
+            print(f"picture: {len(marked['used'])} spare gates in use highlighted apart, in {len(rings)} "
+                  f"cluster{'' if len(rings) == 1 else 's'}", flush=True)
 
     # Outline and name the macros, the labels reading upwards
     for name, (x0, y0, x1, y1) in macros.items():
@@ -369,7 +415,10 @@ def main():
     longest = 0
     entries = [("cells", "cell density"), ("band", "reserved M7 band"), ("VDD", "M7 VDD strap"),
                ("VSS", "M7 VSS strap"), ("macro", "macro")]
-    if args.highlight:
+    if args.highlight_used:
+        entries += [("patch", "refinement patch"), ("spare", "free spare gates and ties"),
+                    ("used", "spare gates in use")]
+    elif args.highlight:
         entries += [("patch", "refinement patch"), ("spare", "spare gates")]
     for key, words in entries:
         if key == "patch":
@@ -390,6 +439,10 @@ def main():
             x += swatch
         elif key in ("patch", "spare"):
             canvas.rectangle(x, legend - swatch / 2, x + swatch, legend + swatch / 2, PATCH if key == "patch" else SPARE)
+            x += swatch
+        elif key == "used":
+            canvas.frame(x, legend - swatch / 2, x + swatch, legend + swatch / 2, 1.5 * zoom, USED)
+            canvas.rectangle(x + swatch / 4, legend - swatch / 4, x + 3 * swatch / 4, legend + swatch / 4, USED)
             x += swatch
         else:
             for line in range(3):

@@ -13,6 +13,7 @@ LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7
         "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeregfile_64x64.lef"]
 SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 TIE = re.compile(r"^tie\d+$")
+TIE_MASTER = re.compile(r"^TIE(HI|LO)")
 NOT_LOGIC = ("CORE SPACER", "CORE WELLTAP", "ENDCAP", "BLOCK")
 SWAPPED = {"E", "W", "FE", "FW"}
 MACRO_MARGIN = 4.0
@@ -70,7 +71,7 @@ def section(text, name):
     return match.group(2)
 
 
-def read_layout(path, masters):
+def read_layout(path, masters, every_net=False):
     text = Path(path).read_text()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     if not units:
@@ -106,10 +107,22 @@ def read_layout(path, masters):
         left, bottom = int(x) / dbu, int(y) / dbu
         components[name.replace("\\", "")] = {"master": master, "box": (left, bottom, left + width, bottom + height)}
 
-    # Read the connections of the nets that touch a spare
+    # Read the direction of every port
+    ports = {}
+    for statement in section(text, "PINS").split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or "DIRECTION" not in words:
+            sys.exit(f"spare_table: PINS statement without a direction: {' '.join(words)[:120]}")
+        ports[words[1].replace("\\", "")] = words[words.index("DIRECTION") + 1]
+
+    # Read the connections of the nets that touch a spare, or of every net
     nets = {}
+    raw_names = {}
+    clocks = set()
     for statement in section(text, "NETS").split(";"):
-        if "spare_" not in statement:
+        if not every_net and "spare_" not in statement:
             continue
         words = statement.split()
         if not words or words[0] != "-":
@@ -117,10 +130,40 @@ def read_layout(path, masters):
         members = []
         index = 2
         while index + 3 < len(words) + 1 and words[index] == "(":
-            members.append((words[index + 1].replace("\\", ""), words[index + 2]))
+            members.append((words[index + 1].replace("\\", ""), words[index + 2].replace("\\", "")))
             index += 4
-        nets[words[1].replace("\\", "")] = members
-    return dbu, core, components, nets
+        name = words[1].replace("\\", "")
+        nets[name] = members
+        raw_names[name] = words[1]
+        if "+ USE CLOCK" in " ".join(words[index:index + 3]):
+            clocks.add(name)
+    return {"dbu": dbu, "core": core, "components": components, "ports": ports, "nets": nets,
+            "raw_names": raw_names, "clocks": clocks}
+
+
+def role(member, layout, masters):
+    """Whether a net member drives the net, loads it, or both."""
+    inst, pin = member
+    if inst == "PIN":
+        direction = layout["ports"].get(pin)
+        if direction is None:
+            sys.exit(f"spare_table: a net joins port {pin}, which PINS does not hold")
+        return {"INPUT": "driver", "OUTPUT": "load"}.get(direction, "both")
+    entry = layout["components"].get(inst)
+    if entry is None:
+        sys.exit(f"spare_table: a net joins {inst}, which COMPONENTS does not hold")
+    direction = masters[entry["master"]]["pins"].get(pin)
+    return {"OUTPUT": "driver", "INPUT": "load"}.get(direction, "both")
+
+
+def tie_cluster(inst):
+    match = SPARE.match(inst)
+    return match.group(1) if match and TIE.match(match.group(2)) else None
+
+
+def is_tie(inst, layout):
+    entry = layout["components"].get(inst)
+    return tie_cluster(inst) is not None or (entry is not None and TIE_MASTER.match(entry["master"]))
 
 
 def keep_outs(core, components, masters):
@@ -158,12 +201,69 @@ def list_table(caption, header, rows, widths):
     return lines
 
 
-def damage(source, target, masters):
-    """Write a copy with one spare gate moved into the rows beside a register file."""
-    text = Path(source).read_text()
-    dbu, core, components, nets = read_layout(source, masters)
+def classify(name, cluster, layout, masters, pin_net):
+    """Sort a spare gate as free or used, or say what leaves it neither."""
+    inputs = []
+    output = None
+    for pin, direction in masters[layout["components"][name]["master"]]["pins"].items():
+        if pin in ("VDD", "VSS"):
+            continue
+        net = pin_net.get((name, pin))
+        members = layout["nets"].get(net, [])
+        if direction == "INPUT":
+            drivers = [inst for inst, each in members if role((inst, each), layout, masters) != "load"]
+            if net is None or not drivers:
+                state = "open"
+            elif len(drivers) > 1:
+                state = f"on {net} with {len(drivers)} drivers"
+            elif tie_cluster(drivers[0]) == cluster:
+                state = "tied"
+            elif is_tie(drivers[0], layout):
+                state = f"on the tie net {net} of {drivers[0]}"
+            else:
+                state = "logic"
+            inputs.append((pin, state, net))
+        elif direction == "OUTPUT":
+            others = [member for member in members if member != (name, pin)]
+            loads = [member for member in others if role(member, layout, masters) != "driver"]
+            rivals = [member for member in others if role(member, layout, masters) != "load"]
+            output = (pin, net, len(loads), len(rivals))
+    if output is None or not inputs:
+        return "bad", f"{name} has no input or no output in its LEF view"
+    pin, net, loads, rivals = output
+    states = {state for _, state, _ in inputs}
+    if states == {"tied"} and not loads and not rivals:
+        return "free", None
+    if states == {"logic"} and loads and not rivals:
+        return "used", (pin, net, loads)
+
+    # Name the fault
+    if "logic" in states and "tied" in states:
+        kind = "half-connected"
+    elif states == {"logic"} and not loads:
+        kind = "connected but its output drives nothing"
+    elif rivals:
+        kind = "driving a net with another driver"
+    elif states == {"tied"}:
+        kind = "tied but driving loads"
+    else:
+        kind = "neither free nor used"
+    pins = []
+    for each, state, net_name in inputs:
+        if state == "logic":
+            state = f"on logic net {net_name}"
+        elif state == "tied":
+            state = "on its own tie"
+        pins.append(f"{each} {state}")
+    pins.append(f"{pin} open" if net is None else f"{pin} on {net} with {loads} load{'' if loads == 1 else 's'}")
+    return "bad", f"{name} is {kind} ({', '.join(pins)})"
+
+
+def damage_keep_out(text, layout, masters):
+    """Move one spare gate into the rows beside a register file."""
+    components = layout["components"]
     regfile = sorted(name for name, entry in components.items() if entry["master"].startswith("fakeregfile"))
-    spares = sorted(name for name in components if SPARE.match(name) and not TIE.match(SPARE.match(name).group(2)))
+    spares = sorted(name for name in components if SPARE.match(name) and tie_cluster(name) is None)
     if not regfile or not spares:
         sys.exit("spare_table: the DEF has no register file or no spare gate to move")
     x0, y0, x1, y1 = components[regfile[0]]["box"]
@@ -178,13 +278,74 @@ def damage(source, target, masters):
         box = components[name]["box"]
         return abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
     moved_name = min(spares, key=distance)
+    dbu = layout["dbu"]
     text, moved = re.subn(rf"(\n\s*- {re.escape(moved_name)} \S+ \+ PLACED \( )-?\d+ -?\d+( \))",
                           rf"\g<1>{round(x * dbu)} {round(y * dbu)}\g<2>", text, count=1)
     if moved != 1:
         sys.exit(f"spare_table: could not move {moved_name}")
+    return text, f"{moved_name} moved to ({x:.3f}, {y:.3f}) um, in the rows beside {regfile[0]}"
+
+
+def damage_half_connected(text, layout, masters):
+    """Move one input of a free two-input gate from its tie onto the nearest logic net."""
+    components = layout["components"]
+    nets = layout["nets"]
+    pin_net = {member: net for net, members in nets.items() for member in members}
+
+    # Take the first free gate with two inputs or more
+    chosen = None
+    for name in sorted(components):
+        match = SPARE.match(name)
+        if not match or tie_cluster(name) is not None:
+            continue
+        inputs = sorted(pin for pin, direction in masters[components[name]["master"]]["pins"].items()
+                        if direction == "INPUT")
+        if len(inputs) >= 2 and classify(name, match.group(1), layout, masters, pin_net)[0] == "free":
+            chosen = (name, inputs[0])
+            break
+    if chosen is None:
+        sys.exit("spare_table: the DEF has no free spare gate with two inputs")
+    name, pin = chosen
+    tie_net = pin_net[(name, pin)]
+
+    # Find the nearest signal net driven by a logic cell
+    box = components[name]["box"]
+
+    def distance(inst):
+        other = components[inst]["box"]
+        return abs(other[0] - box[0]) + abs(other[1] - box[1])
+    candidates = []
+    for net, members in nets.items():
+        if net in layout["clocks"]:
+            continue
+        drivers = [inst for inst, each in members if inst != "PIN" and role((inst, each), layout, masters) == "driver"]
+        if len(drivers) == 1 and not SPARE.match(drivers[0]) and not is_tie(drivers[0], layout):
+            candidates.append((distance(drivers[0]), net))
+    if not candidates:
+        sys.exit("spare_table: the DEF has no logic net")
+    logic_net = min(candidates)[1]
+
+    # Cut the pin from its tie net and add it to the logic net
+    member = f"( {name} {pin} )"
+    text, cut = re.subn(rf" {re.escape(member)}", "", text)
+    raw = layout["raw_names"][logic_net]
+    text, joined = re.subn(rf"(\n\s*- {re.escape(raw)}) ", rf"\g<1> {member} ", text, count=1)
+    if cut != 1 or joined != 1:
+        sys.exit(f"spare_table: could not move {name}/{pin} ({cut} cut, {joined} joined)")
+    return text, f"{name}/{pin} cut from {tie_net} onto {logic_net}, its other inputs still tied"
+
+
+def damage(source, target, fault, masters):
+    """Write a damaged copy of the DEF."""
+    layout = read_layout(source, masters, every_net=fault == "half-connected")
+    text = Path(source).read_text()
+    if fault == "keep-out":
+        text, what = damage_keep_out(text, layout, masters)
+    else:
+        text, what = damage_half_connected(text, layout, masters)
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
     Path(target).write_text(text)
-    print(f"spare_table: wrote {target} with {moved_name} moved to ({x:.3f}, {y:.3f}) um, "
-          f"in the rows beside {regfile[0]}")
+    print(f"spare_table: wrote {target} with {what}")
 
 
 def main():
@@ -194,10 +355,12 @@ def main():
     parser.add_argument("--lef", action="append", help=f"LEF files (default: the layout's, from {LEF_FOLDER})")
     parser.add_argument("--out", default="doc/generated/spares.rst")
     parser.add_argument("--damage", metavar="COPY", help="write a damaged copy of the DEF and stop")
+    parser.add_argument("--fault", choices=("keep-out", "half-connected"), default="keep-out",
+                        help="damage to make: a spare in a keep-out, or a spare with one input cut from its tie")
     args = parser.parse_args()
     masters = read_lefs(args.lef or [f"{LEF_FOLDER}/{name}" for name in LEFS])
     if args.damage:
-        damage(args.def_file, args.damage, masters)
+        damage(args.def_file, args.damage, args.fault, masters)
         return 0
     if not args.run:
         parser.error("the table needs --run")
@@ -206,7 +369,8 @@ def main():
     source = project_path(args.def_file)
     digest = hashlib.sha256(Path(args.def_file).read_bytes()).hexdigest()
     print(f"spare_table: {source}, sha256 {digest[:16]}", flush=True)
-    dbu, core, components, nets = read_layout(args.def_file, masters)
+    layout = read_layout(args.def_file, masters)
+    components, nets, core = layout["components"], layout["nets"], layout["core"]
     print(f"spare_table: {len(components):,} components, core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} "
           f"{core[3]:.3f} um", flush=True)
 
@@ -225,36 +389,49 @@ def main():
     # Index the pins of the spares by net
     pin_net = {}
     for net, members in nets.items():
-        for inst, pin in members:
-            pin_net[(inst, pin)] = net
+        for member in members:
+            pin_net[member] = net
 
-    # Check the ties of each gate input and that no output drives anything
-    untied = []
-    driving = []
+    # Sort every gate as free or used
+    states = {}
+    used = []
+    faults = []
     for cluster, names in clusters.items():
         for name in names:
-            master = masters[components[name]["master"]]
-            for pin, direction in master["pins"].items():
-                if pin in ("VDD", "VSS"):
-                    continue
-                net = pin_net.get((name, pin))
-                if direction == "INPUT":
-                    drivers = [inst for inst, each in nets.get(net, [])
-                               if inst in components and masters[components[inst]["master"]]["pins"].get(each) == "OUTPUT"]
-                    own = [inst for inst in drivers if SPARE.match(inst) and SPARE.match(inst).group(1) == cluster
-                           and TIE.match(SPARE.match(inst).group(2))]
-                    if net is None or len(drivers) != 1 or len(own) != 1:
-                        untied.append(f"{name}/{pin} on {net or 'no net'}")
-                elif direction == "OUTPUT" and net is not None:
-                    others = [member for member in nets[net] if member != (name, pin)]
-                    tie_loads = TIE.match(SPARE.match(name).group(2)) and all(
-                        SPARE.match(inst) and SPARE.match(inst).group(1) == cluster for inst, _ in others)
-                    if others and not tie_loads:
-                        driving.append(f"{name}/{pin} drives {len(others)} pins on {net}")
-    check(not untied, f"every spare gate input is on a tie of its own cluster"
-          f"{'' if not untied else ', not ' + ', '.join(untied[:4])}")
-    check(not driving, f"no spare gate output drives anything and no tie reaches outside its cluster"
-          f"{'' if not driving else ', but ' + ', '.join(driving[:4])}")
+            if tie_cluster(name) is not None:
+                continue
+            state, detail = classify(name, cluster, layout, masters, pin_net)
+            states[name] = state
+            if state == "used":
+                used.append((name, *detail))
+            elif state == "bad":
+                faults.append(detail)
+    free_count = sum(state == "free" for state in states.values())
+    check(not faults, f"every spare gate is free or used, {free_count} free and {len(used)} used"
+          f"{'' if not faults else ', but ' + '; '.join(faults[:4])}")
+
+    # Check that each tie feeds only inputs of its own cluster
+    holding = Counter()
+    stray = []
+    for cluster, names in clusters.items():
+        for name in names:
+            if tie_cluster(name) is None:
+                continue
+            outputs = [pin for pin, direction in masters[components[name]["master"]]["pins"].items()
+                       if direction == "OUTPUT"]
+            net = pin_net.get((name, outputs[0])) if len(outputs) == 1 else None
+            others = [member for member in nets.get(net, []) if member[0] != name]
+            outside = [f"{inst}/{pin}" for inst, pin in others
+                       if not (SPARE.match(inst) and SPARE.match(inst).group(1) == cluster and tie_cluster(inst) is None
+                               and role((inst, pin), layout, masters) == "load")]
+            if len(outputs) != 1 or outside:
+                stray.append(f"{name} reaches {', '.join(outside[:3]) or 'no single output'}")
+            elif others:
+                holding[cluster] += 1
+    tie_count = sum(tie_cluster(name) is not None for names in clusters.values() for name in names)
+    held = sum(holding.values())
+    check(not stray, f"every tie feeds only gates of its own cluster, {held} of {tie_count} "
+          f"ties still hold inputs{'' if not stray else ', but ' + ', '.join(stray[:4])}")
 
     # Check the keep-outs
     zones = keep_outs(core, components, masters)
@@ -267,6 +444,7 @@ def main():
     table = []
     spare_area = 0.0
     widest = 0.0
+    free_types = Counter()
     for cluster, names in sorted(clusters.items()):
         boxes = [components[name]["box"] for name in names]
         x0, y0 = min(b[0] for b in boxes), min(b[1] for b in boxes)
@@ -276,10 +454,15 @@ def main():
         widest = max(widest, x1 - x0, y1 - y0)
         check(x1 - x0 <= CLUSTER_SPREAD and y1 - y0 <= CLUSTER_SPREAD,
               f"cluster {cluster}: {len(names)} cells in {x1 - x0:.3f} x {y1 - y0:.3f} um")
-        types = Counter(short_name(components[name]["master"]) for name in names)
+        free = [name for name in names if states.get(name) == "free"]
+        types = Counter(short_name(components[name]["master"]) for name in free)
+        free_types.update(types)
+        ties = sum(tie_cluster(name) is not None for name in names)
         table.append([str(int(cluster)), f"{(x0 + x1) / 2:.3f}", f"{(y0 + y1) / 2:.3f}",
                       f"{x1 - x0:.3f} x {y1 - y0:.3f}", str(len(names)), f"{area:.2f}",
-                      ", ".join(f"{count} {kind}" for kind, count in types.items())])
+                      str(sum(states.get(name) == "used" for name in names)), str(len(free)),
+                      f"{holding[cluster]} of {ties}",
+                      ", ".join(f"{count} {kind}" for kind, count in types.items()) or "none"])
 
     # Measure the logic area, spares left out
     logic_area = sum((entry["box"][2] - entry["box"][0]) * (entry["box"][3] - entry["box"][1])
@@ -288,22 +471,42 @@ def main():
     share = 100 * spare_area / logic_area
     print(f"spare_table: {spare_count} spare cells, {spare_area:.2f} um2, {share:.2f}% of {logic_area:.2f} um2 "
           f"of logic, widest cluster {widest:.3f} um", flush=True)
+    by_cluster = Counter(int(SPARE.match(name).group(1)) for name, *_ in used)
+    where = ", ".join(f"{count} in cluster {cluster}" for cluster, count in sorted(by_cluster.items()))
+    print(f"spare_table: {len(used)} used gates ({where or 'none'}), {free_count} free, {held} of {tie_count} ties "
+          "holding inputs", flush=True)
     if failures:
         print(f"spare_table: {len(failures)} checks failed, no table written")
         return 1
 
-    # Write the table
+    # Write the tables
     run = f"run {args.run}"
-    table.append(["Total", "", "", "", str(spare_count), f"{spare_area:.2f}",
-                  f"{share:.2f} % of the {logic_area:,.2f} um2 of logic cells"])
+    table.append(["Total", "", "", "", str(spare_count), f"{spare_area:.2f}", str(len(used)), str(free_count),
+                  f"{held} of {tie_count}",
+                  ", ".join(f"{count} {kind}" for kind, count in free_types.items()) or "none"])
+    gate_count = spare_count - tie_count
+    usage = (f"{len(used)} of the {gate_count} gates are used and {free_count} are free."
+             if used else f"All {gate_count} gates are free.")
+    usage += (f" All {tie_count} ties still hold inputs." if held == tie_count
+              else f" {held} of the {tie_count} ties still hold inputs.")
     lines = [f".. Generated by scripts/spare_table.py from {source} (layout of {run}, sha256 {digest[:16]}).",
              ".. Do not edit: run the script again when the layout changes.", "",
-             f"The layout holds {len(clusters)} clusters of spare gates, each gate input held low by a tie cell "
-             "of its own cluster and each output left open. Positions are in um from the die's south-west corner.",
+             f"The layout holds {len(clusters)} clusters of spare cells, {gate_count} gates and {tie_count} tie cells. "
+             "A free gate has each input held low by a tie cell of its own cluster and its output left open. "
+             "A used gate takes each input from a driven logic net and drives at least one load. "
+             f"{usage} The spare cells take {spare_area:.2f} um2, {share:.2f} % of the {logic_area:,.2f} um2 of "
+             "logic cells. Positions are in um from the die's south-west corner.",
              ""]
     lines += list_table(f"Spare gate clusters ({run})",
-                        ["Cluster", "Centre x (um)", "Centre y (um)", "Box (um)", "Cells", "Area (um2)", "Cells by type"],
-                        table, [7, 9, 9, 13, 6, 8, 48])
+                        ["Cluster", "Centre x (um)", "Centre y (um)", "Box (um)", "Cells", "Area (um2)", "Used gates",
+                         "Free gates", "Ties holding inputs", "Free gates by type"],
+                        table, [6, 8, 8, 12, 5, 7, 5, 5, 7, 37])
+    if used:
+        lines += ["", f"Each used gate drives a logic net of its own."
+                  " Loads count the cell and port inputs on that net.", ""]
+        lines += list_table(f"Used spare gates ({run})", ["Instance", "Type", "Output net", "Loads"],
+                            [[name, short_name(components[name]["master"]), f"``{net}``", str(loads)]
+                             for name, _, net, loads in sorted(used)], [14, 10, 52, 6])
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(line.rstrip() for line in lines) + "\n")
