@@ -1,6 +1,5 @@
 # Equivalence steps of the release 1.2 metal-only change
 
-EQUIV_1_2 := $(RELEASE_1_2)/equiv
 
 # Job comparing two syntheses in $(RELEASE_1_2)/diff/in, registers paired by name
 define diff_1_2_job
