@@ -17,3 +17,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
 except = ["u_axi_write_master.response_pointer*", "u_axi_write_master.done_toggle*", "u_axi_write_master.error_toggle*", "u_axi_write_master.error_pending*", "u_axi_write_master.error_quiet*"]
 reason = "a stray write response moves no pointer, completes no window and sets the error, so the next state of the response pointer, the done toggle and the error toggle's registers changes"
+
+# The release 1.1 write master in the copy must fail the bench's stray-response cases
+[[fault]]
+patch = "eco/1_2/faults/stray_rule_1_1.patch"
+fails = "bench"
