@@ -2,6 +2,7 @@
 
 RELEASE_1_2 := $(BUILD)/release-1.2
 COPY_1_2 := $(RELEASE_1_2)/src
+EQUIV_1_2 := $(RELEASE_1_2)/equiv
 PATCHES_1_2 := $(sort $(wildcard eco/1_2/*.patch))
 
 # Sources of release 1.2: a copy of the RTL, the benches and the design description with the patches applied
@@ -66,3 +67,39 @@ $(METAL_RESULTS)/8_1_edit.odb: $(RELEASE_1_2)/start.done $(RELEASE_1_2)/diff/cha
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/8_0_start.sdc
 	$(METAL_ORFS) run RUN_SCRIPT=$(abspath flow/metal_edit.tcl) RUN_LOG_NAME_STEM=8_1_edit
 
+
+# Route the touched nets on M2 to M4 in a scratch layout where every other net is held as special wiring, because
+# the router moves neighbouring wires and the clock trunks of a routed layout; then splice their wiring into the
+# edited DEF, which must leave every other net as it was
+METAL_SCRATCH := $(METAL)/scratch
+.PHONY: metal-route metal
+metal-route: $(METAL_RESULTS)/8_2_route.def
+$(METAL_RESULTS)/8_2_route.def: $(EQUIV_1_2)/metal.done scripts/def_hold.py scripts/def_splice.py flow/metal_route.tcl
+	rm -rf $(METAL_SCRATCH) $@
+	mkdir -p $(METAL_SCRATCH)
+	python3 scripts/def_hold.py $(addprefix --lef ,$(PATCH_LEFS)) --nets $(METAL_RESULTS)/8_1_touched_nets.txt \
+		$(METAL_RESULTS)/8_1_edit.def $(METAL_SCRATCH)/held.def
+	METAL_HELD_DEF=$(abspath $(METAL_SCRATCH))/held.def METAL_NETS=$(abspath $(METAL_RESULTS))/8_1_touched_nets.txt \
+		METAL_SCRATCH_DEF=$(abspath $(METAL_SCRATCH))/routed.def \
+		$(METAL_ORFS) run RUN_SCRIPT=$(abspath flow/metal_route.tcl) RUN_LOG_NAME_STEM=8_2_route
+	python3 scripts/def_splice.py $(addprefix --lef ,$(PATCH_LEFS)) --nets $(METAL_RESULTS)/8_1_touched_nets.txt \
+		--held $(METAL_SCRATCH)/held.def --scratch $(METAL_SCRATCH)/routed.def $(METAL_RESULTS)/8_1_edit.def $@
+
+# Read the spliced layout, then the final report, GDS, the files that sign-off reads, the mask layers that differ
+# from release 1.1 and a picture
+metal: $(METAL)/metal.done
+$(METAL)/metal.done: $(METAL_RESULTS)/8_2_route.def flow/metal_finish.tcl scripts/mask_layers.py $(FINISH_FILES)
+	rm -f $(METAL_RESULTS)/6_* $(METAL_RESULTS)/final.def $@
+	METAL_DEF=$(abspath $<) METAL_SDC=$(abspath $(METAL_RESULTS))/8_0_start.sdc \
+		$(METAL_ORFS) run RUN_SCRIPT=$(abspath flow/metal_finish.tcl) RUN_LOG_NAME_STEM=8_3_finish
+	$(METAL_ORFS) do-6_report do-gds
+	cp $(METAL_RESULTS)/final.def $(METAL)/final.def
+	cp $(METAL_RESULTS)/6_final.v $(METAL)/final.v
+	cp $(METAL_RESULTS)/6_final.gds $(METAL)/final.gds
+	$(CHECK_FLOORPLAN) --routed $(METAL)/final.def
+	python3 scripts/check_layers.py $(METAL)/final.gds
+	python3 scripts/power_sources.py $(METAL)/final.def > $(METAL)/power_sources.toml
+	python3 scripts/mask_layers.py $(PATCH)/final.gds $(METAL)/final.gds --names $(PLATFORM)/KLayout/asap7.lyt \
+		| tee $(METAL)/mask_layers.txt
+	$(call picture,$(METAL_RESULTS)/6_final.def,$(METAL)/routed.png,800,1)
+	touch $@
