@@ -19,18 +19,22 @@ $(COPY_1_2)/.done: $(PATCHES_1_2) design.json $(RTL) $(wildcard tb/*.sv tb/unit/
 	python3 scripts/copy_design.py $(COPY_1_2)
 	touch $@
 
-# Synthesis of the copy, as for release 1.1
+# Synthesis of the copy, as for release 1.1. The copy is remade whenever a patch changes, so synthesis runs again
+# only when its inputs' content changes, and otherwise leaves its netlist and that netlist's date alone.
 SYNTH_1_2 := $(RELEASE_1_2)/synth
 RTL_1_2 = $(shell python3 -c 'import glob, json; files = [f for p in json.load(open("$(COPY_1_2)/design.json"))["files"] for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(files)))')
 .PHONY: synth-1.2
 synth-1.2: $(SYNTH_1_2)/$(TOP).v
 $(SYNTH_1_2)/$(TOP).v: SYNTH := $(SYNTH_1_2)
 $(SYNTH_1_2)/$(TOP).v: $(COPY_1_2)/.done tools/synth.tcl $(wildcard constraints/*.sdc) $(PLATFORM)/.done
-	rm -rf $(SYNTH_1_2)
-	mkdir -p $(SYNTH_1_2)
-	$(SYNTH_COMMAND) $(RTL_1_2) 2>&1 | tee $(SYNTH_1_2)/synth.log
-	test -s $@ && test -s $(SYNTH_1_2)/unit_cells.txt
-	cat $(SYNTH_1_2)/unit_cells.txt
+	inputs=$$(cat $(RTL_1_2) tools/synth.tcl constraints/*.sdc | sha256sum | cut -d' ' -f1); \
+	if [ -s $@ ] && [ "$$inputs" = "$$(cat $(SYNTH_1_2)/inputs.sha256 2>/dev/null)" ]; then \
+		echo "synth-1.2: the inputs are unchanged (sha256 $$inputs), the netlist is kept"; exit 0; \
+	fi; \
+	rm -rf $(SYNTH_1_2) && mkdir -p $(SYNTH_1_2) && \
+	$(SYNTH_COMMAND) $(RTL_1_2) 2>&1 | tee $(SYNTH_1_2)/synth.log && \
+	test -s $@ && test -s $(SYNTH_1_2)/unit_cells.txt && \
+	cat $(SYNTH_1_2)/unit_cells.txt && echo "$$inputs" > $(SYNTH_1_2)/inputs.sha256
 
 # Release 1.1's routed layout, rebuilt by make patch on this tree, must be the released one
 include eco/1_2/start.mk
