@@ -46,8 +46,8 @@ OWN := $(BUILD)/checks
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_DONE) $(PRODUCT_SOURCES) power-sources-current views
 	signoff run $(PRODUCT_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
-	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-current \
-		integration-tables-test spare-table-current spare-table-test $(PRODUCT_CHECKS) && exit $${status:-0}
+	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-test \
+		spare-table-test $(PRODUCT_CHECKS) && exit $${status:-0}
 
 # The committed feed points must be the final layout's
 power-sources-current: $(FINAL_DONE)

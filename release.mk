@@ -10,13 +10,16 @@ FINAL_ODB := $(METAL_RESULTS)/6_final.odb
 PRODUCT_SYNTH := $(SYNTH_1_2)/$(TOP).v
 PRODUCT_RTL := --rtl $(COPY_1_2)/rtl
 PRODUCT_SOURCES := $(COPY_1_2)/.done
-PRODUCT_CHECKS := views-compare views-compare-test metal-proof-test
+PRODUCT_CHECKS := views-compare views-compare-test metal-proof-test integration-tables-current spare-table-current
+LAYOUT_RUN := 10
 else ifeq ($(RELEASE),1.1)
 VIEWS := $(BUILD)/views-1.1
 PRODUCT_SYNTH := $(SYNTH)/$(TOP).v
 PRODUCT_RTL :=
 PRODUCT_SOURCES :=
+# The generated tables in doc/ describe release 1.2, so they are not compared with the 1.1 layout
 PRODUCT_CHECKS :=
+LAYOUT_RUN := 08
 else
 $(error RELEASE is 1.2 or 1.1, not $(RELEASE))
 endif

@@ -152,3 +152,37 @@ The plan of release 1.1, the refinement's correction by a functional patch on th
      - the spare table's keep-out check and its damaged copy (``make signoff``); the pre-route drop in the run 08 record (2.96% on VDD); the sign-off's ir check of ``tuxford_sru_1_1``
 
 The same review noted that the repository held only a 16-digit prefix of the SHA-256 of release 1.0's final DEF. The full value is in ``eco/start.mk``, and ``make start`` fails unless the rebuilt DEF matches it.
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, the write master's recovery after a stray write response as a change in metal alone on the spare gates of release 1.1, was reviewed against the requirements, the plan and the built design of release 1.1 (the plan's design review, part Release 1.2). Its findings are numbered 15 to 19 there. The review also counted the gates of the change against two spare clusters that it placed at about (92, 53) and (112, 53) um. In this layout the write master's response and data pointers lie at about (181 to 191, 10 to 21) um, and the nearest cluster is cluster 3 at (192.0, 12.6) um, which holds the whole change (17 of its 22 gates, run 10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15, stray rule. The data pointer steps when a last beat is presented, not when it is accepted, so an early response while that beat waits for ``wready`` counts as the burst's response, and the real one that follows is stray.
+     - medium
+     - The interface gives the rule with presented last beats (section Write responses). An early response while the last beat waits counts, as in 1.1; one before the last beat is presented is stray.
+     - the errors run of the 1.2 bench: an early SLVERR with the second beat of a burst held back (stray, flagged, the burst still answered), and an early OKAY while the last beat waits (``desc_done`` before the beat is taken, the tile compared after it, the burst's own response flagged as stray); the unit bench of the write master and its mutants (``make check-units``)
+   * - 16, strays during the drain. With both resets released together, late responses fall in the drain, which holds the error registers at 0; after a fabric reset alone the reset sets ``desc_error`` anyway, so a test in the first cycle after reset passes whatever the stray does.
+     - medium
+     - A stray taken while the fabric side drains is dropped without an error and moves no pointer; from the cycle after the ready report it is flagged.
+     - the reset_fabric run (a clear-error packet taken first, then a stray OKAY in the first cycle after the ready report, flagged at the exact core edge, then a window); the reset_both run (two late responses in the drain after each of six resets of both domains, no hang and ``desc_error`` 0 for 40 cycles); the errors run (a stray in the first cycle after the ready report of a core reset, SLVERR and OKAY in turn)
+   * - 17, upper masks. The router moves neighbouring wires and clock trunks whatever FIXED says, so M5 could change with the sign-off still passing.
+     - medium
+     - The touched nets are routed on M2 to M4 in a scratch layout with every other net held as special wiring, and spliced into the DEF (``flow/metal_route.tcl``, ``scripts/def_hold.py``, ``scripts/def_splice.py``); [frozen] holds M5 to M7 and V4 to V6 with ``layers``; ``scripts/mask_layers.py`` lists the GDS layers that differ.
+     - the sign-off's frozen check of ``tuxford_sru_1_2``; the splice's own checks in ``make metal``; the mask layer list in the run 10 record (M1 to M4 and V1 to V3 changed, M5 to M7 and V4 to V6 not)
+   * - 18, except list. Used spares are not moved, resized or removed, so an except entry for them matches nothing and fails the frozen check.
+     - low
+     - Only the registers whose next state changes (response pointer, done toggle, the error toggle and its pending and quiet registers) stand under except, with their reason.
+     - the sign-off's frozen check of ``tuxford_sru_1_2`` (cells added, removed, resized and moved all 0)
+   * - 19, start hash. Only a 16-digit prefix of the 1.1 final DEF's SHA-256 was recorded.
+     - low
+     - Run 09's clean rebuild matched the prefix, and its full hash is committed in ``eco/1_2/start.mk``. ``make start-1.2`` fails unless the rebuilt 1.1 DEF matches it.
+     - ``make start-1.2`` in ``make signoff``

@@ -282,7 +282,7 @@ Every unit is one module per file. Core-domain units take ``clk`` = ``core_clk``
    * - ``window_sequencer``
      - Slot states, read and write requests to the fabric side, pass starts, peak sets, ``desc_done``.
    * - ``axi_read_master``, ``axi_write_master``
-     - Fabric side: bursts from the requests, the drain after a core reset, the response error flag.
+     - Fabric side: bursts from the requests, the drain after a core reset, the response error flag. The write master matches a write response to a burst only while a burst whose last beat has been presented awaits one, and flags any other response as stray (interface, section Write responses).
    * - ``async_fifo``
      - Gray-pointer FIFO on a ``cdc_ram``; both pointers and their synchronizers reset by either domain's reset.
    * - ``cdc_request``
@@ -424,7 +424,8 @@ These were found while the design was built and tested, and are not corrected. F
 - Every halving rounds half up, which adds about +0.25 of a unit per stage. Small high-frequency values that round alike in both spectra then give a stationary correlation peak at the zero vector, worth 100 to 600 in moving scenes. It takes one of the four peak places but never hides the zero vector, which is always a candidate.
 - The refinement still has a residual error of 0.24 quarter pel on the workload's texture and 0.52 over the whole study, in which broad peaks of the 0.25 band dominate (1.33 quarter pels, where the stationary peak at the zero vector often ranks first). The one-step threshold 7|A| >= B clears the motion case's whole-pixel pan of 12 pixels, whose ``|A| / B`` is 0.131, by only 9%. The candidate test still compares each vector by SAD.
 - The static drop leaves little margin. The two-clock RAMs stand clear of the south edge so that global routing has no overflow, and their supply current then runs further along the M7 straps. Run 07 gives 2.96% (20.7 mV) on VDD and 2.93% (20.5 mV) on VSS against 3%. A fifth M7 strap per rail in each gap lowers the drop to 2.56% but brings the overflow back (run 06), so the grid keeps four. The analysis counts each macro's power twice (its Liberty power and the allowance of this specification), so the figures are conservative.
-- After a write response arrives with no write burst outstanding, which breaks the AXI rules on the memory side, the write master sets ``desc_error`` and issues no further burst until a fabric reset.
+- A write response is matched to a burst once that burst's last beat has been presented, not once it has been taken (interface, section Write responses). A memory that answers early, while the last beat waits for ``axi_wr_wready``, therefore completes the burst's window before its last beat is written, and the burst's own response is flagged as stray. Responses that break the AXI rules can thus end a window early but can no longer stop the write master, which release 1.1 did until a fabric reset.
+- Release 1.2 uses 17 of the 22 gates of spare cluster 3, beside the write master. That cluster keeps three inverters, one NAND2 and one OAI21, so the next change near the write master has to take most of its gates from cluster 7, 20 um to the north, or further away (generated table, Spare gates).
 - The equivalence of the placed netlist with the RTL pairs the registers one to one, but it holds ``scan_en`` and ``test_mode`` at 0, and with two clocks it looks for no glitch on clocks and resets and does not check the clock crossings. It reads flip-flop models whose state is named for Q instead of QN, which are proved equal to the kit's only for flip-flops with at most one asynchronous control in use. 180 RTL register bits that no logic reads (such as the two high bits of each lane of the fusion product) are removed by synthesis and have no partner.
 - One control mutant survives: the output valid of FFT pipeline 0 held at 1 changes only the cross-power unit's clock gates and valid flags, and no port. The bench may not reach inside the block, so no run can show it.
 - The registered copy of each synchronized reset is listed as a crossing of scheme other, which the sign-off takes on its reason and does not verify.
