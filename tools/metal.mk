@@ -31,7 +31,7 @@ define DIFF_1_2
 endef
 
 # Reference of the patched RTL, without the scan outputs that the layout drives
-$(EQUIV_1_2)/in/reference.v: $(COPY_1_2)/.done $(PLATFORM)/.done tools/metal.mk
+$(EQUIV_1_2)/in/reference.v: $(SYNTH_1_2)/$(TOP).v $(PLATFORM)/.done tools/metal.mk
 	mkdir -p $(EQUIV_1_2)/in
 	TMPDIR=/tmp $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 		--threads $(EQUIV_THREADS) --findings $(EQUIV_1_2)/in/findings.txt -o $@ $(RTL_1_2)
