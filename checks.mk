@@ -7,7 +7,7 @@ PLACED_DEF := $(RESULTS)/3_3_place_gp.def
 .PHONY: check check-function check-model check-units check-early signoff
 
 # Landing checks, as CI runs them
-check: check-model check-units check-function place check-floorplan check-floorplan-test equiv equiv-test check-early
+check: check-model check-units check-units-1.2 check-function place check-floorplan check-floorplan-test equiv equiv-test check-early
 	@echo "check: every landing check passed"
 
 # Bench, design description and lock of the release's RTL: the patched copy of release 1.2, or with RELEASE=1.1 the
@@ -28,6 +28,12 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/control bash tb/unit/run_control.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/refine bash tb/unit/run_refine.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/refine_mutants bash tb/unit/run_refine_mutants.sh
+
+# Unit bench of the release 1.2 write master in the patched copy, and its mutants
+.PHONY: check-units-1.2
+check-units-1.2: $(COPY_1_2)/.done
+	BUILD_DIR=$(abspath $(BUILD))/unit/write_master bash $(COPY_1_2)/tb/unit/run_write_master.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/write_mutants JOBS=8 bash $(COPY_1_2)/tb/unit/run_write_mutants.sh
 
 # Estimator study of the refinement, about nine minutes from an empty cache
 .PHONY: refine-study

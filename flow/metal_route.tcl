@@ -11,7 +11,6 @@ set top M4
 if {[info exists ::env(METAL_TOP_LAYER)]} {
   set top $::env(METAL_TOP_LAYER)
 }
-set reports $::env(REPORTS_DIR)
 
 # Read the technology and the layout with every other net held as special wiring
 read_lef $::env(TECH_LEF)
@@ -52,6 +51,7 @@ if {[llength $open] > 0} {
 puts "metal_route: [dict size $listed] nets to route on $bottom to $top, $held nets held, $threads threads"
 
 # Route globally, then in detail, on the lower layers alone
+set reports $::env(REPORTS_DIR)
 set_global_routing_layer_adjustment $bottom-$top 0.25
 set_routing_layers -signal $bottom-$top -clock $bottom-$top
 set step [clock milliseconds]
