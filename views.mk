@@ -64,7 +64,7 @@ check-views-test: $(VIEW_CHECK)/SS_flat.txt
 	@echo "check-views-test: every view check failed on its damaged copy"
 
 # Views of this release against release 1.1's, which make writes in a folder of their own. A metal-only change
-# must leave the abstract and the constraints as they were.
+# must leave the abstract's pins and obstructions as they were; the other views are listed with what differs.
 VIEWS_1_1 := $(BUILD)/views-1.1
 .PHONY: views-compare views-compare-test
 views-compare: $(VIEWS)/views.done

@@ -47,7 +47,9 @@ Hand-off views
      - ``make views``
      - The block's own constraints for the functional and the scan shift mode. Each stands alone and sources no other file.
 
-In run 07 the GDS is 75.6 MB, the abstract 70 KB, each timing model about 0.88 MB, the netlists 15.8 MB and 22.4 MB (with the physical-only cells), each SPEF 53.7 MB and each constraint file 172 KB. ``make views`` takes about a minute, one timer session for each corner's model and each mode's constraints.
+In run 10 (release 1.2) the GDS is 76.4 MB, the abstract 70 KB, each timing model about 0.88 MB, the netlists 15.9 MB and 22.5 MB (with the physical-only cells), each SPEF 55.0 MB and each constraint file 173 KB. ``make views`` takes about a minute, one timer session for each corner's model and each mode's constraints.
+
+Release 1.2 changes metal only, so its views replace release 1.1's as follows (``make views-compare``, run 10). The abstract holds the same pins, shapes and obstructions, and only their order in the file differs, because the release 1.2 database was read back from its DEF. If your top was built on the release 1.1 abstract, nothing there changes. The GDS differs on M1 to M4 and V1 to V3 only, where the 44 rerouted nets lie. The netlists differ by the 17 spare gates that are now connected and the 15 moved pins, and their lines are in another order. The SPEF differs for the same nets and in order. The timing models differ in small figures on 239 of 348 pins at each corner (for example the last index of a load table, 315.095 in place of 315.158 fF at SS), because the extracted capacitance of the rerouted nets changes, and the ``axi_wr_bvalid`` path runs through the new gates. The constraint files are the same but for one register, to whose clock arrival the fabric ports' budgets count: ``u_axi_write_master.g_entry[3].held[14]`` in place of ``held[27]``, 0.36 ps apart at SS. Take all views of release 1.2 together.
 
 ``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Each timing model must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input. The constraint files must source nothing. At SS and FF, the setup, hold and clock-to-output of 36 ports on the descriptor, AXI read, AXI write and both scan interfaces are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. In run 07 every value lay on the safe side, by at most 12.4 ps at SS and 7.4 ps at FF. The largest differences are the early arcs of the handshake outputs, which read low even at exact table points. ``make check-views-test`` shows that each check fails on a damaged copy.
 

@@ -1,6 +1,93 @@
 Tuxford-SRU releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 of the block changes how the write master takes a write response that no burst awaits. It is made in metal alone on the routed layout of release 1.1, with 17 of the spare gates that release 1.1 placed: no cell is added, removed, resized or moved, and only the masks of M1 to M4 and V1 to V3 change (run 10). Release 1.2 is signed off in the working build (run 10) and from a clean checkout (run 11).
+
+Why: in release 1.1 a response that arrived while no burst awaited one still advanced the response pointer past the bursts that had been issued. The count of bursts awaiting a response then wrapped, and no further burst was loaded until a fabric reset. With SLVERR or DECERR this set ``desc_error``; with OKAY the block silently stopped writing output tiles, which froze the TV's picture until software reset the fabric domain. Late responses to bursts that a reset had cut off, taken just after that reset, had the same effect.
+
+What release 1.2 does (interface, section Write responses): a response is stray when no burst whose last beat has been presented awaits one. A stray response is still accepted, is matched to no burst, completes no window and sets ``desc_error`` whatever its ``bresp``, with the timing of an error response. While the fabric side drains after a reset, up to its ready report, a stray response is dropped without an error. An early response while a burst's last beat waits for ``axi_wr_wready`` counts for that burst, as in release 1.1.
+
+What changed, against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Change
+   * - RTL
+     - ``axi_write_master`` only, as ``eco/1_2/axi_write_master.patch``: a response counts only while the response pointer is below the data pointer, and a stray one is an error event. No register and no port is added. ``main`` keeps the release 1.1 RTL, so that ``make patch`` rebuilds release 1.1.
+   * - Benches
+     - as ``eco/1_2/bench.patch``: stray OKAY and SLVERR responses between windows, in the middle of a window, back to back, early before and while a last beat waits, in the first cycle after the ready report of a core and of a fabric reset, and late responses with both resets released, all inside the existing twelve runs; as ``eco/1_2/unit.patch``: a unit bench of the write master and its mutants
+   * - Layout
+     - 17 spare gates of cluster 3 connected, 15 load pins moved, 44 nets routed again on M2 to M4; every cell, the clock tree and all wiring on M5 to M7 as in release 1.1
+   * - Sign-off
+     - a configuration of its own, ``signoff/tuxford_sru_1_2.toml``, with the same locked limits, the patched copy's design description and synthesis, a frozen table against release 1.1's layout that holds M5 to M7 and V4 to V6, and a fault that puts the release 1.1 write master back
+   * - Views and tables
+     - written again from the release 1.2 layout; the abstract and the constraints are the same as release 1.1's (integration notes, section Hand-off views)
+
+Figures of run 10
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, run 10
+     - Release 1.1, run 09
+   * - Setup slack at SS (``core_clk``, ``fabric_clk``, shift mode)
+     - +35.9, +379.7, +784.6 ps
+     - the same
+   * - Hold slack at FF (``core_clk``, ``fabric_clk``, shift mode)
+     - +7.2, +10.1, +7.2 ps
+     - the same
+   * - Setup slack from ``axi_wr_bvalid`` at SS, 500 ps input delay (flow timer)
+     - +429.1 ps
+     - +462.5 ps
+   * - Static IR drop, VDD and VSS
+     - 2.96% (20.7 mV), 2.93% (20.5 mV)
+     - the same
+   * - Power at the workload
+     - 88.0 mW
+     - 88.0 mW
+   * - Window rate
+     - 2,112 cycles
+     - 2,112 cycles
+   * - Cells, synthesized and placed
+     - 46,768 and 54,147 (17 spare gates in use, 797 free)
+     - 46,715 and 54,147 (no spare gate in use)
+   * - Frozen check against release 1.1: cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 44
+     - (against release 1.0) 1,145, 172, 0, 0; 605
+   * - Mask layers changed against the previous release
+     - M1 to M4, V1 to V3
+     - every metal and via layer, and the cells
+   * - DRC, LVS
+     - clean, clean
+     - clean, clean
+   * - Coverage, mutants
+     - 100% of lines and 98.5% of branches, 30 of 30 mutants overall and 19 of 20 in control
+     - the same
+
+Known limitations of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every limitation of release 1.1 below still holds, except the write master's halt after a stray write response, which the new rule replaces. Two are new or changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limitation
+     - Figure
+   * - Early write responses
+     - A response is matched to a burst once its last beat has been presented, not once it has been taken. A memory that answers while the last beat still waits for ``axi_wr_wready`` completes the burst's window before that beat is written, and the burst's own response is then flagged as stray. Such responses break the AXI rules, and they can no longer stop the write master.
+   * - Spare gates near the write master
+     - Cluster 3 keeps three inverters, one NAND2 and one OAI21. The next change near the write master takes most of its gates from cluster 7, 20 um to the north, or further away, and must tap only nets that have no wiring above M4 if the upper masks are to stay.
+   * - Scratch route
+     - The new wires were routed with the clock nets held as plain special wiring, so they were kept to the LEF's spacing from the clock wires, not to the clock's non-default rule. The sign-off's routing check makes the same simplification for the whole layout.
+
 Release 1.1
 -----------
 

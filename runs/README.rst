@@ -96,3 +96,12 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,633
      - 54,147
+   * - 10 release 1.2 metal-only change
+     - sign-off PASS with --record (working build)
+     - +35.9 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - not run (44 nets routed in a scratch layout)
+     - 0
+     - 8,633
+     - 54,147

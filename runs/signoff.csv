@@ -29,3 +29,18 @@ tuxford_sru_1_1,setup_slack_ns,0.035858
 tuxford_sru_1_1,synth_cells,46715
 tuxford_sru_1_1,timed_endpoints,47992
 tuxford_sru_1_1,wire_length_um,293678
+tuxford_sru_1_2,bench_latency_window_cycles,2112
+tuxford_sru_1_2,bench_window_cycles,2112
+tuxford_sru_1_2,cell_area_um2,8632.54
+tuxford_sru_1_2,core_area_um2,28060.9
+tuxford_sru_1_2,die_area_um2,29548.5
+tuxford_sru_1_2,excepted_endpoints,624
+tuxford_sru_1_2,exceptions,9
+tuxford_sru_1_2,hold_slack_ns,0.007192
+tuxford_sru_1_2,max_delays_ns,0.962
+tuxford_sru_1_2,period_ns,0.962
+tuxford_sru_1_2,power_mw,87.995
+tuxford_sru_1_2,setup_slack_ns,0.035858
+tuxford_sru_1_2,synth_cells,46768
+tuxford_sru_1_2,timed_endpoints,47992
+tuxford_sru_1_2,wire_length_um,293911

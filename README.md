@@ -2,9 +2,19 @@
 
 Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers at 1,039.5 MHz: about 54,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro.
 
-![Layout of release 1.1 (runs 08 and 09): macros, cell density, reserved M7 bands, M7 straps, the refinement patch and the spare gates](doc/images/layout_1_1.png)
+![Layout of release 1.2 (run 10): macros, cell density, reserved M7 bands, M7 straps, the refinement patch of release 1.1, the free spare gates and the spare gates in use](doc/images/layout_1_2.png)
 
-The picture shows the final layout of release 1.1 (`make picture` draws it from the final DEF of runs 08 and 09): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the cells of the refinement patch (magenta) and the 37 clusters of spare gates (green). Release 1.0's picture of run 07 is `doc/images/layout.png`.
+The picture shows the final layout of release 1.2 (`make picture-1-2` draws it from the final DEF of run 10): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the cells of release 1.1's refinement patch (magenta), the free spare gates (green) and the 17 spare gates that release 1.2 uses in cluster 3, at the south-east corner (orange). Release 1.1's picture is `doc/images/layout_1_1.png` and release 1.0's `doc/images/layout.png`.
+
+## Release 1.2
+
+Release 1.2 changes one thing: a write response that no burst awaits. In release 1.1 such a response advanced the write master's response pointer past the issued bursts, and the master then loaded no burst until a fabric reset, so with an OKAY response the output picture froze without an error. In release 1.2 a stray response is accepted, matched to no burst and flagged in `desc_error`, and the master goes on; during the drain after a reset it is dropped without a flag (`doc/interface.rst`, section Write responses).
+
+The change is made in metal alone on the routed layout of release 1.1, as after a tape-out. `main` keeps the RTL, model, cases and benches of release 1.1, and the RTL and bench changes of release 1.2 are patches in `eco/1_2/` that `make copy-1.2` applies to a copy in `build/release-1.2/src/`. `make metal` checks the rebuilt release 1.1 DEF against its full SHA-256, finds the ten registers whose next state changes by comparing the two syntheses, connects 17 spare gates of cluster 3 and moves 15 load pins as `eco/1_2/connections.txt` lists them, proves the edited netlist equal to the patched RTL, routes the 44 touched nets on M2 to M4 in a scratch layout where every other net is held as special wiring, and splices their wiring back (run 10, `runs/10_metal_eco.rst`). No cell is added, removed, resized or moved, and of the masks only M1 to M4 and V1 to V3 change. `signoff/tuxford_sru_1_2.toml` signs it off with the same locked limits and a `[frozen]` table that holds the cells, the clock tree, the logic outside the changed registers and the layers M5 to M7 and V4 to V6 of release 1.1.
+
+In the working build the whole sign-off with `--record` ended in **SIGNOFF PASS** (30 passed, frozen figures 0, 0, 0, 0 and 44 nets rerouted, run 10). `doc/release.rst` gives the figures against release 1.1 and the open items.
+
+Release 1.1 stays signable from `main`: `make signoff RELEASE=1.1` builds and signs it off with `signoff/tuxford_sru_1_1.toml` and its own checks (the generated tables in `doc/` describe release 1.2 and are not compared then).
 
 ## Release 1.1
 
@@ -22,42 +32,44 @@ Release 1.0 is built from commit 75a1771, and the commits after it change only d
 
 ## Targets and results
 
-Figures of release 1.1 come from run 09 (the clean build of commit 3c00a19); the column for release 1.0 gives run 07 (commit 75a1771).
+Figures of release 1.2 come from run 10 (the working build); release 1.1's from run 09 (the clean build of commit 3c00a19) and release 1.0's from run 07 (commit 75a1771).
 
-| Target | Required | Release 1.1, run 09 | Release 1.0, run 07 | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +35.9 ps | +36.1 ps | sign-off slack |
-| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +7.2 ps | +7.3 ps | sign-off slack |
-| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +379.7 ps, hold +10.1 ps | setup +379.9 ps, hold +10.1 ps | sign-off slack |
-| Scan shift mode at 100 MHz | slack >= 0 | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.3 ps | sign-off slack |
-| Port budgets | 430 ps descriptor, 500 ps AXI | held; port skew 10.7 ps | held; port skew 10.8 ps | sign-off sdc, clocks |
-| Window rate | at most 2,112 cycles | 2,112 cycles | 2,111 cycles | bench workload run |
-| SLVT share | at most 28% | 2.23% of logic cells | 2.28% of logic cells | own targets check |
-| Outline, frozen at RTL freeze | 29,548 to 29,549 um2 | the same, kept by the frozen check | 203.418 x 145.260 um, 29,548.5 um2 | sign-off goals, own targets check |
-| Starting utilization | 52% at freeze | 51.95% for the 1.1 netlist | 52.0% for this netlist | own targets check |
-| Static IR drop per rail | at most 3% | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | sign-off ir |
-| M8, M9 and reserved M7 bands | no shape | none | none | own layer check, view check |
-| Clock-tree slew, every corner and mode | at most 60 ps | 48.2 ps worst | 48.2 ps worst | own clock slew check |
-| Cells | about 48,000 | 46,715 synthesized, 54,147 placed (962 of them spares) | 46,923 synthesized, 53,174 placed | synthesis, layout |
-| Global-route overflow | none | not reported: the patch's incremental route gives no figure; its detailed route ended with 0 violations | none | layout |
-| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | sign-off coverage |
-| Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
-| Power at the workload | | 88.0 mW | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
+| Target | Required | Release 1.2, run 10 | Release 1.1, run 09 | Release 1.0, run 07 | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +35.9 ps | +35.9 ps | +36.1 ps | sign-off slack |
+| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +7.2 ps | +7.2 ps | +7.3 ps | sign-off slack |
+| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +379.7 ps, hold +10.1 ps | setup +379.7 ps, hold +10.1 ps | setup +379.9 ps, hold +10.1 ps | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.3 ps | sign-off slack |
+| Port budgets | 430 ps descriptor, 500 ps AXI | held (`axi_wr_bvalid` +429.1 ps through the new gates); port skew 10.7 ps | held; port skew 10.7 ps | held; port skew 10.8 ps | sign-off sdc, clocks; flow timer |
+| Window rate | at most 2,112 cycles | 2,112 cycles | 2,112 cycles | 2,111 cycles | bench workload run |
+| SLVT share | at most 28% | 2.23% of logic cells | 2.23% of logic cells | 2.28% of logic cells | own targets check |
+| Outline, frozen at RTL freeze | 29,548 to 29,549 um2 | the same, kept by the frozen check | the same, kept by the frozen check | 203.418 x 145.260 um, 29,548.5 um2 | sign-off goals, own targets check |
+| Static IR drop per rail | at most 3% | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | sign-off ir |
+| M8, M9 and reserved M7 bands | no shape | none | none | none | own layer check, view check |
+| Clock-tree slew, every corner and mode | at most 60 ps | 48.2 ps worst | 48.2 ps worst | 48.2 ps worst | own clock slew check |
+| Cells | about 48,000 | 46,768 synthesized, 54,147 placed (17 of the 962 spares in use) | 46,715 synthesized, 54,147 placed (962 of them spares) | 46,923 synthesized, 53,174 placed | synthesis, layout |
+| Frozen against the previous release | release 1.2: metal only | 0 cells added, removed, resized or moved; 44 nets rerouted; M5 to M7 and V4 to V6 unchanged | functional patch: 1,145 added, 172 removed | | sign-off frozen |
+| Global-route overflow | none | not reported: the 44 nets were routed in a scratch layout with 0 violations | not reported: the patch's incremental route gives no figure; its detailed route ended with 0 violations | none | layout |
+| DRC, LVS | clean | clean | clean | clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | sign-off coverage |
+| Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
+| Power at the workload | | 88.0 mW | 88.0 mW | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
 
 The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate. The static drop passes with little margin, for the reason that the specification's Known limitations give.
 
 ## What is closed and what is open
 
+Closed in release 1.2: the write master's halt after a stray write response, by the new rule and a change in metal alone (run 10). Release 1.2 names the review findings of its plan with the tests and runs that cover them (`doc/design_review.rst`).
+
 Closed in release 1.1: the refinement's lean toward whole pixels, by new thresholds chosen by the study (16 of 21 workload windows at the true motion, against 13), and the lack of spare gates (37 clusters). Release 1.1 also names the review findings of its plan with the tests that cover them (`doc/design_review.rst`).
 
 Closed in release 1.0: the global-route overflow over the read FIFO (run 06), the W channel rate, the error flag's timing after a stray write response, a read FIFO filled by a slow core clock and test mode with the reset synchronizers (all in the bench), equivalence with the registers paired (run 05), the frozen outline, coverage in CI, and the hand-off views with their checks.
 
-Open, each with its figure in the specification's Known limitations: the thin IR margin of 2.96% against 3%, one surviving control mutant that no port shows, the write master's halt after a stray write response, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's residual error (0.24 quarter pel on the workload's texture, 0.52 over the study) are properties of the algorithm. Release 1.1 adds one: with no spare flip-flop, a later change in metal alone cannot add a register (`doc/release.rst`).
+Open, each with its figure in the specification's Known limitations: the thin IR margin of 2.96% against 3%, one surviving control mutant that no port shows, early write responses that complete a window before its last beat is taken (release 1.2's rule counts presented last beats), the spare gates left near the write master (5 of 22 in cluster 3), the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's residual error (0.24 quarter pel on the workload's texture, 0.52 over the study) are properties of the algorithm. Release 1.1 adds one: with no spare flip-flop, a later change in metal alone cannot add a register (`doc/release.rst`).
 
 ## Hand-off views
 
-`make views` writes them under `build/views/` from the final layout of the patch stage (release 1.1), and `make check-views` compares them with that layout (`make signoff` runs both). The integration notes (`doc/integration.rst`) are the guide for the SoC team.
+`make views` writes them under `build/views/` from the final layout of release 1.2, and `make check-views` compares them with that layout; `make views-compare` also writes release 1.1's views under `build/views-1.1/` and fails unless the abstract and the constraints are the same (`make signoff` runs all three). The integration notes (`doc/integration.rst`) are the guide for the SoC team.
 
 | View | File | Size in run 09 |
 |---|---|---|
@@ -92,7 +104,7 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model's self-checks, the unit benches, the sign-off checks of the lock, the design description, the bench, its mutants and its coverage, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. It took 19 minutes in a fresh clone with an empty HOME, with a sign-off run going on beside it on the same machine. Other targets:
+It runs the model's self-checks, the unit benches (those of `main` and the release 1.2 write master's bench and mutants in the patched copy), the sign-off checks of the lock, the design description, the bench, its mutants and its coverage on the RTL of release 1.2 (the patched copy; `make check-function RELEASE=1.1` runs them on the release 1.1 RTL of `main`, which CI no longer does), the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. It took 19 minutes in a fresh clone with an empty HOME, with a sign-off run going on beside it on the same machine. Other targets:
 
 | Target | Result |
 |---|---|
@@ -100,14 +112,16 @@ It runs the model's self-checks, the unit benches, the sign-off checks of the lo
 | `make place`, `cts`, `grt`, `route`, `finish` | each layout stage, restarting from the stage that changed |
 | `make eco` | repairs on the routed database of the flow, final DEF, netlist and GDS (the release 1.0 steps, on `main`'s RTL) |
 | `make start`, `make patch` | release 1.0 rebuilt from its commit, then the release 1.1 patch and spares on it |
+| `make copy-1.2`, `make synth-1.2` | the patched copy of the RTL and benches of release 1.2, and its synthesis |
+| `make start-1.2`, `make diff-1.2`, `make metal-edit`, `make metal-proof`, `make metal-route`, `make metal` | release 1.2 in metal alone: the release 1.1 DEF checked against its hash, the changed registers, the spare connections, their proof, the scratch route and splice, and the final layout with its mask layer list |
 | `make refine-study` | the refinement study's table |
-| `make picture-1-1`, `make spare-table` | the picture of the patched layout, the spare gate table |
-| `make views`, `make check-views` | hand-off views, and their checks against the layout |
-| `make signoff` | release 1.0 rebuilt, the release 1.1 patch, the views, the whole sign-off of `tuxford_sru_1_1`, the project's own checks, the view checks and the generated tables, each with its damaged inputs |
+| `make picture-1-1`, `make picture-1-2`, `make spare-table` | the pictures of the release 1.1 and 1.2 layouts, the spare gate table |
+| `make views`, `make check-views`, `make views-compare` | hand-off views, their checks against the layout, and the comparison with release 1.1's |
+| `make signoff` | release 1.0 rebuilt, the release 1.1 patch, the release 1.2 change in metal, the views, the whole sign-off of `tuxford_sru_1_2`, the project's own checks, the view checks, the comparison of the views and the proof's own test and the generated tables, each with its damaged inputs; `make signoff RELEASE=1.1` does the same for release 1.1 with `tuxford_sru_1_1` |
 | `make signoff SIGNOFF_FLAGS=--record`, then `SIGNOFF_FLAGS=--release` | a release: the figures recorded in `runs/signoff.csv`, then the release bars |
 | `make picture`, `make integration-tables` | the layout picture and the layout tables of the integration notes, from the final layout |
 | `make report` | slack, overflow, DRC, area and run time of each stage |
 
 ## Status
 
-All units of the specification are built at full size with `PIPELINES` = 3 (46,923 cells at synthesis in release 1.0). The bench passes all twelve runs. The RTL is frozen from commit a2641ad, and the outline with it: the die is fixed at 203.418 x 145.260 um, whatever the netlist. Two RTL changes have been made since then. Run 05 removed 36 register bits that the equivalence report showed no output reads. Release 1.1 changed the comparisons of `peak_refine` (46,715 cells at synthesis), and its layout is release 1.0's with a functional patch.
+All units of the specification are built at full size with `PIPELINES` = 3 (46,923 cells at synthesis in release 1.0). The bench passes all twelve runs. The RTL is frozen from commit a2641ad, and the outline with it: the die is fixed at 203.418 x 145.260 um, whatever the netlist. Three RTL changes have been made since then. Run 05 removed 36 register bits that the equivalence report showed no output reads. Release 1.1 changed the comparisons of `peak_refine` (46,715 cells at synthesis), and its layout is release 1.0's with a functional patch. Release 1.2 changes the write master's response rule in a patched copy (46,768 cells at synthesis), and its layout is release 1.1's with a change in metal alone.
