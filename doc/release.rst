@@ -4,7 +4,7 @@ Tuxford-SRU releases
 Release 1.2
 -----------
 
-Release 1.2 of the block changes how the write master takes a write response that no burst awaits. It is made in metal alone on the routed layout of release 1.1, with 17 of the spare gates that release 1.1 placed: no cell is added, removed, resized or moved, and only the masks of M1 to M4 and V1 to V3 change (run 10). Release 1.2 is signed off in the working build (run 10) and from a clean checkout (run 11).
+Release 1.2 of the block changes how the write master takes a write response that no burst awaits. It is made in metal alone on the routed layout of release 1.1, with 17 of the spare gates that release 1.1 placed: no cell is added, removed, resized or moved, and only the masks of M1 to M4 and V1 to V3 change (run 10). Release 1.2 is built from commit 2c02672. The change was made and signed off in the working build (run 10). Run 11 built it from a clean clone of commit 2c02672 with an empty build folder: ``make signoff`` rebuilt release 1.0 and release 1.1 (the release 1.1 DEF matched its full SHA-256), made the change in metal, wrote the views and ran the whole sign-off of ``tuxford_sru_1_2``, which ended in SIGNOFF PASS with 31 checks, the lock among them. On the same build the sign-off with ``--record`` and then the release run with ``--release`` ended in SIGNOFF PASS. The project's own checks, the view checks, the views comparison, the proof test, the integration tables and the spare table passed in each run. The final DEF is the same, byte for byte, as that of run 10.
 
 Why: in release 1.1 a response that arrived while no burst awaited one still advanced the response pointer past the bursts that had been issued. The count of bursts awaiting a response then wrapped, and no further burst was loaded until a fabric reset. With SLVERR or DECERR this set ``desc_error``; with OKAY the block silently stopped writing output tiles, which froze the TV's picture until software reset the fabric domain. Late responses to bursts that a reset had cut off, taken just after that reset, had the same effect.
 

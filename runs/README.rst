@@ -105,3 +105,12 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,633
      - 54,147
+   * - 11 release 1.2 from a clean checkout
+     - sign-off PASS, then recorded and released
+     - +35.9 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - not run (44 nets routed in a scratch layout)
+     - 0
+     - 8,633
+     - 54,147

@@ -12,7 +12,7 @@ Release 1.2 changes one thing: a write response that no burst awaits. In release
 
 The change is made in metal alone on the routed layout of release 1.1, as after a tape-out. `main` keeps the RTL, model, cases and benches of release 1.1, and the RTL and bench changes of release 1.2 are patches in `eco/1_2/` that `make copy-1.2` applies to a copy in `build/release-1.2/src/`. `make metal` checks the rebuilt release 1.1 DEF against its full SHA-256, finds the ten registers whose next state changes by comparing the two syntheses, connects 17 spare gates of cluster 3 and moves 15 load pins as `eco/1_2/connections.txt` lists them, proves the edited netlist equal to the patched RTL, routes the 44 touched nets on M2 to M4 in a scratch layout where every other net is held as special wiring, and splices their wiring back (run 10, `runs/10_metal_eco.rst`). No cell is added, removed, resized or moved, and of the masks only M1 to M4 and V1 to V3 change. `signoff/tuxford_sru_1_2.toml` signs it off with the same locked limits and a `[frozen]` table that holds the cells, the clock tree, the logic outside the changed registers and the layers M5 to M7 and V4 to V6 of release 1.1.
 
-In the working build the whole sign-off with `--record` ended in **SIGNOFF PASS** (30 passed, frozen figures 0, 0, 0, 0 and 44 nets rerouted, run 10). `doc/release.rst` gives the figures against release 1.1 and the open items.
+Release 1.2 is built from commit 2c02672 (run 11, `runs/11_release_1_2.rst`); the commits after it change only documents and run records. From a clean clone of that commit with an empty build folder, `make signoff` rebuilt release 1.0 and release 1.1 (the release 1.1 DEF matched its full SHA-256), made the change in metal, wrote the views and ran the whole sign-off of `tuxford_sru_1_2`, which ended in **SIGNOFF PASS** (31 passed, the lock and the comparison with run 10's recorded figures among them; frozen figures 0, 0, 0, 0 and 44 nets rerouted). On the same build the sign-off with `--record` ended in SIGNOFF PASS (it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release` ended in SIGNOFF PASS (31 passed, nothing left unrun). The project's own checks, the view checks, the views comparison with release 1.1, the proof test, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged input. The final DEF of the clean build is the same, byte for byte, as that of run 10, the working build where the change was made. `doc/release.rst` gives the figures against release 1.1 and the open items.
 
 Release 1.1 stays signable from `main`: `make signoff RELEASE=1.1` builds and signs it off with `signoff/tuxford_sru_1_1.toml` and its own checks (the generated tables in `doc/` describe release 1.2 and are not compared then).
 
@@ -32,7 +32,7 @@ Release 1.0 is built from commit 75a1771, and the commits after it change only d
 
 ## Targets and results
 
-Figures of release 1.2 come from run 10 (the working build); release 1.1's from run 09 (the clean build of commit 3c00a19) and release 1.0's from run 07 (commit 75a1771).
+Figures of release 1.2 come from run 10 (the working build), and the clean build of run 11 gave the same final DEF and the same sign-off figures; release 1.1's from run 09 (the clean build of commit 3c00a19) and release 1.0's from run 07 (commit 75a1771).
 
 | Target | Required | Release 1.2, run 10 | Release 1.1, run 09 | Release 1.0, run 07 | Source |
 |---|---|---|---|---|---|
@@ -59,7 +59,7 @@ The SRAM models have typical timing and power only, so every figure that touches
 
 ## What is closed and what is open
 
-Closed in release 1.2: the write master's halt after a stray write response, by the new rule and a change in metal alone (run 10). Release 1.2 names the review findings of its plan with the tests and runs that cover them (`doc/design_review.rst`).
+Closed in release 1.2: the write master's halt after a stray write response, by the new rule and a change in metal alone (runs 10 and 11). Release 1.2 names the review findings of its plan with the tests and runs that cover them (`doc/design_review.rst`).
 
 Closed in release 1.1: the refinement's lean toward whole pixels, by new thresholds chosen by the study (16 of 21 workload windows at the true motion, against 13), and the lack of spare gates (37 clusters). Release 1.1 also names the review findings of its plan with the tests that cover them (`doc/design_review.rst`).
 
@@ -104,7 +104,7 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model's self-checks, the unit benches (those of `main` and the release 1.2 write master's bench and mutants in the patched copy), the sign-off checks of the lock, the design description, the bench, its mutants and its coverage on the RTL of release 1.2 (the patched copy; `make check-function RELEASE=1.1` runs them on the release 1.1 RTL of `main`, which CI no longer does), the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. It took 19 minutes in a fresh clone with an empty HOME, with a sign-off run going on beside it on the same machine. Other targets:
+It runs the model's self-checks, the unit benches (those of `main` and the release 1.2 write master's bench and mutants in the patched copy), the sign-off checks of the lock, the design description, the bench, its mutants and its coverage on the RTL of release 1.2 (the patched copy; `make check-function RELEASE=1.1` runs them on the release 1.1 RTL of `main`, which CI no longer does), the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. It took 13 minutes in a fresh clone of commit 2c02672 with an empty HOME, with a sign-off build going on beside it on the same machine. Other targets:
 
 | Target | Result |
 |---|---|
