@@ -74,7 +74,7 @@ Figures of run 10
 Known limitations of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every limitation of release 1.1 below still holds, except the write master's halt after a stray write response, which the new rule replaces. Two are new or changed:
+Every limitation of release 1.1 below still holds, except the write master's halt after a stray write response, which the new rule replaces. Three are new or changed:
 
 .. list-table::
    :header-rows: 1

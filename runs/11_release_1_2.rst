@@ -77,6 +77,11 @@ Views
 
 The netlists, the parasitics and the timing models differ, as the integration notes explain, and the GDS differs in the metal of the change and in the time at which it was written.
 
+Release 1.1 on the same build
+-----------------------------
+
+After the release run, ``make signoff RELEASE=1.1`` signed off release 1.1 on the same build, from the release 1.1 RTL of ``main`` and the rebuilt release 1.1 layout, with ``signoff/tuxford_sru_1_1.toml`` and its own checks, in 18 minutes. It ended in SIGNOFF PASS (30 passed, the lock and the comparison with run 08's recorded figures among them; not applicable: antenna, rebuilt, levels, faults), and its own checks and view checks passed and failed on their damaged inputs. So release 1.1 stays signable from ``main``.
+
 Checked and not checked
 -----------------------
 

@@ -14,7 +14,7 @@ The change is made in metal alone on the routed layout of release 1.1, as after 
 
 Release 1.2 is built from commit 2c02672 (run 11, `runs/11_release_1_2.rst`); the commits after it change only documents and run records. From a clean clone of that commit with an empty build folder, `make signoff` rebuilt release 1.0 and release 1.1 (the release 1.1 DEF matched its full SHA-256), made the change in metal, wrote the views and ran the whole sign-off of `tuxford_sru_1_2`, which ended in **SIGNOFF PASS** (31 passed, the lock and the comparison with run 10's recorded figures among them; frozen figures 0, 0, 0, 0 and 44 nets rerouted). On the same build the sign-off with `--record` ended in SIGNOFF PASS (it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release` ended in SIGNOFF PASS (31 passed, nothing left unrun). The project's own checks, the view checks, the views comparison with release 1.1, the proof test, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged input. The final DEF of the clean build is the same, byte for byte, as that of run 10, the working build where the change was made. `doc/release.rst` gives the figures against release 1.1 and the open items.
 
-Release 1.1 stays signable from `main`: `make signoff RELEASE=1.1` builds and signs it off with `signoff/tuxford_sru_1_1.toml` and its own checks (the generated tables in `doc/` describe release 1.2 and are not compared then).
+Release 1.1 stays signable from `main`: `make signoff RELEASE=1.1` builds and signs it off with `signoff/tuxford_sru_1_1.toml` and its own checks (the generated tables in `doc/` describe release 1.2 and are not compared then); in run 11's clean build it ended in SIGNOFF PASS (30 passed).
 
 ## Release 1.1
 
