@@ -129,7 +129,7 @@ Sign-off of the release run
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no copy of the locked files beside the clone, so nothing was compared)
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 84 s
     PASS  size         2 of 2 items passed, 108 s

@@ -333,7 +333,7 @@ class Net:
                 if layer not in (bottom, top):
                     raise DefError(f"{where}: via {token} does not reach {layer}")
                 layer = top if layer == bottom else bottom
-                # A wire that leaves a via starts with the default extension again, as laypnr reads it
+                # A wire that leaves a via starts with the default extension again, as the router reads it
                 previous = previous[:2] + (None,)
                 mask = None
                 index += 2 if orient else 1

@@ -23,7 +23,7 @@ class Checks:
 
 
 def special_shapes(design):
-    """Boxes and vias of each special net as laypnr reads them, where a wire end extends only by a given value."""
+    """Boxes and vias of each special net as the router reads them, where a wire end extends only by a given value."""
     nets = {}
     for first, last, tokens in design.statements("SPECIALNETS"):
         where = f"{design.path}:{first + 1}"

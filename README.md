@@ -12,7 +12,7 @@ Release 1.2 changes one thing: a write response that no burst awaits. In release
 
 The change is made in metal alone on the routed layout of release 1.1, as after a tape-out. `main` keeps the RTL, model, cases and benches of release 1.1, and the RTL and bench changes of release 1.2 are patches in `eco/1_2/` that `make copy-1.2` applies to a copy in `build/release-1.2/src/`. `make metal` checks the rebuilt release 1.1 DEF against its full SHA-256, finds the ten registers whose next state changes by comparing the two syntheses, connects 17 spare gates of cluster 3 and moves 15 load pins as `eco/1_2/connections.txt` lists them, proves the edited netlist equal to the patched RTL, routes the 44 touched nets on M2 to M4 in a scratch layout where every other net is held as special wiring, and splices their wiring back (run 10, `runs/10_metal_eco.rst`). No cell is added, removed, resized or moved, and of the masks only M1 to M4 and V1 to V3 change. `signoff/tuxford_sru_1_2.toml` signs it off with the same locked limits and a `[frozen]` table that holds the cells, the clock tree, the logic outside the changed registers and the layers M5 to M7 and V4 to V6 of release 1.1.
 
-Release 1.2 is built from commit 2c02672 (run 11, `runs/11_release_1_2.rst`); the commits after it change only documents and run records. From a clean clone of that commit with an empty build folder, `make signoff` rebuilt release 1.0 and release 1.1 (the release 1.1 DEF matched its full SHA-256), made the change in metal, wrote the views and ran the whole sign-off of `tuxford_sru_1_2`, which ended in **SIGNOFF PASS** (31 passed, the lock and the comparison with run 10's recorded figures among them; frozen figures 0, 0, 0, 0 and 44 nets rerouted). On the same build the sign-off with `--record` ended in SIGNOFF PASS (it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release` ended in SIGNOFF PASS (31 passed, nothing left unrun). The project's own checks, the view checks, the views comparison with release 1.1, the proof test, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged input. The final DEF of the clean build is the same, byte for byte, as that of run 10, the working build where the change was made. `doc/release.rst` gives the figures against release 1.1 and the open items.
+Release 1.2 is built from commit 2c02672 (run 11, `runs/11_release_1_2.rst`); the commits after it change only documents, run records and two comments in the layout scripts. From a clean clone of that commit with an empty build folder, `make signoff` rebuilt release 1.0 and release 1.1 (the release 1.1 DEF matched its full SHA-256), made the change in metal, wrote the views and ran the whole sign-off of `tuxford_sru_1_2`, which ended in **SIGNOFF PASS** (31 passed, the lock and the comparison with run 10's recorded figures among them; frozen figures 0, 0, 0, 0 and 44 nets rerouted). On the same build the sign-off with `--record` ended in SIGNOFF PASS (it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release` ended in SIGNOFF PASS (31 passed, nothing left unrun). The project's own checks, the view checks, the views comparison with release 1.1, the proof test, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged input. The final DEF of the clean build is the same, byte for byte, as that of run 10, the working build where the change was made. `doc/release.rst` gives the figures against release 1.1 and the open items.
 
 Release 1.1 stays signable from `main`: `make signoff RELEASE=1.1` builds and signs it off with `signoff/tuxford_sru_1_1.toml` and its own checks (the generated tables in `doc/` describe release 1.2 and are not compared then); in run 11's clean build it ended in SIGNOFF PASS (30 passed).
 
