@@ -180,11 +180,9 @@ check-floorplan-test:
 
 clean:
 	rm -rf $(PLATFORM) $(SYNTH) $(LAYOUT)
+FLOORPLAN_DEF := $(RESULTS)/2_1_floorplan.def
+
 include tools/equiv.mk
-include tools/patch.mk
-include patch.mk
-include release_1_2.mk
-include tools/metal.mk
 include release.mk
 include checks.mk
 include picture.mk

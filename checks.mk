@@ -1,20 +1,18 @@
 # Checks: the landing set and the sign-off set
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := $(PRODUCT_CONFIG)
 SIGNOFF_OUT := $(BUILD)/signoff
 PLACED_DEF := $(RESULTS)/3_3_place_gp.def
 
 .PHONY: check check-function check-model check-units check-early signoff
 
 # Landing checks, as CI runs them
-check: check-model check-units check-units-1.2 check-function place check-floorplan check-floorplan-test equiv equiv-test check-early
+check: check-model check-units check-function place check-floorplan check-floorplan-test equiv equiv-test check-early
 	@echo "check: every landing check passed"
 
-# Bench, design description and lock of the release's RTL: the patched copy of release 1.2, or with RELEASE=1.1 the
-# RTL of this tree
-FUNCTION_CONFIG := $(if $(filter 1.2,$(RELEASE)),$(PRODUCT_CONFIG),$(SIGNOFF_CONFIG))
-check-function: platform $(PRODUCT_SOURCES)
-	signoff run $(FUNCTION_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
+# Bench, design description and lock of this tree's RTL
+check-function: platform
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
 
 # Reference model self-checks
 check-model:
@@ -28,12 +26,8 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/control bash tb/unit/run_control.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/refine bash tb/unit/run_refine.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/refine_mutants bash tb/unit/run_refine_mutants.sh
-
-# Unit bench of the release 1.2 write master in the patched copy, and its mutants
-.PHONY: check-units-1.2
-check-units-1.2: $(COPY_1_2)/.done
-	BUILD_DIR=$(abspath $(BUILD))/unit/write_master bash $(COPY_1_2)/tb/unit/run_write_master.sh
-	BUILD_DIR=$(abspath $(BUILD))/unit/write_mutants JOBS=8 bash $(COPY_1_2)/tb/unit/run_write_mutants.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/write_master bash tb/unit/run_write_master.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/write_mutants JOBS=8 bash tb/unit/run_write_mutants.sh
 
 # Estimator study of the refinement, about nine minutes from an empty cache
 .PHONY: refine-study
@@ -44,16 +38,22 @@ refine-study:
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out $(SIGNOFF_OUT)/early
 
-# Sign-off: the layout to GDS with its ECO and the hand-off views, the sign-off command, then the project's own
-# checks and the view checks
+# Sign-off of release 2.0: the layout to GDS with its ECO and the hand-off views, the sign-off command, then the
+# project's own checks and the view checks. An older release is signed off in its worktree by its own commit's
+# make signoff, once its layout has been rebuilt and checked against the released final DEF.
 OWN := $(BUILD)/checks
 .PHONY: signoff own-checks own-checks-test power-sources-current
 # A release run adds --record --release here
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL_DONE) $(PRODUCT_SOURCES) power-sources-current views
+ifeq ($(RELEASE),2.0)
+signoff: $(FINAL_DONE) power-sources-current views
 	signoff run $(PRODUCT_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-test \
 		spare-table-test $(PRODUCT_CHECKS) && exit $${status:-0}
+else
+signoff: release-layout
+	$(RELEASE_MAKE) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+endif
 
 # The committed feed points must be the final layout's
 power-sources-current: $(FINAL_DONE)
@@ -63,9 +63,9 @@ power-sources-current: $(FINAL_DONE)
 # Checks that the sign-off command does not make
 own-checks:
 	python3 scripts/check_layers.py $(FINAL)/final.gds
-	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(PRODUCT_SYNTH)
+	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift
-	python3 scripts/four_state_check.py --netlist $(PRODUCT_SYNTH) $(PRODUCT_RTL) --work $(OWN)/four_state
+	python3 scripts/four_state_check.py --netlist $(SYNTH)/$(TOP).v --work $(OWN)/four_state
 	$(MAKE) --no-print-directory clock-slew
 
 # Each own check must fail on a damaged input
@@ -73,9 +73,9 @@ own-checks-test:
 	mkdir -p $(OWN)
 	python3 scripts/check_layers.py $(FINAL)/final.gds --damage $(OWN)/bad.gds
 	! python3 scripts/check_layers.py $(OWN)/bad.gds
-	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(PRODUCT_SYNTH) \
+	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
 		--damage $(OWN)/targets_bad
-	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(PRODUCT_SYNTH)
+	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift_bad --damage $(OWN)/scan_bad.v
 	! python3 scripts/scan_shift_sim.py $(OWN)/scan_bad.v --work $(OWN)/scan_shift_bad
 	python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad

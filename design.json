@@ -35,8 +35,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.962,
-      "target_ns": 0.962
+      "period_ns": 0.8417,
+      "target_ns": 0.8417
     },
     {
       "port": "fabric_clk",
@@ -70,18 +70,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=backpressure",
-      "+test=errors",
-      "+test=config",
-      "+test=split4k",
-      "+test=motion",
-      "+test=limits",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_both",
-      "+test=seeds +seed=2"
+      "+test=workload +period_ns=0.8417",
+      "+test=latency +period_ns=0.8417",
+      "+test=backpressure +period_ns=0.8417",
+      "+test=errors +period_ns=0.8417",
+      "+test=config +period_ns=0.8417",
+      "+test=split4k +period_ns=0.8417",
+      "+test=motion +period_ns=0.8417",
+      "+test=limits +period_ns=0.8417",
+      "+test=reset_core +period_ns=0.8417",
+      "+test=reset_fabric +period_ns=0.8417",
+      "+test=reset_both +period_ns=0.8417",
+      "+test=seeds +seed=2 +period_ns=0.8417"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,25 +1,54 @@
-# The release that sign-off, the views and the own checks read: 1.2 unless RELEASE=1.1 is given
+# Releases. This tree builds release 2.0, the 1,188 MHz grade. Releases 1.0, 1.1 and 1.2 are rebuilt from their
+# release commits in worktrees under the build folder, and each is signed off there by its own configuration:
+# make signoff RELEASE=1.2 (or 1.1, 1.0).
 
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
-PRODUCT := $(TOP)_1_2
+RELEASE ?= 2.0
+RELEASES := $(BUILD)/releases
+
+# Commit, make target, final DEF and the full SHA-256 of that DEF of each older release
+RELEASE_COMMIT_1.0 := 75a177177ab79339468ed3d40e459a2d5669698e
+RELEASE_GOAL_1.0 := eco
+RELEASE_DEF_1.0 := build/layout/final.def
+RELEASE_DEF_SHA256_1.0 := 504ced273f441ee639219cb768875c4e257a46c4830bf82c4c677f7eca4cf9c4
+RELEASE_COMMIT_1.1 := 3c00a193d09ad65c655f1c2391cabd90aef97f4b
+RELEASE_GOAL_1.1 := patch
+RELEASE_DEF_1.1 := build/patch/final.def
+RELEASE_DEF_SHA256_1.1 := 27e5bdb9151f1efb79ba2fae2f0fb7214fdbd4d2bc61867db7219e1a9ed77fa5
+RELEASE_COMMIT_1.2 := 2c02672b89a5d79028de7901c0789f4cf3c9639d
+RELEASE_GOAL_1.2 := metal
+RELEASE_DEF_1.2 := build/release-1.2/metal/final.def
+RELEASE_DEF_SHA256_1.2 := 6117a17b7fec2409192cbf94f176e89b832887e2ccecd88d29314c4aa4b91490
+
+ifeq ($(RELEASE),2.0)
+PRODUCT := $(TOP)_1188
 PRODUCT_CONFIG := signoff/$(PRODUCT).toml
-FINAL := $(METAL)
-FINAL_DONE := $(METAL)/metal.done
-FINAL_ODB := $(METAL_RESULTS)/6_final.odb
-PRODUCT_SYNTH := $(SYNTH_1_2)/$(TOP).v
-PRODUCT_RTL := --rtl $(abspath $(COPY_1_2))/rtl
-PRODUCT_SOURCES := $(COPY_1_2)/.done
-PRODUCT_CHECKS := views-compare views-compare-test metal-proof-test integration-tables-current spare-table-current
-LAYOUT_RUN := 10
-else ifeq ($(RELEASE),1.1)
-VIEWS := $(BUILD)/views-1.1
-PRODUCT_SYNTH := $(SYNTH)/$(TOP).v
-PRODUCT_RTL :=
-PRODUCT_SOURCES :=
-# The generated tables in doc/ describe release 1.2, so they are not compared with the 1.1 layout
-PRODUCT_CHECKS :=
-LAYOUT_RUN := 08
+FINAL := $(LAYOUT)
+FINAL_DONE := $(LAYOUT)/eco.done
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+LAYOUT_RUN ?= 14
+else ifneq ($(RELEASE_COMMIT_$(RELEASE)),)
+RELEASE_TREE := $(RELEASES)/$(RELEASE)
 else
-$(error RELEASE is 1.2 or 1.1, not $(RELEASE))
+$(error RELEASE is 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
 endif
+
+# The release's own make, with none of this make's variables, so that it runs exactly as on its commit
+RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_TREE)
+
+# A worktree of release R's commit, with its layout rebuilt and checked against the released final DEF
+.PHONY: release-tree release-layout
+release-tree:
+	test -n "$(RELEASE_TREE)" || { echo "release-tree: give RELEASE=1.2, 1.1 or 1.0"; exit 1; }
+	git cat-file -e $(RELEASE_COMMIT_$(RELEASE))^{commit} 2>/dev/null || \
+		{ echo "release-tree: commit $(RELEASE_COMMIT_$(RELEASE)) of release $(RELEASE) is not in this clone's history; clone with full history"; exit 1; }
+	if [ "$$(git -C $(RELEASE_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_COMMIT_$(RELEASE))" ] || \
+		[ -n "$$(git -C $(RELEASE_TREE) status --porcelain --untracked-files=no 2>/dev/null)" ]; then \
+		rm -rf $(RELEASE_TREE); git worktree prune; mkdir -p $(RELEASES); \
+		git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT_$(RELEASE)) || exit 1; \
+	fi
+	echo "release-tree: release $(RELEASE) at commit $$(git -C $(RELEASE_TREE) rev-parse HEAD) in $(RELEASE_TREE)"
+
+release-layout: release-tree
+	$(RELEASE_MAKE) $(RELEASE_GOAL_$(RELEASE))
+	echo "$(RELEASE_DEF_SHA256_$(RELEASE))  $(RELEASE_TREE)/$(RELEASE_DEF_$(RELEASE))" | sha256sum --check - || \
+		{ echo "release-layout: the rebuilt release $(RELEASE) DEF differs from the release's"; exit 1; }

@@ -17,10 +17,10 @@ set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 set_max_transition -clock_path 60 [all_clocks]
 
 # Crossings between the two clocks go through synchronizers, Gray pointers and held payloads only.
-# Bound each crossing to one core period, latency aside, and drop its hold check, which has no meaning between
-# asynchronous clocks.
-set_max_delay 962 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 962 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Bound each crossing, latency aside, by the functional period of the domain that it enters, and drop its hold
+# check, which has no meaning between asynchronous clocks.
+set_max_delay $fabric_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $core_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
@@ -104,8 +104,12 @@ set_input_delay {*}$fabric_outside -min 0 -add_delay $test_inputs
 # Resets
 if {$mode eq "func"} {
   # In functional use both resets are asserted asynchronously and released through their synchronizers.
-  # Bound them as the crossings are and drop the hold check, which the synchronizers make safe.
-  set_max_delay 962 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+  # Bound them as the crossings are, by the period of the domain that each path enters, and drop the hold check,
+  # which the synchronizers make safe. The fabric reset reaches the five AXI handshake outputs (fabric_clk) and
+  # the core reset reaches desc_ready (core_clk) with no register between, so these bounds time those paths too.
+  set_max_delay $core_bound -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] -to [get_clocks core_clk]
+  set_max_delay $fabric_bound -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}] \
+    -to [get_clocks fabric_clk]
   set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
   # The reset delays count from the clock source, not from the mean arrival. The bound above ignores latency

@@ -51,8 +51,10 @@ module axi_memory (
   int error_percent = 0;
   logic [1:0] read_error [int];
   logic [1:0] write_error [int];
-  bit stray_response = 0;
+  logic [1:0] extra_responses [$];
   int stray_responses = 0;
+  int aw_burst_limit = -1;
+  int w_beat_limit = -1;
 
   // state
   longint cycle = 0;
@@ -61,6 +63,7 @@ module axi_memory (
   int write_bursts = 0;
   int read_beat = 0;
   int write_beat = 0;
+  int w_beats_taken = 0;
   bit wide_address_seen = 0;
   burst_t read_queue [$];
   burst_t write_queue [$];
@@ -147,6 +150,10 @@ module axi_memory (
     return read_queue.size();
   endfunction
 
+  function automatic void send_extra_response(logic [1:0] code);
+    extra_responses.push_back(code);
+  endfunction
+
   function automatic int writes_in_flight();
     return write_queue.size() + response_queue.size() + int'(b_valid);
   endfunction
@@ -224,7 +231,10 @@ module axi_memory (
         write_bursts++;
       end
 
-      if (w_valid && w_ready) data_queue.push_back({w_strb, w_data});
+      if (w_valid && w_ready) begin
+        data_queue.push_back({w_strb, w_data});
+        w_beats_taken++;
+      end
 
       // Pair data with addresses in order; a beat that arrives before its address waits here
       while (write_queue.size() > 0 && data_queue.size() > 0) begin
@@ -245,12 +255,11 @@ module axi_memory (
         end
       end
 
-      // A stray SLVERR answers no burst. It is sent on request, at once and for one cycle.
+      // Responses that answer no burst are sent only on request, one a cycle from the next edge.
       if (!b_valid || b_ready) begin
-        if (stray_response) begin
-          stray_response = 0;
+        if (extra_responses.size() > 0) begin
           stray_responses++;
-          b_resp <= 2'b10;
+          b_resp <= extra_responses.pop_front();
           b_valid <= 1;
         end else if (response_queue.size() > 0 && response_queue[0].due <= 64'(cycle) && channel_open(B_CHANNEL)) begin
           burst = response_queue.pop_front();
@@ -261,8 +270,10 @@ module axi_memory (
         end
       end
 
-      aw_ready <= channel_open(AW_CHANNEL);
-      w_ready <= channel_open(W_CHANNEL);
+      // Stop taking bursts or beats at their limits. The channels are still drawn so that the random
+      // sequence is the same with and without a limit.
+      aw_ready <= channel_open(AW_CHANNEL) && (aw_burst_limit < 0 || write_bursts < aw_burst_limit);
+      w_ready <= channel_open(W_CHANNEL) && (w_beat_limit < 0 || w_beats_taken < w_beat_limit);
     end
   end
 

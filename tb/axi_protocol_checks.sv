@@ -53,6 +53,9 @@ module axi_protocol_checks (
   int aw_accepted = 0;
   int w_bursts_done = 0;
   int w_beat = 0;
+  int w_lasts_taken = 0;
+  int b_counted = 0;
+  int lasts_presented;
 
   logic        held_ar_valid = 0;
   logic [43:0] held_ar = '0;
@@ -124,6 +127,8 @@ module axi_protocol_checks (
       aw_accepted = 0;
       w_bursts_done = 0;
       w_beat = 0;
+      w_lasts_taken = 0;
+      b_counted = 0;
       held_ar_valid = 0;
       held_aw_valid = 0;
       held_w_valid = 0;
@@ -197,6 +202,7 @@ module axi_protocol_checks (
         fail($sformatf("%0d read bursts outstanding", reads_outstanding));
 
       // write bursts
+      lasts_presented = w_lasts_taken + int'(w_valid && w_last);
       if (aw_valid && aw_ready) begin
         check_address("AW", aw_addr, aw_len, aw_size, aw_burst);
         write_beats_left.push_back(int'(aw_len) + 1);
@@ -204,6 +210,7 @@ module axi_protocol_checks (
         writes_outstanding++;
       end
       if (w_valid && w_ready) begin
+        if (w_last) w_lasts_taken++;
         if (write_beats_left.size() == 0) begin
           fail("W beat accepted with no write address");
         end else begin
@@ -217,7 +224,11 @@ module axi_protocol_checks (
           end
         end
       end
-      if (b_valid && b_ready) writes_outstanding--;
+      // A response while no burst with its last beat presented awaits one is stray and answers none
+      if (b_valid && b_ready && b_counted != lasts_presented) begin
+        b_counted++;
+        writes_outstanding--;
+      end
       if (writes_outstanding > max_writes_outstanding) max_writes_outstanding = writes_outstanding;
       if (writes_outstanding > MAX_OUTSTANDING)
         fail($sformatf("%0d write bursts await their response", writes_outstanding));
