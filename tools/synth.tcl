@@ -52,7 +52,8 @@ synthesize -stages $out/stages
 write_netlist -flat -paths $out/$top.v
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cell_usage.txt
-report_estimate > $out/estimate.txt
+report_estimate -path_count 40 > $out/estimate.txt
+report_checks -path_delay max -group_path_count 100000 -slack_max 0 -format end > $out/failing_endpoints.txt
 report_memories > $out/memories.txt
 write_register_record -flat $out/registers.tsv
 puts "synth: wrote $out/$top.v"
