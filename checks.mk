@@ -52,7 +52,8 @@ signoff: $(FINAL_DONE) power-sources-current views
 		spare-table-test $(PRODUCT_CHECKS) && exit $${status:-0}
 else
 signoff: release-layout
-	$(RELEASE_MAKE) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)'
+	$(RELEASE_MAKE) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=$$?; \
+	if [ "$(RELEASE)" = 1.2 ]; then $(MAKE) --no-print-directory views-reference; fi && exit $${status:-0}
 endif
 
 # The committed feed points must be the final layout's

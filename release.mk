@@ -26,6 +26,7 @@ FINAL := $(LAYOUT)
 FINAL_DONE := $(LAYOUT)/eco.done
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 LAYOUT_RUN ?= 14
+PRODUCT_CHECKS := views-compare views-compare-test integration-tables-current spare-table-current
 else ifneq ($(RELEASE_COMMIT_$(RELEASE)),)
 RELEASE_TREE := $(RELEASES)/$(RELEASE)
 else
@@ -52,3 +53,12 @@ release-layout: release-tree
 	$(RELEASE_MAKE) $(RELEASE_GOAL_$(RELEASE))
 	echo "$(RELEASE_DEF_SHA256_$(RELEASE))  $(RELEASE_TREE)/$(RELEASE_DEF_$(RELEASE))" | sha256sum --check - || \
 		{ echo "release-layout: the rebuilt release $(RELEASE) DEF differs from the release's"; exit 1; }
+
+# The committed abstract of release 1.2 must be the one that its commit writes
+.PHONY: views-reference
+views-reference: release-layout
+	$(RELEASE_MAKE) views
+	test "$(RELEASE)" = 1.2 || { echo "views-reference: the committed abstract is release 1.2's"; exit 1; }
+	diff <(grep -v '^#' views/release_1_2/$(TOP).lef) <(grep -v '^#' $(RELEASE_TREE)/build/views/$(TOP).lef) || \
+		{ echo "views-reference: views/release_1_2/$(TOP).lef differs from release 1.2's abstract"; exit 1; }
+	echo "views-reference: views/release_1_2/$(TOP).lef is release 1.2's abstract"

@@ -63,21 +63,27 @@ check-views-test: $(VIEW_CHECK)/SS_flat.txt
 	! $(CHECK_VIEWS) --views $(VIEWS) --timing $(VIEW_DAMAGED)/timing --corners SS --only timing
 	@echo "check-views-test: every view check failed on its damaged copy"
 
-# Views of this release against release 1.1's, which make writes in a folder of their own. A metal-only change
-# must leave the abstract's pins and obstructions as they were; the other views are listed with what differs.
-VIEWS_1_1 := $(BUILD)/views-1.1
-.PHONY: views-compare views-compare-test
+# Views of this grade against release 1.2's abstract, which is committed. The other grade must drop into the same
+# place, so the abstract's pins, supply pins included, and the outline must be the same; obstructions, constraints,
+# timing models, netlists and parasitics differ by design.
+VIEWS_1_2_LEF := views/release_1_2/$(TOP).lef
+.PHONY: views-compare views-compare-test views-reference
 views-compare: $(VIEWS)/views.done
-	$(MAKE) --no-print-directory views RELEASE=1.1
-	python3 scripts/compare_views.py $(VIEWS_1_1) $(VIEWS)
+	python3 scripts/compare_views.py --grade $(VIEWS_1_2_LEF) $(VIEWS)
 
-# The comparison must fail on a copy of the abstract with one pin shape widened by 54 nm
+# The comparison must fail on a copy of the abstract with one signal pin shape widened by 54 nm, and on one with a
+# supply pin shape moved by one M7 track
 views-compare-test: $(VIEWS)/views.done
-	rm -rf $(VIEW_DAMAGED)/compare
-	mkdir -p $(VIEW_DAMAGED)/compare
-	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_func.sdc $(VIEW_DAMAGED)/compare/
-	python3 -c 'import re, sys; path = sys.argv[1]; text = open(path).read(); \
-		text = re.sub(r"RECT  ([0-9.]+) ", lambda m: f"RECT  {float(m.group(1)) - 0.054:.3f} ", text, count=1); \
-		open(path, "w").write(text)' $(VIEW_DAMAGED)/compare/$(TOP).lef
-	! python3 scripts/compare_views.py $(VIEWS) $(VIEW_DAMAGED)/compare
-	@echo "views-compare-test: the damaged abstract failed, as it must"
+	rm -rf $(VIEW_DAMAGED)/compare_signal $(VIEW_DAMAGED)/compare_supply
+	mkdir -p $(VIEW_DAMAGED)/compare_signal $(VIEW_DAMAGED)/compare_supply
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		start = text.index("USE SIGNAL"); head, tail = text[:start], text[start:]; \
+		tail = re.sub(r"RECT  ([0-9.]+) ", lambda m: f"RECT  {float(m.group(1)) - 0.054:.3f} ", tail, count=1); \
+		open(sys.argv[2], "w").write(head + tail)' $(VIEWS)/$(TOP).lef $(VIEW_DAMAGED)/compare_signal/$(TOP).lef
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		start = text.index("USE POWER"); head, tail = text[:start], text[start:]; \
+		tail = re.sub(r"RECT  ([0-9.]+) ", lambda m: f"RECT  {float(m.group(1)) + 0.064:.3f} ", tail, count=1); \
+		open(sys.argv[2], "w").write(head + tail)' $(VIEWS)/$(TOP).lef $(VIEW_DAMAGED)/compare_supply/$(TOP).lef
+	! python3 scripts/compare_views.py --grade $(VIEWS_1_2_LEF) $(VIEW_DAMAGED)/compare_signal
+	! python3 scripts/compare_views.py --grade $(VIEWS_1_2_LEF) $(VIEW_DAMAGED)/compare_supply
+	@echo "views-compare-test: both damaged abstracts failed, as they must"

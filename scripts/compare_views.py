@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Hand-off views of two releases compared file by file: the abstract must hold the same pins and obstructions."""
+"""Hand-off views of two releases compared file by file: the abstract must hold the same pins and obstructions.
+With --grade the earlier release is another speed grade of the block, given by its abstract alone, and only the
+abstract's pins, supply pins included, and its outline must be the same."""
 import argparse
 import re
 import sys
@@ -30,6 +32,60 @@ def lef_blocks(text):
     return sorted(blocks)
 
 
+def lef_pins_and_outline(text):
+    """PIN blocks by name, and the MACRO's own statements (class, size, origin, site) outside PIN and OBS."""
+    pins = {}
+    outline = []
+    obstructions = []
+    for block in lef_blocks(text):
+        words = block.split()
+        if words[:1] == ["PIN"]:
+            pins[words[1]] = block
+        elif words[:1] == ["OBS"]:
+            obstructions.append(block)
+        elif words[:1] in (["SIZE"], ["CLASS"], ["ORIGIN"], ["FOREIGN"], ["SYMMETRY"], ["SITE"], ["MACRO"]):
+            outline.append(block.strip())
+    return pins, sorted(outline), obstructions
+
+
+def compare_grade(old_lef, new_folder):
+    """Another grade's abstract against this one's: the same pins and outline, obstructions only listed."""
+    new_lef = new_folder / "tuxford_sru.lef"
+    for path in (old_lef, new_lef):
+        if not path.is_file():
+            print(f"FAIL: no abstract {path}")
+            return 1
+    old_pins, old_outline, old_obstructions = lef_pins_and_outline(old_lef.read_text())
+    new_pins, new_outline, new_obstructions = lef_pins_and_outline(new_lef.read_text())
+    failures = []
+    if not new_pins or not new_outline:
+        failures.append("the new abstract has no pins or no outline")
+    if old_outline != new_outline:
+        failures.append(f"outline differs: {old_outline} against {new_outline}")
+    missing = sorted(set(old_pins) - set(new_pins))
+    added = sorted(set(new_pins) - set(old_pins))
+    changed = sorted(name for name in set(old_pins) & set(new_pins) if old_pins[name] != new_pins[name])
+    if missing:
+        failures.append(f"{len(missing)} pins missing: {' '.join(missing[:12])}")
+    if added:
+        failures.append(f"{len(added)} pins added: {' '.join(added[:12])}")
+    if changed:
+        failures.append(f"{len(changed)} pins with other shapes, layers or use: {' '.join(changed[:12])}")
+    supply = [name for name in new_pins if "USE POWER" in new_pins[name] or "USE GROUND" in new_pins[name]]
+    shapes = sum(new_pins[name].count("RECT") for name in supply)
+    print(f"{'same' if not (missing or added or changed) else 'FAIL'}: {len(new_pins)} pins, {len(supply)} of them "
+          f"supply pins with {shapes} shapes")
+    print(f"{'same' if old_outline == new_outline else 'FAIL'}: outline {' '.join(new_outline)}")
+    print(f"{'same' if old_obstructions == new_obstructions else 'differs'}: obstructions (not compared between grades)")
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
+        print(f"compare_views: {len(failures)} failures against {old_lef}")
+        return 1
+    print(f"compare_views: the abstract's pins and outline equal {old_lef}")
+    return 0
+
+
 def sdc_without_references(text):
     """Constraint lines with the reference pins of the port budgets taken out, sorted, and the pins named."""
     pins = sorted(set(REFERENCE.findall(text)))
@@ -53,9 +109,12 @@ def liberty_pins(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("old", help="views of the earlier release")
+    parser.add_argument("old", help="views of the earlier release, or with --grade its abstract")
     parser.add_argument("new", help="views of this release")
+    parser.add_argument("--grade", action="store_true", help="the earlier release is another speed grade")
     args = parser.parse_args()
+    if args.grade:
+        return compare_grade(Path(args.old), Path(args.new))
     old_folder, new_folder = Path(args.old), Path(args.new)
 
     names = sorted(path.name for path in new_folder.iterdir() if path.is_file() and not path.name.endswith(".done"))
