@@ -44,16 +44,26 @@ module complex_multiplier (
     imag_real_low <= data_imag * twiddle_real_low;
   end
 
-  // sum, difference and rounding
-  logic signed [24:0] real_high;
-  logic signed [24:0] imag_high;
+  // Add the high products and, with the rounding, the low products in the second cycle, and join them in the
+  // third, so that no cycle holds the four-operand sum.
+  logic signed [18:0] real_high;
+  logic signed [18:0] imag_high;
+  logic signed [19:0] real_low;
+  logic signed [19:0] imag_low;
+
+  always_ff @(posedge clk) begin
+    real_high <= 19'(real_real_high) - 19'(imag_imag_high);
+    imag_high <= 19'(real_imag_high) + 19'(imag_real_high);
+    real_low <= 20'(real_real_low) - 20'(imag_imag_low) + 20'sd512;
+    imag_low <= 20'(real_imag_low) + 20'(imag_real_low) + 20'sd512;
+  end
+
+  // join and round
   logic signed [24:0] real_sum;
   logic signed [24:0] imag_sum;
 
-  assign real_high = 25'(real_real_high) - 25'(imag_imag_high);
-  assign imag_high = 25'(real_imag_high) + 25'(imag_real_high);
-  assign real_sum = (real_high <<< 6) + 25'(real_real_low) - 25'(imag_imag_low) + 25'sd512;
-  assign imag_sum = (imag_high <<< 6) + 25'(real_imag_low) + 25'(imag_real_low) + 25'sd512;
+  assign real_sum = (25'(real_high) <<< 6) + 25'(real_low);
+  assign imag_sum = (25'(imag_high) <<< 6) + 25'(imag_low);
 
   always_ff @(posedge clk) begin
     product <= {imag_sum[21:10], real_sum[21:10]};

@@ -55,17 +55,18 @@ module fft_dif_stage #(
 
   // twiddle multiplier on the lower outputs
   if (SPAN >= 8) begin : g_full
-    logic [3:0]  twiddle_index;
+    logic [23:0] next_twiddle;
     logic [23:0] twiddle;
 
-    always_ff @(posedge clk) begin
-      twiddle_index <= next_index;
-    end
-
+    // Register the table output rather than its index, to keep the table out of the partial product cycle.
     fft_twiddle #(.INVERSE(1'b0)) u_twiddle (
-      .index  (twiddle_index),
-      .twiddle(twiddle)
+      .index  (next_index),
+      .twiddle(next_twiddle)
     );
+
+    always_ff @(posedge clk) begin
+      twiddle <= next_twiddle;
+    end
 
     complex_multiplier u_multiplier (
       .clk    (clk),

@@ -9,7 +9,9 @@ module fft_dit_stage #(
   output logic [23:0] out_data
 );
 
-  localparam int MULTIPLY_LATENCY = (SPAN >= 4) ? 2 : 0;
+  import sru_pkg::*;
+
+  localparam int MULTIPLY_LATENCY = (SPAN >= 4) ? FFT_MULTIPLY_LATENCY : 0;
   localparam int INDEX_SHIFT = (SPAN == 16) ? 0 : (SPAN == 8) ? 1 : 2;
 
   // Track the frame position of the sample on in_data. The copy lags the phase by one cycle, so it is wrong only
@@ -38,17 +40,18 @@ module fft_dit_stage #(
   logic [23:0] rotated_data;
 
   if (SPAN >= 8) begin : g_full
-    logic [3:0]  twiddle_index;
+    logic [23:0] next_twiddle;
     logic [23:0] twiddle;
 
-    always_ff @(posedge clk) begin
-      twiddle_index <= next_index;
-    end
-
+    // Register the table output rather than its index, to keep the table out of the partial product cycle.
     fft_twiddle #(.INVERSE(1'b1)) u_twiddle (
-      .index  (twiddle_index),
-      .twiddle(twiddle)
+      .index  (next_index),
+      .twiddle(next_twiddle)
     );
+
+    always_ff @(posedge clk) begin
+      twiddle <= next_twiddle;
+    end
 
     complex_multiplier u_multiplier (
       .clk    (clk),

@@ -55,19 +55,36 @@ module fft_octant_multiplier #(parameter bit INVERSE = 1'b0) (
     endcase
   end
 
-  // scale by 724 with rounding
-  logic signed [23:0] real_scaled;
-  logic signed [23:0] imag_scaled;
-
-  assign real_scaled = operand_real * 24'sd724 + 24'sd512;
-  assign imag_scaled = operand_imag * 24'sd724 + 24'sd512;
+  // Split the scale as 724 = 11 * 64 + 20 on the diagonals and 1024 = 16 * 64 elsewhere, and add the parts in
+  // the next cycle, so that no cycle holds the whole sum of shifted operands.
+  logic signed [16:0] real_high;
+  logic signed [16:0] imag_high;
+  logic signed [17:0] real_low;
+  logic signed [17:0] imag_low;
 
   always_ff @(posedge clk) begin
     if (diagonal) begin
-      product <= {imag_scaled[21:10], real_scaled[21:10]};
+      real_high <= 17'(operand_real) * 17'sd11;
+      imag_high <= 17'(operand_imag) * 17'sd11;
+      real_low <= 18'(operand_real) * 18'sd20 + 18'sd512;
+      imag_low <= 18'(operand_imag) * 18'sd20 + 18'sd512;
     end else begin
-      product <= {operand_imag[11:0], operand_real[11:0]};
+      real_high <= 17'(operand_real) <<< 4;
+      imag_high <= 17'(operand_imag) <<< 4;
+      real_low <= 18'sd512;
+      imag_low <= 18'sd512;
     end
+  end
+
+  // join and round
+  logic signed [23:0] real_scaled;
+  logic signed [23:0] imag_scaled;
+
+  assign real_scaled = (24'(real_high) <<< 6) + 24'(real_low);
+  assign imag_scaled = (24'(imag_high) <<< 6) + 24'(imag_low);
+
+  always_ff @(posedge clk) begin
+    product <= {imag_scaled[21:10], real_scaled[21:10]};
   end
 
 endmodule

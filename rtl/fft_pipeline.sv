@@ -24,9 +24,9 @@ module fft_pipeline #(
     return INVERSE ? (1 << index) : (16 >> index);
   endfunction
 
-  // delay line, butterfly register and, from span 4 up, two multiplier cycles
+  // delay line, butterfly register and, from span 4 up, the multiplier
   function automatic int stage_latency(int span);
-    return span + 1 + ((span >= 4) ? 2 : 0);
+    return span + 1 + ((span >= 4) ? FFT_MULTIPLY_LATENCY : 0);
   endfunction
 
   function automatic int stage_offset(int index);
@@ -50,6 +50,12 @@ module fft_pipeline #(
   localparam int READ_START = COLUMN_OFFSET - RAM_READ_LATENCY;
   localparam int READ_END = READ_START + PASS_SAMPLES - 1;
   localparam int OUTPUT_START = COLUMN_OFFSET + FFT_LATENCY;
+
+  // The single RAM port cannot write and read in the same cycle, so the last row write must come before the
+  // first column read.
+  if (PAD_LATENCY < 1 || WRITE_END >= READ_START) begin : g_latency_check
+    $error("fft_pipeline core latency does not fit FFT_LATENCY or COLUMN_OFFSET");
+  end
 
   // pass counter
   logic        pass_clk;

@@ -13,6 +13,7 @@ package sru_pkg;
   localparam int COLUMN_OFFSET = 1088;
   localparam int WINDOW_PERIOD = 2112;
   localparam int FFT_LATENCY = 48;
+  localparam int FFT_MULTIPLY_LATENCY = 3;
   localparam int CROSS_POWER_LATENCY = 17;
   localparam int TILE_READ_LATENCY = 2;
 

@@ -6,6 +6,9 @@ module fft_pipeline_tb;
   import sru_pkg::*;
 
   localparam int PASSES = 5;
+  localparam int MULTIPLIER_VECTORS = 12288;
+  localparam string PASS_FILES [4] = '{"forward_input.hex", "forward_expected.hex", "inverse_input.hex", "inverse_expected.hex"};
+  localparam string MULTIPLIER_FILES [3] = '{"complex_vectors.hex", "forward_octant_vectors.hex", "inverse_octant_vectors.hex"};
   localparam int FIRST_GROUP = 3;
   localparam int ABORTED = PASSES;
   localparam int RESET_AFTER_START = 1500;
@@ -36,17 +39,53 @@ module fft_pipeline_tb;
   logic [23:0] forward_expected [PASSES * PASS_SAMPLES];
   logic [23:0] inverse_stimulus [PASSES * PASS_SAMPLES];
   logic [23:0] inverse_expected [PASSES * PASS_SAMPLES];
+  logic [71:0] complex_vectors [MULTIPLIER_VECTORS];
+  logic [51:0] forward_octant_vectors [MULTIPLIER_VECTORS];
+  logic [51:0] inverse_octant_vectors [MULTIPLIER_VECTORS];
   string folder;
+  int vector_errors = 0;
+
+  // Count the lines of each file first, because a missing or short file would leave the arrays empty and the
+  // bench could pass on zeros.
+  task automatic require_lines(string name, int expected);
+    int handle;
+    int lines = 0;
+    string line;
+
+    handle = $fopen({folder, "/", name}, "r");
+    if (handle == 0) begin
+      $display("fft_pipeline_tb: ERROR cannot open %s/%s", folder, name);
+      vector_errors++;
+      return;
+    end
+    while ($fgets(line, handle) != 0) begin
+      lines++;
+    end
+    $fclose(handle);
+    if (lines != expected) begin
+      $display("fft_pipeline_tb: ERROR %s has %0d lines, expected %0d", name, lines, expected);
+      vector_errors++;
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/unit/fft/vectors";
     end
     $display("fft_pipeline_tb: reading vectors from %s", folder);
+    foreach (PASS_FILES[i]) begin
+      require_lines(PASS_FILES[i], PASSES * PASS_SAMPLES);
+    end
+    foreach (MULTIPLIER_FILES[i]) begin
+      require_lines(MULTIPLIER_FILES[i], MULTIPLIER_VECTORS);
+    end
     $readmemh({folder, "/forward_input.hex"}, forward_stimulus);
     $readmemh({folder, "/forward_expected.hex"}, forward_expected);
     $readmemh({folder, "/inverse_input.hex"}, inverse_stimulus);
     $readmemh({folder, "/inverse_expected.hex"}, inverse_expected);
+    $readmemh({folder, "/complex_vectors.hex"}, complex_vectors);
+    $readmemh({folder, "/forward_octant_vectors.hex"}, forward_octant_vectors);
+    $readmemh({folder, "/inverse_octant_vectors.hex"}, inverse_octant_vectors);
   end
 
   int errors [2];
@@ -213,6 +252,62 @@ module fft_pipeline_tb;
     end
   end
 
+  // Drive the twiddle multipliers alone with the reference's vectors, many of them next to a rounding step, because
+  // an error of one unit in a partial product rarely reaches the transform's output.
+  logic [23:0] complex_data = '0;
+  logic [23:0] complex_twiddle = '0;
+  logic [23:0] complex_product;
+  logic [1:0]  octant [2] = '{2'd0, 2'd0};
+  logic [23:0] octant_data [2] = '{24'd0, 24'd0};
+  logic [23:0] octant_product [2];
+  int          multiplier_errors = 0;
+  bit          multipliers_checked = 1'b0;
+
+  complex_multiplier u_complex_multiplier (
+    .clk    (clk),
+    .data   (complex_data),
+    .twiddle(complex_twiddle),
+    .product(complex_product)
+  );
+
+  for (genvar direction = 0; direction < 2; direction++) begin : g_octant
+    fft_octant_multiplier #(.INVERSE(direction == 1)) u_multiplier (
+      .clk    (clk),
+      .octant (octant[direction]),
+      .data   (octant_data[direction]),
+      .product(octant_product[direction])
+    );
+  end
+
+  task automatic check_product(string name, int index, logic [23:0] product, logic [23:0] expected);
+    if (product !== expected) begin
+      if (multiplier_errors < 10) begin
+        $display("fft_pipeline_tb: ERROR %s multiplier vector %0d: got %06h, expected %06h", name, index, product, expected);
+      end
+      multiplier_errors++;
+    end
+  endtask
+
+  // Check each product FFT_MULTIPLY_LATENCY cycles after its input, the delay that the inverse stages assume.
+  initial begin
+    @(negedge clk);
+    for (int n = 0; n < MULTIPLIER_VECTORS + FFT_MULTIPLY_LATENCY; n++) begin
+      if (n >= FFT_MULTIPLY_LATENCY) begin
+        check_product("complex", n - FFT_MULTIPLY_LATENCY, complex_product, complex_vectors[n - FFT_MULTIPLY_LATENCY][23:0]);
+        check_product("forward octant", n - FFT_MULTIPLY_LATENCY, octant_product[0], forward_octant_vectors[n - FFT_MULTIPLY_LATENCY][23:0]);
+        check_product("inverse octant", n - FFT_MULTIPLY_LATENCY, octant_product[1], inverse_octant_vectors[n - FFT_MULTIPLY_LATENCY][23:0]);
+      end
+      if (n < MULTIPLIER_VECTORS) begin
+        {complex_twiddle, complex_data} = complex_vectors[n][71:24];
+        {octant[0], octant_data[0]} = forward_octant_vectors[n][49:24];
+        {octant[1], octant_data[1]} = inverse_octant_vectors[n][49:24];
+      end
+      @(negedge clk);
+    end
+    $display("fft_pipeline_tb: multipliers %0d vectors checked, %0d errors", MULTIPLIER_VECTORS, multiplier_errors);
+    multipliers_checked = 1'b1;
+  end
+
   // reset at the start and again in the column output of the cut pass
   initial begin
     repeat (16) @(negedge clk);
@@ -227,11 +322,11 @@ module fft_pipeline_tb;
     rst = 1'b0;
   end
 
-  // finish when both directions have seen every pass
+  // finish when both directions have seen every pass and the multiplier vectors are done
   initial begin
-    wait ((passes_checked[0] == PASSES && passes_checked[1] == PASSES) || cycle == WATCHDOG_CYCLES);
+    wait ((passes_checked[0] == PASSES && passes_checked[1] == PASSES && multipliers_checked) || cycle == WATCHDOG_CYCLES);
     repeat (64) @(posedge clk);
-    if (passes_checked[0] != PASSES || passes_checked[1] != PASSES) begin
+    if (passes_checked[0] != PASSES || passes_checked[1] != PASSES || !multipliers_checked) begin
       $display("fft_pipeline_tb: ERROR watchdog in cycle %0d, %0d and %0d passes checked", cycle, passes_checked[0], passes_checked[1]);
       errors[0]++;
     end
@@ -241,12 +336,12 @@ module fft_pipeline_tb;
     end
     $display("fft_pipeline_tb: forward %0d passes, %0d errors", passes_checked[0], errors[0]);
     $display("fft_pipeline_tb: inverse %0d passes, %0d errors", passes_checked[1], errors[1]);
-    if (errors[0] + errors[1] == 0) begin
+    if (errors[0] + errors[1] + multiplier_errors + vector_errors == 0) begin
       $display("PASS");
       $finish;
     end else begin
       $display("FAIL");
-      $fatal(1, "fft_pipeline_tb: %0d errors", errors[0] + errors[1]);
+      $fatal(1, "fft_pipeline_tb: %0d errors", errors[0] + errors[1] + multiplier_errors + vector_errors);
     end
   end
 

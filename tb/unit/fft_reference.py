@@ -11,6 +11,7 @@ import numpy as np
 FRAME = 32
 PASS_SAMPLES = FRAME * FRAME
 PASSES = 5
+MULTIPLIER_VECTORS = 12288
 FORWARD_LIMIT = 2024
 INVERSE_LIMIT = 1898
 
@@ -182,6 +183,53 @@ def float_error(samples, output, inverse):
     return float(np.max(np.abs(got - np.array(stream))))
 
 
+# Vectors of the twiddle multipliers alone
+
+def pack(sample):
+    return ((sample[1] & 0xfff) << 12) | (sample[0] & 0xfff)
+
+
+def near_boundary(rng, known, weight, other):
+    # Solve for the free part so that the rounded sum lies within eight units of a multiple of 1024, where an
+    # error of a few units in any partial product changes the product.
+    candidates = np.arange(-2047, 2048)
+    residues = (candidates * weight + known * other + 512) % 1024
+    target = int(rng.integers(-8, 8)) % 1024
+    matches = np.nonzero(residues == target)[0]
+    return int(candidates[rng.choice(matches)]) if len(matches) else None
+
+
+def multiplier_vectors(rng, indices, directions):
+    # a third random samples, a third with the real part and a third with the imaginary part near a rounding step
+    vectors = []
+    while len(vectors) < MULTIPLIER_VECTORS:
+        k = int(rng.choice(indices))
+        inverse = bool(rng.choice(directions))
+        w = twiddle(k, inverse)
+        real, imag = (int(v) for v in rng.integers(-2047, 2048, size=2))
+        kind = len(vectors) % 3
+        if kind == 1:
+            real = near_boundary(rng, imag, w[0], -w[1])
+        elif kind == 2:
+            imag = near_boundary(rng, real, w[0], w[1])
+        if real is None or imag is None:
+            continue
+        product = tuple(part & 0xfff for part in cmul((real, imag), w))
+        vectors.append((k, w, (real, imag), product))
+    return vectors
+
+
+def write_multiplier_vectors(folder, rng):
+    with open(folder / "complex_vectors.hex", "w") as handle:
+        for _, w, data, product in multiplier_vectors(rng, range(FRAME // 2), [False, True]):
+            handle.write(f"{pack(w):06x}{pack(data):06x}{pack(product):06x}\n")
+    for name, inverse in (("forward", False), ("inverse", True)):
+        with open(folder / f"{name}_octant_vectors.hex", "w") as handle:
+            for k, _, data, product in multiplier_vectors(rng, [0, 4, 8, 12], [inverse]):
+                handle.write(f"{k // 4:x}{pack(data):06x}{pack(product):06x}\n")
+    print(f"multipliers: {MULTIPLIER_VECTORS} vectors each written to {folder}")
+
+
 def write_hex(path, samples):
     with open(path, "w") as handle:
         for real, imag in samples:
@@ -210,6 +258,8 @@ def main():
         write_hex(arguments.folder / f"{name}_input.hex", stimulus)
         write_hex(arguments.folder / f"{name}_expected.hex", expected)
         print(f"{name}: {len(passes)} passes written to {arguments.folder}")
+
+    write_multiplier_vectors(arguments.folder, rng)
 
 
 if __name__ == "__main__":

@@ -15,7 +15,7 @@ python3 "$root/tb/unit/fft_reference.py" "$scratch/vectors" --seed "${FFT_SEED:-
 echo "run_fft: building in $build"
 cd "$root"
 verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
-  -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+  -Wno-fatal -Werror-USERERROR -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
   --top-module fft_pipeline_tb --Mdir "$build" -o fft_pipeline_tb \
   rtl/sru_pkg.sv rtl/clock_gate.sv rtl/transpose_ram.sv \
   rtl/fft_twiddle.sv rtl/complex_multiplier.sv rtl/fft_octant_multiplier.sv \
