@@ -121,6 +121,57 @@ foreach entry $::macro_clock_pins {
   puts [format "clock: %s/%s on %s, %.1f um from the nearest leaf" $name $pin [$net getName] [expr {double($distance) / $dbu}]]
 }
 
+# Move each clock buffer and clock gate that lies more than half a strap pitch from the nearest M5 strap of its
+# own row segment to that strap. A row segment that starts at a macro's halo meets its first strap up to 4.6 um
+# in, and a leaf buffer there set the worst drop of both rails.
+set supply_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+      lappend supply_straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set reach [expr {round(2.7 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && !([string match BUF* $master] && [regexp {^(clkbuf|macro_clock_buffer)} [$inst getName]])} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set segment ""
+  foreach span $row_spans {
+    lassign $span x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set segment $span
+      break
+    }
+  }
+  if {$segment eq ""} continue
+  lassign $segment x0 y0 x1 y1
+  set best ""
+  foreach strap $supply_straps {
+    lassign $strap strap_x low high
+    if {$strap_x < $x0 || $strap_x > $x1 || $y < $low || $y > $high} continue
+    if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
+      set best $strap_x
+    }
+  }
+  if {$best eq "" || abs($best - $x) <= $reach} continue
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set left [expr {$best > $x ? $best - $width : $best}]
+  $inst setLocation [expr {max($x0, min($x1 - $width, $left))}] [$box yMin]
+  incr moved
+}
+puts "clock: $moved clock buffers and gates moved beside an M5 strap of their row"
+
 # Order the scan chains again by clock leaf, within the same bands
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl

@@ -46,6 +46,7 @@ export BAND_WIDTH = 4.8
 export BAND_PITCH = 14.4
 export M7_STRAP_WIDTH = 0.544
 export M7_STRAPS_PER_RAIL = 4
+export INTERIOR_M6_STRAPS = 26
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

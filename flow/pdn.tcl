@@ -49,6 +49,15 @@ set m6_centre [on_track [expr {$core_bottom + 0.657}] 0.016 0.064]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 -offset [expr {$m6_centre - $core_bottom}] \
   -extend_to_boundary
 
+# Interior M6 straps halfway between those, from the south edge up, that stop at the core edge. They join the
+# M5 and M7 straps that they cross, so the macros' current reaches the M7 feeds by more paths, and they add no
+# supply pin.
+set interior_m6 $::env(INTERIOR_M6_STRAPS)
+if {$interior_m6 > 0} {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.376 \
+    -offset [expr {$m6_centre - $core_bottom + 2.688}] -number_of_straps $interior_m6
+}
+
 # M7 straps only in the gaps between the bands, fed at the north and south edges. Each gap holds
 # four VDD and four VSS straps of the widest M7 width, spread evenly on the track grid.
 set strap $::env(M7_STRAP_WIDTH)

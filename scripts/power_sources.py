@@ -14,6 +14,9 @@ INSET = 0.1
 def main():
     parser = argparse.ArgumentParser(description="List the ends of the grid's top straps at the die edge as sign-off feed points.")
     parser.add_argument("def_file")
+    parser.add_argument("--vsrc", metavar="PREFIX", help="also write PREFIX.NET.vsrc, the same points as sources of "
+                        "the router's drop analysis (x, y, size, volts)")
+    parser.add_argument("--volts", type=float, default=0.7, help="supply of the drop analysis's sources")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -41,6 +44,12 @@ def main():
             points.setdefault(net, set()).add((layer, round(x, 3), round(y, 3)))
     if not points:
         sys.exit(f"power_sources: no M6 or M7 strap of {args.def_file} reaches the die edge")
+
+    for net in sorted(points) if args.vsrc else []:
+        volts = args.volts if net == "VDD" else 0.0
+        with open(f"{args.vsrc}.{net}.vsrc", "w") as file:
+            for layer, x, y in sorted(points[net]):
+                file.write(f"{x:.3f},{y:.3f},0.3,{volts}\n")
 
     print("# Grid feed points, written by scripts/power_sources.py from the final DEF; make signoff compares this copy")
     print("[power]")

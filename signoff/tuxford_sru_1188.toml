@@ -4,7 +4,11 @@ include = ["signoff/tuxford_sru_1188.limits.toml", "signoff/power_sources.toml",
 design = "design.json"
 patience = 3
 
+# The layout can be set to a placed candidate for its drop before routing
+[vars]
+layout_def = "build/layout/final.def"
+
 [files]
 synth = "build/synth/tuxford_sru.v"
-def = "build/layout/final.def"
+def = "$layout_def"
 gds = "build/layout/final.gds"
