@@ -20,7 +20,8 @@ module candidate_test
   output logic [3:0]      use_mc
 );
 
-  localparam int TAG_STAGES = TILE_READ_LATENCY + 1;
+  // Address register, tile read and word register
+  localparam int TAG_STAGES = TILE_READ_LATENCY + 2;
 
   typedef enum logic [1:0] {
     STEP_LEFT,
@@ -240,6 +241,23 @@ module candidate_test
 
   assign rd_enable = tag_valid[0];
 
+  // Register the slot word first. The slot select in front of rd_data leaves no time for the
+  // interpolation adders in the same cycle.
+  logic        word_clk;
+  logic [63:0] read_word;
+
+  clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (tag_valid[TAG_STAGES-2]),
+    .test_enable(scan_en),
+    .in_reset   (rst),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    read_word <= rd_data;
+  end
+
   // Words arriving from the tile
   tag_t  arrival;
   logic  arrival_valid;
@@ -266,7 +284,7 @@ module candidate_test
   );
 
   always_ff @(posedge left_clk) begin
-    left_word <= rd_data;
+    left_word <= read_word;
   end
 
   // Interpolate a previous-tile row horizontally
@@ -275,7 +293,7 @@ module candidate_test
   logic [7:0][9:0]  row_interpolated;
 
   always_comb begin
-    window = {rd_data, arrival.pair ? left_word : rd_data};
+    window = {read_word, arrival.pair ? left_word : read_word};
     for (int index = 0; index < 9; index++) begin
       row_pixels[index] = window[8 * (4'(arrival.shift) + 4'(index)) +: 8];
     end
@@ -331,7 +349,7 @@ module candidate_test
 
   always_ff @(posedge reference_clk) begin
     reference_q <= reference;
-    current_q <= rd_data;
+    current_q <= read_word;
   end
 
   // Sum absolute differences in pairs
