@@ -364,9 +364,22 @@ module window_sequencer
     assign peak_y[slot] = peak_y_held;
   end
 
-  // select the peak set under test
-  assign test_peak_valid = peak_valid[test_slot];
-  assign test_vector_x = peak_x[test_slot];
-  assign test_vector_y = peak_y[test_slot];
+  // Hold the peak set under test, loaded as the test starts. The candidate test first reads it a
+  // cycle later, so its sequencer no longer waits for the slot select.
+  logic test_clk;
+
+  clock_gate u_test_gate (
+    .clk        (clk),
+    .enable     (test_start),
+    .test_enable(scan_en),
+    .in_reset   (rst),
+    .gated_clk  (test_clk)
+  );
+
+  always_ff @(posedge test_clk) begin
+    test_peak_valid <= peak_valid[test_slot];
+    test_vector_x <= peak_x[test_slot];
+    test_vector_y <= peak_y[test_slot];
+  end
 
 endmodule
