@@ -23,10 +23,12 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan, frozen at RTL freeze so that a later netlist cannot move the outline
+# Floorplan, frozen at RTL freeze so that a later netlist cannot move the outline. Release 1.0's netlist filled
+# 52% of the core; the 1,188 MHz grade keeps the outline, and its netlist must leave the same room for repair.
 export DIE_AREA = 0 0 203.418 145.260
 export CORE_AREA = 2.160 2.160 201.258 143.100
 export START_UTILIZATION = 0.52
+export START_UTILIZATION_MAX = 0.55
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 

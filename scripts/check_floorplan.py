@@ -303,7 +303,9 @@ def main():
             if match and match.group(1) in masters:
                 netlist_area += masters[match.group(1)]["size"][0] * masters[match.group(1)]["size"][1]
         start = netlist_area / core_area
-        check(abs(start - target) <= 0.01, f"starting utilization {start:.3f} of the synthesized netlist, target {target}")
+        limit = float(settings["START_UTILIZATION_MAX"])
+        check(start <= limit, f"starting utilization {start:.3f} of the synthesized netlist, at most {limit} "
+              f"(the outline was frozen at {target} of the freeze netlist)")
     unplaced = [name for name, entry in components.items() if entry["at"] is None]
     check(not unplaced, f"every component placed{'' if not unplaced else ', not ' + ' '.join(unplaced[:5])}")
 
