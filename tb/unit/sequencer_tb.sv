@@ -1,0 +1,403 @@
+// Window sequencer testbench
+
+module sequencer_tb;
+  import sru_pkg::*;
+
+  localparam int MAX_WINDOWS = 64;
+  localparam int TIMEOUT = 2_000_000;
+
+  // Clock and reset
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #0.42 clk = ~clk;
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Unit under test
+  logic             slot_free;
+  logic [SLOTS-1:0] fetch_owned;
+  logic [SLOTS-1:0] window_owned;
+  logic [SLOTS-1:0] test_owned;
+  logic             window_claim = 1'b0;
+  logic [31:4]      window_prev_addr = '0;
+  logic             window_describe = 1'b0;
+  logic [31:4]      window_cur_addr = '0;
+  logic [31:4]      window_out_addr = '0;
+  logic [15:4]      in_pitch = '0;
+  logic [15:4]      out_pitch = '0;
+  logic             read_request_valid;
+  logic             read_request_ready = 1'b1;
+  logic [67:0]      read_request;
+  logic             write_request_valid;
+  logic             write_request_ready = 1'b1;
+  logic [39:0]      write_request;
+  logic             fetch_done = 1'b0;
+  logic [1:0]       fetch_slot = '0;
+  logic             forward_request;
+  logic [1:0]       forward_slot;
+  logic             forward_started = 1'b0;
+  logic             peak_done = 1'b0;
+  logic [3:0]       vector_valid = '0;
+  logic [3:0][7:0]  vector_x = '0;
+  logic [3:0][7:0]  vector_y = '0;
+  logic             test_start;
+  logic [1:0]       test_slot;
+  logic [SLOTS-1:0] test_select;
+  logic [3:0]       test_peak_valid;
+  logic [3:0][7:0]  test_vector_x;
+  logic [3:0][7:0]  test_vector_y;
+  logic             test_done = 1'b0;
+  logic             fusion_start;
+  logic             fusion_last_read = 1'b0;
+  logic             fusion_done = 1'b0;
+  logic             write_done_toggle = 1'b0;
+  logic             desc_done;
+
+  window_sequencer u_window_sequencer (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (1'b0),
+    .slot_free          (slot_free),
+    .fetch_owned        (fetch_owned),
+    .window_owned       (window_owned),
+    .test_owned         (test_owned),
+    .window_claim       (window_claim),
+    .window_prev_addr   (window_prev_addr),
+    .window_describe    (window_describe),
+    .window_cur_addr    (window_cur_addr),
+    .window_out_addr    (window_out_addr),
+    .in_pitch           (in_pitch),
+    .out_pitch          (out_pitch),
+    .read_request_valid (read_request_valid),
+    .read_request_ready (read_request_ready),
+    .read_request       (read_request),
+    .write_request_valid(write_request_valid),
+    .write_request_ready(write_request_ready),
+    .write_request      (write_request),
+    .fetch_done         (fetch_done),
+    .fetch_slot         (fetch_slot),
+    .forward_request    (forward_request),
+    .forward_slot       (forward_slot),
+    .forward_started    (forward_started),
+    .peak_done          (peak_done),
+    .vector_valid       (vector_valid),
+    .vector_x           (vector_x),
+    .vector_y           (vector_y),
+    .test_start         (test_start),
+    .test_slot          (test_slot),
+    .test_select        (test_select),
+    .test_peak_valid    (test_peak_valid),
+    .test_vector_x      (test_vector_x),
+    .test_vector_y      (test_vector_y),
+    .test_done          (test_done),
+    .fusion_start       (fusion_start),
+    .fusion_last_read   (fusion_last_read),
+    .fusion_done        (fusion_done),
+    .write_done_toggle  (write_done_toggle),
+    .desc_done          (desc_done)
+  );
+
+  // Windows of the run and what the environment has done with them
+  int          windows;
+  int          long_stalls;
+  int          write_stalls;
+  int          write_gated = 0;
+  logic [31:4] prev_addr [MAX_WINDOWS];
+  logic [31:4] cur_addr [MAX_WINDOWS];
+  logic [31:4] out_addr [MAX_WINDOWS];
+  logic [3:0]  set_valid [MAX_WINDOWS];
+  logic [31:0] set_x [MAX_WINDOWS];
+  logic [31:0] set_y [MAX_WINDOWS];
+  longint      peak_cycle [MAX_WINDOWS];
+  longint      taken_cycle [MAX_WINDOWS];
+  longint      fusion_done_cycle [MAX_WINDOWS];
+  int          claimed = 0;
+  int          described = 0;
+  int          reads_sent = 0;
+  int          writes_sent = 0;
+  int          writes_taken = 0;
+  int          fetched = 0;
+  int          started = 0;
+  int          peaks = 0;
+  int          tests = 0;
+  int          fusions = 0;
+  int          dones = 0;
+  int          toggles = 0;
+  int          errors = 0;
+
+  task automatic error(input string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("sequencer_tb: cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // Random delay, long now and then when the run asks for long stalls
+  function automatic int delay(input int low, input int high);
+    if (long_stalls != 0 && $urandom_range(4) == 0) begin
+      return $urandom_range(9000, 3000);
+    end
+    return $urandom_range(high, low);
+  endfunction
+
+  // Descriptors: a claim while a slot is free, then its description a few cycles later
+  initial begin
+    @(negedge clk);
+    wait (!rst);
+    while (claimed < windows) begin
+      @(negedge clk);
+      if (slot_free && $urandom_range(3) == 0) begin
+        window_claim = 1'b1;
+        window_prev_addr = prev_addr[claimed];
+        @(negedge clk);
+        window_claim = 1'b0;
+        window_prev_addr = 28'($urandom);
+        claimed++;
+        repeat ($urandom_range(4)) @(negedge clk);
+        window_describe = 1'b1;
+        window_cur_addr = cur_addr[described];
+        window_out_addr = out_addr[described];
+        @(negedge clk);
+        window_describe = 1'b0;
+        window_cur_addr = 28'($urandom);
+        window_out_addr = 28'($urandom);
+        described++;
+      end
+    end
+  end
+
+  // Read requests: the crossing is busy for a while after each one, and a request may go in the
+  // cycle in which it is free again
+  initial begin
+    wait (!rst);
+    forever begin
+      @(negedge clk);
+      while (read_request_valid && read_request_ready) begin
+        if (read_request !== {prev_addr[reads_sent], cur_addr[reads_sent], in_pitch}) begin
+          error($sformatf("read request %0d is %h, expected %h", reads_sent, read_request,
+                          {prev_addr[reads_sent], cur_addr[reads_sent], in_pitch}));
+        end
+        reads_sent++;
+        @(negedge clk);
+        read_request_ready = 1'b0;
+        repeat (delay(1, 40)) @(negedge clk);
+        read_request_ready = 1'b1;
+      end
+    end
+  end
+
+  // Write requests: the window counts as taken once the crossing is ready again
+  initial begin
+    wait (!rst);
+    forever begin
+      @(negedge clk);
+      while (write_request_valid && write_request_ready) begin
+        if (write_request !== {out_addr[writes_sent], out_pitch}) begin
+          error($sformatf("write request %0d is %h", writes_sent, write_request));
+        end
+        writes_sent++;
+        @(negedge clk);
+        write_request_ready = 1'b0;
+        repeat (write_stalls != 0 ? $urandom_range(8000, 2000) : delay(1, 60)) @(negedge clk);
+        write_request_ready = 1'b1;
+        taken_cycle[writes_taken] = cycle;
+        writes_taken++;
+      end
+    end
+  end
+
+  // Fetch: the tiles of each requested window arrive in order
+  initial begin
+    wait (!rst);
+    forever begin
+      @(negedge clk);
+      if (fetched < reads_sent) begin
+        repeat ($urandom_range(300, 20)) @(negedge clk);
+        fetch_done = 1'b1;
+        fetch_slot = 2'(fetched);
+        @(negedge clk);
+        fetch_done = 1'b0;
+        fetch_slot = 2'($urandom);
+        fetched++;
+      end
+    end
+  end
+
+  // Forward passes start on a random phase, one cycle after the start is taken
+  always @(negedge clk) begin
+    forward_started <= 1'b0;
+    if (!rst && forward_request && !forward_started && $urandom_range(7) == 0) begin
+      if (forward_slot !== 2'(started)) begin
+        error($sformatf("forward request for slot %0d, expected window %0d", forward_slot, started));
+      end
+      @(negedge clk);
+      forward_started <= 1'b1;
+      started++;
+    end
+  end
+
+  // Peak sets arrive in order some time after each forward start; the vector inputs change in
+  // every other cycle, because they count only with peak_done
+  initial begin
+    wait (!rst);
+    forever begin
+      @(negedge clk);
+      vector_valid = 4'($urandom);
+      vector_x = $urandom;
+      vector_y = $urandom;
+      if (peaks < started) begin
+        repeat (delay(200, 2500)) begin
+          @(negedge clk);
+          vector_valid = 4'($urandom);
+          vector_x = $urandom;
+          vector_y = $urandom;
+        end
+        peak_done = 1'b1;
+        vector_valid = set_valid[peaks];
+        vector_x = set_x[peaks];
+        vector_y = set_y[peaks];
+        peak_cycle[peaks] = cycle;
+        @(negedge clk);
+        peak_done = 1'b0;
+        peaks++;
+      end
+    end
+  end
+
+  // Candidate test and fusion of each started test, with the peak set checked
+  initial begin
+    wait (!rst);
+    forever begin
+      @(negedge clk);
+      if (test_start) begin
+        if (tests >= peaks || tests >= writes_taken) begin
+          error($sformatf("test %0d starts before its peak set or its write request is taken", tests));
+        end else if (peak_cycle[tests] >= cycle - 1 || taken_cycle[tests] >= cycle - 1) begin
+          error($sformatf("test %0d starts too early", tests));
+        end
+        if (tests > 0 && fusion_done_cycle[tests - 1] >= cycle - 1) begin
+          error($sformatf("test %0d starts before fusion %0d is done", tests, tests - 1));
+        end
+        if (tests < writes_taken && taken_cycle[tests] > peak_cycle[tests]
+            && (tests == 0 || taken_cycle[tests] > fusion_done_cycle[tests - 1])) begin
+          write_gated++;
+        end
+        if (test_slot !== 2'(tests) || test_select !== 4'(1 << 2'(tests))) begin
+          error($sformatf("test %0d on slot %0d, select %b", tests, test_slot, test_select));
+        end
+        @(negedge clk);
+        if (test_peak_valid !== set_valid[tests] || test_vector_x !== set_x[tests] || test_vector_y !== set_y[tests]) begin
+          error($sformatf("test %0d gets peak set %h %h %h, expected %h %h %h", tests, test_peak_valid,
+                          test_vector_x, test_vector_y, set_valid[tests], set_x[tests], set_y[tests]));
+        end
+        repeat ($urandom_range(400, 3)) @(negedge clk);
+        test_done = 1'b1;
+        @(negedge clk);
+        test_done = 1'b0;
+        if (!fusion_start) begin
+          error($sformatf("no fusion_start in the cycle after test %0d is done", tests));
+        end
+        tests++;
+        repeat ($urandom_range(1200, 5)) @(negedge clk);
+        fusion_last_read = 1'b1;
+        @(negedge clk);
+        fusion_last_read = 1'b0;
+        repeat (delay(1, 30)) @(negedge clk);
+        fusion_done = 1'b1;
+        fusion_done_cycle[fusions] = cycle;
+        @(negedge clk);
+        fusion_done = 1'b0;
+        fusions++;
+      end else if (fusion_start) begin
+        error("fusion_start without test_done");
+      end
+    end
+  end
+
+  // The last write response of each window comes some time after its fusion
+  initial begin
+    wait (!rst);
+    forever begin
+      @(negedge clk);
+      if (toggles < fusions) begin
+        repeat ($urandom_range(200, 1)) @(negedge clk);
+        write_done_toggle = !write_done_toggle;
+        toggles++;
+      end
+    end
+  end
+
+  // desc_done follows every toggle
+  always @(negedge clk) begin
+    if (!rst && desc_done) begin
+      dones++;
+    end
+  end
+
+  // Main sequence
+
+  initial begin
+    if (!$value$plusargs("windows=%d", windows)) begin
+      windows = 24;
+    end
+    if (!$value$plusargs("long_stalls=%d", long_stalls)) begin
+      long_stalls = 0;
+    end
+    if (!$value$plusargs("write_stalls=%d", write_stalls)) begin
+      write_stalls = 0;
+    end
+    if (windows > MAX_WINDOWS) begin
+      $display("sequencer_tb: FAIL, at most %0d windows", MAX_WINDOWS);
+      $fatal(1);
+    end
+    in_pitch = 12'($urandom);
+    out_pitch = 12'($urandom);
+    for (int window = 0; window < windows; window++) begin
+      prev_addr[window] = 28'($urandom);
+      cur_addr[window] = 28'($urandom);
+      out_addr[window] = 28'($urandom);
+      set_valid[window] = 4'($urandom);
+      set_x[window] = $urandom;
+      set_y[window] = $urandom;
+      peak_cycle[window] = -1;
+      taken_cycle[window] = -1;
+      fusion_done_cycle[window] = -1;
+    end
+    $display("sequencer_tb: %0d windows, long stalls %0d, write stalls %0d", windows, long_stalls, write_stalls);
+
+    repeat (5) @(negedge clk);
+    rst = 1'b0;
+
+    while (dones < windows && cycle < TIMEOUT) begin
+      @(negedge clk);
+      if (cycle % 50000 == 0) begin
+        $display("sequencer_tb: cycle %0d, %0d windows started, %0d tested, %0d done", cycle, started, tests,
+                 dones);
+      end
+    end
+    repeat (20) @(negedge clk);
+
+    if (dones != windows || toggles != windows) begin
+      error($sformatf("%0d desc_done pulses for %0d toggles, expected %0d", dones, toggles, windows));
+    end
+    if (slot_free !== 1'b1 || fetch_owned !== '0 || window_owned !== '0 || test_owned !== '0) begin
+      error($sformatf("slots not free after the run: free %b, owned %b %b %b", slot_free, fetch_owned,
+                      window_owned, test_owned));
+    end
+    $display("sequencer_tb: %0d cycles, %0d windows, %0d of them waiting for the write request, %0d errors", cycle,
+             dones, write_gated, errors);
+    if (errors == 0) begin
+      $display("sequencer_tb: PASS");
+      $finish;
+    end else begin
+      $display("sequencer_tb: FAIL");
+      $fatal(1);
+    end
+  end
+
+endmodule
