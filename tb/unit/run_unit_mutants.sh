@@ -1,0 +1,172 @@
+#!/usr/bin/env bash
+# Mutation test of the candidate test or the window sequencer
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+unit=${1:-}
+case $unit in
+  candidate_test | window_sequencer) ;;
+  *)
+    echo "usage: run_unit_mutants.sh candidate_test|window_sequencer"
+    exit 2
+    ;;
+esac
+build=${BUILD_DIR:-$root/build/unit/mutants_$unit}
+seed=${SEED:-1}
+jobs=${JOBS:-4}
+count=${MUTANTS:-100}
+rm -rf "$build"
+mkdir -p "$build/mutants" "$build/inputs"
+build=$(cd "$build" && pwd)
+cd "$root"
+started=$(date +%s)
+tag="run_unit_mutants: $unit:"
+
+# make the bench inputs, one case file for each seed
+if [ "$unit" = candidate_test ]; then
+  for case_seed in ${CASE_SEEDS:-$(seq 1 16)}; do
+    echo "$tag ${CASES:-64} cases with seed $case_seed in $build/inputs"
+    python3 tb/unit/fusion_reference.py --cases "${CASES:-64}" --seed "$case_seed" \
+      --out "$build/inputs/cases_$case_seed.hex" > "$build/inputs/reference_$case_seed.log"
+  done
+fi
+
+# List the mutants of the unit. Writing Verilog maps some cells first, so the list is taken before
+# that, as each mutant is made.
+slang="rtl/clock_gate.sv tb/unit/cell_models.sv --top $unit --blackboxed-module clock_gate"
+read_design="read_slang rtl/sru_pkg.sv rtl/$unit.sv $slang; prep -top $unit"
+echo "$tag listing $count mutants of $root/rtl/$unit.sv"
+yosys -q -l "$build/list.log" -p "$read_design; mutate -list $count -seed $seed -o $build/mutants.txt;
+  write_verilog -noattr $build/mutants/original.v"
+grep -E "Raw database|Covered|Reduced" "$build/list.log" | sed "s/^/$tag /"
+
+# write each mutant as Verilog
+script=$build/mutants.ys
+echo "$read_design" > "$script"
+echo "design -save original" >> "$script"
+number=0
+while read -r line; do
+  number=$((number + 1))
+  printf '%s\nwrite_verilog -noattr %s/mutants/m%03d.v\ndesign -load original\n' "$line" "$build" "$number" >> "$script"
+done < "$build/mutants.txt"
+yosys -q -l "$build/mutants.log" -s "$script"
+echo "$tag $number mutants written to $build/mutants"
+
+# A copy that must fail: the tag pipeline one stage longer than the data, or the peak set of the
+# next slot handed to the candidate test.
+case $unit in
+  candidate_test)
+    bad_change='s/TILE_READ_LATENCY + 2;/TILE_READ_LATENCY + 3;/'
+    bad_reason="a tag pipeline one stage longer than its data"
+    ;;
+  window_sequencer)
+    bad_change='s/<= peak_\(valid\|x\|y\)\[test_slot\];/<= peak_\1[test_slot + 2'"'"'d1];/'
+    bad_reason="the peak set of the next slot"
+    ;;
+esac
+sed "$bad_change" "rtl/$unit.sv" > "$build/mutants/bad.sv"
+if cmp -s "rtl/$unit.sv" "$build/mutants/bad.sv"; then
+  echo "$tag FAIL, the damaged copy equals the RTL, so its change no longer applies"
+  exit 1
+fi
+yosys -q -p "read_slang rtl/sru_pkg.sv $build/mutants/bad.sv $slang; prep -top $unit; write_verilog -noattr $build/mutants/bad.v"
+
+# The unmutated netlist must pass. Its port traces are the reference of every later run, so a
+# second run must give the same traces.
+echo "$tag running the unmutated netlist in the ${SIMULATOR:-four-state} simulator"
+tb/unit/unit_mutant.sh original "$unit" "$build/mutants/original.v" "$build/original" "$build/inputs"
+if [ "$(cut -d, -f1 "$build/original/verdict")" != survived ]; then
+  echo "$tag FAIL, the unmutated design fails the bench (see $build/original)"
+  exit 1
+fi
+mkdir -p "$build/inputs/traces"
+cp "$build"/original/*.trace "$build/inputs/traces/"
+echo "$tag $(cat "$build"/inputs/traces/*.trace | wc -l) trace lines from the unmutated design"
+echo "$tag running it again, which must give the same traces"
+tb/unit/unit_mutant.sh again "$unit" "$build/mutants/original.v" "$build/again" "$build/inputs"
+if [ "$(cut -d, -f1 "$build/again/verdict")" != survived ]; then
+  echo "$tag FAIL, a second run of the unmutated design differs (see $build/again)"
+  exit 1
+fi
+
+# the damaged copy must fail the bench
+echo "$tag running a copy with $bad_reason, which must fail"
+tb/unit/unit_mutant.sh bad "$unit" "$build/mutants/bad.v" "$build/bad" "$build/inputs"
+if [ "$(cut -d, -f1 "$build/bad/verdict")" != killed ]; then
+  echo "$tag FAIL, the bench passes the damaged copy (see $build/bad)"
+  exit 1
+fi
+
+# the proof must accept the unmutated netlist
+echo "$tag proving the unmutated netlist equal to itself, which must pass"
+if ! tb/unit/unit_equivalence.sh "$unit" "$build/mutants/original.v" "$build/mutants/original.v" \
+    "$build/proof_self.log"; then
+  echo "$tag FAIL, the proof does not accept the unmutated netlist (see $build/proof_self.log)"
+  exit 1
+fi
+
+# run the mutants in parallel
+echo "$tag running $number mutants, $jobs at a time"
+seq -f "m%03g" 1 "$number" | xargs -P "$jobs" -I{} \
+  tb/unit/unit_mutant.sh {} "$unit" "$build/mutants/{}.v" "$build/{}" "$build/inputs"
+
+# the proof must refuse the first mutant that the bench's own checks kill
+refused=""
+for work in "$build"/m[0-9]*/; do
+  if grep -q "^killed," "$work/verdict" && ! grep -q "port trace differs" "$work/verdict"; then
+    refused=$(basename "$work")
+    break
+  fi
+done
+if [ -z "$refused" ]; then
+  echo "$tag FAIL, no mutant is killed by the bench, so the proof cannot be seen to fail"
+  exit 1
+fi
+echo "$tag proving $refused equal to the unmutated netlist, which must fail"
+if tb/unit/unit_equivalence.sh "$unit" "$build/mutants/original.v" "$build/mutants/$refused.v" \
+    "$build/proof_$refused.log"; then
+  echo "$tag FAIL, the proof accepts $refused, which the bench kills (see $build/proof_$refused.log)"
+  exit 1
+fi
+
+# try to prove the survivors equivalent to the original
+for work in "$build"/m[0-9]*/; do
+  name=$(basename "$work")
+  if [ "$(cut -d, -f1 "$work/verdict")" = survived ]; then
+    echo "$tag $name survived, trying an equivalence proof"
+    if tb/unit/unit_equivalence.sh "$unit" "$build/mutants/original.v" "$build/mutants/$name.v" "$work/proof.log"; then
+      echo "equivalent,no effect at the ports (proof in $name/proof.log)" > "$work/verdict"
+    else
+      echo "$tag $name not proven equivalent"
+    fi
+  fi
+done
+
+# collect the verdicts
+csv=$build/mutants.csv
+echo "mutant,mode,cell,port,portbit,ctrlbit,wire,wirebit,source,verdict,reason" > "$csv"
+number=0
+while read -r line; do
+  number=$((number + 1))
+  name=$(printf 'm%03d' "$number")
+  fields=""
+  for option in mode cell port portbit ctrlbit wire wirebit; do
+    fields="$fields,$(sed -n "s/.* -$option \([^ ]*\).*/\1/p" <<< "$line")"
+  done
+  source=$(grep -o -- "-src [^ ]*" <<< "$line" | cut -d' ' -f2 | paste -sd';')
+  verdict=$(cat "$build/$name/verdict" 2> /dev/null || echo "broken,no verdict")
+  echo "$name$fields,$source,$verdict" >> "$csv"
+done < "$build/mutants.txt"
+
+killed=$(grep -c ",killed," "$csv" || true)
+by_unit=$(grep -c ",killed,unit_[^:]*: [^p]" "$csv" || true)
+by_top=$(grep -c ",killed,top_[^:]*: [^p]" "$csv" || true)
+traced=$(grep -c ",killed,.*port trace differs" "$csv" || true)
+equivalent=$(grep -c ",equivalent," "$csv" || true)
+survived=$(grep -c ",survived," "$csv" || true)
+broken=$(grep -c ",broken," "$csv" || true)
+grep -E ",(survived|broken|equivalent)," "$csv" | sed "s/^/$tag /" || true
+echo "$tag verdicts in $csv, $(( $(date +%s) - started )) s"
+echo "$unit: $number mutants: $killed killed ($by_unit by the unit bench, $by_top by the top-level testbench," \
+  "$traced by the port trace alone), $equivalent equivalent, $survived survived, $broken broken"
+[ "$survived" -eq 0 ] && [ "$broken" -eq 0 ] && [ "$number" -gt 0 ]
