@@ -28,6 +28,14 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/refine_mutants bash tb/unit/run_refine_mutants.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/write_master bash tb/unit/run_write_master.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/write_mutants JOBS=8 bash tb/unit/run_write_mutants.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/sequencer bash tb/unit/run_sequencer.sh
+
+# Mutants of the units that release 2.0 changed, each against its unit bench
+.PHONY: check-unit-mutants
+check-unit-mutants:
+	BUILD_DIR=$(abspath $(BUILD))/unit/fft_mutants JOBS=8 bash tb/unit/run_fft_mutants.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_candidate_test JOBS=8 bash tb/unit/run_unit_mutants.sh candidate_test
+	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_window_sequencer JOBS=8 bash tb/unit/run_unit_mutants.sh window_sequencer
 
 # Estimator study of the refinement, about nine minutes from an empty cache
 .PHONY: refine-study
