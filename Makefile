@@ -22,8 +22,9 @@ endif
 
 # Settings and hooks of each stage, so that a change restarts the flow from its own stage
 FLOORPLAN_FILES := flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc) \
-	$(addprefix flow/,floorplan.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl pdn_check.tcl supply_check.tcl sdc_check.tcl)
-PLACE_FILES := $(addprefix flow/,pins.tcl scan_stitch.tcl placement.tcl detail_place.tcl spares.tcl stage_report.tcl)
+	$(addprefix flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl pdn_check.tcl supply_check.tcl \
+	sdc_check.tcl) views/release_1_2/$(TOP).lef
+PLACE_FILES := $(addprefix flow/,scan_stitch.tcl placement.tcl detail_place.tcl spares.tcl stage_report.tcl)
 CTS_FILES := flow/clock_prepare.tcl flow/clock_tree.tcl
 GRT_FILES := flow/global_route.tcl
 ROUTE_FILES := flow/detail_route.tcl flow/fill.tcl

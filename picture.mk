@@ -5,5 +5,5 @@
 
 # Macros, cell density, reserved M7 bands and M7 straps of the release 2.0 layout, with its spare gates
 picture: $(FINAL_DONE)
-	python3 scripts/layout_picture.py $(addprefix --lef ,$(PLATFORM_LEFS)) --config flow/config.mk --highlight-used \
+	python3 scripts/layout_picture.py $(addprefix --lef ,$(PLATFORM_LEFS)) --config flow/config.mk --spares \
 		$(FINAL)/final.def doc/images/layout_2_0.png

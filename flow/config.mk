@@ -54,8 +54,9 @@ export INTERIOR_M6_STRAPS = 26
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Pins
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+# Pins, fixed at the floorplan where release 1.2's abstract has them
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PINS_LEF = $(PROJECT_DIR)/views/release_1_2/tuxford_sru.lef
 
 # Scan
 export SCAN_CHAINS = 16

@@ -286,8 +286,10 @@ def main():
     parser.add_argument("--highlight", action="store_true", help="draw the refinement patch and the spare gates")
     parser.add_argument("--highlight-used", action="store_true",
                         help="as --highlight, with the spare gates in use drawn apart from the free ones")
+    parser.add_argument("--spares", action="store_true", help="draw the spare gates of a layout that has no patch")
     args = parser.parse_args()
-    args.highlight = args.highlight or args.highlight_used
+    spares_only = args.spares and not (args.highlight or args.highlight_used)
+    args.highlight = args.highlight or args.highlight_used or args.spares
 
     # Read the LEFs, the settings and the DEF
     if not args.lef:
@@ -320,7 +322,11 @@ def main():
     for net in ("VDD", "VSS"):
         if not straps.get(net):
             raise PictureError(f"no M7 wire of {net} in SPECIALNETS")
-    if args.highlight and not all(marked.values()):
+    if spares_only:
+        if marked["patch"] or not marked["spare"]:
+            raise PictureError(f"--spares wants spare cells and no patch: {len(marked['patch'])} patch cells, "
+                               f"{len(marked['spare'])} spare cells")
+    elif args.highlight and not all(marked.values()):
         raise PictureError(f"nothing to highlight: {len(marked['patch'])} patch cells, {len(marked['spare'])} spare cells")
     if args.highlight_used:
         if not used:
@@ -418,6 +424,8 @@ def main():
     if args.highlight_used:
         entries += [("patch", "refinement patch"), ("spare", "free spare gates and ties"),
                     ("used", "spare gates in use")]
+    elif spares_only:
+        entries += [("spare", "spare gates")]
     elif args.highlight:
         entries += [("patch", "refinement patch"), ("spare", "spare gates")]
     for key, words in entries:
