@@ -189,3 +189,4 @@ include checks.mk
 include picture.mk
 include views.mk
 include spares.mk
+include study.mk
