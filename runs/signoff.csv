@@ -14,6 +14,21 @@ tuxford_sru,setup_slack_ns,0.036089
 tuxford_sru,synth_cells,46923
 tuxford_sru,timed_endpoints,47992
 tuxford_sru,wire_length_um,291921
+tuxford_sru_1188,bench_latency_window_cycles,2112
+tuxford_sru_1188,bench_window_cycles,2112
+tuxford_sru_1188,cell_area_um2,8962.57
+tuxford_sru_1188,core_area_um2,28060.9
+tuxford_sru_1188,die_area_um2,29548.5
+tuxford_sru_1188,excepted_endpoints,620
+tuxford_sru_1188,exceptions,10
+tuxford_sru_1188,hold_slack_ns,0.00834
+tuxford_sru_1188,max_delays_ns,2.0917
+tuxford_sru_1188,period_ns,0.8417
+tuxford_sru_1188,power_mw,96.1184
+tuxford_sru_1188,setup_slack_ns,0.018406
+tuxford_sru_1188,synth_cells,48352
+tuxford_sru_1188,timed_endpoints,50460
+tuxford_sru_1188,wire_length_um,307545
 tuxford_sru_1_1,bench_latency_window_cycles,2112
 tuxford_sru_1_1,bench_window_cycles,2112
 tuxford_sru_1_1,cell_area_um2,8632.54
