@@ -26,8 +26,13 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/control bash tb/unit/run_control.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/refine bash tb/unit/run_refine.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/refine_mutants bash tb/unit/run_refine_mutants.sh
-	BUILD_DIR=$(abspath $(BUILD))/unit/write_master bash tb/unit/run_write_master.sh
-	BUILD_DIR=$(abspath $(BUILD))/unit/write_mutants JOBS=8 bash tb/unit/run_write_mutants.sh
+	rm -rf $(BUILD)/unit/write_master_1_1 && mkdir -p $(BUILD)/unit/write_master_1_1/rtl
+	cp rtl/axi_write_master.sv $(BUILD)/unit/write_master_1_1/rtl/
+	patch -d $(BUILD)/unit/write_master_1_1 -p1 --no-backup-if-mismatch < tb/unit/faults/stray_rule_1_1.patch
+	BUILD_DIR=$(abspath $(BUILD))/unit/write_master \
+		RELEASE_1_1_RTL=$(abspath $(BUILD))/unit/write_master_1_1/rtl/axi_write_master.sv bash tb/unit/run_write_master.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/write_mutants JOBS=8 \
+		RELEASE_1_1_RTL=$(abspath $(BUILD))/unit/write_master_1_1/rtl/axi_write_master.sv bash tb/unit/run_write_mutants.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/sequencer bash tb/unit/run_sequencer.sh
 
 # Mutants of the units that release 2.0 changed, each against its unit bench
