@@ -235,7 +235,7 @@ def damage(source, target):
 
     # Move desc_valid from the west edge to the east edge
     die_right = int(re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (\d+) \d+ \)", text).group(1))
-    text, moved = re.subn(r"(- desc_valid \+ NET desc_valid .*?\+ PLACED \( )(\d+)( \d+ \) N ;)",
+    text, moved = re.subn(r"(- desc_valid \+ NET desc_valid .*?\+ (?:PLACED|FIXED) \( )(\d+)( \d+ \) N ;)",
                           lambda m: f"{m.group(1)}{die_right - int(m.group(2))}{m.group(3)}", text, count=1, flags=re.S)
 
     # Drop the M7 blockage over the first band
