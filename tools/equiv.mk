@@ -6,7 +6,7 @@ EQUIV_ODB ?= $(RESULTS)/3_place.odb
 EQUIV_DAMAGE_PORT ?= desc_ready
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 600
-EQUIV_REGISTERS ?= paired
+EQUIV_REGISTERS ?= free
 EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
 # Quote words as a one-line YAML list
