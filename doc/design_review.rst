@@ -186,3 +186,45 @@ The plan of release 1.2, the write master's recovery after a stray write respons
      - low
      - Run 09's clean rebuild matched the prefix, and its full hash is committed in ``eco/1_2/start.mk``. ``make start-1.2`` fails unless the rebuilt 1.1 DEF matches it.
      - ``make start-1.2`` in ``make signoff``
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0, the 1,188 MHz grade of release 1.2's function on a new layout in the same outline and pins, with the bench of release 1.2 locked, was reviewed against the requirements, the plan, the locked limits and bench, and the built design of release 1.2 (the plan's design review, part Release 2.0). Its findings are numbered 20 to 26 there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20, reset-to-handshake bound. One core period from ``fabric_rst_n`` to the AXI handshakes leaves about 92 ps inside the block against the 161 ps that the path takes, and no register may be added on it.
+     - high
+     - The constraints bound each crossing and each reset input by the period of the domain that it enters: 1.25 ns into ``fabric_clk`` and 0.8417 ns into ``core_clk`` (``constraints/common.sdc``). The timing study treats the reset-to-handshake paths as a class of their own.
+     - the sign-off's sdc, constrained and slack checks of ``tuxford_sru_1188``; the class table and reset paths of the timing study (run 12)
+   * - 21, port-visible control latencies. A stage on the paths behind ``desc_error``, ``desc_ready`` or the read FIFO's pointers fails the locked bench, which checks them to the cycle.
+     - medium
+     - Stages go only into the datapath: the FFT twiddle multipliers, the cross-power unit and the tile word in front of the candidate test and fusion. No control path to a port changes.
+     - the bench runs errors, reset_core, reset_fabric, reset_both and latency at 0.8417 ns, on the RTL and on the netlists (sign-off bench and gatesim checks)
+   * - 22, supply pins. A grid fix with new straps to the die edge adds supply pins to the abstract.
+     - medium
+     - The grid is redesigned inside the block: interior M6 straps halfway between the fed ones stop at the core edge, and the clock buffers and gates stand beside an M5 strap of their row. The feed points stay those of release 1.2.
+     - the views comparison with release 1.2's abstract (``make views-compare``, pins and supply pins, and its damaged test); the sign-off ir check of ``tuxford_sru_1188``
+   * - 23, macro power. The macros' Liberty power rises with the clock as well as the logic's.
+     - medium
+     - Each placed candidate's drop is computed at the 0.8417 ns power, with each macro's Liberty power and its allowance (``flow/ir_map.tcl``).
+     - the grid candidates of run 13; the sign-off ir check of ``tuxford_sru_1188``
+   * - 24, latency bound. The bound of about 60 cycles applies to the pipeline's core latency, not to the padded ``FFT_LATENCY``, and the rate has no margin.
+     - low
+     - The specification derives the bound (section Rate) and elaboration stops if the core latency breaks it.
+     - the bench's workload and latency runs at 0.8417 ns (``FIGURE window_cycles``); the FFT unit bench
+   * - 25, older releases. Once ``main`` holds the folded patch, its copy targets apply the patches a second time.
+     - medium
+     - Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits in worktrees under the build folder and checked by the full SHA-256 of their final DEF (``release.mk``); the copy and patch targets are gone.
+     - ``make signoff RELEASE=1.2`` from the release checkout, with its DEF hash
+   * - 26, read latency. At 1,778 ns a window, the read latency that keeps the rate falls to about 0.85 us.
+     - low
+     - The interface and the integration notes give the new figure.
+     - the bench's latency run at 0.8417 ns (600 ns of read latency, 2,112 cycles a window)

@@ -1,9 +1,9 @@
 Tuxford-SRU integration notes
 =============================
 
-Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack and closed at 1,039.5 MHz, with nine SRAM macros inside. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
+Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack, with nine SRAM macros inside. It comes in two speed grades of the same outline and pins: release 2.0 closed at 1,188 MHz and release 1.2 closed at 1,039.5 MHz. These notes describe release 2.0, and the section The two grades says what differs. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
 
-Figures come from run 07, the build of release 1.0 (layout of commit 75a1771, sign-off PASS), unless a table names another run. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
+Figures come from run 15, the sign-off of release 2.0 (layout of run 14), unless a table names another run. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
 
 Hand-off views
 --------------
@@ -41,15 +41,13 @@ Hand-off views
    * - Parasitics
      - ``tuxford_sru_SS.spef``, ``tuxford_sru_TT.spef``, ``tuxford_sru_FF.spef``
      - ``make views``
-     - Extracted parasitics at each sign-off corner. ASAP7 has one set of extraction rules, so the three files carry the same wire parasitics (42.35 pF of wire capacitance at each corner in run 07).
+     - Extracted parasitics at each sign-off corner. ASAP7 has one set of extraction rules, so the three files carry the same wire parasitics (44.82 pF of wire capacitance at each corner in run 15).
    * - Constraints
      - ``tuxford_sru_func.sdc``, ``tuxford_sru_shift.sdc``
      - ``make views``
      - The block's own constraints for the functional and the scan shift mode. Each stands alone and sources no other file.
 
-In run 10 (release 1.2) the GDS is 76.4 MB, the abstract 70 KB, each timing model about 0.88 MB, the netlists 15.9 MB and 22.5 MB (with the physical-only cells), each SPEF 55.0 MB and each constraint file 173 KB. ``make views`` takes about a minute, one timer session for each corner's model and each mode's constraints.
-
-Release 1.2 changes metal only, so its views replace release 1.1's as follows (``make views-compare``, run 10). The abstract holds the same pins, shapes and obstructions, and only their order in the file differs, because the release 1.2 database was read back from its DEF. If your top was built on the release 1.1 abstract, nothing there changes. The GDS differs on M1 to M4 and V1 to V3 only, where the 44 rerouted nets lie. The netlists differ by the 17 spare gates that are now connected and the 15 moved pins, and their lines are in another order. The SPEF differs for the same nets and in order. The timing models differ in small figures on 239 of 348 pins at each corner (for example the last index of a load table, 315.095 in place of 315.158 fF at SS), because the extracted capacitance of the rerouted nets changes, and the ``axi_wr_bvalid`` path runs through the new gates. The constraint files are the same but for one register, to whose clock arrival the fabric ports' budgets count: ``u_axi_write_master.g_entry[3].held[14]`` in place of ``held[27]``, 0.36 ps apart at SS. Take all views of release 1.2 together.
+In run 15 (release 2.0) the GDS is 79.6 MB, the abstract 70 KB, each timing model about 0.9 MB, the netlists 16.5 MB and 23.2 MB (with the physical-only cells), each SPEF 56.8 MB and each constraint file 161 KB.
 
 ``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Each timing model must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input. The constraint files must source nothing. At SS and FF, the setup, hold and clock-to-output of 36 ports on the descriptor, AXI read, AXI write and both scan interfaces are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. In run 07 every value lay on the safe side, by at most 12.4 ps at SS and 7.4 ps at FF. The largest differences are the early arcs of the handshake outputs, which read low even at exact table points. ``make check-views-test`` shows that each check fails on a damaged copy.
 
@@ -58,7 +56,7 @@ Pins and floorplan
 
 The descriptor port and ``core_clk`` are on the west edge, both AXI ports and ``fabric_clk`` on the south edge, and the resets, test and scan pins on the east edge. The AXI pins keep to the middle half of the south edge. Signal pins are on M4 on the west and east edges and on M5 on the south edge. The north edge has supply pins only.
 
-The pins of a bus are not in bit order along the edge, because the pin placer ordered them for wire length. Take each pin's position from the LEF. The table gives the range that each port takes.
+The pins of a bus are not in bit order along the edge, because the pin placer of release 1.0 ordered them for wire length. Both grades keep those pins, each at the same layer, shape and position, so either grade drops into the same place. Take each pin's position from the LEF. The table gives the range that each port takes.
 
 .. include:: generated/pins.rst
 
@@ -71,20 +69,20 @@ VDD and VSS are fed at the block's boundary only, at the ends of the M7 straps o
 
 The block's static IR drop is analysed with these feed points as its only sources, taken as ideal. The grid was sized so that the M7 straps alone hold each rail within the limit of 3%, and the M6 feed from the sides is margin. The drop of your own grid up to the feed points comes on top of the figures below.
 
-.. list-table:: Static IR drop at the workload (run 07)
+.. list-table:: Static IR drop at the workload (run 15)
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Limit
    * - VDD
-     - 20.7 mV (2.96% of 0.70 V)
+     - 18.5 mV (2.64% of 0.70 V)
      - 3%
    * - VSS
-     - 20.5 mV (2.93% of 0.70 V)
+     - 18.2 mV (2.60% of 0.70 V)
      - 3%
 
-The block draws 88.0 mW at the workload at the typical corner, 63.8 mW of it in the macros (run 07). The worst drop of both rails lies at the write FIFO's register file, and it leaves only 0.3 mV of margin on VDD, so a drop of your own grid at the south edge's feed points near x = 120 um comes straight on top of it. The SRAM models give typical power only, and the analysis counts each macro's power twice (its Liberty power and the specification's allowance), so the power and the drop are conservative estimates.
+The block draws 96.1 mW at the workload at the typical corner, 67.4 mW of it in the macros (run 15). The worst drop of both rails lies at the write FIFO's register file near x = 120 um on the south edge, with 2.5 mV of margin on VDD, so a drop of your own grid at the feed points there comes straight off that margin.
 
 Reserved M7 bands
 -----------------
@@ -96,7 +94,7 @@ The SoC reserves M7 bands 4.8 um wide on a 14.4 um pitch, counted from the block
 Clocks and resets
 -----------------
 
-Connect ``core_clk`` to the 1,039.5 MHz processing clock and ``fabric_clk`` to the 800 MHz clock of the AXI fabric. The two are treated as asynchronous, and every path between them inside the block passes through a synchronizer or a Gray-coded FIFO, so no timing relation between them is needed at the top.
+Connect ``core_clk`` to the 1,188 MHz processing clock (1,039.5 MHz for release 1.2) and ``fabric_clk`` to the 800 MHz clock of the AXI fabric. The two are treated as asynchronous, and every path between them inside the block passes through a synchronizer or a Gray-coded FIFO, so no timing relation between them is needed at the top.
 
 Each reset may be asserted at any time and in any order, asynchronously. Hold each one low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk``, with both clocks running. The 16 cycles cover the reset synchronizer of each domain (two edges), the two-stage crossing of each reset into the other domain and back (at most four cycles of each clock), and the one-cycle synchronous reset of every pipeline. At full speed the fabric clock sets the bound.
 
@@ -106,7 +104,7 @@ Each reset may be asserted at any time and in any order, asynchronously. Hold ea
    * - Reset
      - Domain
      - Held low for at least
-     - At 1,039.5 and 800 MHz
+     - At 1,188 and 800 MHz
    * - ``core_rst_n``
      - core (``core_clk``)
      - 16 cycles of each clock, both running
@@ -149,7 +147,7 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
 AXI ports
 ---------
 
-Both masters are AXI4 without IDs, with 64-bit data and INCR bursts of two or four beats. The read master keeps up to 32 bursts outstanding, which sustains the window rate for a read latency up to about 1 us (32 bursts of 32 bytes cover one window's 2 KB in two round trips inside the 2,032 ns window period). With more latency the rate falls in proportion. The write master stores 1 KB per window and keeps up to 32 bursts awaiting their response.
+Both masters are AXI4 without IDs, with 64-bit data and INCR bursts of two or four beats. The read master keeps up to 32 bursts outstanding, which sustains the window rate for a read latency up to about 0.85 us (32 bursts of 32 bytes cover one window's 2 KB in two round trips inside the 1,778 ns window period, 2,112 cycles of 0.8417 ns). With more latency the rate falls in proportion. The write master stores 1 KB per window and keeps up to 32 bursts awaiting their response.
 
 Timing at the boundary
 ----------------------
@@ -158,7 +156,7 @@ Port budgets are 430 ps for the descriptor port and 500 ps for the AXI ports, co
 
 Because the budgets count from the mean arrival, the clock insertion delay inside the block lies within them. Balance your clock tree against these arrivals. They are timed with the clock pin driven as the constraints drive it, through a ``BUFx4_ASAP7_75t_L``, whose own delay is part of each figure.
 
-.. list-table:: Mean clock arrival at the block's registers (run 07)
+.. list-table:: Mean clock arrival at the block's registers (run 15)
    :header-rows: 1
 
    * - Clock
@@ -166,17 +164,17 @@ Because the budgets count from the mean arrival, the clock insertion delay insid
      - TT
      - FF
    * - ``core_clk``
-     - 225.7 ps
-     - 168.9 ps
-     - 137.0 ps
+     - 208.8 ps
+     - 154.4 ps
+     - 124.0 ps
    * - ``fabric_clk``
-     - 151.4 ps
-     - 110.7 ps
-     - 87.9 ps
+     - 157.5 ps
+     - 116.2 ps
+     - 92.9 ps
 
-The registers on port paths lie within 6.2 ps of the mean on ``core_clk`` and 10.8 ps on ``fabric_clk`` (run 07, SS).
+The registers on port paths lie within 7.2 ps of the mean on ``core_clk`` and 8.9 ps on ``fabric_clk`` (run 15, SS).
 
-``core_rst_n`` reaches ``desc_ready``, and ``fabric_rst_n`` the five AXI handshake outputs, through gates and without a register, so that a reset closes the handshakes at once. ``test_mode`` reaches the same six outputs. The constraints time these paths against the output budgets, and in run 07 the tightest of them, ``fabric_rst_n`` to ``axi_wr_wvalid``, passed at SS with 50.8 ps to spare. Every other output starts at a flop or a tie cell. ``axi_rd_rdata`` ends at the data pins of the read FIFO's register file, and ``axi_rd_rvalid`` also reaches its write enable. The other inputs end at flops, synchronizer stages and clock gates.
+``core_rst_n`` reaches ``desc_ready``, and ``fabric_rst_n`` the five AXI handshake outputs, through gates and without a register, so that a reset closes the handshakes at once. ``test_mode`` reaches the same six outputs. The constraints bound each of these paths by the period of the domain that it enters, latency aside: 1.25 ns from ``fabric_rst_n`` to the AXI handshakes and 0.8417 ns from ``core_rst_n`` to ``desc_ready``. With the input delay of a fifth of the period and the output budget, that leaves 500 ps and 243 ps inside the block. In run 15 they passed at SS with 348.6 ps and 45.4 ps to spare. Every other output starts at a flop or a tie cell. ``axi_rd_rdata`` ends at the data pins of the read FIFO's register file, and ``axi_rd_rvalid`` also reaches its write enable. The other inputs end at flops, synchronizer stages and clock gates.
 
 .. include:: generated/port_paths.rst
 
@@ -213,7 +211,7 @@ The model is written from the functional constraints. It contains the setup and 
 
 The model leaves out the following:
 
-- Every path inside the block, from register to register and through the SRAMs. Run 07 signed these off flat with +36.1 ps of setup slack at SS and +7.3 ps of hold slack at FF.
+- Every path inside the block, from register to register and through the SRAMs. Run 15 signed these off flat with +18.4 ps of setup slack at SS and +8.3 ps of hold slack at FF.
 - Crosstalk. The block's sign-off has no crosstalk analysis, so neither its slack nor the model's arcs include crosstalk delay.
 - Clock uncertainty. The block's sign-off takes 30 ps (``core_clk``) or 35 ps (``fabric_clk``) for setup and 10 ps for hold. No port arc contains it, so your own uncertainty applies to every path through the block's ports. Only the minimum period of each clock includes the block's setup uncertainty.
 
@@ -221,7 +219,7 @@ The SRAM macros have a typical view only, which the block's sign-off uses at eve
 
 Time the top flat as well, with the block's netlist and its SPEF read for its instance (``read_spef -path``) at each corner, and read the flat results against the model as follows:
 
-- Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 07 leaves +7.3 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
+- Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 15 leaves +8.3 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
 - The model does not depend on a driving cell. Its tables are indexed by the transition at each pin, the clock pins included, so your timer adds the delay and transition of whatever drives the block's inputs, ``core_clk`` and ``fabric_clk`` in the top. The constraints that the model is written from leave the driving cells out, and a model written with them came out identical.
 
 Test
@@ -251,7 +249,7 @@ Every register of the block is a scan flop except the synchronizer stages, which
 
 ``test_mode`` bypasses both reset synchronizers, so the reset inputs act directly on the registers. ``scan_en`` switches every scan flop to its scan input and opens every clock gate through its test enable, so that gated registers shift too. Hold both resets at 1 while you shift. The shift constraints hold them there and leave their paths untimed, because a reset that acts directly could not reach the other domain and the handshake outputs within its bound after the 2 ns port delay of the shift mode.
 
-Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No chain mixes the clocks, so none needs a lockup latch. The scan shift simulation of run 07 drove both clocks from one source and shifted every chain correctly. The scan cells have only an inverted output, so a chain inverts once for each flop. The table gives the length of each chain and whether it delivers its bits inverted.
+Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No chain mixes the clocks, so none needs a lockup latch. The scan shift simulation of run 15 drove both clocks from one source and shifted every chain correctly. The scan cells have only an inverted output, so a chain inverts once for each flop. The table gives the length of each chain and whether it delivers its bits inverted.
 
 .. include:: generated/scan_chains.rst
 
@@ -273,8 +271,49 @@ Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No 
    * - Derates
      - 5% early and late, 10% on the SRAM macros
    * - Paths between the clocks
-     - bounded to 962 ps, as in the functional mode
+     - bounded by the functional period of the domain that each path enters (841.7 ps into ``core_clk``, 1,250 ps into ``fabric_clk``)
 
-In run 07 the shift mode passed with +784.6 ps of setup slack at SS and +7.3 ps of hold slack at FF.
+In run 15 the shift mode passed with +662.5 ps of setup slack at SS and +8.3 ps of hold slack at FF.
 
 Capture is not a timed mode of the block's sign-off, and the equivalence and gate-level checks hold ``test_mode`` and ``scan_en`` at 0. The capture cycle is therefore unchecked, the reset bypass is exercised only by the shift simulation, and no test patterns are delivered with the block.
+
+The two grades
+--------------
+
+Release 2.0 (1,188 MHz) and release 1.2 (1,039.5 MHz) have the same function, outline and pins, so either can stand in the same place of the SoC. Take the views of the grade that you build, because everything that depends on the clock or the layout differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0 (runs 14 and 15)
+     - Release 1.2 (runs 10 and 11)
+   * - ``core_clk`` period
+     - 0.8417 ns
+     - 0.962 ns
+   * - Window rate at 2,112 cycles a window
+     - 562,500 windows/s
+     - 492,187 windows/s
+   * - Read latency that keeps the rate
+     - about 0.85 us
+     - about 1 us
+   * - Abstract
+     - the same 348 signal pins and 2 supply pins (334 shapes) and the same outline (``make views-compare``); obstructions and the timing models differ
+     - the same pins and outline
+   * - Bounds of crossings and reset inputs
+     - the period of the domain that each path enters: 0.8417 ns into ``core_clk``, 1.25 ns into ``fabric_clk``
+     - 0.962 ns
+   * - Port budgets
+     - 430 ps descriptor, 500 ps AXI
+     - 430 ps descriptor, 500 ps AXI
+   * - Mean clock arrival at SS, ``core_clk`` and ``fabric_clk``
+     - 208.8 and 157.5 ps
+     - 225.7 and 151.4 ps (the tree of release 1.0)
+   * - Power at the workload
+     - 96.1 mW, 67.4 mW of it in the macros
+     - 88.0 mW, 63.8 mW of it in the macros
+   * - Static drop, VDD and VSS
+     - 2.64% and 2.60%
+     - 2.96% and 2.93%
+
+The timing models of release 2.0 are written at 0.8417 ns, and its netlists, parasitics and GDS come from a new layout. Its feed points are those of release 1.2, so your grid joins both grades at the same places.

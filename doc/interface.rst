@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      - own
-     - 1,039.5 MHz processing clock (0.962 ns)
+     - 1,188 MHz processing clock (0.8417 ns)
    * - ``core_rst_n``
      - in
      - 1
@@ -217,7 +217,7 @@ AXI read master
 
 For each window the read master fetches the previous tile (rows 0 to 31) and then the current tile (rows 0 to 31). Row r of a tile starts at ``addr + r * in_pitch``, modulo 2^32. Each row is 32 bytes, read as one INCR burst of four 8-byte beats (``arlen`` = 3, ``arsize`` = 3, ``arburst`` = 1). A row that starts at byte 0xFF0 of a 4 KB page would cross the page, so it is split into two bursts of two beats (``arlen`` = 1), at the row's start and at the next page. The master has no ID signals, so all responses return in order.
 
-At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the 64-beat read FIFO inside the block is full. The core side takes one beat per ``core_clk`` cycle, so at the stated clocks the FIFO never fills. With a ``core_clk`` slower than ``fabric_clk`` it can: ``axi_rd_rready`` then falls right after the edge that writes the 64th word, and rises again once a word taken by the core side has passed the three-stage pointer synchronizer into the fabric domain. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to 1 us (see the integration notes).
+At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the 64-beat read FIFO inside the block is full. The core side takes one beat per ``core_clk`` cycle, so at the stated clocks the FIFO never fills. With a ``core_clk`` slower than ``fabric_clk`` it can: ``axi_rd_rready`` then falls right after the edge that writes the 64th word, and rises again once a word taken by the core side has passed the three-stage pointer synchronizer into the fabric domain. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to about 0.85 us (see the integration notes).
 
 Pixel x of a row is byte x of the row, so the beat at row offset 8k holds pixels 8k to 8k+7 with pixel 8k in bits 7:0.
 

@@ -1,6 +1,79 @@
 Tuxford-SRU releases
 ====================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1,188 MHz grade of the block: the function of release 1.2, in the same outline (203.418 x 145.260 um) with the same pins, signal and supply alike, closed at a ``core_clk`` of 0.8417 ns, eight times the 148.5 MHz pixel clock, on a new layout built from RTL. Every other target of the specification is unchanged, and its sign-off configuration is ``tuxford_sru_1188``. At 2,112 cycles a window it sustains 562,500 windows/s, 15% above what 1080p60 needs. Release 1.2 stays the 1,039.5 MHz product.
+
+Why: the SoC's faster grade clocks its picture processor at eight times the pixel clock and takes the same block in the same place. At 0.8417 ns the register paths of release 1.2 lose 120 ps against 0.962 ns. The timing study of release 1.2's netlist at the new period (run 12) sorted the failing endpoints into classes, and every RTL change of release 2.0 names the class that calls for it.
+
+What changed, against release 1.2:
+
+- ``main`` holds release 1.2's function: the write-master patch is folded into ``rtl/axi_write_master.sv`` and the bench and unit patches into ``tb/``, whose four bench files equal the locked bench of release 1.2. The copy, patch and metal targets of releases 1.1 and 1.2 are gone. Releases 1.0, 1.1 and 1.2 are rebuilt from their release commits in worktrees under the build folder, each checked against the full SHA-256 of its final DEF, and ``make signoff RELEASE=1.2`` (or 1.1, 1.0) signs each off by its own commit's configuration.
+- The twiddle multipliers of the FFT pipelines take three cycles, and the span-16 and span-8 stages register the twiddle table's output (classes FFT twiddle lookup, partial products and sums). The core latency of each pipeline rises from 43 to 46 cycles, inside the bound of 47 that keeps ``FFT_LATENCY`` at 48, so the window schedule does not change (specification, section Rate).
+- The candidate test registers each tile word before its interpolation, and the window sequencer holds the peak set under test in registers (class test select to candidate test). The candidate test takes one cycle more, and a window's ``desc_done`` comes 0 to 2 cycles later. Every control latency at the ports is as before.
+- The constraints bound each crossing and each reset input by the period of the domain that it enters: 0.8417 ns into ``core_clk`` and 1.25 ns into ``fabric_clk``.
+- The grid gains interior M6 straps halfway between the fed ones, which stop at the core edge and add no supply pin, and the tree step moves each clock buffer and clock gate beside an M5 strap of its row (run 13). Spare gate clusters are placed as in release 1.1, with no spare flip-flop.
+- The read latency that keeps the rate falls from about 1 us to about 0.85 us (interface, section AXI read master).
+
+Not changed: the cross-power unit. Its CORDIC and product classes failed at synthesis and at global placement, and the layout closes them: the worst setup path of release 2.0 runs in the cross-power product with +30.3 ps. A carry select in the CORDIC iterations was tried and taken out again, because its layout ended global route with three overflowing gcell edges (run 14).
+
+Figures of run 15
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run 15)
+     - Release 1.2 (run 10)
+   * - ``core_clk`` period
+     - 0.8417 ns
+     - 0.962 ns
+   * - Setup at SS (``core_clk``, ``fabric_clk``), hold at FF
+     - +18.4 ps, +320.3 ps; +8.3 ps
+     - +35.9 ps, +379.7 ps; +7.2 ps
+   * - Scan shift, setup at SS and hold at FF
+     - +662.5 ps, +8.3 ps
+     - +784.6 ps, +7.2 ps
+   * - ``core_rst_n`` to ``desc_ready``, ``fabric_rst_n`` to the AXI handshakes
+     - +45.4 ps, +348.6 ps
+     - met under a bound of 0.962 ns
+   * - Static drop, VDD and VSS
+     - 2.64%, 2.60%
+     - 2.96%, 2.93%
+   * - Power at the workload
+     - 96.1 mW (67.4 mW in the macros)
+     - 88.0 mW (63.8 mW in the macros)
+   * - Window rate
+     - 2,112 cycles
+     - 2,112 cycles
+   * - Cells, synthesized and placed
+     - 48,352 and 55,559 (936 spares)
+     - 46,768 and 54,147 (962 spares)
+   * - SLVT share, clock slew, port skew
+     - 4.41%, 53.5 ps, 8.9 ps
+     - 2.23%, 48.2 ps, 10.7 ps
+   * - Coverage, mutants
+     - 100% of lines, 98.5% of branches; 30 of 30, 19 of 20 in control
+     - the same
+   * - DRC, LVS, global-route overflow
+     - clean, clean, none
+     - clean, clean, not reported
+
+Known limitations of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every limitation of release 1.2 below still holds, with the figures of run 15 in place of run 10's, except the spare cluster that release 1.2 used up: release 2.0's 36 clusters are all free. New or changed (specification, section Known limitations):
+
+- The drop is 2.64% and 2.60% against 3%. It rests on the interior M6 straps and on the clock buffers beside an M5 strap of their row, and the interior straps take M6 tracks that global route needs at the pin edge of the read FIFO's RAM.
+- Three unit mutants of the candidate test and the window sequencer survive their benches and are not proven to have no effect at the ports.
+- The locked bench's errors run depends on the absolute timing of a window, so a later latency change can fail it with no fault in the design.
+- The fusion reads the slot select unregistered, and ``core_rst_n`` reaches ``desc_ready`` through gates alone; both meet in the layout, the reset path only from the tree on.
+- ``main`` no longer holds the release 1.1 and 1.2 copy, patch and metal targets; those releases are rebuilt and signed off from their own commits.
+- The equivalence of the placed netlist with the RTL lets the registers settle freely; paired one to one it ends undecided, because synthesis removes unread register bits of the new multiplier stages.
+
 Release 1.2
 -----------
 

@@ -8,9 +8,15 @@ The block is built flat as one level, ``tuxford_sru``, on ASAP7 with seven metal
 Rate
 ----
 
-The block sustains one window every 2,112 cycles of the 1,039.5 MHz ``core_clk``, or 492,187 windows/s. 1080p60 needs 120 x 68 x 60 = 489,600 windows/s, so the margin is 0.5%.
+The block sustains one window every 2,112 cycles of the 1,188 MHz ``core_clk`` (eight times the 148.5 MHz pixel clock), or 562,500 windows/s. 1080p60 needs 120 x 68 x 60 = 489,600 windows/s, so the margin is 15%. The 1,039.5 MHz grade of releases 1.0 to 1.2 gave 492,187 windows/s with the same schedule.
 
-The rate is set by the three 2-D transforms. Each FFT pipeline streams 1,024 row samples and then 1,024 column samples per window through a transpose RAM with a single port, so the column pass can start only after the last row word is written. All passes start on a boundary of a free-running 32-cycle phase counter, which keeps every stage of every pipeline aligned without a handshake. The column pass starts ``COLUMN_OFFSET`` = 1,088 cycles after its row pass: 1,024 input cycles, then the latency L = 48 of the pipeline, the transpose turnaround t (one cycle to collect the last word, one to write it, two of read latency, so t = 4), rounded up to the next multiple of 32 (1,024 + 52 gives 1,088). The next row pass follows the last column input at once, so the period of each pipeline is 1,088 + 1,024 = 2,112 cycles, exactly the goal. A pipeline latency above 60 cycles would add 32 cycles to every window.
+The rate is set by the three 2-D transforms. Each FFT pipeline streams 1,024 row samples and then 1,024 column samples per window through a transpose RAM with a single port, so the column pass can start only after the last row word is written. All passes start on a boundary of a free-running 32-cycle phase counter, which keeps every stage of every pipeline aligned without a handshake. The column pass starts ``COLUMN_OFFSET`` = 1,088 cycles after its row pass, and the next row pass follows the last column input at once, so the period of each pipeline is 1,088 + 1,024 = 2,112 cycles, exactly the goal.
+
+The pipeline's core latency L sets how late the last row word is written. Count the cycles of a pass from the one in which the row pass's first sample is on the pipeline input. The row output leaves the core from cycle L, every fourth sample completes a RAM word, and the last word is written in cycle L + 1,024. The column pass presents its first read address in cycle ``COLUMN_OFFSET`` - 2 = 1,086, because the read passes the macro and its output register. A write takes effect at the end of its cycle and the RAM has a single port, so the last write must come in an earlier cycle than the first read:
+
+    L + 1,024 <= 1,085, so L <= 61
+
+At L = 62 the read takes the last write's cycle, the last row word is lost and the unit testbench reports wrong column samples. The column output is padded to the fixed ``FFT_LATENCY`` = 48, and the pad needs at least one register, so L <= 47 while ``FFT_LATENCY`` stays 48. Release 2.0's core latency is 46 cycles (43 in release 1.2), one cycle inside the pad limit and 15 inside the RAM limit. A core latency above 61 would add 32 cycles to every window, and one above 47 would move ``FFT_LATENCY`` and everything after it. Elaboration stops with an error if either limit is broken.
 
 Clocks, resets and modes
 ------------------------
@@ -22,7 +28,7 @@ Clocks, resets and modes
      - Period
      - Drives
    * - ``core_clk``
-     - 0.962 ns (1,039.5 MHz, seven times the 148.5 MHz pixel clock)
+     - 0.8417 ns (1,188 MHz, eight times the 148.5 MHz pixel clock)
      - all processing, the descriptor port, the core side of both FIFOs
    * - ``fabric_clk``
      - 1.25 ns (800 MHz), asynchronous to ``core_clk``
@@ -290,6 +296,30 @@ Every unit is one module per file. Core-domain units take ``clk`` = ``core_clk``
    * - ``tile_ram``, ``transpose_ram``, ``cdc_ram``, ``clock_gate``, ``sync_bits``, ``reset_sync``
      - Wrappers: macros (read registered at the macro output, two cycles from request to data), ICG cells and synchronizers.
 
+Pipeline stages of the 1,188 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds datapath registers where the timing study at 0.8417 ns found whole classes of failing paths (run 12). The arithmetic and every result are those of release 1.2, and no control path to a port gains a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Class of the timing study
+     - Latency, release 1.2 to 2.0
+   * - Each twiddle multiplier takes three cycles. The complex multiplier forms the eight 12 x 6 partial products in the first, adds the two high products of each part and the two low products with the rounding constant in the second, and joins them as (high << 6) + low in the third. The octant multiplier selects its operands in the first cycle and splits the scale by 724 into 11 x 64 + 20 in the second.
+     - FFT twiddle multiplier sums
+     - multiplier 2 to 3 cycles, stages of span 16, 8 and 4 one cycle each, core latency 43 to 46; ``FFT_LATENCY`` stays 48
+   * - The span-16 and span-8 stages register the twiddle table's output instead of its index.
+     - FFT twiddle lookup and partial products
+     - none
+   * - The candidate test registers each tile word as it arrives, before the horizontal interpolation. Its read port keeps its timing, and its tag pipeline has one stage more (``TILE_READ_LATENCY`` + 2).
+     - test select to candidate test (the tile word select)
+     - candidate test one cycle longer; a window's ``desc_done`` 0 to 2 cycles later
+   * - The window sequencer loads the peak set under test into registers at the edge that takes ``test_start``. The slot under test changes only at ``fusion_done``, so the loaded set is always the one that release 1.2 selected.
+     - test select to candidate test (the peak set select)
+     - none
+
 Tile slot access
 ~~~~~~~~~~~~~~~~
 
@@ -351,6 +381,10 @@ The block draws about 55 mW (33 mW in the nine macros), or I = 79 mA per rail, s
      - one VDD and one VSS pair, fed at the east and west edges
      - 0.288
      - 5.376
+   * - M6, horizontal, interior
+     - one VDD and one VSS pair halfway between the fed pairs, stopping at the core edge
+     - 0.288
+     - 5.376
    * - M5, vertical
      - one VDD and one VSS pair, left out over the register files
      - 0.12
@@ -368,7 +402,11 @@ The 14 gaps of the 203.6 um die hold 56 straps per rail, 30.5 um or 15.0% of the
 
 The two register files (``fakeregfile_64x64``, 8.36 x 28 um) near the south edge each draw 6.6 mW at sign-off, or 9.4 mA per rail, about nine times the mean current density of the die. The core pitch puts a single M5 pair over each of them, so all of that current reached the grid through one 0.12 um strap and its six V5 vias to M6, and the drop at the register files exceeded 3% on both rails. A macro grid therefore gives each register file four M5 pairs of its own, joined to every M4 rail below and to the M6 straps that cross them. They are kept 2 um from both edges of the macro, so the pin edge stays open in either orientation. The core M5 straps are cut only over the register file and a 0.2 um halo around it, because the core strap beside each register file also feeds the tile RAM next to it.
 
-The sign-off power analysis adds the power of each macro that this specification allows to the macro's own Liberty power, so each macro is counted twice and the drop figures below are conservative. It gives 88.0 mW at the workload, 63.8 mW of it in the macros. The two-clock RAMs stand level with the tile RAMs, clear of the south edge, to leave a routing channel under them (run 06). Their current then runs up the M7 straps of their gaps as far as the first M6 strap that crosses them, at y = 8.2 um, and they set the worst drop of both rails. Run 07 measured the following static drop.
+The sign-off power analysis adds the power of each macro that this specification allows to the macro's own Liberty power, so each macro is counted twice and the drop figures below are conservative. At 0.8417 ns it gives 96.1 mW at the workload, 67.4 mW of it in the macros (88.0 mW and 63.8 mW at 0.962 ns): the logic's power and the macros' Liberty power rise with the clock, the allowances do not.
+
+With release 1.2's grid the 1,188 MHz grade would exceed 3% at the two-clock RAMs, whose current runs up the M7 straps of their gaps as far as the M6 straps that cross them. The grid therefore has an interior M6 pair halfway between each two fed pairs over the whole core. The interior straps stop at the core edge, so they add no supply pin, and they join every M5 and M7 strap that they cross, which gives the macros' current more paths to the feeds. A macro grid of M6 over the two-clock RAMs alone was worse, because it takes the place of the fed M6 straps inside the RAM's halo (run 13).
+
+A row segment that starts at a macro's halo meets its first M5 strap up to 4.6 um in, since the strap beside the macro lies over the halo, which the rows do not cross. A clock leaf buffer there set 3.06%. The tree step therefore moves every clock buffer and clock gate that lies more than 2.7 um (half the strap pitch) from the nearest M5 strap of its own row segment to that strap. Each memory clock buffer also stands beside the nearest ground strap that crosses its row, as since release 1.0. Run 15 measured the following static drop.
 
 .. list-table::
    :header-rows: 1
@@ -376,20 +414,17 @@ The sign-off power analysis adds the power of each macro that this specification
    * - Rail
      - Worst drop
      - Worst point (um)
-     - At the register files
      - Margin to 3% (21 mV)
    * - VDD
-     - 20.7 mV (2.96%)
+     - 18.5 mV (2.64%)
      - ``u_write_fifo.u_ram.u_macro`` (120.5, 21.6)
-     - 20.0 and 20.7 mV
-     - 0.3 mV
+     - 2.5 mV
    * - VSS
-     - 20.5 mV (2.93%)
+     - 18.2 mV (2.60%)
      - ``u_write_fifo.u_ram.u_macro`` (120.5, 21.6)
-     - 19.1 and 20.5 mV
-     - 0.5 mV
+     - 2.8 mV
 
-The middle of the die reaches 20.1 mV on VDD and 19.6 mV on VSS. The write FIFO's register file is worse than the read FIFO's because a reserved band covers 3.6 um of its width, so fewer M7 straps stand over it. A fifth M7 strap per rail in each gap brings the worst drop down to 2.56%, but it takes the M7 tracks that keep M6 over the register files below capacity, and global routing overflows again (run 06). Each memory clock buffer stands beside the nearest ground strap that crosses its row, because two of them at the end of a row beside a register file set the worst drop (3.03%) before.
+The write FIFO's register file is worse than the read FIFO's because a reserved band covers 3.6 um of its width, so fewer M7 straps stand over it. A fifth M7 strap per rail in each gap would add supply pins and bring back the overflow of run 06, so the grid keeps four.
 
 Memories
 --------
@@ -423,11 +458,15 @@ These were found while the design was built and tested, and are not corrected. F
 
 - Every halving rounds half up, which adds about +0.25 of a unit per stage. Small high-frequency values that round alike in both spectra then give a stationary correlation peak at the zero vector, worth 100 to 600 in moving scenes. It takes one of the four peak places but never hides the zero vector, which is always a candidate.
 - The refinement still has a residual error of 0.24 quarter pel on the workload's texture and 0.52 over the whole study, in which broad peaks of the 0.25 band dominate (1.33 quarter pels, where the stationary peak at the zero vector often ranks first). The one-step threshold 7|A| >= B clears the motion case's whole-pixel pan of 12 pixels, whose ``|A| / B`` is 0.131, by only 9%. The candidate test still compares each vector by SAD.
-- The static drop leaves little margin. The two-clock RAMs stand clear of the south edge so that global routing has no overflow, and their supply current then runs further along the M7 straps. Run 07 gives 2.96% (20.7 mV) on VDD and 2.93% (20.5 mV) on VSS against 3%. A fifth M7 strap per rail in each gap lowers the drop to 2.56% but brings the overflow back (run 06), so the grid keeps four. The analysis counts each macro's power twice (its Liberty power and the allowance of this specification), so the figures are conservative.
+- The static drop of release 2.0 is 2.64% on VDD and 2.60% on VSS (run 15) against 3%. It rests on the interior M6 straps and on the clock buffers standing beside an M5 strap of their row: without the buffer moves a leaf buffer at the start of a row segment beside transpose RAM 0 set 3.06% (run 13). The interior straps take about 15% more of the M6 tracks, and in two layouts of run 14 global route overflowed by three gcell edges at the pin edge of the read FIFO's RAM. The placed drop map of ``make ir-map`` reads about 1.4 times the sign-off figure and serves only to rank candidates. The analysis counts each macro's power twice (its Liberty power and the allowance of this specification), so the figures are conservative.
 - A write response is matched to a burst once that burst's last beat has been presented, not once it has been taken (interface, section Write responses). A memory that answers early, while the last beat waits for ``axi_wr_wready``, therefore completes the burst's window before its last beat is written, and the burst's own response is flagged as stray. Responses that break the AXI rules can thus end a window early but can no longer stop the write master, which release 1.1 did until a fabric reset.
-- Release 1.2 uses 17 of the 22 gates of spare cluster 3, beside the write master. That cluster keeps three inverters, one NAND2 and one OAI21, so the next change near the write master has to take most of its gates from cluster 7, 20 um to the north, or further away (generated table, Spare gates).
-- The equivalence of the placed netlist with the RTL pairs the registers one to one, but it holds ``scan_en`` and ``test_mode`` at 0, and with two clocks it looks for no glitch on clocks and resets and does not check the clock crossings. It reads flip-flop models whose state is named for Q instead of QN, which are proved equal to the kit's only for flip-flops with at most one asynchronous control in use. 180 RTL register bits that no logic reads (such as the two high bits of each lane of the fusion product) are removed by synthesis and have no partner.
+- The spare gates of release 2.0 stand in 36 clusters of 26 cells, all free (generated table, Spare gates). There is no spare flip-flop, so a change in metal alone cannot add a register.
+- The equivalence of the placed netlist with the RTL (``make equiv``) lets the registers settle freely in release 2.0. Paired one to one it ends undecided, because synthesis removes register bits of the new multiplier stages that nothing reads and 294 RTL register bits are left without a partner. The proof holds ``scan_en`` and ``test_mode`` at 0, and with two clocks it looks for no glitch on clocks and resets and does not check the clock crossings. It reads flip-flop models whose state is named for Q instead of QN, which are proved equal to the kit's only for flip-flops with at most one asynchronous control in use. 180 RTL register bits that no logic reads (such as the two high bits of each lane of the fusion product) are removed by synthesis and have no partner.
 - One control mutant survives: the output valid of FFT pipeline 0 held at 1 changes only the cross-power unit's clock gates and valid flags, and no port. The bench may not reach inside the block, so no run can show it.
+- Three unit mutants of release 2.0's changed units survive their unit benches, the twelve top-level runs and a comparison of port traces, and are not proven to have no effect: in the candidate test a flipped ``row[3]`` while the test is idle (it moves only ``rd_addr`` while ``rd_enable`` is low), and in the window sequencer a changed idle value of slot 2's stored peak set (seen only in reset or scan, and reloaded before a test reads it) and a change that acts only when a slot that is not free is claimed, which the descriptor unit never does. ``make check-unit-mutants`` fails on them. The FFT multipliers' 300 unit mutants are all killed or proved to have no effect at the ports.
+- The locked bench's errors run needs a ready report in the early half of a core cycle in one of its trials. That depends on the absolute timing of a window: with a cross-power latency of 19 cycles (a trial of release 2.0, not kept) all eight trials put it in the late half and the run failed, although the design answered correctly in each. A later change of the window's latency can fail that run with no fault in the design.
+- The fusion still reads the slot word straight from the slot select into its interpolation; at 0.8417 ns that path meets in the layout (+9.9 ps after global placement in a trial) and is not registered, because a register there would lengthen the fusion by up to 64 cycles a window.
+- ``core_rst_n`` reaches ``desc_ready`` across the die through gates alone, 243 ps inside the block at 0.8417 ns. The path misses at placement in every layout of run 14 and meets from the tree on.
 - The registered copy of each synchronized reset is listed as a crossing of scheme other, which the sign-off takes on its reason and does not verify.
 - The SRAM models have typical timing and power only, so every timing, power and drop figure that touches a macro is an estimate at SS and FF. This includes the setup and hold arcs of ``axi_rd_rdata`` and ``axi_rd_rvalid`` in the timing models.
 - The abstract gives the supply pins only at the ends of the M7 and M6 straps on the die edge, and it has not been tried in a place and route of a top. The physical netlist is not compared with the layout by LVS, and the TT timing model is checked for its arcs but not against timing.

@@ -114,3 +114,39 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,633
      - 54,147
+   * - 12 timing study at 0.8417 ns (release 1.2 netlist)
+     - global route
+     - +24.8
+     - 0
+     - +10.0
+     - 1 edge
+     - not routed
+     - 8,663
+     - 54,270
+   * - 13 grid candidates (release 1.2 netlist)
+     - sign-off ir and slack of two routed candidates
+     - +31.2 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 1 edge
+     - 0
+     - 8,728
+     - 55,000
+   * - 14 layouts of release 2.0 (E kept)
+     - routed, ECO
+     - +13.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 8,963
+     - 55,559
+   * - 15 release 2.0 sign-off
+     - sign-off PASS with --record (working build)
+     - +18.4 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 8,963
+     - 55,559
