@@ -4,7 +4,7 @@ Tuxford-SRU releases
 Release 2.0
 -----------
 
-Release 2.0 is the 1,188 MHz grade of the block: the function of release 1.2, in the same outline (203.418 x 145.260 um) with the same pins, signal and supply alike, closed at a ``core_clk`` of 0.8417 ns, eight times the 148.5 MHz pixel clock, on a new layout built from RTL. Every other target of the specification is unchanged, and its sign-off configuration is ``tuxford_sru_1188``. At 2,112 cycles a window it sustains 562,500 windows/s, 15% above what 1080p60 needs. Release 1.2 stays the 1,039.5 MHz product.
+Release 2.0 is the 1,188 MHz grade of the block: the function of release 1.2, in the same outline (203.418 x 145.260 um) with the same pins, signal and supply alike, closed at a ``core_clk`` of 0.8417 ns, eight times the 148.5 MHz pixel clock, on a new layout built from RTL. Every other target of the specification is unchanged, and its sign-off configuration is ``tuxford_sru_1188``. Release 2.0 is built from commit c3fef61. Run 15 signed it off in the working build, and run 16 built it from a clean clone of that commit with an empty build folder: ``make signoff``, then ``--record`` and ``--release`` on the same build, each ended in SIGNOFF PASS with the lock compared, and the final DEF is the same, byte for byte, as run 15's. In the same checkout ``make signoff RELEASE=1.2`` rebuilt release 1.2 from its commit and signed it off. At 2,112 cycles a window it sustains 562,500 windows/s, 15% above what 1080p60 needs. Release 1.2 stays the 1,039.5 MHz product.
 
 Why: the SoC's faster grade clocks its picture processor at eight times the pixel clock and takes the same block in the same place. At 0.8417 ns the register paths of release 1.2 lose 120 ps against 0.962 ns. The timing study of release 1.2's netlist at the new period (run 12) sorted the failing endpoints into classes, and every RTL change of release 2.0 names the class that calls for it.
 

@@ -150,3 +150,12 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,963
      - 55,559
+   * - 16 release 2.0 from a clean checkout
+     - sign-off PASS, then recorded and released
+     - +18.4 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 8,963
+     - 55,559
