@@ -51,14 +51,14 @@ refine-study:
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out $(SIGNOFF_OUT)/early
 
-# Sign-off of release 2.0: the layout to GDS with its ECO and the hand-off views, the sign-off command, then the
+# Sign-off of release 2.1: the layout to GDS with its ECO and the hand-off views, the sign-off command, then the
 # project's own checks and the view checks. An older release is signed off in its worktree by its own commit's
 # make signoff, once its layout has been rebuilt and checked against the released final DEF.
 OWN := $(BUILD)/checks
 .PHONY: signoff own-checks own-checks-test power-sources-current
 # A release run adds --record --release here
 SIGNOFF_FLAGS ?=
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),2.1)
 signoff: $(FINAL_DONE) power-sources-current views
 	signoff run $(PRODUCT_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-test \

@@ -1,8 +1,8 @@
-# Releases. This tree builds release 2.0, the 1,188 MHz grade. Releases 1.0, 1.1 and 1.2 are rebuilt from their
-# release commits in worktrees under the build folder, and each is signed off there by its own configuration:
-# make signoff RELEASE=1.2 (or 1.1, 1.0).
+# Releases. This tree builds release 2.1, the 1,188 MHz grade at lower power. Releases 1.0 to 2.0 are rebuilt from
+# their release commits in worktrees under the build folder, and each is signed off there by its own configuration:
+# make signoff RELEASE=2.0 (or 1.2, 1.1, 1.0).
 
-RELEASE ?= 2.0
+RELEASE ?= 2.1
 RELEASES := $(BUILD)/releases
 
 # Commit, make target, final DEF and the full SHA-256 of that DEF of each older release
@@ -18,9 +18,13 @@ RELEASE_COMMIT_1.2 := 2c02672b89a5d79028de7901c0789f4cf3c9639d
 RELEASE_GOAL_1.2 := metal
 RELEASE_DEF_1.2 := build/release-1.2/metal/final.def
 RELEASE_DEF_SHA256_1.2 := 6117a17b7fec2409192cbf94f176e89b832887e2ccecd88d29314c4aa4b91490
+RELEASE_COMMIT_2.0 := c3fef61ca3589b871819359600067e64c204608e
+RELEASE_GOAL_2.0 := eco
+RELEASE_DEF_2.0 := build/layout/final.def
+RELEASE_DEF_SHA256_2.0 := de6174028fc873400050ba664c30f7f4559f2f4c95e8366bcda8f8beda00b4b7
 
-ifeq ($(RELEASE),2.0)
-PRODUCT := $(TOP)_1188
+ifeq ($(RELEASE),2.1)
+PRODUCT := $(TOP)_2_1
 PRODUCT_CONFIG := signoff/$(PRODUCT).toml
 FINAL := $(LAYOUT)
 FINAL_DONE := $(LAYOUT)/eco.done
@@ -30,7 +34,7 @@ PRODUCT_CHECKS := views-compare views-compare-test integration-tables-current sp
 else ifneq ($(RELEASE_COMMIT_$(RELEASE)),)
 RELEASE_TREE := $(RELEASES)/$(RELEASE)
 else
-$(error RELEASE is 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
+$(error RELEASE is 2.1, 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
 endif
 
 # The release's own make, with none of this make's variables, so that it runs exactly as on its commit
@@ -39,7 +43,7 @@ RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) 
 # A worktree of release R's commit, with its layout rebuilt and checked against the released final DEF
 .PHONY: release-tree release-layout
 release-tree:
-	test -n "$(RELEASE_TREE)" || { echo "release-tree: give RELEASE=1.2, 1.1 or 1.0"; exit 1; }
+	test -n "$(RELEASE_TREE)" || { echo "release-tree: give RELEASE=2.0, 1.2, 1.1 or 1.0"; exit 1; }
 	git cat-file -e $(RELEASE_COMMIT_$(RELEASE))^{commit} 2>/dev/null || \
 		{ echo "release-tree: commit $(RELEASE_COMMIT_$(RELEASE)) of release $(RELEASE) is not in this clone's history; clone with full history"; exit 1; }
 	if [ "$$(git -C $(RELEASE_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_COMMIT_$(RELEASE))" ] || \
