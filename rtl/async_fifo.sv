@@ -95,6 +95,7 @@ module async_fifo (
 
   // store the words
   cdc_ram u_ram (
+    .scan_en     (scan_en),
     .write_clk   (write_clk),
     .write_enable(write_accept),
     .write_addr  (write_binary[5:0]),

@@ -145,12 +145,13 @@ module fft_pipeline #(
   logic [95:0] ram_rdata;
 
   transpose_ram u_transpose_ram (
-    .clk  (clk),
-    .ce   (ram_enable),
-    .we   (ram_write),
-    .addr (ram_address),
-    .wdata(collector),
-    .rdata(ram_rdata)
+    .clk    (clk),
+    .scan_en(scan_en),
+    .ce     (ram_enable),
+    .we     (ram_write),
+    .addr   (ram_address),
+    .wdata  (collector),
+    .rdata  (ram_rdata)
   );
 
   // core input

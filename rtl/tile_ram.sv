@@ -1,6 +1,7 @@
 // Tile RAM wrapper
 module tile_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,10 +9,22 @@ module tile_ram (
   output logic [63:0] rdata
 );
 
+  logic        macro_clk;
+  logic        accessed;
   logic [63:0] macro_rdata;
 
+  // The macro is clocked only in a cycle with an access; with the enable low it does nothing, so the
+  // function is that of an ungated macro.
+  clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(scan_en),
+    .in_reset   (1'b0),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),
@@ -19,9 +32,14 @@ module tile_ram (
     .rd_out (macro_rdata)
   );
 
-  // register the read at the macro output
+  // Register the read at the macro output, only in the cycle after an access. The register stays on the free
+  // clock: it launches the tile words into the fusion's slot select and the candidate test, where a later
+  // launch behind a gate would cost setup.
   always_ff @(posedge clk) begin
-    rdata <= macro_rdata;
+    accessed <= ce;
+    if (accessed) begin
+      rdata <= macro_rdata;
+    end
   end
 
 endmodule

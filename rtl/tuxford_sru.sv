@@ -644,12 +644,13 @@ module tuxford_sru
                 | ({8{fusion_hit}} & fusion_addr);
 
     tile_ram u_tile_ram (
-      .clk  (core_clk),
-      .ce   (enable),
-      .we   (fetch_hit),
-      .addr (addr),
-      .wdata(fetch_data),
-      .rdata(slot_word[slot])
+      .clk    (core_clk),
+      .scan_en(scan_en),
+      .ce     (enable),
+      .we     (fetch_hit),
+      .addr   (addr),
+      .wdata  (fetch_data),
+      .rdata  (slot_word[slot])
     );
   end
 

@@ -51,7 +51,7 @@ module control_window_tb;
     .cur_valid(cur_valid), .cur_first(cur_first), .cur_data(cur_data));
 
   tile_ram u_tile_ram (
-    .clk(clk), .ce(fill | rd_enable), .we(fill), .addr(fill ? fill_addr : rd_addr),
+    .clk(clk), .scan_en(1'b0), .ce(fill | rd_enable), .we(fill), .addr(fill ? fill_addr : rd_addr),
     .wdata(fill_data), .rdata(rd_data));
 
   always @(posedge clk) begin

@@ -58,7 +58,8 @@ module fusion_tb;
   assign ram_addr = load_enable ? load_addr : (candidate_rd_enable ? candidate_rd_addr : fusion_rd_addr);
 
   tile_ram u_tile_ram (
-    .clk  (clk),
+    .clk    (clk),
+    .scan_en(1'b0),
     .ce   (ram_ce),
     .we   (load_enable),
     .addr (ram_addr),
