@@ -98,7 +98,7 @@ proc strap_beside {straps inst x y} {
 }
 
 foreach entry $::macro_clock_pins {
-  lassign $entry name pin clock
+  lassign $entry name pin clock gate_name
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin]
   set box [$iterm getBBox]
@@ -113,12 +113,62 @@ foreach entry $::macro_clock_pins {
     }
   }
   lassign $best distance leaf_net
-  set net [above $leaf_net $::env(MACRO_CLOCK_LEVELS)]
-  $iterm connect $net
-  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [get_pins $name/$pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+  # An ungated pin hangs on the net above the leaf through its buffer
+  if {$gate_name eq ""} {
+    set net [above $leaf_net $::env(MACRO_CLOCK_LEVELS)]
+    $iterm connect $net
+    insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [get_pins $name/$pin] -location $location \
+      -buffer_name macro_clock_buffer -net_name macro_clock
+    puts [format "clock: %s/%s on %s, %.1f um from the nearest leaf" $name $pin [$net getName] [expr {double($distance) / $dbu}]]
+    continue
+  }
+
+  # A gated pin keeps its gate, which hangs one level higher and drives the pin through the buffer. The gate
+  # alone gives over 100 ps of slew into the 25 fF pin, and a tree of one sink gets no buffer.
+  set gate [$block findInst $gate_name]
+  set net [above $leaf_net [expr {$::env(MACRO_CLOCK_LEVELS) + 1}]]
+  [$gate findITerm CLK] connect $net
+  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [get_pins $name/$pin] -location $location \
     -buffer_name macro_clock_buffer -net_name macro_clock
-  puts [format "clock: %s/%s on %s, %.1f um from the nearest leaf" $name $pin [$net getName] [expr {double($distance) / $dbu}]]
+  $gate setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
+  puts [format "clock: %s/%s behind %s on %s, %.1f um from the nearest leaf" $name $pin $gate_name [$net getName] \
+    [expr {double($distance) / $dbu}]]
+}
+
+# Raise each memory clock gate in the tree while its pin's clock arrives well after the registers of its clock,
+# at the slow corner. The tree's depth varies, so the nearest leaf can lie a level below its neighbours, and a
+# gate hung two levels above it clocked its memory 40 ps after the registers at FF, which took hold buffers at the
+# memory's inputs.
+estimate_parasitics -placement
+set register_arrival {}
+foreach clock {core_clk fabric_clk} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  dict set register_arrival $clock [expr {$total / $count}]
+  puts [format "clock: %s registers arrive at %.1f ps on average at the slow corner" $clock [dict get $register_arrival $clock]]
+}
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin clock gate_name
+  if {$gate_name eq ""} continue
+  set gate_clock [[$block findInst $gate_name] findITerm CLK]
+  for {set raised 0} {$raised < 3} {incr raised} {
+    set late [expr {[get_property [get_pins $name/$pin] arrival_max_rise] - [dict get $register_arrival $clock]}]
+    set net [$gate_clock getNet]
+    set upper [above $net 1]
+    if {$late < $::env(MACRO_CLOCK_LATE) || $upper eq $net} break
+    $gate_clock disconnect
+    $gate_clock connect $upper
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %s/%s on %s, %.1f ps after the registers, raised %d levels" $name $pin \
+    [[$gate_clock getNet] getName] [expr {[get_property [get_pins $name/$pin] arrival_max_rise] - [dict get $register_arrival $clock]}] $raised]
 }
 
 # Move each clock buffer and clock gate that lies more than half a strap pitch from the nearest M5 strap of its
@@ -194,5 +244,28 @@ foreach corner {slow fast} {
   report_clock_skew -scenes $corner -digits 1 > $reports/4_1_clock_skew_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_1_limits.rpt
+
+# Clock arrival at each memory clock pin against the registers that launch into its inputs, and the worst hold
+# at those inputs, before routing
+set report [open $reports/4_1_macro_clocks.rpt w]
+puts $report [format "%-44s %-6s %-5s %-6s %9s %9s %9s" pin clock gated corner "arrival" "skew" "hold"]
+foreach entry $::macro_clock_pins {
+  lassign $entry name pin clock gate_name
+  switch -glob $pin {
+    wclk { set inputs [get_pins $name/w*_in*] }
+    rclk { set inputs [get_pins $name/r*_in*] }
+    default { set inputs [get_pins $name/*_in*] }
+  }
+  foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -scene $corner -to $inputs -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "clock: no hold path into $name/$pin at $corner"
+    }
+    set path [lindex $paths 0]
+    puts $report [format "%-44s %-6s %-5s %-6s %9.1f %9.1f %9.1f" $name/$pin $clock [expr {$gate_name eq "" ? "no" : "yes"}] \
+      $corner [sta::time_sta_ui [$path target_clk_delay]] [sta::time_sta_ui [$path clk_skew]] [sta::time_sta_ui [$path slack]]]
+  }
+}
+close $report
 
 stage_report 4_1_cts
