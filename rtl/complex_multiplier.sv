@@ -24,13 +24,13 @@ module complex_multiplier (
   assign twiddle_imag_low = {1'b0, twiddle[17:12]};
 
   // partial products
-  logic signed [17:0] real_real_high;
+  logic signed [15:0] real_real_high;
   logic signed [18:0] real_real_low;
-  logic signed [17:0] imag_imag_high;
+  logic signed [15:0] imag_imag_high;
   logic signed [18:0] imag_imag_low;
-  logic signed [17:0] real_imag_high;
+  logic signed [15:0] real_imag_high;
   logic signed [18:0] real_imag_low;
-  logic signed [17:0] imag_real_high;
+  logic signed [15:0] imag_real_high;
   logic signed [18:0] imag_real_low;
 
   always_ff @(posedge clk) begin
@@ -45,25 +45,31 @@ module complex_multiplier (
   end
 
   // Add the high products and, with the rounding, the low products in the second cycle, and join them in the
-  // third, so that no cycle holds the four-operand sum.
-  logic signed [18:0] real_high;
-  logic signed [18:0] imag_high;
-  logic signed [19:0] real_low;
-  logic signed [19:0] imag_low;
+  // third, so that no cycle holds the four-operand sum. The high products and sums keep bits 15:0 and the low
+  // sums bits 19:6, because no other bit reaches bits 21:10 of the join.
+  logic signed [19:0] real_low_sum;
+  logic signed [19:0] imag_low_sum;
+  logic signed [15:0] real_high;
+  logic signed [15:0] imag_high;
+  logic signed [19:6] real_low;
+  logic signed [19:6] imag_low;
+
+  assign real_low_sum = 20'(real_real_low) - 20'(imag_imag_low) + 20'sd512;
+  assign imag_low_sum = 20'(real_imag_low) + 20'(imag_real_low) + 20'sd512;
 
   always_ff @(posedge clk) begin
-    real_high <= 19'(real_real_high) - 19'(imag_imag_high);
-    imag_high <= 19'(real_imag_high) + 19'(imag_real_high);
-    real_low <= 20'(real_real_low) - 20'(imag_imag_low) + 20'sd512;
-    imag_low <= 20'(real_imag_low) + 20'(imag_real_low) + 20'sd512;
+    real_high <= real_real_high - imag_imag_high;
+    imag_high <= real_imag_high + imag_real_high;
+    real_low <= real_low_sum[19:6];
+    imag_low <= imag_low_sum[19:6];
   end
 
   // join and round
-  logic signed [24:0] real_sum;
-  logic signed [24:0] imag_sum;
+  logic signed [21:6] real_sum;
+  logic signed [21:6] imag_sum;
 
-  assign real_sum = (25'(real_high) <<< 6) + 25'(real_low);
-  assign imag_sum = (25'(imag_high) <<< 6) + 25'(imag_low);
+  assign real_sum = real_high + 16'(real_low);
+  assign imag_sum = imag_high + 16'(imag_low);
 
   always_ff @(posedge clk) begin
     product <= {imag_sum[21:10], real_sum[21:10]};

@@ -12,11 +12,14 @@ module fft_dif_stage #(
   localparam int INDEX_SHIFT = (SPAN == 16) ? 0 : (SPAN == 8) ? 1 : 2;
 
   // Track the frame position of the sample on in_data. The copy lags the phase by one cycle, so it is wrong only
-  // in the first cycle after reset, before any sample can reach a stage.
-  logic [4:0] position;
+  // in the first cycle after reset, before any sample can reach a stage. Only the bits up to the span's own are
+  // kept (two in the stage with the quarter turn), because no higher bit is read.
+  localparam int POSITION_BITS = (SPAN == 1) ? 2 : $clog2(SPAN) + 1;
+
+  logic [POSITION_BITS-1:0] position;
 
   always_ff @(posedge clk) begin
-    position <= phase + 5'(1 - INPUT_OFFSET);
+    position <= POSITION_BITS'(phase + 5'(1 - INPUT_OFFSET));
   end
 
   // The -j of W(8) in the span-2 stage is applied here, on the odd lower inputs of the last stage, to save a
@@ -25,7 +28,7 @@ module fft_dif_stage #(
   logic        rotate;
   logic [23:0] butterfly_data;
 
-  assign second_half = (position & 5'(SPAN)) != 5'd0;
+  assign second_half = (5'(position) & 5'(SPAN)) != 5'd0;
   assign rotate = (SPAN == 1) && (position[1:0] == 2'd3);
 
   fft_butterfly #(
@@ -43,7 +46,7 @@ module fft_dif_stage #(
   logic [4:0] leaving_position;
   logic [3:0] next_index;
 
-  assign leaving_position = position - 5'(SPAN);
+  assign leaving_position = 5'(position) - 5'(SPAN);
 
   always_comb begin
     if ((leaving_position & 5'(SPAN)) != 5'd0) begin

@@ -15,18 +15,21 @@ module fft_dit_stage #(
   localparam int INDEX_SHIFT = (SPAN == 16) ? 0 : (SPAN == 8) ? 1 : 2;
 
   // Track the frame position of the sample on in_data. The copy lags the phase by one cycle, so it is wrong only
-  // in the first cycle after reset, before any sample can reach a stage.
-  logic [4:0] position;
+  // in the first cycle after reset, before any sample can reach a stage. Only the bits up to the span's own are
+  // kept (two in the stage with the quarter turn), because no higher bit is read.
+  localparam int POSITION_BITS = (SPAN == 2) ? 2 : $clog2(SPAN) + 1;
+
+  logic [POSITION_BITS-1:0] position;
 
   always_ff @(posedge clk) begin
-    position <= phase + 5'(1 - INPUT_OFFSET);
+    position <= POSITION_BITS'(phase + 5'(1 - INPUT_OFFSET));
   end
 
   // twiddle index of the sample that arrives next
   logic [4:0] arriving_position;
   logic [3:0] next_index;
 
-  assign arriving_position = position + 5'd1;
+  assign arriving_position = 5'(position) + 5'd1;
 
   always_comb begin
     if ((arriving_position & 5'(SPAN)) != 5'd0) begin
@@ -81,7 +84,7 @@ module fft_dit_stage #(
   logic       second_half;
   logic       rotate;
 
-  assign butterfly_position = position - 5'(MULTIPLY_LATENCY);
+  assign butterfly_position = 5'(position) - 5'(MULTIPLY_LATENCY);
   assign second_half = (butterfly_position & 5'(SPAN)) != 5'd0;
   assign rotate = (SPAN == 2) && (butterfly_position[1:0] == 2'd3);
 

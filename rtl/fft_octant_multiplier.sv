@@ -56,32 +56,39 @@ module fft_octant_multiplier #(parameter bit INVERSE = 1'b0) (
   end
 
   // Split the scale as 724 = 11 * 64 + 20 on the diagonals and 1024 = 16 * 64 elsewhere, and add the parts in
-  // the next cycle, so that no cycle holds the whole sum of shifted operands.
-  logic signed [16:0] real_high;
-  logic signed [16:0] imag_high;
-  logic signed [17:0] real_low;
-  logic signed [17:0] imag_low;
+  // the next cycle, so that no cycle holds the whole sum of shifted operands. The high parts keep bits 15:0 and
+  // the low parts bits 17:6, because no other bit reaches bits 21:10 of the join.
+  logic signed [17:0] real_low_sum;
+  logic signed [17:0] imag_low_sum;
+  logic signed [15:0] real_high;
+  logic signed [15:0] imag_high;
+  logic signed [17:6] real_low;
+  logic signed [17:6] imag_low;
 
+  assign real_low_sum = 18'(operand_real) * 18'sd20 + 18'sd512;
+  assign imag_low_sum = 18'(operand_imag) * 18'sd20 + 18'sd512;
+
+  // Off the diagonals the low part is the rounding constant alone, 512 or 8 at weight 64.
   always_ff @(posedge clk) begin
     if (diagonal) begin
-      real_high <= 17'(operand_real) * 17'sd11;
-      imag_high <= 17'(operand_imag) * 17'sd11;
-      real_low <= 18'(operand_real) * 18'sd20 + 18'sd512;
-      imag_low <= 18'(operand_imag) * 18'sd20 + 18'sd512;
+      real_high <= 16'(operand_real) * 16'sd11;
+      imag_high <= 16'(operand_imag) * 16'sd11;
+      real_low <= real_low_sum[17:6];
+      imag_low <= imag_low_sum[17:6];
     end else begin
-      real_high <= 17'(operand_real) <<< 4;
-      imag_high <= 17'(operand_imag) <<< 4;
-      real_low <= 18'sd512;
-      imag_low <= 18'sd512;
+      real_high <= 16'(operand_real) <<< 4;
+      imag_high <= 16'(operand_imag) <<< 4;
+      real_low <= 12'sd8;
+      imag_low <= 12'sd8;
     end
   end
 
   // join and round
-  logic signed [23:0] real_scaled;
-  logic signed [23:0] imag_scaled;
+  logic signed [21:6] real_scaled;
+  logic signed [21:6] imag_scaled;
 
-  assign real_scaled = (24'(real_high) <<< 6) + 24'(real_low);
-  assign imag_scaled = (24'(imag_high) <<< 6) + 24'(imag_low);
+  assign real_scaled = real_high + 16'(real_low);
+  assign imag_scaled = imag_high + 16'(imag_low);
 
   always_ff @(posedge clk) begin
     product <= {imag_scaled[21:10], real_scaled[21:10]};
