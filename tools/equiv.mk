@@ -6,7 +6,7 @@ EQUIV_ODB ?= $(RESULTS)/3_place.odb
 EQUIV_DAMAGE_PORT ?= desc_ready
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 600
-EQUIV_REGISTERS ?= free
+EQUIV_REGISTERS ?= paired
 EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
 # Quote words as a one-line YAML list
@@ -28,6 +28,9 @@ EQUIV_BY_Q = $(addprefix $(EQUIV)/lib/,$(notdir $(EQUIV_SEQ_LIBS)))
 EQUIV_JOB_LIBS = $(foreach lib,$(EQUIV_LIBS),$(if $(filter $(lib),$(EQUIV_SEQ_LIBS)),lib/$(notdir $(lib)),$(lib)))
 
 # Registers paired one to one (paired), or free to settle (free)
+# A paired proof ends undecided if synthesis removes an RTL register bit that still feeds the logic of a port or
+# a kept register without changing it, so such bits are cut in the RTL instead. Bits that feed nothing need no
+# partner.
 equiv_registers_paired := registers: paired
 equiv_registers_free := mode: settled
 ifeq ($(equiv_registers_$(EQUIV_REGISTERS)),)
