@@ -34,6 +34,8 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/write_mutants JOBS=8 \
 		RELEASE_1_1_RTL=$(abspath $(BUILD))/unit/write_master_1_1/rtl/axi_write_master.sv bash tb/unit/run_write_mutants.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/sequencer bash tb/unit/run_sequencer.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/ram_wrappers bash tb/unit/run_ram_wrappers.sh
+	BUILD_DIR=$(abspath $(BUILD))/unit/ram_mutants JOBS=4 bash tb/unit/run_ram_mutants.sh
 
 # Mutants of the units that release 2.0 changed, each against its unit bench
 .PHONY: check-unit-mutants

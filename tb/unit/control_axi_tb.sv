@@ -1,5 +1,6 @@
 // AXI masters, FIFOs and crossings
 `timescale 1ps/1ps
+`include "tb/unit/ram_read_check.sv"
 
 module control_axi_tb;
 
@@ -200,6 +201,20 @@ module control_axi_tb;
     .axi_wr_bresp(bresp), .axi_wr_bvalid(bvalid), .axi_wr_bready(raw_bready),
     .fifo_empty(write_fifo_empty), .fifo_read(write_fifo_read), .fifo_valid(write_fifo_valid), .fifo_data(write_fifo_word),
     .idle(write_idle), .error_toggle(error_toggle[1]), .done_toggle(write_done_toggle));
+
+  // Check that the core side and the write master take each FIFO word two cycles after its read. The core
+  // side here is the bench, which takes the word as the tile fetch does, on read_valid.
+  ram_read_check #(.NAME("read FIFO RAM")) u_read_fifo_check (
+    .clk   (core_clk),
+    .access(u_read_fifo.u_ram.read_enable),
+    .take  (read_fifo_valid)
+  );
+
+  ram_read_check #(.NAME("write FIFO RAM")) u_write_fifo_check (
+    .clk   (fabric_clk),
+    .access(u_write_fifo.u_ram.read_enable),
+    .take  (u_axi_write_master.push)
+  );
 
   // ---------------------------------------------------------------------------
   // Memory slave

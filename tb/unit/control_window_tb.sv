@@ -1,5 +1,6 @@
 // Window function
 `timescale 1ps/1ps
+`include "tb/unit/ram_read_check.sv"
 
 module control_window_tb;
   import sru_pkg::*;
@@ -53,6 +54,13 @@ module control_window_tb;
   tile_ram u_tile_ram (
     .clk(clk), .scan_en(1'b0), .ce(fill | rd_enable), .we(fill), .addr(fill ? fill_addr : rd_addr),
     .wdata(fill_data), .rdata(rd_data));
+
+  // check that the window function takes each word two cycles after its read
+  ram_read_check #(.NAME("window function tile RAM")) u_read_check (
+    .clk   (clk),
+    .access(u_tile_ram.ce),
+    .take  (u_window_function.prev_load | u_window_function.cur_load)
+  );
 
   always @(posedge clk) begin
     phase <= rst ? 5'd0 : phase + 5'd1;

@@ -1,5 +1,6 @@
 // FFT pipeline unit testbench
 `timescale 1ns / 1ps
+`include "tb/unit/ram_read_check.sv"
 
 module fft_pipeline_tb;
 
@@ -127,6 +128,13 @@ module fft_pipeline_tb;
       .out_first(out_first),
       .out_data (out_data),
       .busy     (busy)
+    );
+
+    // check that the column input takes each RAM word two cycles after its read
+    ram_read_check #(.NAME({NAME, " transpose RAM"})) u_read_check (
+      .clk   (clk),
+      .access(dut.u_transpose_ram.ce),
+      .take  (dut.column_select)
     );
 
     // drive one row pass from the first matching phase at or after a cycle

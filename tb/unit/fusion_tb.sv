@@ -1,4 +1,5 @@
 // Candidate test and fusion testbench
+`include "tb/unit/ram_read_check.sv"
 
 module fusion_tb;
   import sru_pkg::*;
@@ -105,6 +106,19 @@ module fusion_tb;
     .last_read   (last_read),
     .done        (fusion_done),
     .busy        (fusion_busy)
+  );
+
+  // check that each unit takes the slot word two cycles after its read
+  ram_read_check #(.NAME("candidate test tile RAM")) u_candidate_read_check (
+    .clk   (clk),
+    .access(ram_ce),
+    .take  (u_candidate_test.u_word_gate.enable)
+  );
+
+  ram_read_check #(.NAME("fusion tile RAM")) u_fusion_read_check (
+    .clk   (clk),
+    .access(ram_ce),
+    .take  (u_fusion.arrival_valid)
   );
 
   // Cases from the reference script

@@ -28,7 +28,7 @@ build_test() {
   echo "$name: building"
   # One C++ function per process, because Verilator 5.046 loses the state of a fork when it
   # splits a long initial block across functions.
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 -j "$jobs" \
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 -j "$jobs" -I"$root" \
       --top-module "$top" -Mdir "$build/$name" "$@" > "$build/$name.build.log" 2>&1; then
     tail -n 20 "$build/$name.build.log"
     echo "$name: build failed, log in $build/$name.build.log"
@@ -56,6 +56,54 @@ run_test() {
   fi
 }
 
+# Each read check of a run must report its takes, none of them without an access.
+check_reads() {
+  local label=$1
+  shift
+  for name in "$@"; do
+    if ! grep -q "^ram_read_check: $name: [1-9][0-9]* takes, 0 without" "$build/$label.log"; then
+      echo "$label: FAILED, the read check of the $name did not report"
+      failed=$((failed + 1))
+    fi
+  done
+}
+
+# Run a copy of one unit that takes its RAM words one cycle late, in the four-state simulator: label, top,
+# unit, the change, the names of the read checks that must fail, then the sources.
+late_take() {
+  local label=$1 top=$2 unit=$3 change=$4 names=$5
+  shift 5
+  local copy=$build/$label.sv
+  local log=$build/$label.log
+  local sources=()
+  local status=0
+  sed "$change" "$root/rtl/$unit.sv" > "$copy"
+  if cmp -s "$root/rtl/$unit.sv" "$copy"; then
+    echo "$label: FAILED, the late take no longer applies to rtl/$unit.sv"
+    failed=$((failed + 1))
+    return
+  fi
+  for file in "$@"; do
+    if [ "$file" = "$root/rtl/$unit.sv" ]; then
+      sources+=("$copy")
+    else
+      sources+=("$file")
+    fi
+  done
+  echo "$label: running, the read checks must fail"
+  (cd "$root" && SEED=1 THREADS="$jobs" timeout 600 tools/simulate.sh rtl "$top" "${sources[@]}") > "$log" 2>&1 \
+    || status=$?
+  IFS='|' read -r -a names <<< "$names"
+  for name in "${names[@]}"; do
+    if [ "$status" -ne 0 ] && grep -q "ram_read_check: $name: read result taken" "$log"; then
+      echo "$label: $(grep -m 1 "ram_read_check: $name: read result taken" "$log")"
+    else
+      echo "$label: FAILED, the read check of the $name passes the late take (exit $status), log in $log"
+      failed=$((failed + 1))
+    fi
+  done
+}
+
 models=("$root/tb/unit/cell_models.sv" "$root/tb/macros/fakeram_256x64.sv"
         "$root/tb/macros/fakeram_256x128.sv" "$root/tb/macros/fakeregfile_64x64.sv")
 
@@ -72,6 +120,7 @@ if build_test window control_window_tb "$root/rtl/sru_pkg.sv" "$root/rtl/clock_g
     "$root/rtl/tile_ram.sv" "$root/rtl/window_function.sv" "${models[@]}" \
     "$root/tb/unit/control_window_tb.sv"; then
   run_test window control_window_tb window
+  check_reads window "window function tile RAM"
 else
   failed=$((failed + 1))
 fi
@@ -83,6 +132,8 @@ if build_test axi control_axi_tb "$root/rtl/sru_pkg.sv" "$root/rtl/clock_gate.sv
     "$root/tb/unit/control_axi_tb.sv"; then
   run_test axi control_axi_tb axi_seed1 +verilator+seed+1
   run_test axi control_axi_tb axi_seed2 +verilator+seed+2
+  check_reads axi_seed1 "read FIFO RAM" "write FIFO RAM"
+  check_reads axi_seed2 "read FIFO RAM" "write FIFO RAM"
 else
   failed=$((failed + 2))
 fi
@@ -106,6 +157,17 @@ if build_test top control_top_tb $(printf '%s\n' "${rtl[@]}" | awk '!seen[$0]++'
 else
   failed=$((failed + 4))
 fi
+
+# the window function's read pipeline and the FIFO's read_valid one stage longer
+late_take window_late_take control_window_tb window_function \
+  's/^  logic        read_pending;$/&\n  logic        read_late;/; s/read_pending <= rd_enable;/read_late <= rd_enable;\n      read_pending <= read_late;/' \
+  "window function tile RAM" "$root/rtl/sru_pkg.sv" "$root/rtl/clock_gate.sv" "$root/rtl/tile_ram.sv" \
+  "$root/rtl/window_function.sv" "${models[@]}" "$root/tb/unit/control_window_tb.sv"
+late_take axi_late_take control_axi_tb async_fifo \
+  's/^  logic       read_pending;$/&\n  logic       read_late;/; s/read_valid <= read_pending;/read_late <= read_pending;\n      read_valid <= read_late;/' \
+  "read FIFO RAM|write FIFO RAM" "$root/rtl/sru_pkg.sv" "$root/rtl/clock_gate.sv" "$root/rtl/sync_bits.sv" \
+  "$root/rtl/reset_sync.sv" "$root/rtl/cdc_ram.sv" "$root/rtl/async_fifo.sv" "$root/rtl/cdc_request.sv" \
+  "$root/rtl/axi_read_master.sv" "$root/rtl/axi_write_master.sv" "${models[@]}" "$root/tb/unit/control_axi_tb.sv"
 
 echo "control: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

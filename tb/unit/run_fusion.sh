@@ -19,7 +19,7 @@ fi
 
 # Build the testbench
 echo "fusion: building in $build"
-if ! verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module fusion_tb -Mdir "$build/obj" \
+if ! verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module fusion_tb -Mdir "$build/obj" -I"$root" \
     "$root/rtl/sru_pkg.sv" \
     "$root/tb/unit/cell_models.sv" \
     "$root/tb/macros/fakeram_256x64.sv" \
@@ -41,3 +41,42 @@ if [ "$status" -ne 0 ] || ! grep -q '^PASS' "$build/sim.log"; then
   echo "FAIL: fusion unit test (exit $status), log in $build/sim.log"
   exit 1
 fi
+for unit in "candidate test" fusion; do
+  if ! grep -q "^ram_read_check: $unit tile RAM: [1-9][0-9]* takes, 0 without" "$build/sim.log"; then
+    echo "FAIL: the read check of the $unit did not report, log in $build/sim.log"
+    exit 1
+  fi
+done
+
+# Each read check must fail on a copy of its unit that takes the word one cycle late: the candidate test's word
+# register enabled a stage later, or the fusion's tag pipeline a stage longer than its reads.
+echo "fusion: read checks on units that take the word one cycle late, in the four-state simulator"
+python3 "$root/tb/unit/fusion_reference.py" --cases 4 --seed "$seed" --out "$build/late_cases.hex" \
+  > "$build/late_reference.log" 2>&1 || { echo "FAIL: reference script for the late takes"; exit 1; }
+for fault in "candidate_test|s/\.enable     (tag_valid\[TAG_STAGES-2\])/.enable     (tag_valid[TAG_STAGES-1])/|candidate test" \
+    "fusion|s/TAG_STAGES = TILE_READ_LATENCY + 1;/TAG_STAGES = TILE_READ_LATENCY + 2;/|fusion"; do
+  IFS='|' read -r unit change name <<< "$fault"
+  sed "$change" "$root/rtl/$unit.sv" > "$build/late_$unit.sv"
+  if cmp -s "$root/rtl/$unit.sv" "$build/late_$unit.sv"; then
+    echo "FAIL: the late take no longer applies to rtl/$unit.sv"
+    exit 1
+  fi
+  sources=()
+  for file in rtl/sru_pkg.sv tb/unit/cell_models.sv tb/macros/fakeram_256x64.sv rtl/clock_gate.sv rtl/tile_ram.sv \
+      rtl/candidate_test.sv rtl/fusion.sv tb/unit/fusion_tb.sv; do
+    if [ "$file" = "rtl/$unit.sv" ]; then
+      sources+=("$build/late_$unit.sv")
+    else
+      sources+=("$root/$file")
+    fi
+  done
+  log=$build/late_$unit.log
+  status=0
+  (cd "$root" && SEED=$seed THREADS=4 tools/simulate.sh rtl fusion_tb "${sources[@]}" +cases="$build/late_cases.hex") \
+    > "$log" 2>&1 || status=$?
+  if [ "$status" -eq 0 ] || ! grep -q "ram_read_check: $name tile RAM: read result taken" "$log"; then
+    echo "FAIL: the read check of the $name passes a late take (exit $status), log in $log"
+    exit 1
+  fi
+  echo "fusion: $(grep -m 1 "ram_read_check: $name tile RAM: read result taken" "$log")"
+done
