@@ -192,7 +192,7 @@ module axi_read_master (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clk) begin
     for (int entry = 0; entry < OUTSTANDING; entry++) begin
       if (load && push_pointer == 5'(entry)) begin
         burst_short[entry] <= split;

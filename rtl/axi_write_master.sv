@@ -188,7 +188,7 @@ module axi_write_master (
   assign axi_wr_awvalid = awvalid & ~rst;
 
   // record each burst at AW load for the W and B channels
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clk) begin
     for (int burst = 0; burst < OUTSTANDING; burst++) begin
       if (load && load_pointer[4:0] == 5'(burst)) begin
         burst_short[burst] <= split;

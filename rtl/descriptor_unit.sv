@@ -47,6 +47,7 @@ module descriptor_unit (
   logic        slot_open;
   logic        ready_ahead;
   logic        accept;
+  logic        data_clk;
   logic        windows_idle;
   logic [2:0]  beat;
   packet_t     packet;
@@ -179,8 +180,20 @@ module descriptor_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the data only with an accepted beat, the only kind that held_valid marks
+  clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .in_reset   (rst),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     held_data <= desc_data;
+  end
+
+  always_ff @(posedge clk) begin
     held_packet <= first_beat ? (type_window ? PACKET_WINDOW : PACKET_CONFIG) : packet;
     held_beat <= beat;
     held_discard <= discard | window_reset;

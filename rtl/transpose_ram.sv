@@ -11,7 +11,7 @@ module transpose_ram (
 
   logic         macro_clk;
   logic         accessed;
-  logic         read_clk;
+  logic         data_clk;
   logic [127:0] macro_rdata;
 
   // The macro is clocked only in a cycle with an access; with the enable low it does nothing, so the
@@ -38,15 +38,15 @@ module transpose_ram (
     accessed <= ce;
   end
 
-  clock_gate u_read_gate (
+  clock_gate u_data_gate (
     .clk        (clk),
     .enable     (accessed),
     .test_enable(scan_en),
     .in_reset   (1'b0),
-    .gated_clk  (read_clk)
+    .gated_clk  (data_clk)
   );
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge data_clk) begin
     rdata <= macro_rdata[95:0];
   end
 

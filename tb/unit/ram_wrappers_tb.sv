@@ -67,7 +67,7 @@ module single_port_agent #(
     transpose_ram u_ram (
       .clk(clk), .scan_en(scan_en), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata));
     assign macro_clk = u_ram.u_macro.clk;
-    assign read_clk = u_ram.u_read_gate.gated_clk;
+    assign read_clk = u_ram.u_data_gate.gated_clk;
     assign {stored_pad, stored_word} = u_ram.u_macro.mem[stored_addr];
   end else begin : g_tile
     tile_ram u_ram (
