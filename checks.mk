@@ -96,6 +96,10 @@ own-checks-test:
 	! python3 scripts/scan_shift_sim.py $(OWN)/scan_bad.v --work $(OWN)/scan_shift_bad
 	python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad
 	! python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --rtl $(OWN)/rtl_bad
+	python3 scripts/four_state_check.py --work $(OWN)/four_state_gate_bad --damage $(OWN)/rtl_gate_bad --kind gate
+	! python3 scripts/four_state_check.py --work $(OWN)/four_state_gate_bad --rtl $(OWN)/rtl_gate_bad | \
+		tee $(OWN)/four_state_gate_bad.log
+	grep -q "four_state: clock gate enable of" $(OWN)/four_state_gate_bad.log
 	$(MAKE) --no-print-directory clock-slew-test
 	@echo "own-checks-test: every own check failed on its damaged input"
 

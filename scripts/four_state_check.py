@@ -52,30 +52,36 @@ def run(kind, files, work, seed):
     return passed and status == 0
 
 
-def damage(folder):
-    """Copy the RTL with the reset of desc_error taken out."""
+def damage(folder, kind):
+    """Copy the RTL with the reset of desc_error taken out, or that of an FFT pass flag behind a clock gate."""
     target = Path(folder)
     target.mkdir(parents=True, exist_ok=True)
     for path in rtl_files(None):
         shutil.copy(path, target)
-    unit = target / "descriptor_unit.sv"
-    text, count = re.subn(r"(if \(rst\) begin\s*\n\s*)desc_error <= 1'b0;", r"\1desc_error <= desc_error;", unit.read_text(), count=1)
+    if kind == "output":
+        unit, register = target / "descriptor_unit.sv", "desc_error"
+    else:
+        unit, register = target / "fft_pipeline.sv", "pass_active"
+    text, count = re.subn(rf"(if \(rst\) begin\s*\n\s*){register} <= 1'b0;", rf"\1{register} <= {register};",
+                          unit.read_text(), count=1)
     if count != 1:
-        sys.exit("four_state_check: found no reset of desc_error to take out")
+        sys.exit(f"four_state_check: found no reset of {register} to take out")
     unit.write_text(text)
-    print(f"four_state_check: wrote {target} with desc_error left out of the core reset")
+    print(f"four_state_check: wrote {target} with {register} left out of the core reset")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Four-state simulation: no control output unknown after reset.")
+    parser = argparse.ArgumentParser(description="Four-state simulation: no control output or clock gate enable unknown after reset.")
     parser.add_argument("--netlist", help="also run a synthesized or final netlist")
     parser.add_argument("--rtl", metavar="FOLDER", help="take the RTL files from this folder")
     parser.add_argument("--work", default="build/checks/four_state", help="folder for models and logs")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--damage", metavar="FOLDER", help="write a damaged copy of the RTL and stop")
+    parser.add_argument("--kind", choices=["output", "gate"], default="output",
+                        help="damage a control output's reset or a clock gate enable's")
     args = parser.parse_args()
     if args.damage:
-        damage(args.damage)
+        damage(args.damage, args.kind)
         return 0
 
     work = Path(args.work).resolve()

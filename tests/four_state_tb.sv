@@ -1,4 +1,4 @@
-// Four-state check of the control outputs after reset
+// Four-state check of the control outputs and clock gate enables after reset
 `timescale 1ns/1ps
 module four_state_tb;
 
@@ -140,6 +140,8 @@ module four_state_tb;
   logic checking = 1'b0;
   int unknown_core = 0;
   int unknown_fabric = 0;
+  int unknown_gates = 0;
+  int gates = 0;
   int shown = 0;
 
   task automatic expect_known(input string name, input bit unknown, input string value, input string domain,
@@ -241,12 +243,14 @@ module four_state_tb;
     end
     wait_core(IDLE_CYCLES);
 
-    failed = unknown_core != 0 || unknown_fabric != 0 || windows_done != 1 || desc_error !== 1'b0;
+    failed = unknown_core != 0 || unknown_fabric != 0 || windows_done != 1 || desc_error !== 1'b0 ||
+             gates == 0 || unknown_gates != 0;
     $display("four_state: %0d unknown core outputs, %0d unknown fabric outputs, %0d windows done, desc_error %b",
              unknown_core, unknown_fabric, windows_done, desc_error);
+    $display("four_state: %0d clock gates checked, %0d edges with an unknown clock gate enable", gates, unknown_gates);
     if (failed) begin
       $display("FOUR-STATE FAIL");
-      $error("four_state: control outputs unknown or the window did not complete");
+      $error("four_state: control outputs or clock gate enables unknown, no clock gate found, or the window did not complete");
     end else begin
       $display("FOUR-STATE PASS");
     end
@@ -254,3 +258,27 @@ module four_state_tb;
   end
 
 endmodule
+
+// Watch the enable of every clock gate at each rising edge of its clock once both resets are released. The
+// macro clocks run through these gates, so an unknown enable would clock a macro with unknown data.
+module gate_enable_check (
+  input logic CLK,
+  input logic ENA,
+  input logic SE
+);
+
+  initial four_state_tb.gates++;
+
+  always @(posedge CLK) begin
+    if (four_state_tb.checking && $isunknown({ENA, SE})) begin
+      if (four_state_tb.shown < four_state_tb.SHOWN_LIMIT) begin
+        $display("four_state: clock gate enable of %m is %b at %0.3f ns", {ENA, SE}, $realtime);
+      end
+      four_state_tb.shown++;
+      four_state_tb.unknown_gates++;
+    end
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_L gate_enable_check u_enable_check (.CLK(CLK), .ENA(ENA), .SE(SE));
