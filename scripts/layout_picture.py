@@ -36,6 +36,7 @@ MACRO = (1.0, 0.97, 0.85)
 PATCH = (0.85, 0.05, 0.75)
 SPARE = (0.05, 0.68, 0.20)
 USED = (0.95, 0.40, 0.0)
+GATE = (0.90, 0.0, 0.10)
 CELL_ALPHA = 0.75
 BAND_ALPHA = 0.3
 STRAP_ALPHA = 0.33
@@ -44,7 +45,9 @@ MACRO_ALPHA = 0.88
 SWAPPED = {"E", "W", "FE", "FW"}
 
 # Cells drawn over the density with --highlight, by instance name
-HIGHLIGHTS = {"patch": re.compile(r"^u_peak_refine\.eco_"), "spare": re.compile(r"^spare_")}
+HIGHLIGHTS = {"patch": re.compile(r"^u_peak_refine\.eco_"), "spare": re.compile(r"^spare_"),
+              "gate": re.compile(r"^(.*\.u_(macro|write|read)_gate\.u_icg|macro_clock_buffer\d+)$")}
+MACRO_GATES = 11
 TIE_NET = re.compile(r"^spare_(\d+)_low\d+$")
 SPARE_GATE = re.compile(r"^spare_(\d+)_\d+$")
 
@@ -287,6 +290,7 @@ def main():
     parser.add_argument("--highlight-used", action="store_true",
                         help="as --highlight, with the spare gates in use drawn apart from the free ones")
     parser.add_argument("--spares", action="store_true", help="draw the spare gates of a layout that has no patch")
+    parser.add_argument("--gates", action="store_true", help="ring the macro clock gates and their buffers")
     args = parser.parse_args()
     spares_only = args.spares and not (args.highlight or args.highlight_used)
     args.highlight = args.highlight or args.highlight_used or args.spares
@@ -328,6 +332,10 @@ def main():
                                f"{len(marked['spare'])} spare cells")
     elif args.highlight and not all(marked.values()):
         raise PictureError(f"nothing to highlight: {len(marked['patch'])} patch cells, {len(marked['spare'])} spare cells")
+    if args.gates:
+        gates = [box for box in marked["gate"]]
+        if len(gates) != 2 * MACRO_GATES:
+            raise PictureError(f"--gates wants {MACRO_GATES} macro clock gates and their buffers, found {len(gates)} cells")
     if args.highlight_used:
         if not used:
             raise PictureError("no spare gate in use to highlight")
@@ -339,7 +347,7 @@ def main():
     margin = round(10 * zoom)
     scale = (args.width - 2 * margin) / (die_right - die_left)
     legend = margin + (die_top - die_bottom) * scale + 18 * zoom
-    second_line = 22 * zoom if args.highlight else 0
+    second_line = 22 * zoom if args.highlight or args.gates else 0
     canvas = Canvas(args.width, int(np.ceil(legend + 18 * zoom + second_line)))
     height, width, _ = canvas.pixels.shape
 
@@ -402,6 +410,14 @@ def main():
             print(f"picture: {len(marked['used'])} spare gates in use highlighted apart, in {len(rings)} "
                   f"cluster{'' if len(rings) == 1 else 's'}", flush=True)
 
+    # Ring each macro clock gate with its buffer, because a pair of cells is lost at 800 px
+    if args.gates:
+        pad = 4 * zoom
+        for x0, y0, x1, y1 in marked["gate"]:
+            canvas.rectangle(x_of(x0), y_of(y1), x_of(x1), y_of(y0), GATE)
+            canvas.frame(x_of(x0) - pad, y_of(y1) - pad, x_of(x1) + pad, y_of(y0) + pad, 1.5 * zoom, GATE)
+        print(f"picture: {len(marked['gate'])} macro clock gates and buffers ringed", flush=True)
+
     # Outline and name the macros, the labels reading upwards
     for name, (x0, y0, x1, y1) in macros.items():
         canvas.rectangle(x_of(x0), y_of(y1), x_of(x1), y_of(y0), MACRO, MACRO_ALPHA)
@@ -426,10 +442,12 @@ def main():
                     ("used", "spare gates in use")]
     elif spares_only:
         entries += [("spare", "spare gates")]
+    if args.gates:
+        entries += [("gate", "macro clock gate and buffer")]
     elif args.highlight:
         entries += [("patch", "refinement patch"), ("spare", "spare gates")]
     for key, words in entries:
-        if key == "patch":
+        if key == "patch" or key == "gate" and not args.highlight:
             longest, x = x, margin
             legend += second_line
         if key == "cells":
@@ -447,6 +465,10 @@ def main():
             x += swatch
         elif key in ("patch", "spare"):
             canvas.rectangle(x, legend - swatch / 2, x + swatch, legend + swatch / 2, PATCH if key == "patch" else SPARE)
+            x += swatch
+        elif key == "gate":
+            canvas.frame(x, legend - swatch / 2, x + swatch, legend + swatch / 2, 1.5 * zoom, GATE)
+            canvas.rectangle(x + swatch / 4, legend - swatch / 4, x + 3 * swatch / 4, legend + swatch / 4, GATE)
             x += swatch
         elif key == "used":
             canvas.frame(x, legend - swatch / 2, x + swatch, legend + swatch / 2, 1.5 * zoom, USED)
