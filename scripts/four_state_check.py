@@ -26,7 +26,7 @@ def rtl_files(rtl_folder):
             if path not in files:
                 files.append(path)
     if rtl_folder:
-        files = [str(Path(rtl_folder) / Path(path).name) for path in files]
+        files = [str(Path(rtl_folder).resolve() / Path(path).name) for path in files]
     return files
 
 
