@@ -95,6 +95,36 @@ else
   fi
 fi
 
+# An end record of slot 31 that slot 29's end record inverts acts only while few bursts await B,
+# so the bench must fail on it in the slave write acceptance case.
+echo "run_write_master: a copy whose end record of slot 31 is inverted by slot 29's, which must fail"
+read_design="read_verilog -sv $design; read_verilog -sv -lib $root/rtl/clock_gate.sv; prep -top axi_write_master"
+inverted=$build/inverted_record.v
+rm -f "$inverted"
+yosys -q -p "$read_design; tee -q -o $build/record_cell.txt select -list w:burst_window_last %ci1 t:\$dff %i" \
+  > "$build/inverted_record_yosys.log" 2>&1
+cell=$(sed -n 's|^axi_write_master/||p' "$build/record_cell.txt" 2> /dev/null)
+if [ "$(wc -w <<< "$cell")" -eq 1 ]; then
+  yosys -q -p "$read_design; mutate -mode cnot1 -module axi_write_master -cell $cell -port Q -portbit 31 -ctrlbit 29;
+    write_verilog -noattr $inverted" >> "$build/inverted_record_yosys.log" 2>&1
+fi
+if [ ! -s "$inverted" ]; then
+  echo "run_write_master: no copy with the inverted record was made (register '$cell'), log in $build/inverted_record_yosys.log"
+  failed=$((failed + 1))
+else
+  status=0
+  run_bench inverted_record inverted_record "$inverted" "+seed=$seed" > /dev/null || status=$?
+  first=$(grep -m 1 "^write_master_tb: cycle" "$build/inverted_record.log" | sed 's/^write_master_tb: //')
+  if [ "$status" -ne 0 ] && [[ "$first" == *", slave write acceptance: "* ]]; then
+    echo "inverted record: $first"
+    echo "run_write_master: the inverted record fails in the slave write acceptance case, as it must"
+    passed=$((passed + 1))
+  else
+    echo "run_write_master: the inverted record is not caught by the slave write acceptance case (exit $status${first:+, first report: $first}), log in $build/inverted_record.log"
+    failed=$((failed + 1))
+  fi
+fi
+
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   echo "run_write_master: FAIL"

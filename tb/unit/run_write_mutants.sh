@@ -65,17 +65,37 @@ if [ "$(cut -d, -f1 "$build/release_1_1/verdict")" != killed ]; then
 fi
 grep -m 4 "^write_master_tb: cycle" "$build/release_1_1/sim.log" | sed 's/^write_master_tb: /run_write_mutants: release 1.1: /' || true
 
-# the proof must accept the unmutated netlist and refuse the release 1.1 one
-echo "run_write_mutants: proving the unmutated netlist equal to itself, which must pass"
-if ! tb/unit/write_equivalence.sh "$build/mutants/original.v" "$build/mutants/original.v" "$build/proof_self.log"; then
-  echo "run_write_mutants: FAIL, the proof does not accept the unmutated netlist (see $build/proof_self.log)"
-  exit 1
-fi
-echo "run_write_mutants: proving the release 1.1 netlist equal to it, which must fail"
+# both proofs must accept the unmutated netlist and refuse the release 1.1 one
 yosys -q -p "read_verilog -sv $previous; read_verilog -sv -lib rtl/clock_gate.sv; prep -top axi_write_master;
   write_verilog -noattr $build/mutants/release_1_1.v"
-if tb/unit/write_equivalence.sh "$build/mutants/original.v" "$build/mutants/release_1_1.v" "$build/proof_1_1.log"; then
-  echo "run_write_mutants: FAIL, the proof accepts the release 1.1 netlist (see $build/proof_1_1.log)"
+for mode in full functional; do
+  echo "run_write_mutants: proving the unmutated netlist equal to itself in the $mode mode, which must pass"
+  if ! tb/unit/write_equivalence.sh "$build/mutants/original.v" "$build/mutants/original.v" \
+      "$build/proof_self_$mode.log" "$mode"; then
+    echo "run_write_mutants: FAIL, the $mode proof does not accept the unmutated netlist (see $build/proof_self_$mode.log)"
+    exit 1
+  fi
+  echo "run_write_mutants: proving the release 1.1 netlist equal to it in the $mode mode, which must fail"
+  if tb/unit/write_equivalence.sh "$build/mutants/original.v" "$build/mutants/release_1_1.v" \
+      "$build/proof_1_1_$mode.log" "$mode"; then
+    echo "run_write_mutants: FAIL, the $mode proof accepts the release 1.1 netlist (see $build/proof_1_1_$mode.log)"
+    exit 1
+  fi
+done
+
+# The functional proof compares only the records of bursts that await B, and it must still
+# refuse a copy that also marks a window end at row 30.
+echo "run_write_mutants: proving a copy that also marks row 30 as a window end, which must fail"
+sed 's/burst_window_last\[burst\] <= last_burst_of_row & (row == 5'"'"'d31);/burst_window_last[burst] <= last_burst_of_row \& (row[4:1] == 4'"'"'hF);/' \
+  rtl/axi_write_master.sv > "$build/mutants/row_30.sv"
+if cmp -s rtl/axi_write_master.sv "$build/mutants/row_30.sv"; then
+  echo "run_write_mutants: FAIL, the window end record was not found in rtl/axi_write_master.sv"
+  exit 1
+fi
+yosys -q -p "read_verilog -sv $build/mutants/row_30.sv; read_verilog -sv -lib rtl/clock_gate.sv; prep -top axi_write_master;
+  write_verilog -noattr $build/mutants/row_30.v"
+if tb/unit/write_equivalence.sh "$build/mutants/original.v" "$build/mutants/row_30.v" "$build/proof_row_30.log" functional; then
+  echo "run_write_mutants: FAIL, the functional proof accepts the row 30 copy (see $build/proof_row_30.log)"
   exit 1
 fi
 
@@ -84,13 +104,20 @@ echo "run_write_mutants: running $number mutants, $jobs at a time"
 seq -f "m%03g" 1 "$number" | xargs -P "$jobs" -I{} \
   tb/unit/write_mutant.sh {} "$build/mutants/{}.v" "$build/{}" "+seed=$seed"
 
-# try to prove the survivors equivalent to the original
+# Try to prove the survivors equivalent to the original, with every input free and then in
+# functional use only.
 for work in "$build"/m[0-9]*/; do
   name=$(basename "$work")
   if [ "$(cut -d, -f1 "$work/verdict")" = survived ]; then
     echo "run_write_mutants: $name survived, trying an equivalence proof"
     if tb/unit/write_equivalence.sh "$build/mutants/original.v" "$build/mutants/$name.v" "$work/proof.log"; then
       echo "equivalent,no effect at the ports (proof in $name/proof.log)" > "$work/verdict"
+      continue
+    fi
+    echo "run_write_mutants: $name not proven with every input free, trying the proof with scan_en at 0"
+    if tb/unit/write_equivalence.sh "$build/mutants/original.v" "$build/mutants/$name.v" \
+        "$work/proof_functional.log" functional; then
+      echo "equivalent,no effect at the ports with scan_en at 0 (proof in $name/proof_functional.log)" > "$work/verdict"
     else
       echo "run_write_mutants: $name not proven equivalent"
     fi

@@ -390,6 +390,7 @@ module write_master_tb;
 
   // AXI slave
   int          aw_ready_percent = 100;
+  int          acceptance = 0;
   int          w_ready_percent = 100;
   int          b_gap_percent = 0;
   int          b_delay_max = 0;
@@ -399,6 +400,7 @@ module write_master_tb;
   logic        keep_responses = 1'b0;
   logic [7:0]  slave_awlen [RING];
   int          slave_aw_count = 0;
+  int          slave_b_count = 0;
   int          slave_w_burst = 0;
   int          slave_w_beat = 0;
   int          response_due [RESPONSES];
@@ -453,6 +455,7 @@ module write_master_tb;
   int errors_merged = 0;
   int error_codes = 0;
   int windows_done = 0;
+  int windows_accepted = 0;
   int bursts_split = 0;
   int bursts_loaded = 0;
   int drains = 0;
@@ -480,8 +483,10 @@ module write_master_tb;
     fifo_valid = read_ready;
     fifo_data = read_ready ? ready_word : {$urandom, $urandom};
 
-    // address and data channels
-    axi_wr_awready = chance(aw_ready_percent);
+    // Address and data channels. A slave with a write acceptance takes no address while that
+    // many of its bursts await B.
+    axi_wr_awready = chance(aw_ready_percent)
+                     && (acceptance == 0 || slave_aw_count - slave_b_count < acceptance);
 
     // Hold a last beat on the port, every one (1) or only the last of a window (2). A beat
     // whose burst is already answered is let go, or its own response would never come.
@@ -653,6 +658,9 @@ module write_master_tb;
       end
       if (model_window_last[answered % RING] && !drain) begin
         windows_done++;
+        if (acceptance != 0) begin
+          windows_accepted++;
+        end
       end
     end
     last_stray = response && stray && !drain;
@@ -735,6 +743,7 @@ module write_master_tb;
         response_count = 0;
       end
       slave_aw_count = 0;
+      slave_b_count = 0;
       slave_w_burst = 0;
       slave_w_beat = 0;
     end else begin
@@ -766,6 +775,7 @@ module write_master_tb;
       if (from_queue) begin
         response_head = (response_head + 1) % RESPONSES;
         response_count--;
+        slave_b_count++;
       end
     end
   endtask
@@ -1022,6 +1032,22 @@ module write_master_tb;
     request_kind = -1;
   endtask
 
+  // A slave with a write acceptance of one to four bursts keeps few bursts in flight, so each
+  // response comes soon after its burst's load. At each acceptance, windows of 33 bursts end in
+  // every burst slot.
+  task automatic case_acceptance();
+    case_name = "slave write acceptance";
+    $display("write_master_tb: %s", case_name);
+    traffic(100, 100, 0, 0, 0);
+    request_kind = 4;
+    for (acceptance = 1; acceptance <= 4; acceptance++) begin
+      windows_waiting = 32;
+      settle(80000);
+    end
+    acceptance = 0;
+    request_kind = -1;
+  endtask
+
   task automatic case_drain();
     int waited;
     case_name = "drain";
@@ -1260,6 +1286,7 @@ module write_master_tb;
     case_stray_in_window();
     case_early();
     case_slots();
+    case_acceptance();
     case_drain();
     case_limit();
     case_errors();
@@ -1287,6 +1314,7 @@ module write_master_tb;
     report_coverage("error events paced", errors_paced);
     report_coverage("error events merged", errors_merged);
     report_coverage("windows done", windows_done);
+    report_coverage("windows done under a write acceptance", windows_accepted);
     report_coverage("bursts loaded", bursts_loaded);
     report_coverage("bursts split", bursts_split);
     report_coverage("drains", drains);
