@@ -171,6 +171,62 @@ foreach entry $::macro_clock_pins {
     [[$gate_clock getNet] getName] [expr {[get_property [get_pins $name/$pin] arrival_max_rise] - [dict get $register_arrival $clock]}] $raised]
 }
 
+# Raise each gate of registers that launch setup-critical paths (EARLY_CLOCK_GATES) while the mean arrival of
+# its registers is 10 ps or more after the mean register arrival at SS. The tree builder hangs such a gate with
+# the register leaves, so the gate and the tree below it delay the launch by about 40 ps.
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set early 0
+  foreach pattern $::env(EARLY_CLOCK_GATES) {
+    if {[string match $pattern [$gate getName]]} {
+      set early 1
+    }
+  }
+  if {!$early} continue
+  set gate_clock [$gate findITerm CLK]
+  set clock [lindex [tree_port [$gate_clock getNet]] 0]
+  set pins [gated_clock_pins $gate]
+  if {$clock eq "" || ![llength $pins]} {
+    error "clock: gate [$gate getName] has no clock port above it or no register behind it"
+  }
+  for {set raised 0} {$raised < 3} {incr raised} {
+    set late [expr {[mean_arrival $pins] - [dict get $register_arrival $clock]}]
+    set net [$gate_clock getNet]
+    set upper [above $net 1]
+    if {$late < $::env(MACRO_CLOCK_LATE) || $upper eq $net} break
+    $gate_clock disconnect
+    $gate_clock connect $upper
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %s with %d registers on %s, %.1f ps after the registers, raised %d levels" [$gate getName] \
+    [llength $pins] [[$gate_clock getNet] getName] [expr {[mean_arrival $pins] - [dict get $register_arrival $clock]}] \
+    $raised]
+}
+
 # Move each clock buffer and clock gate that lies more than half a strap pitch from the nearest M5 strap of its
 # own row segment to that strap. A row segment that starts at a macro's halo meets its first strap up to 4.6 um
 # in, and a leaf buffer there set the worst drop of both rails.

@@ -11,6 +11,7 @@ module tile_ram (
 
   logic        macro_clk;
   logic        accessed;
+  logic        data_clk;
   logic [63:0] macro_rdata;
 
   // The macro is clocked only in a cycle with an access; with the enable low it does nothing, so the
@@ -32,14 +33,23 @@ module tile_ram (
     .rd_out (macro_rdata)
   );
 
-  // Register the read at the macro output, only in the cycle after an access. The register stays on the free
-  // clock: it launches the tile words into the fusion's slot select and the candidate test, where a later
-  // launch behind a gate would cost setup.
+  // Register the read at the macro output, only in the cycle after an access. The register launches the tile
+  // words into the fusion's slot select and the candidate test, so the tree step hangs its gate early enough that
+  // the gated clock arrives with the other registers.
   always_ff @(posedge clk) begin
     accessed <= ce;
-    if (accessed) begin
-      rdata <= macro_rdata;
-    end
+  end
+
+  clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (accessed),
+    .test_enable(scan_en),
+    .in_reset   (1'b0),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

@@ -73,7 +73,7 @@ module single_port_agent #(
     tile_ram u_ram (
       .clk(clk), .scan_en(scan_en), .ce(ce), .we(we), .addr(addr), .wdata(wdata), .rdata(rdata));
     assign macro_clk = u_ram.u_macro.clk;
-    assign read_clk = 1'b0;
+    assign read_clk = u_ram.u_data_gate.gated_clk;
     assign stored_word = u_ram.u_macro.mem[stored_addr];
     assign stored_pad = '0;
   end
@@ -247,7 +247,7 @@ module single_port_agent #(
       if (macro_edges != int'(macro_edge_expected)) begin
         fail($sformatf("%0d macro clock edges, expected %0d", macro_edges, macro_edge_expected));
       end
-      if (TRANSPOSE && read_edges != int'(read_edge_expected)) begin
+      if (read_edges != int'(read_edge_expected)) begin
         fail($sformatf("%0d read register clock edges, expected %0d", read_edges, read_edge_expected));
       end
     end

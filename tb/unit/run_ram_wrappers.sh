@@ -65,7 +65,7 @@ done
 faults=(
   "scrambled|tile_ram|s/\.addr_in(addr),/.addr_in(addr ^ 8'd1),/|macro word|"
   "gate_open|tile_ram|/u_macro_gate/,/);/ s/\.enable     (ce)/.enable     (1'b1)/|macro clock edges, expected 0|"
-  "idle_flip|tile_ram|s/^    end\$/    end else begin\n      rdata[0] <= ~rdata[0];\n    end/|without an access|"
+  "idle_flip|tile_ram|s/posedge data_clk/posedge clk/;s/rdata <= macro_rdata;/rdata <= accessed ? macro_rdata : ~rdata;/|without an access|"
   "read_gate_open|transpose_ram|s/\.enable     (accessed)/.enable     (1'b1)/|read register clock edges, expected 0|"
   "early_read|cdc_ram|s/\.enable     (read_accessed)/.enable     (read_enable)/|read result|"
   "write_scan|cdc_ram|/u_write_gate/,/);/ s/\.test_enable(scan_en)/.test_enable(1'b0)/|write clock edges, expected 1|"
