@@ -39,6 +39,7 @@ export MACRO_ROWS_HALO_X = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 export MACRO_CHANNEL = 20
 export MACRO_PIN_BAND = 4
+export REGISTER_FILE_PIN_BAND = 6
 export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 
 # Power grid and the SoC's M7 bands
@@ -82,6 +83,7 @@ export LAYOUT_SDC = $(SDC_FILE)
 export CLOCK_WIRE_LAYER = M5
 export MACRO_CLOCK_LEVELS = 1
 export MACRO_CLOCK_LATE = 10
+export EARLY_CLOCK_GATES = *u_tile_ram.u_data_gate.u_icg
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl

@@ -110,9 +110,14 @@ foreach inst $placed {
 
 # Keep global placement out of a band in front of each pin edge, where the hold buffers of the macro's inputs
 # gather, so that the wires to its pins keep room. The band is soft, because the rows' end caps and taps stand
-# in it. The pins lie on the west edge in R0 and on the east edge in MY.
-set band_dbu [expr {round($::env(MACRO_PIN_BAND) * $dbu)}]
+# in it. The pins lie on the west edge in R0 and on the east edge in MY. The register files take a wider band:
+# their 208 signal pins stand on a 28 um edge, and global route overflowed at their pin edges in two layouts of run 18.
 foreach inst $placed {
+  set band $::env(MACRO_PIN_BAND)
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set band $::env(REGISTER_FILE_PIN_BAND)
+  }
+  set band_dbu [expr {round($band * $dbu)}]
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
     set x0 [expr {max([$box xMin] - $halo_dbu - $band_dbu, [$core xMin])}]
