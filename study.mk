@@ -1,7 +1,8 @@
-# Studies before routing: failing endpoints by class (run 12) and the static drop of a placed layout (run 13)
+# Studies: failing endpoints by class (run 12), the static drop of a placed layout (run 13) and the power of
+# release 2.0 by unit, clock and threshold class (run 17)
 
 STUDY := $(BUILD)/study
-.PHONY: timing-classes ir-map
+.PHONY: timing-classes ir-map power-study power-study-test
 
 # Failing setup endpoints at SS by class, at synthesis, global placement, placement repair and global route
 CLASSES_RUN = $(ORFS) NUM_CORES=2 CLASSES_SDC=3_place.sdc run RUN_SCRIPT=$(abspath flow/timing_classes.tcl)
@@ -30,3 +31,30 @@ ir-map: $(LAYOUT)/cts.done flow/ir_map.tcl scripts/power_sources.py
 		IR_MAP_ACTIVITY=$(IR_MAP_ACTIVITY) IR_MAP_VSRC=$(abspath $(IR_MAP))/feed \
 		$(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(abspath flow/ir_map.tcl) RUN_LOG_NAME_STEM=ir_map 2>&1 | \
 		tee $(IR_MAP)/ir_map.log | grep -E 'ir map|Percentage drop'
+
+# Power of release 2.0's final layout, rebuilt from its commit, from the sign-off's own power check. That check runs
+# the workload on the final netlist and extracts the parasitics itself, so no other group is needed.
+POWER_2_0 := $(STUDY)/power_2_0
+POWER_STUDY = python3 scripts/power_study.py $(1) $(RELEASES)/2.0/build/layout/final.v \
+	--limits $(RELEASES)/2.0/signoff/tuxford_sru_1188.limits.toml
+power-study:
+	$(MAKE) release-layout RELEASE=2.0
+	cd $(RELEASES)/2.0 && signoff run signoff/tuxford_sru_1188.toml --only power -j 4 --out $(abspath $(POWER_2_0))
+	$(call POWER_STUDY,$(POWER_2_0)) --out $(STUDY)/power_study.rst
+
+# The power study must pass on the sign-off's folder and fail on each damaged copy of it, with the damage's message
+POWER_DAMAGE := $(STUDY)/power_damage
+define power_damage
+	python3 scripts/power_study.py $(POWER_2_0) --damage $(POWER_DAMAGE)/$(1) --kind $(1)
+	! $(call POWER_STUDY,$(POWER_DAMAGE)/$(1)) > $(POWER_DAMAGE)/$(1).log 2>&1
+	grep -F "$(2)" $(POWER_DAMAGE)/$(1).log
+endef
+power-study-test:
+	test -f $(POWER_2_0)/report.json || { echo "power-study-test: no $(POWER_2_0) yet, run make power-study"; exit 1; }
+	rm -rf $(POWER_DAMAGE)
+	$(call POWER_STUDY,$(POWER_2_0)) --out $(POWER_DAMAGE)/intact.rst
+	$(call power_damage,line,unread instance line)
+	$(call power_damage,figure,no figure clock_power_mw)
+	$(call power_damage,macro,no activity for the macro pin)
+	$(call power_damage,file,missing file)
+	echo "power-study-test: the study failed on each of the four damaged copies"
