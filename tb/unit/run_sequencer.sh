@@ -22,7 +22,7 @@ fi
 passed=0
 failed=0
 for run in "1|+windows=24" "2|+windows=24 +long_stalls=1" "3|+windows=40 +long_stalls=1" \
-    "4|+windows=16 +write_stalls=1"; do
+    "4|+windows=16 +write_stalls=1" "5|+windows=64 +resets=1" "6|+windows=64 +resets=1 +long_stalls=1"; do
   seed=${run%%|*}
   read -r -a plusargs <<< "${run#*|}"
   log=$build/run_$seed.log

@@ -52,24 +52,33 @@ done < "$build/mutants.txt"
 yosys -q -l "$build/mutants.log" -s "$script"
 echo "$tag $number mutants written to $build/mutants"
 
-# A copy that must fail: the tag pipeline one stage longer than the data, or the peak set of the
-# next slot handed to the candidate test.
+# Copies that must fail: the tag pipeline one stage longer than the data, or the peak set of the
+# next slot handed to the candidate test. The sequencer's reset runs must also fail a copy whose
+# slot states ignore a reset while write_done_toggle is high, which no run from power-up can see.
+bad_names=(bad)
 case $unit in
   candidate_test)
-    bad_change='s/TILE_READ_LATENCY + 2;/TILE_READ_LATENCY + 3;/'
-    bad_reason="a tag pipeline one stage longer than its data"
+    bad_changes=('s/TILE_READ_LATENCY + 2;/TILE_READ_LATENCY + 3;/')
+    bad_reasons=("a tag pipeline one stage longer than its data")
+    bad_runs=("")
     ;;
   window_sequencer)
-    bad_change='s/<= peak_\(valid\|x\|y\)\[test_slot\];/<= peak_\1[test_slot + 2'"'"'d1];/'
-    bad_reason="the peak set of the next slot"
+    bad_names+=(bad_reset)
+    bad_changes=('s/<= peak_\(valid\|x\|y\)\[test_slot\];/<= peak_\1[test_slot + 2'"'"'d1];/'
+                 '0,/if (rst) begin/s//if (rst \&\& !write_done_toggle) begin/')
+    bad_reasons=("the peak set of the next slot" "slot states that ignore a reset while write_done_toggle is high")
+    bad_runs=("" "unit_sequencer_[56]")
     ;;
 esac
-sed "$bad_change" "rtl/$unit.sv" > "$build/mutants/bad.sv"
-if cmp -s "rtl/$unit.sv" "$build/mutants/bad.sv"; then
-  echo "$tag FAIL, the damaged copy equals the RTL, so its change no longer applies"
-  exit 1
-fi
-yosys -q -p "read_slang rtl/sru_pkg.sv $build/mutants/bad.sv $slang; prep -top $unit; write_verilog -noattr $build/mutants/bad.v"
+for index in "${!bad_names[@]}"; do
+  bad=${bad_names[$index]}
+  sed "${bad_changes[$index]}" "rtl/$unit.sv" > "$build/mutants/$bad.sv"
+  if cmp -s "rtl/$unit.sv" "$build/mutants/$bad.sv"; then
+    echo "$tag FAIL, the damaged copy $bad equals the RTL, so its change no longer applies"
+    exit 1
+  fi
+  yosys -q -p "read_slang rtl/sru_pkg.sv $build/mutants/$bad.sv $slang; prep -top $unit; write_verilog -noattr $build/mutants/$bad.v"
+done
 
 # The unmutated netlist must pass. Its port traces are the reference of every later run, so a
 # second run must give the same traces.
@@ -89,13 +98,20 @@ if [ "$(cut -d, -f1 "$build/again/verdict")" != survived ]; then
   exit 1
 fi
 
-# the damaged copy must fail the bench
-echo "$tag running a copy with $bad_reason, which must fail"
-tb/unit/unit_mutant.sh bad "$unit" "$build/mutants/bad.v" "$build/bad" "$build/inputs"
-if [ "$(cut -d, -f1 "$build/bad/verdict")" != killed ]; then
-  echo "$tag FAIL, the bench passes the damaged copy (see $build/bad)"
-  exit 1
-fi
+# The damaged copies must fail the bench, the reset copy in the checks of a reset run.
+for index in "${!bad_names[@]}"; do
+  bad=${bad_names[$index]}
+  echo "$tag running a copy with ${bad_reasons[$index]}, which must fail"
+  tb/unit/unit_mutant.sh "$bad" "$unit" "$build/mutants/$bad.v" "$build/$bad" "$build/inputs"
+  if [ "$(cut -d, -f1 "$build/$bad/verdict")" != killed ]; then
+    echo "$tag FAIL, the bench passes the damaged copy $bad (see $build/$bad)"
+    exit 1
+  fi
+  if [ -n "${bad_runs[$index]}" ] && ! grep -Eq "^killed,${bad_runs[$index]}: exit" "$build/$bad/verdict"; then
+    echo "$tag FAIL, the checks of runs ${bad_runs[$index]} do not fail the damaged copy $bad (see $build/$bad)"
+    exit 1
+  fi
+done
 
 # the proof must accept the unmutated netlist
 echo "$tag proving the unmutated netlist equal to itself, which must pass"

@@ -4,7 +4,7 @@ module sequencer_tb;
   import sru_pkg::*;
 
   localparam int MAX_WINDOWS = 64;
-  localparam int TIMEOUT = 2_000_000;
+  localparam longint TIMEOUT = 2_000_000;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -102,11 +102,14 @@ module sequencer_tb;
     .desc_done          (desc_done)
   );
 
-  // Windows of the run and what the environment has done with them
+  // Windows of the run and what the environment has done with them. A run with resets is made of
+  // segments of one to six windows, each ended by a reset, and the windows of a segment count from 0.
   int          windows;
   int          long_stalls;
   int          write_stalls;
+  int          resets;
   int          write_gated = 0;
+  int          segment_windows;
   logic [31:4] prev_addr [MAX_WINDOWS];
   logic [31:4] cur_addr [MAX_WINDOWS];
   logic [31:4] out_addr [MAX_WINDOWS];
@@ -128,6 +131,9 @@ module sequencer_tb;
   int          fusions = 0;
   int          dones = 0;
   int          toggles = 0;
+  int          completed = 0;
+  int          resets_done = 0;
+  int          early_resets = 0;
   int          errors = 0;
 
   task automatic error(input string message);
@@ -146,10 +152,8 @@ module sequencer_tb;
   endfunction
 
   // Descriptors: a claim while a slot is free, then its description a few cycles later
-  initial begin
-    @(negedge clk);
-    wait (!rst);
-    while (claimed < windows) begin
+  task automatic send_descriptors();
+    while (claimed < segment_windows) begin
       @(negedge clk);
       if (slot_free && $urandom_range(3) == 0) begin
         window_claim = 1'b1;
@@ -169,12 +173,11 @@ module sequencer_tb;
         described++;
       end
     end
-  end
+  endtask
 
   // Read requests: the crossing is busy for a while after each one, and a request may go in the
   // cycle in which it is free again
-  initial begin
-    wait (!rst);
+  task automatic take_reads();
     forever begin
       @(negedge clk);
       while (read_request_valid && read_request_ready) begin
@@ -189,11 +192,10 @@ module sequencer_tb;
         read_request_ready = 1'b1;
       end
     end
-  end
+  endtask
 
   // Write requests: the window counts as taken once the crossing is ready again
-  initial begin
-    wait (!rst);
+  task automatic take_writes();
     forever begin
       @(negedge clk);
       while (write_request_valid && write_request_ready) begin
@@ -209,11 +211,10 @@ module sequencer_tb;
         writes_taken++;
       end
     end
-  end
+  endtask
 
   // Fetch: the tiles of each requested window arrive in order
-  initial begin
-    wait (!rst);
+  task automatic fetch_tiles();
     forever begin
       @(negedge clk);
       if (fetched < reads_sent) begin
@@ -226,25 +227,29 @@ module sequencer_tb;
         fetched++;
       end
     end
-  end
+  endtask
 
   // Forward passes start on a random phase, one cycle after the start is taken
-  always @(negedge clk) begin
-    forward_started <= 1'b0;
-    if (!rst && forward_request && !forward_started && $urandom_range(7) == 0) begin
-      if (forward_slot !== 2'(started)) begin
-        error($sformatf("forward request for slot %0d, expected window %0d", forward_slot, started));
-      end
+  task automatic start_forward_passes();
+    logic starting;
+    forever begin
       @(negedge clk);
-      forward_started <= 1'b1;
-      started++;
+      starting = forward_request && !forward_started && $urandom_range(7) == 0;
+      forward_started = 1'b0;
+      if (starting) begin
+        if (forward_slot !== 2'(started)) begin
+          error($sformatf("forward request for slot %0d, expected window %0d", forward_slot, started));
+        end
+        @(negedge clk);
+        forward_started = 1'b1;
+        started++;
+      end
     end
-  end
+  endtask
 
   // Peak sets arrive in order some time after each forward start; the vector inputs change in
   // every other cycle, because they count only with peak_done
-  initial begin
-    wait (!rst);
+  task automatic deliver_peaks();
     forever begin
       @(negedge clk);
       vector_valid = 4'($urandom);
@@ -267,11 +272,10 @@ module sequencer_tb;
         peaks++;
       end
     end
-  end
+  endtask
 
   // Candidate test and fusion of each started test, with the peak set checked
-  initial begin
-    wait (!rst);
+  task automatic run_tests();
     forever begin
       @(negedge clk);
       if (test_start) begin
@@ -317,11 +321,10 @@ module sequencer_tb;
         error("fusion_start without test_done");
       end
     end
-  end
+  endtask
 
   // The last write response of each window comes some time after its fusion
-  initial begin
-    wait (!rst);
+  task automatic toggle_write_done();
     forever begin
       @(negedge clk);
       if (toggles < fusions) begin
@@ -330,7 +333,7 @@ module sequencer_tb;
         toggles++;
       end
     end
-  end
+  endtask
 
   // desc_done follows every toggle
   always @(negedge clk) begin
@@ -339,25 +342,22 @@ module sequencer_tb;
     end
   end
 
-  // Main sequence
-
-  initial begin
-    if (!$value$plusargs("windows=%d", windows)) begin
-      windows = 24;
-    end
-    if (!$value$plusargs("long_stalls=%d", long_stalls)) begin
-      long_stalls = 0;
-    end
-    if (!$value$plusargs("write_stalls=%d", write_stalls)) begin
-      write_stalls = 0;
-    end
-    if (windows > MAX_WINDOWS) begin
-      $display("sequencer_tb: FAIL, at most %0d windows", MAX_WINDOWS);
-      $fatal(1);
-    end
-    in_pitch = 12'($urandom);
-    out_pitch = 12'($urandom);
-    for (int window = 0; window < windows; window++) begin
+  // Draw the windows of a segment and clear the counts of the environment
+  task automatic start_segment(input int count);
+    segment_windows = count;
+    claimed = 0;
+    described = 0;
+    reads_sent = 0;
+    writes_sent = 0;
+    writes_taken = 0;
+    fetched = 0;
+    started = 0;
+    peaks = 0;
+    tests = 0;
+    fusions = 0;
+    dones = 0;
+    toggles = 0;
+    for (int window = 0; window < count; window++) begin
       prev_addr[window] = 28'($urandom);
       cur_addr[window] = 28'($urandom);
       out_addr[window] = 28'($urandom);
@@ -368,29 +368,132 @@ module sequencer_tb;
       taken_cycle[window] = -1;
       fusion_done_cycle[window] = -1;
     end
-    $display("sequencer_tb: %0d windows, long stalls %0d, write stalls %0d", windows, long_stalls, write_stalls);
+  endtask
+
+  // Run the environment until every window of the segment is done. With resets, half of the
+  // segments stop instead at a random cycle, most often in mid-window.
+  task automatic run_segment(output bit stopped);
+    longint stop;
+    stop = TIMEOUT;
+    if (resets != 0 && $urandom_range(1) == 0) begin
+      stop = cycle + longint'($urandom_range(segment_windows * 2500, 20));
+    end
+    fork
+      send_descriptors();
+      take_reads();
+      take_writes();
+      fetch_tiles();
+      start_forward_passes();
+      deliver_peaks();
+      run_tests();
+      toggle_write_done();
+    join_none
+    while (dones < segment_windows && cycle < stop && cycle < TIMEOUT) begin
+      @(negedge clk);
+      if (cycle % 50000 == 0) begin
+        $display("sequencer_tb: cycle %0d, %0d windows done, %0d started and %0d tested in this segment", cycle,
+                 completed + dones, started, tests);
+      end
+    end
+    stopped = stop < TIMEOUT && dones < segment_windows && cycle >= stop;
+    if (!stopped) begin
+      repeat (20) @(negedge clk);
+    end
+    disable fork;
+  endtask
+
+  // Hold the reset for 16 to 40 cycles with idle inputs. By its last cycle every slot must be free,
+  // nothing requested or started, and the slot under test back at slot 0.
+  task automatic apply_reset();
+    int length;
+    length = $urandom_range(40, 16);
+    $display("sequencer_tb: cycle %0d, reset for %0d cycles after %0d of %0d windows, slot under test %0d", cycle,
+             length, dones, segment_windows, test_slot);
+    rst = 1'b1;
+    window_claim = 1'b0;
+    window_describe = 1'b0;
+    fetch_done = 1'b0;
+    forward_started = 1'b0;
+    peak_done = 1'b0;
+    test_done = 1'b0;
+    fusion_last_read = 1'b0;
+    fusion_done = 1'b0;
+    read_request_ready = 1'b1;
+    write_request_ready = 1'b1;
+    repeat (length) @(negedge clk);
+    if (slot_free !== 1'b1 || fetch_owned !== '0 || window_owned !== '0 || test_owned !== '0) begin
+      error($sformatf("slots not free in reset: free %b, owned %b %b %b", slot_free, fetch_owned, window_owned,
+                      test_owned));
+    end
+    if (read_request_valid !== 1'b0 || write_request_valid !== 1'b0 || forward_request !== 1'b0
+        || test_start !== 1'b0 || fusion_start !== 1'b0 || desc_done !== 1'b0) begin
+      error($sformatf("requests in reset: read %b, write %b, forward %b, test %b, fusion %b, done %b",
+                      read_request_valid, write_request_valid, forward_request, test_start, fusion_start,
+                      desc_done));
+    end
+    if (test_slot !== 2'd0 || test_select !== 4'b0001) begin
+      error($sformatf("slot under test %0d, select %b in reset, expected slot 0", test_slot, test_select));
+    end
+    rst = 1'b0;
+    resets_done++;
+  endtask
+
+  // Main sequence
+  initial begin
+    bit stopped;
+
+    if (!$value$plusargs("windows=%d", windows)) begin
+      windows = 24;
+    end
+    if (!$value$plusargs("long_stalls=%d", long_stalls)) begin
+      long_stalls = 0;
+    end
+    if (!$value$plusargs("write_stalls=%d", write_stalls)) begin
+      write_stalls = 0;
+    end
+    if (!$value$plusargs("resets=%d", resets)) begin
+      resets = 0;
+    end
+    if (windows > MAX_WINDOWS) begin
+      $display("sequencer_tb: FAIL, at most %0d windows", MAX_WINDOWS);
+      $fatal(1);
+    end
+    in_pitch = 12'($urandom);
+    out_pitch = 12'($urandom);
+    $display("sequencer_tb: %0d windows, long stalls %0d, write stalls %0d, resets %0d", windows, long_stalls,
+             write_stalls, resets);
 
     repeat (5) @(negedge clk);
     rst = 1'b0;
 
-    while (dones < windows && cycle < TIMEOUT) begin
-      @(negedge clk);
-      if (cycle % 50000 == 0) begin
-        $display("sequencer_tb: cycle %0d, %0d windows started, %0d tested, %0d done", cycle, started, tests,
-                 dones);
+    while (completed < windows && cycle < TIMEOUT && errors == 0) begin
+      start_segment(resets != 0 ? $urandom_range(windows - completed > 6 ? 6 : windows - completed, 1) : windows);
+      run_segment(stopped);
+      completed += dones;
+      if (stopped) begin
+        early_resets++;
+      end else begin
+        if (dones != segment_windows || toggles != segment_windows) begin
+          error($sformatf("%0d desc_done pulses for %0d toggles, expected %0d", dones, toggles, segment_windows));
+        end
+        if (slot_free !== 1'b1 || fetch_owned !== '0 || window_owned !== '0 || test_owned !== '0) begin
+          error($sformatf("slots not free after the run: free %b, owned %b %b %b", slot_free, fetch_owned,
+                          window_owned, test_owned));
+        end
+      end
+      if (resets != 0) begin
+        apply_reset();
       end
     end
-    repeat (20) @(negedge clk);
 
-    if (dones != windows || toggles != windows) begin
-      error($sformatf("%0d desc_done pulses for %0d toggles, expected %0d", dones, toggles, windows));
+    if (completed < windows && errors == 0) begin
+      error($sformatf("%0d of %0d windows done", completed, windows));
     end
-    if (slot_free !== 1'b1 || fetch_owned !== '0 || window_owned !== '0 || test_owned !== '0) begin
-      error($sformatf("slots not free after the run: free %b, owned %b %b %b", slot_free, fetch_owned,
-                      window_owned, test_owned));
+    if (resets != 0) begin
+      $display("sequencer_tb: %0d resets, %0d of them before the segment was done", resets_done, early_resets);
     end
     $display("sequencer_tb: %0d cycles, %0d windows, %0d of them waiting for the write request, %0d errors", cycle,
-             dones, write_gated, errors);
+             completed, write_gated, errors);
     if (errors == 0) begin
       $display("sequencer_tb: PASS");
       $finish;

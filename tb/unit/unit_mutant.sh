@@ -44,7 +44,8 @@ case $unit in
 esac
 
 # Runs of the unit benches: the candidate test and fusion bench for each case file, or the
-# sequencer bench and the top-level smoke runs. Each entry is bench, run name, seed and plusargs.
+# sequencer bench, with and without resets in mid-run, and the top-level smoke runs. Each entry is
+# bench, run name, seed and plusargs.
 runs=()
 case $unit in
   candidate_test)
@@ -58,6 +59,8 @@ case $unit in
     runs+=("sequencer_tb|unit_sequencer_1|1|+windows=24" "sequencer_tb|unit_sequencer_2|2|+windows=24 +long_stalls=1"
            "sequencer_tb|unit_sequencer_3|3|+windows=40 +long_stalls=1"
            "sequencer_tb|unit_sequencer_4|4|+windows=16 +write_stalls=1"
+           "sequencer_tb|unit_sequencer_5|5|+windows=64 +resets=1"
+           "sequencer_tb|unit_sequencer_6|6|+windows=64 +resets=1 +long_stalls=1"
            "control_top_tb|unit_smoke|1|" "control_top_tb|unit_six_windows|1|+windows=6"
            "control_top_tb|unit_core_reset|1|+reset=core" "control_top_tb|unit_fabric_reset|1|+reset=fabric")
     ;;
