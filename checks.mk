@@ -37,7 +37,7 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/ram_wrappers bash tb/unit/run_ram_wrappers.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/ram_mutants JOBS=4 bash tb/unit/run_ram_mutants.sh
 
-# Mutants of the units that release 2.0 changed, each against its unit bench
+# Mutants of the units that release 2.0 changed, each against its unit bench, which make signoff runs too
 .PHONY: check-unit-mutants
 check-unit-mutants:
 	BUILD_DIR=$(abspath $(BUILD))/unit/fft_mutants JOBS=8 bash tb/unit/run_fft_mutants.sh
@@ -64,7 +64,7 @@ ifeq ($(RELEASE),2.1)
 signoff: $(FINAL_DONE) power-sources-current views
 	signoff run $(PRODUCT_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
 	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-test \
-		spare-table-test $(PRODUCT_CHECKS) && exit $${status:-0}
+		spare-table-test check-unit-mutants $(PRODUCT_CHECKS) && exit $${status:-0}
 else
 signoff: release-layout
 	$(RELEASE_MAKE) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=$$?; \
