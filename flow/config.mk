@@ -40,6 +40,8 @@ export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
 export MACRO_CHANNEL = 20
 export MACRO_PIN_BAND = 4
 export REGISTER_FILE_PIN_BAND = 6
+export REGISTER_FILE_POCKET = 1
+export FETCH_REGION_WIDTH = 12
 export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl
 
 # Power grid and the SoC's M7 bands

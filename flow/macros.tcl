@@ -132,4 +132,39 @@ foreach inst $placed {
   $blockage setSoft
 }
 
+# Keep global placement out of the pocket above each register file, between its top and the top of the tile RAM that it
+# backs onto. A cell there reaches the far side of that tile RAM only over it, on M6, and global route overflowed
+# on M6 at the pocket's edge in three layouts of run 18.
+if {$::env(REGISTER_FILE_POCKET)} {
+  foreach {fifo tile} [list u_read_fifo.u_ram.u_macro "g_slot\[1\].u_tile_ram.u_macro" \
+                           u_write_fifo.u_ram.u_macro "g_slot\[2\].u_tile_ram.u_macro"] {
+    set box [[$block findInst $fifo] getBBox]
+    set top [[[$block findInst $tile] getBBox] yMax]
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo_dbu}] [$box yMax] \
+      [expr {[$box xMax] + $halo_dbu}] [expr {$top + $halo_dbu}]]
+    $blockage setSoft
+  }
+}
+
+# Keep the tile fetch and the read FIFO's read registers in a region in front of the read FIFO's pin edge, as
+# they stood in release 2.0. Placed west of the read FIFO, beside tile RAM 1, they drew its 64 read nets back
+# over the macro on M6, and global route overflowed at its pin edge in six layouts of run 18.
+set fifo [[$block findInst u_read_fifo.u_ram.u_macro] getBBox]
+set x0 [expr {[$fifo xMax] + $halo_dbu}]
+set region [odb::dbRegion_create $block fetch_region]
+odb::dbBox_create $region $x0 [$fifo yMin] [expr {$x0 + round($::env(FETCH_REGION_WIDTH) * $dbu)}] [$fifo yMax]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region fetch_group]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_tile_fetch.* [$inst getName]] || [string match u_read_fifo.u_ram.read_* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {!$members} {
+  error "macros: no cell of the tile fetch or the read FIFO's read registers found"
+}
+puts "macros: $members cells of the tile fetch and the read FIFO's read registers in the fetch region"
+
 write_def $::env(RESULTS_DIR)/2_2_floorplan_macro.def
