@@ -154,6 +154,32 @@ foreach clock {core_clk fabric_clk} {
   dict set register_arrival $clock [expr {$total / $count}]
   puts [format "clock: %s registers arrive at %.1f ps on average at the slow corner" $clock [dict get $register_arrival $clock]]
 }
+# A raise that leaves more than MACRO_GATE_SLEW at the gate's clock pin, as estimated at placement, gives the gate
+# a buffer of its own at the upper net's driver and ends there: an upper net spans its whole branch, and the wire
+# from it to a gate beside a register file gave 67 ps at SS in layout F of run 18.
+proc raise_gate {gate_clock upper} {
+  set pin [get_pins [[$gate_clock getInst] getName]/CLK]
+  $gate_clock disconnect
+  $gate_clock connect $upper
+  estimate_parasitics -placement
+  if {[get_property $pin slew_max_rise] <= $::env(MACRO_GATE_SLEW)} {
+    return 1
+  }
+  foreach iterm [$upper getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $pin \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name macro_gate_buffer -net_name macro_gate_clock
+  estimate_parasitics -placement
+  return 0
+}
+proc gate_slew {gate_clock} {
+  get_property [get_pins [[$gate_clock getInst] getName]/CLK] slew_max_rise
+}
 foreach entry $::macro_clock_pins {
   lassign $entry name pin clock gate_name
   if {$gate_name eq ""} continue
@@ -162,13 +188,12 @@ foreach entry $::macro_clock_pins {
     set late [expr {[get_property [get_pins $name/$pin] arrival_max_rise] - [dict get $register_arrival $clock]}]
     set net [$gate_clock getNet]
     set upper [above $net 1]
-    if {$late < $::env(MACRO_CLOCK_LATE) || $upper eq $net} break
-    $gate_clock disconnect
-    $gate_clock connect $upper
-    estimate_parasitics -placement
+    if {$late < $::env(MACRO_CLOCK_LATE) || $upper eq $net || ![raise_gate $gate_clock $upper]} break
   }
-  puts [format "clock: %s/%s on %s, %.1f ps after the registers, raised %d levels" $name $pin \
-    [[$gate_clock getNet] getName] [expr {[get_property [get_pins $name/$pin] arrival_max_rise] - [dict get $register_arrival $clock]}] $raised]
+  puts [format "clock: %s/%s on %s, %.1f ps after the registers, raised %d levels, %.1f ps of slew at the gate" \
+    $name $pin [[$gate_clock getNet] getName] \
+    [expr {[get_property [get_pins $name/$pin] arrival_max_rise] - [dict get $register_arrival $clock]}] $raised \
+    [gate_slew $gate_clock]]
 }
 
 # Raise each gate of registers that launch setup-critical paths (EARLY_CLOCK_GATES) while the mean arrival of
@@ -217,14 +242,11 @@ foreach gate [$block getInsts] {
     set late [expr {[mean_arrival $pins] - [dict get $register_arrival $clock]}]
     set net [$gate_clock getNet]
     set upper [above $net 1]
-    if {$late < $::env(MACRO_CLOCK_LATE) || $upper eq $net} break
-    $gate_clock disconnect
-    $gate_clock connect $upper
-    estimate_parasitics -placement
+    if {$late < $::env(MACRO_CLOCK_LATE) || $upper eq $net || ![raise_gate $gate_clock $upper]} break
   }
-  puts [format "clock: %s with %d registers on %s, %.1f ps after the registers, raised %d levels" [$gate getName] \
-    [llength $pins] [[$gate_clock getNet] getName] [expr {[mean_arrival $pins] - [dict get $register_arrival $clock]}] \
-    $raised]
+  puts [format "clock: %s with %d registers on %s, %.1f ps after the registers, raised %d levels, %.1f ps of slew at the gate" \
+    [$gate getName] [llength $pins] [[$gate_clock getNet] getName] \
+    [expr {[mean_arrival $pins] - [dict get $register_arrival $clock]}] $raised [gate_slew $gate_clock]]
 }
 
 # Move each clock buffer and clock gate that lies more than half a strap pitch from the nearest M5 strap of its

@@ -85,6 +85,7 @@ export LAYOUT_SDC = $(SDC_FILE)
 export CLOCK_WIRE_LAYER = M5
 export MACRO_CLOCK_LEVELS = 1
 export MACRO_CLOCK_LATE = 10
+export MACRO_GATE_SLEW = 45
 export EARLY_CLOCK_GATES = *u_tile_ram.u_data_gate.u_icg
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
