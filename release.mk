@@ -29,7 +29,7 @@ PRODUCT_CONFIG := signoff/$(PRODUCT).toml
 FINAL := $(LAYOUT)
 FINAL_DONE := $(LAYOUT)/eco.done
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-LAYOUT_RUN ?= 14
+LAYOUT_RUN ?= 18
 PRODUCT_CHECKS := views-compare views-compare-test integration-tables-current spare-table-current
 else ifneq ($(RELEASE_COMMIT_$(RELEASE)),)
 RELEASE_TREE := $(RELEASES)/$(RELEASE)
