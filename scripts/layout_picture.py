@@ -447,7 +447,7 @@ def main():
     elif args.highlight:
         entries += [("patch", "refinement patch"), ("spare", "spare gates")]
     for key, words in entries:
-        if key == "patch" or key == "gate" and not args.highlight:
+        if key == "patch" or key == "gate" and not any(entry[0] == "patch" for entry in entries):
             longest, x = x, margin
             legend += second_line
         if key == "cells":
