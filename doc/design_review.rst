@@ -228,3 +228,37 @@ The plan of release 2.0, the 1,188 MHz grade of release 1.2's function on a new 
      - low
      - The interface and the integration notes give the new figure.
      - the bench's latency run at 0.8417 ns (600 ns of read latency, 2,112 cycles a window)
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1, release 2.0's function, period, outline and pins at no more than 86.0 mW at the workload, was reviewed against the requirements, the plan, the locked limits, the sign-off's description of power and the built design of release 2.0 (the plan's design review, part Release 2.1). Its findings are numbered 27 to 31 there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27, gate at the pin. A clock gate beside the macro that drives the 25 fF clock pin itself gives 114 to 268 ps of slew at SS against the 60 ps limit, and a tree of one sink gets no buffer.
+     - high
+     - Each gate drives release 2.0's ``BUFx12f`` at the pin (``macro_clock_buffer*``), which stays where release 2.0 puts it, and the gate stands beside it (``flow/clock_tree.tcl``). The gate is an ``ICGx1`` in front of the buffer.
+     - the own clock slew check at every corner in both modes of the 2.1 layout (``make clock-slew``); the sign-off's clocks check of ``tuxford_sru_2_1``
+   * - 28, gated macro clocks unbalanced. The clock preparation finds macro clock pins only on a clock port's net, so behind a gate the pin is neither held back nor hung again, and the macro is clocked about 60 ps late at FF.
+     - medium
+     - The preparation finds each macro clock pin through its gate and holds the gate back; the tree step hangs the gate two levels above the nearest register leaf and raises it a level while the pin's clock arrives 10 ps or more after the mean register arrival at SS. The tree stage writes each macro clock's arrival, skew and the hold at its inputs (``4_1_macro_clocks.rpt``).
+     - the tree-stage record of run 18 (macro clock arrivals, hold at the macro inputs, and the 876 cells that hold repair added when the gates hung two levels above the leaf); the sign-off's slack and clocks checks of run 19, port skew among them
+   * - 29, threshold classes. A move to RVT fails as the flow stands: the cell views hold only the L and SL classes, and the proof loads only those libraries.
+     - low
+     - No class move is made: the power study finds the standard cells' leakage at 0.1% of the power, and moving every SLVT cell to LVT would save 0.022 mW. The class list, the cell views and the proof's libraries stay LVT and SLVT.
+     - the power study (run 17, leakage by threshold class); the equivalence of the 2.1 netlist
+   * - 30, gate placement rule. Run 13's rule moves every clock gate more than 2.7 um from an M5 strap onto the strap, which conflicts with a gate beside the pin.
+     - low
+     - The buffer keeps release 2.0's place beside the nearest ground strap that crosses its row outside the macro and halo, and the gate is placed on the same strap one row away, so run 13's rule leaves both where they stand.
+     - the sign-off ir check of ``tuxford_sru_2_1`` (run 19); the layout picture, which rings each gate with its buffer
+   * - 31, late launch. A gate on a tile read register delays the launch of the fusion's slot-select path, which failed by 47.4 ps at synthesis in run 12.
+     - low
+     - The tile RAMs' read registers are gated by the access of the cycle before, as the other RAMs' are, and the tree step hangs their gates early: it raises each gate listed in ``EARLY_CLOCK_GATES`` while its registers are clocked 10 ps or more after the mean register arrival at SS. A data enable on the free clock was tried first and dropped, because its hold multiplexers pulled the registers away from their macros and global route overflowed (run 18, layout C).
+     - the tree-stage record of run 18 (the tile RAMs' read register gates within 2.4 ps of the register mean); the worst setup paths by class of the 2.1 layout (run 19)

@@ -1,9 +1,9 @@
 Tuxford-SRU integration notes
 =============================
 
-Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack, with nine SRAM macros inside. It comes in two speed grades of the same outline and pins: release 2.0 closed at 1,188 MHz and release 1.2 closed at 1,039.5 MHz. These notes describe release 2.0, and the section The two grades says what differs. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
+Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack, with nine SRAM macros inside. It comes in two speed grades of the same outline and pins: release 2.1 closed at 1,188 MHz and release 1.2 closed at 1,039.5 MHz. Release 2.1 replaces release 2.0 in the 1,188 MHz grade, with the same function, timing targets, pins and feed points at 26% lower power. These notes describe release 2.1, and the section The two grades says what differs. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
 
-Figures come from run 15, the sign-off of release 2.0 (layout of run 14), unless a table names another run. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
+Figures come from run 19, the sign-off of release 2.1 (layout G of run 18), unless a table names another run. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
 
 Hand-off views
 --------------
@@ -41,13 +41,13 @@ Hand-off views
    * - Parasitics
      - ``tuxford_sru_SS.spef``, ``tuxford_sru_TT.spef``, ``tuxford_sru_FF.spef``
      - ``make views``
-     - Extracted parasitics at each sign-off corner. ASAP7 has one set of extraction rules, so the three files carry the same wire parasitics (44.82 pF of wire capacitance at each corner in run 15).
+     - Extracted parasitics at each sign-off corner. ASAP7 has one set of extraction rules, so the three files carry the same wire parasitics (45.66 pF of wire capacitance at each corner in run 19).
    * - Constraints
      - ``tuxford_sru_func.sdc``, ``tuxford_sru_shift.sdc``
      - ``make views``
      - The block's own constraints for the functional and the scan shift mode. Each stands alone and sources no other file.
 
-In run 15 (release 2.0) the GDS is 79.6 MB, the abstract 70 KB, each timing model about 0.9 MB, the netlists 16.5 MB and 23.2 MB (with the physical-only cells), each SPEF 56.8 MB and each constraint file 161 KB.
+In run 19 (release 2.1) the GDS is 80.1 MB, the abstract 70 KB, each timing model about 0.9 MB, the netlists 16.7 MB and 23.3 MB (with the physical-only cells), each SPEF 57.0 MB and each constraint file 162 KB.
 
 ``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Each timing model must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input. The constraint files must source nothing. At SS and FF, the setup, hold and clock-to-output of 36 ports on the descriptor, AXI read, AXI write and both scan interfaces are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. In run 07 every value lay on the safe side, by at most 12.4 ps at SS and 7.4 ps at FF. The largest differences are the early arcs of the handshake outputs, which read low even at exact table points. ``make check-views-test`` shows that each check fails on a damaged copy.
 
@@ -69,20 +69,48 @@ VDD and VSS are fed at the block's boundary only, at the ends of the M7 straps o
 
 The block's static IR drop is analysed with these feed points as its only sources, taken as ideal. The grid was sized so that the M7 straps alone hold each rail within the limit of 3%, and the M6 feed from the sides is margin. The drop of your own grid up to the feed points comes on top of the figures below.
 
-.. list-table:: Static IR drop at the workload (run 15)
+.. list-table:: Static IR drop at the workload (run 19)
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Limit
    * - VDD
-     - 18.5 mV (2.64% of 0.70 V)
+     - 13.3 mV (1.89% of 0.70 V)
      - 3%
    * - VSS
-     - 18.2 mV (2.60% of 0.70 V)
+     - 12.9 mV (1.84% of 0.70 V)
      - 3%
 
-The block draws 96.1 mW at the workload at the typical corner, 67.4 mW of it in the macros (run 15). The worst drop of both rails lies at the write FIFO's register file near x = 120 um on the south edge, with 2.5 mV of margin on VDD, so a drop of your own grid at the feed points there comes straight off that margin.
+The block draws 70.5 mW at the workload at the typical corner, 43.0 mW of it in the macros (run 19), against 96.1 mW and 67.4 mW for release 2.0 (run 15). The nine macros' clocks are gated by their access enables, so the block's power follows its work: the figure is the workload's, with a window every 2,112 cycles, and an idle block draws less. Each macro's figure includes the allowance that the specification adds to its Liberty power (33.0 mW for the nine). The worst drop lies in the middle of the die, at the read registers of transpose RAM 2 near x = 113 um, with 7.7 mV of margin on VDD. Release 2.0's lay at the write FIFO's register file near x = 120 um on the south edge, with 2.5 mV of margin.
+
+.. list-table:: Power at the workload at the typical corner (run 19 for release 2.1, run 15 for release 2.0)
+   :header-rows: 1
+
+   * - Part
+     - Release 2.1
+     - Release 2.0
+   * - Internal power of the cells
+     - 26.8 mW
+     - 52.1 mW
+   * - Switching power
+     - 9.5 mW
+     - 9.8 mW
+   * - Leakage
+     - 1.3 mW
+     - 1.3 mW
+   * - Macros' allowances
+     - 33.0 mW
+     - 33.0 mW
+   * - Total
+     - 70.5 mW
+     - 96.1 mW
+   * - of which the macros (Liberty and allowance)
+     - 43.0 mW
+     - 67.4 mW
+   * - of which the clock tree
+     - 5.0 mW
+     - 5.5 mW
 
 Reserved M7 bands
 -----------------
@@ -156,7 +184,7 @@ Port budgets are 430 ps for the descriptor port and 500 ps for the AXI ports, co
 
 Because the budgets count from the mean arrival, the clock insertion delay inside the block lies within them. Balance your clock tree against these arrivals. They are timed with the clock pin driven as the constraints drive it, through a ``BUFx4_ASAP7_75t_L``, whose own delay is part of each figure.
 
-.. list-table:: Mean clock arrival at the block's registers (run 15)
+.. list-table:: Mean clock arrival at the block's registers (run 19)
    :header-rows: 1
 
    * - Clock
@@ -164,17 +192,17 @@ Because the budgets count from the mean arrival, the clock insertion delay insid
      - TT
      - FF
    * - ``core_clk``
-     - 208.8 ps
-     - 154.4 ps
-     - 124.0 ps
+     - 215.5 ps
+     - 161.9 ps
+     - 132.1 ps
    * - ``fabric_clk``
-     - 157.5 ps
-     - 116.2 ps
-     - 92.9 ps
+     - 161.4 ps
+     - 121.5 ps
+     - 99.2 ps
 
-The registers on port paths lie within 7.2 ps of the mean on ``core_clk`` and 8.9 ps on ``fabric_clk`` (run 15, SS).
+The registers on port paths lie within 12.6 ps of the mean on ``core_clk`` and 4.9 ps on ``fabric_clk`` (run 19, SS). The read FIFO's register file takes ``axi_rd_rdata`` straight from the port, and its gated write clock arrives 4.4 ps after the fabric registers' mean at the tree stage (run 18).
 
-``core_rst_n`` reaches ``desc_ready``, and ``fabric_rst_n`` the five AXI handshake outputs, through gates and without a register, so that a reset closes the handshakes at once. ``test_mode`` reaches the same six outputs. The constraints bound each of these paths by the period of the domain that it enters, latency aside: 1.25 ns from ``fabric_rst_n`` to the AXI handshakes and 0.8417 ns from ``core_rst_n`` to ``desc_ready``. With the input delay of a fifth of the period and the output budget, that leaves 500 ps and 243 ps inside the block. In run 15 they passed at SS with 348.6 ps and 45.4 ps to spare. Every other output starts at a flop or a tie cell. ``axi_rd_rdata`` ends at the data pins of the read FIFO's register file, and ``axi_rd_rvalid`` also reaches its write enable. The other inputs end at flops, synchronizer stages and clock gates.
+``core_rst_n`` reaches ``desc_ready``, and ``fabric_rst_n`` the five AXI handshake outputs, through gates and without a register, so that a reset closes the handshakes at once. ``test_mode`` reaches the same six outputs. The constraints bound each of these paths by the period of the domain that it enters, latency aside: 1.25 ns from ``fabric_rst_n`` to the AXI handshakes and 0.8417 ns from ``core_rst_n`` to ``desc_ready``. With the input delay of a fifth of the period and the output budget, that leaves 500 ps and 243 ps inside the block. In run 19 they passed at SS with 336.2 ps and 29.7 ps to spare. Every other output starts at a flop or a tie cell. ``axi_rd_rdata`` ends at the data pins of the read FIFO's register file, and ``axi_rd_rvalid`` also reaches its write enable. The other inputs end at flops, synchronizer stages and clock gates.
 
 .. include:: generated/port_paths.rst
 
@@ -211,7 +239,7 @@ The model is written from the functional constraints. It contains the setup and 
 
 The model leaves out the following:
 
-- Every path inside the block, from register to register and through the SRAMs. Run 15 signed these off flat with +18.4 ps of setup slack at SS and +8.3 ps of hold slack at FF.
+- Every path inside the block, from register to register and through the SRAMs. Run 19 signed these off flat with +29.7 ps of setup slack at SS and +8.4 ps of hold slack at FF.
 - Crosstalk. The block's sign-off has no crosstalk analysis, so neither its slack nor the model's arcs include crosstalk delay.
 - Clock uncertainty. The block's sign-off takes 30 ps (``core_clk``) or 35 ps (``fabric_clk``) for setup and 10 ps for hold. No port arc contains it, so your own uncertainty applies to every path through the block's ports. Only the minimum period of each clock includes the block's setup uncertainty.
 
@@ -219,7 +247,7 @@ The SRAM macros have a typical view only, which the block's sign-off uses at eve
 
 Time the top flat as well, with the block's netlist and its SPEF read for its instance (``read_spef -path``) at each corner, and read the flat results against the model as follows:
 
-- Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 15 leaves +8.3 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
+- Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 19 leaves +8.4 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
 - The model does not depend on a driving cell. Its tables are indexed by the transition at each pin, the clock pins included, so your timer adds the delay and transition of whatever drives the block's inputs, ``core_clk`` and ``fabric_clk`` in the top. The constraints that the model is written from leave the driving cells out, and a model written with them came out identical.
 
 Test
@@ -249,7 +277,7 @@ Every register of the block is a scan flop except the synchronizer stages, which
 
 ``test_mode`` bypasses both reset synchronizers, so the reset inputs act directly on the registers. ``scan_en`` switches every scan flop to its scan input and opens every clock gate through its test enable, so that gated registers shift too. Hold both resets at 1 while you shift. The shift constraints hold them there and leave their paths untimed, because a reset that acts directly could not reach the other domain and the handshake outputs within its bound after the 2 ns port delay of the shift mode.
 
-Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No chain mixes the clocks, so none needs a lockup latch. The scan shift simulation of run 15 drove both clocks from one source and shifted every chain correctly. The scan cells have only an inverted output, so a chain inverts once for each flop. The table gives the length of each chain and whether it delivers its bits inverted.
+Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No chain mixes the clocks, so none needs a lockup latch. The scan shift simulation of run 19 drove both clocks from one source and shifted every chain correctly. The scan cells have only an inverted output, so a chain inverts once for each flop. The table gives the length of each chain and whether it delivers its bits inverted.
 
 .. include:: generated/scan_chains.rst
 
@@ -273,47 +301,57 @@ Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No 
    * - Paths between the clocks
      - bounded by the functional period of the domain that each path enters (841.7 ps into ``core_clk``, 1,250 ps into ``fabric_clk``)
 
-In run 15 the shift mode passed with +662.5 ps of setup slack at SS and +8.3 ps of hold slack at FF.
+In run 19 the shift mode passed with +674.6 ps of setup slack at SS and +8.4 ps of hold slack at FF. Every macro clock gate opens with ``scan_en``, so the macros are clocked in shift.
 
 Capture is not a timed mode of the block's sign-off, and the equivalence and gate-level checks hold ``test_mode`` and ``scan_en`` at 0. The capture cycle is therefore unchecked, the reset bypass is exercised only by the shift simulation, and no test patterns are delivered with the block.
 
 The two grades
 --------------
 
-Release 2.0 (1,188 MHz) and release 1.2 (1,039.5 MHz) have the same function, outline and pins, so either can stand in the same place of the SoC. Take the views of the grade that you build, because everything that depends on the clock or the layout differs.
+Release 2.1 (1,188 MHz) and release 1.2 (1,039.5 MHz) have the same function, outline and pins, so either can stand in the same place of the SoC. Take the views of the grade that you build, because everything that depends on the clock or the layout differs. Release 2.1 replaces release 2.0 in the 1,188 MHz grade: it has release 2.0's function, period, pins and feed points and draws 26% less power, and its views come from a new layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
+     - Release 2.1 (runs 18 and 19)
      - Release 2.0 (runs 14 and 15)
      - Release 1.2 (runs 10 and 11)
    * - ``core_clk`` period
      - 0.8417 ns
+     - 0.8417 ns
      - 0.962 ns
    * - Window rate at 2,112 cycles a window
      - 562,500 windows/s
+     - 562,500 windows/s
      - 492,187 windows/s
    * - Read latency that keeps the rate
+     - about 0.85 us
      - about 0.85 us
      - about 1 us
    * - Abstract
      - the same 348 signal pins and 2 supply pins (334 shapes) and the same outline (``make views-compare``); obstructions and the timing models differ
      - the same pins and outline
+     - the same pins and outline
    * - Bounds of crossings and reset inputs
      - the period of the domain that each path enters: 0.8417 ns into ``core_clk``, 1.25 ns into ``fabric_clk``
+     - the same
      - 0.962 ns
    * - Port budgets
      - 430 ps descriptor, 500 ps AXI
      - 430 ps descriptor, 500 ps AXI
+     - 430 ps descriptor, 500 ps AXI
    * - Mean clock arrival at SS, ``core_clk`` and ``fabric_clk``
+     - 215.5 and 161.4 ps
      - 208.8 and 157.5 ps
      - 225.7 and 151.4 ps (the tree of release 1.0)
    * - Power at the workload
+     - 70.5 mW, 43.0 mW of it in the macros
      - 96.1 mW, 67.4 mW of it in the macros
      - 88.0 mW, 63.8 mW of it in the macros
    * - Static drop, VDD and VSS
+     - 1.89% and 1.84%
      - 2.64% and 2.60%
      - 2.96% and 2.93%
 
-The timing models of release 2.0 are written at 0.8417 ns, and its netlists, parasitics and GDS come from a new layout. Its feed points are those of release 1.2, so your grid joins both grades at the same places.
+The timing models of release 2.1 are written at 0.8417 ns, and its netlists, parasitics and GDS come from a new layout. Its feed points are those of releases 2.0 and 1.2, so your grid joins every grade at the same places. The clock arrivals of release 2.1 lie 7 ps later on ``core_clk`` and 4 ps later on ``fabric_clk`` than release 2.0's, so a top balanced to release 2.0 needs its tree checked against release 2.1's timing models.

@@ -1,6 +1,78 @@
 Tuxford-SRU releases
 ====================
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1,188 MHz grade of release 2.0 at lower power: the same function, ``core_clk`` period of 0.8417 ns, outline, signal and supply pins and feed points, with every limit of the 1,188 MHz grade held, and 70.5 mW at the workload against release 2.0's 96.1 mW, under the goal of 86.0 mW. Its sign-off configuration is ``tuxford_sru_2_1``, which adds the power goal to the limits of the grade. It is a new layout built from RTL. Run 19 signed it off in the working build.
+
+Why: the macros' Liberty charges every edge of a clock pin, whatever the enable, and every macro clock of release 2.0 ran ungated. The power study of release 2.0's final layout (run 17) found 33.1 of its 96.1 mW in the eleven macro clock pins, whose access enables are set in 6 to 57% of the cycles, and estimated 24.4 mW of saving from gating them. Leakage is 1.3% of the power and 93% of it the macros', so no threshold class was moved.
+
+What changed, against release 2.0:
+
+- Each RAM wrapper drives each macro clock pin through the ``clock_gate`` wrapper, enabled by the access enable of that port: the chip enable of the single-port RAMs, the write and read enables of the two-clock RAMs, each in its own clock. The read registers of every RAM take the macro output only in the cycle after an access, behind a gate of their own. ``scan_en`` opens every gate in scan shift (specification, section Gated macro clocks).
+- Registers that the study found holding their data get clock gates: the descriptor unit's 64-bit held beat is clocked only with an accepted beat, and the AXI masters' burst records by their address gates.
+- The FFT multiplier stages hold only the register bits that reach the product. Synthesis had removed 228 unread bits of them, which left the paired equivalence proof of release 2.0 undecided. The proof is paired again by default.
+- The clock scripts find each macro clock pin through its gate and hang the gate above the nearest register leaf, raising it while the macro is clocked 10 ps or more after the mean register arrival at SS; a gate whose raise would leave too much slew at its clock pin gets a buffer of its own at the upper net's driver. Each gate drives the ``BUFx12f`` that stays at the pin. The tile RAMs' read register gates are hung the same way, because those registers launch the slot select (run 18).
+- The floorplan keeps global placement out of the pockets above the register files and a 6 um band in front of their pin edges, and holds the tile fetch and the read FIFO's read registers in a region in front of the read FIFO's pin edge (run 18).
+- The unit benches check that every unit takes a RAM read result exactly in the cycle after the read register loads, a bench of the three RAM wrappers covers the gated clocks, and the four-state check shows every clock gate's enable known after reset. The three unit mutants that survived in release 2.0 are killed or proved, and ``make signoff`` runs the unit mutants.
+
+Not changed: the grid, the macro places, the pins, the feed points, the window schedule and every control latency at the ports.
+
+Figures of run 19
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (run 19)
+     - Release 2.0 (run 15)
+   * - ``core_clk`` period
+     - 0.8417 ns
+     - 0.8417 ns
+   * - Setup at SS (worst of all groups, ``core_clk``, ``fabric_clk``), hold at FF
+     - +29.7 ps, +41.4 ps, +324.3 ps; +8.4 ps
+     - +18.4 ps, +18.4 ps, +320.3 ps; +8.3 ps
+   * - Scan shift, setup at SS and hold at FF
+     - +674.6 ps, +8.4 ps
+     - +662.5 ps, +8.3 ps
+   * - ``core_rst_n`` to ``desc_ready``, ``fabric_rst_n`` to the AXI handshakes
+     - +29.7 ps, +336.2 ps
+     - +45.4 ps, +348.6 ps
+   * - Power at the workload
+     - 70.5 mW (43.0 mW in the macros)
+     - 96.1 mW (67.4 mW in the macros)
+   * - Static drop, VDD and VSS
+     - 1.89%, 1.84%
+     - 2.64%, 2.60%
+   * - Window rate
+     - 2,112 cycles
+     - 2,112 cycles
+   * - Cells, synthesized and placed
+     - 48,765 and 54,974 (962 spare cells)
+     - 48,352 and 55,559 (936 spare cells)
+   * - SLVT share, clock slew, port skew
+     - 7.05%, 58.1 ps, 12.6 ps
+     - 4.41%, 53.5 ps, 8.9 ps
+   * - Coverage, mutants
+     - 100% of lines, 98.5% of branches; 30 of 30, 19 of 20 in control
+     - the same
+   * - DRC, LVS, global-route overflow
+     - clean, clean, one edge one track over its adjusted capacity
+     - clean, clean, none
+
+Known limitations of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every limitation of release 2.0 below still holds, with the figures of run 19, except those that release 2.1 closes: the three surviving unit mutants and the equivalence with the registers settled rather than paired. New or changed (specification, section Known limitations):
+
+- Global route ends with one gcell edge one track over its adjusted capacity, with free tracks left on it, in the channel under the write FIFO's south corner; detailed routing is clean. Release 2.0 had none.
+- The worst clock pin has 58.1 ps of slew at SS against 60 ps, at transpose RAM 1's gate.
+- Three unit mutants rest on narrow grounds: two are proved without effect only under the conditions that the units' callers keep, and one is killed only by a trace comparison in reset, which about 40% of the bench's reset runs reach. The write master's mutant that writes a burst record on every edge of the address gate is proved without effect only with ``scan_en`` at 0.
+- The power figure rests on the macro Liberty's flat energy per clock edge and on the workload's activity; an idle block draws less, a busier one more.
+- The drop is 1.89% and 1.84% against 3%, so the thin margin of release 2.0 is gone.
+
 Release 2.0
 -----------
 

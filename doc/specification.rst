@@ -34,7 +34,7 @@ Clocks, resets and modes
      - 1.25 ns (800 MHz), asynchronous to ``core_clk``
      - both AXI4 masters, the fabric side of both FIFOs
 
-Two modes are timed: ``func`` (both clocks at speed, ``test_mode`` = ``scan_en`` = 0) and ``shift`` (both clocks at 100 MHz, ``test_mode`` = ``scan_en`` = 1). Every register is a scan flop except the stages of the synchronizers and reset synchronizers, which are DFFASRHQN cells with an asynchronous reset and have no scan twin. Every enabled register bank is clock-gated through the ``clock_gate`` wrapper (ASAP7 ICG cell, test enable from ``scan_en``). The wrapper opens its gate while its domain is in reset, so that every gated register takes its synchronous reset.
+Two modes are timed: ``func`` (both clocks at speed, ``test_mode`` = ``scan_en`` = 0) and ``shift`` (both clocks at 100 MHz, ``test_mode`` = ``scan_en`` = 1). Every register is a scan flop except the stages of the synchronizers and reset synchronizers, which are DFFASRHQN cells with an asynchronous reset and have no scan twin. Every enabled register bank is clock-gated through the ``clock_gate`` wrapper (ASAP7 ICG cell, test enable from ``scan_en``). The wrapper opens its gate while its domain is in reset, so that every gated register takes its synchronous reset. The gates of the macro clocks and of the macros' read registers stay shut in reset, since those registers have no reset (section Gated macro clocks).
 
 Datapath registers use a synchronous reset, because ASAP7's scan flops have no asynchronous reset. Only control state is reset; data registers that are always written before they are read have no reset.
 
@@ -294,7 +294,7 @@ Every unit is one module per file. Core-domain units take ``clk`` = ``core_clk``
    * - ``cdc_request``
      - A request with held payload crossing from one clock to the other, with a toggle and its acknowledge through ``sync_bits``.
    * - ``tile_ram``, ``transpose_ram``, ``cdc_ram``, ``clock_gate``, ``sync_bits``, ``reset_sync``
-     - Wrappers: macros (read registered at the macro output, two cycles from request to data), ICG cells and synchronizers.
+     - Wrappers: macros (each macro clock gated by its access enable, read registered at the macro output, two cycles from request to data), ICG cells and synchronizers.
 
 Pipeline stages of the 1,188 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,11 +402,11 @@ The 14 gaps of the 203.6 um die hold 56 straps per rail, 30.5 um or 15.0% of the
 
 The two register files (``fakeregfile_64x64``, 8.36 x 28 um) near the south edge each draw 6.6 mW at sign-off, or 9.4 mA per rail, about nine times the mean current density of the die. The core pitch puts a single M5 pair over each of them, so all of that current reached the grid through one 0.12 um strap and its six V5 vias to M6, and the drop at the register files exceeded 3% on both rails. A macro grid therefore gives each register file four M5 pairs of its own, joined to every M4 rail below and to the M6 straps that cross them. They are kept 2 um from both edges of the macro, so the pin edge stays open in either orientation. The core M5 straps are cut only over the register file and a 0.2 um halo around it, because the core strap beside each register file also feeds the tile RAM next to it.
 
-The sign-off power analysis adds the power of each macro that this specification allows to the macro's own Liberty power, so each macro is counted twice and the drop figures below are conservative. At 0.8417 ns it gives 96.1 mW at the workload, 67.4 mW of it in the macros (88.0 mW and 63.8 mW at 0.962 ns): the logic's power and the macros' Liberty power rise with the clock, the allowances do not.
+The sign-off power analysis adds the power of each macro that this specification allows to the macro's own Liberty power, so each macro is counted twice and the drop figures below are conservative. At 0.8417 ns it gives 70.5 mW at the workload, 43.0 mW of it in the macros, since the macro clocks are gated (section Gated macro clocks). Release 2.0, with the macro clocks ungated, drew 96.1 mW, 67.4 mW of it in the macros (88.0 mW and 63.8 mW at 0.962 ns): the logic's power and the macros' Liberty power rise with the clock, the allowances do not.
 
 With release 1.2's grid the 1,188 MHz grade would exceed 3% at the two-clock RAMs, whose current runs up the M7 straps of their gaps as far as the M6 straps that cross them. The grid therefore has an interior M6 pair halfway between each two fed pairs over the whole core. The interior straps stop at the core edge, so they add no supply pin, and they join every M5 and M7 strap that they cross, which gives the macros' current more paths to the feeds. A macro grid of M6 over the two-clock RAMs alone was worse, because it takes the place of the fed M6 straps inside the RAM's halo (run 13).
 
-A row segment that starts at a macro's halo meets its first M5 strap up to 4.6 um in, since the strap beside the macro lies over the halo, which the rows do not cross. A clock leaf buffer there set 3.06%. The tree step therefore moves every clock buffer and clock gate that lies more than 2.7 um (half the strap pitch) from the nearest M5 strap of its own row segment to that strap. Each memory clock buffer also stands beside the nearest ground strap that crosses its row, as since release 1.0. Run 15 measured the following static drop.
+A row segment that starts at a macro's halo meets its first M5 strap up to 4.6 um in, since the strap beside the macro lies over the halo, which the rows do not cross. A clock leaf buffer there set 3.06%. The tree step therefore moves every clock buffer and clock gate that lies more than 2.7 um (half the strap pitch) from the nearest M5 strap of its own row segment to that strap. Each memory clock buffer also stands beside the nearest ground strap that crosses its row, as since release 1.0, and its clock gate on the same strap one row away. Run 19 measured the following static drop of release 2.1. With the macro clocks gated, the register files draw far less, and the worst drop moved from the write FIFO's register file (2.64% in release 2.0, run 15) to the read registers of transpose RAM 2.
 
 .. list-table::
    :header-rows: 1
@@ -416,13 +416,13 @@ A row segment that starts at a macro's halo meets its first M5 strap up to 4.6 u
      - Worst point (um)
      - Margin to 3% (21 mV)
    * - VDD
-     - 18.5 mV (2.64%)
-     - ``u_write_fifo.u_ram.u_macro`` (120.5, 21.6)
-     - 2.5 mV
+     - 13.3 mV (1.89%)
+     - ``g_pipeline[2].u_fft.u_transpose_ram.rdata[75]`` (112.9, 79.1)
+     - 7.7 mV
    * - VSS
-     - 18.2 mV (2.60%)
-     - ``u_write_fifo.u_ram.u_macro`` (120.5, 21.6)
-     - 2.8 mV
+     - 12.9 mV (1.84%)
+     - ``g_pipeline[2].u_fft.u_transpose_ram.rdata[61]`` (112.9, 76.7)
+     - 8.1 mV
 
 The write FIFO's register file is worse than the read FIFO's because a reserved band covers 3.6 um of its width, so fewer M7 straps stand over it. A fifth M7 strap per rail in each gap would add supply pins and bring back the overflow of run 06, so the grid keeps four.
 
@@ -451,6 +451,31 @@ Memories
 
 Macro area is 7,488 um2. The macro models give 218 ps from clock to output and 50 ps of setup and hold, at the typical corner only, so every figure that rests on them is an estimate. The kit ships no correct model of the two-clock macro, so the project has its own, with the LEF's pins.
 
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+The macros' Liberty charges 1.345 pJ on every edge of a clock pin, whatever the enable, so an ungated macro clock costs about 3.2 mW at 1,188 MHz and 2.15 mW at 800 MHz. In release 2.0 the eleven clock pins took 33.1 mW of the 96.1 mW at the workload, while their access enables were set in 6 to 57% of the cycles (power study, run 17). Since release 2.1 each wrapper therefore drives each macro clock pin through a ``clock_gate``, enabled by the access enable of that port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro clock gates (enable)
+     - Read register
+   * - ``tile_ram``
+     - ``u_macro_gate`` (``ce``)
+     - behind ``u_data_gate`` (the access flag), hung early in the tree
+   * - ``transpose_ram``
+     - ``u_macro_gate`` (``ce``)
+     - behind ``u_data_gate`` (the access flag)
+   * - ``cdc_ram``
+     - ``u_write_gate`` (``write_enable``, write clock), ``u_read_gate`` (``read_enable``, read clock)
+     - behind ``u_data_gate`` (the read flag, read clock)
+
+A macro does nothing on an edge with its enable low, so the gating does not change the function. The access flag is the port's enable registered in the cycle of the access, so the read register takes the macro output only in the cycle after an access, and holds it otherwise. A unit must take a read result in that cycle and no later: the macro models set the output unknown on a clock edge with the enable low, as an ungated macro would show it, and the unit benches check every take against the access two cycles before. The tile RAM's read register launches the tile words into the candidate test and the fusion's slot select, whose paths are among the tightest of the design, and a gate with the tree below it would launch them about 40 ps later. The tree step therefore raises each tile RAM's read register gate until those registers are clocked with the others (``EARLY_CLOCK_GATES``). A data enable on the free clock was tried first (run 18). Its hold multiplexers tied the registers to the access flag and pulled them to the slot select, beyond the read FIFO, so that 128 read nets of tile RAMs 0 and 1 crossed the read FIFO's pin edge and global route overflowed there. The gates' test enable is ``scan_en``, so every macro clock runs in scan shift. The gates of the macro clocks and read registers are not opened in reset.
+
+Each gate drives the pin through the ``BUFx12f`` that has stood at every macro clock pin since release 1.0, because the gate alone would give over 100 ps of slew into the 25 fF pin. The tree step holds each gate back from the clock tree, hangs it above the nearest register leaf and raises it while its macro would be clocked 10 ps or more after the mean register arrival at SS, so the macros are clocked with the registers around them and hold repair does not fall on the macro inputs (run 18).
+
 Known limitations
 -----------------
 
@@ -458,15 +483,19 @@ These were found while the design was built and tested, and are not corrected. F
 
 - Every halving rounds half up, which adds about +0.25 of a unit per stage. Small high-frequency values that round alike in both spectra then give a stationary correlation peak at the zero vector, worth 100 to 600 in moving scenes. It takes one of the four peak places but never hides the zero vector, which is always a candidate.
 - The refinement still has a residual error of 0.24 quarter pel on the workload's texture and 0.52 over the whole study, in which broad peaks of the 0.25 band dominate (1.33 quarter pels, where the stationary peak at the zero vector often ranks first). The one-step threshold 7|A| >= B clears the motion case's whole-pixel pan of 12 pixels, whose ``|A| / B`` is 0.131, by only 9%. The candidate test still compares each vector by SAD.
-- The static drop of release 2.0 is 2.64% on VDD and 2.60% on VSS (run 15) against 3%. It rests on the interior M6 straps and on the clock buffers standing beside an M5 strap of their row: without the buffer moves a leaf buffer at the start of a row segment beside transpose RAM 0 set 3.06% (run 13). The interior straps take about 15% more of the M6 tracks, and in two layouts of run 14 global route overflowed by three gcell edges at the pin edge of the read FIFO's RAM. The placed drop map of ``make ir-map`` reads about 1.4 times the sign-off figure and serves only to rank candidates. The analysis counts each macro's power twice (its Liberty power and the allowance of this specification), so the figures are conservative.
+- The static drop of release 2.1 is 1.89% on VDD and 1.84% on VSS (run 19) against 3%, down from 2.64% and 2.60% in release 2.0. It rests on the interior M6 straps and on the clock buffers and gates standing beside an M5 strap of their row. The placed drop map of ``make ir-map`` reads about 1.4 times the sign-off figure and serves only to rank candidates. The analysis counts each macro's power twice (its Liberty power and the allowance of this specification), so the figures are conservative.
+- Global route of release 2.1 ends with one gcell edge one track over its adjusted capacity (the router's reserve of 25% of the tracks), with free tracks left on it, in the channel under the write FIFO's south corner, where read nets of tile RAMs 2 and 3 and the fusion's nets pass under the register file; detailed routing is clean. Release 2.0's final layout had none. The register files' pin edges, the channel under them and the pockets above them are where every overflow of run 18 lay. Keeping global placement out of the pockets, a 6 um band in front of the register files' pins and a region for the tile fetch and the read FIFO's read registers took the overflow from up to 15 edges to one; a lower placement density, a smaller M2 reserve, an untimed global route and a grid without the interior M6 straps did not remove it (run 18).
+- The worst clock pin of release 2.1 has 58.1 ps of slew at SS against the limit of 60 ps, at the clock pin of transpose RAM 1's gate, which hangs on a level-three net of the core tree. Release 2.0's worst was 53.5 ps. A gate whose raise would leave more than 45 ps of estimated slew takes a buffer of its own instead, as both fabric-clock gates do.
+- The power figure rests on the workload's activity on the final netlist, in which a gated macro clock toggles only in the cycles of an access, and on the macro Liberty's flat energy per clock edge. The macros' allowances (33.0 mW) do not change with the gating.
 - A write response is matched to a burst once that burst's last beat has been presented, not once it has been taken (interface, section Write responses). A memory that answers early, while the last beat waits for ``axi_wr_wready``, therefore completes the burst's window before its last beat is written, and the burst's own response is flagged as stray. Responses that break the AXI rules can thus end a window early but can no longer stop the write master, which release 1.1 did until a fabric reset.
 - The spare gates of release 2.0 stand in 36 clusters of 26 cells, all free (generated table, Spare gates). There is no spare flip-flop, so a change in metal alone cannot add a register.
-- The equivalence of the placed netlist with the RTL (``make equiv``) lets the registers settle freely in release 2.0. Paired one to one it ends undecided, because synthesis removes register bits of the new multiplier stages that nothing reads and 294 RTL register bits are left without a partner. The proof holds ``scan_en`` and ``test_mode`` at 0, and with two clocks it looks for no glitch on clocks and resets and does not check the clock crossings. It reads flip-flop models whose state is named for Q instead of QN, which are proved equal to the kit's only for flip-flops with at most one asynchronous control in use. 180 RTL register bits that no logic reads (such as the two high bits of each lane of the fusion product) are removed by synthesis and have no partner.
+- The equivalence of the placed netlist with the RTL (``make equiv``) pairs every register with its RTL register. The proof holds ``scan_en`` and ``test_mode`` at 0, and with two clocks it looks for no glitch on clocks and resets and does not check the clock crossings. It reads flip-flop models whose state is named for Q instead of QN, which are proved equal to the kit's only for flip-flops with at most one asynchronous control in use. 68 RTL register bits that no logic reads are removed by synthesis and have no partner: the two high bits of each lane of the fusion product (16), bits 23:12 of the inverse pipeline's first two pad registers (24), 17 output bits of the last two CORDIC stages, six bits of the cross-power direction register and one of its stage valid bits, two bits of the candidate test's SAD tag, and bit 0 of the frame position in the span-2 stage of each forward pipeline. Release 2.0's proof had to let the registers settle freely, because 198 removed bits of the new multiplier stages still fed the logic of kept registers; since release 2.1 the multiplier stages hold only the bits that reach the product.
 - One control mutant survives: the output valid of FFT pipeline 0 held at 1 changes only the cross-power unit's clock gates and valid flags, and no port. The bench may not reach inside the block, so no run can show it.
-- Three unit mutants of release 2.0's changed units survive their unit benches, the twelve top-level runs and a comparison of port traces, and are not proven to have no effect: in the candidate test a flipped ``row[3]`` while the test is idle (it moves only ``rd_addr`` while ``rd_enable`` is low), and in the window sequencer a changed idle value of slot 2's stored peak set (seen only in reset or scan, and reloaded before a test reads it) and a change that acts only when a slot that is not free is claimed, which the descriptor unit never does. ``make check-unit-mutants`` fails on them. The FFT multipliers' 300 unit mutants are all killed or proved to have no effect at the ports.
+- No unit mutant of the FFT multipliers, the candidate test or the window sequencer survives (``make check-unit-mutants``, which ``make signoff`` runs), but three of them rest on narrow grounds. The candidate test's ``row[3]`` flipped while idle is proved without effect only by a proof that compares ``rd_addr`` while ``rd_enable`` is set and ``row`` while the test runs. The window sequencer's claim of a slot that is not free is proved without effect only for claims of a free slot, as the descriptor unit makes them. The sequencer mutant that changes slot 2's stored peak set in reset or scan is killed only by the comparison of port traces in the first cycle of a reset, which about 40% of the bench's random reset runs reach, and no rule of this specification defines the test outputs in reset.
+- The write master's mutant that writes a burst record on every edge of the address gate is proved without effect at the ports only with ``scan_en`` at 0. With ``scan_en`` at 1 and 32 bursts awaiting their responses it can change ``desc_done``, which the interface leaves undefined in that state.
 - The locked bench's errors run needs a ready report in the early half of a core cycle in one of its trials. That depends on the absolute timing of a window: with a cross-power latency of 19 cycles (a trial of release 2.0, not kept) all eight trials put it in the late half and the run failed, although the design answered correctly in each. A later change of the window's latency can fail that run with no fault in the design.
-- The fusion still reads the slot word straight from the slot select into its interpolation; at 0.8417 ns that path meets in the layout (+9.9 ps after global placement in a trial) and is not registered, because a register there would lengthen the fusion by up to 64 cycles a window.
-- ``core_rst_n`` reaches ``desc_ready`` across the die through gates alone, 243 ps inside the block at 0.8417 ns. The path misses at placement in every layout of run 14 and meets from the tree on.
+- The fusion still reads the slot word straight from the slot select into its interpolation; at 0.8417 ns that path meets in the layout and is not registered, because a register there would lengthen the fusion by up to 64 cycles a window.
+- ``core_rst_n`` reaches ``desc_ready`` across the die through gates alone. The path misses at placement in every layout of runs 14 and 18 (-135.5 ps in release 2.1's) and meets from the tree on; at sign-off it is release 2.1's worst setup path, +29.7 ps (run 19).
 - The registered copy of each synchronized reset is listed as a crossing of scheme other, which the sign-off takes on its reason and does not verify.
 - The SRAM models have typical timing and power only, so every timing, power and drop figure that touches a macro is an estimate at SS and FF. This includes the setup and hold arcs of ``axi_rd_rdata`` and ``axi_rd_rvalid`` in the timing models.
 - The abstract gives the supply pins only at the ends of the M7 and M6 straps on the die edge, and it has not been tried in a place and route of a top. The physical netlist is not compared with the layout by LVS, and the TT timing model is checked for its arcs but not against timing.

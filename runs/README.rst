@@ -159,3 +159,30 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,963
      - 55,559
+   * - 17 power study of release 2.0
+     - sign-off power check of release 2.0, rebuilt
+     - not judged
+     -
+     - not judged
+     -
+     -
+     - 8,963
+     - 55,559
+   * - 18 layouts of release 2.1 (G kept)
+     - routed, ECO
+     - +37.7
+     - 0
+     - +10.1
+     - 1 edge at its adjusted capacity
+     - 0
+     - 8,961
+     - 54,974
+   * - 19 release 2.1 sign-off
+     - sign-off PASS with --record (working build)
+     - +29.7 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 1 edge at its adjusted capacity
+     - 0
+     - 8,961
+     - 54,974

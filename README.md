@@ -1,12 +1,42 @@
 # Tuxford-SRU
 
-Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers, in two speed grades of the same outline and pins: release 2.0 at 1,188 MHz and release 1.2 at 1,039.5 MHz, each with about 55,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro.
+Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers, in two speed grades of the same outline and pins: release 2.1 at 1,188 MHz and release 1.2 at 1,039.5 MHz, each with about 55,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro. Release 2.1 is release 2.0's grade at 26% lower power.
 
-![Layout of release 2.0 (run 14): macros, cell density, reserved M7 bands, M7 straps and the spare gates](doc/images/layout_2_0.png)
+![Layout of release 2.1 (run 18, layout G): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates](doc/images/layout_2_1.png)
 
-The picture shows the final layout of release 2.0 (`make picture` draws it from the final DEF of run 14): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps and the 36 spare gate clusters (green). The pictures of the older releases are `doc/images/layout_1_2.png`, `layout_1_1.png` and `layout.png` (release 1.0).
+The picture shows the final layout of release 2.1 (`make picture` draws it from the final DEF of run 18's layout G): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the 36 spare gate clusters (green) and the eleven macro clock gates, each with the buffer at its pin (red rings). The pictures of the older releases are `doc/images/layout_2_0.png`, `layout_1_2.png`, `layout_1_1.png` and `layout.png` (release 1.0).
+
+## Release 2.1
+
+Release 2.1 is release 2.0 at lower power: the same function, `core_clk` at 0.8417 ns, the same outline, signal and supply pins and feed points, every limit of the 1,188 MHz grade held, and 70.5 mW at the workload against release 2.0's 96.1 mW, under the goal of 86.0 mW. `signoff/tuxford_sru_2_1.toml` signs it off with the locked limits of the grade (`signoff/tuxford_sru_1188.limits.toml`) and the locked power goal (`signoff/tuxford_sru_2_1.limits.toml`). It is a new layout built from RTL.
+
+What changed and why (`doc/release.rst` has the details):
+
+- The power study. The sign-off's power check of release 2.0's final layout, rebuilt from its commit (run 17, `runs/17_power_study.rst`, `make power-study`), put 33.1 of the 96.1 mW in the eleven macro clock pins, which the macros' Liberty charges on every edge whatever the enable, while the access enables were set in 6 to 57% of the cycles. Gating them was estimated to save 24.4 mW. Leakage is 1.3% of the power and 93% of it the macros', so no cell changed its threshold class.
+- The macro clocks. Each RAM wrapper drives each macro clock pin through the clock gate wrapper, enabled by the access enable of that port (the chip enable of a single-port RAM, the write and the read enable of a two-clock RAM, each in its own clock). Each RAM's read register takes the macro output only in the cycle after an access, behind a gate of its own, and the unit benches check that every unit takes a read result exactly then. Measured in run 18, the gating saves 24.8 mW.
+- The registers. The descriptor unit's held beat and the AXI masters' burst records, which the study found holding their data, are clock-gated. The multiplier stages of the FFT hold only the register bits that reach the product, so the equivalence proof pairs every register again.
+- The clock tree. The clock scripts find each macro clock pin through its gate, hang the gate above the nearest register leaf and raise it while its macro is clocked 10 ps or more after the registers at SS, or give it a buffer of its own where a raise would leave too much slew. Each gate drives release 2.0's `BUFx12f` at the pin (findings 27, 28 and 30). The gates of the tile RAMs' read registers, which launch the slot select, are hung the same way (finding 31).
+- The floorplan. Global route overflowed at the register files' pin edges in the first layouts, so global placement keeps out of the pockets above them and a wider band in front of their pins, and the tile fetch and the read FIFO's read registers are held in front of the read FIFO's pin edge, where release 2.0's placement had them (run 18, `runs/18_layout.rst`).
+- The review of release 2.0. The README's power row had the release 2.0 and 1.2 columns swapped, three unit mutants survived unproven (each is now killed or proved, and `make signoff` runs `make check-unit-mutants`), and the equivalence proof had to let the registers settle.
+
+`main` is the source of release 2.1. The layouts of run 18 and the sign-off of run 19 (`runs/19_signoff.rst`) built it in the working build.
+
+## Older releases
+
+Each older release is rebuilt and signed off from its own release commit, in a git worktree under the build folder, by that commit's own make and configuration. The clone must have its full history.
+
+| Release | Commit | Rebuild and check against the final DEF's SHA-256 | Sign-off |
+|---|---|---|---|
+| 2.0, 1,188 MHz | c3fef61 | `make release-layout RELEASE=2.0` (de617402...) | `make signoff RELEASE=2.0` |
+| 1.2, 1,039.5 MHz, write-master recovery in metal | 2c02672 | `make release-layout RELEASE=1.2` (6117a17b...) | `make signoff RELEASE=1.2`, which also checks the committed abstract `views/release_1_2/` against the rebuild |
+| 1.1, refinement thresholds by functional patch | 3c00a19 | `make release-layout RELEASE=1.1` (27e5bdb9...) | `make signoff RELEASE=1.1` |
+| 1.0 | 75a1771 | `make release-layout RELEASE=1.0` (504ced27...) | `make signoff RELEASE=1.0` |
+
+`SIGNOFF_FLAGS` passes through to the release's own `make signoff`. In run 17, `make power-study` rebuilt release 2.0 from commit c3fef61 and its final DEF matched its SHA-256.
 
 ## Release 2.0
+
+The targets and files named in this section are those of commit c3fef61, where release 2.0 is built; on `main`, `make signoff RELEASE=2.0` rebuilds and signs it off from that commit (section Older releases).
 
 Release 2.0 is the 1,188 MHz grade: release 1.2's function at a `core_clk` of 0.8417 ns, eight times the 148.5 MHz pixel clock, in the same outline (203.418 x 145.260 um) with the same pins, signal and supply alike, on a new layout built from RTL. Every other target is unchanged, and `signoff/tuxford_sru_1188.toml` signs it off with the locked limits `signoff/tuxford_sru_1188.limits.toml`. At 2,112 cycles a window it sustains 562,500 windows/s, 15% above 1080p60. Release 1.2 stays the 1,039.5 MHz product.
 
@@ -18,21 +48,9 @@ What changed and why (`doc/release.rst` has the details):
 - The constraints bound each crossing and each reset input by the period of the domain that it enters (0.8417 ns into `core_clk`, 1.25 ns into `fabric_clk`), and the signal pins are fixed at the floorplan where release 1.2's committed abstract has them (`views/release_1_2/`).
 - The read latency that keeps the window rate falls from about 1 us to about 0.85 us (interface and integration notes).
 
-`main` is the source of release 2.0: release 1.2's write-master patch is folded into `rtl/` and its bench patches into `tb/`, whose four bench files equal the locked bench. The layouts of run 14 (`runs/14_layout.rst`) and the sign-off of run 15 (`runs/15_signoff.rst`) built it in the working build.
+Release 2.0's `main` held release 1.2's write-master patch is folded into `rtl/` and its bench patches into `tb/`, whose four bench files equal the locked bench. The layouts of run 14 (`runs/14_layout.rst`) and the sign-off of run 15 (`runs/15_signoff.rst`) built it in the working build.
 
 Release 2.0 is built from commit c3fef61 (run 16, `runs/16_release_2_0.rst`); the commits after it change only documents, run records and the tool notes. From a clean clone of that commit with an empty build folder, `make signoff` built the block to GDS with its ECO and its views and ran the whole sign-off of `tuxford_sru_1188`, which ended in **SIGNOFF PASS** (29 passed, the lock and the comparison with run 15's recorded figures among them) in 19 minutes, with the same final DEF as run 15, byte for byte. On the same build the sign-off with `--record` ended in SIGNOFF PASS (28 passed; it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release` ended in SIGNOFF PASS (29 passed, nothing left unrun). The project's own checks, the view checks, the comparison with release 1.2's abstract, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged inputs. In the same checkout, `make signoff RELEASE=1.2` rebuilt release 1.2 from commit 2c02672 (every DEF matched its hash) and signed it off: SIGNOFF PASS, 30 passed.
-
-## Older releases
-
-Each older release is rebuilt and signed off from its own release commit, in a git worktree under the build folder, by that commit's own make and configuration. The clone must have its full history.
-
-| Release | Commit | Rebuild and check against the final DEF's SHA-256 | Sign-off |
-|---|---|---|---|
-| 1.2, 1,039.5 MHz, write-master recovery in metal | 2c02672 | `make release-layout RELEASE=1.2` (6117a17b...) | `make signoff RELEASE=1.2`, which also checks the committed abstract `views/release_1_2/` against the rebuild |
-| 1.1, refinement thresholds by functional patch | 3c00a19 | `make release-layout RELEASE=1.1` (27e5bdb9...) | `make signoff RELEASE=1.1` |
-| 1.0 | 75a1771 | `make release-layout RELEASE=1.0` (504ced27...) | `make signoff RELEASE=1.0` |
-
-`SIGNOFF_FLAGS` passes through to the release's own `make signoff`. In run 16, `make signoff RELEASE=1.2` rebuilt releases 1.0, 1.1 and 1.2 in the worktree of commit 2c02672 (each final DEF matched its SHA-256), ended in SIGNOFF PASS with 30 checks and found the committed abstract equal to the rebuilt one. `make release-layout` rebuilt releases 1.1 and 1.0 from their own commits as well, and each matched its hash.
 
 ## Release 1.2
 
@@ -64,42 +82,42 @@ Release 1.0 is built from commit 75a1771, and the commits after it change only d
 
 ## Targets and results
 
-Figures of release 2.0 come from run 15 (the working build; run 16 rebuilt it from a clean checkout). Figures of release 1.2 come from run 10 (the working build), and the clean build of run 11 gave the same final DEF and the same sign-off figures; release 1.1's from run 09 (the clean build of commit 3c00a19) and release 1.0's from run 07 (commit 75a1771).
+Figures of release 2.1 come from run 19 (the working build; run 20 rebuilt it from a clean checkout), and those of release 2.0 from run 15 (run 16 rebuilt it). Figures of release 1.2 come from run 10 (the working build), and the clean build of run 11 gave the same final DEF and the same sign-off figures; release 1.1's from run 09 (the clean build of commit 3c00a19) and release 1.0's from run 07 (commit 75a1771).
 
-| Target | Required | Release 2.0, run 15 | Release 1.2, run 10 | Release 1.1, run 09 | Release 1.0, run 07 | Source |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.8417 ns (2.0) or 0.962 ns (1.x), slack >= 0 | +18.4 ps at 0.8417 ns | +35.9 ps | +35.9 ps | +36.1 ps | sign-off slack |
-| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +8.3 ps | +7.2 ps | +7.2 ps | +7.3 ps | sign-off slack |
-| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +320.3 ps, hold +10.6 ps | setup +379.7 ps, hold +10.1 ps | setup +379.7 ps, hold +10.1 ps | setup +379.9 ps, hold +10.1 ps | sign-off slack |
-| Scan shift mode at 100 MHz | slack >= 0 | setup +662.5 ps, hold +8.3 ps | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.3 ps | sign-off slack |
-| Port budgets | 430 ps descriptor, 500 ps AXI | held; `core_rst_n` to `desc_ready` +45.4 ps, `fabric_rst_n` to the AXI handshakes +348.6 ps; port skew 8.9 ps | held (`axi_wr_bvalid` +429.1 ps through the new gates); port skew 10.7 ps | held; port skew 10.7 ps | held; port skew 10.8 ps | sign-off sdc, clocks; flow timer |
-| Window rate | at most 2,112 cycles | 2,112 cycles (also at 600 ns of read latency) | 2,112 cycles | 2,112 cycles | 2,111 cycles | bench workload run |
-| SLVT share | at most 28% | 4.41% of logic cells | 2.23% of logic cells | 2.23% of logic cells | 2.28% of logic cells | own targets check |
-| Outline, frozen at RTL freeze | 29,548 to 29,549 um2 | 203.418 x 145.260 um, 29,548.5 um2; pins equal release 1.2's | the same, kept by the frozen check | the same, kept by the frozen check | 203.418 x 145.260 um, 29,548.5 um2 | sign-off goals, own targets check |
-| Static IR drop per rail | at most 3% | 2.64% (18.5 mV) VDD, 2.60% (18.2 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | sign-off ir |
-| M8, M9 and reserved M7 bands | no shape | none | none | none | none | own layer check, view check |
-| Clock-tree slew, every corner and mode | at most 60 ps | 53.5 ps worst | 48.2 ps worst | 48.2 ps worst | 48.2 ps worst | own clock slew check |
-| Cells | about 48,000 | 48,352 synthesized, 55,559 placed (936 spares, none in use) | 46,768 synthesized, 54,147 placed (17 of the 962 spares in use) | 46,715 synthesized, 54,147 placed (962 of them spares) | 46,923 synthesized, 53,174 placed | synthesis, layout |
-| Frozen against the previous release | release 1.2: metal only | new layout from RTL | 0 cells added, removed, resized or moved; 44 nets rerouted; M5 to M7 and V4 to V6 unchanged | functional patch: 1,145 added, 172 removed | | sign-off frozen |
-| Global-route overflow | none | none | not reported: the 44 nets were routed in a scratch layout with 0 violations | not reported: the patch's incremental route gives no figure; its detailed route ended with 0 violations | none | layout |
-| DRC, LVS | clean | clean | clean | clean | clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | sign-off coverage |
-| Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
-| Power at the workload | | 88.0 mW | 96.1 mW, 67.4 mW of it in the macros | 88.0 mW | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
+| Target | Required | Release 2.1, run 19 | Release 2.0, run 15 | Release 1.2, run 10 | Release 1.1, run 09 | Release 1.0, run 07 | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.8417 ns (2.x) or 0.962 ns (1.x), slack >= 0 | +29.7 ps at 0.8417 ns (`core_clk` paths +41.4 ps) | +18.4 ps at 0.8417 ns | +35.9 ps | +35.9 ps | +36.1 ps | sign-off slack |
+| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +8.4 ps | +8.3 ps | +7.2 ps | +7.2 ps | +7.3 ps | sign-off slack |
+| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +324.3 ps, hold +10.1 ps | setup +320.3 ps, hold +10.6 ps | setup +379.7 ps, hold +10.1 ps | setup +379.7 ps, hold +10.1 ps | setup +379.9 ps, hold +10.1 ps | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +674.6 ps, hold +8.4 ps | setup +662.5 ps, hold +8.3 ps | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.3 ps | sign-off slack |
+| Port budgets | 430 ps descriptor, 500 ps AXI | held; `core_rst_n` to `desc_ready` +29.7 ps, `fabric_rst_n` to the AXI handshakes +336.2 ps; port skew 12.6 ps | held; `core_rst_n` to `desc_ready` +45.4 ps, `fabric_rst_n` to the AXI handshakes +348.6 ps; port skew 8.9 ps | held (`axi_wr_bvalid` +429.1 ps through the new gates); port skew 10.7 ps | held; port skew 10.7 ps | held; port skew 10.8 ps | sign-off sdc, clocks; flow timer |
+| Window rate | at most 2,112 cycles | 2,112 cycles (also at 600 ns of read latency) | 2,112 cycles (also at 600 ns of read latency) | 2,112 cycles | 2,112 cycles | 2,111 cycles | bench workload run |
+| SLVT share | at most 28% | 7.05% of logic cells | 4.41% of logic cells | 2.23% of logic cells | 2.23% of logic cells | 2.28% of logic cells | own targets check |
+| Outline, frozen at RTL freeze | 29,548 to 29,549 um2 | 203.418 x 145.260 um, 29,548.5 um2; pins equal release 1.2's | 203.418 x 145.260 um, 29,548.5 um2; pins equal release 1.2's | the same, kept by the frozen check | the same, kept by the frozen check | 203.418 x 145.260 um, 29,548.5 um2 | sign-off goals, own targets check |
+| Static IR drop per rail | at most 3% | 1.89% (13.3 mV) VDD, 1.84% (12.9 mV) VSS | 2.64% (18.5 mV) VDD, 2.60% (18.2 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | sign-off ir |
+| M8, M9 and reserved M7 bands | no shape | none | none | none | none | none | own layer check, view check |
+| Clock-tree slew, every corner and mode | at most 60 ps | 58.1 ps worst | 53.5 ps worst | 48.2 ps worst | 48.2 ps worst | 48.2 ps worst | own clock slew check |
+| Cells | about 48,000 | 48,765 synthesized, 54,974 placed (962 spare cells in 37 clusters, none in use) | 48,352 synthesized, 55,559 placed (936 spares, none in use) | 46,768 synthesized, 54,147 placed (17 of the 962 spares in use) | 46,715 synthesized, 54,147 placed (962 of them spares) | 46,923 synthesized, 53,174 placed | synthesis, layout |
+| Frozen against the previous release | release 1.2: metal only | new layout from RTL | new layout from RTL | 0 cells added, removed, resized or moved; 44 nets rerouted; M5 to M7 and V4 to V6 unchanged | functional patch: 1,145 added, 172 removed | | sign-off frozen |
+| Global-route overflow | none | one gcell edge one track over its adjusted capacity, with free tracks (Known limitations) | none | not reported: the 44 nets were routed in a scratch layout with 0 violations | not reported: the patch's incremental route gives no figure; its detailed route ended with 0 violations | none | layout |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | sign-off coverage |
+| Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
+| Power at the workload | at most 86.0 mW (2.1) | 70.5 mW, 43.0 mW of it in the macros | 96.1 mW, 67.4 mW of it in the macros | 88.0 mW | 88.0 mW | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
 
-The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate. The static drop passes with little margin, for the reason that the specification's Known limitations give.
+The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate. The power check adds the specification's allowance of each macro (33.0 mW in all) to its Liberty power, so the macro figures are conservative. Release 2.1's drop leaves 1.1 points to the limit, against 0.36 in release 2.0.
 
 ## What is closed and what is open
 
-Closed in release 2.0: the 1,188 MHz grade in the outline and pins of release 1.2, with every class of the timing study met (runs 12 to 15), the grid at the higher power within 3% without a new supply pin (run 13), the older releases rebuilt from their own commits, and the review findings 20 to 26 of its plan, each with the test or run that covers it (`doc/design_review.rst`).
+Closed in release 2.1: the power of the 1,188 MHz grade, 70.5 mW against the goal of 86.0 mW (run 19), with every other target of the grade held and the drop down from 2.64% to 1.89%; the three unit mutants of release 2.0 that survived unproven; the equivalence proof, which pairs every register again; the swapped power row of this README; and the review findings 27 to 31 of its plan, each with the test or run that covers it (`doc/design_review.rst`). In release 2.0 the four-state check's failing test read none of its damaged files, because they were named by a path relative to the project that the simulator, running in its work folder, did not resolve; it passed on that read error, and now fails for its reason.
 
-Closed in release 1.2: the write master's halt after a stray write response. Closed in release 1.1: the refinement's lean toward whole pixels and the lack of spare gates. Closed in release 1.0: the global-route overflow over the read FIFO, the W channel rate, the error flag's timing, the read FIFO under a slow core clock, test mode with the reset synchronizers, equivalence with the registers paired, the frozen outline, coverage in CI and the hand-off views.
+Closed in release 2.0: the 1,188 MHz grade in the outline and pins of release 1.2. Closed in release 1.2: the write master's halt after a stray write response. Closed in release 1.1: the refinement's lean toward whole pixels and the lack of spare gates. Closed in release 1.0: the global-route overflow over the read FIFO, the W channel rate, the error flag's timing, the read FIFO under a slow core clock, test mode with the reset synchronizers, equivalence with the registers paired, the frozen outline, coverage in CI and the hand-off views.
 
-Open, each with its figure in the specification's Known limitations: the drop margin of 2.64% against 3% and the M6 tracks that the interior straps take, three unit mutants of the candidate test and the window sequencer that survive unproven, the one surviving control mutant that no port shows, the locked bench's errors run, which needs a ready report in the early half of a core cycle and so depends on the absolute timing of a window, the unregistered slot select into the fusion, the reset path to `desc_ready` that meets only from the tree on, early write responses that complete a window before its last beat is taken, no spare flip-flop, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's residual error are properties of the algorithm.
+Open, each with its figure in the specification's Known limitations: one gcell edge of global route one track over its adjusted capacity at the write FIFO's south corner, the clock slew of 58.1 ps at SS against 60 ps at a transpose RAM's clock gate, three unit mutants that rest on narrow proofs or on a trace comparison in reset and one write-master mutant proved only with `scan_en` at 0, the one surviving control mutant that no port shows, the locked bench's errors run, which needs a ready report in the early half of a core cycle and so depends on the absolute timing of a window, the unregistered slot select into the fusion, the reset path to `desc_ready` that meets only from the tree on, early write responses that complete a window before its last beat is taken, no spare flip-flop, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's residual error are properties of the algorithm.
 
 ## Hand-off views
 
-`make views` writes them under `build/views/` from the final layout of release 2.0, with timing models at 0.8417 ns; `make check-views` compares them with that layout, and `make views-compare` fails unless the abstract's pins, supply pins included, and outline equal release 1.2's committed abstract (`views/release_1_2/`); `make signoff` runs all three. The integration notes (`doc/integration.rst`) are the guide for the SoC team and say how the two grades differ.
+`make views` writes them under `build/views/` from the final layout of release 2.1, with timing models at 0.8417 ns; `make check-views` compares them with that layout, and `make views-compare` fails unless the abstract's pins, supply pins included, and outline equal release 1.2's committed abstract (`views/release_1_2/`); `make signoff` runs all three. The integration notes (`doc/integration.rst`) are the guide for the SoC team and give the power of release 2.1 and how the grades differ.
 
 ## Layout of the repository
 
@@ -112,7 +130,7 @@ Open, each with its figure in the specification's Known limitations: the drop ma
 | `constraints/` | SDC for the functional and scan shift modes |
 | `tech/` | the set-up script for the seven-layer platform |
 | `flow/` | floorplan, power grid, scan, clock, routing, ECO and view scripts |
-| `scripts/` | the project's own checks, the picture and the integration tables |
+| `scripts/` | the project's own checks, the power study, the picture and the integration tables |
 | `signoff/` | sign-off configuration, locked limits, grid feed points |
 | `views/` | release 1.2's abstract, which both grades' pins follow |
 | `runs/` | run table and run records |
@@ -126,7 +144,7 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model's self-checks, the unit benches (the FFT, peak, fusion, control, refinement, write master and window sequencer benches, and the refinement's and the write master's mutants), the sign-off checks of the lock, the design description, the bench, its mutants and its coverage on the RTL of release 2.0, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. It took 10 minutes in a fresh clone of commit c3fef61 with an empty HOME, with a sign-off build going on beside it on the same machine (`.ci/run` installs what it needs and runs `make check`). Other targets:
+It runs the model's self-checks, the unit benches (the FFT, peak, fusion, control, refinement, write master, window sequencer and RAM wrapper benches, with the read-access checks, and the refinement's, the write master's and the RAM wrappers' mutants), the sign-off checks of the lock, the design description, the bench, its mutants and its coverage on the RTL of release 2.1, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. CI runs it in a fresh clone with an empty HOME (`.ci/run` installs what it needs and runs `make check`). Other targets:
 
 | Target | Result |
 |---|---|
@@ -134,15 +152,16 @@ It runs the model's self-checks, the unit benches (the FFT, peak, fusion, contro
 | `make place`, `cts`, `grt`, `route`, `finish` | each layout stage, restarting from the stage that changed |
 | `make eco` | repairs on the routed database, final DEF, netlist and GDS |
 | `make timing-classes`, `make ir-map` | the timing study's class table and the drop map of the placed layout with its tree |
-| `make check-unit-mutants` | the unit mutants of the FFT multipliers, the candidate test and the window sequencer (it fails on the three survivors that the Known limitations list) |
+| `make power-study`, `make power-study-test` | the power study of release 2.0 (run 17), rebuilt from its commit, and the study's failing damaged inputs |
+| `make check-unit-mutants` | the unit mutants of the FFT multipliers, the candidate test and the window sequencer, each killed or proved (`make signoff` runs it too) |
 | `make views`, `make check-views`, `make views-compare` | hand-off views, their checks against the layout, and the comparison with release 1.2's abstract |
-| `make signoff` | the layout to GDS with its ECO, the views, the whole sign-off of `tuxford_sru_1188`, the project's own checks, the view checks, the views comparison and the generated tables, each with its damaged inputs |
+| `make signoff` | the layout to GDS with its ECO, the views, the whole sign-off of `tuxford_sru_2_1`, the project's own checks, the view checks, the unit mutants, the views comparison and the generated tables, each with its damaged inputs |
 | `make signoff SIGNOFF_FLAGS=--record`, then `SIGNOFF_FLAGS=--release` | a release: the figures recorded in `runs/signoff.csv`, then the release bars |
-| `make signoff RELEASE=1.2` (or 1.1, 1.0) | an older release rebuilt in a worktree of its commit, checked by its final DEF's SHA-256, and signed off by that commit's own `make signoff` |
+| `make signoff RELEASE=2.0` (or 1.2, 1.1, 1.0) | an older release rebuilt in a worktree of its commit, checked by its final DEF's SHA-256, and signed off by that commit's own `make signoff` |
 | `make picture`, `make integration-tables`, `make spare-table` | the layout picture, the layout tables of the integration notes and the spare table, from the final layout |
 | `make refine-study` | the refinement study's table |
 | `make report` | slack, overflow, DRC, area and run time of each stage |
 
 ## Status
 
-All units of the specification are built at full size with `PIPELINES` = 3. The bench passes all twelve runs at 0.8417 ns. The outline is frozen since release 1.0 (203.418 x 145.260 um), and since release 2.0 so are the pins, which the flow takes from release 1.2's abstract. Release 2.0 changes the FFT twiddle multipliers, the candidate test and the window sequencer against release 1.2 (48,352 cells at synthesis, against 46,768).
+All units of the specification are built at full size with `PIPELINES` = 3. The bench passes all twelve runs at 0.8417 ns. The outline is frozen since release 1.0 (203.418 x 145.260 um), and since release 2.0 so are the pins, which the flow takes from release 1.2's abstract. Release 2.1 changes the RAM wrappers, the FFT multiplier stages, the descriptor unit and the AXI masters against release 2.0 (48,765 cells at synthesis, against 48,352).
