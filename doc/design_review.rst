@@ -261,4 +261,4 @@ The plan of release 2.1, release 2.0's function, period, outline and pins at no 
    * - 31, late launch. A gate on a tile read register delays the launch of the fusion's slot-select path, which failed by 47.4 ps at synthesis in run 12.
      - low
      - The tile RAMs' read registers are gated by the access of the cycle before, as the other RAMs' are, and the tree step hangs their gates early: it raises each gate listed in ``EARLY_CLOCK_GATES`` while its registers are clocked 10 ps or more after the mean register arrival at SS. A data enable on the free clock was tried first and dropped, because its hold multiplexers pulled the registers away from their macros and global route overflowed (run 18, layout C).
-     - the tree-stage record of run 18 (the tile RAMs' read register gates within 2.4 ps of the register mean); the worst setup paths by class of the 2.1 layout (run 19)
+     - the tree-stage record of run 18 (the tile RAMs' read register gates within 2.4 ps of the register mean); the worst setup paths by class of run 19, where the worst path that a tile read register launches into the fusion meets with +69.0 ps
