@@ -149,7 +149,11 @@ for number, (clock_pin, inputs) in enumerate(groups.items()):
     outputs.append((f"box_pins_{number}", size))
 read_tick, read_clock = tick(pins[read_pin])
 box.append(f"reg [{width - 1}:0] box_read;")
-box.append(f"always @(posedge {read_clock}) if ({read_tick}) box_read <= box_value;")
+# The transpose RAM writes 0 into the macro's top 32 bits, and its box pins carry what each side writes, so the
+# box reads 0 there: a mutant that lets a top bit reach the read data is then proved without effect at the
+# ports, on condition that the macro returns the pad bits that were written.
+value = "{32'd0, box_value[95:0]}" if unit == "transpose_ram" else "box_value"
+box.append(f"always @(posedge {read_clock}) if ({read_tick}) box_read <= {value};")
 box.append(f"assign {pins[output_pin]} = box_read;")
 text = text[:found.start()] + "\n  ".join(box) + text[found.end():]
 
