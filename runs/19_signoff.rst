@@ -26,7 +26,14 @@ Verdict of the first run::
       max_delays_ns=2.0917
     SIGNOFF FAIL tuxford_sru_2_1 (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-RECORD_VERDICT
+Verdict of the run with ``--record`` (``signoff run signoff/tuxford_sru_2_1.toml --record``, 22 minutes on 8 threads), with the same figures::
+
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_window_cycles=2112 bench_latency_window_cycles=2112 synth_cells=48765 die_area_um2=29548
+      core_area_um2=28061 cell_area_um2=8960.9 wire_length_um=3.1216e+05 power_mw=70.544 period_ns=0.8417
+      setup_slack_ns=0.029688 hold_slack_ns=0.00845 timed_endpoints=50538 exceptions=10 excepted_endpoints=620
+      max_delays_ns=2.0917
+    SIGNOFF PASS tuxford_sru_2_1: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Worst paths by class (``python3 scripts/timing_summary.py build/signoff/tuxford_sru_2_1``)::
 

@@ -59,3 +59,18 @@ tuxford_sru_1_2,setup_slack_ns,0.035858
 tuxford_sru_1_2,synth_cells,46768
 tuxford_sru_1_2,timed_endpoints,47992
 tuxford_sru_1_2,wire_length_um,293911
+tuxford_sru_2_1,bench_latency_window_cycles,2112
+tuxford_sru_2_1,bench_window_cycles,2112
+tuxford_sru_2_1,cell_area_um2,8960.85
+tuxford_sru_2_1,core_area_um2,28060.9
+tuxford_sru_2_1,die_area_um2,29548.5
+tuxford_sru_2_1,excepted_endpoints,620
+tuxford_sru_2_1,exceptions,10
+tuxford_sru_2_1,hold_slack_ns,0.00845
+tuxford_sru_2_1,max_delays_ns,2.0917
+tuxford_sru_2_1,period_ns,0.8417
+tuxford_sru_2_1,power_mw,70.5437
+tuxford_sru_2_1,setup_slack_ns,0.029688
+tuxford_sru_2_1,synth_cells,48765
+tuxford_sru_2_1,timed_endpoints,50538
+tuxford_sru_2_1,wire_length_um,312157
