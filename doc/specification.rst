@@ -474,7 +474,7 @@ The macros' Liberty charges 1.345 pJ on every edge of a clock pin, whatever the 
 
 A macro does nothing on an edge with its enable low, so the gating does not change the function. The access flag is the port's enable registered in the cycle of the access, so the read register takes the macro output only in the cycle after an access, and holds it otherwise. A unit must take a read result in that cycle and no later: the macro models set the output unknown on a clock edge with the enable low, as an ungated macro would show it, and the unit benches check every take against the access two cycles before. The tile RAM's read register launches the tile words into the candidate test and the fusion's slot select, whose paths are among the tightest of the design, and a gate with the tree below it would launch them about 40 ps later. The tree step therefore raises each tile RAM's read register gate until those registers are clocked with the others (``EARLY_CLOCK_GATES``). A data enable on the free clock was tried first (run 18). Its hold multiplexers tied the registers to the access flag and pulled them to the slot select, beyond the read FIFO, so that 128 read nets of tile RAMs 0 and 1 crossed the read FIFO's pin edge and global route overflowed there. The gates' test enable is ``scan_en``, so every macro clock runs in scan shift. The gates of the macro clocks and read registers are not opened in reset.
 
-Each gate drives the pin through the ``BUFx12f`` that has stood at every macro clock pin since release 1.0, because the gate alone would give over 100 ps of slew into the 25 fF pin. The tree step holds each gate back from the clock tree, hangs it above the nearest register leaf and raises it while its macro would be clocked 10 ps or more after the mean register arrival at SS, so the macros are clocked with the registers around them and hold repair does not fall on the macro inputs (run 18).
+Each gate drives the pin through the ``BUFx12f`` that has stood at every macro clock pin since release 1.0, because the gate alone would give over 100 ps of slew into the 25 fF pin. The tree step holds each gate back from the clock tree, hangs it two levels above the nearest register leaf and raises it while its macro would be clocked 10 ps or more after the mean register arrival at SS, so the macros are clocked with the registers around them and hold repair does not fall on the macro inputs (run 18). A raise that would leave more than 45 ps of estimated slew at the gate's clock pin gives the gate a clock buffer of its own at the upper net's driver instead, as both fabric-clock gates have, because the fabric tree has no branch near the register files.
 
 Known limitations
 -----------------
