@@ -299,7 +299,7 @@ Every unit is one module per file. Core-domain units take ``clk`` = ``core_clk``
 Pipeline stages of the 1,188 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 adds datapath registers where the timing study at 0.8417 ns found whole classes of failing paths (run 12). The arithmetic and every result are those of release 1.2, and no control path to a port gains a cycle.
+Release 2.0 adds datapath registers where the timing study at 0.8417 ns found whole classes of failing paths (run 12). The arithmetic and every result are those of release 1.2, and no control path to a port gains a cycle. Since release 2.1 the multiplier stage registers hold only the bits that reach bits 21:10 of the joined sum: bits 15:0 of the high products and their sums, bits 19:6 of the complex multiplier's low sums and bits 17:6 of the octant multiplier's low parts. Each stage's frame position keeps only the bits up to its span. Release 2.0 held 228 more register bits there, which synthesis removed because nothing read them.
 
 .. list-table::
    :header-rows: 1
