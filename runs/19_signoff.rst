@@ -79,6 +79,6 @@ Worst paths by class (``python3 scripts/timing_summary.py build/signoff/tuxford_
 
 Power at the workload is 70.544 mW against the goal of 86.0 mW and release 2.0's 96.118 mW, 26.6% lower: 26.77 mW of internal, 9.50 mW of switching and 1.27 mW of leakage power in the cells and macros, and the macros' allowances of 33.0 mW; 43.02 mW in the macros with their allowances, 4.96 mW in the clock tree. The drop is 1.893% (13.3 mV) on VDD at the read registers of transpose RAM 2 (112.9, 79.1) and 1.840% (12.9 mV) on VSS beside them, against release 2.0's 2.636% and 2.596% at the write FIFO's register file: the margin to 3% grows from 0.36 to 1.11 points on VDD. Port skew is 12.6 ps on ``core_clk`` and 4.9 ps on ``fabric_clk`` at SS (release 2.0: 7.2 and 8.9 ps); the clock slew in the sign-off is at most 34.8 ps at TT. 48,765 cells synthesized, 54,974 placed, 12,145 registers; coverage 100% of lines and 98.5% of branches; mutants 30 of 30 overall and 19 of 20 in control (the survivor of release 1.0, ``output_active`` of pipeline 0); DRC and LVS clean.
 
-Own checks on the same build: no shape on M8, M9 or their vias and none in the reserved M7 bands; SLVT 3,877 of 54,974 logic cells (7.05%); the outline and the starting utilization (53.25%) within their limits; all 16 chains (12,030 flops) shifted in 1,594 cycles with every gate in test; no unknown control output and no unknown clock gate enable after reset in the four-state simulation of the RTL and of the netlist (96 gates in the RTL); no clock pin over 60 ps at any corner in either mode, the worst 58.1 ps at SS at the clock pin of transpose RAM 1's gate. Each failed on its damaged input. The views passed their checks, the abstract's 348 signal pins, 2 supply pins and the outline equal release 1.2's committed abstract, and both damaged abstracts failed the comparison. The unit mutants: FFT multipliers 282 killed and 18 proved, candidate test 95 and 5, window sequencer 96 and 4, none surviving.
+Own checks on the same build: no shape on M8, M9 or their vias and none in the reserved M7 bands; SLVT 3,877 of 54,974 logic cells (7.05%); the outline and the starting utilization (53.25%) within their limits; all 16 chains (12,030 flops) shifted in 1,594 cycles with every gate in test; no unknown control output and no unknown clock gate enable after reset in the four-state simulation of the RTL and of the netlist (100 gates in the RTL and 99 in the synthesized netlist); no clock pin over 60 ps at any corner in either mode, the worst 58.1 ps at SS at the clock pin of transpose RAM 1's gate. Each failed on its damaged input. The views passed their checks, the abstract's 348 signal pins, 2 supply pins and the outline equal release 1.2's committed abstract, and both damaged abstracts failed the comparison. The unit mutants: FFT multipliers 282 killed and 18 proved, candidate test 95 and 5, window sequencer 96 and 4, none surviving.
 
 Not checked: the capture cycle of scan (not a timed mode), and the sign-off with ``--release``, which run 20 makes from a clean checkout.
