@@ -4,7 +4,7 @@ Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV pictu
 
 ![Layout of release 2.1 (run 18, layout G): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates](doc/images/layout_2_1.png)
 
-The picture shows the final layout of release 2.1 (`make picture` draws it from the final DEF of run 18's layout G): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the 36 spare gate clusters (green) and the eleven macro clock gates, each with the buffer at its pin (red rings). The pictures of the older releases are `doc/images/layout_2_0.png`, `layout_1_2.png`, `layout_1_1.png` and `layout.png` (release 1.0).
+The picture shows the final layout of release 2.1 (`make picture` draws it from the final DEF of run 18's layout G): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the 37 spare gate clusters (green) and the eleven macro clock gates, each with the buffer at its pin (red rings). The pictures of the older releases are `doc/images/layout_2_0.png`, `layout_1_2.png`, `layout_1_1.png` and `layout.png` (release 1.0).
 
 ## Release 2.1
 
@@ -13,7 +13,7 @@ Release 2.1 is release 2.0 at lower power: the same function, `core_clk` at 0.84
 What changed and why (`doc/release.rst` has the details):
 
 - The power study. The sign-off's power check of release 2.0's final layout, rebuilt from its commit (run 17, `runs/17_power_study.rst`, `make power-study`), put 33.1 of the 96.1 mW in the eleven macro clock pins, which the macros' Liberty charges on every edge whatever the enable, while the access enables were set in 6 to 57% of the cycles. Gating them was estimated to save 24.4 mW. Leakage is 1.3% of the power and 93% of it the macros', so no cell changed its threshold class.
-- The macro clocks. Each RAM wrapper drives each macro clock pin through the clock gate wrapper, enabled by the access enable of that port (the chip enable of a single-port RAM, the write and the read enable of a two-clock RAM, each in its own clock). Each RAM's read register takes the macro output only in the cycle after an access, behind a gate of its own, and the unit benches check that every unit takes a read result exactly then. Measured in run 18, the gating saves 24.8 mW.
+- The macro clocks. Each RAM wrapper drives each macro clock pin through the clock gate wrapper, enabled by the access enable of that port (the chip enable of a single-port RAM, the write and the read enable of a two-clock RAM, each in its own clock). Each RAM's read register takes the macro output only in the cycle after an access, behind a gate of its own, and the unit benches check that every unit takes a read result exactly then. Measured on the sign-off's instance power (run 18), the gating saves 24.5 mW at the macros and their gates.
 - The registers. The descriptor unit's held beat and the AXI masters' burst records, which the study found holding their data, are clock-gated. The multiplier stages of the FFT hold only the register bits that reach the product, so the equivalence proof pairs every register again.
 - The clock tree. The clock scripts find each macro clock pin through its gate, hang the gate above the nearest register leaf and raise it while its macro is clocked 10 ps or more after the registers at SS, or give it a buffer of its own where a raise would leave too much slew. Each gate drives release 2.0's `BUFx12f` at the pin (findings 27, 28 and 30). The gates of the tile RAMs' read registers, which launch the slot select, are hung the same way (finding 31).
 - The floorplan. Global route overflowed at the register files' pin edges in the first layouts, so global placement keeps out of the pockets above them and a wider band in front of their pins, and the tile fetch and the read FIFO's read registers are held in front of the read FIFO's pin edge, where release 2.0's placement had them (run 18, `runs/18_layout.rst`).
@@ -48,7 +48,7 @@ What changed and why (`doc/release.rst` has the details):
 - The constraints bound each crossing and each reset input by the period of the domain that it enters (0.8417 ns into `core_clk`, 1.25 ns into `fabric_clk`), and the signal pins are fixed at the floorplan where release 1.2's committed abstract has them (`views/release_1_2/`).
 - The read latency that keeps the window rate falls from about 1 us to about 0.85 us (interface and integration notes).
 
-Release 2.0's `main` held release 1.2's write-master patch is folded into `rtl/` and its bench patches into `tb/`, whose four bench files equal the locked bench. The layouts of run 14 (`runs/14_layout.rst`) and the sign-off of run 15 (`runs/15_signoff.rst`) built it in the working build.
+In release 2.0, release 1.2's write-master patch was folded into `rtl/` and its bench patches into `tb/`, whose four bench files equal the locked bench. The layouts of run 14 (`runs/14_layout.rst`) and the sign-off of run 15 (`runs/15_signoff.rst`) built it in the working build.
 
 Release 2.0 is built from commit c3fef61 (run 16, `runs/16_release_2_0.rst`); the commits after it change only documents, run records and the tool notes. From a clean clone of that commit with an empty build folder, `make signoff` built the block to GDS with its ECO and its views and ran the whole sign-off of `tuxford_sru_1188`, which ended in **SIGNOFF PASS** (29 passed, the lock and the comparison with run 15's recorded figures among them) in 19 minutes, with the same final DEF as run 15, byte for byte. On the same build the sign-off with `--record` ended in SIGNOFF PASS (28 passed; it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release` ended in SIGNOFF PASS (29 passed, nothing left unrun). The project's own checks, the view checks, the comparison with release 1.2's abstract, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged inputs. In the same checkout, `make signoff RELEASE=1.2` rebuilt release 1.2 from commit 2c02672 (every DEF matched its hash) and signed it off: SIGNOFF PASS, 30 passed.
 
