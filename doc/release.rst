@@ -4,7 +4,7 @@ Tuxford-SRU releases
 Release 2.1
 -----------
 
-Release 2.1 is the 1,188 MHz grade of release 2.0 at lower power: the same function, ``core_clk`` period of 0.8417 ns, outline, signal and supply pins and feed points, with every limit of the 1,188 MHz grade held, and 70.5 mW at the workload against release 2.0's 96.1 mW, under the goal of 86.0 mW. Its sign-off configuration is ``tuxford_sru_2_1``, which adds the power goal to the limits of the grade. It is a new layout built from RTL. Run 19 signed it off in the working build.
+Release 2.1 is the 1,188 MHz grade of release 2.0 at lower power: the same function, ``core_clk`` period of 0.8417 ns, outline, signal and supply pins and feed points, with every limit of the 1,188 MHz grade held, and 70.5 mW at the workload against release 2.0's 96.1 mW, under the goal of 86.0 mW. Its sign-off configuration is ``tuxford_sru_2_1``, which adds the power goal to the limits of the grade. It is a new layout built from RTL. Release 2.1 is built from commit 9466c09. Run 19 signed it off in the working build, and run 20 built it from a clean clone of that commit with an empty build folder: ``make signoff``, then ``--record`` and ``--release`` on the same build, each ended in SIGNOFF PASS with the lock compared, and the final DEF is the same, byte for byte, as run 19's. In the same checkout ``make signoff RELEASE=2.0`` rebuilt release 2.0 from its commit and signed it off.
 
 Why: the macros' Liberty charges every edge of a clock pin, whatever the enable, and every macro clock of release 2.0 ran ungated. The power study of release 2.0's final layout (run 17) found 33.1 of its 96.1 mW in the eleven macro clock pins, whose access enables are set in 6 to 57% of the cycles, and estimated 24.4 mW of saving from gating them. Leakage is 1.3% of the power and 93% of it the macros', so no threshold class was moved.
 

@@ -186,3 +186,12 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,961
      - 54,974
+   * - 20 release 2.1 from a clean checkout
+     - sign-off PASS, then recorded and released
+     - +29.7 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 1 edge at its adjusted capacity
+     - 0
+     - 8,961
+     - 54,974

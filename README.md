@@ -21,6 +21,8 @@ What changed and why (`doc/release.rst` has the details):
 
 `main` is the source of release 2.1. The layouts of run 18 and the sign-off of run 19 (`runs/19_signoff.rst`) built it in the working build.
 
+Release 2.1 is built from commit 9466c09 (run 20, `runs/20_release_2_1.rst`); the commits after it change only documents and run records. From a clean clone of that commit with an empty build folder, `make signoff` built the block to GDS with its ECO and its views and ran the whole sign-off of `tuxford_sru_2_1`, which ended in **SIGNOFF PASS** (29 passed, the lock and the comparison with run 19's recorded figures among them) in 35 minutes, with the same final DEF as run 19, byte for byte. On the same build the sign-off with `--record` ended in SIGNOFF PASS (28 passed; it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release` ended in SIGNOFF PASS (29 passed, nothing left unrun). The project's own checks, the view checks, the unit mutants, the comparison with release 1.2's abstract, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged inputs. In the same checkout, `make signoff RELEASE=2.0` rebuilt release 2.0 from commit c3fef61 (its DEF matched its hash) and signed it off: SIGNOFF PASS, 28 passed.
+
 ## Older releases
 
 Each older release is rebuilt and signed off from its own release commit, in a git worktree under the build folder, by that commit's own make and configuration. The clone must have its full history.
@@ -32,7 +34,7 @@ Each older release is rebuilt and signed off from its own release commit, in a g
 | 1.1, refinement thresholds by functional patch | 3c00a19 | `make release-layout RELEASE=1.1` (27e5bdb9...) | `make signoff RELEASE=1.1` |
 | 1.0 | 75a1771 | `make release-layout RELEASE=1.0` (504ced27...) | `make signoff RELEASE=1.0` |
 
-`SIGNOFF_FLAGS` passes through to the release's own `make signoff`. In run 17, `make power-study` rebuilt release 2.0 from commit c3fef61 and its final DEF matched its SHA-256.
+`SIGNOFF_FLAGS` passes through to the release's own `make signoff`. In run 20, `make signoff RELEASE=2.0` rebuilt release 2.0 from commit c3fef61 (its final DEF matched its SHA-256) and signed it off with SIGNOFF PASS, 28 passed; in run 17, `make power-study` rebuilt it too.
 
 ## Release 2.0
 
@@ -144,7 +146,7 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model's self-checks, the unit benches (the FFT, peak, fusion, control, refinement, write master, window sequencer and RAM wrapper benches, with the read-access checks, and the refinement's, the write master's and the RAM wrappers' mutants), the sign-off checks of the lock, the design description, the bench, its mutants and its coverage on the RTL of release 2.1, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. CI runs it in a fresh clone with an empty HOME (`.ci/run` installs what it needs and runs `make check`). Other targets:
+It runs the model's self-checks, the unit benches (the FFT, peak, fusion, control, refinement, write master, window sequencer and RAM wrapper benches, with the read-access checks, and the refinement's, the write master's and the RAM wrappers' mutants), the sign-off checks of the lock, the design description, the bench, its mutants and its coverage on the RTL of release 2.1, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. It took 15 minutes in a fresh clone of commit 701c268 with an empty HOME, with a sign-off build going on beside it on the same machine (`.ci/run` installs what it needs and runs `make check`). Other targets:
 
 | Target | Result |
 |---|---|
