@@ -1,8 +1,12 @@
 // Tuxford-SRU constants
+`ifndef SRU_PIPELINES
+`define SRU_PIPELINES 3
+`endif
+
 package sru_pkg;
 
-  // sizing
-  localparam int PIPELINES = 3;
+  // sizing: two pipelines for the 2160p30 product, three for 1080p60
+  localparam int PIPELINES = `SRU_PIPELINES;
   localparam int SLOTS = 4;
 
   // samples and passes
@@ -11,7 +15,9 @@ package sru_pkg;
 
   // pass timing, in core_clk cycles
   localparam int COLUMN_OFFSET = 1088;
-  localparam int WINDOW_PERIOD = 2112;
+  localparam int PASS_PERIOD = 2112;
+  localparam int WINDOW_PASSES = (PIPELINES == 2) ? 2 : 1;
+  localparam int WINDOW_PERIOD = WINDOW_PASSES * PASS_PERIOD;
   localparam int FFT_LATENCY = 48;
   localparam int FFT_MULTIPLY_LATENCY = 3;
   localparam int CROSS_POWER_LATENCY = 17;

@@ -45,8 +45,13 @@ module tuxford_sru
   output logic        axi_wr_bready
 );
 
-  if (PIPELINES != 3) begin : g_pipelines_check
-    $error("tuxford_sru supports PIPELINES = 3 only");
+  if (PIPELINES != 2 && PIPELINES != 3) begin : g_pipelines_check
+    $error("tuxford_sru supports PIPELINES = 2 or 3 only");
+  end
+
+  // The inverse pipeline's input phase is the same whichever pass of a window feeds it.
+  if (PASS_PERIOD % 32 != 0) begin : g_pass_phase_check
+    $error("tuxford_sru needs a pass period that is a multiple of the 32-cycle phase");
   end
 
   // Scan chains are stitched in the layout.
@@ -212,6 +217,7 @@ module tuxford_sru
   logic [1:0]           fetch_done_slot;
   logic                 forward_request;
   logic [1:0]           forward_slot;
+  logic                 forward_second;
   logic                 forward_started;
   logic                 refine_done;
   logic [3:0]           vector_valid;
@@ -253,6 +259,7 @@ module tuxford_sru
     .fetch_slot         (fetch_done_slot),
     .forward_request    (forward_request),
     .forward_slot       (forward_slot),
+    .forward_second     (forward_second),
     .forward_started    (forward_started),
     .peak_done          (refine_done),
     .vector_valid       (vector_valid),
@@ -461,6 +468,12 @@ module tuxford_sru
   logic        pipe_out_first [PIPELINES];
   logic [23:0] pipe_out_data [PIPELINES];
   logic        pipe_busy [PIPELINES];
+  logic        prev_valid;
+  logic        prev_first;
+  logic [23:0] prev_data;
+  logic        cur_valid;
+  logic        cur_first;
+  logic [23:0] cur_data;
 
   window_function u_window_function (
     .clk          (core_clk),
@@ -469,6 +482,7 @@ module tuxford_sru
     .phase        (phase),
     .start_request(forward_request),
     .start_slot   (forward_slot),
+    .start_second (forward_second),
     .started      (forward_started),
     .read_slot    (window_slot),
     .read_select  (window_select),
@@ -476,17 +490,21 @@ module tuxford_sru
     .rd_enable    (window_read),
     .rd_addr      (window_addr),
     .rd_data      (window_word),
-    .prev_valid   (pipe_in_valid[0]),
-    .prev_first   (pipe_in_first[0]),
-    .prev_data    (pipe_in_data[0]),
-    .cur_valid    (pipe_in_valid[1]),
-    .cur_first    (pipe_in_first[1]),
-    .cur_data     (pipe_in_data[1])
+    .prev_valid   (prev_valid),
+    .prev_first   (prev_first),
+    .prev_data    (prev_data),
+    .cur_valid    (cur_valid),
+    .cur_first    (cur_first),
+    .cur_data     (cur_data)
   );
+
+  assign pipe_in_valid[0] = prev_valid;
+  assign pipe_in_first[0] = prev_first;
+  assign pipe_in_data[0] = prev_data;
 
   // transforms
   for (genvar index = 0; index < PIPELINES; index++) begin : g_pipeline
-    localparam bit INVERSE = index == 2;
+    localparam bit INVERSE = index == PIPELINES - 1;
 
     fft_pipeline #(
       .INVERSE    (INVERSE),
@@ -506,19 +524,77 @@ module tuxford_sru
     );
   end
 
+  // Spectra into the cross-power unit. With three pipelines, each forward pipeline gives one. With two,
+  // pipeline 0 gives both in turn, and the spectrum buffer holds the previous tile's until the current
+  // tile's leaves.
+  logic        spectrum_a_valid;
+  logic        spectrum_a_first;
+  logic [23:0] spectrum_a_data;
+  logic        spectrum_b_valid;
+  logic        spectrum_b_first;
+  logic [23:0] spectrum_b_data;
+
+  if (PIPELINES == 2) begin : g_spectrum
+    logic        ram_enable;
+    logic        ram_write;
+    logic [7:0]  ram_addr;
+    logic [95:0] ram_wdata;
+    logic [95:0] ram_rdata;
+
+    spectrum_buffer u_spectrum_buffer (
+      .clk       (core_clk),
+      .rst       (window_reset),
+      .scan_en   (scan_en),
+      .in_valid  (pipe_out_valid[0]),
+      .in_first  (pipe_out_first[0]),
+      .in_data   (pipe_out_data[0]),
+      .ram_enable(ram_enable),
+      .ram_write (ram_write),
+      .ram_addr  (ram_addr),
+      .ram_wdata (ram_wdata),
+      .ram_rdata (ram_rdata),
+      .a_valid   (spectrum_a_valid),
+      .a_first   (spectrum_a_first),
+      .a_data    (spectrum_a_data),
+      .b_valid   (spectrum_b_valid),
+      .b_first   (spectrum_b_first),
+      .b_data    (spectrum_b_data)
+    );
+
+    transpose_ram u_spectrum_ram (
+      .clk    (core_clk),
+      .scan_en(scan_en),
+      .ce     (ram_enable),
+      .we     (ram_write),
+      .addr   (ram_addr),
+      .wdata  (ram_wdata),
+      .rdata  (ram_rdata)
+    );
+  end else begin : g_forward_pair
+    assign pipe_in_valid[1] = cur_valid;
+    assign pipe_in_first[1] = cur_first;
+    assign pipe_in_data[1] = cur_data;
+    assign spectrum_a_valid = pipe_out_valid[0];
+    assign spectrum_a_first = pipe_out_first[0];
+    assign spectrum_a_data = pipe_out_data[0];
+    assign spectrum_b_valid = pipe_out_valid[1];
+    assign spectrum_b_first = pipe_out_first[1];
+    assign spectrum_b_data = pipe_out_data[1];
+  end
+
   cross_power u_cross_power (
     .clk      (core_clk),
     .rst      (window_reset),
     .scan_en  (scan_en),
-    .a_valid  (pipe_out_valid[0]),
-    .a_first  (pipe_out_first[0]),
-    .a_data   (pipe_out_data[0]),
-    .b_valid  (pipe_out_valid[1]),
-    .b_first  (pipe_out_first[1]),
-    .b_data   (pipe_out_data[1]),
-    .out_valid(pipe_in_valid[2]),
-    .out_first(pipe_in_first[2]),
-    .out_data (pipe_in_data[2])
+    .a_valid  (spectrum_a_valid),
+    .a_first  (spectrum_a_first),
+    .a_data   (spectrum_a_data),
+    .b_valid  (spectrum_b_valid),
+    .b_first  (spectrum_b_first),
+    .b_data   (spectrum_b_data),
+    .out_valid(pipe_in_valid[PIPELINES-1]),
+    .out_first(pipe_in_first[PIPELINES-1]),
+    .out_data (pipe_in_data[PIPELINES-1])
   );
 
   // peaks
@@ -536,9 +612,9 @@ module tuxford_sru
     .clk           (core_clk),
     .rst           (window_reset),
     .scan_en       (scan_en),
-    .in_valid      (pipe_out_valid[2]),
-    .in_first      (pipe_out_first[2]),
-    .in_data       (pipe_out_data[2]),
+    .in_valid      (pipe_out_valid[PIPELINES-1]),
+    .in_first      (pipe_out_first[PIPELINES-1]),
+    .in_data       (pipe_out_data[PIPELINES-1]),
     .peak_threshold(peak_threshold),
     .done          (tracker_done),
     .peak_valid    (peak_valid),

@@ -9,6 +9,7 @@ module window_function
 
   input  logic             start_request,
   input  logic [1:0]       start_slot,
+  input  logic             start_second,
   output logic             started,
   output logic [1:0]       read_slot,
   output logic [3:0]       read_select,
@@ -98,9 +99,26 @@ module window_function
     end
   end
 
-  // Read one previous and one current word in the first two cycles of every eight.
-  assign rd_enable = active & (count <= LAST_READ) & (count[2:1] == 2'b00);
-  assign rd_addr = {count[0], count[9:3]};
+  // With three pipelines, read one previous and one current word in the first two cycles of every eight.
+  // With two, read one word of the pass's tile in the first cycle, previous words in a window's first pass
+  // and current words in its second, into the previous word's register.
+  if (PIPELINES == 2) begin : g_one_stream
+    logic read_second;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_second <= 1'b0;
+      end else if (start) begin
+        read_second <= start_second;
+      end
+    end
+
+    assign rd_enable = active & (count <= LAST_READ) & (count[2:0] == 3'b000);
+    assign rd_addr = {read_second, count[9:3]};
+  end else begin : g_two_streams
+    assign rd_enable = active & (count <= LAST_READ) & (count[2:1] == 2'b00);
+    assign rd_addr = {count[0], count[9:3]};
+  end
 
   // follow the two-cycle read
   always_ff @(posedge clk) begin

@@ -30,6 +30,7 @@ module window_sequencer
 
   output logic             forward_request,
   output logic [1:0]       forward_slot,
+  output logic             forward_second,
   input  logic             forward_started,
 
   input  logic             peak_done,
@@ -63,9 +64,16 @@ module window_sequencer
     SLOT_FUSING
   } slot_state_t;
 
-  // The pass waits for the next aligned phase, so any threshold in the last 32 cycles of the
-  // period gives a spacing of exactly WINDOW_PERIOD.
-  localparam logic [11:0] SPACING_THRESHOLD = 12'(WINDOW_PERIOD - 20);
+  // The pass waits for the next aligned phase, so any threshold in the last 32 cycles of a
+  // period gives a spacing of exactly that period.
+  localparam int SPACING_BITS = $clog2(WINDOW_PERIOD);
+  localparam int WINDOW_THRESHOLD = WINDOW_PERIOD - 20;
+  localparam int PASS_THRESHOLD = PASS_PERIOD - 20;
+  localparam logic [SPACING_BITS-1:0] SPACING_THRESHOLD = SPACING_BITS'(WINDOW_THRESHOLD);
+
+  if (WINDOW_THRESHOLD >= 2 ** SPACING_BITS || PASS_THRESHOLD >= 2 ** SPACING_BITS) begin : g_spacing_check
+    $error("window_sequencer: a spacing threshold does not fit its counter");
+  end
 
   slot_state_t             state [SLOTS];
   logic [1:0]              claim_pointer;
@@ -82,8 +90,9 @@ module window_sequencer
   logic                    read_send;
   logic                    write_send;
   logic                    write_accepted;
-  logic [11:0]             since_start;
+  logic [SPACING_BITS-1:0] since_start;
   logic                    spacing_met;
+  logic                    window_started;
   logic                    engine_busy;
   logic                    test_launch;
   logic                    write_done_seen;
@@ -122,8 +131,40 @@ module window_sequencer
   assign write_accepted = write_waiting & write_request_ready;
 
   // start the oldest fetched window
-  assign forward_request = (state[start_pointer] == SLOT_FETCHED) & spacing_met;
-  assign forward_slot = start_pointer;
+  if (WINDOW_PASSES == 1) begin : g_one_pass
+    assign forward_request = (state[start_pointer] == SLOT_FETCHED) & spacing_met;
+    assign forward_slot = start_pointer;
+    assign forward_second = 1'b0;
+    assign window_started = forward_started;
+  end else begin : g_two_passes
+    logic       second_pending;
+    logic       second_due;
+    logic [1:0] second_slot;
+
+    // Request the current tile's pass of the started window one pass period after its first pass, ahead of
+    // any new window.
+    assign forward_request = second_due | ((state[start_pointer] == SLOT_FETCHED) & spacing_met & ~second_pending);
+    assign forward_slot = second_pending ? second_slot : start_pointer;
+    assign forward_second = second_pending;
+    assign window_started = forward_started & ~second_pending;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        second_pending <= 1'b0;
+        second_due <= 1'b0;
+        second_slot <= '0;
+      end else if (window_started) begin
+        second_pending <= 1'b1;
+        second_due <= 1'b0;
+        second_slot <= start_pointer;
+      end else if (forward_started) begin
+        second_pending <= 1'b0;
+        second_due <= 1'b0;
+      end else if (second_pending && since_start == SPACING_BITS'(PASS_THRESHOLD)) begin
+        second_due <= 1'b1;
+      end
+    end
+  end
 
   // test and fuse one window at a time
   assign test_launch = (state[test_slot] == SLOT_READY) & write_taken[test_slot] & ~engine_busy;
@@ -158,7 +199,7 @@ module window_sequencer
             end
           end
           SLOT_FETCHED: begin
-            if (forward_started && start_pointer == 2'(slot)) begin
+            if (window_started && start_pointer == 2'(slot)) begin
               state[slot] <= SLOT_TRANSFORMING;
             end
           end
@@ -205,7 +246,7 @@ module window_sequencer
       if (write_send) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (forward_started) begin
+      if (window_started) begin
         start_pointer <= start_pointer + 2'd1;
       end
       if (peak_done) begin
@@ -253,11 +294,11 @@ module window_sequencer
     if (rst) begin
       since_start <= '0;
       spacing_met <= 1'b1;
-    end else if (forward_started) begin
+    end else if (window_started) begin
       since_start <= '0;
       spacing_met <= 1'b0;
     end else begin
-      since_start <= since_start + 12'd1;
+      since_start <= since_start + 1'b1;
       if (since_start == SPACING_THRESHOLD) begin
         spacing_met <= 1'b1;
       end
