@@ -4,7 +4,26 @@ module tuxford_sru_tb;
   localparam int WORDS = 8192;
   localparam int MAX_BEATS = 4096;
   localparam int MAX_WINDOWS = 1024;
-  localparam int RATE_GOAL = 2112;
+
+  // Rate goal of the configuration in core cycles a window, given by the design file
+`ifdef SRU_WINDOW_GOAL
+  localparam int RATE_GOAL = `SRU_WINDOW_GOAL;
+`else
+  localparam int RATE_GOAL = 0;
+  $error("SRU_WINDOW_GOAL is not defined: the bench needs the rate goal in core cycles a window");
+`endif
+
+  // Every window takes one or two transform passes of 2,112 cycles. Limits that rest on the window schedule are
+  // written for one pass and scaled by the number of passes.
+  localparam int PASS_CYCLES = 2112;
+  localparam int WINDOW_PASSES = RATE_GOAL / PASS_CYCLES;
+
+  // Core cycles from the end of a window's tile reads to the resets between its passes. With two pipelines they
+  // fall as the current tile's pass begins, while the spectrum RAM holds the previous tile's spectrum, and while
+  // that spectrum is read back.
+  localparam int PASS_RESET_POINTS = 3;
+  localparam int PASS_RESET_CYCLES [PASS_RESET_POINTS] = '{2150, 2700, 3300};
+
   localparam int FILL_WINDOWS = 4;
   localparam int SWEEP_OFFSETS = 6;
   localparam int READ_FIFO_WORDS = 64;
@@ -288,6 +307,7 @@ module tuxford_sru_tb;
   bit idle_at_reset = 1;
   bit ready_late_reported = 0;
   int prompt_recoveries = 0;
+  int first_cycle_beats = 0;
   bit stray_wanted = 0;
   logic [1:0] stray_code = 2'b10;
 
@@ -663,6 +683,7 @@ module tuxford_sru_tb;
 
     if (recovering && core_rst_n && fabric_rst_n && desc_ready) begin
       if (idle_at_reset && report_edges == 3) prompt_recoveries++;
+      if (desc_valid) first_cycle_beats++;
       end_recovery();
       fifo_model_on = 1;
       fifo_write_time.delete();
@@ -1160,7 +1181,7 @@ module tuxford_sru_tb;
   endtask
 
   function automatic int window_latency_limit();
-    return 40000 + 4 * memory.read_latency;
+    return 40000 * WINDOW_PASSES + 4 * memory.read_latency;
   endfunction
 
   task automatic run_case_once(string what);
@@ -1168,7 +1189,7 @@ module tuxford_sru_tb;
 
     start = done_count;
     push_case();
-    wait_done(start + window_count, window_count * 6000 + window_latency_limit(), what);
+    wait_done(start + window_count, window_count * 6000 * WINDOW_PASSES + window_latency_limit(), what);
   endtask
 
   // Run one window of the case alone and compare its tile
@@ -1181,6 +1202,23 @@ module tuxford_sru_tb;
         memory.mem[word_of(address)] = POISON;
       end
     end
+  endtask
+
+  // Present a window while the block recovers from a reset, so that its first beat is taken in the first ready
+  // cycle, and check its tile
+  task automatic check_first_access(int window, string what);
+    int start;
+    int taken;
+
+    poison_tile(window);
+    start = done_count;
+    taken = first_cycle_beats;
+    push_window(window);
+    driver.push(CLEAR_PACKET);
+    wait_ready_after_reset(2000);
+    if (first_cycle_beats != taken + 1) fail($sformatf("%s: no beat was taken in the first ready cycle", what));
+    wait_done(start + 1, window_latency_limit(), what);
+    if (compare_tile(case_window[window], 1) > 0) fail($sformatf("%s: the tile differs", what));
   endtask
 
   task automatic check_one_window(int window, string what);
@@ -1346,6 +1384,13 @@ module tuxford_sru_tb;
     report_intervals(first);
     cycles = window_cycles(first);
     $display("FIGURE window_cycles %0d", cycles);
+
+    // Without back-pressure the transforms set the rate, so the pass rule gives the goal exactly
+    if (cycles > RATE_GOAL)
+      fail($sformatf("%0d core cycles per window, above the goal of %0d", cycles, RATE_GOAL));
+    else if (cycles < RATE_GOAL)
+      fail($sformatf("%0d core cycles per window, so windows start closer than the window period of %0d allows",
+                     cycles, RATE_GOAL));
   endtask
 
   task automatic run_latency();
@@ -1438,16 +1483,18 @@ module tuxford_sru_tb;
     early_response_before_last(2'b10);
     early_response_at_last();
 
-    // A stray in the first fabric cycle after a drain, with the ready report early and late in a core cycle
+    // A stray in the first fabric cycle after a drain, with the ready report early and late in a core cycle. Each
+    // reset starts where the bench's release model puts the report in the wanted half, so the trials do not
+    // depend on how long the windows before them took.
     early = 0;
     late = 0;
-    for (int trial = 0; trial < 8 && !(early && late); trial++) begin
-      // move the reset by a core cycle each time, so that the report comes later in a core cycle
-      core_cycles(40 + trial);
+    for (int trial = 0; trial < 2; trial++) begin
+      core_cycles(40);
+      wait_report_half(trial == 0);
       sent = memory.stray_responses;
       stray_wanted = 1;
-      stray_code = trial % 2 == 0 ? 2'b10 : 2'b00;
-      apply_reset(1, 0, 0.137 * trial, "a stray write response follows it");
+      stray_code = trial == 0 ? 2'b10 : 2'b00;
+      apply_reset(1, 0, 0.0, "a stray write response follows it");
       wait_ready_after_reset(2000);
       core_cycles(ERROR_EDGES + 10);
       if (memory.stray_responses != sent + 1) fail("the memory sent no stray response");
@@ -1460,6 +1507,58 @@ module tuxford_sru_tb;
     end
     if (!(early && late)) fail("no stray response came with the ready report in each half of a core cycle");
     check_one_window(0, "a window after the stray responses");
+  endtask
+
+  // First clock edge after a given time, on a grid known from its last edge and period
+  function automatic realtime edge_after(realtime last, realtime period, realtime after);
+    realtime moment = last;
+
+    while (moment <= after) moment += period;
+    return moment;
+  endfunction
+
+  // Predict the place of the ready report in a core cycle if an idle core reset is applied now, with the
+  // edge counts of apply_reset and follow_release on the clock grids of the last two edges
+  function automatic realtime predicted_report_phase();
+    realtime core_period;
+    realtime fabric_period;
+    realtime start;
+    realtime core_end;
+    realtime fabric_end;
+    realtime released;
+    realtime core_free;
+    realtime report;
+
+    core_period = core_edge_time[0] - core_edge_time[1];
+    fabric_period = fabric_edge_time[0] - fabric_edge_time[1];
+    start = $realtime + 0.05ns;
+    core_end = edge_after(core_edge_time[0], core_period, start) + 15 * core_period;
+    fabric_end = edge_after(fabric_edge_time[0], fabric_period, start) + 15 * fabric_period;
+    released = (core_end > fabric_end ? core_end : fabric_end) + 1ps + 0.05ns;
+    core_free = edge_after(core_edge_time[0], core_period, released) + core_period;
+    report = edge_after(fabric_edge_time[0], fabric_period, core_free) + 2 * fabric_period;
+    return edge_after(core_edge_time[0], core_period, report) - report;
+  endfunction
+
+  // Wait for a moment at which a core reset puts the ready report in the chosen half of a core cycle, at least
+  // 10 ps from either end of it
+  task automatic wait_report_half(bit early_half);
+    realtime half;
+    realtime phase;
+
+    half = core_period_ns / 2.0 * 1ns;
+    for (int cycle = 0; cycle < 1000; cycle++) begin
+      @(posedge core_clk);
+      #(0.1ns);
+      phase = predicted_report_phase();
+      if (early_half ? phase > 10ps && phase < half - 10ps : phase > half + 10ps && phase < 2 * half - 10ps) begin
+        $display("%0.3f ns: core reset now puts the ready report %0.3f ns before a core edge", $realtime / 1ns,
+                 phase / 1ns);
+        return;
+      end
+    end
+    fail($sformatf("no start found in 1000 core cycles for a ready report in the %s half of a core cycle",
+                   early_half ? "early" : "late"));
   endtask
 
   // Clear desc_error after a case that set it
@@ -1694,15 +1793,21 @@ module tuxford_sru_tb;
   task automatic reset_during(bit core, bit fabric, string phase);
     int reads;
     int writes;
+    int taken;
 
     reads = r_handshakes;
     writes = w_handshakes;
     case (phase)
-      "fetch": wait_reads(reads + 40, 20000, "the fetch");
+      "fetch": wait_reads(reads + 40, 20000 * WINDOW_PASSES, "the fetch");
       "transform": begin
-        wait_reads(reads + 256, 20000, "the first window's tiles");
+        wait_reads(reads + 256, 20000 * WINDOW_PASSES, "the first window's tiles");
         core_cycles(1500);
         if (w_handshakes != writes) $display("note: writes began before the transform reset");
+      end
+      "passes": begin
+        wait_reads(reads + 256, 20000 * WINDOW_PASSES, "the first window's tiles");
+        core_cycles(PASS_RESET_CYCLES[1]);
+        if (done_count != case_start) fail("the first window was done before the reset between its passes");
       end
       default: begin
         wait_writes(writes + 6, window_latency_limit(), "the first writes");
@@ -1712,16 +1817,19 @@ module tuxford_sru_tb;
         if (!axi_wr_wvalid) $display("note: no W beat waiting at the write reset");
       end
     endcase
+    taken = first_cycle_beats;
     apply_reset(core, fabric, 0.137 * (r_handshakes % 7), {"during ", phase});
     push_case();
     wait_ready_after_reset(2000 + 4 * memory.read_latency);
+    if (driver.gap_percent == 0 && first_cycle_beats != taken + 1)
+      fail($sformatf("the first beat of the case was not taken in the first ready cycle after the reset during %s", phase));
     case_start = done_count;
     $display("%0.3f ns: desc_ready rose %0d core cycles after the reset ended, %0d windows discarded so far",
              $realtime / 1ns, core_cycle - release_cycle, windows_discarded);
   endtask
 
   task automatic finish_case(string what);
-    wait_done(case_start + window_count, window_count * 6000 + window_latency_limit(), what);
+    wait_done(case_start + window_count, window_count * 6000 * WINDOW_PASSES + window_latency_limit(), what);
     core_cycles(200);
     if (done_count - case_start != window_count)
       fail($sformatf("%0d desc_done pulses for %0d windows", done_count - case_start, window_count));
@@ -1763,6 +1871,7 @@ module tuxford_sru_tb;
     if (core && !fabric) wait_ready_after_reset(2000 + 4 * memory.read_latency);
     reset_during(core, fabric, "fetch");
     reset_during(core, fabric, "transform");
+    reset_during(core, fabric, "passes");
     reset_during(core, fabric, "write");
     finish_case("the case after the resets");
     check_memory(test_name);
@@ -1851,7 +1960,7 @@ module tuxford_sru_tb;
         reads = r_handshakes;
         driver.push(CLEAR_PACKET);
         push_window(window);
-        wait_reads(reads + 17, 20000, "a read beat to cross");
+        wait_reads(reads + 17, 20000 * WINDOW_PASSES, "a read beat to cross");
         core_cycles(offset);
         apply_reset(kinds[kind][0], kinds[kind][1], 0.173 * offset, $sformatf("read beat crossing, offset %0d", offset));
         wait_ready_after_reset(2000);
@@ -1881,6 +1990,24 @@ module tuxford_sru_tb;
     end
     check_one_window(window, "a window after the last write reset");
 
+    // between the passes of a window
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int point = 0; point < PASS_RESET_POINTS; point++) begin
+        reads = r_handshakes;
+        start = done_count;
+        driver.push(CLEAR_PACKET);
+        push_window(window);
+        wait_reads(reads + 256, 20000 * WINDOW_PASSES, "the window's tiles");
+        core_cycles(PASS_RESET_CYCLES[point]);
+        if (done_count != start) fail("the window was done before the reset between its passes");
+        apply_reset(kinds[kind][0], kinds[kind][1], 0.0,
+                    $sformatf("%0d core cycles after the window's tile reads", PASS_RESET_CYCLES[point]));
+        check_first_access(window, $sformatf("a window after a reset %0d cycles after the tile reads",
+                                             PASS_RESET_CYCLES[point]));
+        points++;
+      end
+    end
+
     // Enter capture conditions (test_mode 1, scan_en 0), in which both reset inputs act directly
     apply_reset(1, 1, 0.0, "entering test mode", 1);
     wait_ready_after_reset(2000);
@@ -1896,7 +2023,7 @@ module tuxford_sru_tb;
       reads = r_handshakes;
       driver.push(CLEAR_PACKET);
       push_window(window);
-      wait_reads(reads + 17, 20000, "a read beat to cross");
+      wait_reads(reads + 17, 20000 * WINDOW_PASSES, "a read beat to cross");
       core_cycles(kind + 2);
       apply_reset(kinds[kind][0], kinds[kind][1], 0.173 * kind, "read beat crossing, test mode");
       wait_ready_after_reset(2000);
@@ -1993,13 +2120,19 @@ module tuxford_sru_tb;
     void'($value$plusargs("seed=%d", seed));
     memory.seed(seed);
     driver.seed(seed);
-    $display("test %s, seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns", test_name, seed, core_period_ns,
-             fabric_period_ns);
+    $display("test %s, seed %0d, core_clk %0.3f ns, fabric_clk %0.3f ns, goal %0d core cycles a window", test_name,
+             seed, core_period_ns, fabric_period_ns, RATE_GOAL);
+    if (RATE_GOAL < PASS_CYCLES || RATE_GOAL % PASS_CYCLES != 0) begin
+      fail($sformatf("rate goal %0d from SRU_WINDOW_GOAL is not a whole number of %0d-cycle passes", RATE_GOAL,
+                     PASS_CYCLES));
+      finish_run();
+    end
     case (test_name)
       "workload", "latency", "backpressure": watchdog_ns = 150000.0;
       "reset_both": watchdog_ns = 600000.0;
       default: watchdog_ns = 200000.0;
     endcase
+    watchdog_ns *= WINDOW_PASSES;
 
     power_up();
     case (test_name)
