@@ -19,10 +19,15 @@ module tuxford_sru_tb;
   localparam int WINDOW_PASSES = RATE_GOAL / PASS_CYCLES;
 
   // Core cycles from the end of a window's tile reads to the resets between its passes. With two pipelines they
-  // fall as the current tile's pass begins, while the spectrum RAM holds the previous tile's spectrum, and while
-  // that spectrum is read back.
-  localparam int PASS_RESET_POINTS = 3;
-  localparam int PASS_RESET_CYCLES [PASS_RESET_POINTS] = '{2150, 2700, 3300};
+  // fall while the current tile's pass is due, just after it begins, while the spectrum RAM holds the previous
+  // tile's spectrum, and while that spectrum is read back.
+  // Core cycles from the end of a lone window's tile reads to its desc_done. The specification stores the peak set
+  // 3,325 cycles after the window's start with one pass and 5,437 with two, the start follows the tile reads by
+  // up to about 60 cycles, and the candidate test, fusion and writes take the rest.
+  localparam int LONE_WINDOW_CYCLES = 4800 + (WINDOW_PASSES - 1) * PASS_CYCLES;
+
+  localparam int PASS_RESET_POINTS = 4;
+  localparam int PASS_RESET_CYCLES [PASS_RESET_POINTS] = '{2090, 2150, 2700, 3300};
 
   localparam int FILL_WINDOWS = 4;
   localparam int SWEEP_OFFSETS = 6;
@@ -308,6 +313,7 @@ module tuxford_sru_tb;
   bit ready_late_reported = 0;
   int prompt_recoveries = 0;
   int first_cycle_beats = 0;
+  longint longest_lone_window = 0;
   bit stray_wanted = 0;
   logic [1:0] stray_code = 2'b10;
 
@@ -1217,8 +1223,22 @@ module tuxford_sru_tb;
     driver.push(CLEAR_PACKET);
     wait_ready_after_reset(2000);
     if (first_cycle_beats != taken + 1) fail($sformatf("%s: no beat was taken in the first ready cycle", what));
-    wait_done(start + 1, window_latency_limit(), what);
+    wait_lone_window(start, r_handshakes, what);
     if (compare_tile(case_window[window], 1) > 0) fail($sformatf("%s: the tile differs", what));
+  endtask
+
+  // Time a window alone in the block from the last beat of its tile reads to its desc_done
+  task automatic wait_lone_window(int start, int reads, string what);
+    longint reads_end;
+    longint latency;
+
+    wait_reads(reads + 256, window_latency_limit(), {"the tile reads of ", what});
+    reads_end = core_cycle;
+    wait_done(start + 1, window_latency_limit(), what);
+    latency = core_cycle - reads_end;
+    if (latency > longest_lone_window) longest_lone_window = latency;
+    if (latency > LONE_WINDOW_CYCLES)
+      fail($sformatf("%s: desc_done %0d core cycles after the tile reads, limit %0d", what, latency, LONE_WINDOW_CYCLES));
   endtask
 
   task automatic check_one_window(int window, string what);
@@ -1229,6 +1249,7 @@ module tuxford_sru_tb;
     start = done_count;
     driver.push(CLEAR_PACKET);
     push_window(window);
+    if (live.size() == 0 && block_idle()) wait_lone_window(start, r_handshakes, what);
     wait_done(start + 1, window_latency_limit(), what);
     mismatches = compare_tile(case_window[window], 1);
     if (mismatches > 0) fail($sformatf("%s: %0d words of the tile differ", what, mismatches));
@@ -1806,7 +1827,7 @@ module tuxford_sru_tb;
       end
       "passes": begin
         wait_reads(reads + 256, 20000 * WINDOW_PASSES, "the first window's tiles");
-        core_cycles(PASS_RESET_CYCLES[1]);
+        core_cycles(PASS_RESET_CYCLES[2]);
         if (done_count != case_start) fail("the first window was done before the reset between its passes");
       end
       default: begin
@@ -1913,6 +1934,7 @@ module tuxford_sru_tb;
   task automatic run_reset_both();
     bit kinds [3][2] = '{'{1, 0}, '{0, 1}, '{1, 1}};
     int window;
+    int cut;
     int reads;
     int writes;
     int start;
@@ -1990,20 +2012,22 @@ module tuxford_sru_tb;
     end
     check_one_window(window, "a window after the last write reset");
 
-    // between the passes of a window
+    // Between the passes of a window. The window checked after the reset is another one, so that a spectrum or
+    // peak set left over from the window that the reset cut cannot give its tile.
     for (int kind = 0; kind < 3; kind++) begin
       for (int point = 0; point < PASS_RESET_POINTS; point++) begin
+        cut = (kind + point) % 2;
         reads = r_handshakes;
         start = done_count;
         driver.push(CLEAR_PACKET);
-        push_window(window);
+        push_window(cut);
         wait_reads(reads + 256, 20000 * WINDOW_PASSES, "the window's tiles");
         core_cycles(PASS_RESET_CYCLES[point]);
         if (done_count != start) fail("the window was done before the reset between its passes");
         apply_reset(kinds[kind][0], kinds[kind][1], 0.0,
-                    $sformatf("%0d core cycles after the window's tile reads", PASS_RESET_CYCLES[point]));
-        check_first_access(window, $sformatf("a window after a reset %0d cycles after the tile reads",
-                                             PASS_RESET_CYCLES[point]));
+                    $sformatf("%0d core cycles after the tile reads of window %0d", PASS_RESET_CYCLES[point], cut));
+        check_first_access(1 - cut, $sformatf("window %0d after a reset %0d cycles after the tile reads of window %0d",
+                                              1 - cut, PASS_RESET_CYCLES[point], cut));
         points++;
       end
     end
@@ -2090,6 +2114,8 @@ module tuxford_sru_tb;
     $display("%0d windows done, %0d discarded by resets, %0d core cycles, %0.1f us", done_count,
              windows_discarded, core_cycle, $realtime / 1us);
     $display("%0d resets ended at the core edge that the synchronizer stages give", prompt_recoveries);
+    if (longest_lone_window > 0)
+      $display("a lone window was done at most %0d core cycles after its tile reads", longest_lone_window);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
