@@ -65,6 +65,9 @@
       "tb/tuxford_sru_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SRU_WINDOW_GOAL=2112"
+    ],
     "data": [
       "tests/cases"
     ],
