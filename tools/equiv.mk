@@ -1,13 +1,13 @@
-# Equivalence of the placed netlist with the RTL
+# Equivalence of the placed netlist with the RTL, and of the three-pipeline netlist with release 2.1's RTL
 
 EQCHECK ?= eqcheck
-EQUIV := $(BUILD)/equiv
+EQUIV := $(LEVEL_BUILD)/equiv
 EQUIV_ODB ?= $(RESULTS)/3_place.odb
 EQUIV_DAMAGE_PORT ?= desc_ready
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 600
 EQUIV_REGISTERS ?= paired
-EQUIV_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+EQUIV_CLOCKS := $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_FILE))
 
 # Quote words as a one-line YAML list
 equiv_comma := ,
@@ -37,13 +37,13 @@ ifeq ($(equiv_registers_$(EQUIV_REGISTERS)),)
 $(error EQUIV_REGISTERS is paired or free, not $(EQUIV_REGISTERS))
 endif
 
-# Job for one candidate in $(EQUIV)/in
+# Job for candidate $(1) against reference $(2), both in $(EQUIV)/in, with its report named $(1) or $(3)
 # With two clocks the control rule must be off, so glitches and clock crossings go unchecked here. Scan is held
 # off on both sides.
 define equiv_job
 input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/$(1).v', 'in/reference.v.boxes']
+  - ['in/$(2).v', 'in/$(2).v.boxes']
+  - ['in/$(1).v', 'in/$(2).v.boxes']
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: $(call equiv_list,$(EQUIV_JOB_LIBS))
@@ -55,8 +55,8 @@ constants: {scan_en: 0, test_mode: 0}
 hints: ['$(realpath $(SYNTH))/stages']
 threads: $(EQUIV_THREADS)
 budget_wall_s: $(EQUIV_BUDGET)
-report_json: '$(1).json'
-log_file: '$(1).log'
+report_json: '$(or $(3),$(1)).json'
+log_file: '$(or $(3),$(1)).log'
 endef
 
 # Job that compares the kit's and the rewritten flip-flops of one threshold voltage, from $(2) to $(3)
@@ -92,14 +92,14 @@ $(EQUIV)/in/placed.v $(EQUIV)/in/damaged.v &: $(LAYOUT)/place.done tools/equiv_n
 	EQUIV_ODB=$(EQUIV_ODB) EQUIV_NETLIST=$(EQUIV)/in/placed.v EQUIV_DAMAGED=$(EQUIV)/in/damaged.v \
 		EQUIV_DAMAGE_PORT=$(EQUIV_DAMAGE_PORT) $(LAYPNR) -exit -no_init -no_splash tools/equiv_netlist.tcl
 
-# Write the reference from the RTL, without the scan outputs that the layout drives
-$(EQUIV)/in/reference.v: $(RTL) design.json $(PLATFORM)/.done tools/equiv.mk
+# Write the reference from the RTL with the level's defines, without the scan outputs that the layout drives
+$(EQUIV)/in/reference.v: $(RTL) $(DESIGN_FILE) $(PLATFORM)/.done tools/equiv.mk
 	mkdir -p $(EQUIV)/in
 	TMPDIR=/tmp $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-		--threads $(EQUIV_THREADS) --findings $(EQUIV)/in/findings.txt -o $@ $(RTL)
+		$(addprefix -D ,$(RTL_DEFINES)) --threads $(EQUIV_THREADS) --findings $(EQUIV)/in/findings.txt -o $@ $(RTL)
 
 # Prove the placed netlist, in the real folder with the inputs one level down
-equiv: export EQUIV_JOB = $(call equiv_job,placed)
+equiv: export EQUIV_JOB = $(call equiv_job,placed,reference)
 equiv: $(EQUIV)/in/placed.v $(EQUIV)/in/reference.v $(EQUIV_BY_Q)
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/placed.yaml
 	rm -f $(EQUIV)/placed.json $(EQUIV)/placed.log
@@ -107,7 +107,7 @@ equiv: $(EQUIV)/in/placed.v $(EQUIV)/in/reference.v $(EQUIV_BY_Q)
 
 # Check that the damaged copy is found to differ (exit 1), and that the flip-flop comparison finds a copy with
 # clear and preset left unswapped. A pass or no answer fails the test.
-equiv-test: export EQUIV_JOB = $(call equiv_job,damaged)
+equiv-test: export EQUIV_JOB = $(call equiv_job,damaged,reference)
 equiv-test: export EQUIV_CELLS_JOB = $(call equiv_cells_job,LVT,original,by_q)
 equiv-test: $(EQUIV)/in/damaged.v $(EQUIV)/in/reference.v $(EQUIV_BY_Q)
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/damaged.yaml
@@ -127,4 +127,40 @@ equiv-test: $(EQUIV)/in/damaged.v $(EQUIV)/in/reference.v $(EQUIV_BY_Q)
 		echo "equiv-test: the flip-flops with clear and preset unswapped differ from the kit's, as they must"; \
 	else \
 		echo "equiv-test: the flip-flops with clear and preset unswapped ended with exit $$status instead of a difference"; exit 1; \
+	fi
+
+# Main's three-pipeline netlist against the RTL of release 2.1, taken from its commit, and against a copy of that
+# RTL with one operator changed, which must differ. The synthesized netlist keeps the scan outputs that the RTL
+# ties to zero, so these references keep them too.
+.PHONY: equiv-release equiv-release-test
+$(EQUIV)/in/release_2_1.v $(EQUIV)/in/release_2_1_damaged.v: $(EQUIV)/in/%.v: $(BUILD)/release-rtl/%/design.json \
+		$(PLATFORM)/.done tools/equiv.mk
+	mkdir -p $(EQUIV)/in
+	TMPDIR=/tmp $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
+		--findings $(EQUIV)/in/$*_findings.txt -o $@ $$(python3 -c 'import json, pathlib, sys; \
+			root = pathlib.Path(sys.argv[1]).parent; \
+			print(" ".join(str(root / name) for name in json.load(open(sys.argv[1]))["files"]))' $<)
+
+$(EQUIV)/in/synth.v: $(SYNTH)/$(TOP).v
+	mkdir -p $(EQUIV)/in
+	cp $< $@
+
+equiv-release: export EQUIV_JOB = $(call equiv_job,synth,release_2_1,release_2_1)
+equiv-release: $(EQUIV)/in/synth.v $(EQUIV)/in/release_2_1.v $(EQUIV_BY_Q)
+	test "$(LEVEL)" = 2_1 || { echo "equiv-release: the proof takes the three-pipeline netlist of LEVEL=2_1"; exit 1; }
+	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/release_2_1.yaml
+	rm -f $(EQUIV)/release_2_1.json $(EQUIV)/release_2_1.log
+	cd -P $(EQUIV) && $(EQCHECK) --config release_2_1.yaml
+
+equiv-release-test: export EQUIV_JOB = $(call equiv_job,synth,release_2_1_damaged,release_2_1_damaged)
+equiv-release-test: $(EQUIV)/in/synth.v $(EQUIV)/in/release_2_1_damaged.v $(EQUIV_BY_Q)
+	test "$(LEVEL)" = 2_1 || { echo "equiv-release-test: the proof takes the three-pipeline netlist of LEVEL=2_1"; exit 1; }
+	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/release_2_1_damaged.yaml
+	rm -f $(EQUIV)/release_2_1_damaged.json $(EQUIV)/release_2_1_damaged.log
+	cd -P $(EQUIV) && $(EQCHECK) --config release_2_1_damaged.yaml; status=$$?; \
+	if [ $$status -eq 1 ]; then \
+		echo "equiv-release-test: the netlist differs from release 2.1's RTL with one operator changed, as it must"; \
+	else \
+		echo "equiv-release-test: release 2.1's RTL with one operator changed ended with exit $$status instead of a difference"; \
+		exit 1; \
 	fi

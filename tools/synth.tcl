@@ -4,8 +4,16 @@ set platform $env(PLATFORM_DIR)
 set out $env(SYNTH_DIR)
 set top $env(DESIGN_TOP)
 set sources $argv
+set defines $env(SYNTH_DEFINES)
 set libs $platform/lib/NLDM
-puts "synth: $top from [llength $sources] files into $out"
+puts "synth: $top from [llength $sources] files into $out, defines: [expr {[llength $defines] ? $defines : "none"}]"
+
+# Stop without the level's core period. gatesyn only warns on an SDC line that fails, so the constraints' own
+# error would leave the core clock out.
+if {![info exists env(CORE_PERIOD)] || $env(CORE_PERIOD) eq ""} {
+  error "synth: CORE_PERIOD, the core clock period of the level in ps, is not set"
+}
+puts "synth: core_clk period $env(CORE_PERIOD) ps"
 
 # Slow corner, LVT ahead of SLVT, macros last
 foreach vt {LVT SLVT} {
@@ -38,10 +46,14 @@ set_keep_registers
 # Group the cells by unit for the count, with logic still free to move across the borders
 set_keep_hierarchy -all -across
 
-set_thread_count 4
+set_thread_count $env(SYNTH_THREADS)
 
 # Design and constraints
-read_rtl -top $top {*}$sources
+set options {}
+foreach define $defines {
+  lappend options -define $define
+}
+read_rtl -top $top {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # Build with the stages kept for the equivalence check
