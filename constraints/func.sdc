@@ -2,8 +2,12 @@
 
 set mode func
 
-# Clocks at speed (ps): core_clk at eight times the 148.5 MHz pixel clock
-set core_period 841.7
+# Clocks at speed (ps): core_clk at the level's period in CORE_PERIOD, 841.7 for tuxford_sru_2_1 and 962 for
+# tuxford_sru_2160p30. Every reader sets it (the sign-off's mode variables, the flow's settings, synthesis).
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "func.sdc: CORE_PERIOD, the core clock period of the level in ps, is not set"
+}
+set core_period $::env(CORE_PERIOD)
 set fabric_period 1250
 
 # Bounds of the crossings and reset inputs: the period of the domain that each enters (ps)

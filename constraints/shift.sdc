@@ -6,8 +6,12 @@ set mode shift
 set core_period 10000
 set fabric_period 10000
 
-# The crossings and reset inputs keep the functional bounds, the period of the domain that each enters (ps)
-set core_bound 841.7
+# The crossings and reset inputs keep the functional bounds, the period of the domain that each enters (ps). The
+# core period is the level's, as in the functional mode.
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "shift.sdc: CORE_PERIOD, the core clock period of the level in ps, is not set"
+}
+set core_bound $::env(CORE_PERIOD)
 set fabric_bound 1250
 
 # Every port takes a fifth of its clock in shift

@@ -13,6 +13,9 @@ export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/tuxford_sru.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export POST_SYNTH_TCL = $(PROJECT_DIR)/flow/sdc_check.tcl
 
+# Core clock period of the level in ps, which the constraints read
+export CORE_PERIOD = 841.7
+
 # Libraries at the slow corner, LVT first and SLVT for repair
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC

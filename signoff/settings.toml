@@ -16,15 +16,6 @@ name = "FF"
 role = "fast"
 rcx = "build/platform/asap7/rcx_patterns.rules"
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # seven-layer platform built by the technology set-up
 [platform]
 lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]

@@ -4,6 +4,17 @@ include = ["signoff/tuxford_sru_2160p30.limits.toml", "signoff/power_sources_216
 design = "design_2160p30.json"
 patience = 3
 
+# Modes, with the level's core clock period in ps for the constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "962" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "962" }
+
 # The layout can be set to a placed candidate for its drop before routing
 [vars]
 layout_def = "build/2160p30/layout/final.def"

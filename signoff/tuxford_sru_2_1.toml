@@ -4,6 +4,17 @@ include = ["signoff/tuxford_sru_1188.limits.toml", "signoff/tuxford_sru_2_1.limi
 design = "design.json"
 patience = 3
 
+# Modes, with the level's core clock period in ps for the constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "841.7" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "841.7" }
+
 # The layout can be set to a placed candidate for its drop before routing
 [vars]
 layout_def = "build/layout/final.def"
