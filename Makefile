@@ -6,22 +6,47 @@ SHELL := /bin/bash
 TOP := tuxford_sru
 BUILD := build
 PLATFORM := $(BUILD)/platform/asap7
-SYNTH := $(BUILD)/synth
-LAYOUT := $(BUILD)/layout
-RESULTS := $(LAYOUT)/results/asap7/$(TOP)/base
 FLOW_HOME ?= /opt/orfs/flow
+
+# Sign-off level: 2_1, the three-pipeline product of release 2.1, or 2160p30, the two-pipeline derivative. The level
+# picks the design file, sign-off configuration, flow settings and build folder.
+LEVEL ?= 2_1
+ifeq ($(LEVEL),2_1)
+DESIGN_FILE := design.json
+FLOW_CONFIG := flow/config.mk
+LEVEL_BUILD := $(BUILD)
+else ifeq ($(LEVEL),2160p30)
+DESIGN_FILE := design_2160p30.json
+FLOW_CONFIG := flow/config_2160p30.mk
+LEVEL_BUILD := $(BUILD)/2160p30
+else
+$(error LEVEL is 2_1 or 2160p30, not $(LEVEL))
+endif
+PRODUCT := $(TOP)_$(LEVEL)
+PRODUCT_CONFIG := signoff/$(PRODUCT).toml
+SYNTH := $(LEVEL_BUILD)/synth
+LAYOUT := $(LEVEL_BUILD)/layout
+RESULTS := $(LAYOUT)/results/asap7/$(TOP)/base
 
 include tools/tools.mk
 
-# Sources from design.json, else the package first and then the rest of rtl/
-ifneq ($(wildcard design.json),)
-RTL := $(shell python3 -c 'import glob, json; files = [f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(files)))')
-else
-RTL := rtl/sru_pkg.sv $(filter-out rtl/sru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Sources and RTL defines of the level's design file
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error the design file $(DESIGN_FILE) of LEVEL=$(LEVEL) is missing)
+endif
+RTL := $(shell python3 -c 'import glob, json, sys; files = [f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(files)))' $(DESIGN_FILE))
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_FILE))
+
+# Core clock period in ps, from the level's flow settings, which hand it to the constraints in the flow. The query
+# runs without this make's flags, so that make -n still reads it.
+CORE_PERIOD := $(shell env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) -s --no-print-directory -f $(FLOW_CONFIG) \
+	--eval 'core-period: ; @echo $$(CORE_PERIOD)' core-period)
+ifeq ($(CORE_PERIOD),)
+$(error $(FLOW_CONFIG) sets no CORE_PERIOD)
 endif
 
 # Settings and hooks of each stage, so that a change restarts the flow from its own stage
-FLOORPLAN_FILES := flow/config.mk tools/tools.mk $(wildcard constraints/*.sdc) \
+FLOORPLAN_FILES := $(sort flow/config.mk $(FLOW_CONFIG)) tools/tools.mk $(wildcard constraints/*.sdc) \
 	$(addprefix flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl pdn_check.tcl supply_check.tcl \
 	sdc_check.tcl) views/release_1_2/$(TOP).lef
 PLACE_FILES := $(addprefix flow/,scan_stitch.tcl placement.tcl detail_place.tcl spares.tcl stage_report.tcl)
@@ -30,7 +55,7 @@ GRT_FILES := flow/global_route.tcl
 ROUTE_FILES := flow/detail_route.tcl flow/fill.tcl
 FINISH_FILES := flow/final_layout.tcl flow/final.tcl flow/picture.tcl
 ECO_FILES := flow/eco.tcl
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(LAYOUT)) $(LAYOUT_TOOL) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx*'
 PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -50,7 +75,7 @@ define final_files
 	cp $(1)/6_final.v $(LAYOUT)/final.v
 	cp $(1)/6_final.gds $(LAYOUT)/final.gds
 	$(MAKE) --no-print-directory check-layout
-	python3 scripts/check_layers.py $(LAYOUT)/final.gds
+	python3 scripts/check_layers.py $(LAYOUT)/final.gds --config $(FLOW_CONFIG)
 	python3 scripts/power_sources.py $(LAYOUT)/final.def > $(LAYOUT)/power_sources.toml
 	$(call picture,$(1)/6_final.def,$(LAYOUT)/routed.png,800,1)
 endef
@@ -65,9 +90,9 @@ $(PLATFORM)/.done: tech/make_platform.py
 	python3 tech/make_platform.py --out $(PLATFORM)
 	touch $@
 
-# Synthesis, with the cells counted by unit
+# Synthesis with the level's defines and core period, with the cells counted by unit
 synth: $(SYNTH)/$(TOP).v
-$(SYNTH)/$(TOP).v: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) $(PLATFORM)/.done
+$(SYNTH)/$(TOP).v: $(RTL) $(DESIGN_FILE) tools/synth.tcl $(wildcard constraints/*.sdc) $(PLATFORM)/.done
 	rm -rf $(SYNTH)
 	mkdir -p $(SYNTH)
 	$(SYNTH_COMMAND) $(RTL) 2>&1 | tee $(SYNTH)/synth.log
@@ -141,7 +166,7 @@ report:
 	python3 scripts/layout_summary.py $(LAYOUT)/reports/asap7/$(TOP) $(LAYOUT)/logs/asap7/$(TOP)
 
 # Floorplan and scan rules on the placed layout
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config flow/config.mk --netlist $(SYNTH)/$(TOP).v $(addprefix --lef ,$(PLATFORM_LEFS))
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --netlist $(SYNTH)/$(TOP).v $(addprefix --lef ,$(PLATFORM_LEFS))
 check-floorplan:
 	$(CHECK_FLOORPLAN) $(RESULTS)/3_3_place_gp.def
 

@@ -1,6 +1,6 @@
 # Hand-off views of the block and their checks
 
-VIEWS ?= $(BUILD)/views
+VIEWS ?= $(LEVEL_BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SCRIPTS := $(addprefix flow/,views.tcl views_sdc.tcl views_lib.tcl views_corners.tcl)
@@ -40,7 +40,7 @@ $(VIEW_CHECK)/%.txt: $(VIEWS)/views.done flow/view_timing.tcl flow/views_corners
 
 # Files, abstract against the final DEF, models against the ports, standalone constraints, and the models'
 # timing against the flat timing
-CHECK_VIEWS = python3 scripts/check_views.py --def $(FINAL)/final.def --gds $(FINAL)/final.gds --config flow/config.mk \
+CHECK_VIEWS = python3 scripts/check_views.py --def $(FINAL)/final.def --gds $(FINAL)/final.gds --config $(FLOW_CONFIG) \
 	--signoff signoff/settings.toml
 VIEW_TIMES := $(foreach corner,SS FF,$(VIEW_CHECK)/$(corner)_flat.txt $(VIEW_CHECK)/$(corner)_model.txt)
 check-views: $(VIEW_TIMES)

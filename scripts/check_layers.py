@@ -23,6 +23,11 @@ def check(ok, text):
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        if re.match(r"\s*-?include\s", line):
+            included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if not included:
+                sys.exit(f"{path}: cannot follow {line.strip()}")
+            settings.update(read_settings(Path(path).parent / included.group(1)))
         match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

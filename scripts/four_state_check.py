@@ -17,9 +17,12 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests/four_state_tb.sv"
 
 
-def rtl_files(rtl_folder):
-    """The design's sources in design.json order, taken from another folder if one is given."""
-    design = json.loads((ROOT / "design.json").read_text())
+def read_design(name):
+    return json.loads((ROOT / name).read_text())
+
+
+def rtl_files(design, rtl_folder):
+    """The design's sources in the design file's order, taken from another folder if one is given."""
     files = []
     for pattern in design["files"]:
         for path in sorted(glob.glob(str(ROOT / pattern))):
@@ -30,7 +33,7 @@ def rtl_files(rtl_folder):
     return files
 
 
-def run(kind, files, work, seed):
+def run(kind, files, work, seed, defines):
     """Run the bench on one view of the design and tell whether it passed."""
     work.mkdir(parents=True, exist_ok=True)
     log_path = work / f"four_state_{kind}.log"
@@ -39,7 +42,7 @@ def run(kind, files, work, seed):
     print(f"four_state_check: {kind}, {len(files) + 1} files", flush=True)
     with open(log_path, "w") as log:
         process = subprocess.Popen(command, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                   env={**os.environ, "SEED": str(seed)})
+                                   env={**os.environ, "SEED": str(seed), "DEFINES": " ".join(defines)})
         for line in process.stdout:
             log.write(line)
             if line.startswith(("four_state", "FOUR-STATE", "simulate.sh")) or "rror" in line:
@@ -52,11 +55,11 @@ def run(kind, files, work, seed):
     return passed and status == 0
 
 
-def damage(folder, kind):
+def damage(design, folder, kind):
     """Copy the RTL with the reset of desc_error taken out, or that of an FFT pass flag behind a clock gate."""
     target = Path(folder)
     target.mkdir(parents=True, exist_ok=True)
-    for path in rtl_files(None):
+    for path in rtl_files(design, None):
         shutil.copy(path, target)
     if kind == "output":
         unit, register = target / "descriptor_unit.sv", "desc_error"
@@ -72,6 +75,7 @@ def damage(folder, kind):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation: no control output or clock gate enable unknown after reset.")
+    parser.add_argument("--design", default="design.json", help="design file of the level, with its RTL defines")
     parser.add_argument("--netlist", help="also run a synthesized or final netlist")
     parser.add_argument("--rtl", metavar="FOLDER", help="take the RTL files from this folder")
     parser.add_argument("--work", default="build/checks/four_state", help="folder for models and logs")
@@ -80,8 +84,10 @@ def main():
     parser.add_argument("--kind", choices=["output", "gate"], default="output",
                         help="damage a control output's reset or a clock gate enable's")
     args = parser.parse_args()
+    design = read_design(args.design)
+    defines = design.get("defines", [])
     if args.damage:
-        damage(args.damage, args.kind)
+        damage(design, args.damage, args.kind)
         return 0
 
     work = Path(args.work).resolve()
@@ -89,12 +95,14 @@ def main():
     results = {}
 
     # Run the RTL with the clock gate's unit model
-    results["rtl"] = run("rtl", rtl_files(args.rtl) + macros + [str(ROOT / "tb/unit/cell_models.sv")], work / "rtl", args.seed)
+    results["rtl"] = run("rtl", rtl_files(design, args.rtl) + macros + [str(ROOT / "tb/unit/cell_models.sv")], work / "rtl",
+                         args.seed, defines)
 
     # Run the netlist from X with the kit's cell models
     if args.netlist:
         models = write_models(work / "netlist/models")
-        results["netlist"] = run("netlist", models + macros + [str(Path(args.netlist).resolve())], work / "netlist", args.seed)
+        results["netlist"] = run("netlist", models + macros + [str(Path(args.netlist).resolve())], work / "netlist", args.seed,
+                                 defines)
 
     for kind, passed in results.items():
         print(f"{'pass' if passed else 'FAIL'}: {kind}")
