@@ -1,18 +1,38 @@
 # Checks: the landing set and the sign-off set
 
-SIGNOFF_CONFIG := $(PRODUCT_CONFIG)
-SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_OUT := $(LEVEL_BUILD)/signoff
+SIGNOFF_JOBS ?= 8
 PLACED_DEF := $(RESULTS)/3_3_place_gp.def
 
-.PHONY: check check-function check-model check-units check-early signoff
+.PHONY: check check-level check-function check-model check-units check-units-2160p30 check-early signoff signoff-level
+
+# Landing checks of each level. The derivative runs its whole set, with its mutants, coverage and placement. The
+# three-pipeline level runs its bench, the proof that its RTL equals release 2.1's and the early check of its
+# synthesized netlist, and leaves its mutants, coverage and placement to make signoff.
+ifeq ($(LEVEL),2160p30)
+FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+LEVEL_CHECKS := check-function place check-floorplan check-floorplan-test equiv equiv-test check-early
+EARLY_GOAL := place
+EARLY_INPUT := $(PLACED_DEF)
+else
+FUNCTION_CHECKS := lock,design,bench
+LEVEL_CHECKS := check-function equiv-release equiv-release-test check-early
+EARLY_GOAL := synth
+EARLY_INPUT := $(SYNTH)/$(TOP).v
+endif
 
 # Landing checks, as CI runs them
-check: check-model check-units check-function place check-floorplan check-floorplan-test equiv equiv-test check-early
+check: check-model check-units check-units-2160p30
+	$(MAKE) --no-print-directory LEVEL=2_1 check-level
+	$(MAKE) --no-print-directory LEVEL=2160p30 check-level
 	@echo "check: every landing check passed"
 
-# Bench, design description and lock of this tree's RTL
+check-level: $(LEVEL_CHECKS)
+	@echo "check-level: every landing check of $(PRODUCT) passed"
+
+# Sign-off checks of the level's bench and design description, and of the lock
 check-function: platform
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(SIGNOFF_OUT)/function
+	signoff run $(PRODUCT_CONFIG) --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # Reference model self-checks
 check-model:
@@ -37,6 +57,10 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/ram_wrappers bash tb/unit/run_ram_wrappers.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/ram_mutants JOBS=4 bash tb/unit/run_ram_mutants.sh
 
+# Unit benches of the derivative's two-pipeline units
+check-units-2160p30:
+	@echo "check-units-2160p30: no unit bench of the derivative yet"
+
 # Mutants of the units that release 2.0 changed, each against its unit bench, which make signoff runs too
 .PHONY: check-unit-mutants
 check-unit-mutants:
@@ -49,55 +73,73 @@ check-unit-mutants:
 refine-study:
 	python3 model/refine_study.py --work $(abspath $(BUILD))/refine_study --out doc/generated/refine_study.rst --jobs 4
 
-# Constraints and taps on the placed layout
-check-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 8 --out $(SIGNOFF_OUT)/early
+# Constraints of the level, and the taps where it is placed
+check-early: $(EARLY_GOAL)
+	signoff run $(PRODUCT_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-# Sign-off of release 2.1: the layout to GDS with its ECO and the hand-off views, the sign-off command, then the
-# project's own checks and the view checks. An older release is signed off in its worktree by its own commit's
-# make signoff, once its layout has been rebuilt and checked against the released final DEF.
-OWN := $(BUILD)/checks
-.PHONY: signoff own-checks own-checks-test power-sources-current
+# Sign-off of this tree: for each level the layout to GDS with its ECO and the hand-off views, the sign-off command,
+# then the project's own checks and the view checks, and the unit mutants once. make signoff signs off both levels,
+# and make signoff LEVEL=2_1 or LEVEL=2160p30 one of them. An older release is signed off in its worktree by its
+# own commit's make signoff, once its layout has been rebuilt and checked against the released final DEF.
+OWN := $(LEVEL_BUILD)/checks
+.PHONY: own-checks own-checks-test power-sources-current
 # A release run adds --record --release here
 SIGNOFF_FLAGS ?=
-ifeq ($(RELEASE),2.1)
-signoff: $(FINAL_DONE) power-sources-current views
-	signoff run $(PRODUCT_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
-	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-test \
-		spare-table-test check-unit-mutants $(PRODUCT_CHECKS) && exit $${status:-0}
+SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),2_1 2160p30)
+ifeq ($(LEVEL),2_1)
+POWER_SOURCES := signoff/power_sources.toml
+LAYOUT_RUN ?= 18
+PRODUCT_CHECKS := views-compare views-compare-test integration-tables-current spare-table-current
+else
+POWER_SOURCES := signoff/power_sources_$(LEVEL).toml
+endif
+ifeq ($(RELEASE),)
+signoff:
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-unit-mutants || status=1; \
+	exit $$status
 else
 signoff: release-layout
 	$(RELEASE_MAKE) signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=$$?; \
 	if [ "$(RELEASE)" = 1.2 ]; then $(MAKE) --no-print-directory views-reference; fi && exit $${status:-0}
 endif
 
+signoff-level: $(FINAL_DONE) power-sources-current views
+	signoff run $(PRODUCT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
+	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-test \
+		spare-table-test $(PRODUCT_CHECKS) && exit $${status:-0}
+
 # The committed feed points must be the final layout's
 power-sources-current: $(FINAL_DONE)
-	cmp signoff/power_sources.toml $(FINAL)/power_sources.toml || \
-		{ echo "power-sources-current: signoff/power_sources.toml differs from the final layout's feed points"; exit 1; }
+	cmp $(POWER_SOURCES) $(FINAL)/power_sources.toml || \
+		{ echo "power-sources-current: $(POWER_SOURCES) differs from the final layout's feed points"; exit 1; }
 
 # Checks that the sign-off command does not make
 own-checks:
-	python3 scripts/check_layers.py $(FINAL)/final.gds
+	python3 scripts/check_layers.py $(FINAL)/final.gds --config $(FLOW_CONFIG)
 	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift
-	python3 scripts/four_state_check.py --netlist $(SYNTH)/$(TOP).v --work $(OWN)/four_state
+	python3 scripts/four_state_check.py --design $(DESIGN_FILE) --netlist $(SYNTH)/$(TOP).v --work $(OWN)/four_state
 	$(MAKE) --no-print-directory clock-slew
 
 # Each own check must fail on a damaged input
 own-checks-test:
 	mkdir -p $(OWN)
-	python3 scripts/check_layers.py $(FINAL)/final.gds --damage $(OWN)/bad.gds
-	! python3 scripts/check_layers.py $(OWN)/bad.gds
+	python3 scripts/check_layers.py $(FINAL)/final.gds --config $(FLOW_CONFIG) --damage $(OWN)/bad.gds
+	! python3 scripts/check_layers.py $(OWN)/bad.gds --config $(FLOW_CONFIG)
 	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
 		--damage $(OWN)/targets_bad
 	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift_bad --damage $(OWN)/scan_bad.v
 	! python3 scripts/scan_shift_sim.py $(OWN)/scan_bad.v --work $(OWN)/scan_shift_bad
-	python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad
-	! python3 scripts/four_state_check.py --work $(OWN)/four_state_bad --rtl $(OWN)/rtl_bad
-	python3 scripts/four_state_check.py --work $(OWN)/four_state_gate_bad --damage $(OWN)/rtl_gate_bad --kind gate
-	! python3 scripts/four_state_check.py --work $(OWN)/four_state_gate_bad --rtl $(OWN)/rtl_gate_bad | \
+	python3 scripts/four_state_check.py --design $(DESIGN_FILE) --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad
+	! python3 scripts/four_state_check.py --design $(DESIGN_FILE) --work $(OWN)/four_state_bad --rtl $(OWN)/rtl_bad
+	python3 scripts/four_state_check.py --design $(DESIGN_FILE) --work $(OWN)/four_state_gate_bad --damage $(OWN)/rtl_gate_bad \
+		--kind gate
+	! python3 scripts/four_state_check.py --design $(DESIGN_FILE) --work $(OWN)/four_state_gate_bad --rtl $(OWN)/rtl_gate_bad | \
 		tee $(OWN)/four_state_gate_bad.log
 	grep -q "four_state: clock gate enable of" $(OWN)/four_state_gate_bad.log
 	$(MAKE) --no-print-directory clock-slew-test

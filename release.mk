@@ -1,8 +1,9 @@
-# Releases. This tree builds release 2.1, the 1,188 MHz grade at lower power. Releases 1.0 to 2.0 are rebuilt from
-# their release commits in worktrees under the build folder, and each is signed off there by its own configuration:
-# make signoff RELEASE=2.0 (or 1.2, 1.1, 1.0).
+# Releases. This tree builds both sign-off levels: tuxford_sru_2_1, the three-pipeline product, and
+# tuxford_sru_2160p30, the two-pipeline derivative. Releases 1.0 to 2.1 are rebuilt from their release commits in
+# worktrees under the build folder, and each is signed off there by its own configuration: make signoff RELEASE=2.1
+# (or 2.0, 1.2, 1.1, 1.0).
 
-RELEASE ?= 2.1
+RELEASE ?=
 RELEASES := $(BUILD)/releases
 
 # Commit, make target, final DEF and the full SHA-256 of that DEF of each older release
@@ -22,15 +23,16 @@ RELEASE_COMMIT_2.0 := c3fef61ca3589b871819359600067e64c204608e
 RELEASE_GOAL_2.0 := eco
 RELEASE_DEF_2.0 := build/layout/final.def
 RELEASE_DEF_SHA256_2.0 := de6174028fc873400050ba664c30f7f4559f2f4c95e8366bcda8f8beda00b4b7
+RELEASE_COMMIT_2.1 := 9466c09f1300471224435c78547a509352191aa3
+RELEASE_GOAL_2.1 := eco
+RELEASE_DEF_2.1 := build/layout/final.def
+RELEASE_DEF_SHA256_2.1 := b4dc9a98955abe1e46c271c8c7ec0af74f794b16a7c6f899d0e725b030af645d
 
-ifeq ($(RELEASE),2.1)
-PRODUCT := $(TOP)_2_1
-PRODUCT_CONFIG := signoff/$(PRODUCT).toml
+# Final layout of this tree's level, or the worktree of an older release
+ifeq ($(RELEASE),)
 FINAL := $(LAYOUT)
 FINAL_DONE := $(LAYOUT)/eco.done
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-LAYOUT_RUN ?= 18
-PRODUCT_CHECKS := views-compare views-compare-test integration-tables-current spare-table-current
 else ifneq ($(RELEASE_COMMIT_$(RELEASE)),)
 RELEASE_TREE := $(RELEASES)/$(RELEASE)
 else
@@ -43,7 +45,7 @@ RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) 
 # A worktree of release R's commit, with its layout rebuilt and checked against the released final DEF
 .PHONY: release-tree release-layout
 release-tree:
-	test -n "$(RELEASE_TREE)" || { echo "release-tree: give RELEASE=2.0, 1.2, 1.1 or 1.0"; exit 1; }
+	test -n "$(RELEASE_TREE)" || { echo "release-tree: give RELEASE=2.1, 2.0, 1.2, 1.1 or 1.0"; exit 1; }
 	git cat-file -e $(RELEASE_COMMIT_$(RELEASE))^{commit} 2>/dev/null || \
 		{ echo "release-tree: commit $(RELEASE_COMMIT_$(RELEASE)) of release $(RELEASE) is not in this clone's history; clone with full history"; exit 1; }
 	if [ "$$(git -C $(RELEASE_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_COMMIT_$(RELEASE))" ] || \
@@ -66,3 +68,23 @@ views-reference: release-layout
 	diff <(grep -v '^#' views/release_1_2/$(TOP).lef) <(grep -v '^#' $(RELEASE_TREE)/build/views/$(TOP).lef) || \
 		{ echo "views-reference: views/release_1_2/$(TOP).lef differs from release 1.2's abstract"; exit 1; }
 	echo "views-reference: views/release_1_2/$(TOP).lef is release 1.2's abstract"
+
+# Release 2.1's RTL and design file from its commit, and a copy with one operator of the descriptor unit changed,
+# for the proof that this tree's three-pipeline RTL equals release 2.1's
+RELEASE_RTL := $(BUILD)/release-rtl
+$(RELEASE_RTL)/release_2_1/design.json: release.mk
+	git cat-file -e $(RELEASE_COMMIT_2.1)^{commit} 2>/dev/null || \
+		{ echo "release-rtl: commit $(RELEASE_COMMIT_2.1) of release 2.1 is not in this clone's history; clone with full history"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(RELEASE_COMMIT_2.1) design.json rtl | tar -x -C $(@D)
+	echo "release-rtl: release 2.1's RTL from commit $(RELEASE_COMMIT_2.1) in $(@D)"
+
+# The last beat of a descriptor packet takes an AND in place of the OR of its two conditions
+$(RELEASE_RTL)/release_2_1_damaged/design.json: $(RELEASE_RTL)/release_2_1/design.json
+	rm -rf $(@D) && cp -r $(<D) $(@D)
+	python3 -c 'import pathlib, sys; path = pathlib.Path(sys.argv[1]); text = path.read_text(); \
+		old = "assign last_beat = (packet == PACKET_WINDOW) | (beat == 3'"'"'d5);"; \
+		text.count(old) == 1 or sys.exit(f"release-rtl: no single line {old} in {path}"); \
+		path.write_text(text.replace(old, old.replace(") | (", ") & (")))' $(@D)/rtl/descriptor_unit.sv
+	! diff -q $(<D)/rtl/descriptor_unit.sv $(@D)/rtl/descriptor_unit.sv > /dev/null
+	echo "release-rtl: $(@D) has one operator of the descriptor unit changed"
