@@ -5,6 +5,7 @@ import sys
 
 sys.dont_write_bytecode = True
 
+import copy
 import traceback
 import zlib
 from pathlib import Path
@@ -621,12 +622,149 @@ def generated_cases():
         expected = read_memory(folder / "expected.hex")
         beats = read_words(folder / "descriptors.hex")
         info = read_words(folder / "info.hex")
-        final, windows, state = model.run_block(memory, beats)
-        expect(final == expected, f"{name}: expected.hex differs from the model")
-        expect(info == [len(beats), len(windows), state["config"].in_pitch, state["config"].out_pitch],
-               f"{name}: info.hex {info}")
+        windows_by_count = {}
+        for pipelines in (3, 2):
+            final, windows, state = model.run_block(memory, beats, pipelines=pipelines)
+            expect(final == expected, f"{name}: expected.hex differs from the model with {pipelines} pipelines")
+            expect(info == [len(beats), len(windows), state["config"].in_pitch, state["config"].out_pitch],
+                   f"{name}: info.hex {info} with {pipelines} pipelines")
+            windows_by_count[pipelines] = windows
+        differences = window_differences(windows_by_count[3], windows_by_count[2])
+        expect(not differences, f"{name}: 3 and 2 pipelines differ in {differences[:4]}")
         size = sum(path.stat().st_size for path in folder.iterdir())
-        note(f"{name}: {len(beats)} beats, {len(windows)} windows, {size} bytes")
+        note(f"{name}: {len(beats)} beats, {len(windows)} windows, {size} bytes, "
+             f"the same results with 3 and 2 pipelines")
+
+    # Read the spectrum RAM's lanes in reverse order, which the comparison must catch
+    folder = cases_dir / "small"
+    memory = read_memory(folder / "memory.hex")
+    expected = read_memory(folder / "expected.hex")
+    beats = read_words(folder / "descriptors.hex")
+    _, reference, _ = model.run_block(memory, beats, pipelines=3)
+    spectrum_ram_read = model.spectrum_ram_read
+    model.spectrum_ram_read = reversed_lane_read
+    try:
+        final, damaged, _ = model.run_block(memory, beats, pipelines=2)
+    finally:
+        model.spectrum_ram_read = spectrum_ram_read
+    differences = window_differences(reference, damaged)
+    expect(differences and final != expected, "a spectrum RAM read with reversed lanes went unnoticed")
+    note(f"small, spectrum RAM lanes read in reverse: {len(differences)} differences, first {differences[0]}")
+
+
+def window_differences(windows, others):
+    if len(windows) != len(others):
+        return [f"{len(windows)} against {len(others)} windows"]
+    differences = []
+    for record, other in zip(windows, others):
+        for key in ("correlation", "peaks", "vectors", "blocks", "output"):
+            if record.result[key] != other.result[key]:
+                differences.append(f"window {record.index} {key}")
+    return differences
+
+
+def reversed_lane_read(words):
+    return [(model.field12(lane & 0xFFF), model.field12(lane >> 12))
+            for lane in ((words[t >> 2] >> (24 * (3 - (t & 3)))) & 0xFFFFFF for t in range(model.PASS_SAMPLES))]
+
+
+# Rate of each pipeline count, typed from the specification
+RATE_FIGURES = {
+    3: {"window_cycles": 2112, "window_ns": 1777.8, "windows_per_second": 562500, "needed_per_second": 489600,
+        "margin_pct": 14.89},
+    2: {"window_cycles": 4224, "window_ns": 4063.5, "windows_per_second": 246094, "needed_per_second": 244800,
+        "margin_pct": 0.53},
+}
+
+
+def compare_rate_figures(typed):
+    for pipelines, figures in typed.items():
+        computed = model.rate_figures(pipelines)
+        for name, value in figures.items():
+            expect(computed[name] == value, f"{pipelines} pipelines: {name} is {computed[name]}, typed {value}")
+
+
+@check
+def rate_by_pipeline_count():
+    compare_rate_figures(RATE_FIGURES)
+    for pipelines in (3, 2):
+        figures = model.rate_figures(pipelines)
+        product = model.PRODUCTS[pipelines]
+        note(f"{pipelines} pipelines (release {product.release}, {product.period_ns} ns): "
+             f"{figures['window_cycles']:,} cycles a window, {figures['window_ns']} ns, "
+             f"{figures['windows_per_second']:,} windows/s against {figures['needed_per_second']:,} "
+             f"at {product.frame_rate} frames/s, margin {figures['margin_pct']}%")
+        expect(model.window_rate(pipelines) > model.needed_rate(pipelines), f"{pipelines} pipelines miss the rate")
+    for pipelines in (1, 4):
+        expect_raises(ValueError, model.window_passes, pipelines)
+
+    # Show that a figure one off fails the comparison
+    damaged = copy.deepcopy(RATE_FIGURES)
+    damaged[2]["windows_per_second"] += 1
+    expect_raises(CheckFailure, compare_rate_figures, damaged)
+    damaged = copy.deepcopy(RATE_FIGURES)
+    damaged[2]["window_cycles"] += 1
+    expect_raises(CheckFailure, compare_rate_figures, damaged)
+    note("typed tables with 246,095 windows/s or 4,225 cycles a window fail the comparison")
+
+
+# Cycles after the window start, typed from the specification
+SCHEDULE_FIGURES = {
+    3: {"forward_column": 1088, "forward_out": 1136, "inverse_row": 1153, "inverse_column": 2241,
+        "correlation_first": 2289, "correlation_last": 3312, "peak_set": 3325, "next_window": 2112},
+    2: {"forward_column": 1088, "forward_out": 1136, "b_row": 2112, "b_column": 3200, "b_out": 3248,
+        "inverse_row": 3265, "inverse_column": 4353, "correlation_first": 4401, "correlation_last": 5424,
+        "peak_set": 5437, "next_window": 4224},
+}
+SPECTRUM_ACCESSES = {"writes": (1140, 2160, 4), "reads": (3246, 4269, 1), "next_writes": (5364, 6384, 4)}
+
+
+@check
+def two_pipeline_schedule():
+    for pipelines, figures in SCHEDULE_FIGURES.items():
+        schedule = model.window_schedule(pipelines)
+        for name, cycle in figures.items():
+            expect(schedule[name] == cycle, f"{pipelines} pipelines: {name} at S + {schedule[name]}, typed {cycle}")
+    schedule = model.window_schedule(2)
+    for name, (first, last, step) in SPECTRUM_ACCESSES.items():
+        cycles = schedule[name]
+        expect(cycles[0] == first and cycles[-1] == last, f"{name} from S + {cycles[0]} to S + {cycles[-1]}")
+        expect(all(b - a == step for a, b in zip(cycles, cycles[1:])), f"{name} not every {step} cycles")
+    expect(model.window_schedule(2)["peak_set"] - model.window_schedule(3)["peak_set"] == model.PASS_PERIOD,
+           "peak set not one pass period later")
+    expect(model.window_schedule(2)["inverse_row"] % 32 == model.window_schedule(3)["inverse_row"] % 32 == 1,
+           "inverse input phase moved")
+    faults = model.spectrum_port_faults(schedule)
+    expect(not faults, f"spectrum RAM port: {faults}")
+    gap = schedule["next_writes"][0] - schedule["reads"][-1]
+    note(f"spectrum RAM written S + 1,140 to S + 2,160, read S + 3,246 to S + 4,269, "
+         f"next window's first write {gap:,} cycles after the last read")
+
+    # Start the next window at S + 1,056, as a 12-bit spacing counter would
+    early = dict(schedule, next_writes=[cycle + 1056 for cycle in schedule["writes"]])
+    faults = model.spectrum_port_faults(early)
+    expect(faults, "a next window at S + 1,056 went unnoticed")
+    note(f"next window at S + 1,056: {faults[0]}")
+
+
+@check
+def spectrum_ram_layout():
+    rng = np.random.default_rng(15)
+    stream = [tuple(int(v) for v in rng.integers(-2048, 2048, 2)) for _ in range(model.PASS_SAMPLES)]
+    stream[:4] = [(-2048, 2047), (2047, -2048), (-1, 0), (0, -1)]
+    words = model.spectrum_ram_write(stream)
+    expect(len(words) == 256 and all(word >> 96 == 0 for word in words), "bits 127:96 of a word written")
+    expect(model.spectrum_ram_read(words) == stream, "spectrum RAM round trip")
+
+    # Place sample 5 in word 1, lane 1, bits 47:24
+    single = [(0, 0)] * model.PASS_SAMPLES
+    single[5] = (-1, 1)
+    words = model.spectrum_ram_write(single)
+    expect(words[1] == 0x001FFF << 24 and sum(words) == words[1], f"word 1 is {words[1]:x}")
+
+    # Show that a read with the lanes reversed fails the round trip
+    expect(reversed_lane_read(model.spectrum_ram_write(stream)) != stream, "reversed lanes pass the round trip")
+    note("1,024 samples of the full range return unchanged; reversed lanes do not")
 
 
 def read_words(path):

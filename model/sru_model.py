@@ -2,6 +2,7 @@
 
 import math
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 TILE = 32
 FRAME = 32
@@ -11,6 +12,17 @@ PAGE_BYTES = 4096
 PACKET_WINDOW = 1
 PACKET_CONFIG = 2
 PACKET_CLEAR_ERROR = 3
+
+# Pass timing in core_clk cycles, as in sru_pkg
+PASS_SAMPLES = 1024
+PASS_PERIOD = 2112
+COLUMN_OFFSET = 1088
+FFT_LATENCY = 48
+CROSS_POWER_LATENCY = 17
+TRACKER_DONE_DELAY = 3
+REFINE_LATENCY = 10
+SPECTRUM_READ_AHEAD = 2
+SPECTRUM_WORDS = 256
 
 
 class RangeViolation(ArithmeticError):
@@ -77,6 +89,96 @@ def add(a, b):
 
 def sub(a, b):
     return (a[0] - b[0], a[1] - b[1])
+
+
+# Pipeline count and rate
+
+@dataclass(frozen=True)
+class Product:
+    release: str
+    clock_mhz: Fraction
+    period_ns: float
+    frame_rate: int
+
+
+# 1080p at a 16-pixel stride: 1920 / 16 and 1080 / 16 rounded up
+WINDOWS_PER_FRAME = 120 * 68
+
+PRODUCTS = {
+    3: Product("2.1", Fraction(1188), 0.8417, 60),
+    2: Product("3.0", Fraction(10395, 10), 0.962, 30),
+}
+
+
+def window_passes(pipelines):
+    if pipelines not in (2, 3):
+        raise ValueError(f"{pipelines} pipelines; the design takes 2 or 3")
+    return 2 if pipelines == 2 else 1
+
+
+def window_period(pipelines):
+    return window_passes(pipelines) * PASS_PERIOD
+
+
+def window_rate(pipelines):
+    # Windows per second at the product's clock, as an exact fraction
+    return PRODUCTS[pipelines].clock_mhz * 1_000_000 / window_period(pipelines)
+
+
+def needed_rate(pipelines):
+    return WINDOWS_PER_FRAME * PRODUCTS[pipelines].frame_rate
+
+
+def rate_figures(pipelines):
+    rate = window_rate(pipelines)
+    need = needed_rate(pipelines)
+    return {
+        "window_cycles": window_period(pipelines),
+        "window_ns": round(float(window_period(pipelines) * 1000 / PRODUCTS[pipelines].clock_mhz), 1),
+        "windows_per_second": round(rate),
+        "needed_per_second": need,
+        "margin_pct": round(float(100 * (rate / need - 1)), 2),
+    }
+
+
+def window_schedule(pipelines):
+    # Cycles after the window start S, the first sample of the forward row pass
+    schedule = {"forward_column": COLUMN_OFFSET, "forward_out": COLUMN_OFFSET + FFT_LATENCY}
+    if window_passes(pipelines) == 2:
+        # Pass B repeats pass A one pass period later, and its spectrum meets A's from the spectrum RAM
+        schedule["b_row"] = PASS_PERIOD
+        schedule["b_column"] = PASS_PERIOD + COLUMN_OFFSET
+        schedule["b_out"] = PASS_PERIOD + COLUMN_OFFSET + FFT_LATENCY
+        schedule["writes"] = [schedule["forward_out"] + 4 * word + 4 for word in range(SPECTRUM_WORDS)]
+        schedule["reads"] = [schedule["b_out"] - SPECTRUM_READ_AHEAD + t for t in range(PASS_SAMPLES)]
+        schedule["next_writes"] = [cycle + window_period(pipelines) for cycle in schedule["writes"]]
+        product_first = schedule["b_out"] + CROSS_POWER_LATENCY
+    else:
+        product_first = schedule["forward_out"] + CROSS_POWER_LATENCY
+    schedule["inverse_row"] = product_first
+    schedule["inverse_column"] = product_first + COLUMN_OFFSET
+    schedule["correlation_first"] = product_first + COLUMN_OFFSET + FFT_LATENCY
+    schedule["correlation_last"] = schedule["correlation_first"] + PASS_SAMPLES - 1
+    schedule["peak_set"] = schedule["correlation_last"] + TRACKER_DONE_DELAY + REFINE_LATENCY
+    schedule["next_window"] = window_period(pipelines)
+    return schedule
+
+
+def spectrum_port_faults(schedule):
+    # The single port takes one access a cycle, and every read of a word follows its write
+    faults = []
+    writes = schedule["writes"]
+    reads = schedule["reads"]
+    for t, cycle in enumerate(reads):
+        if cycle <= writes[t >> 2]:
+            faults.append(f"sample {t} read in cycle {cycle}, word {t >> 2} written in cycle {writes[t >> 2]}")
+    both = (set(writes) | set(schedule["next_writes"])) & set(reads)
+    if both:
+        faults.append(f"{len(both)} cycles take a read and a write, the first {min(both)}")
+    if schedule["next_writes"][0] <= reads[-1]:
+        faults.append(f"the next window writes from cycle {schedule['next_writes'][0]}, "
+                      f"before the last read in cycle {reads[-1]}")
+    return faults
 
 
 # Window function
@@ -153,6 +255,40 @@ def inverse_2d(stream):
     for b in range(FRAME):
         surface.extend(inverse_frame([rows[a][b] for a in range(FRAME)]))
     return surface
+
+
+# Spectrum RAM of the two-pipeline design
+
+def field12(value):
+    return value - 0x1000 if value & 0x800 else value
+
+
+def spectrum_ram_write(stream):
+    # Sample t goes to word t >> 2, lane t & 3 in bits 24 lane + 23 to 24 lane; bits 127:96 stay 0
+    words = [0] * SPECTRUM_WORDS
+    for t, sample in enumerate(stream):
+        check_sample(sample, "spectrum RAM write")
+        lane = ((sample[1] & 0xFFF) << 12) | (sample[0] & 0xFFF)
+        words[t >> 2] |= lane << (24 * (t & 3))
+    return words
+
+
+def spectrum_ram_read(words):
+    stream = []
+    for t in range(PASS_SAMPLES):
+        lane = (words[t >> 2] >> (24 * (t & 3))) & 0xFFFFFF
+        stream.append((field12(lane & 0xFFF), field12(lane >> 12)))
+    return stream
+
+
+def forward_spectra(previous_samples, current_samples, pipelines):
+    if window_passes(pipelines) == 1:
+        return forward_2d(previous_samples), forward_2d(current_samples), None
+
+    # Pipeline 0 takes the previous tile (pass A) into the spectrum RAM, then the current tile (pass B)
+    words = spectrum_ram_write(forward_2d(previous_samples))
+    spectrum_current = forward_2d(current_samples)
+    return spectrum_ram_read(words), spectrum_current, words
 
 
 # Cross-power
@@ -380,11 +516,11 @@ def fusion(previous, current, blocks, blend_static, blend_motion):
 
 # One window
 
-def process_window(previous, current, config, keep_streams=False):
+def process_window(previous, current, config, keep_streams=False, pipelines=3):
     previous_samples = window_tile(previous, config.coefficients)
     current_samples = window_tile(current, config.coefficients)
-    spectrum_previous = forward_2d(previous_samples)
-    spectrum_current = forward_2d(current_samples)
+    spectrum_previous, spectrum_current, spectrum_words = forward_spectra(previous_samples, current_samples,
+                                                                          pipelines)
     product = cross_power(spectrum_previous, spectrum_current)
     surface = inverse_2d(product)
     correlation = [sample[0] for sample in surface]
@@ -399,7 +535,7 @@ def process_window(previous, current, config, keep_streams=False):
     if keep_streams:
         result.update(previous_samples=previous_samples, current_samples=current_samples,
                       spectrum_previous=spectrum_previous, spectrum_current=spectrum_current,
-                      cross_power=product, surface=surface)
+                      cross_power=product, surface=surface, spectrum_words=spectrum_words)
     return result
 
 
@@ -497,7 +633,7 @@ def check_epoch(windows):
                 raise CaseHazard(f"windows {earlier.index} and {later.index} write the same bytes")
 
 
-def run_block(memory, beats, strict=True, progress=None):
+def run_block(memory, beats, strict=True, progress=None, pipelines=3):
     memory = bytearray(memory)
     config = Config()
     desc_error = False
@@ -519,7 +655,8 @@ def run_block(memory, beats, strict=True, progress=None):
             prev_rows = tile_rows(prev_addr, config.in_pitch, len(memory))
             cur_rows = tile_rows(cur_addr, config.in_pitch, len(memory))
             out_rows = tile_rows(out_addr, config.out_pitch, len(memory))
-            result = process_window(read_tile(memory, prev_rows), read_tile(memory, cur_rows), config)
+            result = process_window(read_tile(memory, prev_rows), read_tile(memory, cur_rows), config,
+                                    pipelines=pipelines)
             for address, row in zip(out_rows, result["output"]):
                 memory[address:address + ROW_BYTES] = bytes(row)
 
