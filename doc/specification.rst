@@ -3,14 +3,14 @@ Tuxford-SRU specification
 
 Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For every 32x32 window of the incoming 1080p luma frame it measures the motion between the previous and the current frame by phase correlation, picks a quarter-pel vector for each of the four central 8x8 blocks, and writes a 32x32 tile of the 2160p output. Windows are placed at a 16-pixel stride, so each output tile covers the central 16x16 input pixels of its window at twice the resolution.
 
-The block is built flat as one level, ``tuxford_sru``, on ASAP7 with seven metal layers. What is seen at the ports is in the interface document. This document gives the plan: clocks, the window schedule, the arithmetic that the reference model and the RTL share bit for bit, the units, the memories, the floorplan and the power grid.
+The block is built flat as one level, ``tuxford_sru``, on ASAP7 with seven metal layers. One RTL gives two products: release 2.1 for 1080p60 with three FFT pipelines at 1,188 MHz, and release 3.0 for 1080p30 with two pipelines at 1,039.5 MHz (section Two-pipeline derivative). Where this document does not name the product, it describes the three-pipeline one. What is seen at the ports is in the interface document. This document gives the plan: clocks, the window schedule, the arithmetic that the reference model and the RTL share bit for bit, the units, the memories, the floorplan and the power grid.
 
 Rate
 ----
 
 The block sustains one window every 2,112 cycles of the 1,188 MHz ``core_clk`` (eight times the 148.5 MHz pixel clock), or 562,500 windows/s. 1080p60 needs 120 x 68 x 60 = 489,600 windows/s, so the margin is 15%. The 1,039.5 MHz grade of releases 1.0 to 1.2 gave 492,187 windows/s with the same schedule.
 
-The rate is set by the three 2-D transforms. Each FFT pipeline streams 1,024 row samples and then 1,024 column samples per window through a transpose RAM with a single port, so the column pass can start only after the last row word is written. All passes start on a boundary of a free-running 32-cycle phase counter, which keeps every stage of every pipeline aligned without a handshake. The column pass starts ``COLUMN_OFFSET`` = 1,088 cycles after its row pass, and the next row pass follows the last column input at once, so the period of each pipeline is 1,088 + 1,024 = 2,112 cycles, exactly the goal.
+The rate is set by the three 2-D transforms, one on each pipeline. (The two-pipeline derivative runs two forward transforms in turn on one pipeline, so its window takes two passes.) Each FFT pipeline streams 1,024 row samples and then 1,024 column samples per window through a transpose RAM with a single port, so the column pass can start only after the last row word is written. All passes start on a boundary of a free-running 32-cycle phase counter, which keeps every stage of every pipeline aligned without a handshake. The column pass starts ``COLUMN_OFFSET`` = 1,088 cycles after its row pass, and the next row pass follows the last column input at once, so the period of each pipeline is 1,088 + 1,024 = 2,112 cycles, exactly the goal.
 
 The pipeline's core latency L sets how late the last row word is written. Count the cycles of a pass from the one in which the row pass's first sample is on the pipeline input. The row output leaves the core from cycle L, every fourth sample completes a RAM word, and the last word is written in cycle L + 1,024. The column pass presents its first read address in cycle ``COLUMN_OFFSET`` - 2 = 1,086, because the read passes the macro and its output register. A write takes effect at the end of its cycle and the RAM has a single port, so the last write must come in an earlier cycle than the first read:
 
@@ -28,7 +28,7 @@ Clocks, resets and modes
      - Period
      - Drives
    * - ``core_clk``
-     - 0.8417 ns (1,188 MHz, eight times the 148.5 MHz pixel clock)
+     - 0.8417 ns (1,188 MHz, eight times the 148.5 MHz pixel clock); 0.962 ns (1,039.5 MHz) in release 3.0
      - all processing, the descriptor port, the core side of both FIFOs
    * - ``fabric_clk``
      - 1.25 ns (800 MHz), asynchronous to ``core_clk``
@@ -84,7 +84,7 @@ Windows are numbered from 0 after reset, in descriptor order. Window n uses tile
      - tiles complete
      - the forward row pass of this window starts
    * - transforming
-     - forward row pass started (it reads the slot for 1,024 cycles)
+     - forward row pass started (it reads the slot for 1,024 cycles, and in release 3.0 for two spans of 1,024 cycles)
      - the peak set of this window is stored in the slot
    * - ready
      - peak set stored
@@ -93,12 +93,14 @@ Windows are numbered from 0 after reset, in descriptor order. Window n uses tile
      - candidate test started (then fusion reads the slot)
      - fusion has read the slot for the last time
 
-The forward row pass of the oldest fetched window starts at the first cycle at which the phase counter allows it and at least 2,112 cycles have passed since the previous forward start. Because each window's peak set is stored in its own slot, and a slot cannot be refetched before its fusion is done, a later window can never overwrite the peak set of a window that is still waiting for the candidate test, however long the write port stalls. Candidate test and fusion take windows in order, one at a time, and start a window only when its slot is ready and the fabric side has taken the window's write request. A write stall only holds fusion; the pipelines finish the windows already started and then wait for a free slot.
+The forward row pass of the oldest fetched window starts at the first cycle at which the phase counter allows it and at least one window period (``WINDOW_PERIOD``, 2,112 cycles with three pipelines and 4,224 with two) has passed since the previous window's start. Because each window's peak set is stored in its own slot, and a slot cannot be refetched before its fusion is done, a later window can never overwrite the peak set of a window that is still waiting for the candidate test, however long the write port stalls. Candidate test and fusion take windows in order, one at a time, and start a window only when its slot is ready and the fabric side has taken the window's write request. A write stall only holds fusion; the pipelines finish the windows already started and then wait for a free slot.
 
-The inverse pipeline takes the cross-power stream as it arrives and follows the same pass rule. Its row pass arrives 2,112 cycles or more after the previous one, because the forward column passes are spaced so, and its column pass is done 2,112 cycles after its row pass began. It can therefore never be overrun.
+The inverse pipeline takes the cross-power stream as it arrives and follows the same pass rule. Its row pass arrives one window period or more after the previous one, because the forward column passes are spaced so, and its column pass is done 2,112 cycles after its row pass began. It can therefore never be overrun.
 
 Data flow
 ---------
+
+The steps below are those of the three-pipeline product. In release 3.0, pipeline 0 transforms the previous and then the current tile, a spectrum RAM returns the previous spectrum in step with the current one, and pipeline 1 is the inverse pipeline (section Two-pipeline derivative).
 
 1. ``tile_fetch`` writes the read beats of window n into slot n mod 4: previous tile in words 0 to 127 and current tile in words 128 to 255, word ``4r + k`` holding pixels 8k to 8k+7 of row r, pixel 8k in bits 7:0.
 2. ``window_function`` reads the slot at one previous and one current word every eight cycles and feeds pipelines 0 (previous) and 1 (current) in lockstep, row by row in natural order, one windowed sample per cycle each.
@@ -137,12 +139,12 @@ A pass is 32 frames of 32 samples. Each frame passes five radix-2 stages. Twiddl
 
 cmul with W = 1 or W = -j is exact, so those stages need no multiplier.
 
-**Forward (pipelines 0 and 1), decimation in frequency.** Input in natural order, output in bit-reversed order. Stage s = 1 to 5 has span D = 32 >> s. For each n with (n mod 2D) < D, with a = x[n] and b = x[n+D]::
+**Forward (pipelines 0 and 1, pipeline 0 alone in release 3.0), decimation in frequency.** Input in natural order, output in bit-reversed order. Stage s = 1 to 5 has span D = 32 >> s. For each n with (n mod 2D) < D, with a = x[n] and b = x[n+D]::
 
     x[n]     = half(a + b)
     x[n + D] = cmul(half(a - b), W((n mod D) * 16 / D))
 
-**Inverse (pipeline 2), decimation in time.** Input in bit-reversed order, output in natural order. Stage s = 1 to 5 has span D = 1 << (s - 1). For each n with (n mod 2D) < D::
+**Inverse (pipeline 2, pipeline 1 in release 3.0), decimation in time.** Input in bit-reversed order, output in natural order. Stage s = 1 to 5 has span D = 1 << (s - 1). For each n with (n mod 2D) < D::
 
     b'       = cmul(x[n+D], W((n mod D) * 16 / D))
     x[n]     = half(x[n] + b')
@@ -153,7 +155,7 @@ Each 1-D pass therefore gives the DFT (or the inverse DFT without its 1/N) divid
 Cross-power
 ~~~~~~~~~~~
 
-For each sample index t (0 to 1,023 in stream order), with A from pipeline 0 (previous frame) and B from pipeline 1 (current frame)::
+For each sample index t (0 to 1,023 in stream order), with A from pipeline 0 (previous frame) and B from pipeline 1 (current frame), or in release 3.0 A from the spectrum RAM and B from pipeline 0::
 
     PI = AI*BI + AQ*BQ                      P = A * conj(B), exact, 25 bits
     PQ = AQ*BI - AI*BQ
@@ -270,9 +272,11 @@ Every unit is one module per file. Core-domain units take ``clk`` = ``core_clk``
    * - ``transpose_ram``
      - 256x128 macro wrapper; 4 samples a word in bits 95:0, lane i in bits 24i+23:24i. A row-pass output sample (a, b), a = frame and b = position in it, goes to word 8a + (b >> 2), lane b & 3. The column pass reads in the order b = 0..31, a = 0..31.
    * - ``window_function``
-     - Reads the slot (``rd_*`` port), applies w[x]w[y], and drives ``prev_*`` and ``cur_*`` in lockstep.
+     - Reads the slot (``rd_*`` port), applies w[x]w[y], and drives ``prev_*`` and ``cur_*`` in lockstep. With two pipelines it drives one stream into pipeline 0, the previous tile in pass A and the current tile in pass B.
+   * - ``spectrum_buffer``
+     - Two pipelines only. Writes pass A's output of pipeline 0 into the spectrum RAM and reads it back during pass B, so that ``a_*`` of the cross-power unit follows pipeline 0's pass B output in lockstep (section Two-pipeline derivative).
    * - ``cross_power``
-     - Inputs ``a_*`` (pipeline 0) and ``b_*`` (pipeline 1) in lockstep; output ``out_*`` after ``CROSS_POWER_LATENCY`` (fixed) cycles. Counts t from ``a_first``.
+     - Inputs ``a_*`` (pipeline 0, or the spectrum buffer with two pipelines) and ``b_*`` (pipeline 1, or pipeline 0 with two pipelines) in lockstep; output ``out_*`` after ``CROSS_POWER_LATENCY`` (fixed) cycles. Counts t from ``a_first``.
    * - ``peak_tracker``
      - Input ``in_*`` (the correlation surface), ``peak_threshold``. After the last sample pulses ``done`` and holds up to four peaks with their neighbours.
    * - ``peak_refine``
@@ -286,7 +290,7 @@ Every unit is one module per file. Core-domain units take ``clk`` = ``core_clk``
    * - ``descriptor_unit``
      - Parses packets, holds the configuration, raises ``desc_error``, hands window descriptors to the sequencer.
    * - ``window_sequencer``
-     - Slot states, read and write requests to the fabric side, pass starts, peak sets, ``desc_done``.
+     - Slot states, read and write requests to the fabric side, window and pass starts, peak sets, ``desc_done``.
    * - ``axi_read_master``, ``axi_write_master``
      - Fabric side: bursts from the requests, the drain after a core reset, the response error flag. The write master matches a write response to a burst only while a burst whose last beat has been presented awaits one, and flags any other response as stray (interface, section Write responses).
    * - ``async_fifo``
@@ -328,7 +332,7 @@ Each tile RAM has one port. Within a slot only one unit is active at a time (fet
 Floorplan
 ---------
 
-The outline was derived once, from the netlist of the RTL freeze, and is frozen from then on, so that a later netlist change cannot move the outline that the SoC top plans around. That netlist of 46,923 cells holds 7,102.3 um2 of cells and 7,490.6 um2 of macros, 14,592.9 um2 in all. At 52% starting utilization this needs a core of 28,063 um2. With the width 1.4 times the height and a core offset of 2.16 um on every side, the core snaps to 3,687 sites of 0.054 um by 522 rows of 0.27 um.
+This section gives the outline and floorplan of releases 1.0 to 2.1. Release 3.0 has an outline of its own, derived in section Two-pipeline derivative. The outline was derived once, from the netlist of the RTL freeze, and is frozen from then on, so that a later netlist change cannot move the outline that the SoC top plans around. That netlist of 46,923 cells holds 7,102.3 um2 of cells and 7,490.6 um2 of macros, 14,592.9 um2 in all. At 52% starting utilization this needs a core of 28,063 um2. With the width 1.4 times the height and a core offset of 2.16 um on every side, the core snaps to 3,687 sites of 0.054 um by 522 rows of 0.27 um.
 
 .. list-table::
    :header-rows: 1
@@ -440,16 +444,20 @@ Memories
      - ``fakeram_256x64``
      - 16.72 x 42
      - one window each: previous tile in words 0 to 127, current in 128 to 255
-   * - ``g_pipeline[0..2].u_fft.u_transpose_ram.u_macro``
+   * - ``g_pipeline[0..2].u_fft.u_transpose_ram.u_macro`` (``[0..1]`` in release 3.0)
      - ``fakeram_256x128``
      - 16.72 x 84
      - one 1,024-sample spectrum each
+   * - ``g_spectrum.u_spectrum_ram.u_macro`` (release 3.0 only)
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - the previous tile's spectrum of the window in flight
    * - ``u_read_fifo.u_ram.u_macro``, ``u_write_fifo.u_ram.u_macro``
      - ``fakeregfile_64x64``
      - 8.36 x 28
      - read-data FIFO (fabric to core) and write-data FIFO (core to fabric)
 
-Macro area is 7,488 um2. The macro models give 218 ps from clock to output and 50 ps of setup and hold, at the typical corner only, so every figure that rests on them is an estimate. The kit ships no correct model of the two-clock macro, so the project has its own, with the LEF's pins.
+Both products have nine macros and 7,488 um2 of macro area. The macro models give 218 ps from clock to output and 50 ps of setup and hold, at the typical corner only, so every figure that rests on them is an estimate. The kit ships no correct model of the two-clock macro, so the project has its own, with the LEF's pins.
 
 Gated macro clocks
 ~~~~~~~~~~~~~~~~~~
@@ -465,7 +473,7 @@ The macros' Liberty charges 1.345 pJ on every edge of a clock pin, whatever the 
    * - ``tile_ram``
      - ``u_macro_gate`` (``ce``)
      - behind ``u_data_gate`` (the access flag), hung early in the tree
-   * - ``transpose_ram``
+   * - ``transpose_ram`` (the transpose RAMs, and the spectrum RAM in release 3.0)
      - ``u_macro_gate`` (``ce``)
      - behind ``u_data_gate`` (the access flag)
    * - ``cdc_ram``
@@ -475,6 +483,295 @@ The macros' Liberty charges 1.345 pJ on every edge of a clock pin, whatever the 
 A macro does nothing on an edge with its enable low, so the gating does not change the function. The access flag is the port's enable registered in the cycle of the access, so the read register takes the macro output only in the cycle after an access, and holds it otherwise. A unit must take a read result in that cycle and no later: the macro models set the output unknown on a clock edge with the enable low, as an ungated macro would show it, and the unit benches check every take against the access two cycles before. The tile RAM's read register launches the tile words into the candidate test and the fusion's slot select, whose paths are among the tightest of the design, and a gate with the tree below it would launch them about 40 ps later. The tree step therefore raises each tile RAM's read register gate until those registers are clocked with the others (``EARLY_CLOCK_GATES``). A data enable on the free clock was tried first (run 18). Its hold multiplexers tied the registers to the access flag and pulled them to the slot select, beyond the read FIFO, so that 128 read nets of tile RAMs 0 and 1 crossed the read FIFO's pin edge and global route overflowed there. The gates' test enable is ``scan_en``, so every macro clock runs in scan shift. The gates of the macro clocks and read registers are not opened in reset.
 
 Each gate drives the pin through the ``BUFx12f`` that has stood at every macro clock pin since release 1.0, because the gate alone would give over 100 ps of slew into the 25 fF pin. The tree step holds each gate back from the clock tree, hangs it two levels above the nearest register leaf and raises it while its macro would be clocked 10 ps or more after the mean register arrival at SS, so the macros are clocked with the registers around them and hold repair does not fall on the macro inputs (run 18). A raise that would leave more than 45 ps of estimated slew at the gate's clock pin gives the gate a clock buffer of its own at the upper net's driver instead, as both fabric-clock gates have, because the fabric tree has no branch near the register files.
+
+Two-pipeline derivative (release 3.0)
+-------------------------------------
+
+Release 3.0 is the lower-cost product for SoCs that upscale 1080p30 to 2160p30. It is built from the same RTL with two FFT pipelines instead of three, at the base grade's ``core_clk`` of 1,039.5 MHz. Pipeline 0 is forward and transforms both tiles of a window in turn, pipeline 1 is inverse, and a spectrum RAM holds the previous tile's spectrum until the current tile's spectrum leaves pipeline 0. Each window's results are those of the three-pipeline product bit for bit, so the arithmetic, the test cases and the ports are shared. The reference model gives each window's results for both pipeline counts, and its check ``generated_cases`` shows every case's results equal with both. What changes at the ports is in the interface document, section Two-pipeline derivative.
+
+.. list-table:: The two products
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - FFT pipelines
+     - 3 (0 and 1 forward, 2 inverse)
+     - 2 (0 forward, 1 inverse)
+   * - ``core_clk``
+     - 0.8417 ns (1,188 MHz)
+     - 0.962 ns (1,039.5 MHz)
+   * - Window period
+     - 2,112 cycles (1,777.8 ns)
+     - 4,224 cycles (4,063.5 ns)
+   * - Rate
+     - 562,500 windows/s
+     - 246,094 windows/s
+   * - Rate needed
+     - 489,600 windows/s (1080p60)
+     - 244,800 windows/s (1080p30)
+   * - Margin
+     - 14.9%
+     - 0.53%
+   * - Sign-off level
+     - ``tuxford_sru_2_1``
+     - ``tuxford_sru_2160p30``
+   * - Outline
+     - 203.418 x 145.260 um, frozen since release 1.0
+     - its own, derived in section Outline of the derivative
+
+Rate of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Pipeline 0 transforms the previous tile and then the current tile, each in a pass of 2,112 cycles, so a window takes two passes, or 4,224 cycles. At 0.962 ns that is 4,063.5 ns a window, or 246,094 windows/s (1,039.5 MHz / 4,224 = 246,093.75). 1080p30 needs 120 x 68 x 30 = 244,800 windows/s, so the margin is 0.53%, the margin of release 1.0 at 1080p60. The pass is the one derived in section Rate, with the same bound on the core latency. A core latency above 61 cycles would stretch each pass by 32 cycles and each window by 64, which this margin cannot take.
+
+Pipeline count
+~~~~~~~~~~~~~~
+
+The pipeline count is the preprocessor define ``SRU_PIPELINES``, which is 2 or 3, and 3 when it is not defined. ``sru_pkg`` sets ``PIPELINES`` from it, and elaboration stops with an error for any other value. The derivative's design file defines ``SRU_PIPELINES=2``, and ``make LEVEL=2160p30`` builds it in ``build/2160p30/``. The bench takes its rate goal from the define ``SRU_WINDOW_GOAL`` (2112 or 4224), which each design file sets. The package derives the window timing from these constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Three pipelines
+     - Two pipelines
+   * - ``PASS_PERIOD``
+     - 2,112
+     - 2,112
+   * - ``WINDOW_PASSES``
+     - 1
+     - 2
+   * - ``WINDOW_PERIOD`` = ``WINDOW_PASSES * PASS_PERIOD``
+     - 2,112
+     - 4,224
+
+The pass period of a pipeline is 2,112 cycles in both products. Pipeline 0 of the derivative runs its passes back to back, as the FFT unit bench runs them. The window sequencer spaces window starts by ``WINDOW_PERIOD`` and the two passes of a window by ``PASS_PERIOD``. Each of its counters is wide enough for its threshold, and elaboration stops if a threshold does not fit its counter. This matters because release 2.1's 12-bit spacing counter would take the threshold 4,224 - 20 as 108 without an error. The next window would then enter pipeline 0 at S + 1,056, while pass A runs until S + 2,111, and pass A's column pass would be lost.
+
+Schedule of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window starts at cycle S, in which the first sample of its first row pass enters pipeline 0, on the 32-cycle phase grid. The table gives each step of a window in both products. Every figure follows from ``COLUMN_OFFSET`` (1,088), ``FFT_LATENCY`` (48) and ``CROSS_POWER_LATENCY`` (17). The peak tracker pulses ``done`` 3 cycles after the last correlation sample, and the refinement pulses ``done`` 10 cycles later, in the cycle at which the sequencer stores the peak set in the slot.
+
+.. list-table:: Window schedule, in cycles after S
+   :header-rows: 1
+
+   * - Step
+     - Release 2.1
+     - Release 3.0
+   * - Previous tile's row pass starts (pass A in release 3.0)
+     - S, pipeline 0
+     - S, pipeline 0
+   * - Its column pass starts
+     - S + 1,088
+     - S + 1,088
+   * - Previous tile's spectrum (A) leaves the pipeline
+     - S + 1,136 to S + 2,159
+     - S + 1,136 to S + 2,159
+   * - Current tile's row pass starts (pass B)
+     - S, pipeline 1
+     - S + 2,112, pipeline 0
+   * - Its column pass starts
+     - S + 1,088
+     - S + 3,200
+   * - Current tile's spectrum (B) leaves the pipeline
+     - S + 1,136 to S + 2,159
+     - S + 3,248 to S + 4,271
+   * - Cross-power output enters the inverse pipeline
+     - S + 1,153, pipeline 2
+     - S + 3,265, pipeline 1
+   * - Next window can start
+     - S + 2,112
+     - S + 4,224
+   * - Inverse column pass starts
+     - S + 2,241
+     - S + 4,353
+   * - Correlation surface leaves the inverse pipeline
+     - S + 2,289 to S + 3,312
+     - S + 4,401 to S + 5,424
+   * - Peak set stored in the slot
+     - S + 3,325
+     - S + 5,437
+
+The cross-power output enters the inverse pipeline 2,112 cycles later in the window than in release 2.1. 2,112 is a multiple of 32, so its phase is 1 in both products and ``INVERSE_INPUT_PHASE`` does not change. The inverse row passes arrive 4,224 cycles apart and each takes 2,112, so the inverse pipeline cannot be overrun. The peak set comes 2,112 cycles later after the window's start than in release 2.1. The candidate test, the fusion and ``desc_done`` follow it as before, so ``desc_done`` also comes about 2,112 cycles later while the write port does not stall. The peak tracker, refinement, candidate test, fusion, fetch, descriptor unit, AXI masters, FIFOs and resets are unchanged.
+
+The slot states and their order are those of section Window schedule, and the four slots stay. The window function reads the slot's previous words (0 to 127) during pass A and its current words (128 to 255) during pass B, one word every eight cycles, so the forward row passes read the slot in two spans of 1,024 cycles, from S and from S + 2,112. The transforming state therefore lasts about 2,112 cycles longer, until S + 5,437. The next window starts its pass A at S + 4,224, while this one is still transforming, as in release 2.1.
+
+Spectrum RAM
+~~~~~~~~~~~~
+
+The derivative has nine macros, as release 2.1 has, with 7,488 um2 of macro area (7,490.6 um2 by the LEF sizes). The spectrum RAM takes the place of the second forward pipeline's transpose RAM.
+
+.. list-table:: Memories of release 3.0
+   :header-rows: 1
+
+   * - Instance (in the top)
+     - Macro
+     - Use
+   * - ``g_slot[0..3].u_tile_ram.u_macro``
+     - ``fakeram_256x64``
+     - one window each, as in release 2.1
+   * - ``g_pipeline[0].u_fft.u_transpose_ram.u_macro``
+     - ``fakeram_256x128``
+     - transpose RAM of forward pipeline 0
+   * - ``g_spectrum.u_spectrum_ram.u_macro``
+     - ``fakeram_256x128``
+     - spectrum A of the window in flight, 96 of 128 bits
+   * - ``g_pipeline[1].u_fft.u_transpose_ram.u_macro``
+     - ``fakeram_256x128``
+     - transpose RAM of inverse pipeline 1
+   * - ``u_read_fifo.u_ram.u_macro``, ``u_write_fifo.u_ram.u_macro``
+     - ``fakeregfile_64x64``
+     - read-data and write-data FIFOs, as in release 2.1
+
+The spectrum RAM ``g_spectrum.u_spectrum_ram`` is a ``transpose_ram`` wrapper, generated only with two pipelines. The unit ``spectrum_buffer`` (``u_spectrum_buffer``) drives its port. A leaves pipeline 0 in the order t = 32 ``pos_x`` + ``pos_y`` of section Data flow, and is written as it leaves, four samples a word: sample t goes to word t >> 2, lane t & 3, in bits 24i+23:24i of lane i as in the transpose RAM. Bits 127:96 are written as 0. The RAM has no write mask, so the buffer collects four samples in a register and writes the word in the cycle after the fourth, one write every four cycles.
+
+During pass B the RAM is read in the same order, two cycles ahead of B, because each read passes the macro and the wrapper's read register. It is read every cycle, once for each sample, as a column pass reads its transpose RAM, and each sample takes its lane from the word of its own access. A and B therefore reach the cross-power unit in lockstep, as pipelines 0 and 1 deliver them in release 2.1. Note that one read for every four samples would not do, because lanes 1 to 3 would then be taken 3 to 5 cycles after their access, against the rule of section Gated macro clocks that a unit takes a read result in the cycle after its access and no later.
+
+.. list-table:: Spectrum RAM accesses, in cycles after S
+   :header-rows: 1
+
+   * - Access
+     - Cycles
+   * - Writes of A, one every four cycles (256)
+     - S + 1,140 to S + 2,160
+   * - Reads during B, one every cycle (1,024)
+     - S + 3,246 to S + 4,269
+   * - Next window's A leaves pipeline 0
+     - from S + 5,360
+   * - Next window's writes
+     - from S + 5,364
+
+The single port never takes a read and a write in one cycle. A window's writes end at S + 2,160, its reads run from S + 3,246 to S + 4,269, and the next window's writes start 1,095 cycles after its last read. Each word is written 2,106 cycles before its first read. A window reset between pass A and pass B leaves a stale A in the RAM, which the next window overwrites in its own pass A before it reads any word. No read can therefore take a word of another window, and neither the RAM nor its read register needs a reset. The model's checks ``two_pipeline_schedule`` and ``spectrum_ram_layout`` hold these cycles and the word layout.
+
+Like every macro clock since release 2.1 (section Gated macro clocks), the spectrum RAM's clock is gated by its chip enable through the wrapper's ``u_macro_gate``. It has 256 writes and 1,024 reads in a window, so the macro sees about 1,280 clock edges in 4,224 cycles. The gate drives the pin through a ``BUFx12f`` beside it, as at every macro clock pin, because the gate alone gives too much slew into the 25 fF pin. The read register is behind its own gate, ``u_data_gate``, enabled by the access flag. The clock tree step finds and hangs these gates as it does those of the transpose RAMs. At the Liberty's 1.345 pJ an edge, the gated pin costs about 0.42 mW at 246,094 windows/s, against 1.40 mW ungated (an estimate on the typical-only macro model).
+
+Size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 synthesized 48,765 cells (run 19), of which each pipeline takes about 7,300. Without one forward pipeline, and with the spectrum buffer and the longer counters of the sequencer added, the derivative is estimated at about 41,500 cells at synthesis, against the 42,000 planned and the bar of 84,000 in the specification's limits. Both products share one RTL, so the pipeline stages of the 1,188 MHz grade stay. They leave slack at 0.962 ns, and the slow corner should need fewer SLVT cells.
+
+The count by unit of the derivative's first synthesis goes in the table below. Every entry marked *first synthesis* is filled from that run's report, and the table then names the run.
+
+.. list-table:: Cells of release 3.0 by unit at synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - FFT pipeline 0 (forward)
+     - *first synthesis*
+     - *first synthesis*
+   * - FFT pipeline 1 (inverse)
+     - *first synthesis*
+     - *first synthesis*
+   * - spectrum buffer and spectrum RAM wrapper
+     - *first synthesis*
+     - *first synthesis*
+   * - cross-power
+     - *first synthesis*
+     - *first synthesis*
+   * - fusion, candidate test
+     - *first synthesis*
+     - *first synthesis*
+   * - peak tracker, peak refine
+     - *first synthesis*
+     - *first synthesis*
+   * - window sequencer, window function
+     - *first synthesis*
+     - *first synthesis*
+   * - AXI write and read masters
+     - *first synthesis*
+     - *first synthesis*
+   * - descriptor unit
+     - *first synthesis*
+     - *first synthesis*
+   * - request crossings, FIFOs, fetch, tile RAM wrappers, synchronizers, top
+     - *first synthesis*
+     - *first synthesis*
+   * - Total (estimate about 41,500 cells)
+     - *first synthesis*
+     - *first synthesis*
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline is derived from its first synthesis, as release 1.0's was from its freeze netlist, and frozen at its RTL freeze. It joins the limits as the goal on ``die_area_um2`` then. You derive it in these steps:
+
+1. Cell area. Take the cell area of the synthesized netlist. Before that netlist exists, use 0.151 um2 a cell (release 1.0's freeze netlist), which gives about 6,270 um2 at 41,500 cells.
+2. Core area. Add the 7,490.6 um2 of the nine macros and divide by the starting utilization of 52%, which gives about 26,460 um2.
+3. Die. The die is 1.4 times as wide as it is high, and the core lies 2.16 um inside it on every side. Solve (1.4 h - 4.32)(h - 4.32) = core area for the die height h.
+4. Snap. Round the core height to whole rows of 0.27 um and the core width to whole sites of 0.054 um, and add the 2.16 um offset on every side again.
+
+The floorplan script takes the die and core from the frozen figures, as it does for release 2.1, and the targets check compares the final outline with them.
+
+.. list-table:: Outline of release 3.0
+   :header-rows: 1
+
+   * - Figure
+     - Estimate at 41,500 cells
+     - Frozen value
+   * - Cells and cell area at synthesis
+     - 41,500 cells, 6,266.5 um2
+     - *first synthesis*
+   * - Core area needed at 52%
+     - 26,456 um2
+     - *first synthesis*
+   * - Core
+     - 3,580 sites by 507 rows, 193.320 x 136.890 um
+     - *first synthesis*
+   * - Die
+     - 197.640 x 141.210 um (27,909 um2), width 1.3996 times the height
+     - *first synthesis*
+   * - Starting utilization
+     - 52.0%
+     - *first synthesis*
+
+At the estimate the die is about 5.5% smaller than release 2.1's 29,548.5 um2.
+
+The north edge holds a column of macros over most of the core's height: a transpose RAM (84 um) against the north edge, a tile RAM (42 um) below it, and a 2 um halo under the tile RAM, over it and under the transpose RAM, 132 um in all. With a core about 137 um high, about 5 um of rows are left for the two channels, where release 2.1 had 8.94 um (140.94 - 132). Release 2.1's floorplan splits the spare height evenly between the channel under the tile RAMs and the one above them, which puts the tile RAMs' lower edge at 7.63 um from the die's south edge and leaves 3.47 um (12 rows) of rows under their halo. The same rule in the derivative's outline would leave that south channel about 1.4 um (5 rows). That channel carries the outer slots' read data to the window function and the read nets of tile RAMs 2 and 3 with the fusion's nets, where release 2.1's one overflowing gcell edge and every overflow of run 18 lay. The derivative therefore keeps release 2.1's 7.63 um under the tile row, and the middle channel, which now carries one window stream instead of two, takes what is left. There are two ways to do it, shown here at the estimated core height of 136.89 um:
+
+.. list-table:: Macro column of release 3.0
+   :header-rows: 1
+
+   * - Figure
+     - 2 um halos, tile row lifted
+     - 1 um halos above and below the macros
+     - Frozen value
+   * - Column with halos
+     - 132 um
+     - 129 um
+     - *first synthesis*
+   * - Tile RAMs' lower edge above the die's south edge
+     - 7.63 um
+     - 7.63 um
+     - 7.63 um
+   * - Rows under the tile RAMs' halo (south channel)
+     - 3.47 um (12 rows)
+     - 4.47 um (16 rows)
+     - *first synthesis*
+   * - Rows between the tile RAMs' and transpose RAMs' halos (middle channel)
+     - 1.42 um (5 rows)
+     - 3.42 um (12 rows)
+     - *first synthesis*
+
+The macros' pins lie on their side edges, so a 1 um halo above and below a macro keeps its pin access. The 2 um halo stays on the pin edges. A global route of the chosen column runs before the outline is frozen, and it chooses between the two.
+
+::
+
+    north +------+-----+----------------+--------+----------------+-----+------+
+          |      | TR0 | FFT0 (forward),| spec-  | FFT1 (inverse),| TR1 |      |
+          |      | MY  | cross-power    | trum   | peaks          | R0  |      |
+          |      |     |                | RAM R0 |                |     |      |
+    west  | desc +-----+----------------+--------+----------------+-----+      | east
+          | seq  | tile RAM 0,1 (facing) | candidate |  tile RAM 2,3 (facing)  | (resets,
+          |      | window, fetch         | test,     |                         |  scan)
+          |      | AXI read       rd FIFO| fusion    | wr FIFO   AXI write     |
+    south +------+-----------------------+-----------+-------------------------+
+
+A macro has one pin edge, on its west side in R0 and on its east side in MY. The spectrum RAM therefore stands in R0 with its pins toward pipeline 0's output, and the cross-power unit lies on that side with it. Its 96-bit write and read buses and the B stream stay on one side, and only the cross-power output (26 nets) crosses the spectrum RAM to the inverse pipeline, as pipeline 1's output crossed a transpose RAM in release 2.1. The tile RAMs, the two-clock RAMs and the south channel keep release 2.1's arrangement, scaled to the new width. The signal pins keep their sides and their order along each edge, spread over the new edges and clear of the reserved M7 bands.
+
+The grid keeps release 2.1's design (section Power grid), with feed points of its own at the new edges. The macro allowances are those of release 2.1 (33 mW), in a smaller die with a slower clock and half the transforms a second, so the drop is not expected to exceed release 2.1's 1.89%. Power at the workload is reported, and it has no goal.
 
 Known limitations
 -----------------
@@ -493,7 +790,7 @@ These were found while the design was built and tested, and are not corrected. F
 - One control mutant survives: the output valid of FFT pipeline 0 held at 1 changes only the cross-power unit's clock gates and valid flags, and no port. The bench may not reach inside the block, so no run can show it.
 - No unit mutant of the FFT multipliers, the candidate test or the window sequencer survives (``make check-unit-mutants``, which ``make signoff`` runs), but three of them rest on narrow grounds. The candidate test's ``row[3]`` flipped while idle is proved without effect only by a proof that compares ``rd_addr`` while ``rd_enable`` is set and ``row`` while the test runs. The window sequencer's claim of a slot that is not free is proved without effect only for claims of a free slot, as the descriptor unit makes them. The sequencer mutant that changes slot 2's stored peak set in reset or scan is killed only by the comparison of port traces in the first cycle of a reset, which about 40% of the bench's random reset runs reach, and no rule of this specification defines the test outputs in reset.
 - The write master's mutant that writes a burst record on every edge of the address gate is proved without effect at the ports only with ``scan_en`` at 0. With ``scan_en`` at 1 and 32 bursts awaiting their responses it can change ``desc_done``, which the interface leaves undefined in that state.
-- The locked bench's errors run needs a ready report in the early half of a core cycle in one of its trials. That depends on the absolute timing of a window: with a cross-power latency of 19 cycles (a trial of release 2.0, not kept) all eight trials put it in the late half and the run failed, although the design answered correctly in each. A later change of the window's latency can fail that run with no fault in the design.
+- The locked bench's errors run needs a ready report in the early half of a core cycle in one of its trials. That depends on the absolute timing of a window: with a cross-power latency of 19 cycles (a trial of release 2.0, not kept) all eight trials put it in the late half and the run failed, although the design answered correctly in each. A later change of the window's latency can fail that run with no fault in the design. The two-pipeline schedule moves every window's results 2,112 cycles later, so the run must hold at both schedules without losing what it checks.
 - The fusion still reads the slot word straight from the slot select into its interpolation; at 0.8417 ns that path meets in the layout and is not registered, because a register there would lengthen the fusion by up to 64 cycles a window.
 - ``core_rst_n`` reaches ``desc_ready`` across the die through gates alone. The path misses at placement in every layout of runs 14 and 18 (-135.5 ps in release 2.1's) and meets from the tree on; at sign-off it is release 2.1's worst setup path, +29.7 ps (run 19).
 - The registered copy of each synchronized reset is listed as a crossing of scheme other, which the sign-off takes on its reason and does not verify.
