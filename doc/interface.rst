@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      - own
-     - 1,188 MHz processing clock (0.8417 ns)
+     - 1,188 MHz processing clock (0.8417 ns), 1,039.5 MHz (0.962 ns) in release 3.0
    * - ``core_rst_n``
      - in
      - 1
@@ -217,7 +217,7 @@ AXI read master
 
 For each window the read master fetches the previous tile (rows 0 to 31) and then the current tile (rows 0 to 31). Row r of a tile starts at ``addr + r * in_pitch``, modulo 2^32. Each row is 32 bytes, read as one INCR burst of four 8-byte beats (``arlen`` = 3, ``arsize`` = 3, ``arburst`` = 1). A row that starts at byte 0xFF0 of a 4 KB page would cross the page, so it is split into two bursts of two beats (``arlen`` = 1), at the row's start and at the next page. The master has no ID signals, so all responses return in order.
 
-At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the 64-beat read FIFO inside the block is full. The core side takes one beat per ``core_clk`` cycle, so at the stated clocks the FIFO never fills. With a ``core_clk`` slower than ``fabric_clk`` it can: ``axi_rd_rready`` then falls right after the edge that writes the 64th word, and rises again once a word taken by the core side has passed the three-stage pointer synchronizer into the fabric domain. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to about 0.85 us (see the integration notes).
+At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the 64-beat read FIFO inside the block is full. The core side takes one beat per ``core_clk`` cycle, so at the stated clocks the FIFO never fills. With a ``core_clk`` slower than ``fabric_clk`` it can: ``axi_rd_rready`` then falls right after the edge that writes the 64th word, and rises again once a word taken by the core side has passed the three-stage pointer synchronizer into the fabric domain. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to about 0.85 us (see the integration notes), and up to about 1.9 us in release 3.0 (section Two-pipeline derivative).
 
 Pixel x of a row is byte x of the row, so the beat at row offset 8k holds pixels 8k to 8k+7 with pixel 8k in bits 7:0.
 
@@ -285,3 +285,71 @@ No port accepts a transfer while the logic behind it, or the far side of its cro
      - As for ``fabric_rst_n``.
 
 In test mode (``test_mode`` = 1) both reset synchronizers are bypassed, so the reset inputs act directly.
+
+Two-pipeline derivative
+-----------------------
+
+Release 3.0 has the ports, widths, packet formats, AXI behaviour, reset rules and results of release 2.1, bit for bit. It runs ``core_clk`` at 1,039.5 MHz (0.962 ns) and transforms both tiles of a window on one forward pipeline, one after the other, so it completes one window every 4,224 core cycles instead of 2,112. The table lists what differs at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - ``core_clk``
+     - 0.8417 ns (1,188 MHz)
+     - 0.962 ns (1,039.5 MHz)
+   * - Sustained rate
+     - one window every 2,112 core cycles, 562,500 windows/s
+     - one window every 4,224 core cycles, 246,094 windows/s
+   * - Peak set of a window, after its start
+     - 3,325 core cycles
+     - 5,437 core cycles
+   * - ``desc_done`` of a window
+     - after the peak set, the candidate test, the fusion and the last write response
+     - the same steps, so about 2,112 core cycles later after the window's start
+   * - Read latency that keeps the rate
+     - about 0.85 us
+     - about 1.9 us
+   * - Minimum length of each reset
+     - 16 cycles of each clock, both running (20 ns)
+     - the same (20 ns)
+
+Completion
+~~~~~~~~~~
+
+A window starts when pipeline 0 takes the first row pass of its previous tile. Its current tile follows 2,112 cycles later, in a second pass on the same pipeline, so everything that depends on the current tile's spectrum moves by one pass. The peak set of a window is stored 5,437 cycles after its start, against 3,325 in release 2.1 (specification, section Two-pipeline derivative). The candidate test, the fusion, the writes and the write responses that follow are those of release 2.1, so a window's ``desc_done`` comes about 2,112 core cycles later after its start, while the write channel does not stall. The rules of section Completion and errors are unchanged: one strobe for each window, in descriptor order, after its last write response.
+
+The rules of ``desc_ready`` are unchanged too. Each window holds its slot about 2,112 cycles longer and windows start half as often, so while the frame controller sends descriptors faster than the rate, the port takes a window descriptor about once every 4,224 cycles. A configuration packet waits for every earlier window's ``desc_done``, so it waits about 2,112 cycles longer for the windows before it.
+
+Read latency
+~~~~~~~~~~~~
+
+The read master keeps 32 row bursts (1 KB) outstanding, so it fetches a window's 2 KB in two round trips of the read latency. Release 2.1 keeps its rate up to about 0.85 us of read latency, in a window period of 1,777.8 ns (2,112 cycles of 0.8417 ns). The derivative's window period is 4,063.5 ns (4,224 cycles of 0.962 ns), 2.29 times as long, and each window still needs two round trips, so the rate holds up to about 0.85 us x 2.29 = 1.9 us. With more latency the rate falls in proportion. The write master stores 1 KB a window, so the write bandwidth that the block needs falls by the same factor.
+
+Resets with two pipelines
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The minimum reset length of section Resets holds for the derivative as it stands: hold ``core_rst_n`` and ``fabric_rst_n`` each low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk``, with both clocks running. At 0.962 ns and 1.25 ns the fabric clock sets the bound, 20 ns, as in release 2.1. The table works each part of that length for two pipelines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the reset
+     - Cycles of each clock
+     - With two pipelines
+   * - Reset synchronizer of the domain
+     - 2 edges of its own clock
+     - The same ``reset_sync`` in each domain.
+   * - Crossing of each reset into the other domain and back
+     - at most 4
+     - The same two-stage ``sync_bits`` and ready report. The descriptor unit, both AXI masters, both FIFOs and the request crossings are unchanged.
+   * - Synchronous reset of everything that carries a window
+     - 1 ``core_clk`` cycle
+     - ``window_reset`` resets the sequencer with its pass and window counters, the window function, both FFT pipelines, the spectrum buffer, the cross-power unit, the peak units and fusion in the same cycle. The pipelines reset side by side, so their number does not lengthen it, and every gated register bank takes its reset through its open gate.
+   * - Handshake outputs
+     - none, they fall at once
+     - The same six outputs, driven by the same units and gated by the same synchronized resets.
+
+These parts take at most 7 cycles of each clock, so 16 cycles leave the margin of release 2.1. The spectrum RAM and its read register have no reset and need none. A reset during a window leaves at most a stale previous-tile spectrum in the RAM, and the next window writes all 256 words in its own first pass (from 1,140 cycles after its start) before its first read (3,246 cycles after its start). No word written before a reset can therefore reach a port. The RAM's clock gates stay shut in reset, as those of every macro do.
