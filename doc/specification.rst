@@ -8,7 +8,7 @@ The block is built flat as one level, ``tuxford_sru``, on ASAP7 with seven metal
 Rate
 ----
 
-The block sustains one window every 2,112 cycles of the 1,188 MHz ``core_clk`` (eight times the 148.5 MHz pixel clock), or 562,500 windows/s. 1080p60 needs 120 x 68 x 60 = 489,600 windows/s, so the margin is 15%. The 1,039.5 MHz grade of releases 1.0 to 1.2 gave 492,187 windows/s with the same schedule.
+The block sustains one window every 2,112 cycles of the 1,188 MHz ``core_clk`` (eight times the 148.5 MHz pixel clock), or 562,500 windows/s. 1080p60 needs 120 x 68 x 60 = 489,600 windows/s, so the margin is 15%. The 1,039.5 MHz grade of releases 1.0 to 1.2 gave 492,187 windows/s with the same schedule. The two-pipeline derivative of release 3.0 takes 4,224 cycles a window at 1,039.5 MHz, or 246,094 windows/s (section Two-pipeline derivative).
 
 The rate is set by the three 2-D transforms, one on each pipeline. (The two-pipeline derivative runs two forward transforms in turn on one pipeline, so its window takes two passes.) Each FFT pipeline streams 1,024 row samples and then 1,024 column samples per window through a transpose RAM with a single port, so the column pass can start only after the last row word is written. All passes start on a boundary of a free-running 32-cycle phase counter, which keeps every stage of every pipeline aligned without a handshake. The column pass starts ``COLUMN_OFFSET`` = 1,088 cycles after its row pass, and the next row pass follows the last column input at once, so the period of each pipeline is 1,088 + 1,024 = 2,112 cycles, exactly the goal.
 
