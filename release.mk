@@ -69,7 +69,7 @@ views-reference: release-layout
 		{ echo "views-reference: views/release_1_2/$(TOP).lef differs from release 1.2's abstract"; exit 1; }
 	echo "views-reference: views/release_1_2/$(TOP).lef is release 1.2's abstract"
 
-# Release 2.1's RTL and design file from its commit, and a copy with one operator of the descriptor unit changed,
+# Release 2.1's RTL and design file from its commit, and a copy with one operator changed,
 # for the proof that this tree's three-pipeline RTL equals release 2.1's
 RELEASE_RTL := $(BUILD)/release-rtl
 $(RELEASE_RTL)/release_2_1/design.json: release.mk
@@ -79,12 +79,12 @@ $(RELEASE_RTL)/release_2_1/design.json: release.mk
 	git archive $(RELEASE_COMMIT_2.1) design.json rtl | tar -x -C $(@D)
 	echo "release-rtl: release 2.1's RTL from commit $(RELEASE_COMMIT_2.1) in $(@D)"
 
-# The last beat of a descriptor packet takes an AND in place of the OR of its two conditions
-$(RELEASE_RTL)/release_2_1_damaged/design.json: $(RELEASE_RTL)/release_2_1/design.json
+# desc_ready takes an OR in place of the AND of the descriptor unit's ready and the released core reset
+$(RELEASE_RTL)/release_2_1_damaged/design.json: $(RELEASE_RTL)/release_2_1/design.json release.mk
 	rm -rf $(@D) && cp -r $(<D) $(@D)
 	python3 -c 'import pathlib, sys; path = pathlib.Path(sys.argv[1]); text = path.read_text(); \
-		old = "assign last_beat = (packet == PACKET_WINDOW) | (beat == 3'"'"'d5);"; \
+		old = "assign desc_ready = descriptor_ready & ~core_reset;"; \
 		text.count(old) == 1 or sys.exit(f"release-rtl: no single line {old} in {path}"); \
-		path.write_text(text.replace(old, old.replace(") | (", ") & (")))' $(@D)/rtl/descriptor_unit.sv
-	! diff -q $(<D)/rtl/descriptor_unit.sv $(@D)/rtl/descriptor_unit.sv > /dev/null
-	echo "release-rtl: $(@D) has one operator of the descriptor unit changed"
+		path.write_text(text.replace(old, old.replace(" & ", " | ")))' $(@D)/rtl/tuxford_sru.sv
+	! diff -q $(<D)/rtl/tuxford_sru.sv $(@D)/rtl/tuxford_sru.sv > /dev/null
+	echo "release-rtl: $(@D) has one operator of desc_ready changed"
