@@ -46,19 +46,36 @@ proc put {block master name x y orientation} {
 }
 set placed {}
 
-# Transpose RAMs against the north edge, pins towards their pipeline
-set transpose fakeram_256x128
-foreach {pipeline share orientation} {0 0.25 MY 2 0.50 R0 1 0.75 R0} {
-  set name "g_pipeline\[$pipeline\].u_fft.u_transpose_ram.u_macro"
-  lassign [size_of [find_macro $block $transpose $name]] width height
-  lappend placed [put $block $transpose $name [expr {$core_left + $share * $core_width - $width / 2}] [expr {$core_top - $height}] $orientation]
+# Large RAMs against the north edge, west to east at the quarters of the core, pins towards the logic that uses
+# them. NORTH_MACROS names each RAM and its orientation; by default the three transpose RAMs.
+set north fakeram_256x128
+set north_row {g_pipeline[0].u_fft.u_transpose_ram.u_macro MY g_pipeline[2].u_fft.u_transpose_ram.u_macro R0
+               g_pipeline[1].u_fft.u_transpose_ram.u_macro R0}
+if {[info exists ::env(NORTH_MACROS)]} {
+  set north_row $::env(NORTH_MACROS)
 }
-set transpose_bottom [expr {$core_top - $height}]
+set north_count [expr {[llength $north_row] / 2}]
+set index 0
+foreach {name orientation} $north_row {
+  incr index
+  set share [expr {$index / ($north_count + 1.0)}]
+  lassign [size_of [find_macro $block $north $name]] width height
+  lappend placed [put $block $north $name [expr {$core_left + $share * $core_width - $width / 2}] [expr {$core_top - $height}] $orientation]
+}
+set north_bottom [expr {$core_top - $height}]
 
-# Tile RAMs in two facing pairs in the middle band, slots 0 and 1 west, 2 and 3 east
+# Tile RAMs in two facing pairs in the middle band, slots 0 and 1 west, 2 and 3 east. By default the row lies
+# halfway between the south edge and the north row; TILE_ROW_Y fixes its bottom instead, so that a lower core
+# keeps the south channel and the channel under the north row takes what is left.
 set tile fakeram_256x64
 lassign [size_of [find_macro $block $tile "g_slot\[0\].u_tile_ram.u_macro"]] tile_width tile_height
-set tile_bottom [expr {$core_bottom + ($transpose_bottom - $core_bottom - 2 * $halo - $tile_height) / 2}]
+set tile_bottom [expr {$core_bottom + ($north_bottom - $core_bottom - 2 * $halo - $tile_height) / 2}]
+if {[info exists ::env(TILE_ROW_Y)]} {
+  set tile_bottom $::env(TILE_ROW_Y)
+}
+if {$tile_bottom + $tile_height + 2 * $halo > $north_bottom} {
+  error "macros: the tile row at y $tile_bottom reaches the halo of the north row at y $north_bottom"
+}
 foreach {west east share} {0 1 0.25 2 3 0.75} {
   set centre [expr {$core_left + $share * $core_width}]
   lappend placed [put $block $tile "g_slot\[$west\].u_tile_ram.u_macro" [expr {$centre - $channel / 2 - $tile_width}] $tile_bottom MY]
@@ -97,6 +114,10 @@ foreach inst $placed {
 }
 if {[llength $placed] != 9} {
   error "macros: placed [llength $placed] of 9"
+}
+set netlist_macros [llength [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]]
+if {$netlist_macros != 9} {
+  error "macros: the netlist holds $netlist_macros macros, not 9"
 }
 
 # Keep cells out of each halo

@@ -29,6 +29,76 @@ foreach line [split $lef "\n"] {
   }
 }
 
+# On a die of another size (PINS_SPREAD), keep each pin's edge, layer and shape and the order of the pins along
+# each edge. Each centre scales with the length of its edge, goes to the nearest track of its layer, and stays
+# at least two tracks, the abstract's closest spacing, past the pin before it.
+if {[info exists ::env(PINS_SPREAD)] && $::env(PINS_SPREAD)} {
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  regexp {SIZE (\S+) BY (\S+) ;} $lef -> lef_width lef_height
+  set die [$block getDieArea]
+  set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+  set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+
+  # Sort the pins by edge and layer, each with its place along the edge
+  set edges {}
+  dict for {name shape} $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    if {$x0 == 0} {
+      set edge west
+    } elseif {$x1 == $lef_width} {
+      set edge east
+    } elseif {$y0 == 0} {
+      set edge south
+    } elseif {$y1 == $lef_height} {
+      set edge north
+    } else {
+      error "pins: $name of $::env(PINS_LEF) lies on no edge"
+    }
+    set along [expr {$edge in {west east} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+    dict lappend edges [list $edge $layer] [list $along $name]
+  }
+
+  dict for {key pins} $edges {
+    lassign $key edge layer
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    if {$edge in {west east}} {
+      set tracks [$grid getGridY]
+      set scale [expr {$die_height / $lef_height}]
+      set length $die_height
+    } else {
+      set tracks [$grid getGridX]
+      set scale [expr {$die_width / $lef_width}]
+      set length $die_width
+    }
+    set first [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $first}]
+    set last_track ""
+    foreach entry [lsort -real -index 0 $pins] {
+      lassign $entry along name
+      set track [expr {round(($along * $scale * $dbu - $first) / $pitch)}]
+      if {$last_track ne "" && $track < $last_track + 2} {
+        set track [expr {$last_track + 2}]
+      }
+      set last_track $track
+      set centre [expr {double($first + $track * $pitch) / $dbu}]
+      lassign [dict get $shapes $name] layer x0 y0 x1 y1
+      set half [expr {($edge in {west east} ? $y1 - $y0 : $x1 - $x0) / 2.0}]
+      if {$centre - $half < 0 || $centre + $half > $length} {
+        error "pins: $name runs off the $edge edge at $centre um"
+      }
+      switch $edge {
+        west { set shape [list $layer $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}]] }
+        east { set shape [list $layer [expr {$x0 - $lef_width + $die_width}] [expr {$centre - $half}] $die_width [expr {$centre + $half}]] }
+        south { set shape [list $layer [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1] }
+        north { set shape [list $layer [expr {$centre - $half}] [expr {$y0 - $lef_height + $die_height}] [expr {$centre + $half}] $die_height] }
+      }
+      dict set shapes $name $shape
+    }
+    puts "pins: [llength $pins] pins on $layer spread along the $edge edge"
+  }
+}
+
 # Place every port of the netlist, and fail on a port or pin that the other lacks
 set placed 0
 foreach bterm [$block getBTerms] {

@@ -8,7 +8,10 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-# Expected orientation of each macro, found by instance name
+# Expected orientation of each macro, found by instance name. A configuration with NORTH_MACROS names its own
+# north row, west to east, in place of the three transpose RAMs.
+NORTH_ROW = ["g_pipeline[0].u_fft.u_transpose_ram.u_macro", "g_pipeline[2].u_fft.u_transpose_ram.u_macro",
+             "g_pipeline[1].u_fft.u_transpose_ram.u_macro"]
 MACROS = {
     "g_pipeline[0].u_fft.u_transpose_ram.u_macro": ("fakeram_256x128", "FN"),
     "g_pipeline[1].u_fft.u_transpose_ram.u_macro": ("fakeram_256x128", "N"),
@@ -45,13 +48,30 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
+def read_settings(path, settings=None):
+    """Exported settings of a configuration and of the configurations that it includes from its own folder."""
+    settings = {} if settings is None else settings
+    for line in Path(path).read_text().replace("\\\n", " ").splitlines():
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        if included:
+            read_settings(Path(path).parent / included.group(1), settings)
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
+
+
+def planned_macros(settings):
+    """North row and the orientation of every macro for this configuration."""
+    if "NORTH_MACROS" not in settings:
+        return NORTH_ROW, MACROS
+    words = settings["NORTH_MACROS"].split()
+    north = words[0::2]
+    planned = {name: entry for name, entry in MACROS.items() if "u_transpose_ram" not in name}
+    for name, orient in zip(words[0::2], words[1::2]):
+        planned[name] = ("fakeram_256x128", {"R0": "N", "MY": "FN"}.get(orient, orient))
+    return north, planned
 
 
 def read_lefs(paths):
@@ -263,6 +283,7 @@ def main():
         parser.error("the check needs --config")
 
     settings = read_settings(args.config)
+    north_row, planned = planned_macros(settings)
     masters, tech_layers = read_lefs(args.lef)
     design = read_def(args.def_file)
     dbu = design["dbu"]
@@ -311,32 +332,36 @@ def main():
 
     # Macros by name, orientation and edge
     found = {name for name, entry in components.items() if masters[entry["master"]]["class"] == "BLOCK"}
-    check(found == set(MACROS), f"macros are exactly the nine of the plan ({len(found)} found)")
-    for name, (master, orient) in MACROS.items():
+    check(found == set(planned) and len(found) == 9, f"macros are exactly the nine of the plan ({len(found)} found)")
+    for name, (master, orient) in planned.items():
         if name not in components:
             continue
         entry = components[name]
         check(entry["master"] == master and entry["orient"] == orient,
               f"{name} is a {entry['master']} in {entry['orient']}, planned {master} in {orient}")
         check(covers(core, box(name)), f"{name} lies in the core")
-    macro_boxes = {name: box(name) for name in MACROS if name in components}
+    macro_boxes = {name: box(name) for name in planned if name in components}
     names = sorted(macro_boxes)
     for index, first in enumerate(names):
         for second in names[index + 1:]:
             if overlaps(macro_boxes[first], macro_boxes[second]):
                 check(False, f"{first} overlaps {second}")
     if len(macro_boxes) == 9:
-        transpose = [macro_boxes[f"g_pipeline[{p}].u_fft.u_transpose_ram.u_macro"] for p in range(3)]
-        check(all(abs(b[3] - core[3]) <= dbu // 10 for b in transpose), "transpose RAMs stand against the north edge")
-        check(transpose[0][2] < transpose[2][0] and transpose[2][2] < transpose[1][0],
-              "transpose RAMs of pipelines 0, 2 and 1 run from west to east")
+        north = [macro_boxes[name] for name in north_row]
+        check(all(abs(b[3] - core[3]) <= dbu // 10 for b in north), "north row stands against the north edge")
+        check(all(west[2] < east[0] for west, east in zip(north, north[1:])),
+              f"north row runs from west to east as {', '.join(north_row)}")
         fifos = [macro_boxes["u_read_fifo.u_ram.u_macro"], macro_boxes["u_write_fifo.u_ram.u_macro"]]
         tile_bottom = min(macro_boxes[f"g_slot[{s}].u_tile_ram.u_macro"][1] for s in range(4))
         check(all(b[1] == tile_bottom for b in fifos), "two-clock RAMs stand level with the tile RAMs, clear of the south edge")
         tiles = [macro_boxes[f"g_slot[{s}].u_tile_ram.u_macro"] for s in range(4)]
-        check(all(b[1] > core[1] and b[3] < min(t[1] for t in transpose) for b in tiles),
-              "tile RAMs lie in the middle band, below the transpose RAMs and clear of the south edge")
+        check(all(b[1] > core[1] and b[3] < min(t[1] for t in north) for b in tiles),
+              "tile RAMs lie in the middle band, below the north row and clear of the south edge")
         check(tiles[0][2] < tiles[1][0] and tiles[2][2] < tiles[3][0], "tile RAMs of slots 0 and 1, and 2 and 3, face each other")
+        if "TILE_ROW_Y" in settings:
+            row_y = round(float(settings["TILE_ROW_Y"]) * dbu)
+            check(abs(tile_bottom - row_y) <= dbu // 10,
+                  f"tile row at y {tile_bottom / dbu:.3f} um, {settings['TILE_ROW_Y']} um planned for the south channel")
 
     # Keep-outs around the macros
     placement_blocks = [rect for kind, rect in design["blockages"] if kind == "PLACEMENT"]
@@ -346,6 +371,15 @@ def main():
         check(any(covers(block, keep_out) for block in placement_blocks), f"placement blockage over the halo of {name}")
         rows_inside = [row for row in design["rows"] if overlaps(row, keep_out)]
         check(not rows_inside, f"no row within the halo of {name}")
+    for name, rect in macro_boxes.items():
+        setting = "REGISTER_FILE_PIN_BAND" if components[name]["master"] == "fakeregfile_64x64" else "MACRO_PIN_BAND"
+        band = round(float(settings[setting]) * dbu)
+        if components[name]["orient"] == "N":
+            front = (max(rect[0] - halo - band, core[0]), max(rect[1] - halo, core[1]), rect[0] - halo, min(rect[3] + halo, core[3]))
+        else:
+            front = (rect[2] + halo, max(rect[1] - halo, core[1]), min(rect[2] + halo + band, core[2]), min(rect[3] + halo, core[3]))
+        if front[2] > front[0]:
+            check(any(covers(block, front) for block in placement_blocks), f"placement blockage in front of the pin edge of {name}")
     inside = 0
     for name, entry in components.items():
         if name in macro_boxes or entry["at"] is None:
@@ -397,6 +431,11 @@ def main():
     inside_bands = [(net, rect) for net, rect in m7_wires if any(overlaps(rect, band) for band in bands)]
     check(m7_wires and not inside_bands, f"{len(m7_wires)} M7 straps, none inside a band"
           f"{'' if not inside_bands else ', ' + str(len(inside_bands)) + ' inside'}")
+    m7_pins = [name for name, pin in design["pins"].items()
+               if pin["layer"] == "M7" and pin["at"] is not None and pin["net"] not in ("VDD", "VSS")]
+    pins_in_bands = [name for name in m7_pins if any(overlaps(pin_rect(design["pins"][name]), band) for band in bands)]
+    check(not pins_in_bands, f"{len(m7_pins)} signal pins on M7, none inside a band"
+          f"{'' if not pins_in_bands else ', not ' + ', '.join(pins_in_bands[:6])}")
 
     # Routed wires, on a routed layout
     if args.routed:
