@@ -17,7 +17,6 @@ def main():
     parser.add_argument("--vsrc", metavar="PREFIX", help="also write PREFIX.NET.vsrc, the same points as sources of "
                         "the router's drop analysis (x, y, size, volts)")
     parser.add_argument("--volts", type=float, default=0.7, help="supply of the drop analysis's sources")
-    parser.add_argument("--made-from", default="the final DEF", help="the DEF as the header names it")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -52,7 +51,7 @@ def main():
             for layer, x, y in sorted(points[net]):
                 file.write(f"{x:.3f},{y:.3f},0.3,{volts}\n")
 
-    print(f"# Grid feed points, written by scripts/power_sources.py from {args.made_from}; make signoff compares this copy")
+    print("# Grid feed points, written by scripts/power_sources.py from the final DEF; make signoff compares this copy")
     print("[power]")
     for net in sorted(points):
         entries = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in sorted(points[net]))
