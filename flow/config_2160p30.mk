@@ -1,9 +1,10 @@
-# Tuxford-SRU 2160p30 layout settings
+# Tuxford-SRU 2160p30 derivative layout settings
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# Design
+# Netlist of the derivative's own build folder, and its core clock period in ps
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/2160p30/synth/tuxford_sru.v
+export CORE_PERIOD = 962
 
 # Floorplan, frozen from the first synthesis of two pipelines. Its 40,894 cells of 6,265.4 um2 and nine macros of
 # 7,490.6 um2 need a core of 13,756.0 / 0.52 = 26,453.8 um2. A die 1.4 times as wide as high with the core
@@ -15,8 +16,7 @@ export CORE_AREA = 2.160 2.160 195.480 139.050
 # Macros: transpose RAM 0, the spectrum RAM and transpose RAM 1 along the north edge, each with its pins
 # toward the logic between them. The tile row keeps the 7.63 um under it that release 2.1 has, and the channel
 # under the north row takes the four rows (1.08 um) that the lower core leaves.
-export NORTH_MACROS = g_pipeline[0].u_fft.u_transpose_ram.u_macro MY g_spectrum.u_spectrum_ram.u_macro R0 \
-	g_pipeline[1].u_fft.u_transpose_ram.u_macro R0
+export NORTH_MACROS = g_pipeline[0].u_fft.u_transpose_ram.u_macro MY g_spectrum.u_spectrum_ram.u_macro R0 g_pipeline[1].u_fft.u_transpose_ram.u_macro R0
 export TILE_ROW_Y = 7.63
 
 # Pins on the sides and in the order of release 1.2's abstract, spread over the smaller edges

@@ -48,14 +48,14 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_settings(path, settings=None):
-    """Exported settings of a configuration and of the configurations that it includes from its own folder."""
-    settings = {} if settings is None else settings
-    for line in Path(path).read_text().replace("\\\n", " ").splitlines():
-        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
-        if included:
-            read_settings(Path(path).parent / included.group(1), settings)
-            continue
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        if re.match(r"\s*-?include\s", line):
+            included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if not included:
+                sys.exit(f"{path}: cannot follow {line.strip()}")
+            settings.update(read_settings(Path(path).parent / included.group(1)))
         match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
