@@ -29,9 +29,8 @@ foreach line [split $lef "\n"] {
   }
 }
 
-# On a die of another size (PINS_SPREAD), keep each pin's edge, layer and shape and the order of the pins along
-# each edge. Each centre scales with the length of its edge, goes to the nearest track of its layer, and stays
-# at least two tracks, the abstract's closest spacing, past the pin before it.
+# Spread the pins over the edges of a die of another size (PINS_SPREAD). Each pin keeps its edge, layer and shape,
+# and the pins keep their order along each edge.
 if {[info exists ::env(PINS_SPREAD)] && $::env(PINS_SPREAD)} {
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -59,6 +58,8 @@ if {[info exists ::env(PINS_SPREAD)] && $::env(PINS_SPREAD)} {
     dict lappend edges [list $edge $layer] [list $along $name]
   }
 
+  # Scale each centre with the length of its edge and put it on the nearest track of its layer, at least two
+  # tracks, the abstract's closest spacing, past the pin before it
   dict for {key pins} $edges {
     lassign $key edge layer
     set grid [$block findTrackGrid [$tech findLayer $layer]]
