@@ -15,7 +15,9 @@ export CORE_AREA = 2.160 2.160 195.480 139.050
 
 # Macros: transpose RAM 0, the spectrum RAM and transpose RAM 1 along the north edge, each with its pins
 # toward the logic between them. The tile row keeps the 7.63 um under it that release 2.1 has, and the channel
-# under the north row takes the four rows (1.08 um) that the lower core leaves.
+# under the north row takes the four rows (1.08 um) that the lower core leaves. Halos of 1 um above and below the
+# macros would give the south channel four more rows, but global route then overflowed there in two of three
+# placements, so the halos stay at 2 um.
 export NORTH_MACROS = g_pipeline[0].u_fft.u_transpose_ram.u_macro MY g_spectrum.u_spectrum_ram.u_macro R0 g_pipeline[1].u_fft.u_transpose_ram.u_macro R0
 export TILE_ROW_Y = 7.63
 
