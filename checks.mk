@@ -120,7 +120,7 @@ power-sources-current: $(FINAL_DONE)
 # Checks that the sign-off command does not make
 own-checks:
 	python3 scripts/check_layers.py $(FINAL)/final.gds --config $(FLOW_CONFIG)
-	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v
+	python3 scripts/check_targets.py --level $(PRODUCT) $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift
 	python3 scripts/four_state_check.py --design $(DESIGN_FILE) --netlist $(SYNTH)/$(TOP).v --work $(OWN)/four_state
 	$(MAKE) --no-print-directory clock-slew
@@ -130,9 +130,9 @@ own-checks-test:
 	mkdir -p $(OWN)
 	python3 scripts/check_layers.py $(FINAL)/final.gds --config $(FLOW_CONFIG) --damage $(OWN)/bad.gds
 	! python3 scripts/check_layers.py $(OWN)/bad.gds --config $(FLOW_CONFIG)
-	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
+	python3 scripts/check_targets.py --level $(PRODUCT) $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
 		--damage $(OWN)/targets_bad
-	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v
+	! python3 scripts/check_targets.py --level $(PRODUCT) $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift_bad --damage $(OWN)/scan_bad.v
 	! python3 scripts/scan_shift_sim.py $(OWN)/scan_bad.v --work $(OWN)/scan_shift_bad
 	python3 scripts/four_state_check.py --design $(DESIGN_FILE) --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad

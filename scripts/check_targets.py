@@ -7,8 +7,13 @@ import sys
 from pathlib import Path
 
 SLVT_LIMIT = 0.28
-FROZEN_DIE_UM = (203.418, 145.260)
 START_UTILIZATION = 0.52
+
+# Outline of each level, frozen at its RTL freeze
+FROZEN_DIE_UM = {
+    "tuxford_sru_2_1": (203.418, 145.260),
+    "tuxford_sru_2160p30": (197.640, 141.210),
+}
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -132,6 +137,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan stage")
     parser.add_argument("--netlist", required=True, help="synthesized netlist that the floorplan was sized for")
     parser.add_argument("--lef", action="append", help="technology, cell and macro LEFs")
+    parser.add_argument("--level", default="tuxford_sru_2_1", choices=sorted(FROZEN_DIE_UM),
+                        help="sign-off level, whose frozen outline the die must equal")
     parser.add_argument("--damage", metavar="FOLDER", help="write damaged copies of both DEFs and stop")
     args = parser.parse_args()
     if args.damage:
@@ -168,10 +175,11 @@ def main():
     x0, y0, x1, y1 = final["die"]
     width = (x1 - x0) / dbu
     height = (y1 - y0) / dbu
-    frozen = tuple(round(value * dbu) for value in FROZEN_DIE_UM)
+    frozen_um = FROZEN_DIE_UM[args.level]
+    frozen = tuple(round(value * dbu) for value in frozen_um)
     check((x0, y0) == (0, 0) and (x1 - x0, y1 - y0) == frozen,
           f"die {width:.3f} x {height:.3f} um ({width * height:.1f} um2, width {width / height:.4f} times the height), "
-          f"frozen outline {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um")
+          f"frozen outline of {args.level} {frozen_um[0]:.3f} x {frozen_um[1]:.3f} um")
 
     # Measure the starting utilization on the floorplan's core
     plan = read_def(args.floorplan)
