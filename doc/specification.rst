@@ -651,47 +651,47 @@ Size of the derivative
 
 Release 2.1 synthesized 48,765 cells (run 19), of which each pipeline takes about 7,300. Without one forward pipeline, and with the spectrum buffer and the longer counters of the sequencer added, the derivative is estimated at about 41,500 cells at synthesis, against the 42,000 planned and the bar of 84,000 in the specification's limits. Both products share one RTL, so the pipeline stages of the 1,188 MHz grade stay. They leave slack at 0.962 ns, and the slow corner should need fewer SLVT cells.
 
-The count by unit of the derivative's first synthesis goes in the table below. Every entry marked *first synthesis* is filled from that run's report, and the table then names the run.
+The derivative's first synthesis (run 21) gave 40,894 cells of 6,265.4 um2 at 0.962 ns, 1.9% under the 42,000 planned, so the planned size stands. The table gives them by unit, from the synthesis's count (``unit_cells.txt``).
 
-.. list-table:: Cells of release 3.0 by unit at synthesis
+.. list-table:: Cells of release 3.0 by unit at synthesis (run 21)
    :header-rows: 1
 
    * - Unit
      - Cells
      - Flip-flops
    * - FFT pipeline 0 (forward)
-     - *first synthesis*
-     - *first synthesis*
+     - 7,297
+     - 1,788
    * - FFT pipeline 1 (inverse)
-     - *first synthesis*
-     - *first synthesis*
+     - 7,236
+     - 1,764
    * - spectrum buffer and spectrum RAM wrapper
-     - *first synthesis*
-     - *first synthesis*
+     - 404
+     - 234
    * - cross-power
-     - *first synthesis*
-     - *first synthesis*
+     - 4,540
+     - 803
    * - fusion, candidate test
-     - *first synthesis*
-     - *first synthesis*
+     - 7,843
+     - 1,507
    * - peak tracker, peak refine
-     - *first synthesis*
-     - *first synthesis*
+     - 3,486
+     - 1,516
    * - window sequencer, window function
-     - *first synthesis*
-     - *first synthesis*
+     - 3,349
+     - 931
    * - AXI write and read masters
-     - *first synthesis*
-     - *first synthesis*
+     - 2,385
+     - 664
    * - descriptor unit
-     - *first synthesis*
-     - *first synthesis*
+     - 1,181
+     - 404
    * - request crossings, FIFOs, fetch, tile RAM wrappers, synchronizers, top
-     - *first synthesis*
-     - *first synthesis*
+     - 3,173
+     - 881
    * - Total (estimate about 41,500 cells)
-     - *first synthesis*
-     - *first synthesis*
+     - 40,894
+     - 10,492
 
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -713,21 +713,21 @@ The floorplan script takes the die and core from the frozen figures, as it does 
      - Frozen value
    * - Cells and cell area at synthesis
      - 41,500 cells, 6,266.5 um2
-     - *first synthesis*
+     - 40,894 cells, 6,265.4 um2 (run 21)
    * - Core area needed at 52%
      - 26,456 um2
-     - *first synthesis*
+     - (6,265.4 + 7,490.6) / 0.52 = 26,453.8 um2
    * - Core
      - 3,580 sites by 507 rows, 193.320 x 136.890 um
-     - *first synthesis*
+     - 3,580 sites by 507 rows, 193.320 x 136.890 um (26,463.6 um2)
    * - Die
      - 197.640 x 141.210 um (27,909 um2), width 1.3996 times the height
-     - *first synthesis*
+     - 197.640 x 141.210 um (27,908.7 um2), width 1.3996 times the height
    * - Starting utilization
      - 52.0%
-     - *first synthesis*
+     - 52.0%
 
-At the estimate the die is about 5.5% smaller than release 2.1's 29,548.5 um2.
+The frozen die is 5.5% smaller than release 2.1's 29,548.5 um2.
 
 The north edge holds a column of macros over most of the core's height: a transpose RAM (84 um) against the north edge, a tile RAM (42 um) below it, and a 2 um halo under the tile RAM, over it and under the transpose RAM, 132 um in all. With a core about 137 um high, about 5 um of rows are left for the two channels, where release 2.1 had 8.94 um (140.94 - 132). Release 2.1's floorplan splits the spare height evenly between the channel under the tile RAMs and the one above them, which puts the tile RAMs' lower edge at 7.63 um from the die's south edge and leaves 3.47 um (12 rows) of rows under their halo. The same rule in the derivative's outline would leave that south channel about 1.4 um (5 rows). That channel carries the outer slots' read data to the window function and the read nets of tile RAMs 2 and 3 with the fusion's nets, where release 2.1's one overflowing gcell edge and every overflow of run 18 lay. The derivative therefore keeps release 2.1's 7.63 um under the tile row, and the middle channel, which now carries one window stream instead of two, takes what is left. There are two ways to do it, shown here at the estimated core height of 136.89 um:
 
@@ -741,7 +741,7 @@ The north edge holds a column of macros over most of the core's height: a transp
    * - Column with halos
      - 132 um
      - 129 um
-     - *first synthesis*
+     - 132 um
    * - Tile RAMs' lower edge above the die's south edge
      - 7.63 um
      - 7.63 um
@@ -749,13 +749,13 @@ The north edge holds a column of macros over most of the core's height: a transp
    * - Rows under the tile RAMs' halo (south channel)
      - 3.47 um (12 rows)
      - 4.47 um (16 rows)
-     - *first synthesis*
+     - 3.47 um (12 rows)
    * - Rows between the tile RAMs' and transpose RAMs' halos (middle channel)
      - 1.42 um (5 rows)
      - 3.42 um (12 rows)
-     - *first synthesis*
+     - 1.38 um (4 whole rows, 1.08 um)
 
-The macros' pins lie on their side edges, so a 1 um halo above and below a macro keeps its pin access. The 2 um halo stays on the pin edges. A global route of the chosen column runs before the outline is frozen, and it chooses between the two.
+The macros' pins lie on their side edges, so a 1 um halo above and below a macro keeps its pin access. The 2 um halo stays on the pin edges. A global route of each column ran before the outline was frozen (run 22). With 1 um halos the global route of two of three placements ended with one gcell edge over its capacity in the south channel, and with 2 um halos none of the three did, so the derivative keeps 2 um halos and the tile row lifted.
 
 ::
 
