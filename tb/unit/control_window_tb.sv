@@ -26,6 +26,7 @@ module control_window_tb;
   logic             rst = 1'b1;
   logic [4:0]       phase = '0;
   logic             start_request = 1'b0;
+  logic             start_second = 1'b0;
   logic             started;
   logic [1:0]       read_slot;
   logic [3:0]       read_select;
@@ -45,7 +46,7 @@ module control_window_tb;
 
   window_function u_window_function (
     .clk(clk), .rst(rst), .scan_en(1'b0), .phase(phase),
-    .start_request(start_request), .start_slot(2'd2), .started(started), .read_slot(read_slot), .read_select(read_select),
+    .start_request(start_request), .start_slot(2'd2), .start_second(start_second), .started(started), .read_slot(read_slot), .read_select(read_select),
     .coefficients(coefficients),
     .rd_enable(rd_enable), .rd_addr(rd_addr), .rd_data(rd_data),
     .prev_valid(prev_valid), .prev_first(prev_first), .prev_data(prev_data),
@@ -88,6 +89,8 @@ module control_window_tb;
   int  sample_index = -1;
   int  start_phase = -1;
   bit  pass_seen = 1'b0;
+  int  pass_frame = 0;
+  int  passes_seen = 0;
 
   always @(posedge clk) begin
     if (started) begin
@@ -100,8 +103,13 @@ module control_window_tb;
         check(sample_index == -1, "second first flag");
         sample_index = 0;
         pass_seen = 1'b1;
+        passes_seen++;
       end
-      if (sample_index >= 0 && sample_index < 1024) begin
+      if (sample_index >= 0 && sample_index < 1024 && PIPELINES == 2) begin
+        check(prev_data == windowed(pass_frame, sample_index % 32, sample_index / 32),
+              $sformatf("sample %0d of tile %0d is %h, expected %h", sample_index, pass_frame, prev_data,
+                        windowed(pass_frame, sample_index % 32, sample_index / 32)));
+      end else if (sample_index >= 0 && sample_index < 1024) begin
         check(prev_data == windowed(0, sample_index % 32, sample_index / 32),
               $sformatf("previous sample %0d is %h, expected %h", sample_index, prev_data,
                         windowed(0, sample_index % 32, sample_index / 32)));
@@ -135,16 +143,23 @@ module control_window_tb;
       step();
     end
     fill = 1'b0;
-    pass_seen = 1'b0;
-    step($urandom % 40);
-    start_request = 1'b1;
-    while (!started) begin
-      step();
+
+    // With two pipelines, the previous tile's pass and then the current tile's, each on the one stream
+    for (int pass = 0; pass < WINDOW_PASSES; pass++) begin
+      pass_seen = 1'b0;
+      pass_frame = pass;
+      step($urandom % 40);
+      start_request = 1'b1;
+      start_second = pass == 1;
+      while (!started) begin
+        step();
+      end
+      start_request = 1'b0;
+      start_second = 1'($urandom);
+      check(read_slot == 2'd2 && read_select == 4'b0100, "slot not taken with the start");
+      step(1100);
+      check(pass_seen, "no pass");
     end
-    start_request = 1'b0;
-    check(read_slot == 2'd2 && read_select == 4'b0100, "slot not taken with the start");
-    step(1100);
-    check(pass_seen, "no pass");
   endtask
 
   initial begin
@@ -167,7 +182,9 @@ module control_window_tb;
     end
     run_pass("ramp weights");
 
-    $display("control_window: %0d checks, %0d failed", checks, failures);
+    check(passes_seen == 3 * WINDOW_PASSES, $sformatf("%0d passes, expected %0d", passes_seen, 3 * WINDOW_PASSES));
+    $display("control_window: %0d pipelines, %0d passes, %0d checks, %0d failed", PIPELINES, passes_seen, checks,
+             failures);
     if (failures == 0) begin
       $display("TEST PASS");
     end else begin

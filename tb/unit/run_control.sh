@@ -3,9 +3,18 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/unit/control}
+pipelines=${1:-${PIPELINES:-3}}
+build=${BUILD_DIR:-$root/build/unit/control_$pipelines}
 jobs=${JOBS:-4}
+case $pipelines in
+  2 | 3) ;;
+  *)
+    echo "usage: run_control.sh [2|3], or PIPELINES=2|3"
+    exit 2
+    ;;
+esac
 mkdir -p "$build"
+echo "control: $pipelines pipelines"
 
 passed=0
 failed=0
@@ -29,7 +38,7 @@ build_test() {
   # One C++ function per process, because Verilator 5.046 loses the state of a fork when it
   # splits a long initial block across functions.
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 -j "$jobs" -I"$root" \
-      --top-module "$top" -Mdir "$build/$name" "$@" > "$build/$name.build.log" 2>&1; then
+      "+define+SRU_PIPELINES=$pipelines" --top-module "$top" -Mdir "$build/$name" "$@" > "$build/$name.build.log" 2>&1; then
     tail -n 20 "$build/$name.build.log"
     echo "$name: build failed, log in $build/$name.build.log"
     return 1
@@ -91,7 +100,8 @@ late_take() {
     fi
   done
   echo "$label: running, the read checks must fail"
-  (cd "$root" && SEED=1 THREADS="$jobs" timeout 600 tools/simulate.sh rtl "$top" "${sources[@]}") > "$log" 2>&1 \
+  (cd "$root" && SEED=1 THREADS="$jobs" timeout 600 tools/simulate.sh rtl "$top" \
+    "+define+SRU_PIPELINES=$pipelines" "${sources[@]}") > "$log" 2>&1 \
     || status=$?
   IFS='|' read -r -a names <<< "$names"
   for name in "${names[@]}"; do
@@ -169,7 +179,7 @@ late_take axi_late_take control_axi_tb async_fifo \
   "$root/rtl/reset_sync.sv" "$root/rtl/cdc_ram.sv" "$root/rtl/async_fifo.sv" "$root/rtl/cdc_request.sv" \
   "$root/rtl/axi_read_master.sv" "$root/rtl/axi_write_master.sv" "${models[@]}" "$root/tb/unit/control_axi_tb.sv"
 
-echo "control: $passed passed, $failed failed"
+echo "control: $pipelines pipelines, $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
   exit 1
 fi
