@@ -40,6 +40,7 @@ module sequencer_tb;
   logic [1:0]       fetch_slot = '0;
   logic             forward_request;
   logic [1:0]       forward_slot;
+  logic             forward_second;
   logic             forward_started = 1'b0;
   logic             peak_done = 1'b0;
   logic [3:0]       vector_valid = '0;
@@ -83,6 +84,7 @@ module sequencer_tb;
     .fetch_slot         (fetch_slot),
     .forward_request    (forward_request),
     .forward_slot       (forward_slot),
+    .forward_second     (forward_second),
     .forward_started    (forward_started),
     .peak_done          (peak_done),
     .vector_valid       (vector_valid),
@@ -108,6 +110,7 @@ module sequencer_tb;
   int          long_stalls;
   int          write_stalls;
   int          resets;
+  int          aligned;
   int          write_gated = 0;
   int          segment_windows;
   logic [31:4] prev_addr [MAX_WINDOWS];
@@ -119,6 +122,7 @@ module sequencer_tb;
   longint      peak_cycle [MAX_WINDOWS];
   longint      taken_cycle [MAX_WINDOWS];
   longint      fusion_done_cycle [MAX_WINDOWS];
+  longint      fetch_cycle [MAX_WINDOWS];
   int          claimed = 0;
   int          described = 0;
   int          reads_sent = 0;
@@ -135,6 +139,18 @@ module sequencer_tb;
   int          resets_done = 0;
   int          early_resets = 0;
   int          errors = 0;
+
+  // Pass starts. With aligned starts the request is taken, as the window function does, only in the
+  // cycles of one phase of every 32.
+  int          phase_offset = 0;
+  int          seconds = 0;
+  bit          second_pending = 1'b0;
+  logic [1:0]  second_slot = '0;
+  longint      first_start = -1;
+  int          back_to_back = 0;
+  int          later_starts = 0;
+  int          second_passes = 0;
+  int          resets_between = 0;
 
   task automatic error(input string message);
     errors++;
@@ -221,28 +237,116 @@ module sequencer_tb;
         repeat ($urandom_range(300, 20)) @(negedge clk);
         fetch_done = 1'b1;
         fetch_slot = 2'(fetched);
+        fetch_cycle[fetched] = cycle;
+        fetched++;
         @(negedge clk);
         fetch_done = 1'b0;
         fetch_slot = 2'($urandom);
-        fetched++;
       end
     end
   endtask
 
-  // Forward passes start on a random phase, one cycle after the start is taken
+  // Return whether the window function could start a pass in this cycle.
+  function automatic bit start_phase();
+    return (cycle - phase_offset) % 32 == 0;
+  endfunction
+
+  // Return the first aligned cycle at or after the given one.
+  function automatic longint aligned_at(input longint earliest);
+    longint next;
+    next = earliest;
+    while ((next - phase_offset) % 32 != 0) begin
+      next++;
+    end
+    return next;
+  endfunction
+
+  // Check one first pass: the window in order, never while a second pass is due, and with aligned starts in the
+  // first start cycle once the window is fetched and a window period has passed since the last first pass.
+  task automatic check_first_pass();
+    longint expected;
+    if (forward_slot !== 2'(started)) begin
+      error($sformatf("forward request for slot %0d, expected window %0d", forward_slot, started));
+    end
+    if (second_pending) begin
+      error($sformatf("window %0d starts before the second pass of the window started in cycle %0d", started,
+                      first_start));
+    end
+    if (aligned != 0) begin
+      expected = aligned_at(fetch_cycle[started] + 1);
+      if (first_start >= 0 && expected < first_start + WINDOW_PERIOD) begin
+        expected = aligned_at(first_start + WINDOW_PERIOD);
+        back_to_back++;
+      end else if (first_start >= 0) begin
+        later_starts++;
+      end
+      if (cycle != expected) begin
+        error($sformatf("window %0d starts %0d cycles after the last window, expected %0d (fetched in cycle %0d)",
+                        started, cycle - first_start, expected - first_start, fetch_cycle[started]));
+      end
+    end
+    first_start = cycle;
+    second_pending = WINDOW_PASSES == 2;
+    second_slot = forward_slot;
+    started++;
+  endtask
+
+  // Check one second pass: the slot of the pending first pass, exactly one pass period after it with aligned
+  // starts.
+  task automatic check_second_pass();
+    if (!second_pending) begin
+      error("second pass requested without a first pass");
+    end else if (forward_slot !== second_slot) begin
+      error($sformatf("second pass of slot %0d, expected slot %0d", forward_slot, second_slot));
+    end
+    if (aligned != 0 && cycle != first_start + PASS_PERIOD) begin
+      error($sformatf("second pass starts %0d cycles after the first, expected %0d", cycle - first_start,
+                      PASS_PERIOD));
+    end
+    second_pending = 1'b0;
+    second_passes++;
+    seconds++;
+  endtask
+
+  // Check the requests of a cycle without a start pulse. With one pass a window, forward_second stays low. With
+  // two, a request between the passes is the second pass's, and a first pass is requested only for a fetched
+  // window.
+  task automatic check_requests();
+    if (WINDOW_PASSES == 1 && forward_second !== 1'b0) begin
+      error("forward_second is set with one pass a window");
+    end
+    if (WINDOW_PASSES == 2 && forward_request === 1'b1) begin
+      if (second_pending && forward_second !== 1'b1) begin
+        error("a new window is requested between the passes of the last one");
+      end else if (!second_pending && forward_second === 1'b1) begin
+        error("a second pass is requested without a first pass");
+      end else if (!second_pending && fetched <= started) begin
+        error($sformatf("a first pass is requested with %0d windows fetched and %0d started", fetched, started));
+      end
+    end
+  endtask
+
+  // Forward passes start one cycle after the start is taken, on a random phase or, with aligned starts, at the
+  // first start cycle of a request
   task automatic start_forward_passes();
     logic starting;
     forever begin
       @(negedge clk);
-      starting = forward_request && !forward_started && $urandom_range(7) == 0;
+      check_requests();
+      if (aligned != 0) begin
+        starting = forward_request && start_phase();
+      end else begin
+        starting = forward_request && !forward_started && $urandom_range(7) == 0;
+      end
       forward_started = 1'b0;
       if (starting) begin
-        if (forward_slot !== 2'(started)) begin
-          error($sformatf("forward request for slot %0d, expected window %0d", forward_slot, started));
+        if (forward_second === 1'b1) begin
+          check_second_pass();
+        end else begin
+          check_first_pass();
         end
         @(negedge clk);
         forward_started = 1'b1;
-        started++;
       end
     end
   endtask
@@ -255,7 +359,7 @@ module sequencer_tb;
       vector_valid = 4'($urandom);
       vector_x = $urandom;
       vector_y = $urandom;
-      if (peaks < started) begin
+      if (peaks < (WINDOW_PASSES == 2 ? seconds : started)) begin
         repeat (delay(200, 2500)) begin
           @(negedge clk);
           vector_valid = 4'($urandom);
@@ -352,6 +456,7 @@ module sequencer_tb;
     writes_taken = 0;
     fetched = 0;
     started = 0;
+    seconds = 0;
     peaks = 0;
     tests = 0;
     fusions = 0;
@@ -367,6 +472,7 @@ module sequencer_tb;
       peak_cycle[window] = -1;
       taken_cycle[window] = -1;
       fusion_done_cycle[window] = -1;
+      fetch_cycle[window] = -1;
     end
   endtask
 
@@ -374,8 +480,12 @@ module sequencer_tb;
   // segments stop instead at a random cycle, most often in mid-window.
   task automatic run_segment(output bit stopped);
     longint stop;
+    bit between;
     stop = TIMEOUT;
-    if (resets != 0 && $urandom_range(1) == 0) begin
+    between = 1'b0;
+    if (resets != 0 && WINDOW_PASSES == 2 && $urandom_range(3) == 0) begin
+      between = 1'b1;
+    end else if (resets != 0 && $urandom_range(1) == 0) begin
       stop = cycle + longint'($urandom_range(segment_windows * 2500, 20));
     end
     fork
@@ -390,6 +500,10 @@ module sequencer_tb;
     join_none
     while (dones < segment_windows && cycle < stop && cycle < TIMEOUT) begin
       @(negedge clk);
+      if (between && second_pending) begin
+        stop = first_start + longint'($urandom_range(PASS_PERIOD - 1, 1));
+        between = 1'b0;
+      end
       if (cycle % 50000 == 0) begin
         $display("sequencer_tb: cycle %0d, %0d windows done, %0d started and %0d tested in this segment", cycle,
                  completed + dones, started, tests);
@@ -407,8 +521,12 @@ module sequencer_tb;
   task automatic apply_reset();
     int length;
     length = $urandom_range(40, 16);
-    $display("sequencer_tb: cycle %0d, reset for %0d cycles after %0d of %0d windows, slot under test %0d", cycle,
-             length, dones, segment_windows, test_slot);
+    $display("sequencer_tb: cycle %0d, reset for %0d cycles after %0d of %0d windows, slot under test %0d%s", cycle,
+             length, dones, segment_windows, test_slot,
+             second_pending ? $sformatf(", %0d cycles after a first pass", cycle - first_start) : "");
+    if (second_pending) begin
+      resets_between++;
+    end
     rst = 1'b1;
     window_claim = 1'b0;
     window_describe = 1'b0;
@@ -426,14 +544,17 @@ module sequencer_tb;
                       test_owned));
     end
     if (read_request_valid !== 1'b0 || write_request_valid !== 1'b0 || forward_request !== 1'b0
-        || test_start !== 1'b0 || fusion_start !== 1'b0 || desc_done !== 1'b0) begin
-      error($sformatf("requests in reset: read %b, write %b, forward %b, test %b, fusion %b, done %b",
-                      read_request_valid, write_request_valid, forward_request, test_start, fusion_start,
-                      desc_done));
+        || forward_second !== 1'b0 || test_start !== 1'b0 || fusion_start !== 1'b0 || desc_done !== 1'b0) begin
+      error($sformatf("requests in reset: read %b, write %b, forward %b, second %b, test %b, fusion %b, done %b",
+                      read_request_valid, write_request_valid, forward_request, forward_second, test_start,
+                      fusion_start, desc_done));
     end
     if (test_slot !== 2'd0 || test_select !== 4'b0001) begin
       error($sformatf("slot under test %0d, select %b in reset, expected slot 0", test_slot, test_select));
     end
+    second_pending = 1'b0;
+    first_start = -1;
+    phase_offset = $urandom_range(31);
     rst = 1'b0;
     resets_done++;
   endtask
@@ -454,14 +575,21 @@ module sequencer_tb;
     if (!$value$plusargs("resets=%d", resets)) begin
       resets = 0;
     end
+    if (!$value$plusargs("aligned=%d", aligned)) begin
+      aligned = 0;
+    end
+    if (WINDOW_PASSES == 2) begin
+      aligned = 1;
+    end
+    phase_offset = $urandom_range(31);
     if (windows > MAX_WINDOWS) begin
       $display("sequencer_tb: FAIL, at most %0d windows", MAX_WINDOWS);
       $fatal(1);
     end
     in_pitch = 12'($urandom);
     out_pitch = 12'($urandom);
-    $display("sequencer_tb: %0d windows, long stalls %0d, write stalls %0d, resets %0d", windows, long_stalls,
-             write_stalls, resets);
+    $display("sequencer_tb: %0d pipelines, %0d windows, long stalls %0d, write stalls %0d, resets %0d, aligned %0d",
+             PIPELINES, windows, long_stalls, write_stalls, resets, aligned);
 
     repeat (5) @(negedge clk);
     rst = 1'b0;
@@ -473,6 +601,9 @@ module sequencer_tb;
       if (stopped) begin
         early_resets++;
       end else begin
+        if (second_pending || seconds != (WINDOW_PASSES == 2 ? started : 0)) begin
+          error($sformatf("%0d second passes for %0d windows", seconds, started));
+        end
         if (dones != segment_windows || toggles != segment_windows) begin
           error($sformatf("%0d desc_done pulses for %0d toggles, expected %0d", dones, toggles, segment_windows));
         end
@@ -490,7 +621,18 @@ module sequencer_tb;
       error($sformatf("%0d of %0d windows done", completed, windows));
     end
     if (resets != 0) begin
-      $display("sequencer_tb: %0d resets, %0d of them before the segment was done", resets_done, early_resets);
+      $display("sequencer_tb: %0d resets, %0d of them before the segment was done, %0d between the passes",
+               resets_done, early_resets, resets_between);
+      if (WINDOW_PASSES == 2 && resets_between == 0) begin
+        error("no reset came between the two passes of a window");
+      end
+    end
+    if (aligned != 0) begin
+      $display("sequencer_tb: %0d first passes one window period after the last, %0d later, %0d second passes",
+               back_to_back, later_starts, second_passes);
+      if (back_to_back == 0) begin
+        error("no window waited for the window period");
+      end
     end
     $display("sequencer_tb: %0d cycles, %0d windows, %0d of them waiting for the write request, %0d errors", cycle,
              completed, write_gated, errors);

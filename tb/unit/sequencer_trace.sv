@@ -11,6 +11,7 @@ module sequencer_trace (
   input logic [39:0] write_request,
   input logic        forward_request,
   input logic [1:0]  forward_slot,
+  input logic        forward_second,
   input logic        test_start,
   input logic [1:0]  test_slot,
   input logic [3:0]  test_select,
@@ -21,15 +22,15 @@ module sequencer_trace (
   input logic        desc_done
 );
 
-  logic [221:0] outputs;
-  logic [221:0] previous;
+  logic [222:0] outputs;
+  logic [222:0] previous;
   longint       cycle = 0;
   int           file = 0;
   string        path;
 
   assign outputs = {slot_free, fetch_owned, window_owned, test_owned, read_request_valid, read_request,
-                    write_request_valid, write_request, forward_request, forward_slot, test_start, test_slot,
-                    test_select, test_peak_valid, test_vector_x, test_vector_y, fusion_start, desc_done};
+                    write_request_valid, write_request, forward_request, forward_slot, forward_second, test_start,
+                    test_slot, test_select, test_peak_valid, test_vector_x, test_vector_y, fusion_start, desc_done};
 
   initial begin
     if ($value$plusargs("sequencer_trace=%s", path)) begin
