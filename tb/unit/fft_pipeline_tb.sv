@@ -160,7 +160,7 @@ module fft_pipeline_tb;
       in_first = 1'b0;
     endtask
 
-    // Four passes at the window period, the last cut by a reset in its column output, then a gap and two more passes.
+    // Four passes at the pass period, the last cut by a reset in its column output, then a gap and two more passes.
     initial begin
       for (int pass = 0; pass <= PASSES; pass++) begin
         start_cycle[pass] = -1_000_000;
@@ -171,19 +171,19 @@ module fft_pipeline_tb;
       end
       drive_pass(0, 64, 0);
       for (int pass = 1; pass < FIRST_GROUP; pass++) begin
-        drive_pass(pass, start_cycle[pass - 1] + WINDOW_PERIOD, pass);
-        if (start_cycle[pass] != start_cycle[pass - 1] + WINDOW_PERIOD) begin
-          $display("fft_pipeline_tb: ERROR %s pass %0d missed the window period", NAME, pass);
+        drive_pass(pass, start_cycle[pass - 1] + PASS_PERIOD, pass);
+        if (start_cycle[pass] != start_cycle[pass - 1] + PASS_PERIOD) begin
+          $display("fft_pipeline_tb: ERROR %s pass %0d missed the pass period", NAME, pass);
           errors[direction]++;
         end
       end
-      drive_pass(ABORTED, start_cycle[FIRST_GROUP - 1] + WINDOW_PERIOD, 0);
+      drive_pass(ABORTED, start_cycle[FIRST_GROUP - 1] + PASS_PERIOD, 0);
       while (rst || cycle <= reset_cycle) begin
         @(negedge clk);
       end
       drive_pass(FIRST_GROUP, cycle + GAP_CYCLES, FIRST_GROUP);
       for (int pass = FIRST_GROUP + 1; pass < PASSES; pass++) begin
-        drive_pass(pass, start_cycle[pass - 1] + WINDOW_PERIOD, pass);
+        drive_pass(pass, start_cycle[pass - 1] + PASS_PERIOD, pass);
       end
     end
 

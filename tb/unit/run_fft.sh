@@ -3,8 +3,16 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
+pipelines="${1:-${PIPELINES:-3}}"
 scratch="${FFT_SCRATCH:-$root/build/unit/fft}"
 build="$scratch/obj_fft_pipeline_tb"
+case "$pipelines" in
+  2 | 3) ;;
+  *)
+    echo "usage: run_fft.sh [2|3], or PIPELINES=2|3"
+    exit 2
+    ;;
+esac
 mkdir -p "$scratch"
 
 # write the expected vectors
@@ -12,9 +20,9 @@ echo "run_fft: reference vectors"
 python3 "$root/tb/unit/fft_reference.py" "$scratch/vectors" --seed "${FFT_SEED:-1}"
 
 # build the testbench
-echo "run_fft: building in $build"
+echo "run_fft: building with $pipelines pipelines in $build"
 cd "$root"
-verilator --binary --timing --assert --timescale 1ns/1ps -j 4 \
+verilator --binary --timing --assert --timescale 1ns/1ps -j 4 "+define+SRU_PIPELINES=$pipelines" \
   -Wno-fatal -Werror-USERERROR -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
   --top-module fft_pipeline_tb --Mdir "$build" -o fft_pipeline_tb \
   rtl/sru_pkg.sv rtl/clock_gate.sv rtl/transpose_ram.sv \
@@ -45,7 +53,7 @@ if cmp -s rtl/fft_pipeline.sv "$scratch/late_take.sv"; then
   exit 1
 fi
 status=0
-SEED=1 THREADS=4 tools/simulate.sh rtl fft_pipeline_tb rtl/sru_pkg.sv rtl/clock_gate.sv rtl/transpose_ram.sv \
+SEED=1 THREADS=4 tools/simulate.sh rtl fft_pipeline_tb "+define+SRU_PIPELINES=$pipelines" rtl/sru_pkg.sv rtl/clock_gate.sv rtl/transpose_ram.sv \
   rtl/fft_twiddle.sv rtl/complex_multiplier.sv rtl/fft_octant_multiplier.sv rtl/fft_butterfly.sv \
   rtl/fft_dif_stage.sv rtl/fft_dit_stage.sv "$scratch/late_take.sv" tb/macros/fakeram_256x128.sv \
   tb/unit/cell_models.sv tb/unit/fft_pipeline_tb.sv +vectors="$scratch/vectors" > "$scratch/late_take.log" 2>&1 \
