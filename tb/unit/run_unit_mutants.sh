@@ -1,17 +1,26 @@
 #!/usr/bin/env bash
-# Mutation test of the candidate test or the window sequencer
+# Mutation test of the candidate test, the window sequencer or the spectrum buffer
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 unit=${1:-}
 case $unit in
-  candidate_test | window_sequencer) ;;
+  candidate_test | window_sequencer) pipelines=${PIPELINES:-3} ;;
+  spectrum_buffer) pipelines=${PIPELINES:-2} ;;
   *)
-    echo "usage: run_unit_mutants.sh candidate_test|window_sequencer"
+    echo "usage: [PIPELINES=2|3] run_unit_mutants.sh candidate_test|window_sequencer|spectrum_buffer"
     exit 2
     ;;
 esac
-build=${BUILD_DIR:-$root/build/unit/mutants_$unit}
+case $unit:$pipelines in
+  spectrum_buffer:2 | candidate_test:[23] | window_sequencer:[23]) ;;
+  *)
+    echo "run_unit_mutants: no $unit with PIPELINES=$pipelines"
+    exit 2
+    ;;
+esac
+export PIPELINES=$pipelines
+build=${BUILD_DIR:-$root/build/unit/mutants_${unit}_$pipelines}
 seed=${SEED:-1}
 jobs=${JOBS:-4}
 count=${MUTANTS:-100}
@@ -20,7 +29,7 @@ mkdir -p "$build/mutants" "$build/inputs"
 build=$(cd "$build" && pwd)
 cd "$root"
 started=$(date +%s)
-tag="run_unit_mutants: $unit:"
+tag="run_unit_mutants: $unit, $pipelines pipelines:"
 
 # make the bench inputs, one case file for each seed
 if [ "$unit" = candidate_test ]; then
@@ -33,7 +42,7 @@ fi
 
 # List the mutants of the unit. Writing Verilog maps some cells first, so the list is taken before
 # that, as each mutant is made.
-slang="rtl/clock_gate.sv tb/unit/cell_models.sv --top $unit --blackboxed-module clock_gate"
+slang="-D SRU_PIPELINES=$pipelines rtl/clock_gate.sv tb/unit/cell_models.sv --top $unit --blackboxed-module clock_gate"
 read_design="read_slang rtl/sru_pkg.sv rtl/$unit.sv $slang; prep -top $unit"
 echo "$tag listing $count mutants of $root/rtl/$unit.sv"
 yosys -q -l "$build/list.log" -p "$read_design; mutate -list $count -seed $seed -o $build/mutants.txt;
@@ -54,7 +63,10 @@ echo "$tag $number mutants written to $build/mutants"
 
 # Copies that must fail: the tag pipeline one stage longer than the data, or the peak set of the
 # next slot handed to the candidate test. The sequencer's reset runs must also fail a copy whose
-# slot states ignore a reset while write_done_toggle is high, which no run from power-up can see.
+# slot states ignore a reset while write_done_toggle is high, which no run from power-up can see,
+# and with two pipelines the sequencer's runs a copy that requests the second pass one phase early.
+# The spectrum buffer's runs must fail a copy that reads each word once for its four lanes, and its
+# reset runs one whose pass parity ignores a reset.
 bad_names=(bad)
 case $unit in
   candidate_test)
@@ -65,9 +77,22 @@ case $unit in
   window_sequencer)
     bad_names+=(bad_reset)
     bad_changes=('s/<= peak_\(valid\|x\|y\)\[test_slot\];/<= peak_\1[test_slot + 2'"'"'d1];/'
-                 '0,/if (rst) begin/s//if (rst \&\& !write_done_toggle) begin/')
+                 '/step the slot states/,/if (rst) begin/s/if (rst) begin/if (rst \&\& !write_done_toggle) begin/')
     bad_reasons=("the peak set of the next slot" "slot states that ignore a reset while write_done_toggle is high")
     bad_runs=("" "unit_sequencer_[56]")
+    if [ "$pipelines" = 2 ]; then
+      bad_names+=(bad_second)
+      bad_changes+=('s/PASS_THRESHOLD = PASS_PERIOD - 20;/PASS_THRESHOLD = PASS_PERIOD - 52;/')
+      bad_reasons+=("a second pass requested one phase early")
+      bad_runs+=("unit_sequencer_[0-9]")
+    fi
+    ;;
+  spectrum_buffer)
+    bad_names+=(bad_reset)
+    bad_changes=('s/ram_enable <= write_next | read_next;/ram_enable <= write_next | (read_next \&\& read_offset[1:0] == 2'"'"'d0);/'
+                 '0,/expect_second <= 1'"'"'b0;/s//expect_second <= expect_second;/')
+    bad_reasons=("one read of each word for its four lanes" "a pass parity that ignores a reset")
+    bad_runs=("unit_spectrum_[0-9]" "unit_spectrum_[34]")
     ;;
 esac
 for index in "${!bad_names[@]}"; do

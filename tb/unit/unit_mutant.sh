@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# One candidate test or window sequencer design in the unit bench and the top-level testbench
+# One candidate test, window sequencer or spectrum buffer design in the unit bench and the top-level testbench
 set -uo pipefail
 
 name=$1
@@ -10,7 +10,16 @@ inputs=$5
 root=$(cd "$(dirname "$0")/../.." && pwd)
 simulator=${SIMULATOR:-four-state}
 limit=${TIME_LIMIT:-120}
-period=${PERIOD_NS:-0.8417}
+pipelines=${PIPELINES:-3}
+
+# The derivative runs at its own clock and rate goal.
+defines=("+define+SRU_PIPELINES=$pipelines")
+if [ "$pipelines" = 2 ]; then
+  period=${PERIOD_NS:-0.962}
+  defines+=("+define+SRU_WINDOW_GOAL=4224")
+else
+  period=${PERIOD_NS:-0.8417}
+fi
 mkdir -p "$work"
 work=$(realpath "$work")
 inputs=$(realpath "$inputs")
@@ -37,6 +46,7 @@ models=("$root/tb/unit/cell_models.sv" "$root/tb/macros/fakeram_256x64.sv" "$roo
 case $unit in
   candidate_test) trace=candidate_trace ;;
   window_sequencer) trace=sequencer_trace ;;
+  spectrum_buffer) trace=spectrum_trace ;;
   *)
     verdict broken "no bench for unit $unit"
     exit 0
@@ -44,8 +54,8 @@ case $unit in
 esac
 
 # Runs of the unit benches: the candidate test and fusion bench for each case file, or the
-# sequencer bench, with and without resets in mid-run, and the top-level smoke runs. Each entry is
-# bench, run name, seed and plusargs.
+# sequencer or spectrum buffer bench, with and without resets in mid-run, and the top-level smoke
+# runs. Each entry is bench, run name, seed and plusargs.
 runs=()
 case $unit in
   candidate_test)
@@ -61,13 +71,27 @@ case $unit in
            "sequencer_tb|unit_sequencer_4|4|+windows=16 +write_stalls=1"
            "sequencer_tb|unit_sequencer_5|5|+windows=64 +resets=1"
            "sequencer_tb|unit_sequencer_6|6|+windows=64 +resets=1 +long_stalls=1"
-           "control_top_tb|unit_smoke|1|" "control_top_tb|unit_six_windows|1|+windows=6"
-           "control_top_tb|unit_core_reset|1|+reset=core" "control_top_tb|unit_fabric_reset|1|+reset=fabric")
+           "sequencer_tb|unit_sequencer_7|7|+windows=40 +aligned=1")
+    ;;
+  spectrum_buffer)
+    runs+=("spectrum_tb|unit_spectrum_1|1|+windows=32" "spectrum_tb|unit_spectrum_2|2|+windows=48 +stalls=1"
+           "spectrum_tb|unit_spectrum_3|3|+windows=96 +resets=1"
+           "spectrum_tb|unit_spectrum_4|4|+windows=96 +resets=1 +stalls=1")
     ;;
 esac
+if [ "$unit" != candidate_test ]; then
+  runs+=("control_top_tb|unit_smoke|1|" "control_top_tb|unit_six_windows|1|+windows=6"
+         "control_top_tb|unit_core_reset|1|+reset=core" "control_top_tb|unit_fabric_reset|1|+reset=fabric")
+fi
 
-# the twelve runs of the top-level testbench at the release clock
-for test in workload latency backpressure errors config split4k motion limits reset_core reset_fabric reset_both; do
+# The twelve runs of the top-level testbench at the clock of the configuration. The latency run
+# holds a bench without the rate goal define to 2,112 cycles a window, which two pipelines cannot
+# meet, so it is left out for them with such a bench.
+tests=(workload latency backpressure errors config split4k motion limits reset_core reset_fabric reset_both)
+if [ "$pipelines" = 2 ] && ! grep -q SRU_WINDOW_GOAL "$root/tb/tuxford_sru_tb.sv"; then
+  tests=(workload backpressure errors config split4k motion limits reset_core reset_fabric reset_both)
+fi
+for test in "${tests[@]}"; do
   runs+=("tuxford_sru_tb|top_$test|1|+test=$test +period_ns=$period")
 done
 runs+=("tuxford_sru_tb|top_seeds|2|+test=seeds +seed=2 +period_ns=$period")
@@ -82,6 +106,10 @@ bench_sources() {
     sequencer_tb)
       echo "$root/rtl/sru_pkg.sv ${models[0]} $root/rtl/clock_gate.sv $design $root/tb/unit/sequencer_tb.sv" \
         "$root/tb/unit/$trace.sv"
+      ;;
+    spectrum_tb)
+      echo "$root/rtl/sru_pkg.sv ${models[0]} ${models[2]} $root/rtl/clock_gate.sv $root/rtl/transpose_ram.sv" \
+        "$design $root/tb/unit/spectrum_tb.sv $root/tb/unit/$trace.sv"
       ;;
     control_top_tb)
       echo "${rtl[*]} ${models[*]} $root/tb/unit/control_top_tb.sv $root/tb/unit/$trace.sv"
@@ -98,6 +126,7 @@ passed() {
   case $1 in
     fusion_tb) grep -q "^PASS" "$2" ;;
     sequencer_tb) grep -q "^sequencer_tb: PASS" "$2" ;;
+    spectrum_tb) grep -q "^spectrum_tb: PASS" "$2" && grep -q "^ram_read_check: spectrum RAM: [1-9][0-9]* takes, 0 without" "$2" ;;
     control_top_tb) grep -q "^TEST PASS" "$2" && ! grep -q "^TEST FAIL" "$2" ;;
     tuxford_sru_tb) grep -q "^BENCH PASS" "$2" && ! grep -q "BENCH FAIL" "$2" ;;
   esac
@@ -113,7 +142,7 @@ for entry in "${runs[@]}"; do
   IFS='|' read -r top run seed arguments <<< "$entry"
   read -r -a plusargs <<< "$arguments"
   plusargs+=("+$trace=$work/$run.trace")
-  read -r -a sources <<< "$(bench_sources "$top")"
+  read -r -a sources <<< "${defines[*]} $(bench_sources "$top")"
   log=$work/$run.log
   case $simulator in
     four-state)
