@@ -151,6 +151,7 @@ module sequencer_tb;
   int          later_starts = 0;
   int          second_passes = 0;
   int          resets_between = 0;
+  int          resets_at_launch = 0;
 
   task automatic error(input string message);
     errors++;
@@ -457,6 +458,7 @@ module sequencer_tb;
     fetched = 0;
     started = 0;
     seconds = 0;
+    first_peak_edge = -1;
     peaks = 0;
     tests = 0;
     fusions = 0;
@@ -481,9 +483,13 @@ module sequencer_tb;
   task automatic run_segment(output bit stopped);
     longint stop;
     bit between;
+    bit at_launch;
     stop = TIMEOUT;
     between = 1'b0;
-    if (resets != 0 && WINDOW_PASSES == 2 && $urandom_range(3) == 0) begin
+    at_launch = 1'b0;
+    if (resets != 0 && $urandom_range(5) == 0) begin
+      at_launch = 1'b1;
+    end else if (resets != 0 && WINDOW_PASSES == 2 && $urandom_range(3) == 0) begin
       between = 1'b1;
     end else if (resets != 0 && $urandom_range(1) == 0) begin
       stop = cycle + longint'($urandom_range(segment_windows * 2500, 20));
@@ -504,23 +510,44 @@ module sequencer_tb;
         stop = first_start + longint'($urandom_range(PASS_PERIOD - 1, 1));
         between = 1'b0;
       end
+      if (at_launch && first_peak_edge >= 0) begin
+        stop = first_peak_edge + 1;
+        at_launch = 1'b0;
+      end
       if (cycle % 50000 == 0) begin
         $display("sequencer_tb: cycle %0d, %0d windows done, %0d started and %0d tested in this segment", cycle,
                  completed + dones, started, tests);
       end
     end
     stopped = stop < TIMEOUT && dones < segment_windows && cycle >= stop;
+    launch_reset = stopped && first_peak_edge >= 0 && stop == first_peak_edge + 1;
     if (!stopped) begin
       repeat (20) @(negedge clk);
     end
     disable fork;
   endtask
 
-  // Hold the reset for 16 to 40 cycles with idle inputs. By its last cycle every slot must be free,
-  // nothing requested or started, and the slot under test back at slot 0.
+  // The edge that takes the first peak set of a segment
+  longint first_peak_edge = -1;
+
+  always @(posedge clk) begin
+    if (peak_done && first_peak_edge < 0 && !rst) begin
+      first_peak_edge = cycle;
+    end
+  end
+
+  // Hold the reset for 16 to 40 cycles with idle inputs, or for one cycle where the first window's test may
+  // launch. By its last cycle every slot must be free, nothing requested or started, and the slot under test
+  // back at slot 0.
+  bit launch_reset = 1'b0;
+
   task automatic apply_reset();
     int length;
-    length = $urandom_range(40, 16);
+    length = launch_reset ? 1 : $urandom_range(40, 16);
+    if (launch_reset) begin
+      resets_at_launch++;
+      launch_reset = 1'b0;
+    end
     $display("sequencer_tb: cycle %0d, reset for %0d cycles after %0d of %0d windows, slot under test %0d%s", cycle,
              length, dones, segment_windows, test_slot,
              second_pending ? $sformatf(", %0d cycles after a first pass", cycle - first_start) : "");
@@ -621,8 +648,11 @@ module sequencer_tb;
       error($sformatf("%0d of %0d windows done", completed, windows));
     end
     if (resets != 0) begin
-      $display("sequencer_tb: %0d resets, %0d of them before the segment was done, %0d between the passes",
-               resets_done, early_resets, resets_between);
+      $display("sequencer_tb: %0d resets, %0d of them before the segment was done, %0d between the passes, %0d of one cycle after the first peak set",
+               resets_done, early_resets, resets_between, resets_at_launch);
+      if (resets_at_launch == 0) begin
+        error("no reset of one cycle came after a first peak set");
+      end
       if (WINDOW_PASSES == 2 && resets_between == 0) begin
         error("no reset came between the two passes of a window");
       end
