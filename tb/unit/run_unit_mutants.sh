@@ -43,7 +43,9 @@ fi
 # List the mutants of the unit. Writing Verilog maps some cells first, so the list is taken before
 # that, as each mutant is made.
 slang="-D SRU_PIPELINES=$pipelines rtl/clock_gate.sv tb/unit/cell_models.sv --top $unit --blackboxed-module clock_gate"
-read_design="read_slang rtl/sru_pkg.sv rtl/$unit.sv $slang; prep -top $unit"
+# The spectrum buffer's stream assertions are taken out, so that a bench check is what kills a mutant and
+# the proof meets no formal cells.
+read_design="read_slang rtl/sru_pkg.sv rtl/$unit.sv $slang; chformal -remove; prep -top $unit"
 echo "$tag listing $count mutants of $root/rtl/$unit.sv"
 yosys -q -l "$build/list.log" -p "$read_design; mutate -list $count -seed $seed -o $build/mutants.txt;
   write_verilog -noattr $build/mutants/original.v"
@@ -66,7 +68,7 @@ echo "$tag $number mutants written to $build/mutants"
 # slot states ignore a reset while write_done_toggle is high, which no run from power-up can see,
 # and with two pipelines the sequencer's runs a copy that requests the second pass one phase early.
 # The spectrum buffer's runs must fail a copy that reads each word once for its four lanes, and its
-# reset runs one whose pass parity ignores a reset.
+# reset runs one whose replay count ignores a reset while in_data[0] is high.
 bad_names=(bad)
 case $unit in
   candidate_test)
@@ -90,8 +92,8 @@ case $unit in
   spectrum_buffer)
     bad_names+=(bad_reset)
     bad_changes=('s/ram_enable <= write_next | read_next;/ram_enable <= write_next | (read_next \&\& read_offset[1:0] == 2'"'"'d0);/'
-                 '0,/expect_second <= 1'"'"'b0;/s//expect_second <= expect_second;/')
-    bad_reasons=("one read of each word for its four lanes" "a pass parity that ignores a reset")
+                 '/count the cycles from the first/,/if (rst) begin/s/if (rst) begin/if (rst \&\& !in_data[0]) begin/')
+    bad_reasons=("one read of each word for its four lanes" "a replay count that ignores a reset while in_data[0] is high")
     bad_runs=("unit_spectrum_[0-9]" "unit_spectrum_[34]")
     ;;
 esac
@@ -102,7 +104,8 @@ for index in "${!bad_names[@]}"; do
     echo "$tag FAIL, the damaged copy $bad equals the RTL, so its change no longer applies"
     exit 1
   fi
-  yosys -q -p "read_slang rtl/sru_pkg.sv $build/mutants/$bad.sv $slang; prep -top $unit; write_verilog -noattr $build/mutants/$bad.v"
+  yosys -q -p "read_slang rtl/sru_pkg.sv $build/mutants/$bad.sv $slang; chformal -remove; prep -top $unit;
+    write_verilog -noattr $build/mutants/$bad.v"
 done
 
 # The unmutated netlist must pass. Its port traces are the reference of every later run, so a

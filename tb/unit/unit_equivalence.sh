@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence proof of a candidate test or window sequencer mutant
+# Equivalence proof of a candidate test, window sequencer or spectrum buffer mutant
 set -uo pipefail
 
 unit=$1
@@ -74,6 +74,70 @@ if unit == "window_sequencer":
     edit(r"^  input window_claim;$", "  input window_claim_offered;", "claim input")
     edit(r"^endmodule", "  assign window_claim = window_claim_offered & slot_free;\nendmodule", "endmodule")
 
+
+# Return the width of a register of the netlist.
+def width(name):
+    match = re.search(r"^  reg (?:\[(\d+):0\] )?" + re.escape(name) + r" ?;", text, flags=re.M)
+    if not match:
+        sys.exit(f"unit_equivalence: no register {name} in {sys.argv[1]}")
+    return int(match.group(1) or 0) + 1
+
+
+# Hold every reset for at least two cycles, as the block's reset synchronizer and registered reset copy
+# give it.
+if unit in ("window_sequencer", "spectrum_buffer"):
+    edit(r"(^module \w+\(.*?)\brst\b", r"\1rst_offered", "port list")
+    edit(r"^  input rst;$", "  input rst_offered;\n  wire rst;\n  reg rst_held;", "reset input")
+    edit(r"^endmodule", "  always @(posedge clk) rst_held <= rst_offered;\n"
+         "  assign rst = rst_offered | rst_held;\nendmodule", "endmodule")
+
+# Hold scan_en at 0, because the scan chains are stitched in the layout and a gate that scan_en opens
+# makes the registers behind it take their hold paths. Compare the spacing count only while a threshold
+# waits for it, each slot's peak set only while the slot is ready or fusing, and the peak set under test
+# only while the test and fusion run, because the gates of these registers are open in reset and every
+# later use follows a new start or a new load.
+if unit == "window_sequencer":
+    edit(r"(^module \w+\(.*?)\bscan_en\b", r"\1scan_en_offered", "port list")
+    edit(r"^  input scan_en;$", "  input scan_en_offered;\n  wire scan_en;\n  assign scan_en = 1'b0;", "scan enable")
+    pending = "\\g_two_passes.second_pending " if "g_two_passes.second_pending" in text else "1'b0"
+    terms = [f"(* keep *) wire [{width('since_start') - 1}:0] compared_since_start = "
+             f"(~spacing_met | {pending}) ? since_start : 0;",
+             "(* keep *) wire [67:0] compared_test_peak = engine_busy & ~test_start ? "
+             "{test_peak_valid, test_vector_x, test_vector_y} : 68'd0;"]
+    for slot in range(4):
+        for name in ("peak_valid_held", "peak_x_held", "peak_y_held"):
+            held = f"\\g_slot[{slot}].{name}"
+            terms.append(f"(* keep *) wire [{width(held) - 1}:0] compared_{name}_{slot} = "
+                         f"(state[2'h{slot}] == 3'h6 || state[2'h{slot}] == 3'h7) ? {held}  : 0;")
+    added = "  " + "\n  ".join(terms) + "\nendmodule"
+    edit(r"^endmodule", lambda match: added, "endmodule")
+
+# Hold scan_en at 0, because the scan chains are stitched in the layout and a gate that scan_en opens
+# clocks these counts with no stream. Take the stream as the pipeline gives it: passes of 1,024 samples in
+# consecutive cycles, the first flagged as first, and none but a first between passes or after a reset.
+# Compare the replay count only while the replay runs, the RAM address only with its enable, the A sample
+# only when valid, as the cross-power unit takes it, and the sample count by the index that it gives: the
+# lane always, and the word at odd samples, which are the ones whose index is written.
+if unit == "spectrum_buffer":
+    edit(r"(^module \w+\(.*?)\bscan_en\b", r"\1scan_en_offered", "port list")
+    edit(r"^  input scan_en;$", "  input scan_en_offered;\n  wire scan_en;", "scan enable")
+    for name in ("in_valid", "in_first"):
+        edit(r"(^module \w+\(.*?)\b" + name + r"\b", r"\1" + name + "_offered", "port list")
+        edit(r"^  input " + name + ";$", "  input " + name + "_offered;\n  wire " + name + ";", name)
+    terms = ["assign scan_en = 1'b0;",
+             "reg [10:0] stream_count;",
+             "wire stream_inside = stream_count != 11'd0 && stream_count != 11'd1024;",
+             "always @(posedge clk) stream_count <= rst ? 11'd0 : in_first ? 11'd1 : "
+             "stream_count + {10'd0, in_valid};",
+             "assign in_valid = stream_inside | in_first_offered & in_valid_offered;",
+             "assign in_first = ~stream_inside & in_first_offered & in_valid_offered;",
+             "(* keep *) wire [11:0] compared_replay_count = replay_active ? replay_count : 12'd0;",
+             "(* keep *) wire [7:0] compared_ram_addr = ram_enable ? ram_addr : 8'd0;",
+             "(* keep *) wire [23:0] compared_a_data = a_valid ? a_data : 24'd0;",
+             "(* keep *) wire [9:0] compared_sample_index = "
+             "{stream_inside & sample_index[0] ? sample_index[9:2] : 8'd0, sample_index[1:0]};"]
+    edit(r"^endmodule", "  " + "\n  ".join(terms) + "\nendmodule", "endmodule")
+
 open(sys.argv[2], "w").write(text)
 SCRIPT
 done
@@ -81,10 +145,20 @@ done
 # Take the ports and registers that a compared_* term stands for out of the comparison
 masked_ports=""
 masked=""
-if [ "$unit" = candidate_test ]; then
-  masked_ports="w:rd_addr"
-  masked="w:rd_addr w:row w:tag_pipe* w:arrival w:reference_tag w:pair_tag w:row_sum_tag"
-fi
+case $unit in
+  candidate_test)
+    masked_ports="w:rd_addr"
+    masked="w:rd_addr w:row w:tag_pipe* w:arrival w:reference_tag w:pair_tag w:row_sum_tag"
+    ;;
+  window_sequencer)
+    masked_ports="w:test_peak_valid w:test_vector_x w:test_vector_y"
+    masked="w:since_start w:*peak_valid_held w:*peak_x_held w:*peak_y_held $masked_ports"
+    ;;
+  spectrum_buffer)
+    masked_ports="w:ram_addr w:a_data"
+    masked="w:ram_addr w:a_data w:replay_count w:sample_count"
+    ;;
+esac
 masking=""
 for side in gold gate; do
   for name in $masked_ports; do
