@@ -67,12 +67,19 @@ if unit == "candidate_test":
         terms.append(f"(* keep *) wire [7:0] compared_{tag} = {{{tag}[7], {tag}[6] & {valid}, {tag}[5:0]}};")
     edit(r"^endmodule", "  " + "\n  ".join(terms) + "\nendmodule", "endmodule")
 
-# Take a claim only while slot_free is high. The descriptor unit never claims a slot that is not
-# free, so the proof holds for every input sequence that the block can see.
+# Take a claim only while slot_free is high, and the fusion's last read only while the slot under test
+# is fusing. The descriptor unit never claims a slot that is not free, and the fusion runs only on the
+# slot under test once its test has launched, so the proof holds for every input sequence that the block
+# can see.
 if unit == "window_sequencer":
     edit(r"(^module window_sequencer\(.*?)\bwindow_claim\b", r"\1window_claim_offered", "port list")
     edit(r"^  input window_claim;$", "  input window_claim_offered;", "claim input")
     edit(r"^endmodule", "  assign window_claim = window_claim_offered & slot_free;\nendmodule", "endmodule")
+    edit(r"(^module window_sequencer\([^;]*?)\bfusion_last_read\b", r"\1fusion_last_read_offered", "port list")
+    edit(r"^  input fusion_last_read;$", "  input fusion_last_read_offered;\n  wire fusion_last_read;",
+         "last read input")
+    edit(r"^endmodule", "  assign fusion_last_read = fusion_last_read_offered & (state[test_slot] == 3'h7);\n"
+         "endmodule", "endmodule")
 
 
 # Return the width of a register of the netlist.
@@ -86,7 +93,7 @@ def width(name):
 # Hold every reset for at least two cycles, as the block's reset synchronizer and registered reset copy
 # give it.
 if unit in ("window_sequencer", "spectrum_buffer"):
-    edit(r"(^module \w+\(.*?)\brst\b", r"\1rst_offered", "port list")
+    edit(r"(^module \w+\([^;]*?)\brst\b", r"\1rst_offered", "port list")
     edit(r"^  input rst;$", "  input rst_offered;\n  wire rst;\n  reg rst_held;", "reset input")
     edit(r"^endmodule", "  always @(posedge clk) rst_held <= rst_offered;\n"
          "  assign rst = rst_offered | rst_held;\nendmodule", "endmodule")
@@ -97,7 +104,7 @@ if unit in ("window_sequencer", "spectrum_buffer"):
 # only while the test and fusion run, because the gates of these registers are open in reset and every
 # later use follows a new start or a new load.
 if unit == "window_sequencer":
-    edit(r"(^module \w+\(.*?)\bscan_en\b", r"\1scan_en_offered", "port list")
+    edit(r"(^module \w+\([^;]*?)\bscan_en\b", r"\1scan_en_offered", "port list")
     edit(r"^  input scan_en;$", "  input scan_en_offered;\n  wire scan_en;\n  assign scan_en = 1'b0;", "scan enable")
     pending = "\\g_two_passes.second_pending " if "g_two_passes.second_pending" in text else "1'b0"
     terms = [f"(* keep *) wire [{width('since_start') - 1}:0] compared_since_start = "
@@ -119,10 +126,10 @@ if unit == "window_sequencer":
 # only when valid, as the cross-power unit takes it, and the sample count by the index that it gives: the
 # lane always, and the word at odd samples, which are the ones whose index is written.
 if unit == "spectrum_buffer":
-    edit(r"(^module \w+\(.*?)\bscan_en\b", r"\1scan_en_offered", "port list")
+    edit(r"(^module \w+\([^;]*?)\bscan_en\b", r"\1scan_en_offered", "port list")
     edit(r"^  input scan_en;$", "  input scan_en_offered;\n  wire scan_en;", "scan enable")
     for name in ("in_valid", "in_first"):
-        edit(r"(^module \w+\(.*?)\b" + name + r"\b", r"\1" + name + "_offered", "port list")
+        edit(r"(^module \w+\([^;]*?)\b" + name + r"\b", r"\1" + name + "_offered", "port list")
         edit(r"^  input " + name + ";$", "  input " + name + "_offered;\n  wire " + name + ";", name)
     terms = ["assign scan_en = 1'b0;",
              "reg [10:0] stream_count;",
