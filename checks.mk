@@ -44,6 +44,25 @@ check-unit-mutants:
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_candidate_test JOBS=8 bash tb/unit/run_unit_mutants.sh candidate_test
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_window_sequencer JOBS=8 bash tb/unit/run_unit_mutants.sh window_sequencer
 
+# Two-pipeline unit benches and mutants. The window sequencer, window function, FFT pipeline and top-level
+# smoke benches run again with SRU_PIPELINES=2, with the spectrum buffer's bench, as part of check-units, and
+# the sequencer's and spectrum buffer's mutants as part of check-unit-mutants.
+.PHONY: check-units-two-pipelines check-unit-mutants-two-pipelines
+check-units: check-units-two-pipelines
+check-unit-mutants: check-unit-mutants-two-pipelines
+
+check-units-two-pipelines:
+	FFT_SCRATCH=$(abspath $(BUILD))/unit/fft_2 bash tb/unit/run_fft.sh 2
+	BUILD_DIR=$(abspath $(BUILD))/unit/control_2 bash tb/unit/run_control.sh 2
+	BUILD_DIR=$(abspath $(BUILD))/unit/sequencer_2 bash tb/unit/run_sequencer.sh 2
+	BUILD_DIR=$(abspath $(BUILD))/unit/spectrum bash tb/unit/run_spectrum.sh
+
+check-unit-mutants-two-pipelines:
+	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_window_sequencer_2 JOBS=8 PIPELINES=2 \
+		bash tb/unit/run_unit_mutants.sh window_sequencer
+	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_spectrum_buffer JOBS=8 PIPELINES=2 \
+		bash tb/unit/run_unit_mutants.sh spectrum_buffer
+
 # Estimator study of the refinement, about nine minutes from an empty cache
 .PHONY: refine-study
 refine-study:
