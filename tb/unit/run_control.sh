@@ -158,14 +158,48 @@ done
 for unit in fft_pipeline cross_power peak_tracker peak_refine candidate_test fusion; do
   rtl+=("$root/rtl/$unit.sv")
 done
-if build_test top control_top_tb $(printf '%s\n' "${rtl[@]}" | awk '!seen[$0]++') "${models[@]}" \
-    "$root/tb/unit/control_top_tb.sv"; then
-  run_test top control_top_tb top_smoke
-  run_test top control_top_tb top_six_windows +windows=6
-  run_test top control_top_tb top_core_reset +reset=core
-  run_test top control_top_tb top_fabric_reset +reset=fabric
+rtl=($(printf '%s\n' "${rtl[@]}" | awk '!seen[$0]++'))
+
+# With two pipelines the spectrum buffer's check is bound in, and each run must report its windows.
+checks=()
+if [ "$pipelines" = 2 ]; then
+  checks=("$root/tb/unit/spectrum_check.sv")
+fi
+if build_test top control_top_tb "${rtl[@]}" "${models[@]}" "${checks[@]}" "$root/tb/unit/control_top_tb.sv"; then
+  for run in "top_smoke|" "top_six_windows|+windows=6" "top_core_reset|+reset=core" "top_fabric_reset|+reset=fabric"; do
+    label=${run%%|*}
+    run_test top control_top_tb "$label" ${run#*|}
+    if [ "$pipelines" = 2 ] && ! grep -q "^spectrum_check: [1-9][0-9]* windows, [1-9][0-9]* A samples checked, 0 errors" \
+        "$build/$label.log"; then
+      echo "$label: FAILED, the spectrum buffer's check did not report its windows"
+      failed=$((failed + 1))
+    fi
+  done
 else
   failed=$((failed + 4))
+fi
+
+# With two pipelines the spectrum buffer's check must fail a copy whose lanes 1 and 2 are swapped.
+if [ "$pipelines" = 2 ]; then
+  copy=$build/spectrum_lanes_swapped.sv
+  log=$build/top_lanes_swapped.log
+  sed "s/2'd1: a_data = ram_rdata\[47:24\];/2'd1: a_data = ram_rdata[71:48];/" "$root/rtl/spectrum_buffer.sv" > "$copy"
+  echo "top_lanes_swapped: running, the spectrum buffer's check must fail"
+  status=0
+  if cmp -s "$root/rtl/spectrum_buffer.sv" "$copy"; then
+    echo "top_lanes_swapped: FAILED, the change no longer applies to rtl/spectrum_buffer.sv"
+    failed=$((failed + 1))
+  else
+    (cd "$root" && SEED=1 THREADS="$jobs" timeout 600 tools/simulate.sh rtl control_top_tb "+define+SRU_PIPELINES=2" \
+      "${rtl[@]/$root\/rtl\/spectrum_buffer.sv/$copy}" "${models[@]}" "${checks[@]}" "$root/tb/unit/control_top_tb.sv") \
+      > "$log" 2>&1 || status=$?
+    if [ "$status" -ne 0 ] && grep -q "spectrum_check: cycle [0-9]*: A sample" "$log"; then
+      echo "top_lanes_swapped: $(grep -m 1 "spectrum_check: cycle [0-9]*: A sample" "$log")"
+    else
+      echo "top_lanes_swapped: FAILED, the spectrum buffer's check passes the swapped lanes (exit $status), log in $log"
+      failed=$((failed + 1))
+    fi
+  fi
 fi
 
 # the window function's read pipeline and the FIFO's read_valid one stage longer
