@@ -57,10 +57,6 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/ram_wrappers bash tb/unit/run_ram_wrappers.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/ram_mutants JOBS=4 bash tb/unit/run_ram_mutants.sh
 
-# Unit benches of the derivative's two-pipeline units
-check-units-2160p30:
-	@echo "check-units-2160p30: no unit bench of the derivative yet"
-
 # Mutants of the units that release 2.0 changed, each against its unit bench, which make signoff runs too
 .PHONY: check-unit-mutants
 check-unit-mutants:
@@ -68,20 +64,19 @@ check-unit-mutants:
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_candidate_test JOBS=8 bash tb/unit/run_unit_mutants.sh candidate_test
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_window_sequencer JOBS=8 bash tb/unit/run_unit_mutants.sh window_sequencer
 
-# Two-pipeline unit benches and mutants. The window sequencer, window function, FFT pipeline and top-level
-# smoke benches run again with SRU_PIPELINES=2, with the spectrum buffer's bench, as part of check-units, and
-# the sequencer's and spectrum buffer's mutants as part of check-unit-mutants.
-.PHONY: check-units-two-pipelines check-unit-mutants-two-pipelines
-check-units: check-units-two-pipelines
-check-unit-mutants: check-unit-mutants-two-pipelines
+# Unit benches of the derivative: the window sequencer, window function, FFT pipeline and top-level smoke benches
+# again with SRU_PIPELINES=2, and the spectrum buffer's bench. The sequencer's and spectrum buffer's mutants with
+# two pipelines join the unit mutants.
+.PHONY: check-unit-mutants-2160p30
+check-unit-mutants: check-unit-mutants-2160p30
 
-check-units-two-pipelines:
+check-units-2160p30:
 	FFT_SCRATCH=$(abspath $(BUILD))/unit/fft_2 bash tb/unit/run_fft.sh 2
 	BUILD_DIR=$(abspath $(BUILD))/unit/control_2 bash tb/unit/run_control.sh 2
 	BUILD_DIR=$(abspath $(BUILD))/unit/sequencer_2 bash tb/unit/run_sequencer.sh 2
 	BUILD_DIR=$(abspath $(BUILD))/unit/spectrum bash tb/unit/run_spectrum.sh
 
-check-unit-mutants-two-pipelines:
+check-unit-mutants-2160p30:
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_window_sequencer_2 JOBS=8 PIPELINES=2 \
 		bash tb/unit/run_unit_mutants.sh window_sequencer
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_spectrum_buffer JOBS=8 PIPELINES=2 \
