@@ -11,10 +11,18 @@ from pathlib import Path
 import klayout.db as kdb
 import numpy as np
 
-MACRO_LABELS = {
+# Macro labels of each product: three pipelines, or two with the spectrum RAM
+THREE_PIPELINE_LABELS = {
     "g_pipeline[0].u_fft.u_transpose_ram.u_macro": "transpose RAM 0",
     "g_pipeline[1].u_fft.u_transpose_ram.u_macro": "transpose RAM 1",
     "g_pipeline[2].u_fft.u_transpose_ram.u_macro": "transpose RAM 2",
+}
+TWO_PIPELINE_LABELS = {
+    "g_pipeline[0].u_fft.u_transpose_ram.u_macro": "transpose RAM 0",
+    "g_spectrum.u_spectrum_ram.u_macro": "spectrum RAM",
+    "g_pipeline[1].u_fft.u_transpose_ram.u_macro": "transpose RAM 1",
+}
+SHARED_LABELS = {
     "g_slot[0].u_tile_ram.u_macro": "tile RAM 0",
     "g_slot[1].u_tile_ram.u_macro": "tile RAM 1",
     "g_slot[2].u_tile_ram.u_macro": "tile RAM 2",
@@ -22,6 +30,7 @@ MACRO_LABELS = {
     "u_read_fifo.u_ram.u_macro": "read FIFO",
     "u_write_fifo.u_ram.u_macro": "write FIFO",
 }
+MACRO_LABELS = dict(SHARED_LABELS)
 
 # LEF classes of the cells left out: fill, decap and taps cover every free site of a routed block
 LEFT_OUT = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
@@ -59,6 +68,11 @@ class PictureError(Exception):
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        if re.match(r"\s*-?include\s", line):
+            included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+            if not included:
+                raise PictureError(f"{path}: cannot follow {line.strip()}")
+            settings.update(read_settings(Path(path).parent / included.group(1)))
         match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -318,7 +332,9 @@ def main():
     print(f"picture: die {die_right - die_left:.3f} x {die_top - die_bottom:.3f} um, {components} components",
           flush=True)
 
-    # Match the macros to their labels and find both rails
+    # Match the macros to the labels of their product and find both rails
+    north = TWO_PIPELINE_LABELS if "g_spectrum.u_spectrum_ram.u_macro" in macros else THREE_PIPELINE_LABELS
+    MACRO_LABELS.update(north)
     unknown = sorted(set(macros) - set(MACRO_LABELS))
     missing = sorted(set(MACRO_LABELS) - set(macros))
     if unknown or missing:
