@@ -1,10 +1,42 @@
 # Tuxford-SRU
 
-Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers, in two speed grades of the same outline and pins: release 2.1 at 1,188 MHz and release 1.2 at 1,039.5 MHz, each with about 55,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro. Release 2.1 is release 2.0's grade at 26% lower power.
+Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers, in two speed grades of the same outline and pins: release 2.1 at 1,188 MHz and release 1.2 at 1,039.5 MHz, each with about 55,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro. Release 2.1 is release 2.0's grade at 26% lower power. Release 3.0, in progress, is a lower-cost derivative for 2160p30 with two FFT pipelines at 1,039.5 MHz in a smaller outline, built from the same RTL.
 
 ![Layout of release 2.1 (run 18, layout G): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates](doc/images/layout_2_1.png)
 
 The picture shows the final layout of release 2.1 (`make picture` draws it from the final DEF of run 18's layout G): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the 37 spare gate clusters (green) and the eleven macro clock gates, each with the buffer at its pin (red rings). The pictures of the older releases are `doc/images/layout_2_0.png`, `layout_1_2.png`, `layout_1_1.png` and `layout.png` (release 1.0).
+
+## Release 3.0, the 2160p30 derivative (in progress)
+
+Release 3.0 is a lower-cost derivative for SoCs that upscale 1080p30 to 2160p30. It has two FFT pipelines (`SRU_PIPELINES` = 2): pipeline 0 transforms the previous tile and then the current tile of each window, a spectrum RAM holds the previous tile's spectrum until the current tile's leaves, and pipeline 1 is the inverse. It takes one window every 4,224 cycles of a 1,039.5 MHz `core_clk` (0.962 ns), 246,094 windows/s against the 244,800 that 1080p30 needs, and each window's results are release 2.1's, bit for bit. Every other target of the requirements holds, in a new outline of its own. `signoff/tuxford_sru_2160p30.toml` signs it off with the locked limits `signoff/tuxford_sru_2160p30.limits.toml` and its design file `design_2160p30.json`; `make LEVEL=2160p30 <target>` builds it in `build/2160p30/`. The specification's section Two-pipeline derivative (release 3.0) gives the schedule, the spectrum RAM, the size and the outline.
+
+The picture of its first full pass is `doc/images/layout_3_0.png` (run 23, drawn by `make picture LEVEL=2160p30`): the north row of transpose RAM 0, the spectrum RAM and transpose RAM 1, the tile row lifted to keep release 2.1's south channel, and the eleven macro clock gates with their buffers.
+
+`main` is the source of both products. Its three-pipeline RTL synthesizes to release 2.1's netlist, byte for byte, and the landing checks prove that netlist equal to release 2.1's RTL; release 2.1 itself is rebuilt and signed off from its release commit (section Older releases).
+
+RTL freeze. The derivative's RTL is frozen as of this section's commit, after its first full pass (run 23), with the outline derived from its first synthesis (run 21, 40,894 cells): die 197.640 x 141.210 um (27,908.7 um2, width 1.3996 times the height), core 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2), starting utilization 52.0% of the freeze netlist. It can be locked as the goal on `die_area_um2`. A later RTL change needs a reason from a report, a review or a failing test.
+
+Closed so far, with figures from runs 21 to 23 (commit d92ea67 and the working build): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs on both products with the rate goal from each design file, the floorplan with the north row of transpose RAM 0, the spectrum RAM facing pipeline 0 and transpose RAM 1 (findings 33 and 36), and a first full pass to GDS whose whole sign-off passed 28 checks (setup +41.4 ps, hold +9.0 ps, drop 1.53%, 54.7 mW at the workload). Open, each in `signoff/pending`: the record of the derivative's sign-off figures, which waits for the locked outline and a closed layout, and 5 gcell edges of global route one track over their adjusted capacity at transpose RAM 0's pin edge (run 23). The hand-off views, integration notes and release of the derivative follow once the outline is locked. It is not signed off.
+
+| Target | Required | Release 3.0 first pass, run 23 |
+|---|---|---|
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +41.4 ps |
+| Hold at FF | slack >= 0 | +9.0 ps |
+| Fabric clock | 1.25 ns, slack >= 0 | setup +326.7 ps, hold +10.2 ps |
+| Scan shift at 100 MHz | slack >= 0 | setup +802.0 ps, hold +9.0 ps |
+| Port budgets | 430 ps descriptor, 500 ps AXI | held; port skew 16.3 ps core, 10.4 ps fabric |
+| Window rate | at most 4,224 cycles | 4,224 cycles (also at 600 ns of read latency) |
+| SLVT share | at most 28% | 1.00% of logic cells |
+| Outline | 1.4 times as wide as high, 52% of the freeze netlist | 197.640 x 141.210 um, 27,908.7 um2, 52.0% |
+| Static IR drop per rail | at most 3% | 1.53% (10.7 mV) VDD and VSS |
+| M8, M9 and reserved M7 bands | no shape | none |
+| Clock-tree slew, every corner and mode | at most 60 ps | 52.6 ps worst |
+| Cells | about 42,000 planned, bar 84,000 | 40,894 synthesized, 47,193 placed |
+| Global-route overflow | none | 5 gcell edges one track over their adjusted capacity, with free tracks (pending) |
+| DRC, LVS | clean | clean |
+| Coverage | 90% of lines and branches | 99.9% of lines, 98.2% of branches |
+| Mutants | 85% of all, 70% in control | 30 of 30 overall, 20 of 20 in control |
+| Power at the workload | reported, no goal | 54.7 mW, 39.0 mW of it in the macros |
 
 ## Release 2.1
 
