@@ -86,12 +86,15 @@ OWN := $(LEVEL_BUILD)/checks
 # A release run adds --record --release here
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),2_1 2160p30)
+# Feed points, frozen outline in um, layout run and checks of committed tables of each level
 ifeq ($(LEVEL),2_1)
 POWER_SOURCES := signoff/power_sources.toml
+FROZEN_DIE := 203.418 145.260
 LAYOUT_RUN ?= 18
 PRODUCT_CHECKS := views-compare views-compare-test integration-tables-current spare-table-current
 else
 POWER_SOURCES := signoff/power_sources_$(LEVEL).toml
+FROZEN_DIE := 197.640 141.210
 endif
 ifeq ($(RELEASE),)
 signoff:
@@ -120,7 +123,8 @@ power-sources-current: $(FINAL_DONE)
 # Checks that the sign-off command does not make
 own-checks:
 	python3 scripts/check_layers.py $(FINAL)/final.gds --config $(FLOW_CONFIG)
-	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v
+	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
+		--die $(FROZEN_DIE)
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift
 	python3 scripts/four_state_check.py --design $(DESIGN_FILE) --netlist $(SYNTH)/$(TOP).v --work $(OWN)/four_state
 	$(MAKE) --no-print-directory clock-slew
@@ -132,7 +136,8 @@ own-checks-test:
 	! python3 scripts/check_layers.py $(OWN)/bad.gds --config $(FLOW_CONFIG)
 	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
 		--damage $(OWN)/targets_bad
-	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v
+	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v \
+		--die $(FROZEN_DIE)
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift_bad --damage $(OWN)/scan_bad.v
 	! python3 scripts/scan_shift_sim.py $(OWN)/scan_bad.v --work $(OWN)/scan_shift_bad
 	python3 scripts/four_state_check.py --design $(DESIGN_FILE) --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad

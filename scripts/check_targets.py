@@ -132,6 +132,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written after the floorplan stage")
     parser.add_argument("--netlist", required=True, help="synthesized netlist that the floorplan was sized for")
     parser.add_argument("--lef", action="append", help="technology, cell and macro LEFs")
+    parser.add_argument("--die", nargs=2, type=float, default=FROZEN_DIE_UM, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen outline of the level in um (default: release 2.1's)")
     parser.add_argument("--damage", metavar="FOLDER", help="write damaged copies of both DEFs and stop")
     args = parser.parse_args()
     if args.damage:
@@ -168,10 +170,10 @@ def main():
     x0, y0, x1, y1 = final["die"]
     width = (x1 - x0) / dbu
     height = (y1 - y0) / dbu
-    frozen = tuple(round(value * dbu) for value in FROZEN_DIE_UM)
+    frozen = tuple(round(value * dbu) for value in args.die)
     check((x0, y0) == (0, 0) and (x1 - x0, y1 - y0) == frozen,
           f"die {width:.3f} x {height:.3f} um ({width * height:.1f} um2, width {width / height:.4f} times the height), "
-          f"frozen outline {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um")
+          f"frozen outline {args.die[0]:.3f} x {args.die[1]:.3f} um")
 
     # Measure the starting utilization on the floorplan's core
     plan = read_def(args.floorplan)
