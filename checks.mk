@@ -86,6 +86,7 @@ OWN := $(LEVEL_BUILD)/checks
 # A release run adds --record --release here
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),2_1 2160p30)
+
 # Feed points, frozen outline in um, layout run and checks of committed tables of each level
 ifeq ($(LEVEL),2_1)
 POWER_SOURCES := signoff/power_sources.toml
@@ -96,6 +97,8 @@ else
 POWER_SOURCES := signoff/power_sources_$(LEVEL).toml
 FROZEN_DIE := 197.640 141.210
 endif
+
+# Both levels, or an older release in its worktree
 ifeq ($(RELEASE),)
 signoff:
 	status=0; \
@@ -110,10 +113,15 @@ signoff: release-layout
 	if [ "$(RELEASE)" = 1.2 ]; then $(MAKE) --no-print-directory views-reference; fi && exit $${status:-0}
 endif
 
+# The own checks run whatever the sign-off's verdict, which a file keeps. The sign-off has a line of its own
+# because make -n runs every line that calls make.
 signoff-level: $(FINAL_DONE) power-sources-current views
-	signoff run $(PRODUCT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || status=$$?; \
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(PRODUCT).failed
+	signoff run $(PRODUCT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || \
+		touch $(SIGNOFF_OUT)/$(PRODUCT).failed
 	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-test \
-		spare-table-test $(PRODUCT_CHECKS) && exit $${status:-0}
+		spare-table-test $(PRODUCT_CHECKS)
+	test ! -e $(SIGNOFF_OUT)/$(PRODUCT).failed || { echo "signoff-level: the sign-off of $(PRODUCT) failed"; exit 1; }
 
 # The committed feed points must be the final layout's
 power-sources-current: $(FINAL_DONE)

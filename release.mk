@@ -39,8 +39,10 @@ else
 $(error RELEASE is 2.1, 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
 endif
 
-# The release's own make, with none of this make's variables, so that it runs exactly as on its commit
-RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(RELEASE_TREE)
+# The release's own make, with none of this make's variables, so that it runs exactly as on its commit. It only
+# prints its commands under make -n, which runs every line that calls make.
+RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) \
+	$(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) -C $(RELEASE_TREE)
 
 # A worktree of release R's commit, with its layout rebuilt and checked against the released final DEF
 .PHONY: release-tree release-layout
