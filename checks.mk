@@ -57,16 +57,30 @@ check-units:
 	BUILD_DIR=$(abspath $(BUILD))/unit/ram_wrappers bash tb/unit/run_ram_wrappers.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/ram_mutants JOBS=4 bash tb/unit/run_ram_mutants.sh
 
-# Unit benches of the derivative's two-pipeline units
-check-units-2160p30:
-	@echo "check-units-2160p30: no unit bench of the derivative yet"
-
 # Mutants of the units that release 2.0 changed, each against its unit bench, which make signoff runs too
 .PHONY: check-unit-mutants
 check-unit-mutants:
 	BUILD_DIR=$(abspath $(BUILD))/unit/fft_mutants JOBS=8 bash tb/unit/run_fft_mutants.sh
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_candidate_test JOBS=8 bash tb/unit/run_unit_mutants.sh candidate_test
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_window_sequencer JOBS=8 bash tb/unit/run_unit_mutants.sh window_sequencer
+
+# Unit benches of the derivative: the window sequencer, window function, FFT pipeline and top-level smoke benches
+# again with SRU_PIPELINES=2, and the spectrum buffer's bench. The sequencer's and spectrum buffer's mutants with
+# two pipelines join the unit mutants.
+.PHONY: check-unit-mutants-2160p30
+check-unit-mutants: check-unit-mutants-2160p30
+
+check-units-2160p30:
+	FFT_SCRATCH=$(abspath $(BUILD))/unit/fft_2 bash tb/unit/run_fft.sh 2
+	BUILD_DIR=$(abspath $(BUILD))/unit/control_2 bash tb/unit/run_control.sh 2
+	BUILD_DIR=$(abspath $(BUILD))/unit/sequencer_2 bash tb/unit/run_sequencer.sh 2
+	BUILD_DIR=$(abspath $(BUILD))/unit/spectrum bash tb/unit/run_spectrum.sh
+
+check-unit-mutants-2160p30:
+	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_window_sequencer_2 JOBS=8 PIPELINES=2 \
+		bash tb/unit/run_unit_mutants.sh window_sequencer
+	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_spectrum_buffer JOBS=8 PIPELINES=2 \
+		bash tb/unit/run_unit_mutants.sh spectrum_buffer
 
 # Estimator study of the refinement, about nine minutes from an empty cache
 .PHONY: refine-study
@@ -87,15 +101,13 @@ OWN := $(LEVEL_BUILD)/checks
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),2_1 2160p30)
 
-# Feed points, frozen outline in um, layout run and checks of committed tables of each level
+# Feed points, layout run and checks of committed tables of each level
 ifeq ($(LEVEL),2_1)
 POWER_SOURCES := signoff/power_sources.toml
-FROZEN_DIE := 203.418 145.260
 LAYOUT_RUN ?= 18
 PRODUCT_CHECKS := views-compare views-compare-test integration-tables-current spare-table-current
 else
 POWER_SOURCES := signoff/power_sources_$(LEVEL).toml
-FROZEN_DIE := 197.640 141.210
 endif
 
 # Both levels, or an older release in its worktree
@@ -131,8 +143,7 @@ power-sources-current: $(FINAL_DONE)
 # Checks that the sign-off command does not make
 own-checks:
 	python3 scripts/check_layers.py $(FINAL)/final.gds --config $(FLOW_CONFIG)
-	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
-		--die $(FROZEN_DIE)
+	python3 scripts/check_targets.py --level $(PRODUCT) $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift
 	python3 scripts/four_state_check.py --design $(DESIGN_FILE) --netlist $(SYNTH)/$(TOP).v --work $(OWN)/four_state
 	$(MAKE) --no-print-directory clock-slew
@@ -142,10 +153,9 @@ own-checks-test:
 	mkdir -p $(OWN)
 	python3 scripts/check_layers.py $(FINAL)/final.gds --config $(FLOW_CONFIG) --damage $(OWN)/bad.gds
 	! python3 scripts/check_layers.py $(OWN)/bad.gds --config $(FLOW_CONFIG)
-	python3 scripts/check_targets.py $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
+	python3 scripts/check_targets.py --level $(PRODUCT) $(FINAL)/final.def --floorplan $(FLOORPLAN_DEF) --netlist $(SYNTH)/$(TOP).v \
 		--damage $(OWN)/targets_bad
-	! python3 scripts/check_targets.py $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v \
-		--die $(FROZEN_DIE)
+	! python3 scripts/check_targets.py --level $(PRODUCT) $(OWN)/targets_bad/final.def --floorplan $(OWN)/targets_bad/floorplan.def --netlist $(SYNTH)/$(TOP).v
 	python3 scripts/scan_shift_sim.py $(FINAL)/final.v --work $(OWN)/scan_shift_bad --damage $(OWN)/scan_bad.v
 	! python3 scripts/scan_shift_sim.py $(OWN)/scan_bad.v --work $(OWN)/scan_shift_bad
 	python3 scripts/four_state_check.py --design $(DESIGN_FILE) --work $(OWN)/four_state_bad --damage $(OWN)/rtl_bad
