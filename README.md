@@ -51,7 +51,7 @@ What changed and why (`doc/release.rst` has the details):
 - The floorplan. Global route overflowed at the register files' pin edges in the first layouts, so global placement keeps out of the pockets above them and a wider band in front of their pins, and the tile fetch and the read FIFO's read registers are held in front of the read FIFO's pin edge, where release 2.0's placement had them (run 18, `runs/18_layout.rst`).
 - The review of release 2.0. The README's power row had the release 2.0 and 1.2 columns swapped, three unit mutants survived unproven (each is now killed or proved, and `make signoff` runs `make check-unit-mutants`), and the equivalence proof had to let the registers settle.
 
-`main` is the source of release 2.1. The layouts of run 18 and the sign-off of run 19 (`runs/19_signoff.rst`) built it in the working build.
+The layouts of run 18 and the sign-off of run 19 (`runs/19_signoff.rst`) built it in the working build. Since release 3.0 began, `main` builds release 2.1's three-pipeline configuration as its level `tuxford_sru_2_1` (`make LEVEL=2_1`), and release 2.1 itself is rebuilt from its commit (section Older releases).
 
 Release 2.1 is built from commit 9466c09 (run 20, `runs/20_release_2_1.rst`); the commits after it change only documents and run records. From a clean clone of that commit with an empty build folder, `make signoff` built the block to GDS with its ECO and its views and ran the whole sign-off of `tuxford_sru_2_1`, which ended in **SIGNOFF PASS** (29 passed, the lock and the comparison with run 19's recorded figures among them) in 35 minutes, with the same final DEF as run 19, byte for byte. On the same build the sign-off with `--record` ended in SIGNOFF PASS (28 passed; it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release` ended in SIGNOFF PASS (29 passed, nothing left unrun). The project's own checks, the view checks, the unit mutants, the comparison with release 1.2's abstract, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged inputs. In the same checkout, `make signoff RELEASE=2.0` rebuilt release 2.0 from commit c3fef61 (its DEF matched its hash) and signed it off: SIGNOFF PASS, 28 passed.
 
@@ -61,6 +61,7 @@ Each older release is rebuilt and signed off from its own release commit, in a g
 
 | Release | Commit | Rebuild and check against the final DEF's SHA-256 | Sign-off |
 |---|---|---|---|
+| 2.1, 1,188 MHz at lower power | 9466c09 | `make release-layout RELEASE=2.1` (b4dc9a98...) | `make signoff RELEASE=2.1` |
 | 2.0, 1,188 MHz | c3fef61 | `make release-layout RELEASE=2.0` (de617402...) | `make signoff RELEASE=2.0` |
 | 1.2, 1,039.5 MHz, write-master recovery in metal | 2c02672 | `make release-layout RELEASE=1.2` (6117a17b...) | `make signoff RELEASE=1.2`, which also checks the committed abstract `views/release_1_2/` against the rebuild |
 | 1.1, refinement thresholds by functional patch | 3c00a19 | `make release-layout RELEASE=1.1` (27e5bdb9...) | `make signoff RELEASE=1.1` |
@@ -178,7 +179,7 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model's self-checks, the unit benches (the FFT, peak, fusion, control, refinement, write master, window sequencer and RAM wrapper benches, with the read-access checks, and the refinement's, the write master's and the RAM wrappers' mutants), the sign-off checks of the lock, the design description, the bench, its mutants and its coverage on the RTL of release 2.1, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. It took 15 minutes in a fresh clone of commit 701c268 with an empty HOME, with a sign-off build going on beside it on the same machine (`.ci/run` installs what it needs and runs `make check`). Other targets:
+It runs the model's self-checks and the unit benches (the FFT, peak, fusion, control, refinement, write master, window sequencer and RAM wrapper benches with three pipelines, the FFT, control and window sequencer benches again with two and the spectrum buffer's bench, with the read-access checks, and the refinement's, the write master's and the RAM wrappers' mutants). For the derivative, `tuxford_sru_2160p30`, it runs the sign-off checks of the lock, the design description, the bench, its mutants and its coverage, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. For the three-pipeline level, `tuxford_sru_2_1`, it runs the lock, design and bench checks, the proof that its synthesized netlist equals release 2.1's RTL taken from commit 9466c09 (and its failing damaged copy), and the early sign-off of that netlist; its mutants, coverage and placement run in `make signoff`. `.ci/run` installs what it needs and runs `make check`. CI_TIME_PLACEHOLDER Other targets, each for the level that `LEVEL` names (`2_1` by default, or `2160p30`, built in `build/2160p30/`):
 
 | Target | Result |
 |---|---|
@@ -187,15 +188,15 @@ It runs the model's self-checks, the unit benches (the FFT, peak, fusion, contro
 | `make eco` | repairs on the routed database, final DEF, netlist and GDS |
 | `make timing-classes`, `make ir-map` | the timing study's class table and the drop map of the placed layout with its tree |
 | `make power-study`, `make power-study-test` | the power study of release 2.0 (run 17), rebuilt from its commit, and the study's failing damaged inputs |
-| `make check-unit-mutants` | the unit mutants of the FFT multipliers, the candidate test and the window sequencer, each killed or proved (`make signoff` runs it too) |
+| `make check-unit-mutants` | the unit mutants of the FFT multipliers, the candidate test, the window sequencer at both pipeline counts and the spectrum buffer, each killed or proved (`make signoff` runs it too) |
 | `make views`, `make check-views`, `make views-compare` | hand-off views, their checks against the layout, and the comparison with release 1.2's abstract |
-| `make signoff` | the layout to GDS with its ECO, the views, the whole sign-off of `tuxford_sru_2_1`, the project's own checks, the view checks, the unit mutants, the views comparison and the generated tables, each with its damaged inputs |
+| `make signoff` | for both levels (or the one that `LEVEL` names on the command line): the layout to GDS with its ECO, the views, the whole sign-off, the project's own checks, the view checks and, for `tuxford_sru_2_1`, the views comparison and the generated tables, each with its damaged inputs; then the unit mutants |
 | `make signoff SIGNOFF_FLAGS=--record`, then `SIGNOFF_FLAGS=--release` | a release: the figures recorded in `runs/signoff.csv`, then the release bars |
-| `make signoff RELEASE=2.0` (or 1.2, 1.1, 1.0) | an older release rebuilt in a worktree of its commit, checked by its final DEF's SHA-256, and signed off by that commit's own `make signoff` |
+| `make signoff RELEASE=2.1` (or 2.0, 1.2, 1.1, 1.0) | an older release rebuilt in a worktree of its commit, checked by its final DEF's SHA-256, and signed off by that commit's own `make signoff` |
 | `make picture`, `make integration-tables`, `make spare-table` | the layout picture, the layout tables of the integration notes and the spare table, from the final layout |
 | `make refine-study` | the refinement study's table |
 | `make report` | slack, overflow, DRC, area and run time of each stage |
 
 ## Status
 
-All units of the specification are built at full size with `PIPELINES` = 3. The bench passes all twelve runs at 0.8417 ns. The outline is frozen since release 1.0 (203.418 x 145.260 um), and since release 2.0 so are the pins, which the flow takes from release 1.2's abstract. Release 2.1 changes the RAM wrappers, the FFT multiplier stages, the descriptor unit and the AXI masters against release 2.0 (48,765 cells at synthesis, against 48,352).
+All units of the specification are built at full size, with `PIPELINES` = 3 for release 2.1 and 2 for release 3.0. The bench passes all twelve runs at 0.8417 ns with three pipelines and at 0.962 ns with two. The derivative's RTL is frozen with its outline (section Release 3.0). The outline is frozen since release 1.0 (203.418 x 145.260 um), and since release 2.0 so are the pins, which the flow takes from release 1.2's abstract. Release 2.1 changes the RAM wrappers, the FFT multiplier stages, the descriptor unit and the AXI masters against release 2.0 (48,765 cells at synthesis, against 48,352).
