@@ -705,6 +705,8 @@ The derivative's outline is derived from its first synthesis, as release 1.0's w
 
 The floorplan script takes the die and core from the frozen figures, as it does for release 2.1, and the targets check compares the final outline with them.
 
+The derivative's RTL is frozen after its first full pass (run 23), with the outline of the table below: a die of 197.640 x 141.210 um (27,908.7 um2), a core of 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2) and a starting utilization of 52.0% of the freeze netlist, run 21's 40,894 cells. The outline can be locked as the goal on ``die_area_um2``. A later change of the RTL needs a reason from a report, a review or a failing test, and the three-pipeline netlist must stay release 2.1's.
+
 .. list-table:: Outline of release 3.0
    :header-rows: 1
 
