@@ -195,3 +195,39 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,961
      - 54,974
+   * - 21 first synthesis of the 2160p30 derivative
+     - synthesis
+     - +12 (synthesis estimate)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 6,265 (synthesis)
+     - 40,894 (synthesis)
+   * - 22 floorplan and placement of the derivative (6 threads)
+     - routed, ECO
+     - -44.6 placed, +40.7 after the ECO stage
+     - -2,404 placed, 0 after the ECO stage
+     - +10.1
+     - 0 at global route, 1 edge after its repairs
+     - 0
+     - not recorded
+     - 47,023
+   * - 23 first full pass and sign-off of the derivative
+     - sign-off, 28 passed, record open
+     - +41.4 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 5 edges one track over their adjusted capacity
+     - 0
+     - 7,641
+     - 47,193
+   * - 24 release 2.1 rebuilt from main and from its commit
+     - sign-off PASS (release worktree)
+     - +29.7 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 1 edge at its adjusted capacity
+     - 0
+     - 8,961
+     - 54,974
