@@ -12,7 +12,7 @@ Release 3.0 is a lower-cost derivative for SoCs that upscale 1080p30 to 2160p30.
 
 The picture of its first full pass is `doc/images/layout_3_0.png` (run 23, drawn by `make picture LEVEL=2160p30`): the north row of transpose RAM 0, the spectrum RAM and transpose RAM 1, the tile row lifted to keep release 2.1's south channel, and the eleven macro clock gates with their buffers.
 
-`main` is the source of both products. Its three-pipeline RTL synthesizes to release 2.1's netlist, byte for byte, and the landing checks prove that netlist equal to release 2.1's RTL; release 2.1 itself is rebuilt and signed off from its release commit (section Older releases).
+`main` is the source of both products. Its three-pipeline RTL synthesizes to release 2.1's netlist, byte for byte, the landing checks prove that netlist equal to release 2.1's RTL, and main's `make LEVEL=2_1 eco` gives release 2.1's final DEF again (SHA-256 b4dc9a98..., run 24). Release 2.1 itself is rebuilt and signed off from its release commit: in run 24, `make signoff RELEASE=2.1` matched its DEF and ended in SIGNOFF PASS, 28 passed (section Older releases).
 
 RTL freeze. The derivative's RTL is frozen as of this section's commit, after its first full pass (run 23), with the outline derived from its first synthesis (run 21, 40,894 cells): die 197.640 x 141.210 um (27,908.7 um2, width 1.3996 times the height), core 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2), starting utilization 52.0% of the freeze netlist. It can be locked as the goal on `die_area_um2`. A later RTL change needs a reason from a report, a review or a failing test.
 
