@@ -1,10 +1,42 @@
 # Tuxford-SRU
 
-Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers, in two speed grades of the same outline and pins: release 2.1 at 1,188 MHz and release 1.2 at 1,039.5 MHz, each with about 55,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro. Release 2.1 is release 2.0's grade at 26% lower power.
+Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers, in two speed grades of the same outline and pins: release 2.1 at 1,188 MHz and release 1.2 at 1,039.5 MHz, each with about 55,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro. Release 2.1 is release 2.0's grade at 26% lower power. Release 3.0, in progress, is a lower-cost derivative for 2160p30 with two FFT pipelines at 1,039.5 MHz in a smaller outline, built from the same RTL.
 
 ![Layout of release 2.1 (run 18, layout G): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates](doc/images/layout_2_1.png)
 
 The picture shows the final layout of release 2.1 (`make picture` draws it from the final DEF of run 18's layout G): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the 37 spare gate clusters (green) and the eleven macro clock gates, each with the buffer at its pin (red rings). The pictures of the older releases are `doc/images/layout_2_0.png`, `layout_1_2.png`, `layout_1_1.png` and `layout.png` (release 1.0).
+
+## Release 3.0, the 2160p30 derivative (in progress)
+
+Release 3.0 is a lower-cost derivative for SoCs that upscale 1080p30 to 2160p30. It has two FFT pipelines (`SRU_PIPELINES` = 2): pipeline 0 transforms the previous tile and then the current tile of each window, a spectrum RAM holds the previous tile's spectrum until the current tile's leaves, and pipeline 1 is the inverse. It takes one window every 4,224 cycles of a 1,039.5 MHz `core_clk` (0.962 ns), 246,094 windows/s against the 244,800 that 1080p30 needs, and each window's results are release 2.1's, bit for bit. Every other target of the requirements holds, in a new outline of its own. `signoff/tuxford_sru_2160p30.toml` signs it off with the locked limits `signoff/tuxford_sru_2160p30.limits.toml` and its design file `design_2160p30.json`; `make LEVEL=2160p30 <target>` builds it in `build/2160p30/`. The specification's section Two-pipeline derivative (release 3.0) gives the schedule, the spectrum RAM, the size and the outline.
+
+The picture of its first full pass is `doc/images/layout_3_0.png` (run 23, drawn by `make picture LEVEL=2160p30`): the north row of transpose RAM 0, the spectrum RAM and transpose RAM 1, the tile row lifted to keep release 2.1's south channel, and the eleven macro clock gates with their buffers.
+
+`main` is the source of both products. Its three-pipeline RTL synthesizes to release 2.1's netlist, byte for byte, the landing checks prove that netlist equal to release 2.1's RTL, and main's `make LEVEL=2_1 eco` gives release 2.1's final DEF again (SHA-256 b4dc9a98..., run 24). Release 2.1 itself is rebuilt and signed off from its release commit: in run 24, `make signoff RELEASE=2.1` matched its DEF and ended in SIGNOFF PASS, 28 passed (section Older releases).
+
+RTL freeze. The derivative's RTL is frozen as of this section's commit, after its first full pass (run 23), with the outline derived from its first synthesis (run 21, 40,894 cells): die 197.640 x 141.210 um (27,908.7 um2, width 1.3996 times the height), core 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2), starting utilization 52.0% of the freeze netlist. It can be locked as the goal on `die_area_um2`. A later RTL change needs a reason from a report, a review or a failing test.
+
+Closed so far, with figures from runs 21 to 23 (commit d92ea67 and the working build): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs on both products with the rate goal from each design file, the floorplan with the north row of transpose RAM 0, the spectrum RAM facing pipeline 0 and transpose RAM 1 (findings 33 and 36), and a first full pass to GDS whose whole sign-off passed 28 checks (setup +41.4 ps, hold +9.0 ps, drop 1.53%, 54.7 mW at the workload). Open, each in `signoff/pending`: the record of the derivative's sign-off figures, which waits for the locked outline and a closed layout, and 5 gcell edges of global route one track over their adjusted capacity at transpose RAM 0's pin edge (run 23). The hand-off views, integration notes and release of the derivative follow once the outline is locked. It is not signed off.
+
+| Target | Required | Release 3.0 first pass, run 23 |
+|---|---|---|
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +41.4 ps |
+| Hold at FF | slack >= 0 | +9.0 ps |
+| Fabric clock | 1.25 ns, slack >= 0 | setup +326.7 ps, hold +10.2 ps |
+| Scan shift at 100 MHz | slack >= 0 | setup +802.0 ps, hold +9.0 ps |
+| Port budgets | 430 ps descriptor, 500 ps AXI | held; port skew 16.3 ps core, 10.4 ps fabric |
+| Window rate | at most 4,224 cycles | 4,224 cycles (also at 600 ns of read latency) |
+| SLVT share | at most 28% | 1.00% of logic cells |
+| Outline | 1.4 times as wide as high, 52% of the freeze netlist | 197.640 x 141.210 um, 27,908.7 um2, 52.0% |
+| Static IR drop per rail | at most 3% | 1.53% (10.7 mV) VDD and VSS |
+| M8, M9 and reserved M7 bands | no shape | none |
+| Clock-tree slew, every corner and mode | at most 60 ps | 52.6 ps worst |
+| Cells | about 42,000 planned, bar 84,000 | 40,894 synthesized, 47,193 placed |
+| Global-route overflow | none | 5 gcell edges one track over their adjusted capacity, with free tracks (pending) |
+| DRC, LVS | clean | clean |
+| Coverage | 90% of lines and branches | 99.9% of lines, 98.2% of branches |
+| Mutants | 85% of all, 70% in control | 30 of 30 overall, 20 of 20 in control |
+| Power at the workload | reported, no goal | 54.7 mW, 39.0 mW of it in the macros |
 
 ## Release 2.1
 
@@ -19,7 +51,7 @@ What changed and why (`doc/release.rst` has the details):
 - The floorplan. Global route overflowed at the register files' pin edges in the first layouts, so global placement keeps out of the pockets above them and a wider band in front of their pins, and the tile fetch and the read FIFO's read registers are held in front of the read FIFO's pin edge, where release 2.0's placement had them (run 18, `runs/18_layout.rst`).
 - The review of release 2.0. The README's power row had the release 2.0 and 1.2 columns swapped, three unit mutants survived unproven (each is now killed or proved, and `make signoff` runs `make check-unit-mutants`), and the equivalence proof had to let the registers settle.
 
-`main` is the source of release 2.1. The layouts of run 18 and the sign-off of run 19 (`runs/19_signoff.rst`) built it in the working build.
+The layouts of run 18 and the sign-off of run 19 (`runs/19_signoff.rst`) built it in the working build. Since release 3.0 began, `main` builds release 2.1's three-pipeline configuration as its level `tuxford_sru_2_1` (`make LEVEL=2_1`), and release 2.1 itself is rebuilt from its commit (section Older releases).
 
 Release 2.1 is built from commit 9466c09 (run 20, `runs/20_release_2_1.rst`); the commits after it change only documents and run records. From a clean clone of that commit with an empty build folder, `make signoff` built the block to GDS with its ECO and its views and ran the whole sign-off of `tuxford_sru_2_1`, which ended in **SIGNOFF PASS** (29 passed, the lock and the comparison with run 19's recorded figures among them) in 35 minutes, with the same final DEF as run 19, byte for byte. On the same build the sign-off with `--record` ended in SIGNOFF PASS (28 passed; it wrote the same figures, so `runs/signoff.csv` did not change), and then the release run with `--release` ended in SIGNOFF PASS (29 passed, nothing left unrun). The project's own checks, the view checks, the unit mutants, the comparison with release 1.2's abstract, the integration tables and the spare table passed in each of the three runs, and each failed on its damaged inputs. In the same checkout, `make signoff RELEASE=2.0` rebuilt release 2.0 from commit c3fef61 (its DEF matched its hash) and signed it off: SIGNOFF PASS, 28 passed.
 
@@ -29,6 +61,7 @@ Each older release is rebuilt and signed off from its own release commit, in a g
 
 | Release | Commit | Rebuild and check against the final DEF's SHA-256 | Sign-off |
 |---|---|---|---|
+| 2.1, 1,188 MHz at lower power | 9466c09 | `make release-layout RELEASE=2.1` (b4dc9a98...) | `make signoff RELEASE=2.1` |
 | 2.0, 1,188 MHz | c3fef61 | `make release-layout RELEASE=2.0` (de617402...) | `make signoff RELEASE=2.0` |
 | 1.2, 1,039.5 MHz, write-master recovery in metal | 2c02672 | `make release-layout RELEASE=1.2` (6117a17b...) | `make signoff RELEASE=1.2`, which also checks the committed abstract `views/release_1_2/` against the rebuild |
 | 1.1, refinement thresholds by functional patch | 3c00a19 | `make release-layout RELEASE=1.1` (27e5bdb9...) | `make signoff RELEASE=1.1` |
@@ -146,7 +179,7 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model's self-checks, the unit benches (the FFT, peak, fusion, control, refinement, write master, window sequencer and RAM wrapper benches, with the read-access checks, and the refinement's, the write master's and the RAM wrappers' mutants), the sign-off checks of the lock, the design description, the bench, its mutants and its coverage on the RTL of release 2.1, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. It took 15 minutes in a fresh clone of commit 701c268 with an empty HOME, with a sign-off build going on beside it on the same machine (`.ci/run` installs what it needs and runs `make check`). Other targets:
+It runs the model's self-checks and the unit benches (the FFT, peak, fusion, control, refinement, write master, window sequencer and RAM wrapper benches with three pipelines, the FFT, control and window sequencer benches again with two and the spectrum buffer's bench, with the read-access checks, and the refinement's, the write master's and the RAM wrappers' mutants). For the derivative, `tuxford_sru_2160p30`, it runs the sign-off checks of the lock, the design description, the bench, its mutants and its coverage, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. For the three-pipeline level, `tuxford_sru_2_1`, it runs the lock, design and bench checks, the proof that its synthesized netlist equals release 2.1's RTL taken from commit 9466c09 (and its failing damaged copy), and the early sign-off of that netlist; its mutants, coverage and placement run in `make signoff`. `.ci/run` installs what it needs and runs `make check`. CI_TIME_PLACEHOLDER Other targets, each for the level that `LEVEL` names (`2_1` by default, or `2160p30`, built in `build/2160p30/`):
 
 | Target | Result |
 |---|---|
@@ -155,15 +188,15 @@ It runs the model's self-checks, the unit benches (the FFT, peak, fusion, contro
 | `make eco` | repairs on the routed database, final DEF, netlist and GDS |
 | `make timing-classes`, `make ir-map` | the timing study's class table and the drop map of the placed layout with its tree |
 | `make power-study`, `make power-study-test` | the power study of release 2.0 (run 17), rebuilt from its commit, and the study's failing damaged inputs |
-| `make check-unit-mutants` | the unit mutants of the FFT multipliers, the candidate test and the window sequencer, each killed or proved (`make signoff` runs it too) |
+| `make check-unit-mutants` | the unit mutants of the FFT multipliers, the candidate test, the window sequencer at both pipeline counts and the spectrum buffer, each killed or proved (`make signoff` runs it too) |
 | `make views`, `make check-views`, `make views-compare` | hand-off views, their checks against the layout, and the comparison with release 1.2's abstract |
-| `make signoff` | the layout to GDS with its ECO, the views, the whole sign-off of `tuxford_sru_2_1`, the project's own checks, the view checks, the unit mutants, the views comparison and the generated tables, each with its damaged inputs |
+| `make signoff` | for both levels (or the one that `LEVEL` names on the command line): the layout to GDS with its ECO, the views, the whole sign-off, the project's own checks, the view checks and, for `tuxford_sru_2_1`, the views comparison and the generated tables, each with its damaged inputs; then the unit mutants |
 | `make signoff SIGNOFF_FLAGS=--record`, then `SIGNOFF_FLAGS=--release` | a release: the figures recorded in `runs/signoff.csv`, then the release bars |
-| `make signoff RELEASE=2.0` (or 1.2, 1.1, 1.0) | an older release rebuilt in a worktree of its commit, checked by its final DEF's SHA-256, and signed off by that commit's own `make signoff` |
+| `make signoff RELEASE=2.1` (or 2.0, 1.2, 1.1, 1.0) | an older release rebuilt in a worktree of its commit, checked by its final DEF's SHA-256, and signed off by that commit's own `make signoff` |
 | `make picture`, `make integration-tables`, `make spare-table` | the layout picture, the layout tables of the integration notes and the spare table, from the final layout |
 | `make refine-study` | the refinement study's table |
 | `make report` | slack, overflow, DRC, area and run time of each stage |
 
 ## Status
 
-All units of the specification are built at full size with `PIPELINES` = 3. The bench passes all twelve runs at 0.8417 ns. The outline is frozen since release 1.0 (203.418 x 145.260 um), and since release 2.0 so are the pins, which the flow takes from release 1.2's abstract. Release 2.1 changes the RAM wrappers, the FFT multiplier stages, the descriptor unit and the AXI masters against release 2.0 (48,765 cells at synthesis, against 48,352).
+All units of the specification are built at full size, with `PIPELINES` = 3 for release 2.1 and 2 for release 3.0. The bench passes all twelve runs at 0.8417 ns with three pipelines and at 0.962 ns with two. The derivative's RTL is frozen with its outline (section Release 3.0). The outline is frozen since release 1.0 (203.418 x 145.260 um), and since release 2.0 so are the pins, which the flow takes from release 1.2's abstract. Release 2.1 changes the RAM wrappers, the FFT multiplier stages, the descriptor unit and the AXI masters against release 2.0 (48,765 cells at synthesis, against 48,352).
