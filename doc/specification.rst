@@ -792,7 +792,7 @@ These were found while the design was built and tested, and are not corrected. F
 - One control mutant survives: the output valid of FFT pipeline 0 held at 1 changes only the cross-power unit's clock gates and valid flags, and no port. The bench may not reach inside the block, so no run can show it.
 - No unit mutant of the FFT multipliers, the candidate test or the window sequencer survives (``make check-unit-mutants``, which ``make signoff`` runs), but three of them rest on narrow grounds. The candidate test's ``row[3]`` flipped while idle is proved without effect only by a proof that compares ``rd_addr`` while ``rd_enable`` is set and ``row`` while the test runs. The window sequencer's claim of a slot that is not free is proved without effect only for claims of a free slot, as the descriptor unit makes them. The sequencer mutant that changes slot 2's stored peak set in reset or scan is killed only by the comparison of port traces in the first cycle of a reset, which about 40% of the bench's random reset runs reach, and no rule of this specification defines the test outputs in reset.
 - The write master's mutant that writes a burst record on every edge of the address gate is proved without effect at the ports only with ``scan_en`` at 0. With ``scan_en`` at 1 and 32 bursts awaiting their responses it can change ``desc_done``, which the interface leaves undefined in that state.
-- The locked bench's errors run needs a ready report in the early half of a core cycle in one of its trials. That depends on the absolute timing of a window: with a cross-power latency of 19 cycles (a trial of release 2.0, not kept) all eight trials put it in the late half and the run failed, although the design answered correctly in each. A later change of the window's latency can fail that run with no fault in the design. The two-pipeline schedule moves every window's results 2,112 cycles later, so the run must hold at both schedules without losing what it checks.
+- Until release 3.0, the bench's errors run needed a ready report in the early half of a core cycle in one of its trials, which depended on the absolute timing of a window. The bench now starts each of that run's two core resets at a moment that its own model of the reset release picks, so that the report lands once in each half of a core cycle whatever the window timing; the measured report still decides the run, and it holds at both schedules.
 - The fusion still reads the slot word straight from the slot select into its interpolation; at 0.8417 ns that path meets in the layout and is not registered, because a register there would lengthen the fusion by up to 64 cycles a window.
 - ``core_rst_n`` reaches ``desc_ready`` across the die through gates alone. The path misses at placement in every layout of runs 14 and 18 (-135.5 ps in release 2.1's) and meets from the tree on; at sign-off it is release 2.1's worst setup path, +29.7 ps (run 19).
 - The registered copy of each synchronized reset is listed as a crossing of scheme other, which the sign-off takes on its reason and does not verify.

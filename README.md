@@ -148,7 +148,7 @@ Closed in release 2.1: the power of the 1,188 MHz grade, 70.5 mW against the goa
 
 Closed in release 2.0: the 1,188 MHz grade in the outline and pins of release 1.2. Closed in release 1.2: the write master's halt after a stray write response. Closed in release 1.1: the refinement's lean toward whole pixels and the lack of spare gates. Closed in release 1.0: the global-route overflow over the read FIFO, the W channel rate, the error flag's timing, the read FIFO under a slow core clock, test mode with the reset synchronizers, equivalence with the registers paired, the frozen outline, coverage in CI and the hand-off views.
 
-Open, each with its figure in the specification's Known limitations: one gcell edge of global route one track over its adjusted capacity at the write FIFO's south corner, the clock slew of 58.1 ps at SS against 60 ps at a transpose RAM's clock gate, three unit mutants that rest on narrow proofs or on a trace comparison in reset and one write-master mutant proved only with `scan_en` at 0, the one surviving control mutant that no port shows, the locked bench's errors run, which needs a ready report in the early half of a core cycle and so depends on the absolute timing of a window, the unregistered slot select into the fusion, the reset path to `desc_ready` that meets only from the tree on, early write responses that complete a window before its last beat is taken, no spare flip-flop, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's residual error are properties of the algorithm.
+Open, each with its figure in the specification's Known limitations: one gcell edge of global route one track over its adjusted capacity at the write FIFO's south corner, the clock slew of 58.1 ps at SS against 60 ps at a transpose RAM's clock gate, three unit mutants that rest on narrow proofs or on a trace comparison in reset and one write-master mutant proved only with `scan_en` at 0, the one surviving control mutant that no port shows, the unregistered slot select into the fusion, the reset path to `desc_ready` that meets only from the tree on, early write responses that complete a window before its last beat is taken, no spare flip-flop, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's residual error are properties of the algorithm.
 
 ## Hand-off views
 
