@@ -16,7 +16,7 @@ The picture of its first full pass is `doc/images/layout_3_0.png` (run 23, drawn
 
 RTL freeze. The derivative's RTL is frozen as of this section's commit, after its first full pass (run 23), with the outline derived from its first synthesis (run 21, 40,894 cells): die 197.640 x 141.210 um (27,908.7 um2, width 1.3996 times the height), core 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2), starting utilization 52.0% of the freeze netlist. It can be locked as the goal on `die_area_um2`. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed so far, with figures from runs 21 to 23 (commit d92ea67 and the working build): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs on both products with the rate goal from each design file, the floorplan with the north row of transpose RAM 0, the spectrum RAM facing pipeline 0 and transpose RAM 1 (findings 33 and 36), and a first full pass to GDS whose whole sign-off passed 28 checks (setup +41.4 ps, hold +9.0 ps, drop 1.53%, 54.7 mW at the workload). Open, each in `signoff/pending`: the record of the derivative's sign-off figures, which waits for the locked outline and a closed layout, and 5 gcell edges of global route one track over their adjusted capacity at transpose RAM 0's pin edge (run 23). The hand-off views, integration notes and release of the derivative follow once the outline is locked. It is not signed off.
+Closed so far, with figures from runs 21 to 23 (commit d92ea67 and the working build): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs on both products with the rate goal from each design file and resets between a window's two passes, the errors run's dependence on the absolute timing of a window, the floorplan with the north row of transpose RAM 0, the spectrum RAM facing pipeline 0 and transpose RAM 1 (findings 33 and 36), and a first full pass to GDS whose whole sign-off passed 28 checks (setup +41.4 ps, hold +9.0 ps, drop 1.53%, 54.7 mW at the workload). Open, each in `signoff/pending`: the record of the derivative's sign-off figures, which waits for the locked outline and a closed layout, and 5 gcell edges of global route one track over their adjusted capacity at transpose RAM 0's pin edge (run 23). The hand-off views, integration notes and release of the derivative follow once the outline is locked. It is not signed off.
 
 | Target | Required | Release 3.0 first pass, run 23 |
 |---|---|---|
