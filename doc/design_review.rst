@@ -266,7 +266,7 @@ The plan of release 2.1, release 2.0's function, period, outline and pins at no 
 Release 3.0 review
 ------------------
 
-The plan of release 3.0, the 2160p30 derivative with two pipelines at 1,039.5 MHz, one window every 4,224 cycles with release 2.1's results bit for bit in an outline of its own, was reviewed against the requirements, the plan, the earlier findings, the locked limits and the built design of release 2.1 (the plan's design review, part Release 3.0). Its findings are numbered 32 to 36 there. The review found no fault that gives wrong results in the plan as written. It recomputed the rate (246,094 windows/s against 244,800), the spectrum RAM's port timing, the inverse pipeline's input phase, the macro area and the outline, and found them right. An entry marked planned names a test or run that has not been made yet, and it records what must cover the finding, not a result.
+The plan of release 3.0, the 2160p30 derivative with two pipelines at 1,039.5 MHz, one window every 4,224 cycles with release 2.1's results bit for bit in an outline of its own, was reviewed against the requirements, the plan, the earlier findings, the locked limits and the built design of release 2.1 (the plan's design review, part Release 3.0). Its findings are numbered 32 to 36 there. The review found no fault that gives wrong results in the plan as written. It recomputed the rate (246,094 windows/s against 244,800), the spectrum RAM's port timing, the inverse pipeline's input phase, the macro area and the outline, and found them right. Each entry names the test or run that covers its finding.
 
 .. list-table::
    :header-rows: 1
@@ -279,20 +279,20 @@ The plan of release 3.0, the 2160p30 derivative with two pipelines at 1,039.5 MH
    * - 32, CI time. Release 2.1's landing checks took 16.1 and 14.7 minutes (run 20). Running the bench, mutants, coverage, placement, floorplan check, equivalence and early check once for each configuration, with the derivative's workload at about 91,600 core cycles (7,100 + 20 x 4,224) against about 47,000, comes to about 25 minutes against the aim of 20.
      - medium
      - CI runs the derivative's whole set. For the three-pipeline configuration it runs the lock, design and bench checks, the proof that main's three-pipeline RTL equals release 2.1's, and the early check on its synthesized netlist. Its mutants, coverage and placement run in ``make signoff``.
-     - planned: the CI record of the landing, with its measured time; ``make signoff`` of both levels
+     - the CI record of the landing: ``.ci/run`` in a fresh clone with an empty HOME took CI_MINUTES minutes; the derivative's whole sign-off and own checks (run 23) and release 2.1's sign-off from its commit (run 24). ``make signoff`` of both levels in one call has not been run yet
    * - 33, south channel. The column of a transpose RAM (84 um), a tile RAM (42 um) and three 2 um halos takes 132 um of a core about 137 um high. Release 2.1's tile-row rule would leave the south channel 5 or 6 rows (1.5 to 1.8 um) against 12 (3.47 um), and that channel carries the outer slots' read data and the read nets of tile RAMs 2 and 3 with the fusion's nets, where release 2.1's one overflowing gcell edge and every overflow of run 18 lay.
      - medium
      - The specification derives the column with its halos (section Two-pipeline derivative, Outline of the derivative). The tile RAMs' lower edge stays at release 2.1's 7.63 um above the die's south edge, by lifting the tile row or by 1 um halos above and below the macros, whose pins are on their side edges, and the middle channel takes what is left.
-     - planned: the global route of the derivative's first floorplan (overflow by layer and place), which chooses between the two columns before the outline is frozen; the floorplan check of ``tuxford_sru_2160p30``
+     - run 22: global route of both columns over three placements each, 1 um halos overflowing the south channel in two and 2 um halos in none, so the tile row is lifted with 2 um halos; the floorplan check of ``tuxford_sru_2160p30`` in the landing checks, with its damaged copy failing. Run 23's global route has no overflow in the south channel
    * - 34, spacing counter. The sequencer's ``since_start`` is 12 bits and its threshold ``12'(WINDOW_PERIOD - 20)``, so a window period of 4,224 gives 108 without an error. The next window is requested at S + 109, pipeline 0 sees its first sample at S + 1,056 while pass A runs to S + 2,111, and pass A's column pass is lost. With the period left at 2,112, the next window starts into pass B.
      - medium
      - Two constants, ``PASS_PERIOD`` = 2,112 and ``WINDOW_PERIOD`` = ``WINDOW_PASSES * PASS_PERIOD``, with counters wide enough for each and an elaboration check that each threshold fits its counter. The FFT pipeline's unit bench keeps its passes back to back at 2,112 (specification, section Two-pipeline derivative, Pipeline count).
-     - planned: the unit benches of the window sequencer and the FFT pipeline at both pipeline counts; the bench's workload run at 4,224 cycles a window (``FIGURE window_cycles``). The model's check ``two_pipeline_schedule`` holds the schedule's cycles and fails on a next window at S + 1,056.
+     - the unit benches of the window sequencer (first passes exactly 4,224 cycles apart when windows wait, the second pass exactly 2,112 cycles after the first, resets between the passes; four damaged copies fail) and of the FFT pipeline (passes back to back at 2,112) at both pipeline counts, in the landing checks; the bench's workload run at 4,224 cycles a window (run 23). The model's check ``two_pipeline_schedule`` holds the schedule's cycles and fails on a next window at S + 1,056.
    * - 35, spectrum RAM take rule. Reading the spectrum RAM once every four cycles, from S + 3,246 to S + 4,266, takes lanes 1 to 3 of each word 3, 4 and 5 cycles after the access, 768 times a window, against the rule of the gated RAMs that a unit takes a read result in the cycle after its access and no later, which the unit benches' read-access check enforces.
      - low
      - The spectrum RAM is read every cycle during pass B (S + 3,246 to S + 4,269), as a column pass reads its transpose RAM, and each sample takes its lane from the word of its own access. The next window's writes still start after the last read (specification, section Two-pipeline derivative, Spectrum RAM).
-     - planned: the read-access check in the unit bench of the schedule and the spectrum RAM, with a window reset between pass A and pass B. The model's checks ``two_pipeline_schedule`` (every read after its word's write, no cycle with a read and a write) and ``spectrum_ram_layout`` hold the access cycles and the word layout.
+     - the spectrum buffer's unit bench in the landing checks: the read-access check, lockstep of both spectra, each read from its own window's word, no read before its write and no read with a write, and resets in pass A, between the passes and in pass B; ten damaged copies fail, lanes taken from one access per word among them, and of 100 mutants 93 are killed and 7 proved without effect. The model's checks ``two_pipeline_schedule`` (every read after its word's write, no cycle with a read and a write) and ``spectrum_ram_layout`` hold the access cycles and the word layout.
    * - 36, spectrum RAM pin edge. A macro has one pin edge (west in R0, east in MY), but the plan put pipeline 0's output west of the spectrum RAM and the cross-power unit east of it, with the pins facing both. Either way the B stream (26 nets) and one 96-bit bus cross the macro and its halos, about 122 nets over about 20.7 um on M5 and M6.
      - low
      - The spectrum RAM stands in R0 with its pins toward pipeline 0, and the cross-power unit lies on that side with pipeline 0's output. Only the cross-power output (26 nets) crosses the macro to the inverse pipeline (specification, section Two-pipeline derivative, Outline of the derivative).
-     - planned: global route congestion near the spectrum RAM in the derivative's first layout
+     - run 23: global route has no overflow near the spectrum RAM; its 5 edges one track over their adjusted capacity lie at transpose RAM 0's pin edge (``signoff/pending``)

@@ -152,6 +152,11 @@ Own checks
 
 ``make LEVEL=2160p30 own-checks`` passed on the same layout: no shape on M8, M9 or their vias and none in the 14 reserved M7 bands; SLVT 471 of 47,193 logic cells (1.00%); the die equal to the frozen outline; the scan shift simulation through all 16 chains (10,377 flops); the four-state check on the RTL and the netlist with 100 and 99 clock gate enables known after reset; and the clock slew at every pin of the tree in both modes at the three corners, at most 52.6 ps (SS) at the inverse pipeline's transpose RAM gate against 60 ps. ``make LEVEL=2160p30 own-checks-test`` then saw each of these checks fail on its damaged input.
 
+Bench of the landing
+--------------------
+
+The bench then gained the resets between a window's two passes, the first-cycle beat after each reset and the lone-window latency check (commit 7579a88). ``signoff run signoff/tuxford_sru_2160p30.toml --only lock,design,bench,coverage,mutants,gatesim,goals`` on that bench, against run 23's netlists, passed every item in 8 minutes: the twelve runs at 4,224 cycles a window, 99.9% of lines and 98.2% of branches, mutants 30 of 30 and 20 of 20 in control, and gate-level simulation of the synthesized and final netlists.
+
 What failed or went unchecked
 -----------------------------
 
