@@ -80,3 +80,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_window_cycles"
 max = 4224
+
+# Outline at RTL freeze: 197.640 x 141.210 um, width 1.4 times height, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 27908.0
+max = 27909.5
