@@ -92,6 +92,48 @@ set east_edge [expr {double([[[$block findInst "g_slot\[2\].u_tile_ram.u_macro"]
 lappend placed [put $block $fifo u_read_fifo.u_ram.u_macro [expr {$west_edge + 0.048}] $tile_bottom MY]
 lappend placed [put $block $fifo u_write_fifo.u_ram.u_macro [expr {$east_edge - $fifo_width - 0.048}] $tile_bottom R0]
 
+# Step a macro east until no M5 strap pair of the core grid straddles an edge of its grid halo. The grid
+# generator cuts such a strap at the halo and drops its vias to the rows beside the macro, which then reach
+# their current only from the next strap, 5.4 um away. The pairs lie as flow/pdn.tcl draws them: VSS and VDD
+# straps 0.12 um wide, 0.072 um apart, on a pitch of 5.376 um from the track nearest 0.36 um inside the core.
+set strap_pitch 5.376
+set strap_first [expr {0.012 + round(($core_left + 0.36 - 0.012) / 0.048) * 0.048 - 0.06}]
+set strap_span 0.312
+set strap_clearance 0.1
+proc straddled_strap {edge first pitch span} {
+  set start [expr {$first + floor(($edge - $first) / $pitch) * $pitch}]
+  if {$edge > $start && $edge < $start + $span} {
+    return [expr {$start + $span}]
+  }
+  return {}
+}
+foreach inst $placed {
+  set grid_halo [expr {[[$inst getMaster] getName] eq "fakeregfile_64x64" ? $::env(REGISTER_FILE_GRID_HALO) : $halo}]
+  for {set step 0} {$step < 4} {incr step} {
+    set box [$inst getBBox]
+    set west [expr {double([$box xMin]) / $dbu - $grid_halo}]
+    set east [expr {double([$box xMax]) / $dbu + $grid_halo}]
+    set shift 0.0
+    foreach edge [list $west $east] {
+      set strap_end [straddled_strap $edge $strap_first $strap_pitch $strap_span]
+      if {$strap_end ne {}} {
+        set shift [expr {max($shift, $strap_end + $strap_clearance - $edge)}]
+      }
+    }
+    if {$shift == 0.0} break
+    set name [$inst getName]
+    set x [expr {double([$box xMin]) / $dbu + $shift}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    puts [format "macros: %s steps %.3f um east, clear of the M5 strap at its halo edge" $name $shift]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation [$inst getOrient]
+    $inst setPlacementStatus LOCKED
+  }
+  if {$step == 4} {
+    error "macros: [$inst getName] still straddles an M5 strap with its halo edge"
+  }
+}
+
 # Check that each macro lies in the core, in R0 or MY, and overlaps no other
 set boxes {}
 foreach inst $placed {

@@ -81,14 +81,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Macros take the grid on their M4 rails from the M5 straps above them
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
+set macro_halo $::env(MACRO_HALO)
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # Each two-clock register file draws about 9 mA through a width that the core pitch crosses with a single
 # M5 pair. Four pairs of its own, 2 um clear of both edges, keep the pin edge open in either orientation. The
 # core straps are cut inside the grid's halo, which is kept small because the core strap beside each register
 # file also feeds a tile RAM.
-define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_64x64} -halo {0.2 0.2 0.2 0.2} \
+set register_file_halo $::env(REGISTER_FILE_GRID_HALO)
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_64x64} \
+  -halo [list $register_file_halo $register_file_halo $register_file_halo $register_file_halo] \
   -grid_over_pg_pins
 add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.344 -offset 2.068 \
   -number_of_straps 4 -snap_to_grid
