@@ -230,4 +230,32 @@ if {!$members} {
 }
 puts "macros: $members cells of the tile fetch and the read FIFO's read registers in the fetch region"
 
+# Keep a unit in the north column between two macros' halos, from the tile row's halo up. COLUMN_REGIONS gives
+# for each column the macro on its west side, the one on its east side and the cells' name pattern.
+if {[info exists ::env(COLUMN_REGIONS)]} {
+  set column_bottom [expr {round(($tile_bottom + $tile_height + $halo) * $dbu)}]
+  set index 0
+  foreach {west_name east_name pattern} $::env(COLUMN_REGIONS) {
+    incr index
+    set x0 [expr {[[[$block findInst $west_name] getBBox] xMax] + $halo_dbu}]
+    set x1 [expr {[[[$block findInst $east_name] getBBox] xMin] - $halo_dbu}]
+    set region [odb::dbRegion_create $block column_region_$index]
+    odb::dbBox_create $region $x0 $column_bottom $x1 [$core yMax]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region column_group_$index]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {!$members} {
+      error "macros: no cell matches $pattern"
+    }
+    puts [format "macros: %d cells of %s in the column from x %.3f to %.3f" $members $pattern \
+      [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+  }
+}
+
 write_def $::env(RESULTS_DIR)/2_2_floorplan_macro.def
