@@ -245,7 +245,7 @@ if {[info exists ::env(COLUMN_REGIONS)]} {
     set group [odb::dbGroup_create $region column_group_$index]
     set members 0
     foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
         $group addInst $inst
         incr members
       }
