@@ -2,6 +2,7 @@
 # Floorplan and scan check
 
 import argparse
+import bisect
 import fnmatch
 import re
 import sys
@@ -33,6 +34,8 @@ SIDES = [
 
 LAYERS = {f"M{n}" for n in range(1, 8)} | {f"V{n}" for n in range(0, 7)}
 SIGNAL_LAYERS = {f"M{n}" for n in range(2, 8)}
+SUPPLY_NETS = ("VDD", "VSS")
+STACK_CUTS = {"V2", "V3", "V4"}
 CLOCK_PASS = {"ICG": "CLK", "BUF": "A", "HB": "A", "INV": "A", "CKINV": "A"}
 
 failures = []
@@ -100,6 +103,25 @@ def read_lefs(paths):
             elif words[0] == "END" and len(words) == 2 and words[1] == pin:
                 pin = None
     return masters, layers
+
+
+def read_lef_vias(paths):
+    """Layers of every fixed via in the LEF files."""
+    vias = {}
+    for path in paths:
+        via = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "VIA" and len(words) >= 2 and ";" not in words and via is None:
+                via = words[1]
+                vias[via] = set()
+            elif via is not None and words[0] == "LAYER" and len(words) >= 2:
+                vias[via].add(words[1])
+            elif via is not None and words[0] == "END" and len(words) == 2 and words[1] == via:
+                via = None
+    return vias
 
 
 def sections(text):
@@ -184,6 +206,8 @@ def read_def(path):
     design["blockages"] = blockages
 
     wires = []
+    followpins = []
+    special_vias = []
     for words in statements(parts.get("SPECIALNETS", "")):
         net = words[0]
         index = 0
@@ -191,10 +215,13 @@ def read_def(path):
             if words[index] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 2 < len(words):
                 layer = words[index + 1]
                 width = int(words[index + 2]) if words[index + 2].isdigit() else 0
+                shape = None
                 start = index + 3
                 while start < len(words) and words[start] != "(":
                     if words[start] in ("NEW", ";"):
                         break
+                    if words[start] == "SHAPE" and start + 1 < len(words):
+                        shape = words[start + 1]
                     start += 1
                 corners, index = points(words, start)
                 if len(corners) >= 2 and width:
@@ -204,6 +231,18 @@ def read_def(path):
                         wires.append((net, layer, (x0 - half, min(y0, y1), x0 + half, max(y0, y1))))
                     else:
                         wires.append((net, layer, (min(x0, x1), y0 - half, max(x0, x1), y0 + half)))
+                    if shape == "FOLLOWPIN":
+                        followpins.append(wires[-1])
+                elif len(corners) == 1 and index < len(words) and words[index] not in ("NEW", "+", ";"):
+                    (x, y), via = corners[0], words[index]
+                    columns, rows, step_x, step_y = 1, 1, 0, 0
+                    if index + 7 < len(words) and words[index + 1] == "DO":
+                        columns, rows, step_x, step_y = (int(words[index + n]) for n in (2, 4, 6, 7))
+                        index += 7
+                    for column in range(columns):
+                        for row in range(rows):
+                            special_vias.append((net, via, x + column * step_x, y + row * step_y))
+                    index += 1
                 continue
             if words[index] == "RECT" and index + 1 < len(words):
                 layer = words[index + 1]
@@ -213,6 +252,10 @@ def read_def(path):
                 continue
             index += 1
     design["special_wires"] = wires
+    design["followpins"] = followpins
+    design["special_vias"] = special_vias
+
+    design["vias"] = via_definitions(parts.get("VIAS", ""))
 
     nets = {}
     for words in statements(parts.get("NETS", "")):
@@ -224,6 +267,18 @@ def read_def(path):
         nets[unescape(words[0])] = members
     design["nets"] = nets
     return design
+
+
+def via_definitions(body):
+    """Layers of every via in a DEF VIAS section."""
+    vias = {}
+    for words in statements(body):
+        if "LAYERS" in words:
+            start = words.index("LAYERS")
+            vias[words[0]] = set(words[start + 1:start + 4])
+        else:
+            vias[words[0]] = {words[index + 1] for index, word in enumerate(words[:-1]) if word in ("RECT", "POLYGON")}
+    return vias
 
 
 def pin_rect(pin):
@@ -246,7 +301,7 @@ def covers(outer, inner):
 
 
 def damage(source, target):
-    """Write a copy with three faults that the check must find."""
+    """Write a copy with four faults that the check must find."""
     text = Path(source).read_text()
 
     # Turn the transpose RAM of pipeline 0 to R180
@@ -261,10 +316,31 @@ def damage(source, target):
     # Drop the M7 blockage over the first band
     text, dropped = re.subn(r"\s*- LAYER M7\s+RECT \( 0 -?\d+ \) \( \d+ \d+ \) ;", "", text, count=1)
 
-    if (turned, moved, dropped) != (1, 1, 1):
-        sys.exit(f"check_floorplan: expected one of each change, made {turned} turns, {moved} moves, {dropped} drops")
+    # Strip the V2 to V4 vias from the VDD strap that holds the most of them
+    stack = {name for name, layers in via_definitions(sections(text).get("VIAS", "")).items() if layers & STACK_CUTS}
+    net = re.search(r"^SPECIALNETS.*?(^\s*- VDD\b.*?;\s*$)", text, re.M | re.S)
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    via_line = re.compile(r"^\s*NEW M\d+ 0 (?:\+ SHAPE \w+ )?\( (\d+) -?\d+ \) (\S+)\s*\n", re.M)
+    strap_x = None
+    stripped = 0
+    if net:
+        counts = defaultdict(int)
+        for match in via_line.finditer(text, net.start(1), net.end(1)):
+            if match.group(2) in stack:
+                counts[match.group(1)] += 1
+        if counts:
+            strap_x = max(sorted(counts, key=int), key=lambda x: counts[x])
+            block = via_line.sub(lambda m: "" if m.group(1) == strap_x and m.group(2) in stack else m.group(0),
+                                 text[net.start(1):net.end(1)])
+            stripped = counts[strap_x]
+            text = text[:net.start(1)] + block + text[net.end(1):]
+
+    if (turned, moved, dropped) != (1, 1, 1) or not stripped:
+        sys.exit(f"check_floorplan: expected one of each change, made {turned} turns, {moved} moves, {dropped} drops, "
+                 f"{stripped} vias stripped")
     Path(target).write_text(text)
-    print(f"check_floorplan: wrote {target} with a macro turned to R180, desc_valid on the east edge and one M7 band open")
+    print(f"check_floorplan: wrote {target} with a macro turned to R180, desc_valid on the east edge, one M7 band open "
+          f"and {stripped} vias stripped from the VDD strap at x {int(strap_x) / dbu:.3f} um")
 
 
 def main():
@@ -437,6 +513,9 @@ def main():
     check(not pins_in_bands, f"{len(m7_pins)} signal pins on M7, none inside a band"
           f"{'' if not pins_in_bands else ', not ' + ', '.join(pins_in_bands[:6])}")
 
+    # Rail vias under the M5 straps
+    check_rail_vias(design, read_lef_vias(args.lef))
+
     # Routed wires, on a routed layout
     if args.routed:
         check_wires(args.def_file, bands)
@@ -444,6 +523,65 @@ def main():
     # Scan chains
     check_chains(design, masters, settings)
     return finish()
+
+
+def check_rail_vias(design, lef_vias):
+    """Every crossing of an M5 supply strap with a followpin rail of its net holds a V2 to V4 stack."""
+    dbu = design["dbu"]
+    via_layers = dict(lef_vias)
+    via_layers.update(design["vias"])
+    unknown = sorted({via for net, via, x, y in design["special_vias"] if via not in via_layers})
+    if unknown:
+        check(False, f"every special via has a definition, not {' '.join(unknown[:5])}")
+        return
+
+    # Via positions by net and cut layer, sorted by y
+    cuts = defaultdict(list)
+    for net, via, x, y in design["special_vias"]:
+        for layer in via_layers[via] & STACK_CUTS:
+            cuts[(net, layer)].append((y, x))
+    for places in cuts.values():
+        places.sort()
+
+    def has_cut(net, layer, x0, x1, y0, y1):
+        places = cuts.get((net, layer), [])
+        index = bisect.bisect_left(places, (y0, x0))
+        while index < len(places) and places[index][0] <= y1:
+            if x0 <= places[index][1] <= x1:
+                return True
+            index += 1
+        return False
+
+    # Rails of each net grouped by their y band, M1 and M2 together
+    bands = defaultdict(list)
+    for net, layer, rect in design["followpins"]:
+        if net in SUPPLY_NETS and layer in ("M1", "M2") and rect[2] - rect[0] > rect[3] - rect[1]:
+            bands[(net, rect[1], rect[3])].append((rect[0], rect[2]))
+    straps = [(net, rect) for net, layer, rect in design["special_wires"]
+              if net in SUPPLY_NETS and layer == "M5" and rect[3] - rect[1] > rect[2] - rect[0]]
+
+    crossings = 0
+    missing = defaultdict(list)
+    for net, (x0, y0, x1, y1) in straps:
+        for (band_net, rail_y0, rail_y1), spans in bands.items():
+            if band_net != net or not (y0 < rail_y1 and rail_y0 < y1):
+                continue
+            if not any(left < x1 and x0 < right for left, right in spans):
+                continue
+            crossings += 1
+            if not all(has_cut(net, layer, x0, x1, rail_y0, rail_y1) for layer in STACK_CUTS):
+                missing[(net, x0, x1)].append((rail_y0 + rail_y1) / 2)
+    lost = sum(len(places) for places in missing.values())
+    text = f"{crossings} crossings of the {len(straps)} M5 supply straps with a followpin rail of their net"
+    if not lost:
+        check(straps and crossings, f"{text}, each with a V2 to V4 via stack")
+        return
+    examples = []
+    for (net, x0, x1), places in sorted(missing.items(), key=lambda item: (-len(item[1]), item[0]))[:4]:
+        examples.append(f"{net} at x {(x0 + x1) / 2 / dbu:.3f} um, {len(places)} rails from y {min(places) / dbu:.3f} "
+                        f"to {max(places) / dbu:.3f} um")
+    check(False, f"{lost} of {text} have no V2 to V4 via stack, on {len(missing)} "
+          f"strap{'s' if len(missing) > 1 else ''}: {'; '.join(examples)}")
 
 
 def routed_segments(text):
