@@ -693,6 +693,8 @@ The derivative's first synthesis (run 21) gave 40,894 cells of 6,265.4 um2 at 0.
      - 40,894
      - 10,492
 
+With two pipelines the window function reads every word into the previous word's register, so its current-word register ``cur_hold`` is never loaded, and coverage reports its load (``if (cur_load)`` and the assignment under it) as the derivative's only uncovered lines of that unit. The register serves no function in this product, and synthesis already leaves it out. The derivative's register list (``registers.tsv`` of run 21's synthesis) gives all 118 register bits of the current stream as removed and unused: ``cur_hold`` (64), ``cur_pixel`` (8), ``cur_high`` (12), ``cur_low`` (8), ``cur_data`` (24), ``cur_valid`` and ``cur_first``. Its clock gate ``u_cur_gate`` is not in the netlist. The three-pipeline netlist keeps 117 of those bits and the gate. No generate block is therefore added for it, and the RTL stays as frozen.
+
 Outline of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
