@@ -99,7 +99,10 @@ OWN := $(LEVEL_BUILD)/checks
 .PHONY: own-checks own-checks-test power-sources-current
 # A release run adds --record --release here
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),2_1 2160p30)
+
+# Both levels unless LEVEL is given from outside, on the command line or in the environment, as a release's
+# worktree is given it
+SIGNOFF_LEVELS := $(if $(filter file,$(origin LEVEL)),2_1 2160p30,$(LEVEL))
 
 # Feed points, layout run and checks of committed tables of each level
 ifeq ($(LEVEL),2_1)
@@ -167,6 +170,25 @@ own-checks-test:
 	grep -q "four_state: clock gate enable of" $(OWN)/four_state_gate_bad.log
 	$(MAKE) --no-print-directory clock-slew-test
 	@echo "own-checks-test: every own check failed on its damaged input"
+
+# The derivative's final layout is held to the floorplan check's rules once more, and the damaged copy that the
+# check writes of it must fail them with a verdict rather than a crash
+.PHONY: check-layout-test
+ifeq ($(LEVEL),2160p30)
+own-checks: check-layout
+own-checks-test: check-layout-test
+endif
+
+check-layout-test:
+	mkdir -p $(OWN)
+	python3 scripts/check_floorplan.py --damage $(OWN)/layout_bad.def $(FINAL)/final.def
+	status=0; $(CHECK_FLOORPLAN) --routed $(OWN)/layout_bad.def > $(OWN)/layout_bad.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(OWN)/layout_bad.log || true; \
+	if [ $$status -eq 1 ] && grep -q '^check_floorplan: [0-9]* failed' $(OWN)/layout_bad.log; then \
+		echo "check-layout-test: the damaged final layout failed, as it must"; \
+	else \
+		echo "check-layout-test: the damaged final layout did not fail its checks (exit $$status)"; exit 1; \
+	fi
 
 # Layout tables of the integration notes, and a check that the committed ones are the final layout's
 LAYOUT_RUN ?= 08
