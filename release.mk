@@ -1,7 +1,7 @@
 # Releases. This tree builds both sign-off levels: tuxford_sru_2_1, the three-pipeline product, and
-# tuxford_sru_2160p30, the two-pipeline derivative. Releases 1.0 to 2.1 are rebuilt from their release commits in
-# worktrees under the build folder, and each is signed off there by its own configuration: make signoff RELEASE=2.1
-# (or 2.0, 1.2, 1.1, 1.0).
+# tuxford_sru_2160p30, the two-pipeline derivative. Releases 1.0 to 2.1, and 3.0 once its release commit is
+# recorded below, are rebuilt from their release commits in worktrees under the build folder, and each is signed
+# off there by its own configuration: make signoff RELEASE=2.1 (or 3.0, 2.0, 1.2, 1.1, 1.0).
 
 RELEASE ?=
 RELEASES := $(BUILD)/releases
@@ -28,26 +28,42 @@ RELEASE_GOAL_2.1 := eco
 RELEASE_DEF_2.1 := build/layout/final.def
 RELEASE_DEF_SHA256_2.1 := b4dc9a98955abe1e46c271c8c7ec0af74f794b16a7c6f899d0e725b030af645d
 
+# Release 3.0 is the derivative, so its commit's make is given LEVEL=2160p30. Its commit and the SHA-256 of its
+# final DEF are known only once the release run on that commit has passed, and are filled in by the next commit.
+RELEASE_LEVEL_3.0 := 2160p30
+RELEASE_COMMIT_3.0 :=
+RELEASE_GOAL_3.0 := eco
+RELEASE_DEF_3.0 := build/2160p30/layout/final.def
+RELEASE_DEF_SHA256_3.0 :=
+RELEASE_NAMES := 3.0, 2.1, 2.0, 1.2, 1.1 or 1.0
+
 # Final layout of this tree's level, or the worktree of an older release
 ifeq ($(RELEASE),)
 FINAL := $(LAYOUT)
 FINAL_DONE := $(LAYOUT)/eco.done
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-else ifneq ($(RELEASE_COMMIT_$(RELEASE)),)
-RELEASE_TREE := $(RELEASES)/$(RELEASE)
+else ifeq ($(RELEASE_GOAL_$(RELEASE)),)
+$(error RELEASE is $(RELEASE_NAMES), not $(RELEASE))
+else ifeq ($(RELEASE_COMMIT_$(RELEASE)),)
+$(error release $(RELEASE) can be rebuilt only once RELEASE_COMMIT_$(RELEASE) and RELEASE_DEF_SHA256_$(RELEASE) in release.mk hold its release commit and the SHA-256 of its final DEF)
+else ifeq ($(RELEASE_DEF_SHA256_$(RELEASE)),)
+$(error release $(RELEASE) can be rebuilt only once RELEASE_DEF_SHA256_$(RELEASE) in release.mk holds the SHA-256 of its final DEF)
 else
-$(error RELEASE is 2.1, 2.0, 1.2, 1.1 or 1.0, not $(RELEASE))
+RELEASE_TREE := $(RELEASES)/$(RELEASE)
 endif
 
-# The release's own make, with none of this make's variables, so that it runs exactly as on its commit. It only
-# prints its commands under make -n, which runs every line that calls make.
-RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) \
-	$(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) -C $(RELEASE_TREE)
+# The release's own make, with none of this make's variables, so that it runs exactly as on its commit, and with
+# the level of a release that this tree's make builds as one of two. Make exports RELEASE and LEVEL from its
+# command line, and the commit of release 3.0 would read RELEASE=3.0 as a release still unrecorded, so both are
+# removed. The release's make only prints its commands under make -n, which runs every line that calls make.
+RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u RELEASE -u LEVEL $(MAKE) \
+	$(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) -C $(RELEASE_TREE) \
+	$(if $(RELEASE_LEVEL_$(RELEASE)),LEVEL=$(RELEASE_LEVEL_$(RELEASE)))
 
 # A worktree of release R's commit, with its layout rebuilt and checked against the released final DEF
 .PHONY: release-tree release-layout
 release-tree:
-	test -n "$(RELEASE_TREE)" || { echo "release-tree: give RELEASE=2.1, 2.0, 1.2, 1.1 or 1.0"; exit 1; }
+	test -n "$(RELEASE_TREE)" || { echo "release-tree: give RELEASE=$(RELEASE_NAMES)"; exit 1; }
 	git cat-file -e $(RELEASE_COMMIT_$(RELEASE))^{commit} 2>/dev/null || \
 		{ echo "release-tree: commit $(RELEASE_COMMIT_$(RELEASE)) of release $(RELEASE) is not in this clone's history; clone with full history"; exit 1; }
 	if [ "$$(git -C $(RELEASE_TREE) rev-parse HEAD 2>/dev/null)" != "$(RELEASE_COMMIT_$(RELEASE))" ] || \
