@@ -190,9 +190,10 @@ It runs the model's self-checks and the unit benches (the FFT, peak, fusion, con
 | `make power-study`, `make power-study-test` | the power study of release 2.0 (run 17), rebuilt from its commit, and the study's failing damaged inputs |
 | `make check-unit-mutants` | the unit mutants of the FFT multipliers, the candidate test, the window sequencer at both pipeline counts and the spectrum buffer, each killed or proved (`make signoff` runs it too) |
 | `make views`, `make check-views`, `make views-compare` | hand-off views, their checks against the layout, and the comparison with release 1.2's abstract |
-| `make signoff` | for both levels (or the one that `LEVEL` names on the command line): the layout to GDS with its ECO, the views, the whole sign-off, the project's own checks, the view checks and, for `tuxford_sru_2_1`, the views comparison and the generated tables, each with its damaged inputs; then the unit mutants |
-| `make signoff SIGNOFF_FLAGS=--record`, then `SIGNOFF_FLAGS=--release` | a release: the figures recorded in `runs/signoff.csv`, then the release bars |
+| `make signoff` | for both levels in one call (or the one that `LEVEL` names on the command line): the layout to GDS with its ECO, the views, the whole sign-off, the project's own checks (for `tuxford_sru_2160p30` with the floorplan check of its final layout), the view checks and, for `tuxford_sru_2_1`, the views comparison and the generated tables, each with its damaged inputs; then the unit mutants |
+| `make signoff SIGNOFF_FLAGS=--record`, then `SIGNOFF_FLAGS=--release` | a release: the figures of both levels recorded in `runs/signoff.csv`, then the release bars |
 | `make signoff RELEASE=2.1` (or 2.0, 1.2, 1.1, 1.0) | an older release rebuilt in a worktree of its commit, checked by its final DEF's SHA-256, and signed off by that commit's own `make signoff` |
+| `make release-layout RELEASE=3.0`, `make signoff RELEASE=3.0` | release 3.0 rebuilt and signed off in the same way, by its commit's `make LEVEL=2160p30`, once `release.mk` holds its release commit and the SHA-256 of its final DEF (`build/2160p30/layout/final.def`); until then both stop with a message |
 | `make picture`, `make integration-tables`, `make spare-table` | the layout picture, the layout tables of the integration notes and the spare table, from the final layout |
 | `make refine-study` | the refinement study's table |
 | `make report` | slack, overflow, DRC, area and run time of each stage |
