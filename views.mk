@@ -47,14 +47,17 @@ check-views: $(VIEW_TIMES)
 	$(CHECK_VIEWS) --views $(VIEWS) --timing $(VIEW_CHECK)
 
 # Each view check must fail on a damaged copy: a pin moved to another edge, a blockage in a reserved band, a
-# setup arc 30 ps short at SS, a dropped arc, a sourced file, and a missing and a cut view
+# setup arc 30 ps short at SS, a dropped arc, a minimum period past the clock's, a sourced file, a core clock
+# 100 ps short, and a missing and a cut view
 VIEW_DAMAGED := $(VIEWS)/damaged
 check-views-test: $(VIEW_CHECK)/SS_flat.txt
 	python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL)/final.def --damage $(VIEW_DAMAGED)
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_edge --only lef
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_band --only lef
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lib_arc --only liberty
+	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lib_period --only liberty
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/sdc_source --only sdc
+	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/sdc_period --only sdc
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/files_missing --only files
 	mkdir -p $(VIEW_DAMAGED)/timing
 	ln -sf $(abspath $(VIEW_CHECK))/SS_flat.txt $(VIEW_DAMAGED)/timing/SS_flat.txt
@@ -65,15 +68,19 @@ check-views-test: $(VIEW_CHECK)/SS_flat.txt
 
 # Views of this grade against release 1.2's abstract, which is committed. The other grade must drop into the same
 # place, so the abstract's pins, supply pins included, and the outline must be the same; obstructions, constraints,
-# timing models, netlists and parasitics differ by design.
+# timing models, netlists and parasitics differ by design. The comparison holds for the 1080p grades only: the
+# 2160p30 derivative has an outline and pin positions of its own.
 VIEWS_1_2_LEF := views/release_1_2/$(TOP).lef
-.PHONY: views-compare views-compare-test views-reference
-views-compare: $(VIEWS)/views.done
+.PHONY: views-compare views-compare-test views-reference views-compare-level
+views-compare-level:
+	test "$(LEVEL)" = 2_1 || { echo "views-compare: $(PRODUCT) has its own outline, so release 1.2's abstract does not apply"; exit 1; }
+
+views-compare: views-compare-level $(VIEWS)/views.done
 	python3 scripts/compare_views.py --grade $(VIEWS_1_2_LEF) $(VIEWS)
 
 # The comparison must fail on a copy of the abstract with one signal pin shape widened by 54 nm, and on one with a
 # supply pin shape moved by one M7 track
-views-compare-test: $(VIEWS)/views.done
+views-compare-test: views-compare-level $(VIEWS)/views.done
 	rm -rf $(VIEW_DAMAGED)/compare_signal $(VIEW_DAMAGED)/compare_supply
 	mkdir -p $(VIEW_DAMAGED)/compare_signal $(VIEW_DAMAGED)/compare_supply
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \

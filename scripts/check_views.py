@@ -395,6 +395,7 @@ def check_liberty(views, def_file, signoff):
     clocks = set(re.findall(r"^create_clock .*\[get_ports \{?([^}\]]+?)\}?\]", sdc, re.M))
     no_hold = {port for line in commands if re.match(r"set_false_path -hold\s+-from", line) and "-to" not in line
                for port in re.findall(r"get_ports \{?([^}\]]+?)\}?\]", line)}
+    periods = sdc_periods(sdc)
     print(f"check_views: Liberty against the DEF's {len(ports)} signal ports; clocks {sorted(clocks)}, held by case "
           f"analysis {sorted(held)}, no hold check {sorted(no_hold)}, unread {sorted(unread)}, "
           f"{len(constant)} constant outputs")
@@ -439,6 +440,16 @@ def check_liberty(views, def_file, signoff):
               f"{'' if not bare_inputs else ', missing on ' + ' '.join(bare_inputs[:6])}")
         check(not bare_outputs, f"{path.name}: clock-to-output on {counts['clock_to_output']} outputs"
               f"{'' if not bare_outputs else ', missing on ' + ' '.join(bare_outputs[:6])}")
+
+        # Minimum period of each clock within the constraints' period
+        for clock in sorted(clocks):
+            minimum = [float(value) for timing in signal.get(clock, {"groups": []})["groups"]
+                       if timing["kind"] == "timing" and timing["attributes"].get("timing_type") == "minimum_period"
+                       for group in timing["groups"]
+                       for value in re.split(r"[,\s]+", " ".join(group["attributes"].get("values", []))) if value]
+            check(bool(minimum) and max(minimum) <= periods.get(clock, 0.0),
+                  f"{path.name}: minimum period of {clock} {max(minimum) if minimum else 'missing'} ps, "
+                  f"{periods.get(clock)} ps in {TOP}_func.sdc")
 
 
 # Timing of the model against the flat netlist
@@ -509,7 +520,12 @@ def check_timing(timing, corners):
 
 # Constraints
 
-def check_sdc(views):
+def sdc_periods(text):
+    return {name: float(period) for period, name in
+            re.findall(r"^create_clock -name \S+ -period (\S+) \[get_ports \{?([^}\]]+?)\}?\]", text, re.M)}
+
+
+def check_sdc(views, settings):
     known = {"current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_propagated_clock",
              "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay", "set_false_path",
              "set_multicycle_path", "set_case_analysis", "set_timing_derate", "set_max_transition", "set_max_fanout",
@@ -528,6 +544,10 @@ def check_sdc(views):
         check(not outside, f"{path.name}: no variable or outside file{'' if not outside else ', has ' + ' '.join(outside[:4])}")
         clocks = re.findall(r"^create_clock -name (\S+)", text, re.M)
         check(sorted(clocks) == ["core_clk", "fabric_clk"], f"{path.name}: clocks {' '.join(clocks)}")
+        if mode == "func":
+            period = sdc_periods(text).get("core_clk")
+            check(period == float(settings["CORE_PERIOD"]), f"{path.name}: core_clk period {period} ps, "
+                  f"CORE_PERIOD {settings['CORE_PERIOD']} ps")
 
 
 # Files
@@ -628,6 +648,20 @@ def damage(views, out, def_file):
         sdc + "source constraints/common.sdc\n")
     print("check_views: sdc_source sources constraints/common.sdc")
 
+    # Shorten the core_clk period of the functional mode by 100 ps
+    period = sdc_periods(sdc)["core_clk"]
+    short, count = re.subn(r"^(create_clock -name core_clk -period )\S+", lambda match: f"{match.group(1)}{period - 100:.4f}",
+                           sdc, count=1, flags=re.M)
+    check_damage(count, f"core_clk at {period - 100:.1f} ps in the functional mode")
+    (linked_copy(views, out / "sdc_period", {f"{TOP}_func.sdc"}) / f"{TOP}_func.sdc").write_text(short)
+
+    # Raise the minimum period of core_clk at SS past the constraints' period
+    minimum = re.compile(r'(pin\("core_clk"\) \{.*?timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\(")'
+                         r'[^"]*', re.S)
+    raised, count = minimum.subn(lambda match: f"{match.group(1)}{period + 10:.5f}", library, count=1)
+    check_damage(count, f"minimum period of core_clk at SS {period + 10:.1f} ps")
+    (linked_copy(views, out / "lib_period", {f"{TOP}_SS.lib"}) / f"{TOP}_SS.lib").write_text(raised)
+
     # Leave out the TT parasitics and cut the GDS short
     missing = linked_copy(views, out / "files_missing", {f"{TOP}_TT.spef", f"{TOP}.gds"})
     with (views / f"{TOP}.gds").open("rb") as file:
@@ -659,7 +693,7 @@ def main():
             damage(args.views, args.damage, args.def_file)
             return 0
         parts = args.only or ["files", "lef", "liberty", "sdc", "timing"]
-        needed = {"files": "gds", "lef": "config", "liberty": "signoff", "timing": "timing"}
+        needed = {"files": "gds", "lef": "config", "liberty": "signoff", "timing": "timing", "sdc": "config"}
         for part in parts:
             if part in needed and getattr(args, needed[part]) is None:
                 parser.error(f"the {part} check needs --{needed[part]}")
@@ -671,7 +705,7 @@ def main():
             elif part == "liberty":
                 check_liberty(args.views, args.def_file, args.signoff)
             elif part == "sdc":
-                check_sdc(args.views)
+                check_sdc(args.views, read_settings(args.config))
             elif part == "timing":
                 check_timing(args.timing, args.corners)
     except (Unparsed, OSError, KeyError, StopIteration) as error:
