@@ -101,13 +101,24 @@ OWN := $(LEVEL_BUILD)/checks
 SIGNOFF_FLAGS ?=
 SIGNOFF_LEVELS := $(if $(filter command line,$(origin LEVEL)),$(LEVEL),2_1 2160p30)
 
-# Feed points, layout run and checks of committed tables of each level
+# Feed points, layout run and checks of committed tables of each level. The derivative's tables go to a folder of
+# their own, with the outline held to its flow settings. Its outline differs from the 1080p grades' by design, so
+# the comparison with release 1.2's abstract (views-compare) is not among its checks.
 ifeq ($(LEVEL),2_1)
 POWER_SOURCES := signoff/power_sources.toml
 LAYOUT_RUN ?= 18
 PRODUCT_CHECKS := views-compare views-compare-test integration-tables-current spare-table-current
+INTEGRATION_DIR := doc/generated
+INTEGRATION_ARGS :=
+INTEGRATION_SKIP := -x refine_study.rst -x spares.rst -x 2160p30
 else
 POWER_SOURCES := signoff/power_sources_$(LEVEL).toml
+# Run 23's layout until the final run of release 3.0 replaces it
+LAYOUT_RUN ?= 23
+PRODUCT_CHECKS := integration-tables-current
+INTEGRATION_DIR := doc/generated/$(LEVEL)
+INTEGRATION_ARGS := --config $(FLOW_CONFIG) --sources $(POWER_SOURCES) --outline
+INTEGRATION_SKIP :=
 endif
 
 # Both levels, or an older release in its worktree
@@ -170,18 +181,18 @@ own-checks-test:
 
 # Layout tables of the integration notes, and a check that the committed ones are the final layout's
 LAYOUT_RUN ?= 08
-INTEGRATION_TABLES = python3 scripts/integration_tables.py $(FINAL)/final.def --run $(LAYOUT_RUN)
+INTEGRATION_TABLES = $(strip python3 scripts/integration_tables.py $(FINAL)/final.def --run $(LAYOUT_RUN) $(INTEGRATION_ARGS))
 .PHONY: integration-tables integration-tables-current integration-tables-test
 integration-tables: $(FINAL_DONE)
-	$(INTEGRATION_TABLES) --out doc/generated
+	$(INTEGRATION_TABLES) --out $(INTEGRATION_DIR)
 
 integration-tables-current: $(FINAL_DONE)
 	rm -rf $(OWN)/generated
 	$(INTEGRATION_TABLES) --out $(OWN)/generated
-	diff -r -x refine_study.rst -x spares.rst doc/generated $(OWN)/generated || \
-		{ echo "integration-tables-current: doc/generated differs from the final layout's tables"; exit 1; }
+	diff -r $(strip $(INTEGRATION_SKIP) $(INTEGRATION_DIR)) $(OWN)/generated || \
+		{ echo "integration-tables-current: $(INTEGRATION_DIR) differs from the final layout's tables"; exit 1; }
 
 # The table generator must refuse a damaged layout
 integration-tables-test: $(FINAL_DONE)
 	python3 scripts/integration_tables.py $(FINAL)/final.def --damage $(OWN)/integration_bad.def
-	! python3 scripts/integration_tables.py $(OWN)/integration_bad.def --run $(LAYOUT_RUN) --out $(OWN)/generated_bad
+	! $(strip python3 scripts/integration_tables.py $(OWN)/integration_bad.def --run $(LAYOUT_RUN) $(INTEGRATION_ARGS)) --out $(OWN)/generated_bad
