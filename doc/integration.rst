@@ -1,7 +1,7 @@
 Tuxford-SRU integration notes
 =============================
 
-Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack, with nine SRAM macros inside. It comes in two speed grades of the same outline and pins: release 2.1 closed at 1,188 MHz and release 1.2 closed at 1,039.5 MHz. Release 2.1 replaces release 2.0 in the 1,188 MHz grade, with the same function, timing targets, pins and feed points at 26% lower power. These notes describe release 2.1, and the section The two grades says what differs. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
+Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack, with nine SRAM macros inside. It comes in two speed grades of the same outline and pins: release 2.1 closed at 1,188 MHz and release 1.2 closed at 1,039.5 MHz. Release 2.1 replaces release 2.0 in the 1,188 MHz grade, with the same function, timing targets, pins and feed points at 26% lower power. These notes describe release 2.1, and the section The two grades says what differs. Release 3.0, the two-pipeline derivative ``tuxford_sru_2160p30``, has an outline and pin positions of its own, and section Release 3.0 describes it. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
 
 Figures come from run 19, the sign-off of release 2.1 (layout G of run 18), unless a table names another run. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
 
@@ -49,7 +49,7 @@ Hand-off views
 
 In run 19 (release 2.1) the GDS is 80.1 MB, the abstract 70 KB, each timing model about 0.9 MB, the netlists 16.7 MB and 23.3 MB (with the physical-only cells), each SPEF 57.0 MB and each constraint file 162 KB.
 
-``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Each timing model must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input. The constraint files must source nothing. At SS and FF, the setup, hold and clock-to-output of 36 ports on the descriptor, AXI read, AXI write and both scan interfaces are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. In run 07 every value lay on the safe side, by at most 12.4 ps at SS and 7.4 ps at FF. The largest differences are the early arcs of the handshake outputs, which read low even at exact table points. ``make check-views-test`` shows that each check fails on a damaged copy.
+``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Each timing model must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input. The constraint files must source nothing, the functional constraints must give ``core_clk`` the level's period, and each model's minimum period of a clock must lie within that clock's period. At SS and FF, the setup, hold and clock-to-output of 36 ports on the descriptor, AXI read, AXI write and both scan interfaces are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. In run 07 every value lay on the safe side, by at most 12.4 ps at SS and 7.4 ps at FF. The largest differences are the early arcs of the handshake outputs, which read low even at exact table points. ``make check-views-test`` shows that each check fails on a damaged copy.
 
 Pins and floorplan
 ------------------
@@ -355,3 +355,187 @@ Release 2.1 (1,188 MHz) and release 1.2 (1,039.5 MHz) have the same function, ou
      - 2.96% and 2.93%
 
 The timing models of release 2.1 are written at 0.8417 ns, and its netlists, parasitics and GDS come from a new layout. Its feed points are those of releases 2.0 and 1.2, so your grid joins every grade at the same places. The clock arrivals of release 2.1 lie 7 ps later on ``core_clk`` and 4 ps later on ``fabric_clk`` than release 2.0's, so a top balanced to release 2.0 needs its tree checked against release 2.1's timing models.
+
+Release 3.0
+-----------
+
+Release 3.0 (``tuxford_sru_2160p30``) is the two-pipeline derivative of the block for SoCs that upscale 1080p30 to 2160p30. It has release 2.1's ports, packet formats, AXI behaviour and results, bit for bit, and takes one window every 4,224 cycles of a 1,039.5 MHz ``core_clk``. It is a hard block of its own, smaller than release 2.1, with the same pins in the same order along the same edges but at other positions, so it does not drop into release 2.1's place. The interface document, section Two-pipeline derivative, gives what differs at the ports.
+
+The layout of release 3.0 is not closed yet. The figures of this section are those of run 23, the derivative's first full pass and its sign-off, and the tables come from run 23's final DEF. They will be replaced by those of the final run.
+
+Views of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=2160p30 views`` writes the same views as release 2.1's, with the same file names, under ``build/2160p30/views/``. The abstract is written from the derivative's own layout with its own outline, and the timing models and constraints are written at 0.962 ns. Note that the file names, the LEF macro, the Liberty libraries (``tuxford_sru_SS`` and so on) and the Liberty cell have the names of release 2.1's, so a top must read the views of one product only. From run 23's layout the GDS is 68.2 MB, the abstract 69 KB, each timing model about 0.9 MB, the netlists 13.1 MB and 19.0 MB (with the physical-only cells), each SPEF 49.4 MB with 41.60 pF of wire capacitance, and each constraint file 161 KB.
+
+``make LEVEL=2160p30 check-views`` holds the views to the derivative's final DEF with the checks of release 2.1 (section Hand-off views): the abstract against the DEF in size, pins and shapes, nothing on M8, M9 or in a reserved band, the arcs and minimum periods of each model against the functional constraints, ``core_clk`` at 0.962 ns in those constraints, and the port timing of 36 ports through the model against flat timing at SS and FF. On run 23's layout every model value lay between 0.5 ps optimistic and 16.9 ps pessimistic at SS, and between 0.3 ps optimistic and 9.4 ps pessimistic at FF. The largest difference is the setup of ``axi_wr_wready``. ``make LEVEL=2160p30 check-views-test`` shows each check fail on a damaged copy. The comparison with release 1.2's abstract (``make views-compare``) belongs to the 1080p grades only, because the derivative's outline and pin positions differ from theirs by design, and it refuses ``LEVEL=2160p30``.
+
+The tables of this section are generated by ``scripts/integration_tables.py`` into ``doc/generated/2160p30/``, apart from release 2.1's, and ``make LEVEL=2160p30 integration-tables-current`` fails if they are not those of the final DEF. Each table names the run of its layout.
+
+Outline and pins of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 197.640 x 141.210 um, 5.5% smaller than release 2.1's, with the core 2.16 um inside it on every side. The block uses metal up to M7 and leaves M8 and M9 free, as release 2.1 does.
+
+.. include:: generated/2160p30/outline.rst
+
+The pins are those of release 1.2's abstract, each on the same edge and layer, with the same shape, and in the same order along its edge. Their positions are spread over the shorter edges, so they differ from release 2.1's. Take each pin's position from the derivative's LEF.
+
+.. include:: generated/2160p30/pins.rst
+
+Power of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+VDD and VSS are fed as in release 2.1, at the ends of the M7 straps on the north and south edges and of the M6 straps on the east and west edges, and the supply pins of the LEF are these strap ends. The derivative has 26 M6 straps per rail, and 54 VDD and 53 VSS straps on M7, four per rail in each gap between the reserved bands. That gives 160 feed points on VDD and 158 on VSS, against 166 on each rail in release 2.1. Join your grid to every one of them.
+
+.. include:: generated/2160p30/straps.rst
+
+.. list-table:: Power and static IR drop at the workload (run 23)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+   * - Internal power of the cells
+     - 15.1 mW
+   * - Switching power
+     - 5.4 mW
+   * - Leakage
+     - 1.2 mW
+   * - Macros' allowances
+     - 33.0 mW
+   * - Total at the typical corner
+     - 54.7 mW
+   * - of which the macros (Liberty and allowance)
+     - 39.0 mW
+   * - of which the clock tree
+     - 3.5 mW
+   * - Worst static drop, VDD and VSS
+     - 10.7 mV (1.53% of 0.70 V) on each rail, limit 3%
+
+The workload gives a window every 4,224 cycles, so the block draws this power at 246,094 windows/s. The macro figures rest on the SRAMs' typical Liberty and are estimates, and so is the drop. The worst drop lies at a leaf clock buffer beside the spectrum RAM's pin edge, with 10.3 mV of margin.
+
+Reserved M7 bands of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bands are those of the SoC, 4.8 um wide on a 14.4 um pitch from the block's west edge. The derivative's die holds 14 of them, each whole. The last ends at 192.0 um, and the 5.64 um of die east of it carry two VDD straps and one VSS strap.
+
+.. include:: generated/2160p30/bands.rst
+
+Rate, latency and resets of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Connect ``core_clk`` to a 1,039.5 MHz clock (0.962 ns) and ``fabric_clk`` to the 800 MHz fabric clock, as asynchronous clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 2.1
+   * - Window period and rate
+     - 4,224 cycles of 0.962 ns (4,063.5 ns), 246,094 windows/s
+     - 2,112 cycles of 0.8417 ns (1,777.8 ns), 562,500 windows/s
+   * - Read latency that keeps the rate
+     - about 1.9 us
+     - about 0.85 us
+   * - Peak set stored after the window's start
+     - 5,437 core cycles
+     - 3,325 core cycles
+   * - ``desc_done`` of a lone window after the last beat of its tile reads
+     - at most 6,912 core cycles in the bench, 6,768 at most measured
+     - at most 4,800 core cycles in the bench, 4,673 at most measured
+   * - Minimum length of each reset
+     - 16 cycles of each clock, both running (20 ns)
+     - the same (20 ns)
+
+The read master keeps 32 bursts outstanding, so a window's 2 KB take two round trips of the read latency inside the window period. The latency that keeps the rate is derived from release 2.1's figure by the ratio of the window periods (interface, section Two-pipeline derivative). The bench held the rate at 4,224 cycles with 600 ns of read latency, and a longer latency has not been simulated. The write master stores 1 KB a window, so the write bandwidth falls by the same ratio.
+
+A window's ``desc_done`` comes about 2,112 core cycles later after its start than in release 2.1, because the current tile's transform follows the previous tile's on the same pipeline. The bench's limit on a lone window and the slowest lone window that it measured are given in the table (testbench document, section Checks).
+
+The reset rules, the reset sequence and the effect of each reset are those of release 2.1 (section Clocks and resets). At 0.962 ns and 1.25 ns the fabric clock sets the bound, so each reset must be held low for at least 20 ns with both clocks running.
+
+Timing at the boundary of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are those of release 2.1, 430 ps on the descriptor port and 500 ps on the AXI ports, from the mean clock arrival at the block's registers, with a ``BUFx4_ASAP7_75t_L`` driver on every input and 10 fF on every output. Crossings and reset inputs are bounded by the period of the domain that each path enters, 0.962 ns into ``core_clk`` and 1.25 ns into ``fabric_clk``. That leaves 339.6 ps inside the block from ``core_rst_n`` to ``desc_ready`` and 500 ps from ``fabric_rst_n`` to the AXI handshakes, which run 23 met at SS with 122.5 ps and 297.5 ps to spare.
+
+.. list-table:: Mean clock arrival at the block's registers (run 23)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 220.9 ps
+     - 166.1 ps
+     - 135.6 ps
+   * - ``fabric_clk``
+     - 169.1 ps
+     - 124.2 ps
+     - 98.8 ps
+
+The arrivals at SS lie 5.4 ps later on ``core_clk`` and 7.7 ps later on ``fabric_clk`` than release 2.1's. The sign-off's port skew at SS is 16.3 ps on ``core_clk`` and 10.4 ps on ``fabric_clk``. As in release 2.1, ``axi_rd_rdata`` and ``axi_rd_rvalid`` end at the read FIFO's register file, so their setup and hold arcs at SS and FF rest on that macro's typical view and are estimates. No other port arc passes through a macro.
+
+.. include:: generated/2160p30/port_paths.rst
+
+The timing models are those of section Timing model, written at 0.962 ns, with the same corners, arcs, derates and omissions. Run 23 signed off the paths inside the block flat with +41.4 ps of setup slack at SS and +9.0 ps of hold slack at FF. Each model's minimum period of ``core_clk`` is 927.5 ps at SS, 661.5 ps at TT and 517.2 ps at FF. It includes the paths through the SRAMs, whose timing at SS and FF is an estimate.
+
+Test of release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+The test modes, the shift constraints and the chain clocks are those of section Test. The derivative's 16 chains hold 10,377 scan flops. In run 23 the shift mode passed with +802.0 ps of setup slack at SS and +9.0 ps of hold slack at FF, and the scan shift simulation shifted every chain correctly.
+
+.. include:: generated/2160p30/scan_chains.rst
+
+What differs from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0 (run 23)
+     - Release 2.1 (runs 18 and 19)
+   * - Outline
+     - 197.640 x 141.210 um
+     - 203.418 x 145.260 um
+   * - Signal pins
+     - the same 348 pins on the same edges, layers and shapes and in the same order, at other positions
+     - release 1.2's positions
+   * - Supply pins and feed points
+     - 160 on VDD, 158 on VSS
+     - 166 on each rail
+   * - Reserved M7 bands inside the die
+     - 14, each whole
+     - 15, the last cut to 1.818 um
+   * - ``core_clk`` and the bound of crossings and reset inputs into it
+     - 0.962 ns
+     - 0.8417 ns
+   * - Port budgets
+     - 430 ps descriptor, 500 ps AXI
+     - the same
+   * - Window period, rate
+     - 4,224 cycles, 246,094 windows/s
+     - 2,112 cycles, 562,500 windows/s
+   * - Read latency that keeps the rate
+     - about 1.9 us
+     - about 0.85 us
+   * - Peak set and ``desc_done`` after the window's start
+     - peak set at 5,437 core cycles, ``desc_done`` about 2,112 cycles later than in release 2.1
+     - peak set at 3,325 core cycles
+   * - Reset lengths
+     - 16 cycles of each clock, 20 ns
+     - the same
+   * - Power at the workload
+     - 54.7 mW, 39.0 mW of it in the macros
+     - 70.5 mW, 43.0 mW of it in the macros
+   * - Static drop, VDD and VSS
+     - 1.53% and 1.53%
+     - 1.89% and 1.84%
+   * - Mean clock arrival at SS, ``core_clk`` and ``fabric_clk``
+     - 220.9 and 169.1 ps
+     - 215.5 and 161.4 ps
+   * - Views
+     - the same files and names under ``build/2160p30/views/``, written at 0.962 ns from the derivative's layout, with no comparison against release 1.2's abstract
+     - ``build/views/``, the same pins and outline as release 1.2's abstract (``make views-compare``)

@@ -309,24 +309,36 @@ Release 3.0 has the ports, widths, packet formats, AXI behaviour, reset rules an
    * - ``desc_done`` of a window
      - after the peak set, the candidate test, the fusion and the last write response
      - the same steps, so about 2,112 core cycles later after the window's start
+   * - ``desc_done`` of a lone window, after the last beat of its tile reads
+     - within 4,800 core cycles
+     - within 6,912 core cycles
    * - Read latency that keeps the rate
      - about 0.85 us
      - about 1.9 us
+   * - Bound of crossings and reset inputs into ``core_clk``
+     - 0.8417 ns
+     - 0.962 ns
+   * - Port budgets
+     - 430 ps descriptor, 500 ps AXI
+     - the same
    * - Minimum length of each reset
      - 16 cycles of each clock, both running (20 ns)
      - the same (20 ns)
+   * - Outline and pin positions
+     - 203.418 x 145.260 um, release 1.2's pins
+     - 197.640 x 141.210 um, the same pins in the same order on each edge, at other positions
 
 Completion
 ~~~~~~~~~~
 
-A window starts when pipeline 0 takes the first row pass of its previous tile. Its current tile follows 2,112 cycles later, in a second pass on the same pipeline, so everything that depends on the current tile's spectrum moves by one pass. The peak set of a window is stored 5,437 cycles after its start, against 3,325 in release 2.1 (specification, section Two-pipeline derivative). The candidate test, the fusion, the writes and the write responses that follow are those of release 2.1, so a window's ``desc_done`` comes about 2,112 core cycles later after its start, while the write channel does not stall. The rules of section Completion and errors are unchanged: one strobe for each window, in descriptor order, after its last write response.
+A window starts when pipeline 0 takes the first row pass of its previous tile. Its current tile follows 2,112 cycles later, in a second pass on the same pipeline, so everything that depends on the current tile's spectrum moves by one pass. The peak set of a window is stored 5,437 cycles after its start, against 3,325 in release 2.1 (specification, section Two-pipeline derivative). The candidate test, the fusion, the writes and the write responses that follow are those of release 2.1, so a window's ``desc_done`` comes about 2,112 core cycles later after its start, while the write channel does not stall. A window sent to an idle block gives ``desc_done`` within 6,912 core cycles of the last beat of its tile reads (4,800 and 2,112 for the second pass), which the bench checks. The slowest lone window in the bench took 6,768 cycles (testbench document, section Checks). The rules of section Completion and errors are unchanged: one strobe for each window, in descriptor order, after its last write response.
 
 The rules of ``desc_ready`` are unchanged too. Each window holds its slot about 2,112 cycles longer and windows start half as often, so while the frame controller sends descriptors faster than the rate, the port takes a window descriptor about once every 4,224 cycles. A configuration packet waits for every earlier window's ``desc_done``, so it waits about 2,112 cycles longer for the windows before it.
 
 Read latency
 ~~~~~~~~~~~~
 
-The read master keeps 32 row bursts (1 KB) outstanding, so it fetches a window's 2 KB in two round trips of the read latency. Release 2.1 keeps its rate up to about 0.85 us of read latency, in a window period of 1,777.8 ns (2,112 cycles of 0.8417 ns). The derivative's window period is 4,063.5 ns (4,224 cycles of 0.962 ns), 2.29 times as long, and each window still needs two round trips, so the rate holds up to about 0.85 us x 2.29 = 1.9 us. With more latency the rate falls in proportion. The write master stores 1 KB a window, so the write bandwidth that the block needs falls by the same factor.
+The read master keeps 32 row bursts (1 KB) outstanding, so it fetches a window's 2 KB in two round trips of the read latency. Release 2.1 keeps its rate up to about 0.85 us of read latency, in a window period of 1,777.8 ns (2,112 cycles of 0.8417 ns). The derivative's window period is 4,063.5 ns (4,224 cycles of 0.962 ns), 2.29 times as long, and each window still needs two round trips, so the rate holds up to about 0.85 us x 2.29 = 1.9 us. With more latency the rate falls in proportion. This figure is derived, not simulated: the bench held 4,224 cycles a window with 600 ns of read latency (run 23). The write master stores 1 KB a window, so the write bandwidth that the block needs falls by the same factor.
 
 Resets with two pipelines
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,87 @@
 Tuxford-SRU releases
 ====================
 
+Release 3.0
+-----------
+
+Release 3.0 is the two-pipeline derivative of the block, for SoCs that upscale 1080p30 to 2160p30. It is built from the same RTL as release 2.1 with ``SRU_PIPELINES`` = 2 and runs ``core_clk`` at 0.962 ns (1,039.5 MHz). It takes one window every 4,224 cycles, 246,094 windows/s against the 244,800 that 1080p30 needs, and gives release 2.1's results at the ports bit for bit, in an outline of its own of 197.640 x 141.210 um. Its sign-off configuration is ``tuxford_sru_2160p30``, with the locked limits of ``signoff/tuxford_sru_2160p30.limits.toml``, and ``make LEVEL=2160p30`` builds it in ``build/2160p30/``.
+
+Release 3.0 is not released yet. Its layout is being closed, it has no release commit, and its sign-off has no record. The figures below are those of run 23, the first full pass of its layout and its first whole sign-off (28 checks passed, the record failed for want of a row), and the final run's figures will replace them.
+
+Why: a 1080p30 source needs half the window rate of 1080p60, so the third FFT pipeline and the 1,188 MHz clock of release 2.1 are more than it needs. One forward pipeline that transforms both tiles of a window in turn takes 40,894 cells at synthesis against release 2.1's 48,765, fits a die 5.5% smaller, and draws 54.7 mW at its workload against release 2.1's 70.5 mW.
+
+What changed, against release 2.1:
+
+- The pipeline count is the define ``SRU_PIPELINES`` (2 or 3). With two, pipeline 0 transforms the previous and then the current tile in two passes of 2,112 cycles, pipeline 1 is the inverse, and the window sequencer spaces windows by 4,224 cycles with counters wide enough for it. A spectrum buffer writes the previous tile's spectrum into a spectrum RAM, which takes the place of the second forward pipeline's transpose RAM, and reads it back in lockstep with the current tile's (specification, section Two-pipeline derivative). The three-pipeline netlist stays release 2.1's byte for byte.
+- The constraints take the core period from the level, so the crossings and reset inputs into ``core_clk`` are bounded by 0.962 ns.
+- The outline is derived from the first synthesis (run 21) and frozen at the RTL freeze after run 23. Transpose RAM 0, the spectrum RAM and transpose RAM 1 form the north row, the tile row keeps release 2.1's 7.63 um above the south edge, and the pins of release 1.2's abstract keep their edges, layers, shapes and order but are spread over the shorter edges. The grid has 25 interior M6 straps and four M7 straps per rail in each gap between the reserved bands.
+- The bench takes its rate goal from the design file and resets the block between a window's two passes, and the unit benches of the FFT pipeline, the control and the window sequencer run with two pipelines beside the spectrum buffer's own bench and mutants.
+- The views are written from the derivative's layout at 0.962 ns into ``build/2160p30/views/``, and the integration tables into ``doc/generated/2160p30/`` (integration notes, section Release 3.0). The view checks also hold the constraints' core period to the level's and each model's minimum period to its clock's. The comparison with release 1.2's abstract does not apply, because the outline differs by design.
+
+Not changed: the ports, the packet formats, the AXI behaviour, the results, the reset rules and lengths, the port budgets, the macro types and the gated macro clocks.
+
+Figures of run 23
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (run 23)
+     - Release 2.1 (run 19)
+   * - ``core_clk`` period
+     - 0.962 ns
+     - 0.8417 ns
+   * - Setup at SS (worst of all groups, ``core_clk``, ``fabric_clk``), hold at FF
+     - +41.4 ps, +41.4 ps, +326.7 ps; +9.0 ps
+     - +29.7 ps, +41.4 ps, +324.3 ps; +8.4 ps
+   * - Scan shift, setup at SS and hold at FF
+     - +802.0 ps, +9.0 ps
+     - +674.6 ps, +8.4 ps
+   * - ``core_rst_n`` to ``desc_ready``, ``fabric_rst_n`` to the AXI handshakes
+     - +122.5 ps, +297.5 ps
+     - +29.7 ps, +336.2 ps
+   * - Power at the workload
+     - 54.7 mW (39.0 mW in the macros)
+     - 70.5 mW (43.0 mW in the macros)
+   * - Static drop, VDD and VSS
+     - 1.53%, 1.53%
+     - 1.89%, 1.84%
+   * - Window rate
+     - 4,224 cycles
+     - 2,112 cycles
+   * - Die
+     - 197.640 x 141.210 um, 27,908.7 um2
+     - 203.418 x 145.260 um, 29,548.5 um2
+   * - Cells, synthesized and placed
+     - 40,894 and 47,193 (806 spare cells)
+     - 48,765 and 54,974 (962 spare cells)
+   * - SLVT share, clock slew, port skew
+     - 1.00%, 52.6 ps, 16.3 ps
+     - 7.05%, 58.1 ps, 12.6 ps
+   * - Coverage, mutants
+     - 99.9% of lines, 98.2% of branches; 30 of 30 (2 more proved equivalent), 20 of 20 in control
+     - 100% of lines, 98.5% of branches; 30 of 30, 19 of 20 in control
+   * - DRC, LVS, global-route overflow
+     - clean, clean, 5 gcell edges one track over their adjusted capacity
+     - clean, clean, one edge one track over its adjusted capacity
+   * - Views against the flat timing, SS and FF
+     - 0.5 ps optimistic to 16.9 ps pessimistic, and 0.3 ps optimistic to 9.4 ps pessimistic
+     - on the safe side by at most 12.4 ps and 7.4 ps (run 07)
+
+Known limitations of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limitations of release 2.1 hold for release 3.0 as well, with the figures of run 23. New or changed:
+
+- Release 3.0 is not signed off. Its record waits for the closed layout, and the 5 gcell edges of global route one track over their adjusted capacity at transpose RAM 0's pin edge stand in the pending list (run 23). Detailed routing is clean.
+- The rate margin is 0.53%. A core latency above 61 cycles would stretch each window by 64 cycles, which the margin cannot take.
+- The read latency that keeps the rate, about 1.9 us, is derived from release 2.1's by the ratio of the window periods. The bench held the rate with 600 ns only.
+- Two lines of the window function, its current-word register, are never loaded with two pipelines and stay uncovered.
+- The bench does not see a spectrum mixed from two passes that keeps the chosen vectors, and does not check where the resets between passes fall (testbench document, section Listed misses).
+- The views have the file, macro, library and cell names of release 2.1's, so a top must read the views of one product only.
+- Every figure that touches an SRAM macro, the power and the drop among them, is an estimate at SS and FF, as in release 2.1.
+
 Release 2.1
 -----------
 
