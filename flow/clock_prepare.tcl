@@ -1,5 +1,16 @@
 # Clock tree preparation
 
+# Release the columns of the north row. The tree's buffers and the later repairs join no group, and the placers
+# would keep them out of every region, far from the sinks inside it.
+foreach region [[ord::get_db_block] getRegions] {
+  if {![string match column_region_* [$region getName]]} continue
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  puts "clock: released [$region getName]"
+  odb::dbRegion_destroy $region
+}
+
 # Estimate clock wires on an upper layer, where the router takes the trunks
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 

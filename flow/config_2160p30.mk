@@ -31,9 +31,8 @@ export PINS_SPREAD = 1
 # 18.8 mV. The derivative draws less, and a fifth strap per rail in each gap would bring back the overflow of run 06.
 export INTERIOR_M6_STRAPS = 25
 
-# Columns of the north row. Each forward pipeline belongs on its transpose RAM's pin side, and the cross-power
-# unit between the spectrum RAM and transpose RAM 1, where the inverse pipeline takes its output. Left to global
-# placement, pipeline 0's first stage and RAM wrapper went west of transpose RAM 0 while its pins face east, and
-# 252 nets crossed that macro's column, most of them over its pin edge, where global route overflowed (run 23).
-export COLUMN_REGIONS = g_pipeline[0].u_fft.u_transpose_ram.u_macro g_spectrum.u_spectrum_ram.u_macro g_pipeline?0?.u_fft.* \
-	g_spectrum.u_spectrum_ram.u_macro g_pipeline[1].u_fft.u_transpose_ram.u_macro u_cross_power.*
+# Columns of the north row. Pipeline 0 belongs on transpose RAM 0's pin side, and the spectrum buffer and RAM
+# wrapper at the spectrum RAM's pins, which face the same column. Left to global placement, pipeline 0's first
+# stage and RAM wrapper went west of transpose RAM 0 while its pins face east, and their nets crossed that macro
+# over its pin edge, where global route overflowed (run 23).
+export COLUMN_REGIONS = g_pipeline[0].u_fft.u_transpose_ram.u_macro g_spectrum.u_spectrum_ram.u_macro - {g_pipeline?0?.* g_spectrum.*}

@@ -230,30 +230,47 @@ if {!$members} {
 }
 puts "macros: $members cells of the tile fetch and the read FIFO's read registers in the fetch region"
 
-# Keep a unit in the north column between two macros' halos, from the tile row's halo up. COLUMN_REGIONS gives
-# for each column the macro on its west side, the one on its east side and the cells' name pattern.
+# Keep units in a column of the north row, between two macros' halos or a macro's halo and the core's edge (-),
+# from a height in um or the tile row's halo (-) up. COLUMN_REGIONS gives for each column its west and east
+# macro, its bottom and a list of the cells' name patterns. The placers keep every other cell that exists by
+# then out of a region, so a column must name all that belongs in it, the wrappers and tie cells of the macros
+# whose pins face it too.
 if {[info exists ::env(COLUMN_REGIONS)]} {
-  set column_bottom [expr {round(($tile_bottom + $tile_height + $halo) * $dbu)}]
+  set tile_row_top [expr {round(($tile_bottom + $tile_height + $halo) * $dbu)}]
   set index 0
-  foreach {west_name east_name pattern} $::env(COLUMN_REGIONS) {
+  foreach {west_name east_name bottom patterns} $::env(COLUMN_REGIONS) {
     incr index
-    set x0 [expr {[[[$block findInst $west_name] getBBox] xMax] + $halo_dbu}]
-    set x1 [expr {[[[$block findInst $east_name] getBBox] xMin] - $halo_dbu}]
+    if {$west_name eq "-"} {
+      set x0 [$core xMin]
+    } else {
+      set x0 [expr {[[[$block findInst $west_name] getBBox] xMax] + $halo_dbu}]
+    }
+    if {$east_name eq "-"} {
+      set x1 [$core xMax]
+    } else {
+      set x1 [expr {[[[$block findInst $east_name] getBBox] xMin] - $halo_dbu}]
+    }
+    set column_bottom [expr {$bottom eq "-" ? $tile_row_top : round($bottom * $dbu)}]
     set region [odb::dbRegion_create $block column_region_$index]
     odb::dbBox_create $region $x0 $column_bottom $x1 [$core yMax]
     $region setRegionType INCLUSIVE
     set group [odb::dbGroup_create $region column_group_$index]
     set members 0
     foreach inst [$block getInsts] {
-      if {[string match $pattern [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isBlock]} {
-        $group addInst $inst
-        incr members
+      set name [string map {\\ {}} [$inst getName]]
+      if {[[$inst getMaster] isBlock]} continue
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          $group addInst $inst
+          incr members
+          break
+        }
       }
     }
     if {!$members} {
-      error "macros: no cell matches $pattern"
+      error "macros: no cell matches $patterns"
     }
-    puts [format "macros: %d cells of %s in the column from x %.3f to %.3f" $members $pattern \
+    puts [format "macros: %d cells of %s in the column from x %.3f to %.3f" $members [join $patterns ", "] \
       [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
   }
 }
