@@ -116,8 +116,8 @@ INTEGRATION_ARGS :=
 INTEGRATION_SKIP := -x refine_study.rst -x spares.rst -x 2160p30
 else
 POWER_SOURCES := signoff/power_sources_$(LEVEL).toml
-# Run 23's layout until the final run of release 3.0 replaces it
-LAYOUT_RUN ?= 23
+# Run 25's layout, the final one of release 3.0
+LAYOUT_RUN ?= 25
 PRODUCT_CHECKS := integration-tables-current
 INTEGRATION_DIR := doc/generated/$(LEVEL)
 INTEGRATION_ARGS := --config $(FLOW_CONFIG) --sources $(POWER_SOURCES) --outline
@@ -202,7 +202,6 @@ check-layout-test:
 	fi
 
 # Layout tables of the integration notes, and a check that the committed ones are the final layout's
-LAYOUT_RUN ?= 08
 INTEGRATION_TABLES = $(strip python3 scripts/integration_tables.py $(FINAL)/final.def --run $(LAYOUT_RUN) $(INTEGRATION_ARGS))
 .PHONY: integration-tables integration-tables-current integration-tables-test
 integration-tables: $(FINAL_DONE)
