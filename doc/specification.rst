@@ -402,7 +402,7 @@ The block draws about 55 mW (33 mW in the nine macros), or I = 79 mA per rail, s
      - 0.018
      - 0.54
 
-The 14 gaps of the 203.6 um die hold 56 straps per rail, 30.5 um or 15.0% of the width, which gives 18.8 mV (2.7%) on M7 alone. The straps cover 4.35 um of each 9.6 um gap, so signals keep about half of the M7 outside the bands. The M5 and M6 pitch is a whole number of tracks on both layers, and the M6 to M7 vias are cut at a pitch of 0.34 by 0.08 um to meet the V6 spacing rule. The macros connect from their M4 rails to the M5 straps above them.
+The 14 gaps of the 203.6 um die hold 56 straps per rail, 30.5 um or 15.0% of the width, which gives 18.8 mV (2.7%) on M7 alone. The straps cover 4.35 um of each 9.6 um gap, so signals keep about half of the M7 outside the bands. The M5 and M6 pitch is a whole number of tracks on both layers, and the M6 to M7 vias are cut at a pitch of 0.34 by 0.08 um to meet the V6 spacing rule. The macros connect from their M4 rails to the M5 straps above them. Every M5 strap of VDD and VSS joins each followpin rail of its net that it crosses by a V2 to V4 via stack, also where a rail ends under the strap at a macro halo. The grid step lists each strap that is short of stacks, and the floorplan check fails on the placed and the final layout if any stack is missing, because the grid's own connectivity check passes a strap whose rails are still fed from the next straps.
 
 The two register files (``fakeregfile_64x64``, 8.36 x 28 um) near the south edge each draw 6.6 mW at sign-off, or 9.4 mA per rail, about nine times the mean current density of the die. The core pitch puts a single M5 pair over each of them, so all of that current reached the grid through one 0.12 um strap and its six V5 vias to M6, and the drop at the register files exceeded 3% on both rails. A macro grid therefore gives each register file four M5 pairs of its own, joined to every M4 rail below and to the M6 straps that cross them. They are kept 2 um from both edges of the macro, so the pin edge stays open in either orientation. The core M5 straps are cut only over the register file and a 0.2 um halo around it, because the core strap beside each register file also feeds the tile RAM next to it.
 
@@ -773,7 +773,11 @@ The macros' pins lie on their side edges, so a 1 um halo above and below a macro
           |      | AXI read       rd FIFO| fusion    | wr FIFO   AXI write     |
     south +------+-----------------------+-----------+-------------------------+
 
-A macro has one pin edge, on its west side in R0 and on its east side in MY. The spectrum RAM therefore stands in R0 with its pins toward pipeline 0's output, and the cross-power unit lies on that side with it. Its 96-bit write and read buses and the B stream stay on one side, and only the cross-power output (26 nets) crosses the spectrum RAM to the inverse pipeline, as pipeline 1's output crossed a transpose RAM in release 2.1. The tile RAMs, the two-clock RAMs and the south channel keep release 2.1's arrangement, scaled to the new width. The signal pins keep their sides and their order along each edge, spread over the new edges and clear of the reserved M7 bands.
+A macro has one pin edge, on its west side in R0 and on its east side in MY. The spectrum RAM therefore stands in R0 with its pins toward pipeline 0's output, so that its 96-bit write and read buses stay on pipeline 0's side. The plan put the cross-power unit on that side too, so that only its output (26 nets) would cross the spectrum RAM, but pipeline 0 and the spectrum unit fill about 57% of that column's rows, and the cross-power unit's 730 um2 would take it near 90%. The unit is left to global placement, which puts it partly west of transpose RAM 0 and partly east of the spectrum RAM (run 25). The tile RAMs, the two-clock RAMs and the south channel keep release 2.1's arrangement, scaled to the new width. The signal pins keep their sides and their order along each edge, spread over the new edges and clear of the reserved M7 bands.
+
+Pipeline 0 is held in the column between transpose RAM 0's halo and the spectrum RAM's, from the tile row's halo up, with the spectrum buffer and the spectrum RAM's wrapper and tie cells, because both macros face that column. Left to global placement in the first pass (run 23), pipeline 0's first stage and its RAM wrapper stood west of transpose RAM 0, whose pins face east, and their nets crossed the macro over its pin edge on M6, the only layer that runs east and west above a macro. Global route overflowed there. The setting ``COLUMN_REGIONS`` names each column by the macros on its sides, its bottom and the name patterns of its cells. The detailed placer keeps every cell that is not a member out of a region, so a column names all that belongs in it, the macros' wrappers and tie cells included. The tree's buffers and the later repairs join no group, so the clock-tree step releases the columns before it builds the tree. Further columns, for the cross-power unit, the fusion and the candidate test, moved the overflow to other macros' edges (run 25), so the derivative keeps only this one.
+
+The macro placement steps a macro east until no M5 strap pair of the core grid straddles an edge of its grid halo. The rows beside a macro end at that edge, and a strap that the edge cuts meets each rail for only a few nanometres, so the grid generator drops its via stacks there. In the first pass transpose RAM 0's halo edge cut a VSS strap, and 158 rails west of the macro had no stack to it. The macro now stands 0.362 um further east, at x 42.492 um. No macro of release 2.1 straddles a strap, so its floorplan is unchanged.
 
 The grid keeps release 2.1's design (section Power grid), with feed points of its own at the new edges. The macro allowances are those of release 2.1 (33 mW), in a smaller die with a slower clock and half the transforms a second, so the drop is not expected to exceed release 2.1's 1.89%. Power at the workload is reported, and it has no goal.
 
