@@ -18,16 +18,19 @@ module tuxford_sru_tb;
   localparam int PASS_CYCLES = 2112;
   localparam int WINDOW_PASSES = RATE_GOAL / PASS_CYCLES;
 
-  // Core cycles from the end of a window's tile reads to the resets between its passes. With two pipelines they
-  // fall while the current tile's pass is due, just after it begins, while the spectrum RAM holds the previous
-  // tile's spectrum, and while that spectrum is read back.
   // Core cycles from the end of a lone window's tile reads to its desc_done. The specification stores the peak set
   // 3,325 cycles after the window's start with one pass and 5,437 with two, the start follows the tile reads by
   // up to about 60 cycles, and the candidate test, fusion and writes take the rest.
   localparam int LONE_WINDOW_CYCLES = 4800 + (WINDOW_PASSES - 1) * PASS_CYCLES;
 
+  // Core cycles from the end of a window's tile reads to the resets between its passes. With two pipelines they
+  // fall while the current tile's pass is due, just after it begins, while the spectrum RAM holds the previous
+  // tile's spectrum, and while that spectrum is read back. These are the stages 0 to 3 of the pass monitor, which
+  // is bound in outside the sign-off runs (tb/window_monitor.sv).
   localparam int PASS_RESET_POINTS = 4;
   localparam int PASS_RESET_CYCLES [PASS_RESET_POINTS] = '{2090, 2150, 2700, 3300};
+  localparam int PASS_RESET_STAGES [PASS_RESET_POINTS] = '{0, 1, 2, 3};
+  localparam int HELD_STAGE = 2;
 
   localparam int FILL_WINDOWS = 4;
   localparam int SWEEP_OFFSETS = 6;
@@ -316,6 +319,13 @@ module tuxford_sru_tb;
   longint longest_lone_window = 0;
   bit stray_wanted = 0;
   logic [1:0] stray_code = 2'b10;
+  longint reset_cycle = 0;
+
+  // resets between passes, named for the pass monitor
+  int pass_resets = 0;
+  int pass_reset_stage = -1;
+  longint pass_reset_reads_end = 0;
+  string pass_reset_what = "";
 
   // write responses against the write master's pointers, as seen at the ports
   int extra_asked = 0;
@@ -1277,6 +1287,14 @@ module tuxford_sru_tb;
     else $display("%s: all %0d words equal expected.hex", what, WORDS);
   endtask
 
+  // Name the stage of the window in which the next reset must reach the window logic
+  function automatic void pass_reset_ahead(int stage, longint reads_end, string what);
+    pass_resets++;
+    pass_reset_stage = stage;
+    pass_reset_reads_end = reads_end;
+    pass_reset_what = what;
+  endfunction
+
   // Resets held for 16 edges of each clock, released together
   task automatic apply_reset(bit core, bit fabric, real offset_ns, string what, int mode = -1);
     longint core_start;
@@ -1294,6 +1312,7 @@ module tuxford_sru_tb;
     if (fabric) fabric_rst_n = 0;
     core_start = core_cycle;
     fabric_start = fabric_cycle;
+    reset_cycle = core_cycle;
     if (mode >= 0) begin
       #(1ns);
       test_mode = mode[0];
@@ -1827,6 +1846,7 @@ module tuxford_sru_tb;
       end
       "passes": begin
         wait_reads(reads + 256, 20000 * WINDOW_PASSES, "the first window's tiles");
+        pass_reset_ahead(HELD_STAGE, core_cycle, {"during ", phase});
         core_cycles(PASS_RESET_CYCLES[2]);
         if (done_count != case_start) fail("the first window was done before the reset between its passes");
       end
@@ -2022,6 +2042,8 @@ module tuxford_sru_tb;
         driver.push(CLEAR_PACKET);
         push_window(cut);
         wait_reads(reads + 256, 20000 * WINDOW_PASSES, "the window's tiles");
+        pass_reset_ahead(PASS_RESET_STAGES[point], core_cycle,
+                         $sformatf("%0d core cycles after the tile reads of window %0d", PASS_RESET_CYCLES[point], cut));
         core_cycles(PASS_RESET_CYCLES[point]);
         if (done_count != start) fail("the window was done before the reset between its passes");
         apply_reset(kinds[kind][0], kinds[kind][1], 0.0,
