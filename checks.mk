@@ -82,6 +82,20 @@ check-unit-mutants-2160p30:
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_spectrum_buffer JOBS=8 PIPELINES=2 \
 		bash tb/unit/run_unit_mutants.sh spectrum_buffer
 
+# Top-level testbench of the derivative with the pass and spectrum RAM monitors bound in (about 85 s), and the
+# damaged bench and spectrum buffer copies that the monitors must fail (about 55 s each)
+.PHONY: check-bench-reset check-bench-reset-test check-spectrum-ram-test
+check: check-bench-reset check-bench-reset-test check-spectrum-ram-test
+
+check-bench-reset:
+	BUILD_DIR=$(abspath $(BUILD))/bench_monitor JOBS=4 bash tb/run_window_monitor.sh check
+
+check-bench-reset-test:
+	BUILD_DIR=$(abspath $(BUILD))/bench_monitor JOBS=4 bash tb/run_window_monitor.sh reset-test
+
+check-spectrum-ram-test:
+	BUILD_DIR=$(abspath $(BUILD))/bench_monitor JOBS=4 bash tb/run_window_monitor.sh spectrum-test
+
 # Estimator study of the refinement, about nine minutes from an empty cache
 .PHONY: refine-study
 refine-study:
