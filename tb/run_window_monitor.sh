@@ -33,7 +33,7 @@ build_bench() {
   shift
   echo "$mode: building $name"
   rm -rf "$build/$name"
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "${build_jobs:-$jobs}" \
       -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" +define+SRU_PIPELINES=2 +define+SRU_WINDOW_GOAL=4224 \
       --top-module tuxford_sru_tb -Mdir "$build/$name" "$@" tb/window_monitor.sv > "$build/$name.build.log" 2>&1; then
     tail -n 20 "$build/$name.build.log"
@@ -127,7 +127,8 @@ expect_failure() {
   echo "$mode: $others of the errors shown come from the bench's own checks"
 }
 
-# The bench with one reset between passes moved into the read-back of pass B
+# The bench with one reset between passes moved into the read-back of pass B, and the sequencer with its pending
+# pass B kept through a reset, built side by side on half the threads each
 if [ "$mode" = reset-test ]; then
   rm -rf "$build/reset_moved_source" && mkdir -p "$build/reset_moved_source/tb"
   cp tb/tuxford_sru_tb.sv "$build/reset_moved_source/tb/"
@@ -135,9 +136,27 @@ if [ "$mode" = reset-test ]; then
     echo "$mode: FAIL, tb/faults/pass_reset_moved.patch no longer applies"
     exit 1
   fi
-  build_bench reset_moved "${rtl[@]}" "${models[@]}" "${bench[@]/tb\/tuxford_sru_tb.sv/$build/reset_moved_source/tb/tuxford_sru_tb.sv}"
+  copy=$build/sequencer_second_kept.sv
+  sed "0,/second_pending <= 1'b0;/s//second_pending <= second_pending;/" rtl/window_sequencer.sv > "$copy"
+  if cmp -s rtl/window_sequencer.sv "$copy"; then
+    echo "$mode: FAIL, the change no longer applies to rtl/window_sequencer.sv"
+    exit 1
+  fi
+  build_jobs=$(( jobs > 1 ? jobs / 2 : 1 ))
+  build_bench reset_moved "${rtl[@]}" "${models[@]}" \
+    "${bench[@]/tb\/tuxford_sru_tb.sv/$build/reset_moved_source/tb/tuxford_sru_tb.sv}" &
+  first=$!
+  build_bench second_kept "${rtl[@]/rtl\/window_sequencer.sv/$copy}" "${models[@]}" "${bench[@]}" &
+  second=$!
+  wait "$first" || exit 1
+  wait "$second" || exit 1
   expect_failure reset_moved reset_core \
     "pass_monitor: reset 1 falls in stage 'A read back during pass B', expected 'A held in the spectrum RAM'"
+  # The FFT pipeline's own assertion would stop this run first, so it runs without the design's assertions, as
+  # the sign-off's mutant check builds the design.
+  expect_failure second_kept "reset_both +verilator+noassert" \
+    "pass_monitor: pass B starts with no pass A since the last reset" \
+    "pass_monitor: a pass starts [0-9]+ cycles after the last one, expected 2112 or more"
 fi
 
 # The spectrum buffer with two wrong addresses. Word 37 goes to word 38 whenever its last sample is negative, so that

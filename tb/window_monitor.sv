@@ -27,6 +27,8 @@ module pass_monitor
   longint cycle;
   int     checked = 0;
   int     placed = 0;
+  longint first_cycles [$];
+  bit     first_seconds [$];
 
   function automatic string stage_name(int stage);
     case (stage)
@@ -36,6 +38,12 @@ module pass_monitor
       3: return "A read back during pass B";
       default: return "outside the passes of the window";
     endcase
+  endfunction
+
+  // Kind of the pass whose first sample entered pipeline 0 in a given cycle: 0 for pass A, 1 for pass B, -1 for none
+  function automatic int pass_at(longint at);
+    foreach (first_cycles[i]) if (first_cycles[i] == at) return int'(first_seconds[i]);
+    return -1;
   endfunction
 
   // Stage of a cycle, from the pass starts that the window under check has had by then
@@ -70,9 +78,6 @@ module pass_monitor
                                     checked, tuxford_sru_tb.pass_reset_what));
       return;
     end
-    if (pass_b >= 0 && pass_b - pass_a != PASS_PERIOD)
-      tuxford_sru_tb.fail($sformatf("pass_monitor: pass B starts %0d cycles after pass A, expected %0d",
-                                    pass_b - pass_a, PASS_PERIOD));
     stage = stage_of(at);
     if (at >= pass_a + PASS_PERIOD) after_b = $sformatf("B + %0d", at - pass_a - PASS_PERIOD);
     else after_b = $sformatf("B - %0d", pass_a + PASS_PERIOD - at);
@@ -99,9 +104,26 @@ module pass_monitor
       pass_second = 0;
       pass_a = -1;
       pass_b = -1;
+      first_cycles.delete();
+      first_seconds.delete();
     end else begin
       if (start === 1'b1) pass_second = start_second;
       if (first_valid === 1'b1 && first === 1'b1) begin
+        // Passes enter one pass period apart or more, and each pass B exactly one after its pass A
+        if (first_cycles.size() > 0 && cycle - first_cycles[$] < PASS_PERIOD)
+          tuxford_sru_tb.fail($sformatf("pass_monitor: a pass starts %0d cycles after the last one, expected %0d %s",
+                                        cycle - first_cycles[$], PASS_PERIOD, "or more"));
+        if (pass_second && pass_a < 0)
+          tuxford_sru_tb.fail("pass_monitor: pass B starts with no pass A since the last reset");
+        else if (pass_second && cycle - pass_a != PASS_PERIOD)
+          tuxford_sru_tb.fail($sformatf("pass_monitor: pass B starts %0d cycles after pass A, expected %0d",
+                                        cycle - pass_a, PASS_PERIOD));
+        first_cycles.push_back(cycle);
+        first_seconds.push_back(pass_second);
+        if (first_cycles.size() > 8) begin
+          void'(first_cycles.pop_front());
+          void'(first_seconds.pop_front());
+        end
         if (pass_second) pass_b = cycle;
         else begin
           pass_a = cycle;
@@ -122,8 +144,10 @@ module pass_monitor
 
 endmodule
 
-// Words of the spectrum RAM. Every word written in a window's pass A must be read back in the same window's pass B
-// before any other write to it, and every read must find a word of the window whose B it serves.
+// Words of the spectrum RAM. Every word written from a window's pass A must be read back in the same window's pass B
+// before any other write to it, and every read must find the word of the window whose pass B it serves. The pass of
+// each spectrum is taken from the window function, where it started one column offset and one FFT latency earlier,
+// and not from the buffer's own count of passes.
 module spectrum_ram_monitor
   import sru_pkg::*;
 (
@@ -131,18 +155,20 @@ module spectrum_ram_monitor
   input logic       rst,
   input logic       in_valid,
   input logic       in_first,
-  input logic       expect_second,
   input logic       ram_enable,
   input logic       ram_write,
   input logic [7:0] ram_addr
 );
 
   localparam int WORDS = PASS_SAMPLES / 4;
+  localparam int SPECTRUM_DELAY = COLUMN_OFFSET + FFT_LATENCY;
 
   int     window = -1;
+  int     spectrum_pass = -1;
   int     writer [WORDS];
   int     reads [WORDS];
   bit     pending [WORDS];
+  longint cycle;
   int     writes_checked = 0;
   int     reads_checked = 0;
   int     windows_read = 0;
@@ -175,20 +201,31 @@ module spectrum_ram_monitor
     end
   endtask
 
-  always @(posedge clk) begin
+  // Sample between the edges, in the testbench's cycle count as the pass monitor does
+  always @(negedge clk) begin
+    cycle = tuxford_sru_tb.core_cycle;
     if (rst === 1'b1) begin
       // a reset discards the window in flight and leaves its words stale
+      spectrum_pass = -1;
       for (int i = 0; i < WORDS; i++) begin
         pending[i] = 0;
         reads[i] = 0;
       end
     end else begin
-      if (in_valid === 1'b1 && in_first === 1'b1 && expect_second === 1'b0) begin
-        close_window();
-        window++;
+      if (in_valid === 1'b1 && in_first === 1'b1) begin
+        spectrum_pass = tuxford_sru_tb.dut.u_window_function.u_pass_monitor.pass_at(cycle - SPECTRUM_DELAY);
+        if (spectrum_pass < 0)
+          error($sformatf("a spectrum enters the buffer with no pass started %0d cycles earlier", SPECTRUM_DELAY));
+        if (spectrum_pass == 0) begin
+          close_window();
+          window++;
+        end
       end
       if (ram_enable === 1'b1 && ram_write === 1'b1) begin
         writes_checked++;
+        if (spectrum_pass != 0)
+          error($sformatf("word %0d written from the spectrum of %s", ram_addr,
+                          spectrum_pass == 1 ? "a pass B" : "no pass"));
         if (pending[ram_addr]) error($sformatf("word %0d of window %0d written again before its read-back", ram_addr,
                                                writer[ram_addr]));
         writer[ram_addr] = window;
@@ -226,12 +263,11 @@ bind window_function pass_monitor u_pass_monitor (
 );
 
 bind spectrum_buffer spectrum_ram_monitor u_spectrum_ram_monitor (
-  .clk          (clk),
-  .rst          (rst),
-  .in_valid     (in_valid),
-  .in_first     (in_first),
-  .expect_second(expect_second),
-  .ram_enable   (ram_enable),
-  .ram_write    (ram_write),
-  .ram_addr     (ram_addr)
+  .clk       (clk),
+  .rst       (rst),
+  .in_valid  (in_valid),
+  .in_first  (in_first),
+  .ram_enable(ram_enable),
+  .ram_write (ram_write),
+  .ram_addr  (ram_addr)
 );
