@@ -82,8 +82,8 @@ check-unit-mutants-2160p30:
 	BUILD_DIR=$(abspath $(BUILD))/unit/mutants_spectrum_buffer JOBS=8 PIPELINES=2 \
 		bash tb/unit/run_unit_mutants.sh spectrum_buffer
 
-# Top-level testbench of the derivative with the pass and spectrum RAM monitors bound in (about 85 s), and the
-# damaged bench and spectrum buffer copies that the monitors must fail (about 55 s each)
+# Top-level testbench of the derivative with the pass and spectrum RAM monitors bound in (about 90 s), and the
+# damaged bench, sequencer and spectrum buffer copies that the monitors must fail (about 80 s and 60 s)
 .PHONY: check-bench-reset check-bench-reset-test check-spectrum-ram-test
 check: check-bench-reset check-bench-reset-test check-spectrum-ram-test
 
