@@ -1,42 +1,63 @@
 # Tuxford-SRU
 
-Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (three 32-point FFT pipelines, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is closed flat on ASAP7 with seven metal layers, in two speed grades of the same outline and pins: release 2.1 at 1,188 MHz and release 1.2 at 1,039.5 MHz, each with about 55,000 placed cells and nine SRAM macros, delivered to the SoC top as a hard macro. Release 2.1 is release 2.0's grade at 26% lower power. Release 3.0, in progress, is a lower-cost derivative for 2160p30 with two FFT pipelines at 1,039.5 MHz in a smaller outline, built from the same RTL.
+Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV picture processor. For each 32x32 window of a 1080p luma frame it measures the motion between the previous and the current frame by phase correlation (32-point FFTs, a normalized cross-power spectrum and a four-peak search refined to quarter pels), picks a vector for each central 8x8 block by SAD, and writes a 32x32 tile of the 2160p output. It takes window descriptors on a 64-bit valid/ready port and reads and writes frames over two 64-bit AXI4 masters in an 800 MHz fabric clock. The block is laid out flat on ASAP7 with seven metal layers and nine SRAM macros, and is delivered to the SoC top as a hard macro.
 
-![Layout of release 2.1 (run 18, layout G): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates](doc/images/layout_2_1.png)
+One RTL builds two products, with the same ports and the same results, bit for bit:
 
-The picture shows the final layout of release 2.1 (`make picture` draws it from the final DEF of run 18's layout G): the nine macros named by function, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the 37 spare gate clusters (green) and the eleven macro clock gates, each with the buffer at its pin (red rings). The pictures of the older releases are `doc/images/layout_2_0.png`, `layout_1_2.png`, `layout_1_1.png` and `layout.png` (release 1.0).
+- Release 2.1 (`tuxford_sru_2_1`) is the 1080p60 product. Three FFT pipelines at a 1,188 MHz `core_clk` take one window every 2,112 cycles, in a die of 203.418 x 145.260 um with about 55,000 placed cells. It is released.
+- Release 3.0 (`tuxford_sru_2160p30`) is the lower-cost derivative for SoCs that upscale 1080p30 to 2160p30. Two FFT pipelines at 1,039.5 MHz take one window every 4,224 cycles, in a smaller die of 197.640 x 141.210 um with about 47,000 placed cells. Its layout is closed and signed off in the working build, and its release run from a clean clone follows.
 
-## Release 3.0, the 2160p30 derivative (in progress)
+<img src="doc/images/layout_3_0.png" width="480" alt="Layout of release 3.0 (run 25): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates">
 
-Release 3.0 is a lower-cost derivative for SoCs that upscale 1080p30 to 2160p30. It has two FFT pipelines (`SRU_PIPELINES` = 2): pipeline 0 transforms the previous tile and then the current tile of each window, a spectrum RAM holds the previous tile's spectrum until the current tile's leaves, and pipeline 1 is the inverse. It takes one window every 4,224 cycles of a 1,039.5 MHz `core_clk` (0.962 ns), 246,094 windows/s against the 244,800 that 1080p30 needs, and each window's results are release 2.1's, bit for bit. Every other target of the requirements holds, in a new outline of its own. `signoff/tuxford_sru_2160p30.toml` signs it off with the locked limits `signoff/tuxford_sru_2160p30.limits.toml` and its design file `design_2160p30.json`; `make LEVEL=2160p30 <target>` builds it in `build/2160p30/`. The specification's section Two-pipeline derivative (release 3.0) gives the schedule, the spectrum RAM, the size and the outline.
+The picture shows the final layout of release 3.0 (run 25, drawn by `make picture LEVEL=2160p30`): transpose RAM 0, the spectrum RAM and transpose RAM 1 in the north row, the row of the four tile RAMs with the two FIFOs' register files in its middle, the density of the standard cells, the SoC's reserved M7 bands, the block's M7 power straps, the spare gate clusters (green) and the eleven macro clock gates with their buffers (red). Pipeline 0 fills the dense column between transpose RAM 0 and the spectrum RAM. Release 2.1's picture is `doc/images/layout_2_1.png` (run 18, layout G), drawn by `make picture` on its commit, and those of the older releases are `layout_2_0.png`, `layout_1_2.png`, `layout_1_1.png` and `layout.png` (release 1.0).
 
-The picture of its first full pass is `doc/images/layout_3_0.png` (run 23, drawn by `make picture LEVEL=2160p30`): the north row of transpose RAM 0, the spectrum RAM and transpose RAM 1, the tile row lifted to keep release 2.1's south channel, and the eleven macro clock gates with their buffers.
+## Targets and results
+
+Release 3.0's figures come from run 26, the whole sign-off in the working build of the layout that run 25 built on commit 5724d8b (`runs/25_closure_2160p30.rst`), and from run 25 where the table says so. Release 2.1's come from run 19 (the working build; run 20 rebuilt it from a clean checkout of commit 9466c09). The figures of the older releases are in section Older releases.
+
+| Target | Required | Release 3.0, run 26 | Release 2.1, run 19 | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.962 ns (3.0) or 0.8417 ns (2.1), slack >= 0 | +58.9 ps at 0.962 ns (`core_clk` paths +59.5 ps) | +29.7 ps at 0.8417 ns (`core_clk` paths +41.4 ps) | sign-off slack |
+| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +9.6 ps | +8.4 ps | sign-off slack |
+| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +161.6 ps, hold +10.2 ps | setup +324.3 ps, hold +10.1 ps | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +726.2 ps, hold +9.6 ps | setup +674.6 ps, hold +8.4 ps | sign-off slack |
+| Port budgets | 430 ps descriptor, 500 ps AXI | held; `core_rst_n` to `desc_ready` +58.9 ps, `fabric_rst_n` to the AXI handshakes +268.7 ps; port skew 10.1 ps core, 10.9 ps fabric | held; `core_rst_n` to `desc_ready` +29.7 ps, `fabric_rst_n` to the AXI handshakes +336.2 ps; port skew 12.6 ps | sign-off sdc, clocks; flow timer |
+| Window rate | at most 4,224 cycles (3.0) or 2,112 cycles (2.1) | 4,224 cycles (also at 600 ns of read latency) | 2,112 cycles (also at 600 ns of read latency) | bench workload run |
+| SLVT share | at most 28% | 3.68% of logic cells (1,724 of 46,843) | 7.05% of logic cells | own targets check |
+| Outline, frozen at RTL freeze | 27,908.0 to 27,909.5 um2 (3.0) or 29,548 to 29,549 um2 (2.1) | 197.640 x 141.210 um, 27,908.7 um2; release 1.2's pins in their order on each edge, at other positions | 203.418 x 145.260 um, 29,548.5 um2; pins equal release 1.2's | sign-off goals, own targets check |
+| Static IR drop per rail | at most 3% | 1.85% (13.0 mV) VDD, 1.84% (12.8 mV) VSS | 1.89% (13.3 mV) VDD, 1.84% (12.9 mV) VSS | sign-off ir |
+| M8, M9 and reserved M7 bands | no shape | none | none | own layer check, view check |
+| Clock-tree slew, every corner and mode | at most 60 ps | 53.5 ps worst | 58.1 ps worst | own clock slew check |
+| Cells | about 42,000 (3.0) or about 48,000 (2.1) | 40,894 synthesized, 46,843 placed | 48,765 synthesized, 54,974 placed (962 spare cells in 37 clusters, none in use) | synthesis, layout |
+| Global-route overflow | none | none on any layer (run 25) | one gcell edge one track over its adjusted capacity, with free tracks (Known limitations) | layout |
+| DRC, LVS | clean | clean | clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 99.9% of lines, 98.2% of branches | 100% of lines, 98.5% of branches | sign-off coverage |
+| Mutants | 85% of all, 70% in control | 30 of 30 overall (2 more proved equivalent), 20 of 20 in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
+| Power at the workload | at most 86.0 mW (2.1), no goal (3.0) | 54.7 mW, 39.0 mW of it in the macros | 70.5 mW, 43.0 mW of it in the macros | sign-off power |
+
+The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate. The power check adds the specification's allowance of each macro (33.0 mW in all) to its Liberty power, so the macro figures are conservative. The drop leaves 1.15 points to the limit in release 3.0 and 1.1 points in release 2.1, against 0.36 in release 2.0.
+
+## What is closed and what is open
+
+Closed in release 3.0, in the working build (runs 21 to 26): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs at 4,224 cycles a window, the floorplan with the north row (findings 33 and 36 of the design review), the outline locked as the goal on `die_area_um2`, the grid's via stacks beside transpose RAM 0 and the global-route overflow at that macro's pin edge (run 25), and the whole sign-off of run 25's layout. Run 26 passed all 28 checks with the record open, because `runs/signoff.csv` had no row of the derivative, and the sign-off with `--record` on the same layout takes that row. The project's own checks, the hand-off views, their checks and the integration tables of run 25's layout passed, and each check failed on its damaged input. The review of release 3.0's first pass found the items 37 to 44, and `doc/design_review.rst` gives the fix of each and the test or run that covers it.
+
+Open in release 3.0: the release run from a clean clone (run 27), which also runs `make signoff` of both levels in one call for the first time, and the release commit with its DEF's SHA-256 in `release.mk`. The bench does not check where the resets between a window's two passes fall, nor see a spectrum partly overwritten by an extra pass while the vectors stay right. The causes of the higher SLVT share (1.00% in run 23, 3.68% in run 26) and of the lower `fabric_clk` setup margin (+326.7 ps in run 23, +161.6 ps in run 26) were not analysed. The cross-power unit is split across pipeline 0's column, and the floorplan stays near the edge of M6's capacity over the macros (run 25). The rate margin is 0.53%, and the read latency of about 1.9 us that keeps the rate is derived, while the bench simulated 600 ns. `doc/release.rst` lists these with the limitations of release 2.1 that the derivative shares.
+
+Closed in release 2.1: the power of the 1,188 MHz grade, 70.5 mW against the goal of 86.0 mW (run 19), with every other target of the grade held and the drop down from 2.64% to 1.89%; the three unit mutants of release 2.0 that survived unproven; the equivalence proof, which pairs every register again; the swapped power row of this README; and the review findings 27 to 31 of its plan, each with the test or run that covers it (`doc/design_review.rst`). In release 2.0 the four-state check's failing test read none of its damaged files, because they were named by a path relative to the project that the simulator, running in its work folder, did not resolve; it passed on that read error, and now fails for its reason.
+
+Open in release 2.1, each with its figure in the specification's Known limitations: one gcell edge of global route one track over its adjusted capacity at the write FIFO's south corner, the clock slew of 58.1 ps at SS against 60 ps at a transpose RAM's clock gate, three unit mutants that rest on narrow proofs or on a trace comparison in reset and one write-master mutant proved only with `scan_en` at 0, the one surviving control mutant that no port shows, the unregistered slot select into the fusion, the reset path to `desc_ready` that meets only from the tree on, early write responses that complete a window before its last beat is taken, no spare flip-flop, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's residual error are properties of the algorithm.
+
+Closed in release 2.0: the 1,188 MHz grade in the outline and pins of release 1.2. Closed in release 1.2: the write master's halt after a stray write response. Closed in release 1.1: the refinement's lean toward whole pixels and the lack of spare gates. Closed in release 1.0: the global-route overflow over the read FIFO, the W channel rate, the error flag's timing, the read FIFO under a slow core clock, test mode with the reset synchronizers, equivalence with the registers paired, the frozen outline, coverage in CI and the hand-off views.
+
+## Release 3.0, the 2160p30 derivative
+
+Release 3.0 has two FFT pipelines (`SRU_PIPELINES` = 2): pipeline 0 transforms the previous tile and then the current tile of each window, a spectrum RAM holds the previous tile's spectrum until the current tile's leaves, and pipeline 1 is the inverse. It takes one window every 4,224 cycles of a 1,039.5 MHz `core_clk` (0.962 ns), 246,094 windows/s against the 244,800 that 1080p30 needs, and each window's results are release 2.1's, bit for bit. Every other target of the requirements holds, in a new outline of its own. `signoff/tuxford_sru_2160p30.toml` signs it off with the locked limits `signoff/tuxford_sru_2160p30.limits.toml` and its design file `design_2160p30.json`, and `make LEVEL=2160p30 <target>` builds it in `build/2160p30/`. The specification's section Two-pipeline derivative (release 3.0) gives the schedule, the spectrum RAM, the size and the outline.
 
 `main` is the source of both products. Its three-pipeline RTL synthesizes to release 2.1's netlist, byte for byte, the landing checks prove that netlist equal to release 2.1's RTL, and main's `make LEVEL=2_1 eco` gives release 2.1's final DEF again (SHA-256 b4dc9a98..., run 24). Release 2.1 itself is rebuilt and signed off from its release commit: in run 24, `make signoff RELEASE=2.1` matched its DEF and ended in SIGNOFF PASS, 28 passed (section Older releases).
 
-RTL freeze. The derivative's RTL is frozen as of this section's commit, after its first full pass (run 23), with the outline derived from its first synthesis (run 21, 40,894 cells): die 197.640 x 141.210 um (27,908.7 um2, width 1.3996 times the height), core 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2), starting utilization 52.0% of the freeze netlist. It can be locked as the goal on `die_area_um2`. A later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze. The derivative's RTL is frozen after its first full pass (run 23), with the outline derived from its first synthesis (run 21, 40,894 cells): die 197.640 x 141.210 um (27,908.7 um2, width 1.3996 times the height), core 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2), starting utilization 52.0% of the freeze netlist. The locked limits hold the outline as the goal on `die_area_um2`, 27,908.0 to 27,909.5 um2. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closed so far, with figures from runs 21 to 23 (commit d92ea67 and the working build): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs on both products with the rate goal from each design file and resets between a window's two passes, the errors run's dependence on the absolute timing of a window, the floorplan with the north row of transpose RAM 0, the spectrum RAM facing pipeline 0 and transpose RAM 1 (findings 33 and 36), and a first full pass to GDS whose whole sign-off passed 28 checks (setup +41.4 ps, hold +9.0 ps, drop 1.53%, 54.7 mW at the workload). Open, each in `signoff/pending`: the record of the derivative's sign-off figures, which waits for the locked outline and a closed layout, and 5 gcell edges of global route one track over their adjusted capacity at transpose RAM 0's pin edge (run 23). The hand-off views, integration notes and release of the derivative follow once the outline is locked. It is not signed off.
-
-| Target | Required | Release 3.0 first pass, run 23 |
-|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | 0.962 ns, slack >= 0 | +41.4 ps |
-| Hold at FF | slack >= 0 | +9.0 ps |
-| Fabric clock | 1.25 ns, slack >= 0 | setup +326.7 ps, hold +10.2 ps |
-| Scan shift at 100 MHz | slack >= 0 | setup +802.0 ps, hold +9.0 ps |
-| Port budgets | 430 ps descriptor, 500 ps AXI | held; port skew 16.3 ps core, 10.4 ps fabric |
-| Window rate | at most 4,224 cycles | 4,224 cycles (also at 600 ns of read latency) |
-| SLVT share | at most 28% | 1.00% of logic cells |
-| Outline | 1.4 times as wide as high, 52% of the freeze netlist | 197.640 x 141.210 um, 27,908.7 um2, 52.0% |
-| Static IR drop per rail | at most 3% | 1.53% (10.7 mV) VDD and VSS |
-| M8, M9 and reserved M7 bands | no shape | none |
-| Clock-tree slew, every corner and mode | at most 60 ps | 52.6 ps worst |
-| Cells | about 42,000 planned, bar 84,000 | 40,894 synthesized, 47,193 placed |
-| Global-route overflow | none | 5 gcell edges one track over their adjusted capacity, with free tracks (pending) |
-| DRC, LVS | clean | clean |
-| Coverage | 90% of lines and branches | 99.9% of lines, 98.2% of branches |
-| Mutants | 85% of all, 70% in control | 30 of 30 overall, 20 of 20 in control |
-| Power at the workload | reported, no goal | 54.7 mW, 39.0 mW of it in the macros |
+Closure. The first full pass (run 23) passed 28 checks of the sign-off, but its grid had dropped the via stacks of a VSS M5 strap on 158 rails west of transpose RAM 0, and its global route ended with 5 gcell edges over their adjusted capacity on M6 at that macro's pin edge. Run 25 fixed both. The macro placement steps a macro east until no M5 strap pair straddles its grid halo's edge, which moves transpose RAM 0 by 0.362 um and leaves every one of the 11,745 crossings with its via stack (release 2.1's grid DEF is unchanged, byte for byte). A placement region holds pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it. The clock-tree step releases the column, because the tree's buffers and the later repairs join no group and would be kept out of it. Global route then ends with no overflow on any layer. Run 26 signed off that layout in the working build, and its figures are in section Targets and results. The release run from a clean clone (run 27) follows, with the release commit and the SHA-256 of its final DEF in `release.mk`.
 
 ## Release 2.1
 
@@ -68,6 +89,29 @@ Each older release is rebuilt and signed off from its own release commit, in a g
 | 1.0 | 75a1771 | `make release-layout RELEASE=1.0` (504ced27...) | `make signoff RELEASE=1.0` |
 
 `SIGNOFF_FLAGS` passes through to the release's own `make signoff`. In run 20, `make signoff RELEASE=2.0` rebuilt release 2.0 from commit c3fef61 (its final DEF matched its SHA-256) and signed it off with SIGNOFF PASS, 28 passed; in run 17, `make power-study` rebuilt it too.
+
+Figures of release 2.0 come from run 15 (run 16 rebuilt it). Figures of release 1.2 come from run 10 (the working build), and the clean build of run 11 gave the same final DEF and the same sign-off figures; release 1.1's from run 09 (the clean build of commit 3c00a19) and release 1.0's from run 07 (commit 75a1771).
+
+| Target | Required | Release 2.0, run 15 | Release 1.2, run 10 | Release 1.1, run 09 | Release 1.0, run 07 | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.8417 ns (2.0) or 0.962 ns (1.x), slack >= 0 | +18.4 ps at 0.8417 ns | +35.9 ps | +35.9 ps | +36.1 ps | sign-off slack |
+| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +8.3 ps | +7.2 ps | +7.2 ps | +7.3 ps | sign-off slack |
+| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +320.3 ps, hold +10.6 ps | setup +379.7 ps, hold +10.1 ps | setup +379.7 ps, hold +10.1 ps | setup +379.9 ps, hold +10.1 ps | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +662.5 ps, hold +8.3 ps | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.3 ps | sign-off slack |
+| Port budgets | 430 ps descriptor, 500 ps AXI | held; `core_rst_n` to `desc_ready` +45.4 ps, `fabric_rst_n` to the AXI handshakes +348.6 ps; port skew 8.9 ps | held (`axi_wr_bvalid` +429.1 ps through the new gates); port skew 10.7 ps | held; port skew 10.7 ps | held; port skew 10.8 ps | sign-off sdc, clocks; flow timer |
+| Window rate | at most 2,112 cycles | 2,112 cycles (also at 600 ns of read latency) | 2,112 cycles | 2,112 cycles | 2,111 cycles | bench workload run |
+| SLVT share | at most 28% | 4.41% of logic cells | 2.23% of logic cells | 2.23% of logic cells | 2.28% of logic cells | own targets check |
+| Outline, frozen at RTL freeze | 29,548 to 29,549 um2 | 203.418 x 145.260 um, 29,548.5 um2; pins equal release 1.2's | the same, kept by the frozen check | the same, kept by the frozen check | 203.418 x 145.260 um, 29,548.5 um2 | sign-off goals, own targets check |
+| Static IR drop per rail | at most 3% | 2.64% (18.5 mV) VDD, 2.60% (18.2 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | sign-off ir |
+| M8, M9 and reserved M7 bands | no shape | none | none | none | none | own layer check, view check |
+| Clock-tree slew, every corner and mode | at most 60 ps | 53.5 ps worst | 48.2 ps worst | 48.2 ps worst | 48.2 ps worst | own clock slew check |
+| Cells | about 48,000 | 48,352 synthesized, 55,559 placed (936 spares, none in use) | 46,768 synthesized, 54,147 placed (17 of the 962 spares in use) | 46,715 synthesized, 54,147 placed (962 of them spares) | 46,923 synthesized, 53,174 placed | synthesis, layout |
+| Frozen against the previous release | release 1.2: metal only | new layout from RTL | 0 cells added, removed, resized or moved; 44 nets rerouted; M5 to M7 and V4 to V6 unchanged | functional patch: 1,145 added, 172 removed |  | sign-off frozen |
+| Global-route overflow | none | none | not reported: the 44 nets were routed in a scratch layout with 0 violations | not reported: the patch's incremental route gives no figure; its detailed route ended with 0 violations | none | layout |
+| DRC, LVS | clean | clean | clean | clean | clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | sign-off coverage |
+| Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
+| Power at the workload | reported, no goal | 96.1 mW, 67.4 mW of it in the macros | 88.0 mW | 88.0 mW | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
 
 ## Release 2.0
 
@@ -115,44 +159,9 @@ On `main`, `make signoff RELEASE=1.0` rebuilds and signs off release 1.0 from co
 
 Release 1.0 is built from commit 75a1771, and the commits after it change only documents, run records and the recorded figures. From a clean checkout with an empty build folder, `make signoff` rebuilt the block to GDS with its ECO and its hand-off views. The whole sign-off run with `--record` ended in **SIGNOFF PASS**, and so did the release run with `--release` on the same build (28 checks passed, the comparison with the recorded figures among them). The project's own checks and the view checks passed, and each failed on its damaged input. A repeat of the release run from a clean clone of a later commit, with the recorded figures committed, rebuilt the same layout byte for byte and passed again (run 07, `runs/07_release.rst`). `doc/release.rst` lists what the release contains and every known limitation.
 
-## Targets and results
-
-Figures of release 2.1 come from run 19 (the working build; run 20 rebuilt it from a clean checkout), and those of release 2.0 from run 15 (run 16 rebuilt it). Figures of release 1.2 come from run 10 (the working build), and the clean build of run 11 gave the same final DEF and the same sign-off figures; release 1.1's from run 09 (the clean build of commit 3c00a19) and release 1.0's from run 07 (commit 75a1771).
-
-| Target | Required | Release 2.1, run 19 | Release 2.0, run 15 | Release 1.2, run 10 | Release 1.1, run 09 | Release 1.0, run 07 | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.8417 ns (2.x) or 0.962 ns (1.x), slack >= 0 | +29.7 ps at 0.8417 ns (`core_clk` paths +41.4 ps) | +18.4 ps at 0.8417 ns | +35.9 ps | +35.9 ps | +36.1 ps | sign-off slack |
-| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +8.4 ps | +8.3 ps | +7.2 ps | +7.2 ps | +7.3 ps | sign-off slack |
-| Fabric clock, 35 ps setup uncertainty | 1.25 ns, slack >= 0 | setup +324.3 ps, hold +10.1 ps | setup +320.3 ps, hold +10.6 ps | setup +379.7 ps, hold +10.1 ps | setup +379.7 ps, hold +10.1 ps | setup +379.9 ps, hold +10.1 ps | sign-off slack |
-| Scan shift mode at 100 MHz | slack >= 0 | setup +674.6 ps, hold +8.4 ps | setup +662.5 ps, hold +8.3 ps | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.2 ps | setup +784.6 ps, hold +7.3 ps | sign-off slack |
-| Port budgets | 430 ps descriptor, 500 ps AXI | held; `core_rst_n` to `desc_ready` +29.7 ps, `fabric_rst_n` to the AXI handshakes +336.2 ps; port skew 12.6 ps | held; `core_rst_n` to `desc_ready` +45.4 ps, `fabric_rst_n` to the AXI handshakes +348.6 ps; port skew 8.9 ps | held (`axi_wr_bvalid` +429.1 ps through the new gates); port skew 10.7 ps | held; port skew 10.7 ps | held; port skew 10.8 ps | sign-off sdc, clocks; flow timer |
-| Window rate | at most 2,112 cycles | 2,112 cycles (also at 600 ns of read latency) | 2,112 cycles (also at 600 ns of read latency) | 2,112 cycles | 2,112 cycles | 2,111 cycles | bench workload run |
-| SLVT share | at most 28% | 7.05% of logic cells | 4.41% of logic cells | 2.23% of logic cells | 2.23% of logic cells | 2.28% of logic cells | own targets check |
-| Outline, frozen at RTL freeze | 29,548 to 29,549 um2 | 203.418 x 145.260 um, 29,548.5 um2; pins equal release 1.2's | 203.418 x 145.260 um, 29,548.5 um2; pins equal release 1.2's | the same, kept by the frozen check | the same, kept by the frozen check | 203.418 x 145.260 um, 29,548.5 um2 | sign-off goals, own targets check |
-| Static IR drop per rail | at most 3% | 1.89% (13.3 mV) VDD, 1.84% (12.9 mV) VSS | 2.64% (18.5 mV) VDD, 2.60% (18.2 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | 2.96% (20.7 mV) VDD, 2.93% (20.5 mV) VSS | sign-off ir |
-| M8, M9 and reserved M7 bands | no shape | none | none | none | none | none | own layer check, view check |
-| Clock-tree slew, every corner and mode | at most 60 ps | 58.1 ps worst | 53.5 ps worst | 48.2 ps worst | 48.2 ps worst | 48.2 ps worst | own clock slew check |
-| Cells | about 48,000 | 48,765 synthesized, 54,974 placed (962 spare cells in 37 clusters, none in use) | 48,352 synthesized, 55,559 placed (936 spares, none in use) | 46,768 synthesized, 54,147 placed (17 of the 962 spares in use) | 46,715 synthesized, 54,147 placed (962 of them spares) | 46,923 synthesized, 53,174 placed | synthesis, layout |
-| Frozen against the previous release | release 1.2: metal only | new layout from RTL | new layout from RTL | 0 cells added, removed, resized or moved; 44 nets rerouted; M5 to M7 and V4 to V6 unchanged | functional patch: 1,145 added, 172 removed | | sign-off frozen |
-| Global-route overflow | none | one gcell edge one track over its adjusted capacity, with free tracks (Known limitations) | none | not reported: the 44 nets were routed in a scratch layout with 0 violations | not reported: the patch's incremental route gives no figure; its detailed route ended with 0 violations | none | layout |
-| DRC, LVS | clean | clean | clean | clean | clean | clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | 100% of lines, 98.5% of branches | sign-off coverage |
-| Mutants | 85% of all, 70% in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | 30 of 30 overall, 19 of 20 in control | sign-off mutants |
-| Power at the workload | at most 86.0 mW (2.1) | 70.5 mW, 43.0 mW of it in the macros | 96.1 mW, 67.4 mW of it in the macros | 88.0 mW | 88.0 mW | 88.0 mW, 63.8 mW of it in the macros | sign-off power |
-
-The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate. The power check adds the specification's allowance of each macro (33.0 mW in all) to its Liberty power, so the macro figures are conservative. Release 2.1's drop leaves 1.1 points to the limit, against 0.36 in release 2.0.
-
-## What is closed and what is open
-
-Closed in release 2.1: the power of the 1,188 MHz grade, 70.5 mW against the goal of 86.0 mW (run 19), with every other target of the grade held and the drop down from 2.64% to 1.89%; the three unit mutants of release 2.0 that survived unproven; the equivalence proof, which pairs every register again; the swapped power row of this README; and the review findings 27 to 31 of its plan, each with the test or run that covers it (`doc/design_review.rst`). In release 2.0 the four-state check's failing test read none of its damaged files, because they were named by a path relative to the project that the simulator, running in its work folder, did not resolve; it passed on that read error, and now fails for its reason.
-
-Closed in release 2.0: the 1,188 MHz grade in the outline and pins of release 1.2. Closed in release 1.2: the write master's halt after a stray write response. Closed in release 1.1: the refinement's lean toward whole pixels and the lack of spare gates. Closed in release 1.0: the global-route overflow over the read FIFO, the W channel rate, the error flag's timing, the read FIFO under a slow core clock, test mode with the reset synchronizers, equivalence with the registers paired, the frozen outline, coverage in CI and the hand-off views.
-
-Open, each with its figure in the specification's Known limitations: one gcell edge of global route one track over its adjusted capacity at the write FIFO's south corner, the clock slew of 58.1 ps at SS against 60 ps at a transpose RAM's clock gate, three unit mutants that rest on narrow proofs or on a trace comparison in reset and one write-master mutant proved only with `scan_en` at 0, the one surviving control mutant that no port shows, the unregistered slot select into the fusion, the reset path to `desc_ready` that meets only from the tree on, early write responses that complete a window before its last beat is taken, no spare flip-flop, the unverified reset-copy crossing, typical-only SRAM models, and what the equivalence and the views leave unchecked. The arithmetic's rounding bias and the refinement's residual error are properties of the algorithm.
-
 ## Hand-off views
 
-`make views` writes them under `build/views/` from the final layout of release 2.1, with timing models at 0.8417 ns; `make check-views` compares them with that layout, and `make views-compare` fails unless the abstract's pins, supply pins included, and outline equal release 1.2's committed abstract (`views/release_1_2/`); `make signoff` runs all three. The integration notes (`doc/integration.rst`) are the guide for the SoC team and give the power of release 2.1 and how the grades differ.
+`make views` writes them from the final layout of the level: release 2.1's under `build/views/` with timing models at 0.8417 ns, and release 3.0's (`make LEVEL=2160p30 views`) under `build/2160p30/views/` at 0.962 ns, from run 25's layout. `make check-views` compares them with that layout, and `make check-views-test` sees each of its checks fail on a damaged copy. For release 2.1, `make views-compare` also fails unless the abstract's pins, supply pins included, and outline equal release 1.2's committed abstract (`views/release_1_2/`). Release 3.0 has an outline and pin positions of its own, so the comparison does not apply to it. `make signoff` runs these checks for each level. The integration notes (`doc/integration.rst`) are the guide for the SoC team and give the power of both products and how they differ.
 
 ## Layout of the repository
 
@@ -200,4 +209,4 @@ It runs the model's self-checks and the unit benches (the FFT, peak, fusion, con
 
 ## Status
 
-All units of the specification are built at full size, with `PIPELINES` = 3 for release 2.1 and 2 for release 3.0. The bench passes all twelve runs at 0.8417 ns with three pipelines and at 0.962 ns with two. The derivative's RTL is frozen with its outline (section Release 3.0). The outline is frozen since release 1.0 (203.418 x 145.260 um), and since release 2.0 so are the pins, which the flow takes from release 1.2's abstract. Release 2.1 changes the RAM wrappers, the FFT multiplier stages, the descriptor unit and the AXI masters against release 2.0 (48,765 cells at synthesis, against 48,352).
+All units of the specification are built at full size, with `PIPELINES` = 3 for release 2.1 and 2 for release 3.0. The bench passes all twelve runs at 0.8417 ns with three pipelines and at 0.962 ns with two. The derivative's RTL is frozen with its outline, and its layout is closed (section Release 3.0). The outline is frozen since release 1.0 (203.418 x 145.260 um), and since release 2.0 so are the pins, which the flow takes from release 1.2's abstract. Release 2.1 changes the RAM wrappers, the FFT multiplier stages, the descriptor unit and the AXI masters against release 2.0 (48,765 cells at synthesis, against 48,352).
