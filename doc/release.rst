@@ -6,7 +6,7 @@ Release 3.0
 
 Release 3.0 is the two-pipeline derivative of the block, for SoCs that upscale 1080p30 to 2160p30. It is built from the same RTL as release 2.1 with ``SRU_PIPELINES`` = 2 and runs ``core_clk`` at 0.962 ns (1,039.5 MHz). It takes one window every 4,224 cycles, 246,094 windows/s against the 244,800 that 1080p30 needs, and gives release 2.1's results at the ports bit for bit, in an outline of its own of 197.640 x 141.210 um. Its sign-off configuration is ``tuxford_sru_2160p30``, with the locked limits of ``signoff/tuxford_sru_2160p30.limits.toml``, and ``make LEVEL=2160p30`` builds it in ``build/2160p30/``.
 
-Release 3.0 is not released yet. Its layout is being closed, it has no release commit, and its sign-off has no record. The figures below are those of run 23, the first full pass of its layout and its first whole sign-off (28 checks passed, the record failed for want of a row), and the final run's figures will replace them.
+Release 3.0 is not released yet. Its layout is closed in the working build (run 25, on commit 5724d8b) and signed off there (run 26): the whole sign-off passed 28 checks with only the record open, for want of the derivative's row in ``runs/signoff.csv``, and the sign-off with ``--record`` on the same layout takes that row. The release commit and the release run from a clean clone (run 27) follow. The figures below are those of run 26, and of run 25 for the layout.
 
 Why: a 1080p30 source needs half the window rate of 1080p60, so the third FFT pipeline and the 1,188 MHz clock of release 2.1 are more than it needs. One forward pipeline that transforms both tiles of a window in turn takes 40,894 cells at synthesis against release 2.1's 48,765, fits a die 5.5% smaller, and draws 54.7 mW at its workload against release 2.1's 70.5 mW.
 
@@ -14,38 +14,39 @@ What changed, against release 2.1:
 
 - The pipeline count is the define ``SRU_PIPELINES`` (2 or 3). With two, pipeline 0 transforms the previous and then the current tile in two passes of 2,112 cycles, pipeline 1 is the inverse, and the window sequencer spaces windows by 4,224 cycles with counters wide enough for it. A spectrum buffer writes the previous tile's spectrum into a spectrum RAM, which takes the place of the second forward pipeline's transpose RAM, and reads it back in lockstep with the current tile's (specification, section Two-pipeline derivative). The three-pipeline netlist stays release 2.1's byte for byte.
 - The constraints take the core period from the level, so the crossings and reset inputs into ``core_clk`` are bounded by 0.962 ns.
-- The outline is derived from the first synthesis (run 21) and frozen at the RTL freeze after run 23. Transpose RAM 0, the spectrum RAM and transpose RAM 1 form the north row, the tile row keeps release 2.1's 7.63 um above the south edge, and the pins of release 1.2's abstract keep their edges, layers, shapes and order but are spread over the shorter edges. The grid has 25 interior M6 straps and four M7 straps per rail in each gap between the reserved bands.
+- The outline is derived from the first synthesis (run 21), frozen at the RTL freeze after run 23 and locked as the goal on ``die_area_um2`` (27,908.0 to 27,909.5 um2). Transpose RAM 0, the spectrum RAM and transpose RAM 1 form the north row, the tile row keeps release 2.1's 7.63 um above the south edge, and the pins of release 1.2's abstract keep their edges, layers, shapes and order but are spread over the shorter edges. The grid has 25 interior M6 straps and four M7 straps per rail in each gap between the reserved bands.
+- The macro placement steps a macro east until no M5 strap pair straddles the edge of its grid halo, so that the grid keeps the via stacks of every strap to the rails beside the macro. Pipeline 0, the spectrum buffer and the spectrum RAM's wrapper are placed in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it, and the clock-tree step releases the column (specification, section Outline of the derivative). Release 2.1's floorplan and grid are unchanged.
 - The bench takes its rate goal from the design file and resets the block between a window's two passes, and the unit benches of the FFT pipeline, the control and the window sequencer run with two pipelines beside the spectrum buffer's own bench and mutants.
 - The views are written from the derivative's layout at 0.962 ns into ``build/2160p30/views/``, and the integration tables into ``doc/generated/2160p30/`` (integration notes, section Release 3.0). The view checks also hold the constraints' core period to the level's and each model's minimum period to its clock's. The comparison with release 1.2's abstract does not apply, because the outline differs by design.
 
 Not changed: the ports, the packet formats, the AXI behaviour, the results, the reset rules and lengths, the port budgets, the macro types and the gated macro clocks.
 
-Figures of run 23
+Figures of run 26
 ~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 3.0 (run 23)
+     - Release 3.0 (run 26)
      - Release 2.1 (run 19)
    * - ``core_clk`` period
      - 0.962 ns
      - 0.8417 ns
    * - Setup at SS (worst of all groups, ``core_clk``, ``fabric_clk``), hold at FF
-     - +41.4 ps, +41.4 ps, +326.7 ps; +9.0 ps
+     - +58.9 ps, +59.5 ps, +161.6 ps; +9.6 ps
      - +29.7 ps, +41.4 ps, +324.3 ps; +8.4 ps
    * - Scan shift, setup at SS and hold at FF
-     - +802.0 ps, +9.0 ps
+     - +726.2 ps, +9.6 ps
      - +674.6 ps, +8.4 ps
    * - ``core_rst_n`` to ``desc_ready``, ``fabric_rst_n`` to the AXI handshakes
-     - +122.5 ps, +297.5 ps
+     - +58.9 ps, +268.7 ps
      - +29.7 ps, +336.2 ps
    * - Power at the workload
      - 54.7 mW (39.0 mW in the macros)
      - 70.5 mW (43.0 mW in the macros)
    * - Static drop, VDD and VSS
-     - 1.53%, 1.53%
+     - 1.85%, 1.84%
      - 1.89%, 1.84%
    * - Window rate
      - 4,224 cycles
@@ -54,30 +55,69 @@ Figures of run 23
      - 197.640 x 141.210 um, 27,908.7 um2
      - 203.418 x 145.260 um, 29,548.5 um2
    * - Cells, synthesized and placed
-     - 40,894 and 47,193 (806 spare cells)
+     - 40,894 and 46,843 (806 spare cells)
      - 48,765 and 54,974 (962 spare cells)
    * - SLVT share, clock slew, port skew
-     - 1.00%, 52.6 ps, 16.3 ps
+     - 3.68%, 53.5 ps, 10.1 ps on ``core_clk`` and 10.9 ps on ``fabric_clk``
      - 7.05%, 58.1 ps, 12.6 ps
    * - Coverage, mutants
      - 99.9% of lines, 98.2% of branches; 30 of 30 (2 more proved equivalent), 20 of 20 in control
      - 100% of lines, 98.5% of branches; 30 of 30, 19 of 20 in control
    * - DRC, LVS, global-route overflow
-     - clean, clean, 5 gcell edges one track over their adjusted capacity
+     - clean, clean, none on any layer (run 25)
      - clean, clean, one edge one track over its adjusted capacity
    * - Views against the flat timing, SS and FF
-     - 0.5 ps optimistic to 16.9 ps pessimistic, and 0.3 ps optimistic to 9.4 ps pessimistic
+     - 0.4 ps optimistic to 13.4 ps pessimistic, and 0.3 ps optimistic to 7.1 ps pessimistic (views of run 25's layout)
      - on the safe side by at most 12.4 ps and 7.4 ps (run 07)
+
+The first full pass (run 23) passed the same 28 checks, but two faults of its layout stood. Its grid had dropped the V2 to V4 via stacks of the VSS M5 strap at x 40.140 um on 158 rails west of transpose RAM 0, because the macro's grid halo began inside that strap, and the rails beside the macro drew their current from the next strap. Its global route ended with 5 gcell edges one track over their adjusted capacity on M6 at transpose RAM 0's pin edge, where pipeline 0's nets crossed the macro to reach its pins. In run 25 transpose RAM 0 stands 0.362 um further east and all 11,745 crossings of the M5 straps with their rails hold a via stack, which the floorplan check now requires. The column keeps pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper between transpose RAM 0 and the spectrum RAM, and global route ends with no overflow on any layer. Setup at SS gained 17.5 ps and hold at FF 0.6 ps, and the port skew on ``core_clk`` fell from 16.3 to 10.1 ps.
+
+Five margins moved the other way, each still inside its limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 23
+     - Run 26
+     - Limit
+     - Cause
+   * - Static drop per rail
+     - 1.53% (10.7 mV) on VDD and VSS
+     - 1.85% (13.0 mV) on VDD, 1.84% (12.8 mV) on VSS
+     - 3%
+     - The worst drop of each rail now lies at clock buffers in pipeline 0's column, which packs pipeline 0's cells denser than the die average.
+   * - Port skew on ``fabric_clk`` at SS
+     - 10.4 ps
+     - 10.9 ps
+     - 62.5 ps
+     - not analysed
+   * - Clock slew, own check at every tree pin
+     - 52.6 ps
+     - 53.5 ps (SS, at ``clkbuf_2_1__f_fabric_clk/A``)
+     - 60 ps
+     - not analysed
+   * - SLVT share
+     - 1.00%
+     - 3.68% (1,724 of 46,843 logic cells)
+     - 28%
+     - not analysed
+   * - ``fabric_clk`` setup at SS
+     - +326.7 ps
+     - +161.6 ps
+     - slack >= 0
+     - not analysed
 
 Known limitations of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The limitations of release 2.1 hold for release 3.0 as well, with the figures of run 23. New or changed:
+The limitations of release 2.1 hold for release 3.0 as well, with the figures of run 26. New or changed:
 
-- Release 3.0 is not signed off. Its record waits for the closed layout, and the 5 gcell edges of global route one track over their adjusted capacity at transpose RAM 0's pin edge stand in the pending list (run 23). Detailed routing is clean.
+- Release 3.0 is signed off in the working build only. Its release commit, the SHA-256 of its final DEF in ``release.mk`` and the release run from a clean clone (run 27) follow, and ``make signoff`` of both levels in one call has not run yet.
+- The column holds pipeline 0 and the spectrum unit only. The cross-power unit is left to global placement, which splits it between the west of transpose RAM 0 and the east of the spectrum RAM, so its nets cross both macros. Each layout of run 25 is one placement at 8 threads, and its variants with further columns overflowed on M6 over other macros, so the floorplan stays near the edge of M6's capacity there.
 - The rate margin is 0.53%. A core latency above 61 cycles would stretch each window by 64 cycles, which the margin cannot take.
 - The read latency that keeps the rate, about 1.9 us, is derived from release 2.1's by the ratio of the window periods. The bench held the rate with 600 ns only.
-- Two lines of the window function, its current-word register, are never loaded with two pipelines and stay uncovered.
+- Two lines of the window function, the load of its current-word register, are never reached with two pipelines and stay uncovered. Synthesis removes the register and its gate (specification, section Size of the derivative).
 - The bench does not see a spectrum mixed from two passes that keeps the chosen vectors, and does not check where the resets between passes fall (testbench document, section Listed misses).
 - The views have the file, macro, library and cell names of release 2.1's, so a top must read the views of one product only.
 - Every figure that touches an SRAM macro, the power and the drop among them, is an estimate at SS and FF, as in release 2.1.
