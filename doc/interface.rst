@@ -338,7 +338,7 @@ The rules of ``desc_ready`` are unchanged too. Each window holds its slot about 
 Read latency
 ~~~~~~~~~~~~
 
-The read master keeps 32 row bursts (1 KB) outstanding, so it fetches a window's 2 KB in two round trips of the read latency. Release 2.1 keeps its rate up to about 0.85 us of read latency, in a window period of 1,777.8 ns (2,112 cycles of 0.8417 ns). The derivative's window period is 4,063.5 ns (4,224 cycles of 0.962 ns), 2.29 times as long, and each window still needs two round trips, so the rate holds up to about 0.85 us x 2.29 = 1.9 us. With more latency the rate falls in proportion. This figure is derived, not simulated: the bench held 4,224 cycles a window with 600 ns of read latency (run 23). The write master stores 1 KB a window, so the write bandwidth that the block needs falls by the same factor.
+The read master keeps 32 row bursts (1 KB) outstanding, so it fetches a window's 2 KB in two round trips of the read latency. Release 2.1 keeps its rate up to about 0.85 us of read latency, in a window period of 1,777.8 ns (2,112 cycles of 0.8417 ns). The derivative's window period is 4,063.5 ns (4,224 cycles of 0.962 ns), 2.29 times as long, and each window still needs two round trips, so the rate holds up to about 0.85 us x 2.29 = 1.9 us. With more latency the rate falls in proportion. This figure is derived, not simulated: the bench held 4,224 cycles a window with 600 ns of read latency (run 26). The write master stores 1 KB a window, so the write bandwidth that the block needs falls by the same factor.
 
 Resets with two pipelines
 ~~~~~~~~~~~~~~~~~~~~~~~~~
