@@ -283,7 +283,7 @@ The plan of release 3.0, the 2160p30 derivative with two pipelines at 1,039.5 MH
    * - 33, south channel. The column of a transpose RAM (84 um), a tile RAM (42 um) and three 2 um halos takes 132 um of a core about 137 um high. Release 2.1's tile-row rule would leave the south channel 5 or 6 rows (1.5 to 1.8 um) against 12 (3.47 um), and that channel carries the outer slots' read data and the read nets of tile RAMs 2 and 3 with the fusion's nets, where release 2.1's one overflowing gcell edge and every overflow of run 18 lay.
      - medium
      - The specification derives the column with its halos (section Two-pipeline derivative, Outline of the derivative). The tile RAMs' lower edge stays at release 2.1's 7.63 um above the die's south edge, by lifting the tile row or by 1 um halos above and below the macros, whose pins are on their side edges, and the middle channel takes what is left.
-     - run 22: global route of both columns over three placements each, 1 um halos overflowing the south channel in two and 2 um halos in none, so the tile row is lifted with 2 um halos; the floorplan check of ``tuxford_sru_2160p30`` in the landing checks, with its damaged copy failing. Run 23's global route has no overflow in the south channel
+     - run 22: global route of both columns over three placements each, 1 um halos overflowing the south channel in two and 2 um halos in none, so the tile row is lifted with 2 um halos; the floorplan check of ``tuxford_sru_2160p30`` in the landing checks, with its damaged copy failing. Neither run 23's global route nor run 25's has overflow in the south channel
    * - 34, spacing counter. The sequencer's ``since_start`` is 12 bits and its threshold ``12'(WINDOW_PERIOD - 20)``, so a window period of 4,224 gives 108 without an error. The next window is requested at S + 109, pipeline 0 sees its first sample at S + 1,056 while pass A runs to S + 2,111, and pass A's column pass is lost. With the period left at 2,112, the next window starts into pass B.
      - medium
      - Two constants, ``PASS_PERIOD`` = 2,112 and ``WINDOW_PERIOD`` = ``WINDOW_PASSES * PASS_PERIOD``, with counters wide enough for each and an elaboration check that each threshold fits its counter. The FFT pipeline's unit bench keeps its passes back to back at 2,112 (specification, section Two-pipeline derivative, Pipeline count).
@@ -294,5 +294,51 @@ The plan of release 3.0, the 2160p30 derivative with two pipelines at 1,039.5 MH
      - the spectrum buffer's unit bench in the landing checks: the read-access check, lockstep of both spectra, each read from its own window's word, no read before its write and no read with a write, and resets in pass A, between the passes and in pass B; ten damaged copies fail, lanes taken from one access per word among them, and of 100 mutants 93 are killed and 7 proved without effect. The model's checks ``two_pipeline_schedule`` (every read after its word's write, no cycle with a read and a write) and ``spectrum_ram_layout`` hold the access cycles and the word layout.
    * - 36, spectrum RAM pin edge. A macro has one pin edge (west in R0, east in MY), but the plan put pipeline 0's output west of the spectrum RAM and the cross-power unit east of it, with the pins facing both. Either way the B stream (26 nets) and one 96-bit bus cross the macro and its halos, about 122 nets over about 20.7 um on M5 and M6.
      - low
-     - The spectrum RAM stands in R0 with its pins toward pipeline 0, and the cross-power unit lies on that side with pipeline 0's output. Only the cross-power output (26 nets) crosses the macro to the inverse pipeline (specification, section Two-pipeline derivative, Outline of the derivative).
-     - run 23: global route has no overflow near the spectrum RAM; its 5 edges one track over their adjusted capacity lie at transpose RAM 0's pin edge (``signoff/pending``)
+     - The spectrum RAM stands in R0 with its pins toward pipeline 0, so its write and read buses stay on pipeline 0's side. The plan also put the cross-power unit on that side, but with pipeline 0 and the spectrum unit in that column it would fill about 90% of its rows, so the unit is left to global placement, which places it partly west of transpose RAM 0 and partly east of the spectrum RAM (specification, section Two-pipeline derivative, Outline of the derivative).
+     - run 23: global route has no overflow near the spectrum RAM. Run 25: the closed layout has no overflow on any layer, while the layouts that held the cross-power unit, the fusion or the candidate test in columns of their own overflowed on M6 over tile RAM 2, the spectrum RAM or transpose RAM 1
+
+Review of the first pass
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass of release 3.0 (run 23) passed 28 checks of the sign-off, with the record failed for want of the derivative's row. The review of that pass found the items numbered 37 to 44. Runs 25 and 26 closed the layout and signed it off in the working build, and the release run from a clean clone (run 27) follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 37, outline not locked. The derivative's locked limits had no goal on ``die_area_um2``, so a layout in another outline could pass the sign-off, and the record waited for the outline to be locked.
+     - medium
+     - The locked limits ``signoff/tuxford_sru_2160p30.limits.toml`` hold the frozen outline as the goal on ``die_area_um2``, 27,908.0 to 27,909.5 um2 (the die is 27,908.7 um2).
+     - ``signoff lock`` passes on the copied limits; the goals check of run 26 passes with ``die_area_um2`` at 27,909; the own targets check with the frozen outline, which fails on its damaged copy
+   * - 38, global-route overflow at transpose RAM 0's pin edge. Run 23's global route ended with 5 gcell edges one track over their adjusted capacity on M6. Pipeline 0 stood in three columns, its first stage and its RAM wrapper's read registers west of transpose RAM 0, whose pins face east, so the RAM's read and write data crossed the macro on M6, the only layer that runs east and west above it.
+     - medium
+     - A placement region holds pipeline 0, the spectrum buffer and the spectrum RAM's wrapper in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it. The clock-tree step releases the column, because the tree's buffers and the later repairs join no group (specification, section Two-pipeline derivative, Outline of the derivative).
+     - run 25: global route of the chosen layout ends with no overflow on any layer, and the run's table compares it with layouts a to h; the sign-off of that layout (run 26)
+   * - 39, dropped via stacks. Transpose RAM 0's grid halo began inside the VSS M5 strap at x 40.140 um, and the grid generator dropped that strap's V2 to V4 via stacks on 158 rails west of the macro, with a warning for 56 of them. The grid's connectivity check passed, because those rails are fed from the next straps.
+     - medium
+     - The macro placement steps a macro east until no M5 strap pair straddles an edge of its grid halo. Transpose RAM 0 moves 0.362 um east, and release 2.1's grid DEF is unchanged, byte for byte. The grid step reports the via stacks of each strap.
+     - run 25: 11,745 crossings of the M5 supply straps with a followpin rail of their net, each with its via stack; the floorplan check, which fails on any crossing without a stack, on the placed layout in the landing checks and on the final layout in the derivative's own checks, each with a damaged copy that has the vias of one VDD strap stripped and must fail
+   * - 40, no SIGNOFF PASS. The derivative's sign-off could not pass while its record had no row, and that row was held back until the outline was locked and the layout closed.
+     - high
+     - Run 25's layout is signed off in the working build, and the sign-off with ``--record`` on the same layout writes the derivative's first row of ``runs/signoff.csv``.
+     - run 26: 28 checks passed with only the record open, then the run with ``--record``; the release run from a clean clone (run 27) follows
+   * - 41, resets between passes and partial spectrum overwrite. The bench resets the block between a window's two passes but does not check where those resets fall. A spectrum partly overwritten by an extra pass is not seen while the chosen vectors stay right: with the sequencer's pending second pass kept through a reset, the window after the reset had a correct tile, and only its late ``desc_done`` showed the fault (testbench document, section Listed misses).
+     - medium
+     - The bench watches the window's passes and the spectrum RAM. It checks the place of each reset against the pass that it interrupts, and fails when a spectrum word is written again between its write in a window's first pass and its read in the second.
+     - the bench's pass and spectrum RAM monitors in the landing checks
+   * - 42, current-word register in two-pipeline coverage. With two pipelines the window function never loads its current-word register ``cur_hold``, so coverage reports the load (two lines) as uncovered, and the register would cost area and power in the derivative.
+     - low
+     - No RTL change: synthesis already removes the current stream's 118 register bits and its clock gate from the derivative's netlist, so no generate block is added and the RTL stays as frozen (specification, section Two-pipeline derivative, Size of the derivative). The two lines stay uncovered.
+     - the derivative's register list of run 21's synthesis; the coverage of run 26, 99.9% of lines (1,399 of 1,401), where these two lines are the only ones missed
+   * - 43, hand-off views and integration notes. The derivative had no views, view checks or integration notes of its own, and release 2.1's views, written at 0.8417 ns in another outline, do not fit it.
+     - medium
+     - ``make LEVEL=2160p30 views`` writes the views from the derivative's layout at 0.962 ns into ``build/2160p30/views/``. The view checks also hold the constraints' core period to the level's and each model's minimum period to its clock's. The integration notes have a section Release 3.0, with tables generated from the final DEF into ``doc/generated/2160p30/``.
+     - ``make LEVEL=2160p30 views check-views check-views-test`` on run 25's layout (every check passed and each failed on its damaged copy); ``make LEVEL=2160p30 integration-tables-current``, which fails when the tables are not those of the final DEF, among the level's checks in ``make signoff``
+   * - 44, release from a clean checkout. Release 3.0 has no release commit, and ``release.mk`` has no SHA-256 of its final DEF, so ``make signoff RELEASE=3.0`` stops with a message and the derivative has not been built from a clean clone.
+     - high
+     - The release run from a clean clone runs ``make signoff`` of both levels, then ``--record`` and ``--release``, and ``make signoff RELEASE=2.1``. After the release commit, ``release.mk`` takes its commit and DEF SHA-256, and ``make signoff RELEASE=3.0`` rebuilds and signs it off.
+     - run 27, to follow
