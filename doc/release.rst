@@ -70,7 +70,7 @@ Figures of run 26
      - 0.4 ps optimistic to 13.4 ps pessimistic, and 0.3 ps optimistic to 7.1 ps pessimistic (views of run 25's layout)
      - on the safe side by at most 12.4 ps and 7.4 ps (run 07)
 
-The first full pass (run 23) passed the same 28 checks, but two faults of its layout stood. Its grid had dropped the V2 to V4 via stacks of the VSS M5 strap at x 40.140 um on 158 rails west of transpose RAM 0, because the macro's grid halo began inside that strap, and the rails beside the macro drew their current from the next strap. Its global route ended with 5 gcell edges one track over their adjusted capacity on M6 at transpose RAM 0's pin edge, where pipeline 0's nets crossed the macro to reach its pins. In run 25 transpose RAM 0 stands 0.362 um further east and all 11,745 crossings of the M5 straps with their rails hold a via stack, which the floorplan check now requires. The column keeps pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper between transpose RAM 0 and the spectrum RAM, and global route ends with no overflow on any layer. Setup at SS gained 17.5 ps and hold at FF 0.6 ps, and the port skew on ``core_clk`` fell from 16.3 to 10.1 ps.
+The first full pass (run 23) also passed 28 checks, but two faults of its layout stood. Its grid had dropped the V2 to V4 via stacks of the VSS M5 strap at x 40.140 um on 158 rails west of transpose RAM 0, because the macro's grid halo began inside that strap, and the rails beside the macro drew their current from the next strap. Its global route ended with 5 gcell edges one track over their adjusted capacity on M6 at transpose RAM 0's pin edge, where pipeline 0's nets crossed the macro to reach its pins. In run 25 transpose RAM 0 stands 0.362 um further east and all 11,745 crossings of the M5 straps with their rails hold a via stack, which the floorplan check now requires. The column keeps pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper between transpose RAM 0 and the spectrum RAM, and global route ends with no overflow on any layer. Setup at SS gained 17.5 ps and hold at FF 0.6 ps, and the port skew on ``core_clk`` fell from 16.3 to 10.1 ps.
 
 Five margins moved the other way, each still inside its limit:
 
