@@ -325,7 +325,7 @@ The first full pass of release 3.0 (run 23) passed 28 checks of the sign-off, wi
    * - 40, no SIGNOFF PASS. The derivative's sign-off could not pass while its record had no row, and that row was held back until the outline was locked and the layout closed.
      - high
      - Run 25's layout is signed off in the working build, and the sign-off with ``--record`` on the same layout writes the derivative's first row of ``runs/signoff.csv``.
-     - run 26: 28 checks passed with only the record open, then the run with ``--record``; the release run from a clean clone (run 27) follows
+     - run 26: 28 checks passed with only the record open, then the run with ``--record`` ended in SIGNOFF PASS (28 passed); the release run from a clean clone (run 27) follows
    * - 41, resets between passes and partial spectrum overwrite. The bench resets the block between a window's two passes but does not check where those resets fall. A spectrum partly overwritten by an extra pass is not seen while the chosen vectors stay right: with the sequencer's pending second pass kept through a reset, the window after the reset had a correct tile, and only its late ``desc_done`` showed the fault (testbench document, section Listed misses).
      - medium
      - The bench watches the window's passes and the spectrum RAM. It checks the place of each reset against the pass that it interrupts, and fails when a spectrum word is written again between its write in a window's first pass and its read in the second.

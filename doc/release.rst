@@ -6,7 +6,7 @@ Release 3.0
 
 Release 3.0 is the two-pipeline derivative of the block, for SoCs that upscale 1080p30 to 2160p30. It is built from the same RTL as release 2.1 with ``SRU_PIPELINES`` = 2 and runs ``core_clk`` at 0.962 ns (1,039.5 MHz). It takes one window every 4,224 cycles, 246,094 windows/s against the 244,800 that 1080p30 needs, and gives release 2.1's results at the ports bit for bit, in an outline of its own of 197.640 x 141.210 um. Its sign-off configuration is ``tuxford_sru_2160p30``, with the locked limits of ``signoff/tuxford_sru_2160p30.limits.toml``, and ``make LEVEL=2160p30`` builds it in ``build/2160p30/``.
 
-Release 3.0 is not released yet. Its layout is closed in the working build (run 25, on commit 5724d8b) and signed off there (run 26): the whole sign-off passed 28 checks with only the record open, for want of the derivative's row in ``runs/signoff.csv``, and the sign-off with ``--record`` on the same layout takes that row. The release commit and the release run from a clean clone (run 27) follow. The figures below are those of run 26, and of run 25 for the layout.
+Release 3.0 is not released yet. Its layout is closed in the working build (run 25, on commit 5724d8b) and signed off there (run 26): the whole sign-off passed 28 checks with only the record open, for want of the derivative's row in ``runs/signoff.csv``, and then the sign-off with ``--record`` on the same layout wrote that row and ended in SIGNOFF PASS (28 passed). The release commit and the release run from a clean clone (run 27) follow. The figures below are those of run 26, and of run 25 for the layout.
 
 Why: a 1080p30 source needs half the window rate of 1080p60, so the third FFT pipeline and the 1,188 MHz clock of release 2.1 are more than it needs. One forward pipeline that transforms both tiles of a window in turn takes 40,894 cells at synthesis against release 2.1's 48,765, fits a die 5.5% smaller, and draws 54.7 mW at its workload against release 2.1's 70.5 mW.
 

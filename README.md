@@ -39,7 +39,7 @@ The SRAM models have typical timing and power only, so every figure that touches
 
 ## What is closed and what is open
 
-Closed in release 3.0, in the working build (runs 21 to 26): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs at 4,224 cycles a window, the floorplan with the north row (findings 33 and 36 of the design review), the outline locked as the goal on `die_area_um2`, the grid's via stacks beside transpose RAM 0 and the global-route overflow at that macro's pin edge (run 25), and the whole sign-off of run 25's layout. Run 26 passed all 28 checks with the record open, because `runs/signoff.csv` had no row of the derivative, and the sign-off with `--record` on the same layout takes that row. The project's own checks, the hand-off views, their checks and the integration tables of run 25's layout passed, and each check failed on its damaged input. The review of release 3.0's first pass found the items 37 to 44, and `doc/design_review.rst` gives the fix of each and the test or run that covers it.
+Closed in release 3.0, in the working build (runs 21 to 26): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs at 4,224 cycles a window, the floorplan with the north row (findings 33 and 36 of the design review), the outline locked as the goal on `die_area_um2`, the grid's via stacks beside transpose RAM 0 and the global-route overflow at that macro's pin edge (run 25), and the whole sign-off of run 25's layout. Run 26 passed all 28 checks with the record open, because `runs/signoff.csv` had no row of the derivative, and then the sign-off with `--record` on the same layout wrote that row and ended in **SIGNOFF PASS** (28 passed). The project's own checks, the hand-off views, their checks and the integration tables of run 25's layout passed, and each check failed on its damaged input. The review of release 3.0's first pass found the items 37 to 44, and `doc/design_review.rst` gives the fix of each and the test or run that covers it.
 
 Open in release 3.0: the release run from a clean clone (run 27), which also runs `make signoff` of both levels in one call for the first time, and the release commit with its DEF's SHA-256 in `release.mk`. The bench does not check where the resets between a window's two passes fall, nor see a spectrum partly overwritten by an extra pass while the vectors stay right. The causes of the higher SLVT share (1.00% in run 23, 3.68% in run 26) and of the lower `fabric_clk` setup margin (+326.7 ps in run 23, +161.6 ps in run 26) were not analysed. The cross-power unit is split across pipeline 0's column, and the floorplan stays near the edge of M6's capacity over the macros (run 25). The rate margin is 0.53%, and the read latency of about 1.9 us that keeps the rate is derived, while the bench simulated 600 ns. `doc/release.rst` lists these with the limitations of release 2.1 that the derivative shares.
 
@@ -57,7 +57,7 @@ Release 3.0 has two FFT pipelines (`SRU_PIPELINES` = 2): pipeline 0 transforms t
 
 RTL freeze. The derivative's RTL is frozen after its first full pass (run 23), with the outline derived from its first synthesis (run 21, 40,894 cells): die 197.640 x 141.210 um (27,908.7 um2, width 1.3996 times the height), core 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2), starting utilization 52.0% of the freeze netlist. The locked limits hold the outline as the goal on `die_area_um2`, 27,908.0 to 27,909.5 um2. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closure. The first full pass (run 23) passed 28 checks of the sign-off, but its grid had dropped the via stacks of a VSS M5 strap on 158 rails west of transpose RAM 0, and its global route ended with 5 gcell edges over their adjusted capacity on M6 at that macro's pin edge. Run 25 fixed both. The macro placement steps a macro east until no M5 strap pair straddles its grid halo's edge, which moves transpose RAM 0 by 0.362 um and leaves every one of the 11,745 crossings with its via stack (release 2.1's grid DEF is unchanged, byte for byte). A placement region holds pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it. The clock-tree step releases the column, because the tree's buffers and the later repairs join no group and would be kept out of it. Global route then ends with no overflow on any layer. Run 26 signed off that layout in the working build, and its figures are in section Targets and results. The release run from a clean clone (run 27) follows, with the release commit and the SHA-256 of its final DEF in `release.mk`.
+Closure. The first full pass (run 23) passed 28 checks of the sign-off, but its grid had dropped the via stacks of a VSS M5 strap on 158 rails west of transpose RAM 0, and its global route ended with 5 gcell edges over their adjusted capacity on M6 at that macro's pin edge. Run 25 fixed both. The macro placement steps a macro east until no M5 strap pair straddles its grid halo's edge, which moves transpose RAM 0 by 0.362 um and leaves every one of the 11,745 crossings with its via stack (release 2.1's grid DEF is unchanged, byte for byte). A placement region holds pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it. The clock-tree step releases the column, because the tree's buffers and the later repairs join no group and would be kept out of it. Global route then ends with no overflow on any layer. Run 26 signed off that layout in the working build, with SIGNOFF PASS once its record was taken, and its figures are in section Targets and results. The release run from a clean clone (run 27) follows, with the release commit and the SHA-256 of its final DEF in `release.mk`.
 
 ## Release 2.1
 
