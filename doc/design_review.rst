@@ -328,8 +328,8 @@ The first full pass of release 3.0 (run 23) passed 28 checks of the sign-off, wi
      - run 26: 28 checks passed with only the record open, then the run with ``--record`` ended in SIGNOFF PASS (28 passed); the release run from a clean clone (run 27) follows
    * - 41, resets between passes and partial spectrum overwrite. The bench resets the block between a window's two passes but does not check where those resets fall. A spectrum partly overwritten by an extra pass is not seen while the chosen vectors stay right: with the sequencer's pending second pass kept through a reset, the window after the reset had a correct tile, and only its late ``desc_done`` showed the fault (testbench document, section Listed misses).
      - medium
-     - The bench watches the window's passes and the spectrum RAM. It checks the place of each reset against the pass that it interrupts, and fails when a spectrum word is written again between its write in a window's first pass and its read in the second.
-     - the bench's pass and spectrum RAM monitors in the landing checks
+     - The sign-off's bench may not look inside the block, so two monitors are bound into the bench in a build of its own. The pass monitor reports where each reset between passes fell, counted from the starts of pass A and pass B of the window under check, and fails a reset outside its stage, a pass B without its pass A and passes closer than 2,112 cycles. The spectrum RAM monitor takes each spectrum's pass from the window function and fails a write from pass B, a word written again before its read-back, a read that finds another window's word and a word never read back.
+     - ``make check-bench-reset`` in the landing checks (the twelve runs with both monitors, 12 of 12 resets between passes in their stage); ``make check-bench-reset-test`` fails a bench copy that moves a reset and a sequencer copy that keeps its pending pass B through a reset, and ``make check-spectrum-ram-test`` fails a spectrum buffer copy that writes and reads neighbouring words, whose tiles all stay right. Neither the sign-off's runs nor the gate-level runs carry the monitors
    * - 42, current-word register in two-pipeline coverage. With two pipelines the window function never loads its current-word register ``cur_hold``, so coverage reports the load (two lines) as uncovered, and the register would cost area and power in the derivative.
      - low
      - No RTL change: synthesis already removes the current stream's 118 register bits and its clock gate from the derivative's netlist, so no generate block is added and the RTL stays as frozen (specification, section Two-pipeline derivative, Size of the derivative). The two lines stay uncovered.

@@ -118,7 +118,7 @@ The limitations of release 2.1 hold for release 3.0 as well, with the figures of
 - The rate margin is 0.53%. A core latency above 61 cycles would stretch each window by 64 cycles, which the margin cannot take.
 - The read latency that keeps the rate, about 1.9 us, is derived from release 2.1's by the ratio of the window periods. The bench held the rate with 600 ns only.
 - Two lines of the window function, the load of its current-word register, are never reached with two pipelines and stay uncovered. Synthesis removes the register and its gate (specification, section Size of the derivative).
-- The bench does not see a spectrum mixed from two passes that keeps the chosen vectors, and does not check where the resets between passes fall (testbench document, section Listed misses).
+- The place of the resets between passes and the accesses of the spectrum RAM are checked only by the monitors that ``make check-bench-reset`` binds into the bench, from RTL with two pipelines, and not by the sign-off's runs. A spectrum mixed inside pipeline 0 with the passes on time is still not seen (testbench document, section Listed misses).
 - The views have the file, macro, library and cell names of release 2.1's, so a top must read the views of one product only.
 - Every figure that touches an SRAM macro, the power and the drop among them, is an estimate at SS and FF, as in release 2.1.
 

@@ -41,7 +41,7 @@ The SRAM models have typical timing and power only, so every figure that touches
 
 Closed in release 3.0, in the working build (runs 21 to 26): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs at 4,224 cycles a window, the floorplan with the north row (findings 33 and 36 of the design review), the outline locked as the goal on `die_area_um2`, the grid's via stacks beside transpose RAM 0 and the global-route overflow at that macro's pin edge (run 25), and the whole sign-off of run 25's layout. Run 26 passed all 28 checks with the record open, because `runs/signoff.csv` had no row of the derivative, and then the sign-off with `--record` on the same layout wrote that row and ended in **SIGNOFF PASS** (28 passed). The project's own checks, the hand-off views, their checks and the integration tables of run 25's layout passed, and each check failed on its damaged input. The review of release 3.0's first pass found the items 37 to 44, and `doc/design_review.rst` gives the fix of each and the test or run that covers it.
 
-Open in release 3.0: the release run from a clean clone (run 27), which also runs `make signoff` of both levels in one call for the first time, and the release commit with its DEF's SHA-256 in `release.mk`. The bench does not check where the resets between a window's two passes fall, nor see a spectrum partly overwritten by an extra pass while the vectors stay right. The causes of the higher SLVT share (1.00% in run 23, 3.68% in run 26) and of the lower `fabric_clk` setup margin (+326.7 ps in run 23, +161.6 ps in run 26) were not analysed. The cross-power unit is split across pipeline 0's column, and the floorplan stays near the edge of M6's capacity over the macros (run 25). The rate margin is 0.53%, and the read latency of about 1.9 us that keeps the rate is derived, while the bench simulated 600 ns. `doc/release.rst` lists these with the limitations of release 2.1 that the derivative shares.
+Open in release 3.0: the release run from a clean clone (run 27), which also runs `make signoff` of both levels in one call for the first time, and the release commit with its DEF's SHA-256 in `release.mk`. The place of the resets between a window's two passes and every access of the spectrum RAM are checked by monitors bound into the bench in `make check` (`check-bench-reset`, with damaged copies that fail), not by the sign-off's runs, whose bench may not look inside the block, and a spectrum mixed inside pipeline 0 with the passes on time is still not seen. The causes of the higher SLVT share (1.00% in run 23, 3.68% in run 26) and of the lower `fabric_clk` setup margin (+326.7 ps in run 23, +161.6 ps in run 26) were not analysed. The cross-power unit is split across pipeline 0's column, and the floorplan stays near the edge of M6's capacity over the macros (run 25). The rate margin is 0.53%, and the read latency of about 1.9 us that keeps the rate is derived, while the bench simulated 600 ns. `doc/release.rst` lists these with the limitations of release 2.1 that the derivative shares.
 
 Closed in release 2.1: the power of the 1,188 MHz grade, 70.5 mW against the goal of 86.0 mW (run 19), with every other target of the grade held and the drop down from 2.64% to 1.89%; the three unit mutants of release 2.0 that survived unproven; the equivalence proof, which pairs every register again; the swapped power row of this README; and the review findings 27 to 31 of its plan, each with the test or run that covers it (`doc/design_review.rst`). In release 2.0 the four-state check's failing test read none of its damaged files, because they were named by a path relative to the project that the simulator, running in its work folder, did not resolve; it passed on that read error, and now fails for its reason.
 
