@@ -231,3 +231,21 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 8,961
      - 54,974
+   * - 25 power grid and global route of the derivative (nine layouts)
+     - routed, ECO
+     - +53.1 (chosen layout)
+     - 0
+     - +10.1
+     - 0 on every layer (chosen layout; 1 to 16 edges in five of the others)
+     - 0
+     - 7,610
+     - 46,843
+   * - 26 sign-off and record of the derivative
+     - sign-off PASS with ``--record``
+     - +58.9 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 7,610
+     - 46,843
