@@ -12,13 +12,14 @@ simulator=${SIMULATOR:-four-state}
 limit=${TIME_LIMIT:-120}
 pipelines=${PIPELINES:-3}
 
-# The derivative runs at its own clock and rate goal.
+# Each configuration runs at its own clock and rate goal, which the top-level bench needs.
 defines=("+define+SRU_PIPELINES=$pipelines")
 if [ "$pipelines" = 2 ]; then
   period=${PERIOD_NS:-0.962}
   defines+=("+define+SRU_WINDOW_GOAL=4224")
 else
   period=${PERIOD_NS:-0.8417}
+  defines+=("+define+SRU_WINDOW_GOAL=2112")
 fi
 mkdir -p "$work"
 work=$(realpath "$work")
