@@ -31,10 +31,10 @@ RELEASE_DEF_SHA256_2.1 := b4dc9a98955abe1e46c271c8c7ec0af74f794b16a7c6f899d0e725
 # Release 3.0 is the derivative, so its commit's make is given LEVEL=2160p30. Its commit and the SHA-256 of its
 # final DEF are known only once the release run on that commit has passed, and are filled in by the next commit.
 RELEASE_LEVEL_3.0 := 2160p30
-RELEASE_COMMIT_3.0 :=
+RELEASE_COMMIT_3.0 := 4bed9fdc1d4b7c2a6402cd36881abfea2312723f
 RELEASE_GOAL_3.0 := eco
 RELEASE_DEF_3.0 := build/2160p30/layout/final.def
-RELEASE_DEF_SHA256_3.0 :=
+RELEASE_DEF_SHA256_3.0 := 22ab7b86a37ad3a60197134174749ec095536d0135800118318021a1c59a67ae
 RELEASE_NAMES := 3.0, 2.1, 2.0, 1.2, 1.1 or 1.0
 
 # Final layout of this tree's level, or the worktree of an older release
