@@ -29,7 +29,7 @@ RELEASE_DEF_2.1 := build/layout/final.def
 RELEASE_DEF_SHA256_2.1 := b4dc9a98955abe1e46c271c8c7ec0af74f794b16a7c6f899d0e725b030af645d
 
 # Release 3.0 is the derivative, so its commit's make is given LEVEL=2160p30. Its commit and the SHA-256 of its
-# final DEF are known only once the release run on that commit has passed, and are filled in by the next commit.
+# final DEF are known only once the release run on that commit has passed, so the commit after it holds them.
 RELEASE_LEVEL_3.0 := 2160p30
 RELEASE_COMMIT_3.0 := 4bed9fdc1d4b7c2a6402cd36881abfea2312723f
 RELEASE_GOAL_3.0 := eco

@@ -325,7 +325,7 @@ The first full pass of release 3.0 (run 23) passed 28 checks of the sign-off, wi
    * - 40, no SIGNOFF PASS. The derivative's sign-off could not pass while its record had no row, and that row was held back until the outline was locked and the layout closed.
      - high
      - Run 25's layout is signed off in the working build, and the sign-off with ``--record`` on the same layout writes the derivative's first row of ``runs/signoff.csv``.
-     - run 26: 28 checks passed with only the record open, then the run with ``--record`` ended in SIGNOFF PASS (28 passed); the release run from a clean clone (run 27) follows
+     - run 26: 28 checks passed with only the record open, then the run with ``--record`` ended in SIGNOFF PASS (28 passed); run 27 from a clean clone of commit 4bed9fd: SIGNOFF PASS with the record compared (29 passed), with ``--record`` (28 passed) and with ``--release`` (29 passed, nothing open)
    * - 41, resets between passes and partial spectrum overwrite. The bench resets the block between a window's two passes but does not check where those resets fall. A spectrum partly overwritten by an extra pass is not seen while the chosen vectors stay right: with the sequencer's pending second pass kept through a reset, the window after the reset had a correct tile, and only its late ``desc_done`` showed the fault (testbench document, section Listed misses).
      - medium
      - The sign-off's bench may not look inside the block, so two monitors are bound into the bench in a build of its own. The pass monitor reports where each reset between passes fell, counted from the starts of pass A and pass B of the window under check, and fails a reset outside its stage, a pass B without its pass A and passes closer than 2,112 cycles. The spectrum RAM monitor takes each spectrum's pass from the window function and fails a write from pass B, a word written again before its read-back, a read that finds another window's word and a word never read back.
@@ -341,4 +341,4 @@ The first full pass of release 3.0 (run 23) passed 28 checks of the sign-off, wi
    * - 44, release from a clean checkout. Release 3.0 has no release commit, and ``release.mk`` has no SHA-256 of its final DEF, so ``make signoff RELEASE=3.0`` stops with a message and the derivative has not been built from a clean clone.
      - high
      - The release run from a clean clone runs ``make signoff`` of both levels, then ``--record`` and ``--release``, and ``make signoff RELEASE=2.1``. After the release commit, ``release.mk`` takes its commit and DEF SHA-256, and ``make signoff RELEASE=3.0`` rebuilds and signs it off.
-     - run 27, to follow
+     - run 27: from a clean clone of commit 4bed9fd, ``make signoff`` of both levels (SIGNOFF PASS for each, unit mutants included), ``--record``, ``--release`` and ``make signoff RELEASE=2.1``, each passing, with the final DEFs of the working build byte for byte; ``release.mk`` holds the release commit and the SHA-256 of its final DEF

@@ -361,7 +361,7 @@ Release 3.0
 
 Release 3.0 (``tuxford_sru_2160p30``) is the two-pipeline derivative of the block for SoCs that upscale 1080p30 to 2160p30. It has release 2.1's ports, packet formats, AXI behaviour and results, bit for bit, and takes one window every 4,224 cycles of a 1,039.5 MHz ``core_clk``. It is a hard block of its own, smaller than release 2.1, with the same pins in the same order along the same edges but at other positions, so it does not drop into release 2.1's place. The interface document, section Two-pipeline derivative, gives what differs at the ports.
 
-The layout of release 3.0 is closed in the working build (run 25) and signed off there (run 26), and its release from a clean checkout follows (release notes, section Release 3.0). The figures of this section come from run 26, the sign-off of run 25's layout, and the views and the tables from run 25's final DEF.
+The layout of release 3.0 was closed in the working build (run 25), signed off there (run 26) and released from a clean checkout of commit 4bed9fd (run 27, release notes, section Release 3.0). The figures of this section come from run 26, the sign-off of run 25's layout, and the views and the tables from run 25's final DEF.
 
 Views of release 3.0
 ~~~~~~~~~~~~~~~~~~~~

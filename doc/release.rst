@@ -6,7 +6,7 @@ Release 3.0
 
 Release 3.0 is the two-pipeline derivative of the block, for SoCs that upscale 1080p30 to 2160p30. It is built from the same RTL as release 2.1 with ``SRU_PIPELINES`` = 2 and runs ``core_clk`` at 0.962 ns (1,039.5 MHz). It takes one window every 4,224 cycles, 246,094 windows/s against the 244,800 that 1080p30 needs, and gives release 2.1's results at the ports bit for bit, in an outline of its own of 197.640 x 141.210 um. Its sign-off configuration is ``tuxford_sru_2160p30``, with the locked limits of ``signoff/tuxford_sru_2160p30.limits.toml``, and ``make LEVEL=2160p30`` builds it in ``build/2160p30/``.
 
-Release 3.0 is not released yet. Its layout is closed in the working build (run 25, on commit 5724d8b) and signed off there (run 26): the whole sign-off passed 28 checks with only the record open, for want of the derivative's row in ``runs/signoff.csv``, and then the sign-off with ``--record`` on the same layout wrote that row and ended in SIGNOFF PASS (28 passed). The release commit and the release run from a clean clone (run 27) follow. The figures below are those of run 26, and of run 25 for the layout.
+Release 3.0 is built from commit 4bed9fd. Its layout was closed in the working build (run 25, on commit 5724d8b) and signed off there (run 26): the whole sign-off passed 28 checks with only the record open, for want of the derivative's row in ``runs/signoff.csv``, and then the sign-off with ``--record`` on the same layout wrote that row and ended in SIGNOFF PASS (28 passed). From a clean clone of commit 4bed9fd with an empty build folder (run 27), one ``make signoff`` built and signed off both levels with their views, own checks and view checks and ran the unit mutants, each level ending in SIGNOFF PASS (29 passed). The derivative's sign-off with ``--record`` then ended in SIGNOFF PASS (28 passed) and left ``runs/signoff.csv`` unchanged, and the release run with ``--release`` ended in SIGNOFF PASS (29 passed, nothing open). ``make signoff RELEASE=2.1`` in the same checkout rebuilt release 2.1's final DEF and ended in SIGNOFF PASS (28 passed). The final DEF is the working build's, byte for byte, SHA-256 22ab7b86a37ad3a60197134174749ec095536d0135800118318021a1c59a67ae. The figures below are those of run 26, which run 27 repeated, and of run 25 for the layout.
 
 Why: a 1080p30 source needs half the window rate of 1080p60, so the third FFT pipeline and the 1,188 MHz clock of release 2.1 are more than it needs. One forward pipeline that transforms both tiles of a window in turn takes 40,894 cells at synthesis against release 2.1's 48,765, fits a die 5.5% smaller, and draws 54.7 mW at its workload against release 2.1's 70.5 mW.
 
@@ -113,7 +113,6 @@ Known limitations of release 3.0
 
 The limitations of release 2.1 hold for release 3.0 as well, with the figures of run 26. New or changed:
 
-- Release 3.0 is signed off in the working build only. Its release commit, the SHA-256 of its final DEF in ``release.mk`` and the release run from a clean clone (run 27) follow, and ``make signoff`` of both levels in one call has not run yet.
 - The column holds pipeline 0 and the spectrum unit only. The cross-power unit is left to global placement, which splits it between the west of transpose RAM 0 and the east of the spectrum RAM, so its nets cross both macros. Each layout of run 25 is one placement at 8 threads, and its variants with further columns overflowed on M6 over other macros, so the floorplan stays near the edge of M6's capacity there.
 - The rate margin is 0.53%. A core latency above 61 cycles would stretch each window by 64 cycles, which the margin cannot take.
 - The read latency that keeps the rate, about 1.9 us, is derived from release 2.1's by the ratio of the window periods. The bench held the rate with 600 ns only.

@@ -249,3 +249,12 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 7,610
      - 46,843
+   * - 27 release 3.0 from a clean checkout
+     - sign-off PASS (both levels, ``--record``, ``--release``)
+     - +58.9 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 7,610
+     - 46,843

@@ -5,7 +5,7 @@ Tuxford-SRU is the motion-compensated super-resolution upscaler of a 4K TV pictu
 One RTL builds two products, with the same ports and the same results, bit for bit:
 
 - Release 2.1 (`tuxford_sru_2_1`) is the 1080p60 product. Three FFT pipelines at a 1,188 MHz `core_clk` take one window every 2,112 cycles, in a die of 203.418 x 145.260 um with about 55,000 placed cells. It is released.
-- Release 3.0 (`tuxford_sru_2160p30`) is the lower-cost derivative for SoCs that upscale 1080p30 to 2160p30. Two FFT pipelines at 1,039.5 MHz take one window every 4,224 cycles, in a smaller die of 197.640 x 141.210 um with about 47,000 placed cells. Its layout is closed and signed off in the working build, and its release run from a clean clone follows.
+- Release 3.0 (`tuxford_sru_2160p30`) is the lower-cost derivative for SoCs that upscale 1080p30 to 2160p30. Two FFT pipelines at 1,039.5 MHz take one window every 4,224 cycles, in a smaller die of 197.640 x 141.210 um with about 47,000 placed cells. It is released at commit 4bed9fd, signed off from a clean clone of that commit (run 27).
 
 <img src="doc/images/layout_3_0.png" width="480" alt="Layout of release 3.0 (run 25): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates">
 
@@ -41,7 +41,9 @@ The SRAM models have typical timing and power only, so every figure that touches
 
 Closed in release 3.0, in the working build (runs 21 to 26): the two-pipeline RTL with its unit benches and mutants, the bench's twelve runs at 4,224 cycles a window, the floorplan with the north row (findings 33 and 36 of the design review), the outline locked as the goal on `die_area_um2`, the grid's via stacks beside transpose RAM 0 and the global-route overflow at that macro's pin edge (run 25), and the whole sign-off of run 25's layout. Run 26 passed all 28 checks with the record open, because `runs/signoff.csv` had no row of the derivative, and then the sign-off with `--record` on the same layout wrote that row and ended in **SIGNOFF PASS** (28 passed). The project's own checks, the hand-off views, their checks and the integration tables of run 25's layout passed, and each check failed on its damaged input. The review of release 3.0's first pass found the items 37 to 44, and `doc/design_review.rst` gives the fix of each and the test or run that covers it.
 
-Open in release 3.0: the release run from a clean clone (run 27), which also runs `make signoff` of both levels in one call for the first time, and the release commit with its DEF's SHA-256 in `release.mk`. The place of the resets between a window's two passes and every access of the spectrum RAM are checked by monitors bound into the bench in `make check` (`check-bench-reset`, with damaged copies that fail), not by the sign-off's runs, whose bench may not look inside the block, and a spectrum mixed inside pipeline 0 with the passes on time is still not seen. The causes of the higher SLVT share (1.00% in run 23, 3.68% in run 26) and of the lower `fabric_clk` setup margin (+326.7 ps in run 23, +161.6 ps in run 26) were not analysed. The cross-power unit is split across pipeline 0's column, and the floorplan stays near the edge of M6's capacity over the macros (run 25). The rate margin is 0.53%, and the read latency of about 1.9 us that keeps the rate is derived, while the bench simulated 600 ns. `doc/release.rst` lists these with the limitations of release 2.1 that the derivative shares.
+Closed in release 3.0 by the release run (run 27): from a clean clone of commit 4bed9fd with an empty build folder, one `make signoff` built and signed off both levels with their views, own checks and view checks and ran the unit mutants (**SIGNOFF PASS**, 29 passed, for each level), the derivative's sign-off with `--record` left `runs/signoff.csv` unchanged (SIGNOFF PASS, 28 passed), the release run with `--release` ended in **SIGNOFF PASS** (29 passed, nothing open), and `make signoff RELEASE=2.1` in the same checkout rebuilt release 2.1's DEF and ended in SIGNOFF PASS. The final DEF of the derivative is the working build's, byte for byte (SHA-256 22ab7b86a37ad3a60197134174749ec095536d0135800118318021a1c59a67ae, held in `release.mk`), and global route ended with no overflow there too.
+
+Open in release 3.0: The place of the resets between a window's two passes and every access of the spectrum RAM are checked by monitors bound into the bench in `make check` (`check-bench-reset`, with damaged copies that fail), not by the sign-off's runs, whose bench may not look inside the block, and a spectrum mixed inside pipeline 0 with the passes on time is still not seen. The causes of the higher SLVT share (1.00% in run 23, 3.68% in run 26) and of the lower `fabric_clk` setup margin (+326.7 ps in run 23, +161.6 ps in run 26) were not analysed. The cross-power unit is split across pipeline 0's column, and the floorplan stays near the edge of M6's capacity over the macros (run 25). The rate margin is 0.53%, and the read latency of about 1.9 us that keeps the rate is derived, while the bench simulated 600 ns. `doc/release.rst` lists these with the limitations of release 2.1 that the derivative shares.
 
 Closed in release 2.1: the power of the 1,188 MHz grade, 70.5 mW against the goal of 86.0 mW (run 19), with every other target of the grade held and the drop down from 2.64% to 1.89%; the three unit mutants of release 2.0 that survived unproven; the equivalence proof, which pairs every register again; the swapped power row of this README; and the review findings 27 to 31 of its plan, each with the test or run that covers it (`doc/design_review.rst`). In release 2.0 the four-state check's failing test read none of its damaged files, because they were named by a path relative to the project that the simulator, running in its work folder, did not resolve; it passed on that read error, and now fails for its reason.
 
@@ -57,7 +59,7 @@ Release 3.0 has two FFT pipelines (`SRU_PIPELINES` = 2): pipeline 0 transforms t
 
 RTL freeze. The derivative's RTL is frozen after its first full pass (run 23), with the outline derived from its first synthesis (run 21, 40,894 cells): die 197.640 x 141.210 um (27,908.7 um2, width 1.3996 times the height), core 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2), starting utilization 52.0% of the freeze netlist. The locked limits hold the outline as the goal on `die_area_um2`, 27,908.0 to 27,909.5 um2. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closure. The first full pass (run 23) passed 28 checks of the sign-off, but its grid had dropped the via stacks of a VSS M5 strap on 158 rails west of transpose RAM 0, and its global route ended with 5 gcell edges over their adjusted capacity on M6 at that macro's pin edge. Run 25 fixed both. The macro placement steps a macro east until no M5 strap pair straddles its grid halo's edge, which moves transpose RAM 0 by 0.362 um and leaves every one of the 11,745 crossings with its via stack (release 2.1's grid DEF is unchanged, byte for byte). A placement region holds pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it. The clock-tree step releases the column, because the tree's buffers and the later repairs join no group and would be kept out of it. Global route then ends with no overflow on any layer. Run 26 signed off that layout in the working build, with SIGNOFF PASS once its record was taken, and its figures are in section Targets and results. The release run from a clean clone (run 27) follows, with the release commit and the SHA-256 of its final DEF in `release.mk`.
+Closure. The first full pass (run 23) passed 28 checks of the sign-off, but its grid had dropped the via stacks of a VSS M5 strap on 158 rails west of transpose RAM 0, and its global route ended with 5 gcell edges over their adjusted capacity on M6 at that macro's pin edge. Run 25 fixed both. The macro placement steps a macro east until no M5 strap pair straddles its grid halo's edge, which moves transpose RAM 0 by 0.362 um and leaves every one of the 11,745 crossings with its via stack (release 2.1's grid DEF is unchanged, byte for byte). A placement region holds pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it. The clock-tree step releases the column, because the tree's buffers and the later repairs join no group and would be kept out of it. Global route then ends with no overflow on any layer. Run 26 signed off that layout in the working build, with SIGNOFF PASS once its record was taken, and its figures are in section Targets and results. Release 3.0 is commit 4bed9fd. The release run from a clean clone of it (run 27, `runs/27_release_3_0.rst`) signed off both levels and the derivative with `--record` and `--release`, each with SIGNOFF PASS, and rebuilt the working build's final DEFs byte for byte. The commits after it change only documents, run records and `release.mk`, which holds its commit and the SHA-256 of its final DEF, so that `make release-layout RELEASE=3.0` and `make signoff RELEASE=3.0` rebuild and sign it off from its commit.
 
 ## Release 2.1
 
