@@ -341,4 +341,4 @@ The first full pass of release 3.0 (run 23) passed 28 checks of the sign-off, wi
    * - 44, release from a clean checkout. Release 3.0 has no release commit, and ``release.mk`` has no SHA-256 of its final DEF, so ``make signoff RELEASE=3.0`` stops with a message and the derivative has not been built from a clean clone.
      - high
      - The release run from a clean clone runs ``make signoff`` of both levels, then ``--record`` and ``--release``, and ``make signoff RELEASE=2.1``. After the release commit, ``release.mk`` takes its commit and DEF SHA-256, and ``make signoff RELEASE=3.0`` rebuilds and signs it off.
-     - run 27: from a clean clone of commit 4bed9fd, ``make signoff`` of both levels (SIGNOFF PASS for each, unit mutants included), ``--record``, ``--release`` and ``make signoff RELEASE=2.1``, each passing, with the final DEFs of the working build byte for byte; ``release.mk`` holds the release commit and the SHA-256 of its final DEF
+     - run 27: from a clean clone of commit 4bed9fd, ``make signoff`` of both levels (SIGNOFF PASS for each, unit mutants included), ``--record``, ``--release`` and ``make signoff RELEASE=2.1``, each passing, with the final DEFs of the working build byte for byte; ``release.mk`` holds the release commit and the SHA-256 of its final DEF, and ``make signoff RELEASE=3.0`` then rebuilt the same DEF from that commit and ended in SIGNOFF PASS

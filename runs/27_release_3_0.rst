@@ -65,3 +65,18 @@ The figures equal run 26's. In the same checkout, ``make signoff RELEASE=2.1`` (
     SIGNOFF PASS tuxford_sru_2_1: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The lock check is not applicable inside that worktree, which lies in the build folder, away from the locked files. The release commit is 4bed9fd. The next commit puts it and the SHA-256 of its final DEF into ``release.mk``.
+
+Release 3.0 from its commit
+---------------------------
+
+On commit ad92222, which put the release commit and its DEF's SHA-256 into ``release.mk``, ``make signoff RELEASE=3.0`` in the working build made a worktree of commit 4bed9fd, rebuilt the derivative's layout there with that commit's make (``build/releases/3.0/build/2160p30/layout/final.def: OK``), and signed it off with its own checks, view checks and unit mutants in 27 minutes::
+
+    SIGNOFF PASS tuxford_sru_2160p30: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+What failed or went unchecked
+-----------------------------
+
+- The first attempt on commit 0d6c057 failed in the unit mutants, as described above. Its sign-offs passed, but it is not the release.
+- The lock check is not applicable in the release worktrees under the build folder. It compared the locked files in the clean clones.
+- ``SIGNOFF_FLAGS='--record --release'`` in one run was not tried. The record and the release ran one after the other.
+- The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate.

@@ -59,7 +59,7 @@ Release 3.0 has two FFT pipelines (`SRU_PIPELINES` = 2): pipeline 0 transforms t
 
 RTL freeze. The derivative's RTL is frozen after its first full pass (run 23), with the outline derived from its first synthesis (run 21, 40,894 cells): die 197.640 x 141.210 um (27,908.7 um2, width 1.3996 times the height), core 193.320 x 136.890 um (3,580 sites by 507 rows, 26,463.6 um2), starting utilization 52.0% of the freeze netlist. The locked limits hold the outline as the goal on `die_area_um2`, 27,908.0 to 27,909.5 um2. A later RTL change needs a reason from a report, a review or a failing test.
 
-Closure. The first full pass (run 23) passed 28 checks of the sign-off, but its grid had dropped the via stacks of a VSS M5 strap on 158 rails west of transpose RAM 0, and its global route ended with 5 gcell edges over their adjusted capacity on M6 at that macro's pin edge. Run 25 fixed both. The macro placement steps a macro east until no M5 strap pair straddles its grid halo's edge, which moves transpose RAM 0 by 0.362 um and leaves every one of the 11,745 crossings with its via stack (release 2.1's grid DEF is unchanged, byte for byte). A placement region holds pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it. The clock-tree step releases the column, because the tree's buffers and the later repairs join no group and would be kept out of it. Global route then ends with no overflow on any layer. Run 26 signed off that layout in the working build, with SIGNOFF PASS once its record was taken, and its figures are in section Targets and results. Release 3.0 is commit 4bed9fd. The release run from a clean clone of it (run 27, `runs/27_release_3_0.rst`) signed off both levels and the derivative with `--record` and `--release`, each with SIGNOFF PASS, and rebuilt the working build's final DEFs byte for byte. The commits after it change only documents, run records and `release.mk`, which holds its commit and the SHA-256 of its final DEF, so that `make release-layout RELEASE=3.0` and `make signoff RELEASE=3.0` rebuild and sign it off from its commit.
+Closure. The first full pass (run 23) passed 28 checks of the sign-off, but its grid had dropped the via stacks of a VSS M5 strap on 158 rails west of transpose RAM 0, and its global route ended with 5 gcell edges over their adjusted capacity on M6 at that macro's pin edge. Run 25 fixed both. The macro placement steps a macro east until no M5 strap pair straddles its grid halo's edge, which moves transpose RAM 0 by 0.362 um and leaves every one of the 11,745 crossings with its via stack (release 2.1's grid DEF is unchanged, byte for byte). A placement region holds pipeline 0 with the spectrum buffer and the spectrum RAM's wrapper in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it. The clock-tree step releases the column, because the tree's buffers and the later repairs join no group and would be kept out of it. Global route then ends with no overflow on any layer. Run 26 signed off that layout in the working build, with SIGNOFF PASS once its record was taken, and its figures are in section Targets and results. Release 3.0 is commit 4bed9fd. The release run from a clean clone of it (run 27, `runs/27_release_3_0.rst`) signed off both levels and the derivative with `--record` and `--release`, each with SIGNOFF PASS, and rebuilt the working build's final DEFs byte for byte. The commits after it change only documents, run records and `release.mk`, which holds its commit and the SHA-256 of its final DEF, so that `make release-layout RELEASE=3.0` and `make signoff RELEASE=3.0` rebuild and sign it off from its commit. On the commit that added them, `make signoff RELEASE=3.0` rebuilt release 3.0 in a worktree of commit 4bed9fd, matched its final DEF and ended in SIGNOFF PASS (28 passed; the lock check is not applicable inside a worktree in the build folder), with its own checks, view checks and unit mutants passing, in 27 minutes (run 27).
 
 ## Release 2.1
 
