@@ -130,4 +130,4 @@ What failed or went unchecked
 
 - The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate.
 - The causes of the higher SLVT share and the lower ``fabric_clk`` setup margin were not analysed.
-- The sign-off's rtl check proved the next states of 10,131 of 10,484 registers of the final netlist. 353 compare points of pipeline 0's first multiplier rest on 64 random runs of 20,000 cycles, with no difference. The project's own proof (``make equiv`` in the landing checks) pairs every register of the placed netlist, not the final one.
+- The sign-off's rtl check proved the next states of 10,131 of 10,484 registers. 353 compare points of pipeline 0's first multiplier rest on 64 random runs of 20,000 cycles, with no difference. The project's own proof (``make equiv`` in the landing checks) pairs every register of the placed netlist, not the final one.
