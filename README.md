@@ -190,7 +190,7 @@ The test command, which CI runs, is:
 
     make check
 
-It runs the model's self-checks and the unit benches (the FFT, peak, fusion, control, refinement, write master, window sequencer and RAM wrapper benches with three pipelines, the FFT, control and window sequencer benches again with two and the spectrum buffer's bench, with the read-access checks, and the refinement's, the write master's and the RAM wrappers' mutants). For the derivative, `tuxford_sru_2160p30`, it runs the sign-off checks of the lock, the design description, the bench, its mutants and its coverage, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. For the three-pipeline level, `tuxford_sru_2_1`, it runs the lock, design and bench checks, the proof that its synthesized netlist equals release 2.1's RTL taken from commit 9466c09 (and its failing damaged copy), and the early sign-off of that netlist; its mutants, coverage and placement run in `make signoff`. `.ci/run` installs what it needs and runs `make check`. It took 14.7 minutes in a fresh clone of commit f7ad033 with an empty HOME (15.3 minutes on commit e91a3b8). Other targets, each for the level that `LEVEL` names (`2_1` by default, or `2160p30`, built in `build/2160p30/`):
+It runs the model's self-checks and the unit benches (the FFT, peak, fusion, control, refinement, write master, window sequencer and RAM wrapper benches with three pipelines, the FFT, control and window sequencer benches again with two and the spectrum buffer's bench, with the read-access checks, and the refinement's, the write master's and the RAM wrappers' mutants). For the derivative, `tuxford_sru_2160p30`, it runs the sign-off checks of the lock, the design description, the bench, its mutants and its coverage, the layout through global placement with the floorplan check (and its failing damaged copy), the equivalence of the placed netlist with the RTL (and its failing damaged copy), and the early sign-off of the placed layout. For the three-pipeline level, `tuxford_sru_2_1`, it runs the lock, design and bench checks, the proof that its synthesized netlist equals release 2.1's RTL taken from commit 9466c09 (and its failing damaged copy), and the early sign-off of that netlist; its mutants, coverage and placement run in `make signoff`. `.ci/run` installs what it needs and runs `make check`. It also runs the twelve runs with the window monitors bound in and their two damaged copies (`check-bench-reset`, `check-bench-reset-test`, `check-spectrum-ram-test`, about 3.7 minutes). It took 18.8 minutes in a fresh clone of commit 6585324 with an empty HOME, against the aim of 20 (14.7 minutes on commit f7ad033, before the monitors). Other targets, each for the level that `LEVEL` names (`2_1` by default, or `2160p30`, built in `build/2160p30/`):
 
 | Target | Result |
 |---|---|
