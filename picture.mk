@@ -1,6 +1,6 @@
 # README pictures. Each release's picture is drawn by make picture on its own commit: doc/images/layout.png
 # (release 1.0), layout_1_1.png, layout_1_2.png, layout_2_0.png and layout_2_1.png. On this commit make picture
-# draws the derivative's, release 3.0 in progress, and make picture LEVEL=2_1 main's three-pipeline layout.
+# draws the derivative's, release 3.0 (layout_3_0.png), and make picture LEVEL=2_1 main's three-pipeline layout.
 
 .PHONY: picture
 

@@ -43,7 +43,7 @@ Closed in release 3.0, in the working build (runs 21 to 26): the two-pipeline RT
 
 Closed in release 3.0 by the release run (run 27): from a clean clone of commit 4bed9fd with an empty build folder, one `make signoff` built and signed off both levels with their views, own checks and view checks and ran the unit mutants (**SIGNOFF PASS**, 29 passed, for each level), the derivative's sign-off with `--record` left `runs/signoff.csv` unchanged (SIGNOFF PASS, 28 passed), the release run with `--release` ended in **SIGNOFF PASS** (29 passed, nothing open), and `make signoff RELEASE=2.1` in the same checkout rebuilt release 2.1's DEF and ended in SIGNOFF PASS. The final DEF of the derivative is the working build's, byte for byte (SHA-256 22ab7b86a37ad3a60197134174749ec095536d0135800118318021a1c59a67ae, held in `release.mk`), and global route ended with no overflow there too.
 
-Open in release 3.0: The place of the resets between a window's two passes and every access of the spectrum RAM are checked by monitors bound into the bench in `make check` (`check-bench-reset`, with damaged copies that fail), not by the sign-off's runs, whose bench may not look inside the block, and a spectrum mixed inside pipeline 0 with the passes on time is still not seen. The causes of the higher SLVT share (1.00% in run 23, 3.68% in run 26) and of the lower `fabric_clk` setup margin (+326.7 ps in run 23, +161.6 ps in run 26) were not analysed. The cross-power unit is split across pipeline 0's column, and the floorplan stays near the edge of M6's capacity over the macros (run 25). The rate margin is 0.53%, and the read latency of about 1.9 us that keeps the rate is derived, while the bench simulated 600 ns. `doc/release.rst` lists these with the limitations of release 2.1 that the derivative shares.
+Open in release 3.0: the place of the resets between a window's two passes and every access of the spectrum RAM are checked by monitors bound into the bench in `make check` (`check-bench-reset`, with damaged copies that fail), not by the sign-off's runs, whose bench may not look inside the block, and a spectrum mixed inside pipeline 0 with the passes on time is still not seen. The causes of the higher SLVT share (1.00% in run 23, 3.68% in run 26) and of the lower `fabric_clk` setup margin (+326.7 ps in run 23, +161.6 ps in run 26) were not analysed. The cross-power unit is split across pipeline 0's column, and the floorplan stays near the edge of M6's capacity over the macros (run 25). The rate margin is 0.53%, and the read latency of about 1.9 us that keeps the rate is derived, while the bench simulated 600 ns. `doc/release.rst` lists these with the limitations of release 2.1 that the derivative shares.
 
 Closed in release 2.1: the power of the 1,188 MHz grade, 70.5 mW against the goal of 86.0 mW (run 19), with every other target of the grade held and the drop down from 2.64% to 1.89%; the three unit mutants of release 2.0 that survived unproven; the equivalence proof, which pairs every register again; the swapped power row of this README; and the review findings 27 to 31 of its plan, each with the test or run that covers it (`doc/design_review.rst`). In release 2.0 the four-state check's failing test read none of its damaged files, because they were named by a path relative to the project that the simulator, running in its work folder, did not resolve; it passed on that read error, and now fails for its reason.
 
