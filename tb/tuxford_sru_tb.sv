@@ -1436,18 +1436,22 @@ module tuxford_sru_tb;
   task automatic run_latency();
     int first;
     int cycles;
+    real latency_ns = 600.0;
 
+    // Take another read latency from +read_latency_ns, rounded to whole fabric cycles
     load_case("workload");
-    memory.read_latency = int'(600.0 / fabric_period_ns);
-    $display("read latency %0d fabric cycles (600 ns)", memory.read_latency);
+    void'($value$plusargs("read_latency_ns=%f", latency_ns));
+    memory.read_latency = int'(latency_ns / fabric_period_ns);
+    $display("read latency %0d fabric cycles (%0.0f ns)", memory.read_latency, latency_ns);
     first = done_cycle.size();
-    run_case_once("the workload at 600 ns read latency");
+    run_case_once($sformatf("the workload at %0.0f ns read latency", latency_ns));
     check_memory("latency");
     report_intervals(first);
     cycles = window_cycles(first);
     $display("FIGURE latency_window_cycles %0d", cycles);
     $display("read bursts outstanding at most %0d", checks.max_reads_outstanding);
-    if (cycles > RATE_GOAL) fail($sformatf("%0d core cycles per window at 600 ns read latency, goal %0d", cycles, RATE_GOAL));
+    if (cycles > RATE_GOAL)
+      fail($sformatf("%0d core cycles per window at %0.0f ns read latency, goal %0d", cycles, latency_ns, RATE_GOAL));
   endtask
 
   task automatic run_backpressure();
