@@ -175,7 +175,7 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
 AXI ports
 ---------
 
-Both masters are AXI4 without IDs, with 64-bit data and INCR bursts of two or four beats. The read master keeps up to 32 bursts outstanding, so 32 bursts of 32 bytes cover one window's 2 KB in two round trips of the read latency inside the 1,778 ns window period (2,112 cycles of 0.8417 ns). The bench's latency runs of ``make bench-latency`` at ``LEVEL=2_1`` (run 29) kept the rate, 2,112 core cycles a window, at 850 ns of read latency (680 fabric cycles). At 935 ns (748 fabric cycles) a window took 2,239 cycles (1,885 ns), about two read latencies, so with more latency the rate falls in proportion. The write master stores 1 KB per window and keeps up to 32 bursts awaiting their response.
+Both masters are AXI4 without IDs, with 64-bit data and INCR bursts of two or four beats. The read master keeps up to 32 bursts outstanding, so 32 bursts of 32 bytes cover one window's 2 KB in two round trips of the read latency inside the 1,778 ns window period (2,112 cycles of 0.8417 ns). The bench's latency runs of ``make bench-latency`` at ``LEVEL=2_1`` (run 28) kept the rate, 2,112 core cycles a window, at 850 ns of read latency (680 fabric cycles). At 935 ns (748 fabric cycles) a window took 2,239 cycles (1,885 ns), about two read latencies, so with more latency the rate falls in proportion. The write master stores 1 KB per window and keeps up to 32 bursts awaiting their response.
 
 Timing at the boundary
 ----------------------
@@ -326,7 +326,7 @@ Release 2.1 (1,188 MHz) and release 1.2 (1,039.5 MHz) have the same function, ou
      - 562,500 windows/s
      - 492,187 windows/s
    * - Read latency that keeps the rate
-     - 850 ns, missed at 935 ns (run 29)
+     - 850 ns, missed at 935 ns (run 28)
      - about 0.85 us
      - about 1 us
    * - Abstract
@@ -436,8 +436,8 @@ Connect ``core_clk`` to a 1,039.5 MHz clock (0.962 ns) and ``fabric_clk`` to the
      - 4,224 cycles of 0.962 ns (4,063.5 ns), 246,094 windows/s
      - 2,112 cycles of 0.8417 ns (1,777.8 ns), 562,500 windows/s
    * - Read latency that keeps the rate
-     - 1,900 ns, missed at 2,090 ns (run 29)
-     - 850 ns, missed at 935 ns (run 29)
+     - 1,900 ns, missed at 2,090 ns (run 28)
+     - 850 ns, missed at 935 ns (run 28)
    * - Peak set stored after the window's start
      - 5,437 core cycles
      - 3,325 core cycles
@@ -448,7 +448,7 @@ Connect ``core_clk`` to a 1,039.5 MHz clock (0.962 ns) and ``fabric_clk`` to the
      - 16 cycles of each clock, both running (20 ns)
      - the same (20 ns)
 
-The read master keeps 32 bursts outstanding, so a window's 2 KB take two round trips of the read latency inside the window period. The bench's latency runs of ``make bench-latency`` at ``LEVEL=2160p30`` (run 29) kept the rate, 4,224 core cycles a window, at 1,900 ns of read latency (1,520 fabric cycles). At 2,090 ns (1,672 fabric cycles) a window took 4,361 cycles (4,195 ns), about two read latencies, so the rate falls in proportion to the latency above the limit. The write master stores 1 KB a window, so the write bandwidth falls by the same ratio.
+The read master keeps 32 bursts outstanding, so a window's 2 KB take two round trips of the read latency inside the window period. The bench's latency runs of ``make bench-latency`` at ``LEVEL=2160p30`` (run 28) kept the rate, 4,224 core cycles a window, at 1,900 ns of read latency (1,520 fabric cycles). At 2,090 ns (1,672 fabric cycles) a window took 4,361 cycles (4,195 ns), about two read latencies, so the rate falls in proportion to the latency above the limit. The write master stores 1 KB a window, so the write bandwidth falls by the same ratio.
 
 A window's ``desc_done`` comes about 2,112 core cycles later after its start than in release 2.1, because the current tile's transform follows the previous tile's on the same pipeline. The bench's limit on a lone window and the slowest lone window that it measured are given in the table (testbench document, section Checks).
 
@@ -519,8 +519,8 @@ What differs from release 2.1
      - 4,224 cycles, 246,094 windows/s
      - 2,112 cycles, 562,500 windows/s
    * - Read latency that keeps the rate
-     - 1,900 ns, missed at 2,090 ns (run 29)
-     - 850 ns, missed at 935 ns (run 29)
+     - 1,900 ns, missed at 2,090 ns (run 28)
+     - 850 ns, missed at 935 ns (run 28)
    * - Peak set and ``desc_done`` after the window's start
      - peak set at 5,437 core cycles, ``desc_done`` about 2,112 cycles later than in release 2.1
      - peak set at 3,325 core cycles

@@ -217,7 +217,7 @@ AXI read master
 
 For each window the read master fetches the previous tile (rows 0 to 31) and then the current tile (rows 0 to 31). Row r of a tile starts at ``addr + r * in_pitch``, modulo 2^32. Each row is 32 bytes, read as one INCR burst of four 8-byte beats (``arlen`` = 3, ``arsize`` = 3, ``arburst`` = 1). A row that starts at byte 0xFF0 of a 4 KB page would cross the page, so it is split into two bursts of two beats (``arlen`` = 1), at the row's start and at the next page. The master has no ID signals, so all responses return in order.
 
-At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the 64-beat read FIFO inside the block is full. The core side takes one beat per ``core_clk`` cycle, so at the stated clocks the FIFO never fills. With a ``core_clk`` slower than ``fabric_clk`` it can: ``axi_rd_rready`` then falls right after the edge that writes the 64th word, and rises again once a word taken by the core side has passed the three-stage pointer synchronizer into the fabric domain. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to 850 ns and is missed at 935 ns in the bench's latency runs of ``make bench-latency`` at ``LEVEL=2_1`` (run 29). Release 3.0 holds it up to 1,900 ns (section Two-pipeline derivative).
+At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the 64-beat read FIFO inside the block is full. The core side takes one beat per ``core_clk`` cycle, so at the stated clocks the FIFO never fills. With a ``core_clk`` slower than ``fabric_clk`` it can: ``axi_rd_rready`` then falls right after the edge that writes the 64th word, and rises again once a word taken by the core side has passed the three-stage pointer synchronizer into the fabric domain. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to 850 ns and is missed at 935 ns in the bench's latency runs of ``make bench-latency`` at ``LEVEL=2_1`` (run 28). Release 3.0 holds it up to 1,900 ns (section Two-pipeline derivative).
 
 Pixel x of a row is byte x of the row, so the beat at row offset 8k holds pixels 8k to 8k+7 with pixel 8k in bits 7:0.
 
@@ -313,8 +313,8 @@ Release 3.0 has the ports, widths, packet formats, AXI behaviour, reset rules an
      - within 4,800 core cycles
      - within 6,912 core cycles
    * - Read latency that keeps the rate
-     - 850 ns, missed at 935 ns (run 29)
-     - 1,900 ns, missed at 2,090 ns (run 29)
+     - 850 ns, missed at 935 ns (run 28)
+     - 1,900 ns, missed at 2,090 ns (run 28)
    * - Bound of crossings and reset inputs into ``core_clk``
      - 0.8417 ns
      - 0.962 ns
@@ -338,7 +338,7 @@ The rules of ``desc_ready`` are unchanged too. Each window holds its slot about 
 Read latency
 ~~~~~~~~~~~~
 
-The read master keeps 32 row bursts (1 KB) outstanding, so it fetches a window's 2 KB in two round trips of the read latency. The derivative's window period is 4,063.5 ns (4,224 cycles of 0.962 ns), 2.29 times release 2.1's 1,777.8 ns, so it keeps its rate at a longer read latency. The bench's latency runs of ``make bench-latency`` at ``LEVEL=2160p30`` (run 29) measured the following:
+The read master keeps 32 row bursts (1 KB) outstanding, so it fetches a window's 2 KB in two round trips of the read latency. The derivative's window period is 4,063.5 ns (4,224 cycles of 0.962 ns), 2.29 times release 2.1's 1,777.8 ns, so it keeps its rate at a longer read latency. The bench's latency runs of ``make bench-latency`` at ``LEVEL=2160p30`` (run 28) measured the following:
 
 .. list-table::
    :header-rows: 1
