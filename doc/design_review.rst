@@ -227,7 +227,7 @@ The plan of release 2.0, the 1,188 MHz grade of release 1.2's function on a new 
    * - 26, read latency. At 1,778 ns a window, the read latency that keeps the rate falls to about 0.85 us.
      - low
      - The interface and the integration notes give the new figure.
-     - the bench's latency run at 0.8417 ns (600 ns of read latency, 2,112 cycles a window)
+     - the bench's latency run at 0.8417 ns (600 ns of read latency, 2,112 cycles a window); run 28's latency runs of ``make bench-latency``: 2,112 cycles at 850 ns, 2,239 cycles at 935 ns
 
 Release 2.1 review
 ------------------

@@ -101,12 +101,12 @@ Five margins moved the other way, each still inside its limit:
      - 1.00%
      - 3.68% (1,724 of 46,843 logic cells)
      - 28%
-     - not analysed
+     - Global placement swaps cells on the core paths to SLVT in both runs (1,274 and 1,650). In run 23 the reset path to ``desc_ready`` missed by 4.3 ps after the tree, so the repair after the tree resized the whole design and set 945 of them back to LVT. In run 26 no endpoint failed after the tree and the SLVT cells stayed, 1,629 of them on ``core_clk`` paths in the fusion, the cross-power unit, both FFT multipliers and the candidate test (run 26 record).
    * - ``fabric_clk`` setup at SS
      - +326.7 ps
      - +161.6 ps
      - slack >= 0
-     - not analysed
+     - The same repair. The read master's ``row_address`` adder (``row_address[5]`` to ``row_address[31]``) is as synthesized and all LVT in run 26, while in run 23 global placement had made its carry chain SLVT and the repair after the tree rebuilt the 12 gates after it into 8 (+439.1 ps there). Placement, wires and clock arrivals did not change on it (run 26 record).
 
 Known limitations of release 3.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -115,7 +115,7 @@ The limitations of release 2.1 hold for release 3.0 as well, with the figures of
 
 - The column holds pipeline 0 and the spectrum unit only. The cross-power unit is left to global placement, which splits it between the west of transpose RAM 0 and the east of the spectrum RAM, so its nets cross both macros. Each layout of run 25 is one placement at 8 threads, and its variants with further columns overflowed on M6 over other macros, so the floorplan stays near the edge of M6's capacity there.
 - The rate margin is 0.53%. A core latency above 61 cycles would stretch each window by 64 cycles, which the margin cannot take.
-- The read latency that keeps the rate, about 1.9 us, is derived from release 2.1's by the ratio of the window periods. The bench held the rate with 600 ns only.
+- The bench's latency runs kept the rate at 1,900 ns of read latency and missed it at 2,090 ns (run 28), with the workload alone, no gaps between bursts and no stalls on the write port.
 - Two lines of the window function, the load of its current-word register, are never reached with two pipelines and stay uncovered. Synthesis removes the register and its gate (specification, section Size of the derivative).
 - The place of the resets between passes and the accesses of the spectrum RAM are checked only by the monitors that ``make check-bench-reset`` binds into the bench, from RTL with two pipelines, and not by the sign-off's runs. A spectrum mixed inside pipeline 0 with the passes on time is still not seen (testbench document, section Listed misses).
 - The views have the file, macro, library and cell names of release 2.1's, so a top must read the views of one product only.
@@ -207,7 +207,7 @@ What changed, against release 1.2:
 - The candidate test registers each tile word before its interpolation, and the window sequencer holds the peak set under test in registers (class test select to candidate test). The candidate test takes one cycle more, and a window's ``desc_done`` comes 0 to 2 cycles later. Every control latency at the ports is as before.
 - The constraints bound each crossing and each reset input by the period of the domain that it enters: 0.8417 ns into ``core_clk`` and 1.25 ns into ``fabric_clk``.
 - The grid gains interior M6 straps halfway between the fed ones, which stop at the core edge and add no supply pin, and the tree step moves each clock buffer and clock gate beside an M5 strap of its row (run 13). Spare gate clusters are placed as in release 1.1, with no spare flip-flop.
-- The read latency that keeps the rate falls from about 1 us to about 0.85 us (interface, section AXI read master).
+- The read latency that keeps the rate falls from about 1 us to about 0.85 us (interface, section AXI read master). Run 28 measured it on release 2.1's three-pipeline level: the rate held at 850 ns and fell at 935 ns.
 
 Not changed: the cross-power unit. Its CORDIC and product classes failed at synthesis and at global placement, and the layout closes them: the worst setup path of release 2.0 runs in the cross-power product with +30.3 ps. A carry select in the CORDIC iterations was tried and taken out again, because its layout ended global route with three overflowing gcell edges (run 14).
 
