@@ -1,7 +1,7 @@
 # Releases. This tree builds both sign-off levels: tuxford_sru_2_1, the three-pipeline product, and
-# tuxford_sru_2160p30, the two-pipeline derivative. Releases 1.0 to 2.1, and 3.0 once its release commit is
-# recorded below, are rebuilt from their release commits in worktrees under the build folder, and each is signed
-# off there by its own configuration: make signoff RELEASE=2.1 (or 3.0, 2.0, 1.2, 1.1, 1.0).
+# tuxford_sru_2160p30, the two-pipeline derivative. Each release whose commit is recorded below is rebuilt from its
+# release commit in a worktree under the build folder, and signed off there by its own configuration:
+# make signoff RELEASE=3.0.1 (or 2.1.1, 3.0, 2.1, 2.0, 1.2, 1.1, 1.0).
 
 RELEASE ?=
 RELEASES := $(BUILD)/releases
@@ -35,7 +35,20 @@ RELEASE_COMMIT_3.0 := 4bed9fdc1d4b7c2a6402cd36881abfea2312723f
 RELEASE_GOAL_3.0 := eco
 RELEASE_DEF_3.0 := build/2160p30/layout/final.def
 RELEASE_DEF_SHA256_3.0 := 22ab7b86a37ad3a60197134174749ec095536d0135800118318021a1c59a67ae
-RELEASE_NAMES := 3.0, 2.1, 2.0, 1.2, 1.1 or 1.0
+
+# Releases 3.0.1 and 2.1.1 change only the hand-off views of releases 3.0 and 2.1, so each keeps its product's final
+# DEF. Both come from one commit, and each is rebuilt there for its own level alone.
+RELEASE_LEVEL_3.0.1 := 2160p30
+RELEASE_COMMIT_3.0.1 :=
+RELEASE_GOAL_3.0.1 := eco
+RELEASE_DEF_3.0.1 := build/2160p30/layout/final.def
+RELEASE_DEF_SHA256_3.0.1 := $(RELEASE_DEF_SHA256_3.0)
+RELEASE_LEVEL_2.1.1 := 2_1
+RELEASE_COMMIT_2.1.1 :=
+RELEASE_GOAL_2.1.1 := eco
+RELEASE_DEF_2.1.1 := build/layout/final.def
+RELEASE_DEF_SHA256_2.1.1 := $(RELEASE_DEF_SHA256_2.1)
+RELEASE_NAMES := 3.0.1, 2.1.1, 3.0, 2.1, 2.0, 1.2, 1.1 or 1.0
 
 # Final layout of this tree's level, or the worktree of an older release
 ifeq ($(RELEASE),)
