@@ -9,8 +9,8 @@ VIEW_RUN = VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_ODB=$(abspath $(FINAL_ODB)) \
 
 .PHONY: views check-views check-views-test
 
-# GDS, abstract, netlists and parasitics, then the constraints of each mode and a timing model of each corner,
-# every model in a session of its own
+# GDS, abstract, netlists and parasitics, then the constraints of each mode and a timing model of each mode and
+# corner, every model in a session of its own
 views: $(VIEWS)/views.done
 $(VIEWS)/views.done: $(FINAL_DONE) $(VIEW_SCRIPTS) $(wildcard constraints/*.sdc)
 	rm -rf $(VIEWS)
@@ -20,50 +20,63 @@ $(VIEWS)/views.done: $(FINAL_DONE) $(VIEW_SCRIPTS) $(wildcard constraints/*.sdc)
 	for mode in $(VIEW_MODES); do \
 		VIEWS_MODE=$$mode $(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
 	done
-	for corner in $(VIEW_CORNERS); do \
-		VIEWS_CORNER=$$corner $(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views_lib.tcl) RUN_LOG_NAME_STEM=views_lib_$$corner || exit 1; \
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEW_RUN) RUN_SCRIPT=$(abspath flow/views_lib.tcl) \
+				RUN_LOG_NAME_STEM=views_lib_$${mode}_$$corner || exit 1; \
+		done; \
 	done
 	ls -l $(VIEWS)
 	touch $@
 
-# Port timing at SS and FF, flat on the final netlist with its parasitics or through the timing model, in the
-# open timer
+# Port timing of each mode at SS and FF, flat on the final netlist with its parasitics or through the timing
+# model, in the open timer. A file is named by mode, corner and side (func_SS_flat.txt).
 VIEW_CHECK := $(VIEWS)/check
 STA ?= $(shell command -v sta)
 VIEW_TIMING = VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS) OPENROAD_EXE=$(STA) NUM_CORES=4 LOG_DIR=$(abspath $(VIEW_CHECK)) run \
 	RUN_SCRIPT=$(abspath flow/view_timing.tcl)
+view_model = $(abspath $(VIEWS))/$(TOP)_$(if $(filter shift,$(1)),shift_)$(2).lib
 $(VIEW_CHECK)/%.txt: $(VIEWS)/views.done flow/view_timing.tcl flow/views_corners.tcl
 	mkdir -p $(@D)
-	VIEW_TIMING_CORNER=$(word 1,$(subst _, ,$*)) VIEW_TIMING_SIDE=$(word 2,$(subst _, ,$*)) \
-		VIEW_TIMING_LIB=$(abspath $(VIEWS))/$(TOP)_$(word 1,$(subst _, ,$*)).lib VIEW_TIMING_OUT=$(abspath $@) \
-		$(VIEW_TIMING) RUN_LOG_NAME_STEM=view_timing_$*
+	VIEW_TIMING_MODE=$(word 1,$(subst _, ,$*)) VIEW_TIMING_CORNER=$(word 2,$(subst _, ,$*)) \
+		VIEW_TIMING_SIDE=$(word 3,$(subst _, ,$*)) \
+		VIEW_TIMING_LIB=$(call view_model,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) \
+		VIEW_TIMING_OUT=$(abspath $@) $(VIEW_TIMING) RUN_LOG_NAME_STEM=view_timing_$*
 
 # Files, abstract against the final DEF, models against the ports, standalone constraints, and the models'
 # timing against the flat timing
 CHECK_VIEWS = python3 scripts/check_views.py --def $(FINAL)/final.def --gds $(FINAL)/final.gds --config $(FLOW_CONFIG) \
 	--signoff signoff/settings.toml
-VIEW_TIMES := $(foreach corner,SS FF,$(VIEW_CHECK)/$(corner)_flat.txt $(VIEW_CHECK)/$(corner)_model.txt)
+VIEW_TIMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(foreach side,flat model,\
+	$(VIEW_CHECK)/$(mode)_$(corner)_$(side).txt)))
 check-views: $(VIEW_TIMES)
 	$(CHECK_VIEWS) --views $(VIEWS) --timing $(VIEW_CHECK)
 
 # Each view check must fail on a damaged copy: a pin moved to another edge, a blockage in a reserved band, a
-# setup arc 30 ps short at SS, a dropped arc, a minimum period past the clock's, a sourced file, a core clock
-# 100 ps short, and a missing and a cut view
+# setup arc 30 ps short at SS in each mode, a dropped arc in each mode, a minimum period past the clock's, a
+# sourced file, a core clock 100 ps short, and a missing and a cut view
 VIEW_DAMAGED := $(VIEWS)/damaged
-check-views-test: $(VIEW_CHECK)/SS_flat.txt
+check-views-test: $(VIEW_CHECK)/func_SS_flat.txt $(VIEW_CHECK)/shift_SS_flat.txt
 	python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL)/final.def --damage $(VIEW_DAMAGED)
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_edge --only lef
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_band --only lef
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lib_arc --only liberty
+	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lib_shift_arc --only liberty
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lib_period --only liberty
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/sdc_source --only sdc
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/sdc_period --only sdc
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/files_missing --only files
-	mkdir -p $(VIEW_DAMAGED)/timing
-	ln -sf $(abspath $(VIEW_CHECK))/SS_flat.txt $(VIEW_DAMAGED)/timing/SS_flat.txt
-	VIEW_TIMING_CORNER=SS VIEW_TIMING_SIDE=model VIEW_TIMING_LIB=$(abspath $(VIEW_DAMAGED))/lib_shift/$(TOP)_SS.lib \
-		VIEW_TIMING_OUT=$(abspath $(VIEW_DAMAGED))/timing/SS_model.txt $(VIEW_TIMING) RUN_LOG_NAME_STEM=view_timing_damaged
-	! $(CHECK_VIEWS) --views $(VIEWS) --timing $(VIEW_DAMAGED)/timing --corners SS --only timing
+	for mode in $(VIEW_MODES); do \
+		model=$(TOP)_SS.lib; [ $$mode = func ] || model=$(TOP)_$${mode}_SS.lib; \
+		rm -rf $(VIEW_DAMAGED)/timing_$$mode && mkdir -p $(VIEW_DAMAGED)/timing_$$mode && \
+		ln -s $(abspath $(VIEW_CHECK))/$${mode}_SS_flat.txt $(VIEW_DAMAGED)/timing_$$mode/$${mode}_SS_flat.txt && \
+		VIEW_TIMING_MODE=$$mode VIEW_TIMING_CORNER=SS VIEW_TIMING_SIDE=model \
+			VIEW_TIMING_LIB=$(abspath $(VIEW_DAMAGED))/lib_setup/$$model \
+			VIEW_TIMING_OUT=$(abspath $(VIEW_DAMAGED))/timing_$$mode/$${mode}_SS_model.txt $(VIEW_TIMING) \
+			RUN_LOG_NAME_STEM=view_timing_damaged_$$mode || exit 1; \
+		! $(CHECK_VIEWS) --views $(VIEWS) --timing $(VIEW_DAMAGED)/timing_$$mode --modes $$mode --corners SS \
+			--only timing || exit 1; \
+	done
 	@echo "check-views-test: every view check failed on its damaged copy"
 
 # Views of this grade against release 1.2's abstract, which is committed. The other grade must drop into the same

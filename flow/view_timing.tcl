@@ -1,12 +1,13 @@
 # Port timing of the block, flat or through its timing model
 
 source $::env(PROJECT_DIR)/flow/views_corners.tcl
+set mode $::env(VIEW_TIMING_MODE)
 set corner $::env(VIEW_TIMING_CORNER)
 set side $::env(VIEW_TIMING_SIDE)
 set views $::env(VIEWS_DIR)
 set name $::env(DESIGN_NAME)
 set out $::env(VIEW_TIMING_OUT)
-puts "view timing: $side at $corner into $out"
+puts "view timing: $side of the $mode mode at $corner into $out"
 
 # Ports on each interface, with the clock that times them
 set interfaces {
@@ -16,14 +17,31 @@ set interfaces {
   axi_write fabric_clk {axi_wr_awready axi_wr_wready axi_wr_bvalid axi_wr_bresp[1]
                         axi_wr_awvalid axi_wr_wvalid axi_wr_wlast axi_wr_wdata[0] axi_wr_wdata[63] axi_wr_wstrb[7]
                         axi_wr_bready}
-  scan_core core_clk {scan_in[0] scan_in[13] scan_out[0] scan_out[13]}
-  scan_fabric fabric_clk {scan_in[14] scan_in[15] scan_out[14] scan_out[15]}
 }
 
-# Block constraints of the functional mode without driving cells and port budgets. The model side keeps the
-# derates, which apply to its delay arcs as they would at the top, and leaves out those of the memory macros
-# inside it.
-set file [open $views/${name}_func.sdc]
+# Take the end chains of each domain in the functional mode and every chain in shift, where they are the mode's
+# own interface
+if {$mode eq "func"} {
+  set chains {0 13 14 15}
+} else {
+  set chains {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend chains $chain
+  }
+}
+foreach domain {core fabric} {
+  set ports {}
+  foreach chain $chains {
+    if {($chain < 14) == ($domain eq "core")} {
+      lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  lappend interfaces scan_$domain ${domain}_clk $ports
+}
+
+# Block constraints of the mode without driving cells and port budgets. The model side keeps the derates, which
+# apply to its delay arcs as they would at the top, and leaves out those of the memory macros inside it.
+set file [open $views/${name}_$mode.sdc]
 set text [read $file]
 close $file
 set dropped {current_design set_driving_cell set_input_delay set_output_delay}
@@ -70,6 +88,16 @@ if {$side eq "flat"} {
   link_design ${name}_top
 }
 read_sdc $sdc
+
+# Hold the scan flops' SE pins at 1 in shift instead of the scan_en port. With SE held at 1, this timer drops the
+# unconditioned clock arc of the kit's clock gates and keeps only their falling-edge arcs, so every register behind
+# a gate would lose its clock.
+if {$side eq "flat" && $mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 $scan_enables
+  puts "view timing: SE held at 1 on [llength $scan_enables] scan flops, scan_en left free"
+}
 
 # Time every port from its clock's edge at the source, with the same edges and loads on both sides. The model
 # leaves out clock uncertainty, which the top adds, and 25 ps and 10 fF fall between the points of its tables.

@@ -37,9 +37,14 @@ def check(ok, text):
     return ok
 
 
+def model_name(mode, corner):
+    """Liberty library, and file stem, of the timing model of a mode at a corner."""
+    return f"{TOP}_{corner}" if mode == "func" else f"{TOP}_{mode}_{corner}"
+
+
 def view_files():
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_physical.v"]
-    names += [f"{TOP}_{corner}.lib" for corner in CORNERS]
+    names += [f"{model_name(mode, corner)}.lib" for mode in MODES for corner in CORNERS]
     names += [f"{TOP}_{corner}.spef" for corner in CORNERS]
     names += [f"{TOP}_{mode}.sdc" for mode in MODES]
     return names
@@ -383,25 +388,36 @@ def expand(names, ports):
     return found
 
 
-def check_liberty(views, def_file, signoff):
+def check_liberty(views, def_file, signoff, modes):
     _, _, def_pins = read_def_pins(def_file)
     ports = {name: pin["direction"] for name, pin in def_pins.items() if pin["use"] == "SIGNAL"}
     allowed = tomllib.loads(Path(signoff).read_text()).get("allow", [])
     unread = expand([name for entry in allowed if entry["what"] == "unread_input" for name in entry["names"]], ports)
     constant = expand([name for entry in allowed if entry["what"] == "constant_output" for name in entry["names"]], ports)
-    sdc = (views / f"{TOP}_func.sdc").read_text()
+    for mode in modes:
+        check_models(views, mode, ports, unread, constant)
+
+
+def check_models(views, mode, ports, unread, constant):
+    """Each corner's model of a mode against the ports, with the held pins and periods of that mode's constraints."""
+    sdc_name = f"{TOP}_{mode}.sdc"
+    sdc = (views / sdc_name).read_text()
     commands = sdc.replace("\\\n", " ").splitlines()
-    held = set(re.findall(r"^set_case_analysis \S+ \[get_ports \{?([^}\]]+?)\}?\]", sdc, re.M))
+    held = {name for names in re.findall(r"^set_case_analysis \S+ \[get_ports \{?([^}\]]+?)\}?\]", sdc, re.M)
+            for name in names.split()}
     clocks = set(re.findall(r"^create_clock .*\[get_ports \{?([^}\]]+?)\}?\]", sdc, re.M))
     no_hold = {port for line in commands if re.match(r"set_false_path -hold\s+-from", line) and "-to" not in line
                for port in re.findall(r"get_ports \{?([^}\]]+?)\}?\]", line)}
     periods = sdc_periods(sdc)
-    print(f"check_views: Liberty against the DEF's {len(ports)} signal ports; clocks {sorted(clocks)}, held by case "
-          f"analysis {sorted(held)}, no hold check {sorted(no_hold)}, unread {sorted(unread)}, "
+    print(f"check_views: {mode} models against the DEF's {len(ports)} signal ports; clocks {sorted(clocks)}, held by "
+          f"case analysis in {sdc_name} {sorted(held)}, no hold check {sorted(no_hold)}, unread {sorted(unread)}, "
           f"{len(constant)} constant outputs")
+    check(bool(held), f"{sdc_name}: holds some pins by case analysis")
     for corner in CORNERS:
-        path = views / f"{TOP}_{corner}.lib"
+        path = views / f"{model_name(mode, corner)}.lib"
         library = read_liberty(path)
+        check(library["arguments"] == [model_name(mode, corner)],
+              f"{path.name}: library {' '.join(library['arguments'])}, expected {model_name(mode, corner)}")
         cells = [group for group in library["groups"] if group["kind"] == "cell" and group["arguments"] == [TOP]]
         if not check(len(cells) == 1, f"{path.name}: library {library['arguments']} holds cell {TOP}"):
             continue
@@ -418,12 +434,17 @@ def check_liberty(views, def_file, signoff):
         check(marked == clocks, f"{path.name}: clock pins {sorted(marked)}")
         bare_inputs = []
         bare_outputs = []
+        held_arcs = []
         counts = {"setup": 0, "hold": 0, "clock_to_output": 0}
         for name, pin in sorted(signal.items()):
             arcs = {(timing["attributes"].get("timing_type"), timing["attributes"].get("related_pin"))
                     for timing in pin["groups"] if timing["kind"] == "timing"}
             if pin["attributes"]["direction"] == "input":
-                if name in clocks | held | unread:
+                if name in held:
+                    if arcs:
+                        held_arcs.append(name)
+                    continue
+                if name in clocks | unread:
                     continue
                 setup = {clock for kind, clock in arcs if kind in ("setup_rising", "setup_falling") and clock in clocks}
                 hold = {clock for kind, clock in arcs if kind in ("hold_rising", "hold_falling") and clock in clocks}
@@ -431,7 +452,11 @@ def check_liberty(views, def_file, signoff):
                 counts["hold"] += bool(hold)
                 if not setup or (setup != hold and name not in no_hold):
                     bare_inputs.append(name)
-            elif name not in constant:
+            else:
+                if any(clock in held for _, clock in arcs):
+                    held_arcs.append(name)
+                if name in constant:
+                    continue
                 launch = {clock for kind, clock in arcs if kind in ("rising_edge", "falling_edge") and clock in clocks}
                 counts["clock_to_output"] += bool(launch)
                 if not launch:
@@ -440,6 +465,8 @@ def check_liberty(views, def_file, signoff):
               f"{'' if not bare_inputs else ', missing on ' + ' '.join(bare_inputs[:6])}")
         check(not bare_outputs, f"{path.name}: clock-to-output on {counts['clock_to_output']} outputs"
               f"{'' if not bare_outputs else ', missing on ' + ' '.join(bare_outputs[:6])}")
+        check(not held_arcs, f"{path.name}: no arc from or to the {len(held)} held pins"
+              f"{'' if not held_arcs else ', but on ' + ' '.join(held_arcs[:6])}")
 
         # Minimum period of each clock within the constraints' period
         for clock in sorted(clocks):
@@ -449,7 +476,7 @@ def check_liberty(views, def_file, signoff):
                        for value in re.split(r"[,\s]+", " ".join(group["attributes"].get("values", []))) if value]
             check(bool(minimum) and max(minimum) <= periods.get(clock, 0.0),
                   f"{path.name}: minimum period of {clock} {max(minimum) if minimum else 'missing'} ps, "
-                  f"{periods.get(clock)} ps in {TOP}_func.sdc")
+                  f"{periods.get(clock)} ps in {sdc_name}")
 
 
 # Timing of the model against the flat netlist
@@ -474,48 +501,62 @@ def read_timing(path):
     return values, macros, searched
 
 
-def check_timing(timing, corners):
+def check_timing(timing, modes, corners):
     print(f"check_views: model against flat timing in {timing}, allowed {OPTIMISTIC_PS} ps better and "
           f"{PESSIMISTIC_PS} ps worse")
-    for corner in corners:
-        flat, macros, searched = read_timing(timing / f"{corner}_flat.txt")
-        model, _, _ = read_timing(timing / f"{corner}_model.txt")
-        check(flat.keys() == model.keys(), f"{corner}: {len(flat)} flat and {len(model)} model values of the same ports")
-        present = sorted({key[0] for key in flat})
-        check(present == sorted(INTERFACES), f"{corner}: interfaces {' '.join(present)}")
-        worst = {}
-        memories = {pin.rsplit("/", 1)[0] for pair in macros for pin in pair if "/" in pin}
-        through_memory = 0
-        for key in sorted(flat.keys() & model.keys()):
-            interface, port, kind, direction = key
-            (a, far), (b, _) = flat[key], model[key]
-            at_memory = far.rsplit("/", 1)[0] in memories
-            through_memory += at_memory
-            if a is None or b is None:
-                check(a is None and b is None, f"{corner} {port} {kind} {direction}: "
-                      f"{'no path' if a is None else a} flat, {'no path' if b is None else b} model")
-                continue
-            # Positive is on the safe side at the top
-            worse = a - b if kind == "clock_to_output_min" else b - a
-            ok = -OPTIMISTIC_PS <= worse <= PESSIMISTIC_PS
-            print(f"{'pass' if ok else 'FAIL'}: {corner} {interface} {port} {kind} {direction}: "
-                  f"flat {a:.2f} ps, model {b:.2f} ps, {worse:+.2f} ps on the safe side"
-                  f"{', worst path at ' + far + ' (typical view only)' if at_memory else ''}")
-            if not ok:
-                failures.append(f"{corner} {port} {kind} {direction} off by {worse:+.2f} ps")
-            if kind not in worst or abs(worse) > abs(worst[kind][0]):
-                worst[kind] = (worse, port, direction)
-        for kind, (worse, port, direction) in sorted(worst.items()):
-            print(f"info: {corner} worst {kind}: {worse:+.2f} ps at {port} {direction}")
-        print(f"info: {corner}: {through_memory} compared values have their worst path at a memory macro")
-        if check(searched is not None, f"{corner}: memory macros searched for port paths"):
-            print(f"info: {searched}")
-            ports = {start if "/" not in start else end for start, end in macros}
-            buses = {}
-            for port in ports:
-                buses.setdefault(port.split("[")[0], []).append(port)
-            named = [bits[0] if len(bits) == 1 else f"{bus} ({len(bits)} bits)" for bus, bits in sorted(buses.items())]
-            print(f"info: {len(macros)} port paths end or start at a memory macro, at {', '.join(named) or 'no port'}")
+    for mode in modes:
+        for corner in corners:
+            check_timing_corner(timing, mode, corner)
+
+
+def check_timing_corner(timing, mode, corner):
+    where = f"{mode} {corner}"
+    flat, macros, searched = read_timing(timing / f"{mode}_{corner}_flat.txt")
+    model, _, _ = read_timing(timing / f"{mode}_{corner}_model.txt")
+    check(flat.keys() == model.keys(), f"{where}: {len(flat)} flat and {len(model)} model values of the same ports")
+    present = sorted({key[0] for key in flat})
+    check(present == sorted(INTERFACES), f"{where}: interfaces {' '.join(present)}")
+    worst = {}
+    differences = []
+    unpathed = 0
+    memories = {pin.rsplit("/", 1)[0] for pair in macros for pin in pair if "/" in pin}
+    through_memory = 0
+    for key in sorted(flat.keys() & model.keys()):
+        interface, port, kind, direction = key
+        (a, far), (b, _) = flat[key], model[key]
+        at_memory = far.rsplit("/", 1)[0] in memories
+        through_memory += at_memory
+        if a is None or b is None:
+            unpathed += 1
+            check(a is None and b is None, f"{where} {port} {kind} {direction}: "
+                  f"{'no path' if a is None else a} flat, {'no path' if b is None else b} model")
+            continue
+        # Positive is on the safe side at the top
+        worse = a - b if kind == "clock_to_output_min" else b - a
+        differences.append(worse)
+        ok = -OPTIMISTIC_PS <= worse <= PESSIMISTIC_PS
+        print(f"{'pass' if ok else 'FAIL'}: {where} {interface} {port} {kind} {direction}: "
+              f"flat {a:.2f} ps, model {b:.2f} ps, {worse:+.2f} ps on the safe side"
+              f"{', worst path at ' + far + ' (typical view only)' if at_memory else ''}")
+        if not ok:
+            failures.append(f"{where} {port} {kind} {direction} off by {worse:+.2f} ps")
+        if kind not in worst or abs(worse) > abs(worst[kind][0]):
+            worst[kind] = (worse, port, direction)
+    check(bool(differences), f"{where}: {len(differences)} values compared, {unpathed} without a path on either side")
+    for kind, (worse, port, direction) in sorted(worst.items()):
+        print(f"info: {where} worst {kind}: {worse:+.2f} ps at {port} {direction}")
+    if differences:
+        print(f"info: {where}: the model reads from {min(differences):+.2f} to {max(differences):+.2f} ps on the "
+              f"safe side of the flat timing")
+    print(f"info: {where}: {through_memory} compared values have their worst path at a memory macro")
+    if check(searched is not None, f"{where}: memory macros searched for port paths"):
+        print(f"info: {searched}")
+        ports = {start if "/" not in start else end for start, end in macros}
+        buses = {}
+        for port in ports:
+            buses.setdefault(port.split("[")[0], []).append(port)
+        named = [bits[0] if len(bits) == 1 else f"{bus} ({len(bits)} bits)" for bus, bits in sorted(buses.items())]
+        print(f"info: {len(macros)} port paths end or start at a memory macro, at {', '.join(named) or 'no port'}")
 
 
 # Constraints
@@ -565,7 +606,7 @@ def check_files(views, gds):
         elif name.endswith(".lef"):
             ok = b"VERSION" in head and f"MACRO {TOP}".encode() in path.read_bytes()
         elif name.endswith(".lib"):
-            ok = f"library ({TOP}_".encode() in head
+            ok = f"library ({name[:-4]})".encode() in head
         elif name.endswith(".spef"):
             ok = head.startswith(signatures[".spef"]) and f'*DESIGN "{TOP}"'.encode() in head
         else:
@@ -622,25 +663,17 @@ def damage(views, out, def_file):
     check_damage(count, "M7 blockage inside the band at x 14.4 um")
     (linked_copy(views, out / "lef_band", {f"{TOP}.lef"}) / f"{TOP}.lef").write_text(blocked)
 
-    # Make the setup of desc_valid with a rising edge 30 ps too short at SS
-    library = (views / f"{TOP}_SS.lib").read_text()
-    setup = re.compile(r'(pin\("desc_valid"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()'
-                       r'(.*?)(\);)', re.S)
-
-    def shorten(match):
-        numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) - 30:.2f}", match.group(2))
-        return match.group(1) + numbers + match.group(3)
-
-    shifted, count = setup.subn(shorten, library, count=1)
-    check_damage(count, "desc_valid setup at SS 30 ps shorter")
-    (linked_copy(views, out / "lib_shift", {f"{TOP}_SS.lib"}) / f"{TOP}_SS.lib").write_text(shifted)
-
-    # Drop the setup arc of desc_valid at SS
-    arc = re.compile(r'(pin\("desc_valid"\) \{.*?)\n      timing\(\) \{\s*related_pin : "core_clk";\s*'
-                     r'timing_type : setup_rising;.*?\n      \}', re.S)
-    dropped, count = arc.subn(r"\1", library, count=1)
-    check_damage(count, "desc_valid setup arc at SS dropped")
-    (linked_copy(views, out / "lib_arc", {f"{TOP}_SS.lib"}) / f"{TOP}_SS.lib").write_text(dropped)
+    # Make one setup arc of each mode's model 30 ps too short at SS, and drop one from each
+    func_model = f"{model_name('func', 'SS')}.lib"
+    shift_model = f"{model_name('shift', 'SS')}.lib"
+    library = (views / func_model).read_text()
+    shift_library = (views / shift_model).read_text()
+    shortened = linked_copy(views, out / "lib_setup", {func_model, shift_model})
+    (shortened / func_model).write_text(shorten_setup(library, "desc_valid", "core_clk", 30))
+    (shortened / shift_model).write_text(shorten_setup(shift_library, "scan_in[0]", "core_clk", 30))
+    (linked_copy(views, out / "lib_arc", {func_model}) / func_model).write_text(drop_setup(library, "desc_valid", "core_clk"))
+    (linked_copy(views, out / "lib_shift_arc", {shift_model}) / shift_model).write_text(
+        drop_setup(shift_library, "scan_in[0]", "core_clk"))
 
     # Source the project's constraints from the functional mode
     sdc = (views / f"{TOP}_func.sdc").read_text()
@@ -669,6 +702,34 @@ def damage(views, out, def_file):
     print("check_views: files_missing lacks the TT parasitics and holds a cut GDS")
 
 
+def setup_arc(pin, clock):
+    """The setup arc of a model pin against a clock, within that pin's group."""
+    return re.compile(rf'(\n    pin\("{re.escape(pin)}"\) \{{(?:(?!\n    pin\().)*?)(\n      timing\(\) \{{\s*'
+                      rf'related_pin : "{clock}";\s*timing_type : setup_rising;\s*rise_constraint\(\w+\) \{{\s*values\()'
+                      r'(.*?)(\);.*?\n      \})', re.S)
+
+
+def shorten_setup(library, pin, clock, picoseconds):
+    def shorten(match):
+        numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) - picoseconds:.2f}", match.group(3))
+        return match.group(1) + match.group(2) + numbers + match.group(4)
+
+    shortened, count = setup_arc(pin, clock).subn(shorten, library, count=1)
+    check_damage(count, f"{pin} setup at SS {picoseconds} ps shorter in library {library_name(library)}")
+    return shortened
+
+
+def drop_setup(library, pin, clock):
+    dropped, count = setup_arc(pin, clock).subn(lambda match: match.group(1), library, count=1)
+    check_damage(count, f"{pin} setup arc against {clock} at SS dropped from library {library_name(library)}")
+    return dropped
+
+
+def library_name(library):
+    match = re.search(r"^library \((\S+)\)", library, re.M)
+    return match.group(1) if match else "without a name"
+
+
 def check_damage(count, text):
     if count != 1:
         sys.exit(f"check_views: could not make the damage '{text}'")
@@ -683,6 +744,7 @@ def main():
     parser.add_argument("--config", type=Path, help="flow settings with the M7 bands")
     parser.add_argument("--signoff", type=Path, help="sign-off settings with the constant outputs")
     parser.add_argument("--timing", type=Path, help="folder of the flat and model port timing")
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--only", choices=["files", "lef", "liberty", "timing", "sdc"], action="append")
     parser.add_argument("--damage", type=Path, metavar="FOLDER", help="write damaged copies of the views and stop")
@@ -703,11 +765,11 @@ def main():
             elif part == "lef":
                 check_lef(args.views, args.def_file, read_settings(args.config))
             elif part == "liberty":
-                check_liberty(args.views, args.def_file, args.signoff)
+                check_liberty(args.views, args.def_file, args.signoff, args.modes)
             elif part == "sdc":
                 check_sdc(args.views, read_settings(args.config))
             elif part == "timing":
-                check_timing(args.timing, args.corners)
+                check_timing(args.timing, args.modes, args.corners)
     except (Unparsed, OSError, KeyError, StopIteration) as error:
         check(False, f"could not read: {error}")
 
