@@ -46,20 +46,24 @@ $(VIEW_CHECK)/%.txt: $(VIEWS)/views.done flow/view_timing.tcl flow/views_corners
 # Files, abstract against the final DEF, models against the ports, standalone constraints, and the models'
 # timing against the flat timing
 CHECK_VIEWS = python3 scripts/check_views.py --def $(FINAL)/final.def --gds $(FINAL)/final.gds --config $(FLOW_CONFIG) \
+	--tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	--signoff signoff/settings.toml
 VIEW_TIMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(foreach side,flat model,\
 	$(VIEW_CHECK)/$(mode)_$(corner)_$(side).txt)))
 check-views: $(VIEW_TIMES)
 	$(CHECK_VIEWS) --views $(VIEWS) --timing $(VIEW_CHECK)
 
-# Each view check must fail on a damaged copy: a pin moved to another edge, a blockage in a reserved band, a
-# setup arc 30 ps short at SS in each mode, a dropped arc in each mode, a minimum period past the clock's, a
-# sourced file, a core clock 100 ps short, and a missing and a cut view
+# Each view check must fail on a damaged copy: a pin moved to another edge, a blockage in a reserved band, an M7
+# strip that leaves block shapes bare, an M7 strip up to a band edge, a setup arc 30 ps short at SS in each mode,
+# a dropped arc in each mode, a minimum period past the clock's, a sourced file, a core clock 100 ps short, and a
+# missing and a cut view
 VIEW_DAMAGED := $(VIEWS)/damaged
 check-views-test: $(VIEW_CHECK)/func_SS_flat.txt $(VIEW_CHECK)/shift_SS_flat.txt
-	python3 scripts/check_views.py --views $(VIEWS) --def $(FINAL)/final.def --damage $(VIEW_DAMAGED)
+	$(CHECK_VIEWS) --views $(VIEWS) --damage $(VIEW_DAMAGED)
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_edge --only lef
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_band --only lef
+	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_cover --only lef
+	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lef_spacing --only lef
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lib_arc --only liberty
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lib_shift_arc --only liberty
 	! $(CHECK_VIEWS) --views $(VIEW_DAMAGED)/lib_period --only liberty

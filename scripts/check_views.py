@@ -226,7 +226,7 @@ def read_lef(path):
     return dbu, macro
 
 
-def check_lef(views, def_file, settings):
+def check_lef(views, def_file, settings, tech_lef):
     print(f"check_views: LEF {views / f'{TOP}.lef'} against {def_file}")
     def_dbu, die, def_pins = read_def_pins(def_file)
     dbu, macro = read_lef(views / f"{TOP}.lef")
@@ -286,17 +286,338 @@ def check_lef(views, def_file, settings):
     check(not inside, f"{len(m7)} M7 shapes, none in the {len(bands)} reserved bands"
           f"{'' if not inside else ', but ' + ', '.join(inside[:6])}")
 
-    # Blockages over the die, and over the gaps between the bands on M7
+    # Blockages over the die on M1 to M6
     blocked = {}
     for layer, rect in macro["obstructions"]:
         blocked.setdefault(layer, []).append(tuple(to_dbu(value) for value in rect))
     open_layers = [f"M{n}" for n in range(1, 7) if not any(covers(rect, die) for rect in blocked.get(f"M{n}", []))]
     check(not open_layers, f"M1 to M6 blocked over the die{'' if not open_layers else ', open on ' + ' '.join(open_layers)}")
-    gaps = [(band[2], die[1], min(band[0] + band_pitch, die[2]), die[3]) for band in bands if band[2] < die[2]]
-    gaps = [gap for gap in gaps if gap[0] < gap[2]]
-    open_gaps = [gap for gap in gaps if not any(covers(rect, gap) for rect in blocked.get("M7", []))]
-    check(not open_gaps, f"M7 blocked in the {len(gaps)} gaps between the bands"
-          f"{'' if not open_gaps else ', open at x ' + ' '.join(str(gap[0] / def_dbu) for gap in open_gaps)}")
+
+    # Every M7 shape of the block under the M7 blockage
+    tech = read_tech_m7(tech_lef)
+    _, _, tracks, shapes = read_def_m7(def_file, tech)
+    strips = blocked.get("M7", [])
+    bare = [f"{kind} at x {part[0] / def_dbu} y {part[1] / def_dbu}" for kind, rects in shapes.items() for rect in rects
+            for part in uncovered(rect, strips)[:1]]
+    kinds = ", ".join(f"{len(rects)} {kind}" for kind, rects in shapes.items())
+    check(not bare, f"{sum(len(rects) for rects in shapes.values())} M7 shapes of the DEF ({kinds}) under the "
+          f"{len(strips)} M7 blockages{'' if not bare else f', but not {len(bare)} of them, such as ' + ', '.join(bare[:4])}")
+
+    # M7 blockage clear of each band edge by the M7 spacing, and a wire usable on each band's outermost tracks.
+    # The technology counts a blockage at its own width (USEMINSPACING OBS OFF), so a wide strip takes the spacing
+    # table's value.
+    close = []
+    counts = []
+    for band in bands:
+        for rect in strips:
+            space = to_dbu(m7_spacing(tech, (rect[2] - rect[0]) / def_dbu))
+            left = band[0] > die[0] and rect[0] < band[0] and band[0] - space < rect[2]
+            right = band[2] < die[2] and band[2] < rect[2] and rect[0] < band[2] + space
+            if left or right:
+                edge_x = band[0] if left else band[2]
+                gap = band[0] - rect[2] if left else rect[0] - band[2]
+                close.append(f"blockage {rect[0] / def_dbu} to {rect[2] / def_dbu} is {gap / def_dbu:.3f} um from the "
+                             f"band edge at {edge_x / def_dbu}, under {space / def_dbu:.3f} um")
+        band_tracks = [track for track in tracks if band[0] <= track <= band[2]]
+        if not band_tracks:
+            close.append(f"no M7 track in the band at x {band[0] / def_dbu}")
+            continue
+        usable = usable_tracks(band_tracks, strips + shapes["pin"], tech, def_dbu)
+        close += [f"the band track at x {track / def_dbu} is not usable" for track in (band_tracks[0], band_tracks[-1])
+                  if track not in usable]
+        counts.append(f"{len(usable)}/{len(band_tracks)}")
+    check(not close, f"M7 blockage at least the M7 spacing from the {len(bands)} bands' edges, and a wire usable on "
+          f"each band's outermost tracks{'' if not close else ', but ' + '; '.join(close[:4])}")
+    print(f"info: usable M7 tracks in each band, west to east: {' '.join(counts)}")
+
+
+# M7 rules of the technology and the block's M7 shapes in the final DEF
+
+def read_tech_m7(path):
+    """M7 width, spacing and spacing table, whether obstructions count at minimum width (not unless the technology
+    says USEMINSPACING OBS ON), and the M7 parts of the technology's fixed vias, in microns."""
+    tech = {"width": None, "spacing": None, "table": [], "minimum_obstruction": False, "vias": {}}
+    block = None
+    via = None
+    layer = None
+    in_table = False
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        line = raw.split("#")[0].strip()
+        words = line.rstrip(";").split()
+        if not words:
+            continue
+        if block is None:
+            if words[:2] == ["USEMINSPACING", "OBS"]:
+                tech["minimum_obstruction"] = words[2] == "ON"
+            elif words[0] == "LAYER" and len(words) == 2:
+                block = words[1]
+            elif words[0] == "VIA" and len(words) >= 2:
+                block, via, layer = words[1], [], None
+            continue
+        if words == ["END", block]:
+            if via is not None:
+                tech["vias"][block] = via
+            block, via, in_table = None, None, False
+            continue
+        if via is not None:
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and layer == "M7":
+                via.append(tuple(float(value) for value in words[1:5]))
+            continue
+        if block != "M7":
+            continue
+        if words[0] == "SPACINGTABLE":
+            in_table = True
+        elif in_table and words[0] == "PARALLELRUNLENGTH":
+            if len(words) != 2:
+                raise Unparsed(f"{path}:{number}: M7 spacing table with more than one run length")
+        elif in_table and words[0] == "WIDTH" and len(words) == 3:
+            tech["table"].append((float(words[1]), float(words[2])))
+            in_table = not line.endswith(";")
+        elif words[0] == "WIDTH" and len(words) == 2:
+            tech["width"] = float(words[1])
+        elif words[0] == "SPACING" and len(words) == 2:
+            tech["spacing"] = float(words[1])
+    if tech["width"] is None or tech["spacing"] is None:
+        raise Unparsed(f"{path}: no M7 WIDTH or SPACING")
+    return tech
+
+
+def m7_spacing(tech, width):
+    """Spacing that a minimum-width M7 wire keeps to a shape of the given width, in microns."""
+    if tech["minimum_obstruction"]:
+        width = tech["width"]
+    spacing = tech["spacing"]
+    for threshold, value in tech["table"]:
+        if max(width, tech["width"]) > threshold or threshold == 0:
+            spacing = max(spacing, value)
+    return spacing
+
+
+def def_section(text, name, path):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.M | re.S)
+    if not match:
+        raise Unparsed(f"{path}: no {name} section")
+    return match.group(2)
+
+
+def def_via_m7(text, path, tech, dbu):
+    """M7 rectangles of every via that the DEF defines or takes from the technology, in DEF units."""
+    vias = {name: [tuple(round(value * dbu) for value in rect) for rect in rects] for name, rects in tech["vias"].items()}
+    for statement in def_section(text, "VIAS", path).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise Unparsed(f"{path}: via statement '{' '.join(words[:6])}'")
+        name = words[1]
+        rects = []
+        if "VIARULE" in words:
+            value = {}
+            index = 2
+            while index < len(words):
+                if words[index] == "+":
+                    key = words[index + 1]
+                    count = {"VIARULE": 1, "CUTSIZE": 2, "LAYERS": 3, "CUTSPACING": 2, "ENCLOSURE": 4, "ROWCOL": 2,
+                             "ORIGIN": 2, "OFFSET": 4, "PATTERN": 1}.get(key)
+                    if count is None:
+                        raise Unparsed(f"{path}: via {name} keyword {key}")
+                    value[key] = words[index + 2:index + 2 + count]
+                    index += 2 + count
+                else:
+                    raise Unparsed(f"{path}: via {name} at '{words[index]}'")
+            bottom, _, top = value["LAYERS"]
+            rows, columns = (int(number) for number in value.get("ROWCOL", ["1", "1"]))
+            cut_x, cut_y = (int(number) for number in value["CUTSIZE"])
+            space_x, space_y = (int(number) for number in value["CUTSPACING"])
+            width = columns * cut_x + (columns - 1) * space_x
+            height = rows * cut_y + (rows - 1) * space_y
+            origin_x, origin_y = (int(number) for number in value.get("ORIGIN", ["0", "0"]))
+            offsets = [int(number) for number in value.get("OFFSET", ["0", "0", "0", "0"])]
+            enclosure = [int(number) for number in value["ENCLOSURE"]]
+            for layer, (enclose_x, enclose_y), (offset_x, offset_y) in ((bottom, enclosure[:2], offsets[:2]),
+                                                                        (top, enclosure[2:], offsets[2:])):
+                if layer == "M7":
+                    x, y = origin_x + offset_x, origin_y + offset_y
+                    rects.append((x - width // 2 - enclose_x, y - height // 2 - enclose_y,
+                                  x + (width + 1) // 2 + enclose_x, y + (height + 1) // 2 + enclose_y))
+        else:
+            for layer, *corners in re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+                if layer == "M7":
+                    x0, y0, x1, y1 = (int(value) for value in corners)
+                    rects.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            if "POLYGON" in statement:
+                raise Unparsed(f"{path}: via {name} has a polygon")
+        vias[name] = rects
+    return vias
+
+
+def turned_via(rect, orient):
+    (a, b), (c, d) = turn(rect[0], rect[1], orient), turn(rect[2], rect[3], orient)
+    return min(a, c), min(b, d), max(a, c), max(b, d)
+
+
+def routed_m7(words, start, special, widths, vias, path, net):
+    """M7 rectangles of one routed statement from its layer name onwards, with the index where it ends."""
+    rects = []
+    index = start
+    layer = words[index]
+    index += 1
+    width = widths.get(layer)
+    if special:
+        width = int(words[index])
+        index += 1
+        while words[index] == "+" and words[index + 1] in ("SHAPE", "STYLE", "MASK"):
+            index += 3
+    extension = 0 if special else (width or 0) // 2
+    point = None
+    after_via = False
+    while index < len(words) and words[index] not in ("NEW", "+", ";"):
+        word = words[index]
+        if word == "(" and after_via:
+            raise Unparsed(f"{path}: net {net} has a path that goes on after a via")
+        if word in ("TAPER",):
+            index += 1
+        elif word in ("TAPERRULE", "STYLE", "MASK"):
+            index += 2
+        elif word == "VIRTUAL":
+            point = (int(words[index + 2]), int(words[index + 3]), None)
+            index += 5
+        elif word == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            end = int(values[2]) if len(values) > 2 else extension
+            if point is not None and point[2] is not None and layer == "M7":
+                if width is None:
+                    raise Unparsed(f"{path}: net {net} has an M7 wire of no known width")
+                x0, y0, start_end = point
+                if x0 == x:
+                    rects.append((x - width // 2, min(y0, y) - (start_end if y0 < y else end),
+                                  x + width // 2, max(y0, y) + (end if y0 < y else start_end)))
+                elif y0 == y:
+                    rects.append((min(x0, x) - (start_end if x0 < x else end), y - width // 2,
+                                  max(x0, x) + (end if x0 < x else start_end), y + width // 2))
+                else:
+                    raise Unparsed(f"{path}: net {net} has a diagonal M7 wire")
+            point = (x, y, end)
+            index = close + 1
+        elif word == "RECT":
+            if layer == "M7":
+                dx0, dy0, dx1, dy1 = (int(value) for value in words[index + 2:index + 6])
+                rects.append((point[0] + dx0, point[1] + dy0, point[0] + dx1, point[1] + dy1))
+            index += 7
+        else:
+            if word not in vias:
+                raise Unparsed(f"{path}: net {net} uses via {word}, defined neither in the DEF nor the technology")
+            orient = "N"
+            if words[index + 1] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                orient = words[index + 1]
+                index += 1
+            columns, rows, step_x, step_y = 1, 1, 0, 0
+            if words[index + 1] == "DO":
+                columns, rows, step_x, step_y = (int(value) for value in words[index + 2:index + 9:2])
+                index += 8
+            for rect in vias[word]:
+                x0, y0, x1, y1 = turned_via(rect, orient)
+                for column in range(columns):
+                    for row in range(rows):
+                        x, y = point[0] + column * step_x, point[1] + row * step_y
+                        rects.append((x + x0, y + y0, x + x1, y + y1))
+            index += 1
+            after_via = True
+    return rects, index
+
+
+def read_def_m7(path, tech):
+    """Die, M7 track positions and every M7 shape of the block in the final DEF, by kind, in DEF units."""
+    text = Path(path).read_text()
+    dbu, die, pins = read_def_pins(path)
+    tracks = set()
+    for start, count, step in re.findall(r"^TRACKS X (-?\d+) DO (\d+) STEP (\d+)(?: MASK \d+(?: SAMEMASK)?)? LAYER M7 ;",
+                                         text, re.M):
+        tracks |= {int(start) + number * int(step) for number in range(int(count))}
+    if not tracks:
+        raise Unparsed(f"{path}: no M7 tracks in x")
+    vias = def_via_m7(text, path, tech, dbu)
+    rule_widths = {}
+    rules = re.search(r"^NONDEFAULTRULES \d+ ;\n(.*?)^END NONDEFAULTRULES", text, re.M | re.S)
+    for rule in (rules.group(1).split(";") if rules else []):
+        name = re.search(r"-\s+(\S+)", rule)
+        if name:
+            rule_widths[name.group(1)] = {layer: int(width) for layer, width in
+                                          re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", rule)}
+    default_widths = {"M7": round(tech["width"] * dbu)}
+    shapes = {"special wire": [], "wire": [], "pin": []}
+    for name, pin in pins.items():
+        shapes["pin"] += [tuple(shape[1:]) for shape in pin["shapes"] if shape[0] == "M7"]
+    for section, special in (("SPECIALNETS", True), ("NETS", False)):
+        kind = "special wire" if special else "wire"
+        for statement in def_section(text, section, path).split(";\n"):
+            if "M7" not in statement and not any(via in statement for via, rects in vias.items() if rects):
+                continue
+            words = statement.split() + [";"]
+            net = words[1] if len(words) > 1 else "?"
+            widths = dict(default_widths)
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+            if rule and not special:
+                widths.update(rule_widths.get(rule.group(1), {}))
+            index = 0
+            while index < len(words):
+                word = words[index]
+                if word == "NEW" or (word == "+" and words[index + 1] in ("ROUTED", "FIXED", "COVER", "NOSHIELD")):
+                    start = index + 1 if word == "NEW" else index + 2
+                    rects, index = routed_m7(words, start, special, widths, vias, path, net)
+                    shapes[kind] += rects
+                elif word == "+" and words[index + 1] == "SHIELD":
+                    rects, index = routed_m7(words, index + 3, special, widths, vias, path, net)
+                    shapes[kind] += rects
+                elif word == "+" and words[index + 1] == "RECT" and special:
+                    x0, y0, x1, y1 = (int(value) for value in (words[index + 4], words[index + 5], words[index + 8],
+                                                               words[index + 9]))
+                    if words[index + 2] == "M7":
+                        shapes[kind].append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+                    index += 11
+                elif word == "+" and words[index + 1] == "POLYGON" and words[index + 2] == "M7":
+                    raise Unparsed(f"{path}: net {net} has an M7 polygon")
+                else:
+                    index += 1
+    return dbu, die, sorted(tracks), shapes
+
+
+def uncovered(shape, covers):
+    """Parts of a rectangle that no rectangle of a list covers."""
+    parts = [shape]
+    for cover in covers:
+        left = []
+        for part in parts:
+            if not overlaps(part, cover):
+                left.append(part)
+                continue
+            x0, y0, x1, y1 = part
+            if x0 < cover[0]:
+                left.append((x0, y0, cover[0], y1))
+            if cover[2] < x1:
+                left.append((cover[2], y0, x1, y1))
+            middle = (max(x0, cover[0]), max(y0, cover[1]), min(x1, cover[2]), min(y1, cover[3]))
+            if y0 < cover[1]:
+                left.append((middle[0], y0, middle[2], cover[1]))
+            if cover[3] < y1:
+                left.append((middle[0], cover[3], middle[2], y1))
+        parts = left
+        if not parts:
+            break
+    return parts
+
+
+def usable_tracks(tracks, blockers, tech, dbu):
+    """Tracks on which a minimum-width M7 wire over the whole die keeps the M7 spacing to every blocking shape."""
+    half = round(tech["width"] * dbu) // 2
+    clearances = [(rect[0], rect[2], round(m7_spacing(tech, (rect[2] - rect[0]) / dbu) * dbu)) for rect in blockers]
+    return [track for track in tracks
+            if all(track + half + space <= x0 or x1 + space <= track - half for x0, x1, space in clearances)]
 
 
 # Liberty
@@ -643,7 +964,7 @@ def linked_copy(views, target, replaced):
     return target
 
 
-def damage(views, out, def_file):
+def damage(views, out, def_file, settings, tech_lef):
     _, die, _ = read_def_pins(def_file)
     lef = (views / f"{TOP}.lef").read_text()
 
@@ -662,6 +983,19 @@ def damage(views, out, def_file):
     blocked, count = re.subn(r"(\n    LAYER M7 ;\n)", r"\1     RECT  15.000 10.000 16.000 20.000 ;\n", lef, count=1)
     check_damage(count, "M7 blockage inside the band at x 14.4 um")
     (linked_copy(views, out / "lef_band", {f"{TOP}.lef"}) / f"{TOP}.lef").write_text(blocked)
+
+    # Shorten the first M7 strip by an M7 width, which uncovers the block's westmost M7 shapes in its gap, and
+    # widen it back to the edge of the first band
+    strip = re.compile(r"(\n    LAYER M7 ;\n\s+RECT\s+)(\S+)(\s)")
+    width = read_tech_m7(tech_lef)["width"]
+    shortened, count = strip.subn(lambda match: f"{match.group(1)}{float(match.group(2)) + width:.3f}{match.group(3)}",
+                                  lef, count=1)
+    check_damage(count, f"first M7 strip {width} um shorter at its west end")
+    (linked_copy(views, out / "lef_cover", {f"{TOP}.lef"}) / f"{TOP}.lef").write_text(shortened)
+    band_edge = (die[0] + round(float(settings["BAND_WIDTH"]) * 1000)) / 1000
+    widened, count = strip.subn(lambda match: f"{match.group(1)}{band_edge:.3f}{match.group(3)}", lef, count=1)
+    check_damage(count, f"first M7 strip widened to the band edge at {band_edge:.3f} um")
+    (linked_copy(views, out / "lef_spacing", {f"{TOP}.lef"}) / f"{TOP}.lef").write_text(widened)
 
     # Make one setup arc of each mode's model 30 ps too short at SS, and drop one from each
     func_model = f"{model_name('func', 'SS')}.lib"
@@ -742,6 +1076,7 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, required=True, help="final DEF")
     parser.add_argument("--gds", type=Path, help="final GDS that the views copy")
     parser.add_argument("--config", type=Path, help="flow settings with the M7 bands")
+    parser.add_argument("--tech-lef", type=Path, help="technology LEF with the M7 rules and vias")
     parser.add_argument("--signoff", type=Path, help="sign-off settings with the constant outputs")
     parser.add_argument("--timing", type=Path, help="folder of the flat and model port timing")
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
@@ -752,18 +1087,22 @@ def main():
 
     try:
         if args.damage:
-            damage(args.views, args.damage, args.def_file)
+            if args.config is None or args.tech_lef is None:
+                parser.error("damaged copies need --config and --tech-lef")
+            damage(args.views, args.damage, args.def_file, read_settings(args.config), args.tech_lef)
             return 0
         parts = args.only or ["files", "lef", "liberty", "sdc", "timing"]
-        needed = {"files": "gds", "lef": "config", "liberty": "signoff", "timing": "timing", "sdc": "config"}
+        needed = {"files": ["gds"], "lef": ["config", "tech_lef"], "liberty": ["signoff"], "timing": ["timing"],
+                  "sdc": ["config"]}
         for part in parts:
-            if part in needed and getattr(args, needed[part]) is None:
-                parser.error(f"the {part} check needs --{needed[part]}")
+            for argument in needed[part]:
+                if getattr(args, argument) is None:
+                    parser.error(f"the {part} check needs --{argument.replace('_', '-')}")
         for part in parts:
             if part == "files":
                 check_files(args.views, args.gds)
             elif part == "lef":
-                check_lef(args.views, args.def_file, read_settings(args.config))
+                check_lef(args.views, args.def_file, read_settings(args.config), args.tech_lef)
             elif part == "liberty":
                 check_liberty(args.views, args.def_file, args.signoff, args.modes)
             elif part == "sdc":
