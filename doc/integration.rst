@@ -25,11 +25,15 @@ Hand-off views
    * - Abstract
      - ``tuxford_sru.lef``
      - ``make views``
-     - Outline, signal and supply pins, and obstructions per layer. The reserved M7 bands are left open, and nothing is drawn on M8 or M9.
+     - Outline, signal and supply pins, and obstructions per layer. The reserved M7 bands are left open, and nothing is drawn on M8 or M9. Between two bands the M7 obstruction ends at the block's outermost M7 shape on each side, 0.096 um or more short of the band edge, so a wire can use every M7 track of a band.
    * - Timing model
      - ``tuxford_sru_SS.lib``, ``tuxford_sru_TT.lib``, ``tuxford_sru_FF.lib``
      - ``make views``
-     - One Liberty cell for each corner (see Timing model below).
+     - One Liberty cell for each corner in the functional mode (see Timing model below).
+   * - Shift timing model
+     - ``tuxford_sru_shift_SS.lib``, ``tuxford_sru_shift_TT.lib``, ``tuxford_sru_shift_FF.lib``
+     - ``make views``
+     - One Liberty cell for each corner in the scan shift mode (see Timing model below).
    * - Netlist
      - ``tuxford_sru.v``
      - ``make views``
@@ -49,7 +53,9 @@ Hand-off views
 
 In run 19 (release 2.1) the GDS is 80.1 MB, the abstract 70 KB, each timing model about 0.9 MB, the netlists 16.7 MB and 23.3 MB (with the physical-only cells), each SPEF 57.0 MB and each constraint file 162 KB.
 
-``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Each timing model must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input. The constraint files must source nothing, the functional constraints must give ``core_clk`` the level's period, and each model's minimum period of a clock must lie within that clock's period. At SS and FF, the setup, hold and clock-to-output of 36 ports on the descriptor, AXI read, AXI write and both scan interfaces are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. In run 07 every value lay on the safe side, by at most 12.4 ps at SS and 7.4 ps at FF. The largest differences are the early arcs of the handshake outputs, which read low even at exact table points. ``make check-views-test`` shows that each check fails on a damaged copy.
+``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Every M7 shape of the final DEF (special wires, signal wires, the M7 parts of vias and pins) must lie under the M7 obstruction, and no M7 obstruction may come closer to a band edge than the M7 spacing of the technology LEF. That spacing is 0.072 um for the obstruction strips, because the technology counts an obstruction at its own width and its spacing table asks 0.072 um beside a shape wider than 0.033 um. A minimum-width wire on the outermost M7 track of each band must keep that spacing too.
+
+Each timing model, functional and shift, must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input, except on the pins that its own mode's constraints hold by case analysis, which must have no arcs. The constraint files must source nothing, the functional constraints must give ``core_clk`` the level's period, and each model's minimum period of a clock must lie within that clock's period in its mode. At SS and FF, in each mode, the setup, hold and clock-to-output of the ports are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. The functional mode times 36 ports on the descriptor, AXI read, AXI write and both scan interfaces, and the shift mode times the same data ports and all 32 scan ports. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. Section Timing model gives the figures. ``make check-views-test`` shows that each check fails on a damaged copy, among them an M7 strip shortened by an M7 width at one end, an M7 strip widened back to the band edge, and a shift model with the setup of ``scan_in[0]`` 30 ps short at SS.
 
 Pins and floorplan
 ------------------
@@ -209,45 +215,75 @@ The registers on port paths lie within 12.6 ps of the mean on ``core_clk`` and 4
 Timing model
 ------------
 
-The Liberty views model the block as one cell for each corner. Each corner is written in a timer session of its own, because with several corners loaded every view takes the slow corner's clock-to-output.
+The Liberty views model the block as one cell for each mode and corner, in the functional and in the scan shift mode. Each is written in a timer session of its own, because with several corners loaded every view takes the slow corner's clock-to-output.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Liberty
+     - Liberty, functional and shift
      - Standard cells
      - SRAM macros
      - Parasitics
    * - SS
-     - ``tuxford_sru_SS.lib``
+     - ``tuxford_sru_SS.lib``, ``tuxford_sru_shift_SS.lib``
      - slow, 0.63 V, 100 C
      - typical view, 0.70 V, 25 C
      - ``tuxford_sru_SS.spef``
    * - TT
-     - ``tuxford_sru_TT.lib``
+     - ``tuxford_sru_TT.lib``, ``tuxford_sru_shift_TT.lib``
      - typical, 0.70 V, 25 C
      - typical view, 0.70 V, 25 C
      - ``tuxford_sru_TT.spef``
    * - FF
-     - ``tuxford_sru_FF.lib``
+     - ``tuxford_sru_FF.lib``, ``tuxford_sru_shift_FF.lib``
      - fast, 0.77 V, 0 C
      - typical view, 0.70 V, 25 C
      - ``tuxford_sru_FF.spef``
 
-The model is written from the functional constraints. It contains the setup and hold of every data input against the rising edge of its clock, the clock-to-output of every output that a flop drives, the capacitance of every input and clock pin, and the insertion delay of each clock tree as clock-tree arcs on ``core_clk`` and ``fabric_clk``. The resets have setup arcs against both clocks and combinational arcs to the handshake outputs of their domain. ``test_mode`` and ``scan_en``, which the functional constraints hold at 0, have no arcs, and neither have the outputs that tie cells hold constant or the unread ``axi_rd_rlast``. The scan shift mode is not modelled. The setup, hold, minimum period and minimum pulse width arcs already contain the on-chip-variation derates of the block's sign-off (5% early and late, 10% on the SRAM macros), because they are taken from the derated paths inside the block. The clock-to-output arcs, the reset arcs to the handshake outputs and the clock-tree arcs contain no derate, so you must apply your own early and late derates to the block instance as to every other cell of the top. A ``set_timing_derate`` without ``-cell_check`` does this and leaves the check arcs alone. Do not apply a cell-check derate to the instance, because its setup and hold arcs would then be derated a second time.
+The functional model is written from the functional constraints. It contains the setup and hold of every data input against the rising edge of its clock, the clock-to-output of every output that a flop drives, the capacitance of every input and clock pin, and the insertion delay of each clock tree as clock-tree arcs on ``core_clk`` and ``fabric_clk``. The resets have setup arcs against both clocks and combinational arcs to the handshake outputs of their domain. ``test_mode`` and ``scan_en``, which the functional constraints hold at 0, have no arcs, and neither have the outputs that tie cells hold constant or the unread ``axi_rd_rlast``. The setup, hold, minimum period and minimum pulse width arcs already contain the on-chip-variation derates of the block's sign-off (5% early and late, 10% on the SRAM macros), because they are taken from the derated paths inside the block. The clock-to-output arcs, the reset arcs to the handshake outputs and the clock-tree arcs contain no derate, so you must apply your own early and late derates to the block instance as to every other cell of the top. A ``set_timing_derate`` without ``-cell_check`` does this and leaves the check arcs alone. Do not apply a cell-check derate to the instance, because its setup and hold arcs would then be derated a second time.
 
-The model leaves out the following:
+The shift models are written in the same way from the shift constraints, with both clocks at 10 ns. Their Liberty libraries are ``tuxford_sru_shift_SS``, ``tuxford_sru_shift_TT`` and ``tuxford_sru_shift_FF``, so that your timer can read them beside the functional libraries, and the cell is ``tuxford_sru`` in both. The shift constraints hold ``test_mode``, ``scan_en``, ``core_rst_n`` and ``fabric_rst_n`` at 1, so these four pins have no arcs in shift, and the handshake outputs have no combinational arcs from the resets. Each ``scan_in`` has setup and hold against the clock of its chain and each ``scan_out`` a clock-to-output from it, on ``core_clk`` for chains 0 to 13 and on ``fabric_clk`` for chains 14 and 15. The clock-tree arcs take the clock through the clock gates, which ``scan_en`` opens. The data ports keep setup, hold and clock-to-output arcs as in the functional model, because the kit's scan flops check their data pin whatever ``scan_en`` is. The derates and the omissions below are those of the functional models. Time the shift mode of your top with the shift models and its functional modes with the functional models.
+
+``make check-views`` of each level timed the ports through the models and flat on the final layouts, that of run 18 for release 2.1 and that of run 25 for release 3.0, with the views of this revision. Every value lay within the allowed 2 ps optimistic and 20 ps pessimistic, as the table shows. The largest differences are the early clock-to-output of ``axi_wr_bready`` in release 2.1 and the setup of ``axi_wr_wready`` in release 3.0.
+
+.. list-table:: Model against flat port timing, worst optimistic and worst pessimistic difference (``make check-views``)
+   :header-rows: 1
+
+   * - Release
+     - Mode
+     - SS
+     - FF
+   * - 2.1
+     - functional
+     - 0.13 ps optimistic, 13.68 ps pessimistic
+     - 0.12 ps optimistic, 7.72 ps pessimistic
+   * - 2.1
+     - shift
+     - 0.29 ps optimistic, 9.28 ps pessimistic
+     - 0.18 ps optimistic, 5.32 ps pessimistic
+   * - 3.0
+     - functional
+     - 0.41 ps optimistic, 13.35 ps pessimistic
+     - 0.25 ps optimistic, 7.11 ps pessimistic
+   * - 3.0
+     - shift
+     - 0.41 ps optimistic, 13.35 ps pessimistic
+     - 0.25 ps optimistic, 7.11 ps pessimistic
+
+The models leave out the following:
 
 - Every path inside the block, from register to register and through the SRAMs. Run 19 signed these off flat with +29.7 ps of setup slack at SS and +8.4 ps of hold slack at FF.
 - Crosstalk. The block's sign-off has no crosstalk analysis, so neither its slack nor the model's arcs include crosstalk delay.
 - Clock uncertainty. The block's sign-off takes 30 ps (``core_clk``) or 35 ps (``fabric_clk``) for setup and 10 ps for hold. No port arc contains it, so your own uncertainty applies to every path through the block's ports. Only the minimum period of each clock includes the block's setup uncertainty.
+- Capture. Neither model covers ``test_mode`` at 1 with ``scan_en`` at 0, because capture is not a timed mode of the block's sign-off (section Test). Nor does either model cover a reset asserted while the chains shift.
 
 The SRAM macros have a typical view only, which the block's sign-off uses at every corner with the doubled derate. ``axi_rd_rdata`` and ``axi_rd_rvalid`` end at the read FIFO's register file, so their setup and hold arcs at SS and FF can rest on the macro's typical timing and are estimates. No other port arc passes through a macro. Inside the block, every path to or from a macro is an estimate at SS and FF, and so are the power and the IR drop.
 
 Time the top flat as well, with the block's netlist and its SPEF read for its instance (``read_spef -path``) at each corner, and read the flat results against the model as follows:
 
 - Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 19 leaves +8.4 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
+- In a flat timing of the shift mode in OpenSTA, hold the SE pins of the block's scan flops at 1 rather than ``scan_en``. With ``scan_en`` held at 1, OpenSTA drops the unconditioned clock arc of the kit's clock gates and keeps only their falling-edge arcs, so every register behind a gate loses its clock and about 10,900 endpoints of release 2.1 go untimed. The model-against-flat check of ``make check-views`` holds the SE pins for this reason.
 - The model does not depend on a driving cell. Its tables are indexed by the transition at each pin, the clock pins included, so your timer adds the delay and transition of whatever drives the block's inputs, ``core_clk`` and ``fabric_clk`` in the top. The constraints that the model is written from leave the driving cells out, and a model written with them came out identical.
 
 Test
