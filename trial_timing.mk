@@ -1,0 +1,76 @@
+# Top-level trial of the timing models, and the clock arrival tables that it reads
+
+TRIAL := $(LEVEL_BUILD)/trial_timing
+TRIAL_VIEWS ?= $(VIEWS)
+TRIAL_THREADS ?= 3
+TRIAL_CORNERS := SS FF
+TRIAL_MODES := func shift
+ARRIVAL_TABLE := $(INTEGRATION_DIR)/clock_arrival.rst
+ARRIVAL_CORNERS := SS TT FF
+TRIAL_STA = DESIGN_NAME=$(TOP) $(ORFS) OPENROAD_EXE=$(STA) NUM_CORES=$(TRIAL_THREADS) run
+
+.PHONY: clock-arrival-tables clock-arrival-current clock-arrival-current-test trial-timing trial-timing-test FORCE
+
+# Mean clock arrival of each corner, each in a timer session of its own, on the level's views
+ARRIVALS := $(foreach corner,$(ARRIVAL_CORNERS),$(TRIAL)/arrival/$(corner).txt)
+$(TRIAL)/arrival/%.txt: $(VIEWS)/views.done flow/clock_arrival.tcl flow/views_corners.tcl
+	mkdir -p $(@D)
+	ARRIVAL_CORNER=$* ARRIVAL_OUT=$(abspath $@) VIEWS_DIR=$(abspath $(VIEWS)) $(TRIAL_STA) LOG_DIR=$(abspath $(@D)) \
+		RUN_SCRIPT=$(abspath flow/clock_arrival.tcl) RUN_LOG_NAME_STEM=clock_arrival_$*
+
+CLOCK_ARRIVAL = python3 scripts/clock_arrival.py --def $(FINAL)/final.def --run $(LAYOUT_RUN) \
+	--level $(LEVEL) $(ARRIVALS)
+clock-arrival-tables: $(ARRIVALS)
+	$(CLOCK_ARRIVAL) --out $(ARRIVAL_TABLE)
+
+# The committed table must be the views' own, and a copy with one arrival 0.5 ps off must fail
+clock-arrival-current: $(ARRIVALS)
+	$(CLOCK_ARRIVAL) --check $(ARRIVAL_TABLE)
+
+clock-arrival-current-test: $(ARRIVALS)
+	python3 scripts/clock_arrival.py --damage $(ARRIVAL_TABLE) --out $(TRIAL)/arrival/damaged.rst
+	! $(CLOCK_ARRIVAL) --check $(TRIAL)/arrival/damaged.rst
+	@echo "clock-arrival-current-test: the damaged table failed, as it must"
+
+# Views folder of the last trial, rewritten only when it changes, so that the port timing follows the folder
+$(TRIAL)/views.txt: FORCE
+	mkdir -p $(@D)
+	echo $(abspath $(TRIAL_VIEWS)) | cmp -s - $@ || echo $(abspath $(TRIAL_VIEWS)) > $@
+
+# Port slack of one mode and corner, flat on the final netlist with its parasitics or through the model in a top
+# whose port delays count from the committed table's arrival
+TRIAL_LATENCY = $(shell python3 scripts/clock_arrival.py --latency $(ARRIVAL_TABLE) --corner $(1))
+define trial_run
+	mkdir -p $(dir $(2))
+	TRIAL_MODE=$(word 1,$(subst _, ,$(1))) TRIAL_CORNER=$(word 2,$(subst _, ,$(1))) TRIAL_SIDE=$(word 3,$(subst _, ,$(1))) \
+		TRIAL_LIB=$(3) TRIAL_LATENCY='$(4)' TRIAL_OUT=$(abspath $(2)) VIEWS_DIR=$(abspath $(TRIAL_VIEWS)) \
+		$(TRIAL_STA) LOG_DIR=$(abspath $(dir $(2))) RUN_SCRIPT=$(abspath flow/trial_timing.tcl) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
+endef
+TRIAL_MODEL = $(abspath $(TRIAL_VIEWS))/$(TOP)_$(if $(filter shift,$(word 1,$(subst _, ,$(1)))),shift_)$(word 2,$(subst _, ,$(1))).lib
+$(TRIAL)/%_flat.txt: $(TRIAL)/views.txt flow/trial_timing.tcl flow/views_corners.tcl
+	$(call trial_run,$*_flat,$@,,)
+$(TRIAL)/%_top.txt: $(TRIAL)/views.txt $(ARRIVAL_TABLE) flow/trial_timing.tcl flow/views_corners.tcl
+	$(call trial_run,$*_top,$@,$(call TRIAL_MODEL,$*),$(call TRIAL_LATENCY,$(word 2,$(subst _, ,$*))))
+
+TRIAL_CASES := $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(mode)_$(corner)))
+TRIAL_FILES := $(foreach case,$(TRIAL_CASES),$(TRIAL)/$(case)_flat.txt $(TRIAL)/$(case)_top.txt)
+TRIAL_CHECK = python3 scripts/trial_timing.py --level $(LEVEL) --core-period $(CORE_PERIOD)
+trial-timing: $(TRIAL_FILES)
+	$(TRIAL_CHECK) --timing $(TRIAL) $(TRIAL_CASES)
+
+# The comparison must fail on a model with the SS setup of desc_valid 30 ps short, at that port's setup, and on a
+# top whose clocks lack their arrival, at hold
+TRIAL_DAMAGED := $(TRIAL)/damaged
+trial-timing-test: $(TRIAL)/func_SS_flat.txt $(TRIAL)/func_FF_flat.txt
+	rm -rf $(TRIAL_DAMAGED)
+	mkdir -p $(TRIAL_DAMAGED)/setup $(TRIAL_DAMAGED)/latency
+	python3 scripts/trial_timing.py --damage $(abspath $(TRIAL_VIEWS))/$(TOP)_SS.lib --out $(TRIAL_DAMAGED)/$(TOP)_SS.lib
+	ln -s $(abspath $(TRIAL))/func_SS_flat.txt $(TRIAL_DAMAGED)/setup/func_SS_flat.txt
+	$(call trial_run,func_SS_top,$(TRIAL_DAMAGED)/setup/func_SS_top.txt,$(abspath $(TRIAL_DAMAGED))/$(TOP)_SS.lib,$(call TRIAL_LATENCY,SS))
+	! $(TRIAL_CHECK) --timing $(TRIAL_DAMAGED)/setup func_SS > $(TRIAL_DAMAGED)/setup.log
+	grep '^FAIL: .* desc_valid setup' $(TRIAL_DAMAGED)/setup.log
+	ln -s $(abspath $(TRIAL))/func_FF_flat.txt $(TRIAL_DAMAGED)/latency/func_FF_flat.txt
+	$(call trial_run,func_FF_top,$(TRIAL_DAMAGED)/latency/func_FF_top.txt,$(call TRIAL_MODEL,func_FF),core_clk 0 0 fabric_clk 0 0)
+	! $(TRIAL_CHECK) --timing $(TRIAL_DAMAGED)/latency func_FF > $(TRIAL_DAMAGED)/latency.log
+	grep -c '^FAIL: .* hold' $(TRIAL_DAMAGED)/latency.log
+	@echo "trial-timing-test: the short setup arc and the top without clock arrival each failed, as they must"
