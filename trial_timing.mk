@@ -70,7 +70,8 @@ trial-timing-test: $(TRIAL)/func_SS_flat.txt $(TRIAL)/func_FF_flat.txt
 	! $(TRIAL_CHECK) --timing $(TRIAL_DAMAGED)/setup func_SS > $(TRIAL_DAMAGED)/setup.log
 	grep '^FAIL: .* desc_valid setup' $(TRIAL_DAMAGED)/setup.log
 	ln -s $(abspath $(TRIAL))/func_FF_flat.txt $(TRIAL_DAMAGED)/latency/func_FF_flat.txt
-	$(call trial_run,func_FF_top,$(TRIAL_DAMAGED)/latency/func_FF_top.txt,$(call TRIAL_MODEL,func_FF),core_clk 0 0 fabric_clk 0 0)
+	$(call trial_run,func_FF_top,$(TRIAL_DAMAGED)/latency/func_FF_top.txt,$(call TRIAL_MODEL,func_FF),core_clk {0 0} fabric_clk {0 0})
 	! $(TRIAL_CHECK) --timing $(TRIAL_DAMAGED)/latency func_FF > $(TRIAL_DAMAGED)/latency.log
-	grep -c '^FAIL: .* hold' $(TRIAL_DAMAGED)/latency.log
+	grep '^FAIL: .* desc_valid hold' $(TRIAL_DAMAGED)/latency.log
+	grep '^FAIL: .* axi_rd_rvalid hold' $(TRIAL_DAMAGED)/latency.log
 	@echo "trial-timing-test: the short setup arc and the top without clock arrival each failed, as they must"
