@@ -47,10 +47,14 @@ define trial_run
 		$(TRIAL_STA) LOG_DIR=$(abspath $(dir $(2))) RUN_SCRIPT=$(abspath flow/trial_timing.tcl) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 endef
 TRIAL_MODEL = $(abspath $(TRIAL_VIEWS))/$(TOP)_$(if $(filter shift,$(word 1,$(subst _, ,$(1)))),shift_)$(word 2,$(subst _, ,$(1))).lib
-$(TRIAL)/%_flat.txt: $(TRIAL)/views.txt flow/trial_timing.tcl flow/views_corners.tcl
-	$(call trial_run,$*_flat,$@,,)
-$(TRIAL)/%_top.txt: $(TRIAL)/views.txt $(ARRIVAL_TABLE) flow/trial_timing.tcl flow/views_corners.tcl
-	$(call trial_run,$*_top,$@,$(call TRIAL_MODEL,$*),$(call TRIAL_LATENCY,$(word 2,$(subst _, ,$*))))
+TRIAL_SCRIPTS := $(TRIAL)/views.txt flow/trial_timing.tcl flow/views_corners.tcl
+define trial_rules
+$(TRIAL)/$(1)_$(2)_flat.txt: $(TRIAL_SCRIPTS) $(addprefix $(TRIAL_VIEWS)/$(TOP),.v _$(2).spef _$(1).sdc)
+	$$(call trial_run,$(1)_$(2)_flat,$$@,,)
+$(TRIAL)/$(1)_$(2)_top.txt: $(TRIAL_SCRIPTS) $(ARRIVAL_TABLE) $(call TRIAL_MODEL,$(1)_$(2)) $(TRIAL_VIEWS)/$(TOP)_$(1).sdc
+	$$(call trial_run,$(1)_$(2)_top,$$@,$(call TRIAL_MODEL,$(1)_$(2)),$$(call TRIAL_LATENCY,$(2)))
+endef
+$(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(eval $(call trial_rules,$(mode),$(corner)))))
 
 TRIAL_CASES := $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(mode)_$(corner)))
 TRIAL_FILES := $(foreach case,$(TRIAL_CASES),$(TRIAL)/$(case)_flat.txt $(TRIAL)/$(case)_top.txt)

@@ -24,7 +24,33 @@ if {$side eq "flat"} {
   read_verilog $views/$name.v
   link_design $name
   read_spef $views/${name}_$corner.spef
-  read_sdc $views/${name}_$mode.sdc
+
+  # The timer passes no rising clock edge through a clock gate whose test enable is held at 1, which would leave
+  # every gated register of the shift mode untimed. Hold scan_en at the scan flops instead and time no path
+  # from the port, which reaches the clock gates alone.
+  set held {}
+  if {$mode eq "shift"} {
+    set kept [lsearch -all -inline -not -exact $commands {set_case_analysis 1 [get_ports {scan_en}]}]
+    if {[llength $kept] != [llength $commands] - 1} {
+      error "trial timing: no case analysis of scan_en in ${name}_$mode.sdc"
+    }
+    set sdc [file rootname $out].sdc
+    set file [open $sdc w]
+    puts $file [join $kept \n]
+    close $file
+    read_sdc $sdc
+    foreach cell [all_registers -cells] {
+      set pin [get_pins -quiet [get_full_name $cell]/SE]
+      if {[llength $pin]} {
+        lappend held $pin
+      }
+    }
+    set_case_analysis 1 $held
+    set_false_path -from [get_ports scan_en]
+    puts "trial timing: scan_en held at 1 on [llength $held] scan flops"
+  } else {
+    read_sdc $views/${name}_$mode.sdc
+  }
 } else {
   # Model and the cells that drive the top's ports
   read_liberty $::env(TRIAL_LIB)
