@@ -7,10 +7,10 @@ TRIAL_CORNERS := SS FF
 TRIAL_MODES := func shift
 ARRIVAL_TABLE := $(INTEGRATION_DIR)/clock_arrival.rst
 ARRIVAL_CORNERS := SS TT FF
+TRIAL_STA = DESIGN_NAME=$(TOP) $(ORFS) OPENROAD_EXE=$(STA) NUM_CORES=$(TRIAL_THREADS) run
 
 # The arrival table sits beside the layout tables but comes from the views, so their check leaves it to ours
 INTEGRATION_SKIP += -x clock_arrival.rst
-TRIAL_STA = DESIGN_NAME=$(TOP) $(ORFS) OPENROAD_EXE=$(STA) NUM_CORES=$(TRIAL_THREADS) run
 
 .PHONY: clock-arrival-tables clock-arrival-current clock-arrival-current-test trial-timing trial-timing-test FORCE
 

@@ -28,7 +28,6 @@ if {$side eq "flat"} {
   # The timer passes no rising clock edge through a clock gate whose test enable is held at 1, which would leave
   # every gated register of the shift mode untimed. Hold scan_en at the scan flops instead and time no path
   # from the port, which reaches the clock gates alone.
-  set held {}
   if {$mode eq "shift"} {
     set kept [lsearch -all -inline -not -exact $commands {set_case_analysis 1 [get_ports {scan_en}]}]
     if {[llength $kept] != [llength $commands] - 1} {
@@ -39,6 +38,7 @@ if {$side eq "flat"} {
     puts $file [join $kept \n]
     close $file
     read_sdc $sdc
+    set held {}
     foreach cell [all_registers -cells] {
       set pin [get_pins -quiet [get_full_name $cell]/SE]
       if {[llength $pin]} {
@@ -78,7 +78,8 @@ if {$side eq "flat"} {
   read_verilog $wrapper
   link_design ${name}_top
 
-  # Clocks at the top's ports, propagated through the driving cell to the block's clock pins
+  # Top constraints from the block's, with the clocks at the top's ports and propagated through their driving
+  # cells to the block's clock pins
   set latencies $::env(TRIAL_LATENCY)
   set clocks {}
   foreach command $commands {
@@ -91,11 +92,7 @@ if {$side eq "flat"} {
     set words [split [string trim $command]]
     set verb [lindex $words 0]
 
-    # Port budgets of the block count from its registers' clock arrival, which the top's own registers share
-    # once its tree is balanced to the table. Port delays therefore go to a copy of the clock that carries
-    # the table's arrival as source latency: the block's constraints take the reference register's late
-    # arrival for every -max delay and its early one for every -min delay, so the copy for outputs, whose
-    # check sees the capture's early latency at setup, takes the two the other way round.
+    # Move each port delay that counts from the block's registers to a copy of its clock
     if {$verb in {set_input_delay set_output_delay} && [regexp -- {-reference_pin \[get_pins \{[^\}]*\}\] } $command]} {
       regsub -- {-reference_pin \[get_pins \{[^\}]*\}\] } $command {} command
       set suffix [expr {$verb eq "set_input_delay" ? "launch" : "capture"}]
@@ -117,6 +114,13 @@ if {$side eq "flat"} {
       continue
     }
     lappend top $command
+
+    # Port budgets count from the block's registers, whose clock the top's own registers share once its tree
+    # is balanced to the arrival table. A source latency on the clock that reaches the block pins would be added
+    # to the port delays too and cancel, so the arrival goes to ideal copies of the clock that only the port
+    # delays use. The block's constraints time every -max delay from its reference register's late arrival and
+    # every -min delay from its early one, so the copy that captures outputs, whose setup takes the early
+    # latency, has the two the other way round.
     if {[regexp {^create_clock -name (\S+) -period (\S+) } $command -> clock period]} {
       if {![dict exists $latencies $clock]} {
         error "trial timing: no clock arrival of $clock in TRIAL_LATENCY"

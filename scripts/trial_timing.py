@@ -113,7 +113,7 @@ def compare(folder, case, periods, rows):
                f"worst {pessimistic[0]:.2f} ps pessimistic at {pessimistic[1]}, {outside} outside")
     print(f"{'pass' if not outside else 'FAIL'}: {summary}")
     print(f"info: {case}: no timed path either side at {len(unconstrained)} ports: {' '.join(unconstrained) or 'none'}")
-    return summary
+    return summary, flat_time, top_time
 
 
 def damage(library, out):
@@ -153,14 +153,18 @@ def main():
           f"{OPTIMISTIC_PS} ps optimistic and {PESSIMISTIC_PS} ps pessimistic")
     rows = []
     summaries = []
+    times = [0.0, 0.0]
     for case in args.cases:
         try:
-            summaries.append(compare(args.timing, case, periods, rows))
+            summary, flat_time, top_time = compare(args.timing, case, periods, rows)
+            summaries.append(summary)
+            times = [times[0] + flat_time, times[1] + top_time]
         except (Unparsed, OSError, ValueError, KeyError) as error:
             check(False, f"{case}: could not compare: {error}")
     (args.timing / "comparison.txt").write_text("case port direction check flat top difference\n" + "\n".join(rows) + "\n")
     for summary in summaries:
         print(f"info: {args.level} {summary}")
+    print(f"info: run times of {len(summaries)} cases, flat {times[0]:.1f} s and top {times[1]:.1f} s in all")
     if failures:
         print(f"trial_timing: {len(failures)} failed")
         return 1
