@@ -216,3 +216,4 @@ include views.mk
 include spares.mk
 include study.mk
 include latency.mk
+include trial_timing.mk
