@@ -215,3 +215,4 @@ include picture.mk
 include views.mk
 include spares.mk
 include study.mk
+include trial.mk
