@@ -154,6 +154,7 @@ dict set rings west [ring_distances 0 -1 $m7_pitch $m7_offset]
 dict set rings east [ring_distances $width 1 $m7_pitch $m7_offset]
 dict set rings south [ring_distances 0 -1 $m6_pitch $m6_offset]
 dict set rings north [ring_distances $height 1 $m6_pitch $m6_offset]
+
 # The crossing nets end in ports on the north and south die edges. Two M7 line ends side by side on
 # neighbouring tracks break the M7 end-of-line keep-out, so every other crossing net has its ports on M5, or on
 # M3 where the signal ports leave no free M5 track, and steps up to its M7 track between the die edge and the
@@ -169,7 +170,8 @@ dict for {side distances} $rings {
   set needed [expr {max($needed, $reach)}]
 }
 
-# Round the margin up to a whole step of every track grid, so that the block's grids fall on the top's
+# Round the margin up to a whole step of every track grid and of the gcells, so that the block's grids fall on the
+# top's and every band starts on a gcell edge
 proc gcd {a b} {
   expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}
 }
@@ -293,7 +295,6 @@ set crossings 0
 # another gcell column than its M7 track would take a track of that column in global route, so each port stays
 # in its track's column. M3 ports sit on the M7 track itself.
 lassign [grid_of M5] m5_pitch m5_offset
-lassign [grid_of M3] m3_pitch m3_offset
 set m5_taken {north {} south {}}
 foreach pin $signal_pins {
   lassign $pin name layer rect edge
@@ -303,7 +304,7 @@ foreach pin $signal_pins {
   }
 }
 proc port_track {edge x} {
-  global m5_taken m5_pitch m5_offset m3_pitch m3_offset gcell
+  global m5_taken m5_pitch m5_offset gcell
   set column [expr {$x / $gcell}]
   set nearest [expr {$m5_offset + round(double($x - $m5_offset) / $m5_pitch) * $m5_pitch}]
   foreach step {0 1 -1} {
@@ -323,11 +324,7 @@ proc port_track {edge x} {
       return [list M5 $track]
     }
   }
-  set track [expr {$m3_offset + round(double($x - $m3_offset) / $m3_pitch) * $m3_pitch}]
-  if {$track / $gcell != $column} {
-    set track [expr {$track + ($track < $x ? $m3_pitch : -$m3_pitch)}]
-  }
-  return [list M3 $track]
+  return [list M3 $x]
 }
 set port_length_low 84
 set m3_ports 0
@@ -526,6 +523,7 @@ check [expr {[llength $shorted] == 0}] "supply pins: [llength $shorted] touched 
 # Route every signal net on M3 to M7
 set_thread_count $::env(TRIAL_THREADS)
 set_routing_layers -signal M3-M7
+
 # Global route keeps the crossing nets on M7, apart from the ways into their ports, and runs no rounds against
 # overflow. It counts an edge used to its last track as short of tracks, and every band is filled track for track
 # by design, so its rounds would move crossing nets off their bands and round the block. Detailed route takes
@@ -546,10 +544,12 @@ set gcells [$block getGCellGrid]
 set columns [expr {$gcells eq "NULL" ? {} : [$gcells getGridX]}]
 set steps [lsort -unique -integer [lmap low [lrange $columns 0 end-1] high [lrange $columns 1 end] {expr {$high - $low}}]]
 check [expr {[lindex $columns 0] == 0 && [lindex $steps 0] == $gcell}] "global route: gcell columns from\
-  [um [lindex $columns 0]] um every [join [lmap value $steps {um $value}] {, }] um, as the crossing ports assume\
-  ([um $gcell] um)"
+  [um [lindex $columns 0]] um every [join [lmap value $steps {um $value}] {, }] um, as the margin and the crossing\
+  ports assume ([um $gcell] um)"
 
-# Overflow of each layer from the final congestion table
+# Overflow of each layer from the final congestion table. Note that global route counts no capacity for the track
+# whose wire edge lies on a gcell edge, so a band filled track for track reads one net over capacity along the
+# block, in the gcell column beside it.
 set overflow {}
 set table [string range $global_log [string last "Final congestion report" $global_log] end]
 foreach line [split $table \n] {
