@@ -566,6 +566,34 @@ foreach layer {M3 M4 M5 M6 M7} {
 }
 
 set_net_routing -reset $crossing_nets
+# Columns of the vertical overflow, from the congestion report, against the bands
+if {[file exists $out/congestion.rpt]} {
+  set file [open $out/congestion.rpt]
+  set text [read $file]
+  close $file
+  set over_columns {}
+  foreach {all capacity usage x0 x1} [regexp -all -inline {violation type: Vertical congestion\s+srcs:[^\n]*\s+comment: capacity:(\d+) usage:(\d+)[^\n]*\s+bbox = \(([\d.]+), [\d.]+\) - \(([\d.]+),} $text] {
+    if {$usage > $capacity} {
+      dict incr over_columns "$x0 $x1"
+    }
+  }
+  dict for {column count} $over_columns {
+    lassign $column x0 x1
+    set where {}
+    foreach entry $bands {
+      lassign $entry band left right
+      if {[dbu $x1] > $left && [dbu $x0] < $right} {
+        lappend where "band $band"
+      } elseif {[dbu $x1] <= $left && $left - [dbu $x1] < $gcell} {
+        lappend where "west of band $band"
+      } elseif {[dbu $x0] >= $right && [dbu $x0] - $right < $gcell} {
+        lappend where "east of band $band"
+      }
+    }
+    puts "trial: vertical overflow in the gcell column from $x0 to $x1 um, $count edges, [expr {[llength $where] ? [join $where {, }] : "away from the bands"}]"
+  }
+}
+
 step detailed_route {
   detailed_route -output_drc $out/drc.rpt -no_timing -verbose 1
 }
