@@ -326,7 +326,7 @@ proc port_track {edge x} {
   }
   return [list M3 $x]
 }
-set port_length_low 84
+set lower_port_length 84
 set m3_ports 0
 for {set band 0} {$band * $band_pitch < $width} {incr band} {
   set left [expr {$margin + $band * $band_pitch}]
@@ -348,8 +348,8 @@ for {set band 0} {$band * $band_pitch < $width} {incr band} {
       foreach bterm [list $north $south] edge {north south} {
         lassign [port_track $edge $x] port_layer port_x
         set half_width [expr {[[$tech findLayer $port_layer] getWidth] / 2}]
-        set y0 [expr {$edge eq "north" ? $die_height - $port_length_low : 0}]
-        add_port $bterm $port_layer [expr {$port_x - $half_width}] $y0 [expr {$port_x + $half_width}] [expr {$y0 + $port_length_low}]
+        set y0 [expr {$edge eq "north" ? $die_height - $lower_port_length : 0}]
+        add_port $bterm $port_layer [expr {$port_x - $half_width}] $y0 [expr {$port_x + $half_width}] [expr {$y0 + $lower_port_length}]
         if {$port_layer eq "M3"} {
           incr m3_ports
         }
@@ -414,9 +414,9 @@ proc via6 {via_width via_height} {
   }
   set via [odb::dbVia_create $block trial_via6_$key]
   set cut [$tech findLayer V6]
-  set cut_size 32
-  set cut_pitch 78
-  set enclosure 11
+  set cut_size [dbu 0.032]
+  set cut_pitch [dbu 0.078]
+  set enclosure [dbu 0.011]
   odb::dbBox_create $via [$tech findLayer M6] [expr {-$via_width / 2}] [expr {-$via_height / 2}] [expr {$via_width / 2}] [expr {$via_height / 2}]
   odb::dbBox_create $via [$tech findLayer M7] [expr {-$via_width / 2}] [expr {-$via_height / 2}] [expr {$via_width / 2}] [expr {$via_height / 2}]
   set columns [expr {($via_width - 2 * $enclosure - $cut_size) / $cut_pitch + 1}]
