@@ -216,4 +216,5 @@ include views.mk
 include spares.mk
 include study.mk
 include latency.mk
+include trial.mk
 include trial_timing.mk
