@@ -524,17 +524,18 @@ check [expr {[llength $shorted] == 0}] "supply pins: [llength $shorted] touched 
 set_thread_count $::env(TRIAL_THREADS)
 set_routing_layers -signal M3-M7
 
-# Global route keeps the crossing nets on M7, apart from the ways into their ports, and runs no rounds against
-# overflow. It counts an edge used to its last track as short of tracks, and every band is filled track for track
-# by design, so its rounds would move crossing nets off their bands and round the block. Detailed route takes
-# them without the layer limit, so that the odd ones can step up from their ports.
+# Global route keeps the crossing nets on M7, apart from the ways into their ports, and runs exactly one round
+# against overflow. Its first pass moves one net of each band's first gcell column into the blocked column west of
+# the band, although the band column keeps a free track, and one round puts it back. With two rounds or more the
+# first of them already drives crossing nets off their bands. Detailed route takes the crossing nets without the
+# layer limit, so that the odd ones can step up from their ports.
 set crossing_nets [concat {*}[lmap entry $bands {lindex $entry 3}]]
 set_net_routing -layers M7 $crossing_nets
 
 file delete -force $out/congestion.rpt
 step global_route {
   with_output_to_variable global_log {
-    global_route -allow_congestion -congestion_iterations 0 -verbose -congestion_report_file $out/congestion.rpt
+    global_route -allow_congestion -congestion_iterations 1 -verbose -congestion_report_file $out/congestion.rpt
   }
 }
 puts $global_log
@@ -547,9 +548,7 @@ check [expr {[lindex $columns 0] == 0 && [lindex $steps 0] == $gcell}] "global r
   [um [lindex $columns 0]] um every [join [lmap value $steps {um $value}] {, }] um, as the margin and the crossing\
   ports assume ([um $gcell] um)"
 
-# Overflow of each layer from the final congestion table. Note that global route counts no capacity for the track
-# whose wire edge lies on a gcell edge, so a band filled track for track reads one net over capacity along the
-# block, in the gcell column beside it.
+# Overflow of each layer from the final congestion table
 set overflow {}
 set table [string range $global_log [string last "Final congestion report" $global_log] end]
 foreach line [split $table \n] {
