@@ -9,9 +9,14 @@ set name $::env(DESIGN_NAME)
 set out $::env(VIEW_TIMING_OUT)
 puts "view timing: $side of the $mode mode at $corner into $out"
 
-# Ports on each interface, with the clock that times them
-set interfaces {
-  descriptor core_clk {desc_valid desc_data[0] desc_data[31] desc_data[63] desc_ready desc_done desc_error}
+# Ports on each interface, with the clock that times them. Every descriptor data bit and every scan chain is
+# taken, because the wire of each input port sets how far its arcs stray from the flat timing.
+set descriptor {desc_valid desc_ready desc_done desc_error}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend descriptor "desc_data\[$bit\]"
+}
+set interfaces [list descriptor core_clk $descriptor]
+lappend interfaces {*}{
   axi_read fabric_clk {axi_rd_arready axi_rd_rvalid axi_rd_rdata[0] axi_rd_rdata[63] axi_rd_rresp[1]
                        axi_rd_arvalid axi_rd_rready axi_rd_araddr[4] axi_rd_araddr[31] axi_rd_arlen[1]}
   axi_write fabric_clk {axi_wr_awready axi_wr_wready axi_wr_bvalid axi_wr_bresp[1]
@@ -19,19 +24,10 @@ set interfaces {
                         axi_wr_bready}
 }
 
-# Take the end chains of each domain in the functional mode and every chain in shift, where they are the mode's
-# own interface
-if {$mode eq "func"} {
-  set chains {0 13 14 15}
-} else {
-  set chains {}
-  for {set chain 0} {$chain < 16} {incr chain} {
-    lappend chains $chain
-  }
-}
+# Scan chains of both domains
 foreach domain {core fabric} {
   set ports {}
-  foreach chain $chains {
+  for {set chain 0} {$chain < 16} {incr chain} {
     if {($chain < 14) == ($domain eq "core")} {
       lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
@@ -39,21 +35,32 @@ foreach domain {core fabric} {
   lappend interfaces scan_$domain ${domain}_clk $ports
 }
 
-# Block constraints of the mode without driving cells and port budgets. The model side keeps the derates, which
-# apply to its delay arcs as they would at the top, and leaves out those of the memory macros inside it.
+# Block constraints of the mode without port budgets, and without the clocks' driving cells. The data inputs keep
+# the driving cell that the budgets assume, because the model's arcs and pin capacitance split that driver's load
+# between them otherwise than the flat net does. The model side keeps the derates, which apply to its delay arcs
+# as they would at the top, and leaves out those of the memory macros inside it.
 set file [open $views/${name}_$mode.sdc]
 set text [read $file]
 close $file
-set dropped {current_design set_driving_cell set_input_delay set_output_delay}
+set dropped {current_design set_input_delay set_output_delay}
 set kept {}
+set drivers 0
 foreach command [split [string map {"\\\n" ""} $text] \n] {
   if {[lindex [split [string trim $command]] 0] in $dropped} {
     continue
   }
+  if {[string match {set_driving_cell*get_ports \{core_clk\}*} $command]
+      || [string match {set_driving_cell*get_ports \{fabric_clk\}*} $command]} {
+    continue
+  }
+  incr drivers [string match set_driving_cell* $command]
   if {$side eq "model" && [string match {set_timing_derate*get_lib_cells*} $command]} {
     continue
   }
   lappend kept $command
+}
+if {!$drivers} {
+  error "view timing: no driving cell of a data input in ${name}_$mode.sdc"
 }
 set sdc [file rootname $out].sdc
 set file [open $sdc w]
@@ -70,6 +77,11 @@ if {$side eq "flat"} {
   read_spef $views/${name}_$corner.spef
 } else {
   read_liberty $::env(VIEW_TIMING_LIB)
+  foreach library [dict get $corner_libraries $corner] {
+    if {[string match *INVBUF* $library]} {
+      read_liberty $library
+    }
+  }
   set file [open $views/$name.v]
   set header ""
   while {[gets $file line] >= 0 && !([string length $header] && $line eq "")} {
@@ -100,10 +112,11 @@ if {$side eq "flat" && $mode eq "shift"} {
 }
 
 # Time every port from its clock's edge at the source, with the same edges and loads on both sides. The model
-# leaves out clock uncertainty, which the top adds, and 25 ps and 10 fF fall between the points of its tables.
+# leaves out clock uncertainty, which the top adds, and 25 ps at the clock pins and 10 fF fall between the points
+# of its tables.
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-set_input_transition 25 [all_inputs]
+set_input_transition 25 [get_ports {core_clk fabric_clk}]
 set_load 10 [all_outputs]
 foreach {interface clock ports} $interfaces {
   foreach port $ports {
