@@ -188,23 +188,92 @@ Timing at the boundary
 
 Port budgets are 430 ps for the descriptor port and 500 ps for the AXI ports, counted from the mean clock arrival at the block's registers. Every input is characterized with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF load.
 
-Because the budgets count from the mean arrival, the clock insertion delay inside the block lies within them. Balance your clock tree against these arrivals. They are timed with the clock pin driven as the constraints drive it, through a ``BUFx4_ASAP7_75t_L``, whose own delay is part of each figure.
+Because the budgets count from the mean arrival, the clock insertion delay inside the block lies within them. The tables give the mean, early and late arrival of each clock at the block's registers, the memory macros left out as the budgets' reference register leaves them out. They are timed with the clock pin driven as the constraints drive it, through a ``BUFx4_ASAP7_75t_L``, whose own delay is part of each figure. ``make clock-arrival-tables`` writes them from the views, and ``make clock-arrival-current`` fails if the committed tables are not those of the views.
 
-.. list-table:: Mean clock arrival at the block's registers (run 19)
+.. include:: generated/clock_arrival.rst
+
+Time the ports of the block instance at your top as follows. ``make trial-timing`` times them this way, through the timing models in a wrapper, and compares every port's setup and hold slack with the block's own flat timing (final netlist, SPEF and block constraints).
+
+- Give the port delays a clock of their own. Make an ideal copy of ``core_clk`` and of ``fabric_clk`` for the inputs and another for the outputs, each with the period of its clock, and let only the port delays name them. Do not put the arrival on the clock that reaches the block's pins, because a source latency there is added to the port delays as well and cancels.
+- Put the arrival on the copies as source latency at each corner. The inputs' copy takes the early arrival as ``-early`` and the late arrival as ``-late``. The outputs' copy takes them the other way round, because the budgets time every ``-max`` delay from the reference register's late arrival and every ``-min`` delay from its early one, and an output's setup takes the capture clock's early latency.
+- Apply your clock uncertainty to the copies as to their clocks, and keep the path exceptions between the clocks for the copies.
+- Drive every data input with a ``BUFx4_ASAP7_75t_L`` at 0 ps input transition (``set_driving_cell``) and load every output with 10 fF, as the budgets assume. Drive ``core_clk`` and ``fabric_clk`` from your tree.
+
+The trial allows the top at most 2 ps more slack than the flat block at a port and at most 20 ps less. It compares 311 ports in the functional mode and 309 in shift at SS and FF, and setup, the outputs and most inputs agree. The hold of a few inputs with long port wires reads more than 2 ps optimistic through the models, for the reason that section Timing model gives, so ``make trial-timing`` fails at both levels. Until the models carry these ports' flat timing, time the hold of the ports in the second table flat, or add the margin that it names to your own.
+
+.. list-table:: Top against flat port slack, worst difference per case (``make trial-timing``, views of run 18 for release 2.1 and run 25 for release 3.0)
    :header-rows: 1
 
-   * - Clock
+   * - Release
+     - Mode
+     - Corner
+     - Worst optimistic
+     - Worst pessimistic
+     - Ports outside
+   * - 2.1
+     - functional
      - SS
-     - TT
+     - 5.99 ps, ``scan_in[12]`` hold
+     - 13.97 ps, ``axi_wr_awvalid`` hold
+     - 8
+   * - 2.1
+     - functional
      - FF
-   * - ``core_clk``
-     - 215.5 ps
-     - 161.9 ps
-     - 132.1 ps
-   * - ``fabric_clk``
-     - 161.4 ps
-     - 121.5 ps
-     - 99.2 ps
+     - 4.42 ps, ``scan_in[12]`` hold
+     - 7.28 ps, ``desc_data[62]`` setup
+     - 10
+   * - 2.1
+     - shift
+     - SS
+     - 5.99 ps, ``scan_in[12]`` hold
+     - 11.51 ps, ``desc_data[62]`` setup
+     - 8
+   * - 2.1
+     - shift
+     - FF
+     - 4.42 ps, ``scan_in[12]`` hold
+     - 7.46 ps, ``desc_data[62]`` setup
+     - 10
+   * - 3.0
+     - functional
+     - SS
+     - 5.36 ps, ``scan_in[8]`` hold
+     - 13.18 ps, ``axi_rd_rvalid`` hold
+     - 7
+   * - 3.0
+     - functional
+     - FF
+     - 4.06 ps, ``scan_in[7]`` hold
+     - 7.68 ps, ``axi_rd_rvalid`` hold
+     - 3
+   * - 3.0
+     - shift
+     - SS
+     - 5.36 ps, ``scan_in[8]`` hold
+     - 13.18 ps, ``axi_rd_rvalid`` hold
+     - 7
+   * - 3.0
+     - shift
+     - FF
+     - 4.06 ps, ``scan_in[7]`` hold
+     - 7.68 ps, ``axi_rd_rvalid`` hold
+     - 3
+
+.. list-table:: Inputs whose hold reads more than 2 ps optimistic through the models (``make trial-timing``)
+   :header-rows: 1
+
+   * - Release
+     - Ports
+     - Worst optimistic
+   * - 2.1
+     - ``desc_data[46]``, ``[49]``, ``[50]``, ``[53]`` to ``[56]``
+     - 3.30 ps (``desc_data[54]``, SS)
+   * - 2.1
+     - ``scan_in[6]``, ``[7]``, ``[12]``
+     - 5.99 ps (``scan_in[12]``, SS)
+   * - 3.0
+     - ``scan_in[0]``, ``[3]``, ``[6]`` to ``[9]``, ``[13]``
+     - 5.36 ps (``scan_in[8]``, SS)
 
 The registers on port paths lie within 12.6 ps of the mean on ``core_clk`` and 4.9 ps on ``fabric_clk`` (run 19, SS). The read FIFO's register file takes ``axi_rd_rdata`` straight from the port, and its gated write clock arrives 4.4 ps after the fabric registers' mean at the tree stage (run 18).
 
@@ -245,9 +314,9 @@ The functional model is written from the functional constraints. It contains the
 
 The shift models are written in the same way from the shift constraints, with both clocks at 10 ns. Their Liberty libraries are ``tuxford_sru_shift_SS``, ``tuxford_sru_shift_TT`` and ``tuxford_sru_shift_FF``, so that your timer can read them beside the functional libraries, and the cell is ``tuxford_sru`` in both. The shift constraints hold ``test_mode``, ``scan_en``, ``core_rst_n`` and ``fabric_rst_n`` at 1, so these four pins have no arcs in shift, and the handshake outputs have no combinational arcs from the resets. Each ``scan_in`` has setup and hold against the clock of its chain and each ``scan_out`` a clock-to-output from it, on ``core_clk`` for chains 0 to 13 and on ``fabric_clk`` for chains 14 and 15. The clock-tree arcs take the clock through the clock gates, which ``scan_en`` opens. The data ports keep setup, hold and clock-to-output arcs as in the functional model, because the kit's scan flops check their data pin whatever ``scan_en`` is. The derates and the omissions below are those of the functional models. Time the shift mode of your top with the shift models and its functional modes with the functional models.
 
-``make check-views`` of each level timed the ports through the models and flat on the final layouts, that of run 18 for release 2.1 and that of run 25 for release 3.0, with the views of this revision. Every value lay within the allowed 2 ps optimistic and 20 ps pessimistic, as the table shows. The largest differences are the early clock-to-output of ``axi_wr_bready`` in release 2.1 and the setup of ``axi_wr_wready`` in release 3.0.
+``make check-views`` of each level times 121 ports through the models and flat on the final layouts, that of run 18 for release 2.1 and that of run 25 for release 3.0: every descriptor data bit, every scan chain, the descriptor handshakes and a sample of both AXI ports. Each data input is driven on both sides by the ``BUFx4_ASAP7_75t_L`` that the constraints name, at 0 ps input transition, as the port budgets assume, and the clock pins take 25 ps. With the views of this revision the check fails at both levels, because the hold of the inputs with long port wires reads more than 2 ps optimistic, as the table shows. The largest pessimistic differences are the early clock-to-output of ``axi_wr_bready`` in release 2.1 and the setup of ``axi_wr_wready`` in release 3.0. The earlier form of the check, on 36 ports with a 25 ps input transition and no driver, found at most 0.41 ps optimistic on the same models and could not see the fault.
 
-.. list-table:: Model against flat port timing, worst optimistic and worst pessimistic difference (``make check-views``)
+.. list-table:: Model against flat port timing, worst optimistic and worst pessimistic difference, and the values outside (``make check-views``)
    :header-rows: 1
 
    * - Release
@@ -256,20 +325,20 @@ The shift models are written in the same way from the shift constraints, with bo
      - FF
    * - 2.1
      - functional
-     - 0.13 ps optimistic, 13.68 ps pessimistic
-     - 0.12 ps optimistic, 7.72 ps pessimistic
+     - 6.61 ps optimistic (``scan_in[12]`` hold), 13.68 ps pessimistic, 22 values at 12 ports outside
+     - 4.80 ps optimistic (``scan_in[12]`` hold), 7.72 ps pessimistic, 23 values at 14 ports outside
    * - 2.1
      - shift
-     - 0.29 ps optimistic, 9.28 ps pessimistic
-     - 0.18 ps optimistic, 5.32 ps pessimistic
+     - 6.61 ps optimistic (``scan_in[12]`` hold), 11.50 ps pessimistic, 22 values at 12 ports outside
+     - 4.80 ps optimistic (``scan_in[12]`` hold), 7.40 ps pessimistic, 23 values at 14 ports outside
    * - 3.0
      - functional
-     - 0.41 ps optimistic, 13.35 ps pessimistic
-     - 0.25 ps optimistic, 7.11 ps pessimistic
+     - 4.33 ps optimistic (``scan_in[8]`` hold), 13.62 ps pessimistic, 6 values at 3 ports outside
+     - 3.79 ps optimistic (``scan_in[7]`` hold), 7.28 ps pessimistic, 6 values at 3 ports outside
    * - 3.0
      - shift
-     - 0.41 ps optimistic, 13.35 ps pessimistic
-     - 0.25 ps optimistic, 7.11 ps pessimistic
+     - 4.33 ps optimistic (``scan_in[8]`` hold), 13.62 ps pessimistic, 6 values at 3 ports outside
+     - 3.79 ps optimistic (``scan_in[7]`` hold), 7.28 ps pessimistic, 6 values at 3 ports outside
 
 The models leave out the following:
 
@@ -284,7 +353,7 @@ Time the top flat as well, with the block's netlist and its SPEF read for its in
 
 - Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 19 leaves +8.4 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
 - In a flat timing of the shift mode in OpenSTA, hold the SE pins of the block's scan flops at 1 rather than ``scan_en``. With ``scan_en`` held at 1, OpenSTA drops the unconditioned clock arc of the kit's clock gates and keeps only their falling-edge arcs, so every register behind a gate loses its clock and about 10,900 endpoints of release 2.1 go untimed. The model-against-flat check of ``make check-views`` holds the SE pins for this reason.
-- The model does not depend on a driving cell. Its tables are indexed by the transition at each pin, the clock pins included, so your timer adds the delay and transition of whatever drives the block's inputs, ``core_clk`` and ``fabric_clk`` in the top. The constraints that the model is written from leave the driving cells out, and a model written with them came out identical.
+- The model's input pins carry their port wires. Each input's capacitance is that of its whole port net, wire included, and its setup and hold arcs include that wire's delay and slew from an ideal source at the pin. Your timer adds the delay of the driving cell into that capacitance as one lumped load, while flat timing drives the wire's resistance and capacitance. On a long port wire the two sums differ. At release 2.1's ``scan_in[12]`` (16.5 fF and 2.06 kOhm of wire, falling, SS) the ``BUFx4_ASAP7_75t_L`` takes 20.8 ps into the model pin and the model's arc adds 12.5 ps of wire, against 29.8 ps and no wire delay flat. The input buffer then sees an 86.7 ps slew through the model against 72.3 ps flat and takes 3.0 ps longer, so the hold reads 6.0 ps optimistic in the trial. Release 3.0's ``scan_in[8]`` (14.7 fF) reads 5.4 ps optimistic in the same way. The models take no driving cell into account. A model written with every driving cell of the constraints kept came out identical, byte for byte.
 
 Test
 ----
@@ -495,23 +564,9 @@ Timing at the boundary of release 3.0
 
 The port budgets are those of release 2.1, 430 ps on the descriptor port and 500 ps on the AXI ports, from the mean clock arrival at the block's registers, with a ``BUFx4_ASAP7_75t_L`` driver on every input and 10 fF on every output. Crossings and reset inputs are bounded by the period of the domain that each path enters, 0.962 ns into ``core_clk`` and 1.25 ns into ``fabric_clk``. That leaves 339.6 ps inside the block from ``core_rst_n`` to ``desc_ready`` and 500 ps from ``fabric_rst_n`` to the AXI handshakes, which run 26 met at SS with 58.9 ps and 268.7 ps to spare.
 
-.. list-table:: Mean clock arrival at the block's registers (run 26)
-   :header-rows: 1
+.. include:: generated/2160p30/clock_arrival.rst
 
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - ``core_clk``
-     - 229.4 ps
-     - 172.2 ps
-     - 140.2 ps
-   * - ``fabric_clk``
-     - 158.5 ps
-     - 116.7 ps
-     - 93.1 ps
-
-At SS the arrival lies 13.9 ps later on ``core_clk`` and 2.9 ps earlier on ``fabric_clk`` than release 2.1's, so a top balanced to release 2.1 needs its tree checked against these timing models. The sign-off's port skew at SS is 10.1 ps on ``core_clk`` and 10.9 ps on ``fabric_clk``. As in release 2.1, ``axi_rd_rdata`` and ``axi_rd_rvalid`` end at the read FIFO's register file, so their setup and hold arcs at SS and FF rest on that macro's typical view and are estimates. No other port arc passes through a macro.
+At SS the mean arrival lies 13.5 ps later on ``core_clk`` and 1.2 ps earlier on ``fabric_clk`` than release 2.1's, so a top balanced to release 2.1 needs its tree checked against these timing models. Time the ports as section Timing at the boundary says, with these arrivals (``make LEVEL=2160p30 trial-timing``). The sign-off's port skew at SS is 10.1 ps on ``core_clk`` and 10.9 ps on ``fabric_clk``. As in release 2.1, ``axi_rd_rdata`` and ``axi_rd_rvalid`` end at the read FIFO's register file, so their setup and hold arcs at SS and FF rest on that macro's typical view and are estimates. No other port arc passes through a macro.
 
 .. include:: generated/2160p30/port_paths.rst
 
