@@ -55,8 +55,8 @@ check-views: $(VIEW_TIMES)
 
 # Each view check must fail on a damaged copy: a pin moved to another edge, a blockage in a reserved band, an M7
 # strip that leaves block shapes bare, an M7 strip up to a band edge, a setup arc 30 ps short at SS in each mode,
-# a dropped arc in each mode, a minimum period past the clock's, a sourced file, a core clock 100 ps short, and a
-# missing and a cut view
+# which must fail at its own port, a dropped arc in each mode, a minimum period past the clock's, a sourced file, a
+# core clock 100 ps short, and a missing and a cut view
 VIEW_DAMAGED := $(VIEWS)/damaged
 check-views-test: $(VIEW_CHECK)/func_SS_flat.txt $(VIEW_CHECK)/shift_SS_flat.txt
 	$(CHECK_VIEWS) --views $(VIEWS) --damage $(VIEW_DAMAGED)
@@ -79,7 +79,9 @@ check-views-test: $(VIEW_CHECK)/func_SS_flat.txt $(VIEW_CHECK)/shift_SS_flat.txt
 			VIEW_TIMING_OUT=$(abspath $(VIEW_DAMAGED))/timing_$$mode/$${mode}_SS_model.txt $(VIEW_TIMING) \
 			RUN_LOG_NAME_STEM=view_timing_damaged_$$mode || exit 1; \
 		! $(CHECK_VIEWS) --views $(VIEWS) --timing $(VIEW_DAMAGED)/timing_$$mode --modes $$mode --corners SS \
-			--only timing || exit 1; \
+			--only timing > $(VIEW_DAMAGED)/timing_$$mode.log || exit 1; \
+		port=desc_valid; [ $$mode = func ] || port='scan_in\[0\]'; \
+		grep "^FAIL: $$mode SS [a-z_]* $$port setup" $(VIEW_DAMAGED)/timing_$$mode.log || exit 1; \
 	done
 	@echo "check-views-test: every view check failed on its damaged copy"
 
