@@ -106,7 +106,7 @@ check-early: $(EARLY_GOAL)
 	signoff run $(PRODUCT_CONFIG) --early $(EARLY_INPUT) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # Sign-off of this tree: for each level the layout to GDS with its ECO and the hand-off views, the sign-off command,
-# then the project's own checks and the view checks, and the unit mutants once. make signoff signs off both levels,
+# then the project's own checks, the view checks and the top-level trial of the views, and the unit mutants once. make signoff signs off both levels,
 # and make signoff LEVEL=2_1 or LEVEL=2160p30 one of them. An older release is signed off in its worktree by its
 # own commit's make signoff, once its layout has been rebuilt and checked against the released final DEF.
 OWN := $(LEVEL_BUILD)/checks
@@ -153,15 +153,22 @@ signoff: release-layout
 	if [ "$(RELEASE)" = 1.2 ]; then $(MAKE) --no-print-directory views-reference; fi && exit $${status:-0}
 endif
 
-# The own checks run whatever the sign-off's verdict, which a file keeps. The sign-off has a line of its own
-# because make -n runs every line that calls make.
+# The own checks, the view checks and the top-level trial each run whatever the verdict of the others, and of the
+# sign-off, which a file keeps. The sign-off has a line of its own because make -n runs every line that calls make.
 signoff-level: $(FINAL_DONE) power-sources-current views
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(PRODUCT).failed
 	signoff run $(PRODUCT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(PRODUCT) || \
 		touch $(SIGNOFF_OUT)/$(PRODUCT).failed
-	$(MAKE) --no-print-directory own-checks own-checks-test check-views check-views-test integration-tables-test \
-		spare-table-test $(PRODUCT_CHECKS)
-	test ! -e $(SIGNOFF_OUT)/$(PRODUCT).failed || { echo "signoff-level: the sign-off of $(PRODUCT) failed"; exit 1; }
+	status=0; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-test integration-tables-test spare-table-test $(PRODUCT_CHECKS) || \
+		{ echo "signoff-level: an own check of $(PRODUCT) failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k check-views check-views-test || { echo "signoff-level: a view check of $(PRODUCT) failed"; status=1; }; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k clock-arrival-current clock-arrival-current-test trial trial-test || \
+		{ echo "signoff-level: the top-level trial of $(PRODUCT) failed"; status=1; }; \
+	echo "signoff-level: the top-level trial of $(PRODUCT) and its damaged cases took $$(( $$(date +%s) - start )) s"; \
+	test ! -e $(SIGNOFF_OUT)/$(PRODUCT).failed || { echo "signoff-level: the sign-off of $(PRODUCT) failed"; status=1; }; \
+	exit $$status
 
 # The committed feed points must be the final layout's
 power-sources-current: $(FINAL_DONE)

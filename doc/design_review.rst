@@ -342,3 +342,37 @@ The first full pass of release 3.0 (run 23) passed 28 checks of the sign-off, wi
      - high
      - The release run from a clean clone runs ``make signoff`` of both levels, then ``--record`` and ``--release``, and ``make signoff RELEASE=2.1``. After the release commit, ``release.mk`` takes its commit and DEF SHA-256, and ``make signoff RELEASE=3.0`` rebuilds and signs it off.
      - run 27: from a clean clone of commit 4bed9fd, ``make signoff`` of both levels (SIGNOFF PASS for each, unit mutants included), ``--record``, ``--release`` and ``make signoff RELEASE=2.1``, each passing, with the final DEFs of the working build byte for byte; ``release.mk`` holds the release commit and the SHA-256 of its final DEF, and ``make signoff RELEASE=3.0`` then rebuilt the same DEF from that commit and ended in SIGNOFF PASS
+
+Review of the hand-off check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.1 and 3.0 passed their view checks, which hold each view against the block's own layout, but no view had been used as the SoC's chip integration uses it. The plan of the hand-off check at a top level (specification, section Hand-off check at a top level) was reviewed against the views and the integration notes, and the review found the items numbered 45 to 49. The trial of runs 29 and 30 and the views-only releases 2.1.1 and 3.0.1 (run 31) follow from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45, port delays from the wrong time. The block's budgets count from the mean clock arrival at its registers (``-reference_pin``), while the model's arcs count from its clock pin with the tree inside. With ideal top clocks at the pins and 430, 500 and 0 ps as port delays, each input's hold in the top reads the block's own less 140.2 ps (``core_clk``) or 93.1 ps (``fabric_clk``) at FF in release 3.0, so ``desc_data`` at +9.6 ps in the block reads about -100 ps, and input setup reads about 229 ps (core) or 159 ps (fabric) better than the budget at SS, so a setup arc that much too small goes unseen. The shift model could not pass the view check, because the check took its held pins from the functional constraints and the resets have no arcs in shift.
+     - high
+     - The top's clocks carry a source latency equal to the block's clock arrival at each corner, read from a table that is generated from the views and checked against them (integration notes, section Timing model). Every port's slack in the top must equal the block's own flat slack within the view check's 2 ps optimistic and 20 ps pessimistic. The shift models have their own list of held pins.
+     - the trial's timing part in ``make trial``, at SS and FF in both modes on both products (run 30): setup of every port and hold of all but 3 to 10 inputs agree within the tolerance, and the hold of those inputs, whose long port wires the models count twice, reads up to 6.0 ps optimistic and stays open; ``make trial-test``, where a setup arc cut by 30 ps and a top clock without its arrival each fail; the view check, which now drives every data input with the budgets' ``BUFx4_ASAP7_75t_L`` and fails on the same inputs
+   * - 46, merged DRC of its own. Every V6 under a wider M7 marks a rule that the sign-off counts as stock for the block, so a correct top with 318 supply landings (332 in release 2.1) has at least that many more markers than the block alone, and a rule of no more markers fails on a clean top. The sign-off also draws each black box as its pins only and skips the stock rules, which a script of the project's own would have to copy. A merged DRC and a Boolean short test with the project's own scripts would be a home-made DRC and LVS.
+     - high
+     - The trial runs no DRC or LVS of its own. Those are the sign-off command's checks, and the abstract's faithfulness to the layout is held by the view checks.
+     - the trial's scripts, which count routes, supply landings and slack only; the view checks of both products in ``make signoff``
+   * - 47, opens unseen. The router follows the abstract, and neither DRC nor an overlap test sees a wire that ends where the block has no metal. A supply strap end inside the M7 obstruction strip that the top's ring stops short of leaves a feed point open, while the rail stays whole through the block's grid.
+     - high
+     - Pin shapes are held to the layout by the view checks. The trial builds the top's ring and its stubs from the integration notes' strap tables and counts every supply pin shape of the abstract that top metal of its own net touches.
+     - the trial's supply count in runs 29 and 30, 318 of 318 (release 3.0) and 332 of 332 (release 2.1); in ``make trial-test`` a VDD pin moved 0.576 um off its strap end fails with 317 of 318 and 331 of 332
+   * - 48, crossing check that cannot fail, and a lost track. A rule that crossing nets over the block lie on M7 in a band only repeats what the abstract forces, and with one band obstructed its 75 nets route round the block through the margin, so the obstructed case passes. The abstract's M7 obstruction also reached every band edge (4.800 to 14.400 um in release 2.1), so the tracks nearest each band edge were unusable, although the block's own M7 shapes keep 0.112 um between their centres and a band edge.
+     - medium
+     - Each band's count of nets that run over the block as one straight M7 segment from its north to its south edge must equal the band's top tracks. The views pull the M7 obstruction back from each band edge to the block's outermost M7 shape, and the view check holds both conditions. Both products get a views-only release.
+     - run 29, where the released abstracts fail with 1,004 of 1,050 and 1,036 of 1,078 straight crossings and M7 overflow; run 30, where the fixed abstracts carry 1,050 of 1,050 and 1,078 of 1,078 with no overflow and no violation; the view check of the obstruction, which fails on a strip shortened by 0.032 um and on one widened back to the band edge; the views-only releases of run 31
+   * - 49, damaged cases that fail nothing. The abstract has one M7 obstruction strip per gap between bands, so removing one strap's obstruction gives no top net a reason to use it, and a model with one clock pin's arcs removed leaves no endpoint rather than an unclocked path.
+     - medium
+     - The damaged cases are an obstructed band, a supply pin moved off its strap end, a setup arc cut by 30 ps and a top clock without its latency. The view checks keep their own test for dropped arcs.
+     - ``make trial-test`` of both levels in ``make signoff``: the obstructed band counts 0 of 75 clean straight crossings, with 54 of its nets routed round the block and the rest across the obstruction with violations, the moved supply pin leaves one pin unjoined, the short setup arc and the clock without its arrival fail the slack comparison at that port's setup and at the inputs' hold

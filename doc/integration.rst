@@ -55,7 +55,7 @@ In run 19 (release 2.1) the GDS is 80.1 MB, the abstract 70 KB, each timing mode
 
 ``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Every M7 shape of the final DEF (special wires, signal wires, the M7 parts of vias and pins) must lie under the M7 obstruction, and no M7 obstruction may come closer to a band edge than the M7 spacing of the technology LEF. That spacing is 0.072 um for the obstruction strips, because the technology counts an obstruction at its own width and its spacing table asks 0.072 um beside a shape wider than 0.033 um. A minimum-width wire on the outermost M7 track of each band must keep that spacing too.
 
-Each timing model, functional and shift, must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input, except on the pins that its own mode's constraints hold by case analysis, which must have no arcs. The constraint files must source nothing, the functional constraints must give ``core_clk`` the level's period, and each model's minimum period of a clock must lie within that clock's period in its mode. At SS and FF, in each mode, the setup, hold and clock-to-output of the ports are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. The functional mode times 36 ports on the descriptor, AXI read, AXI write and both scan interfaces, and the shift mode times the same data ports and all 32 scan ports. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. Section Timing model gives the figures. ``make check-views-test`` shows that each check fails on a damaged copy, among them an M7 strip shortened by an M7 width at one end, an M7 strip widened back to the band edge, and a shift model with the setup of ``scan_in[0]`` 30 ps short at SS.
+Each timing model, functional and shift, must have setup and hold on every clocked input, clock-to-output on every output and a capacitance on every input, except on the pins that its own mode's constraints hold by case analysis, which must have no arcs. The constraint files must source nothing, the functional constraints must give ``core_clk`` the level's period, and each model's minimum period of a clock must lie within that clock's period in its mode. At SS and FF, in each mode, the setup, hold and clock-to-output of the ports are timed twice in the open timer, through the model and flat on the final netlist with its SPEF, under the same slews, loads and derates. Each mode times 121 ports, every descriptor data bit, every scan chain, the descriptor handshakes and a sample of both AXI ports, with every data input driven by the budgets' ``BUFx4_ASAP7_75t_L``. The model may read at most 2 ps optimistic, which covers rounding and the delay calculation, and at most 20 ps pessimistic, because the model keeps the worst path behind each port at every table point. Section Timing model gives the figures. ``make check-views-test`` shows that each check fails on a damaged copy, among them an M7 strip shortened by an M7 width at one end, an M7 strip widened back to the band edge, and a shift model with the setup of ``scan_in[0]`` 30 ps short at SS.
 
 Pins and floorplan
 ------------------
@@ -314,7 +314,7 @@ The functional model is written from the functional constraints. It contains the
 
 The shift models are written in the same way from the shift constraints, with both clocks at 10 ns. Their Liberty libraries are ``tuxford_sru_shift_SS``, ``tuxford_sru_shift_TT`` and ``tuxford_sru_shift_FF``, so that your timer can read them beside the functional libraries, and the cell is ``tuxford_sru`` in both. The shift constraints hold ``test_mode``, ``scan_en``, ``core_rst_n`` and ``fabric_rst_n`` at 1, so these four pins have no arcs in shift, and the handshake outputs have no combinational arcs from the resets. Each ``scan_in`` has setup and hold against the clock of its chain and each ``scan_out`` a clock-to-output from it, on ``core_clk`` for chains 0 to 13 and on ``fabric_clk`` for chains 14 and 15. The clock-tree arcs take the clock through the clock gates, which ``scan_en`` opens. The data ports keep setup, hold and clock-to-output arcs as in the functional model, because the kit's scan flops check their data pin whatever ``scan_en`` is. The derates and the omissions below are those of the functional models. Time the shift mode of your top with the shift models and its functional modes with the functional models.
 
-``make check-views`` of each level times 121 ports through the models and flat on the final layouts, that of run 18 for release 2.1 and that of run 25 for release 3.0: every descriptor data bit, every scan chain, the descriptor handshakes and a sample of both AXI ports. Each data input is driven on both sides by the ``BUFx4_ASAP7_75t_L`` that the constraints name, at 0 ps input transition, as the port budgets assume, and the clock pins take 25 ps. With the views of this revision the check fails at both levels, because the hold of the inputs with long port wires reads more than 2 ps optimistic, as the table shows. The largest pessimistic differences are the early clock-to-output of ``axi_wr_bready`` in release 2.1 and the setup of ``axi_wr_wready`` in release 3.0. The earlier form of the check, on 36 ports with a 25 ps input transition and no driver, found at most 0.41 ps optimistic on the same models and could not see the fault.
+``make check-views`` of each level times 121 ports through the models and flat on the final layouts, that of run 18 for release 2.1 and that of run 25 for release 3.0: every descriptor data bit, every scan chain, the descriptor handshakes and a sample of both AXI ports. Each data input is driven on both sides by the ``BUFx4_ASAP7_75t_L`` that the constraints name, at 0 ps input transition, as the port budgets assume, and the clock pins take 25 ps. With the views of releases 2.1.1 and 3.0.1 (run 30) the check fails at both levels, because the hold of the inputs with long port wires reads more than 2 ps optimistic, as the table shows. The largest pessimistic differences are the early clock-to-output of ``axi_wr_bready`` in release 2.1 and the setup of ``axi_wr_wready`` in release 3.0. The earlier form of the check, on 36 ports with a 25 ps input transition and no driver, found at most 0.41 ps optimistic on the same models and could not see the fault.
 
 .. list-table:: Model against flat port timing, worst optimistic and worst pessimistic difference, and the values outside (``make check-views``)
    :header-rows: 1
@@ -410,6 +410,35 @@ In run 19 the shift mode passed with +674.6 ps of setup slack at SS and +8.4 ps 
 
 Capture is not a timed mode of the block's sign-off, and the equivalence and gate-level checks hold ``test_mode`` and ``scan_en`` at 0. The capture cycle is therefore unchecked, the reset bypass is exercised only by the shift simulation, and no test patterns are delivered with the block.
 
+Top-level trial
+---------------
+
+``make trial`` tries the views as you receive them. It builds a top from the abstract, the timing models and the constraints of one level alone, with the block as a fixed macro in R0 in the middle of a die 2.880 um wider on every side, a port on the same edge and layer for every signal pin, a crossing net on every top M7 track that lies wholly inside a reserved band, and a VDD and VSS ring on M6 and M7 in the margin that is joined to every supply pin along the strap tables of section Power. The ring and its stubs need 1.614 um of the margin (1.608 um in release 2.1), and the rest rounds it to a common step of the track grids and the router's gcells. The trial then routes the top and counts the results. It runs no DRC or LVS of its own, because the block's sign-off runs them on the merged layout.
+
+.. list-table:: Top-level trial of the views (run 30)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0.1
+     - Release 2.1.1
+   * - Die of the top
+     - 203.400 x 146.970 um
+     - 209.178 x 151.020 um
+   * - Crossing nets straight over the block on M7
+     - 1,050 of 1,050, 75 in each of 14 bands
+     - 1,078 of 1,078, 75 in each of 14 bands and 28 in the cut band
+   * - Supply pins touched by top metal of their own net
+     - 318 of 318
+     - 332 of 332
+   * - Global-route overflow, detailed-route violations
+     - none, none
+     - none, none
+   * - Port slack through the models against the block's own, SS and FF, both modes
+     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of ``scan_in[7]`` to ``scan_in[9]`` (up to 5.36 ps optimistic) and at SS of four more scan inputs
+     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of eight ``desc_data`` bits and ``scan_in[6]``, ``scan_in[7]`` and ``scan_in[12]`` (up to 5.99 ps optimistic)
+
+The abstracts of releases 2.1 and 3.0 carried 1,036 of 1,078 and 1,004 of 1,050 crossing nets straight, with M7 overflow and shorts at the band edges (run 29), because their M7 obstruction reached each band edge and the technology keeps 0.072 um between a wire and a wide obstruction. Since releases 2.1.1 and 3.0.1 the obstruction ends at the block's outermost M7 shape on each side of a gap, at least 0.096 um from the band edge, so every M7 track of a band is yours. Section Timing at the boundary gives the inputs whose hold needs margin or flat timing at your top.
+
 The two grades
 --------------
 
@@ -471,9 +500,9 @@ The layout of release 3.0 was closed in the working build (run 25), signed off t
 Views of release 3.0
 ~~~~~~~~~~~~~~~~~~~~
 
-``make LEVEL=2160p30 views`` writes the same views as release 2.1's, with the same file names, under ``build/2160p30/views/``. The abstract is written from the derivative's own layout with its own outline, and the timing models and constraints are written at 0.962 ns. Note that the file names, the LEF macro, the Liberty libraries (``tuxford_sru_SS`` and so on) and the Liberty cell have the names of release 2.1's, so a top must read the views of one product only. From run 25's layout the GDS is 68.1 MB, the abstract 69 KB, each timing model about 0.9 MB, the netlists 13.1 MB and 19.0 MB (with the physical-only cells), each SPEF 50.0 MB, and each constraint file 158 KB. The sign-off counts 41.23 pF of wire capacitance (run 26).
+``make LEVEL=2160p30 views`` writes the same views as release 2.1's, with the same file names, under ``build/2160p30/views/``. The abstract is written from the derivative's own layout with its own outline, and the timing models and constraints are written at 0.962 ns. Note that the file names, the LEF macro, the Liberty libraries (``tuxford_sru_SS`` and so on) and the Liberty cell have the names of release 2.1's, so a top must read the views of one product only. Release 3.0.1 adds the shift models, ``tuxford_sru_shift_SS.lib`` and so on. From run 25's layout the GDS is 68.1 MB, the abstract 69 KB, each timing model about 0.9 MB, the netlists 13.1 MB and 19.0 MB (with the physical-only cells), each SPEF 50.0 MB, and each constraint file 158 KB. The sign-off counts 41.23 pF of wire capacitance (run 26).
 
-``make LEVEL=2160p30 check-views`` holds the views to the derivative's final DEF with the checks of release 2.1 (section Hand-off views): the abstract against the DEF in size, pins and shapes, nothing on M8, M9 or in a reserved band, the arcs and minimum periods of each model against the functional constraints, ``core_clk`` at 0.962 ns in those constraints, and the port timing of 36 ports through the model against flat timing at SS and FF. On run 25's layout every model value lay between 0.4 ps optimistic and 13.4 ps pessimistic at SS, and between 0.3 ps optimistic and 7.1 ps pessimistic at FF. The largest difference is the setup of ``axi_wr_wready``. ``make LEVEL=2160p30 check-views-test`` shows each check fail on a damaged copy. The comparison with release 1.2's abstract (``make views-compare``) belongs to the 1080p grades only, because the derivative's outline and pin positions differ from theirs by design, and it refuses ``LEVEL=2160p30``.
+``make LEVEL=2160p30 check-views`` holds the views to the derivative's final DEF with the checks of release 2.1 (section Hand-off views): the abstract against the DEF in size, pins and shapes, nothing on M8, M9 or in a reserved band, the arcs and minimum periods of each model against the functional constraints, ``core_clk`` at 0.962 ns in those constraints, and the port timing through the models against flat timing at SS and FF in both modes. Section Timing model gives the figures, and the hold of ``scan_in[7]``, ``scan_in[8]`` and ``scan_in[9]`` reads up to 4.33 ps optimistic there (run 30). ``make LEVEL=2160p30 check-views-test`` shows each check fail on a damaged copy. The comparison with release 1.2's abstract (``make views-compare``) belongs to the 1080p grades only, because the derivative's outline and pin positions differ from theirs by design, and it refuses ``LEVEL=2160p30``.
 
 The tables of this section are generated by ``scripts/integration_tables.py`` into ``doc/generated/2160p30/``, apart from release 2.1's, and ``make LEVEL=2160p30 integration-tables-current`` fails if they are not those of the final DEF. Each table names the run of its layout.
 

@@ -781,6 +781,15 @@ The macro placement steps a macro east until no M5 strap pair of the core grid s
 
 The grid keeps release 2.1's design (section Power grid), with feed points of its own at the new edges. The macro allowances are those of release 2.1 (33 mW), in a smaller die with a slower clock and half the transforms a second, so the drop is not expected to exceed release 2.1's 1.89%. Power at the workload is reported, and it has no goal.
 
+Hand-off check at a top level
+-----------------------------
+
+The hand-off views are tried as the SoC's chip integration uses them, in a top that is built from the views of one level alone. Its netlist is the block instance with one top port for each block pin, written by the trial's script, so there is no top RTL and no second design. The die is the block's outline with a margin on every side that the script derives from the ring and the pin routes and rounds to the track grids, and the block stands in the middle as a fixed hard macro in R0, with the top's tracks on the block's grids. Every signal pin is joined to a top port on its own edge and layer. One crossing net runs on every top M7 track that lies wholly inside a reserved band, with a port at each end on the north and south die edges, 75 to a whole band, 1,050 in release 3.0 and 1,078 in release 2.1 with its cut band of 28. A VDD and VSS ring on M6 and M7 in the margin is joined to every supply pin through stubs laid from the integration notes' strap tables.
+
+The trial passes only if global route ends with no overflow and detailed route with no violation, every band carries as many crossing nets straight over the block on M7, from its north edge to its south edge, as it has top tracks, and every supply pin shape of the abstract is touched by top metal of its own net. The timing part reads the functional and the shift models at SS and FF into a top whose clocks carry the block's clock arrival at each corner as source latency, because the port budgets count from that arrival, and whose port delays are the block constraints' external delays. Every port's setup and hold slack in that top must equal the block's own flat slack at the port within the view check's 2 ps optimistic and 20 ps pessimistic. The trial runs no DRC or LVS of its own, since those are the sign-off command's checks. ``make trial-test`` sees each part fail on a damaged input: an abstract with one band obstructed, an abstract with one supply pin moved off its strap end, a model with one setup arc cut by 30 ps and a top clock without its latency.
+
+The abstract's M7 obstruction between two bands ends at the block's outermost M7 shape on each side. It reached the band edges in releases 2.1 and 3.0, and the technology's spacing to a wide obstruction (0.072 um) then took up to three tracks of each band from the top. The scan shift mode has timing models of its own, written from the shift constraints, in which the held inputs ``test_mode``, ``scan_en`` and both resets have no arcs.
+
 Known limitations
 -----------------
 
