@@ -1,6 +1,92 @@
 Tuxford-SRU releases
 ====================
 
+Releases 3.0.1 and 2.1.1
+------------------------
+
+Releases 3.0.1 and 2.1.1 change only the hand-off views of releases 3.0 and 2.1, after the views were tried in a top built from them alone (runs 29 and 30). Both come from commit RELCOMMIT, and each keeps its product's final DEF byte for byte: 22ab7b86a37ad3a60197134174749ec095536d0135800118318021a1c59a67ae for release 3.0.1 (``tuxford_sru_2160p30``) and b4dc9a98955abe1e46c271c8c7ec0af74f794b16a7c6f899d0e725b030af645d for release 2.1.1 (``tuxford_sru_2_1``). The RTL, the constraints, the layout scripts and every sign-off figure of the layout are those of releases 3.0 (run 26) and 2.1 (run 19).
+
+Views that changed, and why:
+
+- Abstract. The M7 obstruction between two bands reached both band edges, and the technology keeps 0.072 um between a wire and a wide obstruction, so a top could not use the outer two tracks at a band's west edge and the outer one at its east edge. In the trial the released abstracts carried 1,004 of 1,050 (release 3.0) and 1,036 of 1,078 (release 2.1) crossing nets straight over the block, with M7 overflow and shorts along the band edges (run 29). The obstruction now ends at the block's outermost M7 shape on each side of a gap, 0.096 um or more from the band edge, and the view check holds both that every block M7 shape lies under it and that none of it lies within 0.072 um of a band edge. Pins, outline and the other layers' obstructions are unchanged.
+- Timing models of the scan shift mode, ``tuxford_sru_shift_SS.lib``, ``_TT`` and ``_FF``, written from the shift constraints, in which ``test_mode``, ``scan_en`` and both resets are held and have no arcs. The functional models are unchanged.
+- A generated table of the clock arrivals at the block's registers per corner, early, mean and late (``doc/generated/clock_arrival.rst`` and ``doc/generated/2160p30/clock_arrival.rst``), in place of the hand-typed tables. The integration notes now say how a top applies them: as source latency on copies of the clocks that only the port delays count from, late for the ``-max`` and early for the ``-min`` delays of inputs, swapped for outputs.
+
+What the trial showed (run 30, ``make trial``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0.1
+     - Release 2.1.1
+   * - Margin of the top's die, of which the ring and stubs need
+     - 2.880 um, 1.614 um
+     - 2.880 um, 1.608 um
+   * - Crossing nets straight over the block on M7
+     - 1,050 of 1,050 (75 in each band)
+     - 1,078 of 1,078 (75 in each whole band, 28 in the cut band)
+   * - Supply pins joined by top metal of their own net
+     - 318 of 318
+     - 332 of 332
+   * - Global-route overflow and detailed-route violations
+     - none
+     - none
+   * - Port slack through the models against the block's own, SS and FF, both modes
+     - every setup and output within tolerance, hold of 3 to 7 scan inputs up to 5.36 ps optimistic
+     - every setup and output within tolerance, hold of 8 to 10 inputs up to 5.99 ps optimistic
+
+Known limitation of releases 3.0.1 and 2.1.1, besides those of releases 3.0 and 2.1: the hold of the inputs with the longest port wires reads up to 6.0 ps optimistic through the timing models, because each model lumps the port's wire into its pin capacitance and also counts the wire's delay in its arcs. The trial and the view check fail on it, it stays in ``signoff/pending``, and ``make signoff`` ends with an error at both levels while the sign-off command passes. Section Timing at the boundary of the integration notes lists the ports and the margin that your top must add, or time them flat from the netlist and SPEF.
+
+Release run. RELEASERUN
+
+Rebuilding a release
+--------------------
+
+Each release is rebuilt and signed off from its own release commit, in a git worktree under the build folder, by that commit's own make and configuration. The clone must have its full history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Rebuild and check against the final DEF's SHA-256
+     - Sign-off
+   * - 3.0.1, views of the 2160p30 derivative
+     - RELSHORT
+     - ``make release-layout RELEASE=3.0.1`` (22ab7b86...)
+     - ``make signoff RELEASE=3.0.1``
+   * - 2.1.1, views of the 1080p60 product
+     - RELSHORT
+     - ``make release-layout RELEASE=2.1.1`` (b4dc9a98...)
+     - ``make signoff RELEASE=2.1.1``
+   * - 3.0, the 2160p30 derivative
+     - 4bed9fd
+     - ``make release-layout RELEASE=3.0`` (22ab7b86...)
+     - ``make signoff RELEASE=3.0``
+   * - 2.1, 1,188 MHz at lower power
+     - 9466c09
+     - ``make release-layout RELEASE=2.1`` (b4dc9a98...)
+     - ``make signoff RELEASE=2.1``
+   * - 2.0, 1,188 MHz
+     - c3fef61
+     - ``make release-layout RELEASE=2.0`` (de617402...)
+     - ``make signoff RELEASE=2.0``
+   * - 1.2, 1,039.5 MHz, write-master recovery in metal
+     - 2c02672
+     - ``make release-layout RELEASE=1.2`` (6117a17b...)
+     - ``make signoff RELEASE=1.2``, which also checks the committed abstract ``views/release_1_2/`` against the rebuild
+   * - 1.1, refinement thresholds by functional patch
+     - 3c00a19
+     - ``make release-layout RELEASE=1.1`` (27e5bdb9...)
+     - ``make signoff RELEASE=1.1``
+   * - 1.0
+     - 75a1771
+     - ``make release-layout RELEASE=1.0`` (504ced27...)
+     - ``make signoff RELEASE=1.0``
+
+``SIGNOFF_FLAGS`` passes through to the release's own ``make signoff``. The figures of each release are in its section below, and the runs table names the run that made each.
+
 Release 3.0
 -----------
 

@@ -812,4 +812,6 @@ These were found while the design was built and tested, and are not corrected. F
 - ``core_rst_n`` reaches ``desc_ready`` across the die through gates alone. The path misses at placement in every layout of runs 14 and 18 (-135.5 ps in release 2.1's) and meets from the tree on; at sign-off it is release 2.1's worst setup path, +29.7 ps (run 19).
 - The registered copy of each synchronized reset is listed as a crossing of scheme other, which the sign-off takes on its reason and does not verify.
 - The SRAM models have typical timing and power only, so every timing, power and drop figure that touches a macro is an estimate at SS and FF. This includes the setup and hold arcs of ``axi_rd_rdata`` and ``axi_rd_rvalid`` in the timing models.
-- The abstract gives the supply pins only at the ends of the M7 and M6 straps on the die edge, and it has not been tried in a place and route of a top. The physical netlist is not compared with the layout by LVS, and the TT timing model is checked for its arcs but not against timing.
+- The abstract gives the supply pins only at the ends of the M7 and M6 straps on the die edge. The top-level trial (run 30) joins all of them with a ring and routes a crossing net on every band track, but it runs no DRC or LVS of its own, and the physical netlist is not compared with the layout by LVS. The TT timing models are checked for their arcs but not against timing.
+- The timing models lump each input's port wire into its pin capacitance and also count the wire's delay in their arcs, so a driver at the top sees more load than in the flat block. The hold of the inputs with the longest port wires (about 15 fF) reads up to 5.99 ps optimistic through the models in release 2.1.1 and 5.36 ps in release 3.0.1 against the block's own flat slack, over the 2 ps that the trial and the view check allow (run 30). Writing the models with the driving cells kept gave the same models, and no single scale of the pin capacitance removes it without making setup optimistic elsewhere. The integration notes list the ports.
+- In the scan shift mode, with ``scan_en`` held at 1, the open timer passes no clock edge through the kit's clock gates, so the view check and the trial hold the scan flops' SE pins at 1 instead of the port when they time the flat block.
