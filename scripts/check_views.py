@@ -856,8 +856,9 @@ def check_timing_corner(timing, mode, corner):
         worse = a - b if kind == "clock_to_output_min" else b - a
         differences.append(worse)
         ok = -OPTIMISTIC_PS <= worse <= PESSIMISTIC_PS
+        side = f"{worse:.2f} ps pessimistic" if worse >= 0 else f"{-worse:.2f} ps optimistic"
         print(f"{'pass' if ok else 'FAIL'}: {where} {interface} {port} {kind} {direction}: "
-              f"flat {a:.2f} ps, model {b:.2f} ps, {worse:+.2f} ps on the safe side"
+              f"flat {a:.2f} ps, model {b:.2f} ps, {side}"
               f"{', worst path at ' + far + ' (typical view only)' if at_memory else ''}")
         if not ok:
             failures.append(f"{where} {port} {kind} {direction} off by {worse:+.2f} ps")
