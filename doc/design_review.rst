@@ -346,7 +346,7 @@ The first full pass of release 3.0 (run 23) passed 28 checks of the sign-off, wi
 Review of the hand-off check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 2.1 and 3.0 passed their view checks, which hold each view against the block's own layout, but no view had been used as the SoC's chip integration uses it. The plan of the hand-off check at a top level (specification, section Hand-off check at a top level) was reviewed against the views and the integration notes, and the review found the items numbered 45 to 49. The trial of runs 29 and 30 and the views-only releases 2.1.1 and 3.0.1 (run 31) follow from them.
+Releases 2.1 and 3.0 passed their view checks, which hold each view against the block's own layout, but no view had been used as the SoC's chip integration uses it. The plan of the hand-off check at a top level (specification, section Hand-off check at a top level) was reviewed against the views and the integration notes, and the review found the items numbered 45 to 49. The trial of runs 29 and 30 and the views-only releases 2.1.1 and 3.0.1 follow from them.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,7 @@ Releases 2.1 and 3.0 passed their view checks, which hold each view against the 
    * - 48, crossing check that cannot fail, and a lost track. A rule that crossing nets over the block lie on M7 in a band only repeats what the abstract forces, and with one band obstructed its 75 nets route round the block through the margin, so the obstructed case passes. The abstract's M7 obstruction also reached every band edge (4.800 to 14.400 um in release 2.1), so the tracks nearest each band edge were unusable, although the block's own M7 shapes keep 0.112 um between their centres and a band edge.
      - medium
      - Each band's count of nets that run over the block as one straight M7 segment from its north to its south edge must equal the band's top tracks. The views pull the M7 obstruction back from each band edge to the block's outermost M7 shape, and the view check holds both conditions. Both products get a views-only release.
-     - run 29, where the released abstracts fail with 1,004 of 1,050 and 1,036 of 1,078 straight crossings and M7 overflow; run 30, where the fixed abstracts carry 1,050 of 1,050 and 1,078 of 1,078 with no overflow and no violation; the view check of the obstruction, which fails on a strip shortened by 0.032 um and on one widened back to the band edge; the views-only releases of run 31
+     - run 29, where the released abstracts fail with 1,004 of 1,050 and 1,036 of 1,078 straight crossings and M7 overflow; run 30, where the fixed abstracts carry 1,050 of 1,050 and 1,078 of 1,078 with no overflow and no violation; the view check of the obstruction, which fails on a strip shortened by 0.032 um and on one widened back to the band edge; the views-only releases 2.1.1 and 3.0.1
    * - 49, damaged cases that fail nothing. The abstract has one M7 obstruction strip per gap between bands, so removing one strap's obstruction gives no top net a reason to use it, and a model with one clock pin's arcs removed leaves no endpoint rather than an unclocked path.
      - medium
      - The damaged cases are an obstructed band, a supply pin moved off its strap end, a setup arc cut by 30 ps and a top clock without its latency. The view checks keep their own test for dropped arcs.

@@ -434,8 +434,8 @@ Top-level trial
      - none, none
      - none, none
    * - Port slack through the models against the block's own, SS and FF, both modes
-     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of ``scan_in[7]`` to ``scan_in[9]`` (up to 5.36 ps optimistic) and at SS of four more scan inputs
-     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of eight ``desc_data`` bits and ``scan_in[6]``, ``scan_in[7]`` and ``scan_in[12]`` (up to 5.99 ps optimistic)
+     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of seven scan inputs at SS and three at FF, up to 5.36 ps optimistic
+     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of seven ``desc_data`` bits and ``scan_in[6]``, ``scan_in[7]`` and ``scan_in[12]``, up to 5.99 ps optimistic
 
 The abstracts of releases 2.1 and 3.0 carried 1,036 of 1,078 and 1,004 of 1,050 crossing nets straight, with M7 overflow and shorts at the band edges (run 29), because their M7 obstruction reached each band edge and the technology keeps 0.072 um between a wire and a wide obstruction. Since releases 2.1.1 and 3.0.1 the obstruction ends at the block's outermost M7 shape on each side of a gap, at least 0.096 um from the band edge, so every M7 track of a band is yours. Section Timing at the boundary gives the inputs whose hold needs margin or flat timing at your top.
 

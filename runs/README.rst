@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one layout run that decided something; its record is the file of the same number. Slack is in ps, setup at the slow corner and hold at the fast one, as the flow reports it, unless the record gives the sign-off figure.
+Each row is one run that decided something, most of them layout runs; its record is the file of the same number. Slack is in ps, setup at the slow corner and hold at the fast one, as the flow reports it, unless the record gives the sign-off figure.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +258,30 @@ Each row is one layout run that decided something; its record is the file of the
      - 0
      - 7,610
      - 46,843
+   * - 28 read latency that keeps the window rate (bench, both levels)
+     - RTL simulation
+     - not a layout run
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 29 top-level trial of the released views (both levels)
+     - trial routed, 1,004 of 1,050 and 1,036 of 1,078 crossing nets straight
+     - not a layout run
+     -
+     -
+     - M7 7,880 (3.0) and 8,484 (2.1) in the trial's top
+     - 124 and 117 in the trial's top
+     -
+     -
+   * - 30 top-level trial of the views of releases 3.0.1 and 2.1.1
+     - trial routed, every crossing net straight, every supply pin joined; port hold through the models open
+     - not a layout run
+     -
+     -
+     - 0 in the trial's top
+     - 0 in the trial's top
+     -
+     -
