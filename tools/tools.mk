@@ -17,3 +17,6 @@ LAYOUT_TOOL = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) CTS_ARGS='-max_
 
 # A patch's repairs move no placed cell and never place the die again
 PATCH_REPAIR_ARGS = -skip_cell_moves -skip_placing_again
+
+# Router of the top-level trial, which runs its script alone, outside the flow
+TRIAL_ROUTER = $(LAYPNR)
