@@ -24,7 +24,7 @@ trial_route = rm -rf $(2) && mkdir -p $(2) && start=$$(date +%s) && \
 	( TRIAL_DIR=$(abspath $(2)) TRIAL_TECH_LEF=$(abspath $(TRIAL_TECH_LEF)) TRIAL_BLOCK_LEF=$(abspath $(1)) \
 		TRIAL_STRAPS=$(abspath $(2))/straps.txt TRIAL_THREADS=$(TRIAL_THREADS) TRIAL_EXTRA_MARGIN=$(3) \
 		BAND_WIDTH=$(word 1,$(TRIAL_BANDS)) BAND_PITCH=$(word 2,$(TRIAL_BANDS)) \
-		timeout 3600 $(LAYPNR) -exit flow/trial.tcl 2>&1 | tee $(2)/trial.log; status=$$?; \
+		timeout 3600 $(TRIAL_ROUTER) -exit flow/trial.tcl 2>&1 | tee $(2)/trial.log; status=$$?; \
 		echo "time: whole run $$(( $$(date +%s) - start )) s" | tee -a $(2)/times.txt; exit $$status )
 
 .PHONY: trial trial-test trial-route trial-route-test
