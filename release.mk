@@ -39,12 +39,12 @@ RELEASE_DEF_SHA256_3.0 := 22ab7b86a37ad3a60197134174749ec095536d0135800118318021
 # Releases 3.0.1 and 2.1.1 change only the hand-off views of releases 3.0 and 2.1, so each keeps its product's final
 # DEF. Both come from one commit, and each is rebuilt there for its own level alone.
 RELEASE_LEVEL_3.0.1 := 2160p30
-RELEASE_COMMIT_3.0.1 :=
+RELEASE_COMMIT_3.0.1 := 00ba39b5c8f77b1660b4dea016f61e3bdd49a767
 RELEASE_GOAL_3.0.1 := eco
 RELEASE_DEF_3.0.1 := build/2160p30/layout/final.def
 RELEASE_DEF_SHA256_3.0.1 := $(RELEASE_DEF_SHA256_3.0)
 RELEASE_LEVEL_2.1.1 := 2_1
-RELEASE_COMMIT_2.1.1 :=
+RELEASE_COMMIT_2.1.1 := 00ba39b5c8f77b1660b4dea016f61e3bdd49a767
 RELEASE_GOAL_2.1.1 := eco
 RELEASE_DEF_2.1.1 := build/layout/final.def
 RELEASE_DEF_SHA256_2.1.1 := $(RELEASE_DEF_SHA256_2.1)
