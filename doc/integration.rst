@@ -201,7 +201,7 @@ Time the ports of the block instance at your top as follows. ``make trial-timing
 
 The trial allows the top at most 2 ps more slack than the flat block at a port and at most 20 ps less. It compares 311 ports in the functional mode and 309 in shift at SS and FF, and setup, the outputs and most inputs agree. The hold of a few inputs with long port wires reads more than 2 ps optimistic through the models, for the reason that section Timing model gives, so ``make trial-timing`` fails at both levels. Until the models carry these ports' flat timing, time the hold of the ports in the second table flat, or add the margin that it names to your own.
 
-.. list-table:: Top against flat port slack, worst difference per case (``make trial-timing``, views of run 18 for release 2.1 and run 25 for release 3.0)
+.. list-table:: Top against flat port slack, worst difference per case (``make trial-timing``, run 30, on the views of run 18's layout for release 2.1.1 and run 25's for release 3.0.1)
    :header-rows: 1
 
    * - Release
@@ -259,7 +259,7 @@ The trial allows the top at most 2 ps more slack than the flat block at a port a
      - 7.68 ps, ``axi_rd_rvalid`` hold
      - 3
 
-.. list-table:: Inputs whose hold reads more than 2 ps optimistic through the models (``make trial-timing``)
+.. list-table:: Inputs whose hold reads more than 2 ps optimistic through the models (``make trial-timing``, run 30)
    :header-rows: 1
 
    * - Release
