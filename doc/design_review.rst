@@ -279,7 +279,7 @@ The plan of release 3.0, the 2160p30 derivative with two pipelines at 1,039.5 MH
    * - 32, CI time. Release 2.1's landing checks took 16.1 and 14.7 minutes (run 20). Running the bench, mutants, coverage, placement, floorplan check, equivalence and early check once for each configuration, with the derivative's workload at about 91,600 core cycles (7,100 + 20 x 4,224) against about 47,000, comes to about 25 minutes against the aim of 20.
      - medium
      - CI runs the derivative's whole set. For the three-pipeline configuration it runs the lock, design and bench checks, the proof that main's three-pipeline RTL equals release 2.1's, and the early check on its synthesized netlist. Its mutants, coverage and placement run in ``make signoff``.
-     - the CI record of the landing: ``.ci/run`` in a fresh clone with an empty HOME took 14.7 minutes on commit f7ad033, and 18.8 minutes on commit 6585324 with the bench's window monitors; the derivative's whole sign-off and own checks (run 23) and release 2.1's sign-off from its commit (run 24). ``make signoff`` of both levels in one call ran in run 27
+     - the CI record of the landing: ``.ci/run`` in a fresh clone with an empty HOME took 14.7 minutes on commit f7ad033, 18.8 minutes on commit 6585324 with the bench's window monitors, and 19.5 minutes on commit 4ae9144 (run 31); the derivative's whole sign-off and own checks (run 23) and release 2.1's sign-off from its commit (run 24). ``make signoff`` of both levels in one call ran in run 27
    * - 33, south channel. The column of a transpose RAM (84 um), a tile RAM (42 um) and three 2 um halos takes 132 um of a core about 137 um high. Release 2.1's tile-row rule would leave the south channel 5 or 6 rows (1.5 to 1.8 um) against 12 (3.47 um), and that channel carries the outer slots' read data and the read nets of tile RAMs 2 and 3 with the fusion's nets, where release 2.1's one overflowing gcell edge and every overflow of run 18 lay.
      - medium
      - The specification derives the column with its halos (section Two-pipeline derivative, Outline of the derivative). The tile RAMs' lower edge stays at release 2.1's 7.63 um above the die's south edge, by lifting the tile row or by 1 um halos above and below the macros, whose pins are on their side edges, and the middle channel takes what is left.

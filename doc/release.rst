@@ -4,7 +4,7 @@ Tuxford-SRU releases
 Releases 3.0.1 and 2.1.1
 ------------------------
 
-Releases 3.0.1 and 2.1.1 change only the hand-off views of releases 3.0 and 2.1, after the views were tried in a top built from them alone (runs 29 and 30). Both come from one release commit, which ``release.mk`` records, and each keeps its product's final DEF byte for byte: 22ab7b86a37ad3a60197134174749ec095536d0135800118318021a1c59a67ae for release 3.0.1 (``tuxford_sru_2160p30``) and b4dc9a98955abe1e46c271c8c7ec0af74f794b16a7c6f899d0e725b030af645d for release 2.1.1 (``tuxford_sru_2_1``). The RTL, the constraints, the layout scripts and every sign-off figure of the layout are those of releases 3.0 (run 26) and 2.1 (run 19).
+Releases 3.0.1 and 2.1.1 change only the hand-off views of releases 3.0 and 2.1, after the views were tried in a top built from them alone (runs 29 and 30). Both come from commit 00ba39b, and each keeps its product's final DEF byte for byte: 22ab7b86a37ad3a60197134174749ec095536d0135800118318021a1c59a67ae for release 3.0.1 (``tuxford_sru_2160p30``) and b4dc9a98955abe1e46c271c8c7ec0af74f794b16a7c6f899d0e725b030af645d for release 2.1.1 (``tuxford_sru_2_1``). The RTL, the constraints, the layout scripts and every sign-off figure of the layout are those of releases 3.0 (run 26) and 2.1 (run 19).
 
 Views that changed, and why:
 
@@ -39,6 +39,8 @@ What the trial showed (run 30, ``make trial``):
 Known limitation of releases 3.0.1 and 2.1.1, besides those of releases 3.0 and 2.1: the hold of the inputs with the longest port wires reads up to 6.0 ps optimistic through the timing models, because each model lumps the port's wire into its pin capacitance and also counts the wire's delay in its arcs. The trial and the view check fail on it, it stays in ``signoff/pending``, and ``make signoff`` ends with an error at both levels while the sign-off command passes. Section Timing at the boundary of the integration notes lists the ports and the margin that your top must add, or time them flat from the netlist and SPEF.
 
 
+The release run (run 31) built and signed off both levels from a fresh clone of commit 00ba39b with an empty build folder in one ``make signoff`` of 73 minutes. Both final DEFs are the released ones byte for byte, and both sign-offs ended in SIGNOFF PASS with the lock compared (29 passed each), with the figures of runs 19 and 26. The own checks, the view checks' damaged cases, the trial's routing part and every damaged case of the trial passed, and every unit mutant was killed or proved equivalent. ``make signoff`` ended with an error only for the two items in ``signoff/pending``. The sign-offs with ``--release`` on the same build ended in SIGNOFF PASS for release 2.1.1 (29 passed) and SIGNOFF PASS (29 passed) for release 3.0.1. ``make signoff RELEASE=3.0.1`` and ``RELEASE=2.1.1`` rebuilt each DEF from commit 00ba39b, matched its SHA-256 and ended in SIGNOFF PASS.
+
 Rebuilding a release
 --------------------
 
@@ -52,11 +54,11 @@ Each release is rebuilt and signed off from its own release commit, in a git wor
      - Rebuild and check against the final DEF's SHA-256
      - Sign-off
    * - 3.0.1, views of the 2160p30 derivative
-     - recorded in ``release.mk`` after the release run
+     - 00ba39b
      - ``make release-layout RELEASE=3.0.1`` (22ab7b86...)
      - ``make signoff RELEASE=3.0.1``
    * - 2.1.1, views of the 1080p60 product
-     - recorded in ``release.mk`` after the release run
+     - 00ba39b
      - ``make release-layout RELEASE=2.1.1`` (b4dc9a98...)
      - ``make signoff RELEASE=2.1.1``
    * - 3.0, the 2160p30 derivative

@@ -8,6 +8,29 @@ What changed in the views
 
 The abstract's M7 obstruction between two bands now ends at the block's outermost M7 shape on each side of the gap, derived from the layout by query, instead of at the band edges. It stays at least 0.096 um from each band edge, more than the 0.072 um that the technology keeps between a wire and a wide obstruction. The scan shift mode has timing models at SS, TT and FF, written from the shift constraints, each in a timer session of its own. The clock arrivals at the block's registers per corner are generated from the views into a table that the trial reads.
 
+Usable M7 tracks of each band, counted by the view check from the abstract (a track is usable where a minimum-width wire on it keeps the technology's spacing to every obstruction, 0.072 um to a wide one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Released abstracts
+     - Releases 3.0.1 and 2.1.1
+   * - 0 (open to the die's west edge)
+     - 74 of 75
+     - 75 of 75
+   * - 1 to 13
+     - 72 of 75 each
+     - 75 of 75 each
+   * - 14, release 2.1's cut band
+     - 26 of 28
+     - 28 of 28
+   * - Total
+     - 1,010 of 1,050 (3.0), 1,036 of 1,078 (2.1)
+     - 1,050 of 1,050, 1,078 of 1,078
+
+With the thin-wire spacing of 0.032 um alone, as design review finding 48 counted, the released abstracts would have kept 74 of 75 tracks of each band. The new obstruction edges stand 0.096 to 0.480 um from the band edges.
+
 Routing part
 ------------
 

@@ -285,3 +285,12 @@ Each row is one run that decided something, most of them layout runs; its record
      - 0 in the trial's top
      -
      -
+   * - 31 releases 3.0.1 and 2.1.1 from a clean checkout
+     - sign-off PASS (both levels, ``--release``); trial and view check open on port hold
+     - +58.9 and +29.7 (sign-off)
+     - 0
+     - +9.6 and +8.5 (sign-off)
+     - 0 (3.0.1), one edge (2.1.1)
+     - 0
+     - 7,610 and 8,961
+     - 46,843 and 54,974

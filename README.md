@@ -17,7 +17,7 @@ The picture is release 3.0's final layout (run 25, `make picture LEVEL=2160p30`)
 
 ## Targets and results
 
-Each release keeps its product's final DEF, so the layout's figures are those of run 26 (release 3.0.1, run 25's layout, commit 5724d8b) and run 19 (release 2.1.1, run 18's layout, commit 0ebad48). The trial's figures are run 30's (commit 9453290).
+Each release keeps its product's final DEF, so the layout's figures are those of run 26 (release 3.0.1, run 25's layout, commit 5724d8b) and run 19 (release 2.1.1, run 18's layout, commit 0ebad48). The release run (run 31, a clean clone of commit 00ba39b) rebuilt both DEFs byte for byte, gave the same sign-off figures with SIGNOFF PASS at both levels, and repeated the trial's figures of run 30 (commit 9453290).
 
 | Target | Required | Release 3.0.1 | Release 2.1.1 | Source |
 |---|---|---|---|---|
@@ -45,7 +45,7 @@ The SRAM models have typical timing and power only, so every figure that touches
 
 ## What is closed and what is open
 
-Closed in releases 2.1.1 and 3.0.1 (runs 28 to 30): the hand-off views tried in a top built from them alone (`make trial`). The released abstracts lost up to three M7 tracks of each reserved band to the wide-metal spacing of their obstruction (run 29). The obstruction now ends at the block's outermost M7 shape, and every band track carries a straight crossing net in the trial (run 30). The scan shift mode has timing models of its own, and a table generated from the views gives the clock arrivals that the top's port delays count from. The bench measured the read latency that keeps the rate (run 28). Run 26's record gives the causes of the SLVT share and the `fabric_clk` margin that moved against run 23: both follow from the setup repair after the clock tree, which ran in run 23 and had nothing to repair in run 25's layout.
+Closed in releases 2.1.1 and 3.0.1 (runs 28 to 31): the hand-off views tried in a top built from them alone (`make trial`). The released abstracts lost up to three M7 tracks of each reserved band to the wide-metal spacing of their obstruction (run 29). The obstruction now ends at the block's outermost M7 shape, and every band track carries a straight crossing net in the trial (run 30). The scan shift mode has timing models of its own, and a table generated from the views gives the clock arrivals that the top's port delays count from. The bench measured the read latency that keeps the rate (run 28). Run 26's record gives the causes of the SLVT share and the `fabric_clk` margin that moved against run 23: both follow from the setup repair after the clock tree, which ran in run 23 and had nothing to repair in run 25's layout.
 
 Open, and listed in `signoff/pending`: the hold of 3 to 10 inputs with long port wires reads up to 6.0 ps optimistic through the timing models, against the 2 ps allowed, in the trial and in the view check, which now drives every data input as the port budgets assume. The models lump each port's wire into its pin capacitance and also count the wire's delay in their arcs. Three attempts did not remove it, and the integration notes list the ports and the margin to add. `make signoff` therefore ends with an error at both levels although the sign-off command passes. The older limitations are in the specification's Known limitations, among them the typical-only SRAM models and, in release 2.1.1, one gcell edge of global route over its adjusted capacity.
 
@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs the model's self-checks, the unit benches with their mutants and the bench with its window monitors. For the derivative it runs the sign-off command's lock, design, bench, mutant and coverage checks, the layout through global placement with the floorplan check, equivalence of the placed netlist with the RTL and the early sign-off. For the three-pipeline level it runs the lock, design and bench checks, the proof of its netlist against release 2.1's RTL and the early sign-off. Each project check also runs on a damaged copy that must fail. `.ci/run` installs what it needs and runs `make check`. It took 18.8 minutes in a fresh clone of commit 6585324 with an empty HOME, against the aim of 20.
+It runs the model's self-checks, the unit benches with their mutants and the bench with its window monitors. For the derivative it runs the sign-off command's lock, design, bench, mutant and coverage checks, the layout through global placement with the floorplan check, equivalence of the placed netlist with the RTL and the early sign-off. For the three-pipeline level it runs the lock, design and bench checks, the proof of its netlist against release 2.1's RTL and the early sign-off. Each project check also runs on a damaged copy that must fail. `.ci/run` installs what it needs and runs `make check`. It took 19.5 minutes in a fresh clone of commit 4ae9144 with an empty HOME, against the aim of 20.
 
 Every target builds the level that `LEVEL` names (`2_1` by default, or `2160p30` in `build/2160p30/`).
 
