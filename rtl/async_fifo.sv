@@ -31,8 +31,9 @@ module async_fifo (
   logic       write_pointer_clk;
   logic       read_pointer_clk;
 
-  // advance the write pointer
-  assign full = write_gray == {~read_gray_seen[6:5], read_gray_seen[4:0]};
+  // advance the write pointer. The write reset clears the read pointer's synchronizer at once but the
+  // write pointer only at the next edge, so the flag reads not full while the reset is asserted.
+  assign full = ~write_reset & (write_gray == {~read_gray_seen[6:5], read_gray_seen[4:0]});
   assign write_accept = write_enable & ~full & ~write_reset;
   assign write_binary_next = write_binary + 7'd1;
 
@@ -54,8 +55,8 @@ module async_fifo (
     end
   end
 
-  // advance the read pointer
-  assign empty = read_gray == write_gray_seen;
+  // advance the read pointer. In the same way the flag reads empty while the read reset is asserted.
+  assign empty = read_reset | (read_gray == write_gray_seen);
   assign read_accept = read_enable & ~empty & ~read_reset;
   assign read_binary_next = read_binary + 7'd1;
 

@@ -28,8 +28,10 @@ module cdc_request #(
   logic             capture;
   logic             destination_gated_clk;
 
-  // send from the source side
-  assign source_ready = request_toggle == acknowledge_seen;
+  // send from the source side. The source reset clears the acknowledge synchronizer at once but the
+  // request toggle only at the next edge, so nothing is sent while it is asserted: the held payload
+  // stays as the destination may still be taking it.
+  assign source_ready = ~source_reset & (request_toggle == acknowledge_seen);
   assign source_load = source_valid & source_ready;
 
   always_ff @(posedge source_clk) begin
@@ -70,9 +72,10 @@ module cdc_request #(
     .q  (request_seen)
   );
 
-  // take at the destination
+  // take at the destination, never while the destination reset is asserted, which clears the request
+  // synchronizer at once but the acknowledge toggle only at the next edge
   assign pending = request_seen ^ acknowledge_toggle;
-  assign capture = pending & ~destination_valid;
+  assign capture = pending & ~destination_valid & ~destination_reset;
 
   always_ff @(posedge destination_clk) begin
     if (destination_reset) begin

@@ -85,7 +85,7 @@ module tuxford_sru
   );
 
   // The synchronizer outputs assert without a clock edge and only close the handshake outputs and
-  // clear the synchronizers. Registered copies reset the logic, so that the asynchronous assertion
+  // tell the other domain. Registered copies reset the logic, so that the asynchronous assertion
   // never has to reach thousands of register inputs within a cycle.
   always_ff @(posedge core_clk) begin
     core_logic_reset <= core_reset;
@@ -95,23 +95,32 @@ module tuxford_sru
     fabric_logic_reset <= fabric_reset;
   end
 
+  // Clear this domain's synchronizers only from the edge that raises the registered copy, so never
+  // before the logic that reads them is in reset, and release them with the synchronizer output, a
+  // cycle ahead of the logic.
+  logic core_sync_reset;
+  logic fabric_sync_reset;
+
+  assign core_sync_reset = core_reset & core_logic_reset;
+  assign fabric_sync_reset = fabric_reset & fabric_logic_reset;
+
   sync_bits #(.WIDTH(1), .STAGES(2)) u_core_running_sync (
     .clk(fabric_clk),
-    .rst(fabric_reset),
+    .rst(fabric_sync_reset),
     .d  (~core_reset),
     .q  (core_running)
   );
 
   sync_bits #(.WIDTH(1), .STAGES(2)) u_fabric_running_sync (
     .clk(core_clk),
-    .rst(core_reset),
+    .rst(core_sync_reset),
     .d  (~fabric_reset),
     .q  (fabric_running)
   );
 
   sync_bits #(.WIDTH(1), .STAGES(2)) u_fabric_ready_sync (
     .clk(core_clk),
-    .rst(core_reset),
+    .rst(core_sync_reset),
     .d  (fabric_ready),
     .q  (fabric_ready_seen)
   );
