@@ -17,10 +17,13 @@ set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 set_max_transition -clock_path 60 [all_clocks]
 
 # Crossings between the two clocks go through synchronizers, Gray pointers and held payloads only.
-# Bound each crossing, latency aside, by the functional period of the domain that it enters, and drop its hold
-# check, which has no meaning between asynchronous clocks.
-set_max_delay $fabric_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay $core_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# Bound each crossing, latency aside, by the shorter of the two functional periods, and drop its hold check,
+# which has no meaning between asynchronous clocks. A synchronizer has its full resolution time only when the
+# path is shorter than a period of the clock that it enters, and a Gray pointer stays coherent only while the
+# skew between its bits is below the time between two of its changes, one period of the clock that launches
+# it. The shorter period meets both, in both directions.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 

@@ -10,9 +10,12 @@ if {![info exists ::env(CORE_PERIOD)]} {
 set core_period $::env(CORE_PERIOD)
 set fabric_period 1250
 
-# Bounds of the crossings and reset inputs: the period of the domain that each enters (ps)
+# Bounds of the reset inputs: the period of the domain that each enters (ps)
 set core_bound $core_period
 set fabric_bound $fabric_period
+
+# Bound of the crossings between the clocks: the shorter period (ps)
+set crossing_bound [expr {min($core_period, $fabric_period)}]
 
 # Port budgets of the descriptor and AXI interfaces (ps)
 set desc_budget 430
