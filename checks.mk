@@ -123,15 +123,16 @@ SIGNOFF_LEVELS := $(if $(filter file,$(origin LEVEL)),2_1 2160p30,$(LEVEL))
 # the comparison with release 1.2's abstract (views-compare) is not among its checks.
 ifeq ($(LEVEL),2_1)
 POWER_SOURCES := signoff/power_sources.toml
-LAYOUT_RUN ?= 18
+# Run 32's layout, the final one of release 2.1.2
+LAYOUT_RUN ?= 32
 PRODUCT_CHECKS := views-compare views-compare-test integration-tables-current spare-table-current
 INTEGRATION_DIR := doc/generated
 INTEGRATION_ARGS :=
 INTEGRATION_SKIP := -x refine_study.rst -x spares.rst -x 2160p30
 else
 POWER_SOURCES := signoff/power_sources_$(LEVEL).toml
-# Run 25's layout, the final one of release 3.0
-LAYOUT_RUN ?= 25
+# Run 32's layout, the final one of release 3.0.2
+LAYOUT_RUN ?= 32
 PRODUCT_CHECKS := integration-tables-current
 INTEGRATION_DIR := doc/generated/$(LEVEL)
 INTEGRATION_ARGS := --config $(FLOW_CONFIG) --sources $(POWER_SOURCES) --outline

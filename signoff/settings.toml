@@ -67,18 +67,18 @@ reason = "each domain sees the other's reset through a two-stage synchronizer, o
 scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_core_running_sync.stage", "u_fabric_reset_sync.stage"]
-reason = "the fabric reset clears its own reset synchronizer and the fabric-side synchronizer of the core's state"
+reason = "the fabric reset clears its own reset synchronizer, and with its registered copy the fabric-side synchronizer of the core's state"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage", "u_fabric_ready_sync.stage", "u_fabric_running_sync.stage"]
-reason = "the core reset clears its own reset synchronizer and the core-side synchronizers of the fabric's state"
+reason = "the core reset clears its own reset synchronizer, and with its registered copy the core-side synchronizers of the fabric's state"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage[1]", "u_fabric_reset_sync.stage[1]"]
-reason = "synchronized resets that clear the synchronizers of the FIFOs and request crossings"
+reason = "synchronized resets that, with their registered copies, clear the synchronizers of the other domain's state, and through them those of the FIFOs, the request crossings and the events"
 
 [[crossing]]
 scheme = "qualified"
