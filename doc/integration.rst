@@ -151,10 +151,10 @@ Each reset may be asserted at any time and in any order, asynchronously. Hold ea
 To reset the whole block, for example at power-up:
 
 1. Start both clocks, and hold ``test_mode`` and ``scan_en`` at 0.
-2. Pull ``core_rst_n`` and ``fabric_rst_n`` low, together or in either order. Each handshake output (``desc_ready``, ``axi_rd_arvalid``, ``axi_rd_rready``, ``axi_wr_awvalid``, ``axi_wr_wvalid``, ``axi_wr_bready``) falls as soon as its own domain's reset is asserted.
+2. Pull ``core_rst_n`` and ``fabric_rst_n`` low, together or in either order. Each handshake output (``desc_ready``, ``axi_rd_arvalid``, ``axi_rd_rready``, ``axi_wr_awvalid``, ``axi_wr_wvalid``, ``axi_wr_bready``) falls as soon as its own domain's reset is asserted. Reset the AXI slaves that serve the block with ``fabric_rst_n`` too, because no read beat or write response of a burst issued before a fabric reset may come after it (interface document, section Resets).
 3. Keep both low for at least the minimum length above, with both clocks running.
 4. Release them in either order. Each is released through a two-stage synchronizer in its own clock.
-5. Wait for ``desc_ready`` before you count on the block. It rises only when both domains are out of reset and any drain of AXI bursts has ended. Send a configuration packet first if the reset values of the configuration do not suit you (interface document, section Descriptor port).
+5. Wait for ``desc_ready`` before you count on the block. It rises only when both domains are out of reset and any drain of AXI bursts has ended, and the interface document, section Resets, bounds the wait. Send a configuration packet first if the reset values of the configuration do not suit you (interface document, section Descriptor port).
 
 What a reset of one domain alone does is set out in the interface document, section Resets, and summarized here.
 
@@ -181,7 +181,7 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional use.
 AXI ports
 ---------
 
-Both masters are AXI4 without IDs, with 64-bit data and INCR bursts of two or four beats. The read master keeps up to 32 bursts outstanding, so 32 bursts of 32 bytes cover one window's 2 KB in two round trips of the read latency inside the 1,778 ns window period (2,112 cycles of 0.8417 ns). The bench's latency runs of ``make bench-latency`` at ``LEVEL=2_1`` (run 28) kept the rate, 2,112 core cycles a window, at 850 ns of read latency (680 fabric cycles). At 935 ns (748 fabric cycles) a window took 2,239 cycles (1,885 ns), about two read latencies, so with more latency the rate falls in proportion. The write master stores 1 KB per window and keeps up to 32 bursts awaiting their response.
+Both masters are AXI4 without IDs, with 64-bit data and INCR bursts of two or four beats. The read master keeps up to 32 bursts outstanding, so 32 bursts of 32 bytes cover one window's 2 KB in two round trips of the read latency inside the 1,778 ns window period (2,112 cycles of 0.8417 ns). Read latency is counted from a burst's AR handshake to the rising edge from which the slave presents its first R beat (interface document, section AXI read master). The bench's latency runs of ``make bench-latency`` at ``LEVEL=2_1`` (run 28) kept the rate, 2,112 core cycles a window, at 850 ns of read latency (680 fabric cycles). At 935 ns (748 fabric cycles) a window took 2,239 cycles (1,885 ns), about two read latencies, so with more latency the rate falls in proportion. The write master stores 1 KB per window and keeps up to 32 bursts awaiting their response.
 
 Timing at the boundary
 ----------------------

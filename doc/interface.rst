@@ -107,10 +107,12 @@ Ports
 
 Every input is sampled on the rising edge of its clock. ``test_mode`` and ``scan_en`` must be 0 in functional use. In the RTL the scan outputs are tied low, and the scan chains are stitched in the layout.
 
+The table gives the fastest clocks. ``core_clk`` may run slower, down to a period of 2.0 ns (1.6 ``fabric_clk`` periods). Each AXI master's error crossing holds every toggle for at least two ``fabric_clk`` cycles (2.5 ns), and the core domain must sample it within that time. A period of 2.0 ns leaves 0.5 ns for the setup and hold of the first synchronizer stage, clock jitter and the spread of the crossing's delay. With a slower ``core_clk`` an error event can be lost, so that ``desc_error`` stays 0. ``fabric_clk`` must run at 800 MHz. The constraints, the bench and the figures of this page are for that clock alone, and no other ``fabric_clk`` is supported.
+
 Descriptor port
 ---------------
 
-The port is a valid/ready stream of 64-bit beats. The frame controller holds ``desc_data`` stable while ``desc_valid`` is 1 and the beat has not been accepted. Beats form packets, and bits 63:60 of a packet's first beat give its type. Reserved bits are ignored.
+The port is a valid/ready stream of 64-bit beats. The frame controller holds ``desc_data`` stable while ``desc_valid`` is 1 and the beat has not been accepted. ``desc_valid`` may fall again before its beat is accepted, and a first beat taken back in this way may be replaced by the first beat of another packet. Beats form packets, and bits 63:60 of a packet's first beat give its type. Reserved bits are ignored.
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -192,11 +194,25 @@ Address bits 3:0 are ignored and taken as 0, so every tile row starts on a 16-by
      - window coefficient w[8(b-2)+i] of beat b, unsigned, i = 0 to 7
      - 255
 
-The configuration takes effect for the next window descriptor. The first beat of a configuration packet waits at ``desc_ready`` = 0 until every earlier window has been written and acknowledged (``desc_done`` given), so that each window is processed with one configuration. A clear-error packet clears ``desc_error`` in the cycle after it is accepted. An error event in that same cycle wins, and the flag stays set.
+The configuration takes effect for the next window descriptor. The first beat of a configuration packet waits at ``desc_ready`` = 0 until every earlier window has been written and acknowledged (``desc_done`` given), so that each window is processed with one configuration. ``desc_error`` is 0 from the rising edge that accepts a clear-error beat, unless an error event sets it at that same edge.
 
 A window descriptor's first beat waits at ``desc_ready`` = 0 until one of the four tile slots is free. Apart from these two rules and reset, ``desc_ready`` is 1.
 
-``desc_ready`` is driven from registers, so it never depends on ``desc_data`` in the same cycle (the 430 ps budgets on both sides leave no time for that). The block decides one cycle ahead whether the next beat may be a first beat that has to wait. While windows are in flight or no slot is free, a first beat therefore waits one cycle more than the rules above give, and a slot or window that becomes free is seen one cycle later. A transfer is accepted exactly when ``desc_valid`` and ``desc_ready`` are both 1.
+``desc_ready`` is driven from registers, so it never depends on ``desc_data`` in the same cycle (the 430 ps budgets on both sides leave no time for that). The block decides one cycle ahead whether the next beat may be a first beat that has to wait, and it sees a slot or window that becomes free one cycle later. A transfer is accepted exactly when ``desc_valid`` and ``desc_ready`` are both 1. Out of reset, a first beat that is held on the port is accepted within these bounds:
+
+.. list-table:: Waits at ``desc_ready``
+   :header-rows: 1
+
+   * - First beat
+     - Accepted at the latest at the end of
+   * - configuration
+     - the cycle after the one in which it is first presented, or the second cycle after the cycle in which ``desc_done`` of the last window before it is 1, whichever is later
+   * - window descriptor
+     - the cycle after the one in which it is first presented, or the cycle before the one in which ``desc_done`` of the window four before it is 1, whichever is later
+   * - clear error, unknown type
+     - the cycle after the one in which it is first presented
+
+A slot is freed when the fusion has read its window's tiles for the last time, before that window's writes end, so the wait for a slot ends before the ``desc_done`` of the window that held it.
 
 Completion and errors
 ~~~~~~~~~~~~~~~~~~~~~
@@ -208,30 +224,30 @@ Windows complete in the order of their descriptors. ``desc_done`` is 1 for one `
 - an unknown packet type;
 - a read or write response other than OKAY (the data of such a read beat is used as received, and the window still completes);
 - a stray write response, whatever its ``bresp`` (see Write responses);
-- a fabric reset while the core domain is out of reset.
+- a fabric reset while the core domain is out of reset (a fabric reset still asserted when ``core_rst_n`` is released does not set it).
 
-An error response or a stray write response reaches ``desc_error`` through a three-stage synchronizer and the flag register, so the flag is 1 after the fourth rising ``core_clk`` edge that follows the ``fabric_clk`` edge at which the response is accepted. A synchronizer stage that resolves late adds one edge. If the response is accepted while the core domain is still leaving a reset, the edges are counted from the one that ends the first cycle in which ``desc_ready`` is 1, which is then the first of the four.
+An error response or a stray write response reaches ``desc_error`` through a three-stage synchronizer and the flag register, so the flag is 1 after the fourth rising ``core_clk`` edge that follows the ``fabric_clk`` edge at which the response is accepted. A synchronizer stage that resolves late adds one edge. Each AXI master's error crossing toggles at most every other ``fabric_clk`` cycle. An error event in the cycle after a toggle of the same master is carried by the next toggle, one ``fabric_clk`` cycle later, together with any event of that cycle, and its four edges count from the edge of that toggle. If the response is accepted while the core domain is still leaving a reset, the edges are counted from the one that ends the first cycle in which ``desc_ready`` is 1, which is then the first of the four.
 
 AXI read master
 ---------------
 
 For each window the read master fetches the previous tile (rows 0 to 31) and then the current tile (rows 0 to 31). Row r of a tile starts at ``addr + r * in_pitch``, modulo 2^32. Each row is 32 bytes, read as one INCR burst of four 8-byte beats (``arlen`` = 3, ``arsize`` = 3, ``arburst`` = 1). A row that starts at byte 0xFF0 of a 4 KB page would cross the page, so it is split into two bursts of two beats (``arlen`` = 1), at the row's start and at the next page. The master has no ID signals, so all responses return in order.
 
-At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the 64-beat read FIFO inside the block is full. The core side takes one beat per ``core_clk`` cycle, so at the stated clocks the FIFO never fills. With a ``core_clk`` slower than ``fabric_clk`` it can: ``axi_rd_rready`` then falls right after the edge that writes the 64th word, and rises again once a word taken by the core side has passed the three-stage pointer synchronizer into the fabric domain. ``rlast`` is not used; beats are counted from ``arlen``. With 32 bursts outstanding, the window rate holds for a read latency up to 850 ns and is missed at 935 ns in the bench's latency runs of ``make bench-latency`` at ``LEVEL=2_1`` (run 28). Release 3.0 holds it up to 1,900 ns (section Two-pipeline derivative).
+At most 32 read bursts are outstanding (address accepted, last beat not yet received). ``axi_rd_rready`` is 0 only while the 64-beat read FIFO inside the block is full. The core side takes one beat per ``core_clk`` cycle, so at the stated clocks the FIFO never fills. With a ``core_clk`` slower than ``fabric_clk`` it can: ``axi_rd_rready`` then falls right after the edge that writes the 64th word, and rises again once a word taken by the core side has passed the three-stage pointer synchronizer into the fabric domain. ``rlast`` is not used; beats are counted from ``arlen``. Read latency is the time from a burst's AR handshake to the rising ``fabric_clk`` edge from which the slave presents the burst's first R beat, unless beats of earlier bursts still hold the R channel then. The beats of a burst follow back to back. With 32 bursts outstanding, the window rate holds for a read latency up to 850 ns and is missed at 935 ns in the bench's latency runs of ``make bench-latency`` at ``LEVEL=2_1`` (run 28). Release 3.0 holds it up to 1,900 ns (section Two-pipeline derivative).
 
 Pixel x of a row is byte x of the row, so the beat at row offset 8k holds pixels 8k to 8k+7 with pixel 8k in bits 7:0.
 
 AXI write master
 ----------------
 
-For each window the write master stores the 32x32 output tile, rows 0 to 31. Row r starts at ``out_addr + r * out_pitch`` and is written as one INCR burst of four beats (``awlen`` = 3, ``awsize`` = 3, ``awburst`` = 1), split into two bursts of two beats at a 4 KB boundary as for reads. ``wstrb`` is 0xFF. The write master presents the AW of a burst before or together with its first W beat, and never presents a W beat of a burst whose AW has not been accepted. At most 32 write bursts are awaiting their B response. The W channel carries up to one beat per ``fabric_clk`` cycle. While beats wait in the write FIFO and the AW of their burst was accepted at an earlier edge, the next beat is presented in the cycle after each handshake, so the channel idles only while ``axi_wr_wready`` is low. ``axi_wr_bready`` is 1 whenever the fabric domain is out of reset. ``wlast`` marks the last beat of each burst.
+For each window the write master stores the 32x32 output tile, rows 0 to 31. Row r starts at ``out_addr + r * out_pitch``, modulo 2^32, and is written as one INCR burst of four beats (``awlen`` = 3, ``awsize`` = 3, ``awburst`` = 1), split into two bursts of two beats at a 4 KB boundary as for reads. ``wstrb`` is 0xFF. The write master presents the AW of a burst and presents the burst's first W beat at the earliest from the rising edge after its AW handshake, so it never presents a W beat of a burst whose AW has not been accepted. At most 32 write bursts are awaiting their B response. The W channel carries up to one beat per ``fabric_clk`` cycle. While beats wait in the write FIFO and the AW of their burst was accepted at an earlier edge, the next beat is presented in the cycle after each handshake. The channel therefore idles only while ``axi_wr_wready`` is low, and for the cycle after an AW handshake whose beats were already waiting. ``axi_wr_bready`` is 1 whenever the fabric domain is out of reset. ``wlast`` marks the last beat of each burst.
 
 Write responses
 ~~~~~~~~~~~~~~~
 
 The write master keeps two counts. The data count steps at the ``fabric_clk`` edge that presents the last beat of a burst on W, before ``axi_wr_wready`` takes it. The response count steps for each response that is matched to a burst. A response accepted while the response count is below the data count is matched to the oldest burst whose last beat has been presented and whose response has not come, as the bursts were issued. Its ``bresp`` then counts as that burst's, and the response to a window's last burst completes the window. Because a burst's W beats are never presented before its AW is accepted, a matched response always belongs to a burst whose AW and last beat have both gone out.
 
-A response accepted while the two counts are equal is stray, because no burst with its last beat presented awaits one. A stray response is still accepted (``axi_wr_bready`` stays 1), but it is matched to no burst, completes no window and gives no ``desc_done``. It sets ``desc_error`` whatever its ``bresp``, on the path and with the timing of an error response, and bursts and windows then go on as if it had not come. The one exception is the fabric side's drain after a reset: until the ``fabric_clk`` edge at which the fabric side reports that it is out of reset and its drain has ended (its ready report), error responses are dropped without setting the flag, and so are stray ones. Late responses to bursts that a reset cut off therefore move no count and set no flag.
+A response accepted while the two counts are equal is stray, because no burst with its last beat presented awaits one. A stray response is still accepted (``axi_wr_bready`` stays 1), but it is matched to no burst, completes no window and gives no ``desc_done``. It sets ``desc_error`` whatever its ``bresp``, on the path and with the timing of an error response, and bursts and windows then go on as if it had not come. The one exception is the fabric side's drain after a reset: until the ``fabric_clk`` edge at which the fabric side reports that it is out of reset and its drain has ended (its ready report), error responses are dropped without setting the flag, and so are stray ones. Late responses to bursts that a reset cut off therefore move no count and set no flag when they come before the ready report. Section Resets gives the rule for the AXI slaves that keeps them from coming later.
 
 .. list-table:: Write responses
    :header-rows: 1
@@ -247,13 +263,13 @@ A response accepted while the two counts are equal is stray, because no burst wi
    * - An early response before a burst's last beat is presented, while no other burst awaits one
      - Stray. ``desc_error`` is set, and the burst still awaits its own response.
    * - Stray responses in consecutive cycles
-     - Each is an error event. The error crossing toggles at most every other ``fabric_clk`` cycle, so events that come closer are merged, and ``desc_error`` is set once and stays set.
+     - Each is an error event. The second can reach ``desc_error`` one ``fabric_clk`` cycle late (section Completion and errors), so a clear that acts between the two leaves the flag set.
    * - Any response while the fabric side drains after a reset (``core_rst_n``, ``fabric_rst_n`` or both), up to and including the cycle that ends at its ready report
      - Matched if a burst awaits it, else dropped. No response in these cycles sets ``desc_error``.
    * - A stray response in the first cycle after the ready report, and later
      - Flagged, as above.
-   * - A response while ``fabric_rst_n`` is asserted, or in the first ``fabric_clk`` cycles after it is released
-     - Not accepted, since ``axi_wr_bready`` is 0 until the fabric domain leaves reset. Responses after that fall in the drain.
+   * - A response while ``fabric_rst_n`` is asserted, or up to and including the third rising ``fabric_clk`` edge after its release (the first in test mode)
+     - Not accepted, since ``axi_wr_bready`` is 0 until that edge, one edge longer if the reset synchronizer resolves late. Responses after that fall in the drain.
    * - ``test_mode`` = 1 with ``scan_en`` = 0
      - As in functional use. Test mode only bypasses the reset synchronizers, so the drain and its ready report follow the reset inputs directly.
    * - ``scan_en`` = 1
@@ -266,7 +282,7 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer in its clock. ``core_rst_n`` and ``fabric_rst_n`` must each be held low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk``, with both clocks running. This covers the reset synchronizers, the two-stage crossing of each reset into the other domain and back, and the one-cycle synchronous reset of every pipeline. Both resets may be asserted together, in either order, at any time.
 
-No port accepts a transfer while the logic behind it, or the far side of its crossing, is in reset. Each handshake output (``desc_ready``, ``axi_rd_arvalid``, ``axi_rd_rready``, ``axi_wr_awvalid``, ``axi_wr_wvalid``, ``axi_wr_bready``) falls as soon as its own domain's reset is asserted, without waiting for a clock edge. After a reset ends, each domain keeps its ports closed until the other domain reports that it is out of reset and has finished its drain. The first transfer can then be accepted in the first cycle in which ``desc_ready`` is 1.
+No port accepts a transfer while the logic behind it is in reset. During a core reset alone the AXI ports still complete the bursts already issued (table below). Each handshake output (``desc_ready``, ``axi_rd_arvalid``, ``axi_rd_rready``, ``axi_wr_awvalid``, ``axi_wr_wvalid``, ``axi_wr_bready``) falls as soon as its own domain's reset is asserted, without waiting for a clock edge. After a reset ends, each domain keeps its ports closed until the other domain reports that it is out of reset and has finished its drain. The first transfer can then be accepted in the first cycle in which ``desc_ready`` is 1. When no burst is left to drain, as after every fabric reset, ``desc_ready`` rises within 4 ``core_clk`` periods plus 5 ``fabric_clk`` periods after the later release (9.6 ns at the clocks of release 2.1, 10.1 ns at those of release 3.0). The path is made of the two edges of the later domain's reset synchronizer, the two-stage crossing of the core's state into the fabric domain, the register of the fabric side's ready report and the two-stage crossing of that report into the core domain. Synchronizer stages that resolve late make it at most 6 periods of each clock.
 
 .. list-table:: What a reset does
    :header-rows: 1
@@ -276,15 +292,17 @@ No port accepts a transfer while the logic behind it, or the far side of its cro
      - Fabric domain
    * - ``core_rst_n`` alone
      - Every window in flight is discarded. Configuration returns to its reset values, ``desc_error`` is cleared and the packet framing restarts. ``desc_ready`` is 0 until the fabric side reports that its drain has ended.
-     - Sees the core reset through a two-stage synchronizer, on assertion and on release. Issues no new AR or AW. Completes every burst already issued, and a pending AR or AW: read beats are accepted and dropped, a W beat already presented is held unchanged until its handshake, and the burst's remaining W beats carry ``wstrb`` = 0. B responses are accepted.
+     - Sees the core reset through a two-stage synchronizer, on assertion and on release. Issues no new AR or AW. None is first presented after the second rising ``fabric_clk`` edge after ``core_rst_n`` falls, or the third if a synchronizer stage resolves late. Completes every burst already issued, and a pending AR or AW: read beats are accepted and dropped, a W beat already presented is held unchanged until its handshake, and the burst's remaining W beats carry ``wstrb`` = 0. B responses are accepted.
    * - ``fabric_rst_n`` alone
-     - Sees the fabric reset through a two-stage synchronizer. Every window in flight is discarded and ``desc_error`` is set. Configuration and packet framing are kept. A descriptor whose first beat was accepted before the core domain ended its part of the reset is discarded, even if its last beat arrives later, and must be sent again. ``desc_ready`` is 0 until the fabric side is out of reset.
-     - Reset. Every AXI handshake output is 0, and bursts in progress are abandoned.
+     - Sees the fabric reset through a two-stage synchronizer. ``desc_error`` is 1 after the third rising ``core_clk`` edge after ``fabric_rst_n`` falls. ``desc_ready`` is 0 from the second rising ``core_clk`` edge after the second rising ``fabric_clk`` edge, and can accept beats until then. A stage that resolves late adds one edge of its clock to each. Every window in flight is discarded. Configuration and packet framing are kept. A descriptor whose first beat was accepted before the core domain ended its part of the reset is discarded, even if its last beat arrives later, and must be sent again. ``desc_ready`` is 0 until the fabric side is out of reset.
+     - Reset. Every AXI handshake output is 0, and bursts in progress are abandoned. The AXI slaves must be reset with it (below).
    * - both
      - As for ``core_rst_n``.
      - As for ``fabric_rst_n``.
 
 In test mode (``test_mode`` = 1) both reset synchronizers are bypassed, so the reset inputs act directly.
+
+Reset the AXI slaves with ``fabric_rst_n``. No read beat or write response of a burst issued before a fabric reset may come after it, because the masters have no IDs and the block takes such a beat or response for one of a new burst. A read beat upsets the read master's count of outstanding bursts, even during the drain, and one after the ready report is also written into the next window's tile. The count can then wrap, so that no further AR is issued and the block hangs. A write response after the ready report is stray, or is matched to a burst of a new window, which then gives ``desc_done`` before its own tile is acknowledged.
 
 Two-pipeline derivative
 -----------------------
@@ -338,7 +356,7 @@ The rules of ``desc_ready`` are unchanged too. Each window holds its slot about 
 Read latency
 ~~~~~~~~~~~~
 
-The read master keeps 32 row bursts (1 KB) outstanding, so it fetches a window's 2 KB in two round trips of the read latency. The derivative's window period is 4,063.5 ns (4,224 cycles of 0.962 ns), 2.29 times release 2.1's 1,777.8 ns, so it keeps its rate at a longer read latency. The bench's latency runs of ``make bench-latency`` at ``LEVEL=2160p30`` (run 28) measured the following:
+The read master keeps 32 row bursts (1 KB) outstanding, so it fetches a window's 2 KB in two round trips of the read latency. The derivative's window period is 4,063.5 ns (4,224 cycles of 0.962 ns), 2.29 times release 2.1's 1,777.8 ns, so it keeps its rate at a longer read latency (as section AXI read master defines it). The bench's latency runs of ``make bench-latency`` at ``LEVEL=2160p30`` (run 28) measured the following:
 
 .. list-table::
    :header-rows: 1
