@@ -157,24 +157,27 @@ foreach clock {core_clk fabric_clk} {
 # A raise that leaves more than MACRO_GATE_SLEW at the gate's clock pin, as estimated at placement, gives the gate
 # a buffer of its own at the upper net's driver and ends there: an upper net spans its whole branch, and the wire
 # from it to a gate beside a register file gave 67 ps at SS in layout F of run 18.
-proc raise_gate {gate_clock upper} {
-  set pin [get_pins [[$gate_clock getInst] getName]/CLK]
-  $gate_clock disconnect
-  $gate_clock connect $upper
-  estimate_parasitics -placement
-  if {[get_property $pin slew_max_rise] <= $::env(MACRO_GATE_SLEW)} {
-    return 1
-  }
-  foreach iterm [$upper getITerms] {
+proc buffer_gate {gate_clock} {
+  foreach iterm [[$gate_clock getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set box [[$iterm getInst] getBBox]
     }
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $pin \
+  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [get_pins [[$gate_clock getInst] getName]/CLK] \
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
     -buffer_name macro_gate_buffer -net_name macro_gate_clock
   estimate_parasitics -placement
+}
+
+proc raise_gate {gate_clock upper} {
+  $gate_clock disconnect
+  $gate_clock connect $upper
+  estimate_parasitics -placement
+  if {[gate_slew $gate_clock] <= $::env(MACRO_GATE_SLEW)} {
+    return 1
+  }
+  buffer_gate $gate_clock
   return 0
 }
 proc gate_slew {gate_clock} {
@@ -189,6 +192,12 @@ foreach entry $::macro_clock_pins {
     set net [$gate_clock getNet]
     set upper [above $net 1]
     if {$late < $::env(MACRO_CLOCK_LATE) || $upper eq $net || ![raise_gate $gate_clock $upper]} break
+  }
+
+  # A gate left with more than MACRO_GATE_SLEW where it first hangs gets a buffer of its own too. Hung on a branch
+  # net of the derivative's tree, two gates gave 70 ps at SS and slowed the branch's leaf buffers past 60 ps (run 32).
+  if {[gate_slew $gate_clock] > $::env(MACRO_GATE_SLEW) && ![string match macro_gate_clock* [[$gate_clock getNet] getName]]} {
+    buffer_gate $gate_clock
   }
   puts [format "clock: %s/%s on %s, %.1f ps after the registers, raised %d levels, %.1f ps of slew at the gate" \
     $name $pin [[$gate_clock getNet] getName] \

@@ -36,3 +36,8 @@ export INTERIOR_M6_STRAPS = 25
 # stage and RAM wrapper went west of transpose RAM 0 while its pins face east, and their nets crossed that macro
 # over its pin edge, where global route overflowed (run 23).
 export COLUMN_REGIONS = g_pipeline[0].u_fft.u_transpose_ram.u_macro g_spectrum.u_spectrum_ram.u_macro - {g_pipeline?0?.* g_spectrum.*}
+
+# Memory clock gates. On the derivative's tree the routed slew at a gate on a branch net came out up to 18 ps above
+# its estimate at placement (43.0 ps estimated, 61.3 ps routed at the read FIFO's read gate in run 32), so a gate
+# estimated above 40 ps gets a buffer of its own.
+export MACRO_GATE_SLEW = 40
