@@ -58,3 +58,19 @@ power-study-test:
 	$(call power_damage,macro,no activity for the macro pin)
 	$(call power_damage,file,missing file)
 	echo "power-study-test: the study failed on each of the four damaged copies"
+
+# Worst setup slack of the paths between the two clocks at each corner, on the final netlist with the sign-off's
+# parasitics, against the bound of the crossings
+CROSSING_SLACK := $(STUDY)/crossing_slack
+.PHONY: crossing-slack
+crossing-slack: $(FINAL_DONE) flow/crossing_slack.tcl
+	mkdir -p $(CROSSING_SLACK)
+	for corner in SS TT FF; do \
+		test -e $(SIGNOFF_OUT)/$(PRODUCT)/parasitics/$$corner.spef || \
+			{ echo "crossing-slack: no sign-off parasitics at $$corner; run make signoff first"; exit 1; }; \
+		CROSSING_CORNER=$$corner CROSSING_OUT=$(abspath $(CROSSING_SLACK))/$$corner.txt \
+			CROSSING_NETLIST=$(abspath $(FINAL))/final.v CROSSING_SPEF=$(abspath $(SIGNOFF_OUT))/$(PRODUCT)/parasitics/$$corner.spef \
+			$(ORFS) OPENROAD_EXE=$(STA) NUM_CORES=4 LOG_DIR=$(abspath $(CROSSING_SLACK)) run \
+			RUN_SCRIPT=$(abspath flow/crossing_slack.tcl) RUN_LOG_NAME_STEM=crossing_slack_$$corner || exit 1; \
+	done
+	cat $(CROSSING_SLACK)/SS.txt $(CROSSING_SLACK)/TT.txt $(CROSSING_SLACK)/FF.txt
