@@ -61,7 +61,7 @@ power-study-test:
 
 # Worst setup slack of the paths between the two clocks at each corner, on the final netlist with the sign-off's
 # parasitics, against the bound of the crossings
-CROSSING_SLACK := $(STUDY)/crossing_slack
+CROSSING_SLACK := $(LEVEL_BUILD)/study/crossing_slack
 .PHONY: crossing-slack
 crossing-slack: $(FINAL_DONE) flow/crossing_slack.tcl
 	mkdir -p $(CROSSING_SLACK)
