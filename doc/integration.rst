@@ -404,7 +404,7 @@ Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No 
    * - Derates
      - 5% early and late, 10% on the SRAM macros
    * - Paths between the clocks
-     - bounded by the functional period of the domain that each path enters (841.7 ps into ``core_clk``, 1,250 ps into ``fabric_clk``)
+     - bounded in both directions by the shorter functional period, that of ``core_clk`` (841.7 ps)
 
 In run 19 the shift mode passed with +674.6 ps of setup slack at SS and +8.4 ps of hold slack at FF. Every macro clock gate opens with ``scan_en``, so the macros are clocked in shift.
 
@@ -468,7 +468,7 @@ Release 2.1 (1,188 MHz) and release 1.2 (1,039.5 MHz) have the same function, ou
      - the same pins and outline
      - the same pins and outline
    * - Bounds of crossings and reset inputs
-     - the period of the domain that each path enters: 0.8417 ns into ``core_clk``, 1.25 ns into ``fabric_clk``
+     - crossings between the clocks the shorter period, 0.8417 ns; each reset input the period of the domain that it enters, 0.8417 ns into ``core_clk`` and 1.25 ns into ``fabric_clk``
      - the same
      - 0.962 ns
    * - Port budgets

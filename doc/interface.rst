@@ -333,7 +333,7 @@ Release 3.0 has the ports, widths, packet formats, AXI behaviour, reset rules an
    * - Read latency that keeps the rate
      - 850 ns, missed at 935 ns (run 28)
      - 1,900 ns, missed at 2,090 ns (run 28)
-   * - Bound of crossings and reset inputs into ``core_clk``
+   * - Bound of the crossings between the clocks, and of the reset inputs into ``core_clk``
      - 0.8417 ns
      - 0.962 ns
    * - Port budgets
