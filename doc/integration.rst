@@ -1,9 +1,11 @@
 Tuxford-SRU integration notes
 =============================
 
-Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack, with nine SRAM macros inside. It comes in two speed grades of the same outline and pins: release 2.1 closed at 1,188 MHz and release 1.2 closed at 1,039.5 MHz. Release 2.1 replaces release 2.0 in the 1,188 MHz grade, with the same function, timing targets, pins and feed points at 26% lower power. These notes describe release 2.1, and the section The two grades says what differs. Release 3.0, the two-pipeline derivative ``tuxford_sru_2160p30``, has an outline and pin positions of its own, and section Release 3.0 describes it. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
+Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 203.418 x 145.260 um, its width 1.4 times its height, built flat on ASAP7's seven-layer stack, with nine SRAM macros inside. It comes in two speed grades of the same outline and pins: release 2.1.2 closed at 1,188 MHz and release 1.2 closed at 1,039.5 MHz. Release 2.1.2 has release 2.0's function, timing targets, pins and feed points at 26% lower power. These notes describe release 2.1.2, and the section The two grades says what differs. Release 3.0.2, the two-pipeline derivative ``tuxford_sru_2160p30``, has an outline and pin positions of its own, and section Release 3.0.2 describes it. It uses metal up to M7, leaves M8, M9 and the SoC's reserved M7 bands free for your routes, and takes VDD and VSS at the ends of its top straps.
 
-Figures come from run 19, the sign-off of release 2.1 (layout G of run 18), unless a table names another run. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
+Releases 2.1.2 and 3.0.2 replace releases 2.1.1 and 3.0.1 with the same pins, outline and feed points. They carry a mend of the reset crossings in the RTL and a new layout, so take every view again (netlist, parasitics, timing models and GDS). The interface document, section Resets, and the specification, section Clocks, resets and modes, give the reset rules.
+
+Figures come from run 32, which laid out release 2.1.2 and ran its sign-off in the working build, unless a table names another run. The release is built from a clean clone of commit RELEASE_COMMIT_TBD. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
 
 Hand-off views
 --------------
@@ -45,13 +47,13 @@ Hand-off views
    * - Parasitics
      - ``tuxford_sru_SS.spef``, ``tuxford_sru_TT.spef``, ``tuxford_sru_FF.spef``
      - ``make views``
-     - Extracted parasitics at each sign-off corner. ASAP7 has one set of extraction rules, so the three files carry the same wire parasitics (45.66 pF of wire capacitance at each corner in run 19).
+     - Extracted parasitics at each sign-off corner. ASAP7 has one set of extraction rules, so the three files carry the same wire parasitics (46.70 pF of wire capacitance at each corner in run 32).
    * - Constraints
      - ``tuxford_sru_func.sdc``, ``tuxford_sru_shift.sdc``
      - ``make views``
      - The block's own constraints for the functional and the scan shift mode. Each stands alone and sources no other file.
 
-In run 19 (release 2.1) the GDS is 80.1 MB, the abstract 70 KB, each timing model about 0.9 MB, the netlists 16.7 MB and 23.3 MB (with the physical-only cells), each SPEF 57.0 MB and each constraint file 162 KB.
+In run 32 (release 2.1.2) the GDS is 79.9 MB, the abstract 70 KB, each timing model about 0.9 MB, the netlists 16.6 MB and 23.3 MB (with the physical-only cells), each SPEF 58.1 MB and each constraint file 162 KB.
 
 ``make check-views`` holds the views to the layout. The abstract must equal the final DEF in size, pin names, directions, layers, edges and shapes, and carry nothing on M8, M9 or in a reserved band. Every M7 shape of the final DEF (special wires, signal wires, the M7 parts of vias and pins) must lie under the M7 obstruction, and no M7 obstruction may come closer to a band edge than the M7 spacing of the technology LEF. That spacing is 0.072 um for the obstruction strips, because the technology counts an obstruction at its own width and its spacing table asks 0.072 um beside a shape wider than 0.033 um. A minimum-width wire on the outermost M7 track of each band must keep that spacing too.
 
@@ -75,32 +77,32 @@ VDD and VSS are fed at the block's boundary only, at the ends of the M7 straps o
 
 The block's static IR drop is analysed with these feed points as its only sources, taken as ideal. The grid was sized so that the M7 straps alone hold each rail within the limit of 3%, and the M6 feed from the sides is margin. The drop of your own grid up to the feed points comes on top of the figures below.
 
-.. list-table:: Static IR drop at the workload (run 19)
+.. list-table:: Static IR drop at the workload (run 32)
    :header-rows: 1
 
    * - Rail
      - Worst drop
      - Limit
    * - VDD
-     - 13.3 mV (1.89% of 0.70 V)
+     - 12.8 mV (1.83% of 0.70 V)
      - 3%
    * - VSS
-     - 12.9 mV (1.84% of 0.70 V)
+     - 12.7 mV (1.81% of 0.70 V)
      - 3%
 
-The block draws 70.5 mW at the workload at the typical corner, 43.0 mW of it in the macros (run 19), against 96.1 mW and 67.4 mW for release 2.0 (run 15). The nine macros' clocks are gated by their access enables, so the block's power follows its work: the figure is the workload's, with a window every 2,112 cycles, and an idle block draws less. Each macro's figure includes the allowance that the specification adds to its Liberty power (33.0 mW for the nine). The worst drop lies in the middle of the die, at the read registers of transpose RAM 2 near x = 113 um, with 7.7 mV of margin on VDD. Release 2.0's lay at the write FIFO's register file near x = 120 um on the south edge, with 2.5 mV of margin.
+The block draws 71.0 mW at the workload at the typical corner, 43.0 mW of it in the macros (run 32), against 96.1 mW and 67.4 mW for release 2.0 (run 15). The nine macros' clocks are gated by their access enables, so the block's power follows its work: the figure is the workload's, with a window every 2,112 cycles, and an idle block draws less. Each macro's figure includes the allowance that the specification adds to its Liberty power (33.0 mW for the nine). The worst drop of each rail lies at a clock buffer of ``core_clk`` beside transpose RAM 2, near x = 113 um and y = 115 um, with 8.2 mV of margin on VDD. Release 2.0's lay at the write FIFO's register file near x = 120 um on the south edge, with 2.5 mV of margin.
 
-.. list-table:: Power at the workload at the typical corner (run 19 for release 2.1, run 15 for release 2.0)
+.. list-table:: Power at the workload at the typical corner (run 32 for release 2.1.2, run 15 for release 2.0)
    :header-rows: 1
 
    * - Part
-     - Release 2.1
+     - Release 2.1.2
      - Release 2.0
    * - Internal power of the cells
-     - 26.8 mW
+     - 27.0 mW
      - 52.1 mW
    * - Switching power
-     - 9.5 mW
+     - 9.7 mW
      - 9.8 mW
    * - Leakage
      - 1.3 mW
@@ -109,13 +111,13 @@ The block draws 70.5 mW at the workload at the typical corner, 43.0 mW of it in 
      - 33.0 mW
      - 33.0 mW
    * - Total
-     - 70.5 mW
+     - 71.0 mW
      - 96.1 mW
    * - of which the macros (Liberty and allowance)
      - 43.0 mW
      - 67.4 mW
    * - of which the clock tree
-     - 5.0 mW
+     - 5.4 mW
      - 5.5 mW
 
 Reserved M7 bands
@@ -128,7 +130,7 @@ The SoC reserves M7 bands 4.8 um wide on a 14.4 um pitch, counted from the block
 Clocks and resets
 -----------------
 
-Connect ``core_clk`` to the 1,188 MHz processing clock (1,039.5 MHz for release 1.2) and ``fabric_clk`` to the 800 MHz clock of the AXI fabric. The two are treated as asynchronous, and every path between them inside the block passes through a synchronizer or a Gray-coded FIFO, so no timing relation between them is needed at the top.
+Connect ``core_clk`` to the 1,188 MHz processing clock (1,039.5 MHz for release 1.2) and ``fabric_clk`` to the 800 MHz clock of the AXI fabric. The two are treated as asynchronous, and every path between them inside the block passes through a synchronizer or a Gray-coded FIFO, so no timing relation between them is needed at the top. Inside the block these paths are bounded in both directions by the core period, and in run 32 they met that bound at SS with at least 632.7 ps to spare.
 
 Each reset may be asserted at any time and in any order, asynchronously. Hold each one low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk``, with both clocks running. The 16 cycles cover the reset synchronizer of each domain (two edges), the two-stage crossing of each reset into the other domain and back (at most four cycles of each clock), and the one-cycle synchronous reset of every pipeline. At full speed the fabric clock sets the bound.
 
@@ -201,7 +203,7 @@ Time the ports of the block instance at your top as follows. ``make trial-timing
 
 The trial allows the top at most 2 ps more slack than the flat block at a port and at most 20 ps less. It compares 311 ports in the functional mode and 309 in shift at SS and FF, and setup, the outputs and most inputs agree. The hold of a few inputs with long port wires reads more than 2 ps optimistic through the models, for the reason that section Timing model gives, so ``make trial-timing`` fails at both levels. Until the models carry these ports' flat timing, time the hold of the ports in the second table flat, or add the margin that it names to your own.
 
-.. list-table:: Top against flat port slack, worst difference per case (``make trial-timing``, run 30, on the views of run 18's layout for release 2.1.1 and run 25's for release 3.0.1)
+.. list-table:: Top against flat port slack, worst difference per case (``make trial-timing``, run 32, on the views of releases 2.1.2 and 3.0.2)
    :header-rows: 1
 
    * - Release
@@ -210,74 +212,74 @@ The trial allows the top at most 2 ps more slack than the flat block at a port a
      - Worst optimistic
      - Worst pessimistic
      - Ports outside
-   * - 2.1
+   * - 2.1.2
      - functional
      - SS
-     - 5.99 ps, ``scan_in[12]`` hold
-     - 13.97 ps, ``axi_wr_awvalid`` hold
-     - 8
-   * - 2.1
+     - 1.49 ps, ``scan_in[12]`` hold
+     - 14.11 ps, ``desc_data[61]`` setup
+     - 0
+   * - 2.1.2
      - functional
      - FF
-     - 4.42 ps, ``scan_in[12]`` hold
-     - 7.28 ps, ``desc_data[62]`` setup
-     - 10
-   * - 2.1
+     - 2.56 ps, ``scan_in[13]`` hold
+     - 7.52 ps, ``desc_data[60]`` setup
+     - 4
+   * - 2.1.2
      - shift
      - SS
-     - 5.99 ps, ``scan_in[12]`` hold
-     - 11.51 ps, ``desc_data[62]`` setup
-     - 8
-   * - 2.1
+     - 1.49 ps, ``scan_in[12]`` hold
+     - 14.11 ps, ``desc_data[61]`` setup
+     - 0
+   * - 2.1.2
      - shift
      - FF
-     - 4.42 ps, ``scan_in[12]`` hold
-     - 7.46 ps, ``desc_data[62]`` setup
-     - 10
-   * - 3.0
+     - 2.56 ps, ``scan_in[13]`` hold
+     - 7.52 ps, ``desc_data[60]`` setup
+     - 4
+   * - 3.0.2
      - functional
      - SS
-     - 5.36 ps, ``scan_in[8]`` hold
-     - 13.18 ps, ``axi_rd_rvalid`` hold
+     - 5.52 ps, ``axi_rd_rresp[0]`` hold
+     - 10.57 ps, ``axi_wr_awready`` hold
+     - 6
+   * - 3.0.2
+     - functional
+     - FF
+     - 4.43 ps, ``axi_rd_rresp[0]`` hold
+     - 6.23 ps, ``axi_wr_awready`` setup
      - 7
-   * - 3.0
-     - functional
-     - FF
-     - 4.06 ps, ``scan_in[7]`` hold
-     - 7.68 ps, ``axi_rd_rvalid`` hold
-     - 3
-   * - 3.0
+   * - 3.0.2
      - shift
      - SS
-     - 5.36 ps, ``scan_in[8]`` hold
-     - 13.18 ps, ``axi_rd_rvalid`` hold
-     - 7
-   * - 3.0
+     - 5.52 ps, ``axi_rd_rresp[0]`` hold
+     - 14.40 ps, ``axi_rd_rvalid`` setup
+     - 6
+   * - 3.0.2
      - shift
      - FF
-     - 4.06 ps, ``scan_in[7]`` hold
-     - 7.68 ps, ``axi_rd_rvalid`` hold
-     - 3
+     - 4.43 ps, ``axi_rd_rresp[0]`` hold
+     - 7.75 ps, ``axi_rd_rvalid`` setup
+     - 7
 
-.. list-table:: Inputs whose hold reads more than 2 ps optimistic through the models (``make trial-timing``, run 30)
+.. list-table:: Inputs whose hold reads more than 2 ps optimistic through the models (``make trial-timing``, run 32)
    :header-rows: 1
 
    * - Release
      - Ports
      - Worst optimistic
-   * - 2.1
-     - ``desc_data[46]``, ``[49]``, ``[50]``, ``[53]`` to ``[56]``
-     - 3.30 ps (``desc_data[54]``, SS)
-   * - 2.1
-     - ``scan_in[6]``, ``[7]``, ``[12]``
-     - 5.99 ps (``scan_in[12]``, SS)
-   * - 3.0
-     - ``scan_in[0]``, ``[3]``, ``[6]`` to ``[9]``, ``[13]``
-     - 5.36 ps (``scan_in[8]``, SS)
+   * - 2.1.2
+     - ``scan_in[2]``, ``[9]``, ``[12]``, ``[13]``
+     - 2.56 ps (``scan_in[13]``, FF)
+   * - 3.0.2
+     - ``axi_rd_arready``, ``axi_rd_rresp[0]``, ``axi_rd_rresp[1]``
+     - 5.52 ps (``axi_rd_rresp[0]``, SS)
+   * - 3.0.2
+     - ``scan_in[0]``, ``[2]``, ``[7]``, ``[8]``
+     - 4.25 ps (``scan_in[0]``, SS)
 
-The registers on port paths lie within 12.6 ps of the mean on ``core_clk`` and 4.9 ps on ``fabric_clk`` (run 19, SS). The read FIFO's register file takes ``axi_rd_rdata`` straight from the port, and its gated write clock arrives 4.4 ps after the fabric registers' mean at the tree stage (run 18).
+The registers on port paths lie within 13.2 ps of the mean on ``core_clk`` and 9.7 ps on ``fabric_clk`` (run 32, SS). The read FIFO's register file takes ``axi_rd_rdata`` straight from the port, and its gated write clock arrives 4.4 ps after the fabric registers' mean at the tree stage (run 18).
 
-``core_rst_n`` reaches ``desc_ready``, and ``fabric_rst_n`` the five AXI handshake outputs, through gates and without a register, so that a reset closes the handshakes at once. ``test_mode`` reaches the same six outputs. The constraints bound each of these paths by the period of the domain that it enters, latency aside: 1.25 ns from ``fabric_rst_n`` to the AXI handshakes and 0.8417 ns from ``core_rst_n`` to ``desc_ready``. With the input delay of a fifth of the period and the output budget, that leaves 500 ps and 243 ps inside the block. In run 19 they passed at SS with 336.2 ps and 29.7 ps to spare. Every other output starts at a flop or a tie cell. ``axi_rd_rdata`` ends at the data pins of the read FIFO's register file, and ``axi_rd_rvalid`` also reaches its write enable. The other inputs end at flops, synchronizer stages and clock gates.
+``core_rst_n`` reaches ``desc_ready``, and ``fabric_rst_n`` the five AXI handshake outputs, through gates and without a register, so that a reset closes the handshakes at once. ``test_mode`` reaches the same six outputs. The constraints bound each of these paths by the period of the domain that it enters, latency aside: 1.25 ns from ``fabric_rst_n`` to the AXI handshakes and 0.8417 ns from ``core_rst_n`` to ``desc_ready``. With the input delay of a fifth of the period and the output budget, that leaves 500 ps and 243 ps inside the block. In run 32 they passed at SS with 318.6 ps and 17.8 ps to spare. Every other output starts at a flop or a tie cell. ``axi_rd_rdata`` ends at the data pins of the read FIFO's register file, and ``axi_rd_rvalid`` also reaches its write enable. The other inputs end at flops, synchronizer stages and clock gates.
 
 .. include:: generated/port_paths.rst
 
@@ -314,35 +316,35 @@ The functional model is written from the functional constraints. It contains the
 
 The shift models are written in the same way from the shift constraints, with both clocks at 10 ns. Their Liberty libraries are ``tuxford_sru_shift_SS``, ``tuxford_sru_shift_TT`` and ``tuxford_sru_shift_FF``, so that your timer can read them beside the functional libraries, and the cell is ``tuxford_sru`` in both. The shift constraints hold ``test_mode``, ``scan_en``, ``core_rst_n`` and ``fabric_rst_n`` at 1, so these four pins have no arcs in shift, and the handshake outputs have no combinational arcs from the resets. Each ``scan_in`` has setup and hold against the clock of its chain and each ``scan_out`` a clock-to-output from it, on ``core_clk`` for chains 0 to 13 and on ``fabric_clk`` for chains 14 and 15. The clock-tree arcs take the clock through the clock gates, which ``scan_en`` opens. The data ports keep setup, hold and clock-to-output arcs as in the functional model, because the kit's scan flops check their data pin whatever ``scan_en`` is. The derates and the omissions below are those of the functional models. Time the shift mode of your top with the shift models and its functional modes with the functional models.
 
-``make check-views`` of each level times 121 ports through the models and flat on the final layouts, that of run 18 for release 2.1 and that of run 25 for release 3.0: every descriptor data bit, every scan chain, the descriptor handshakes and a sample of both AXI ports. Each data input is driven on both sides by the ``BUFx4_ASAP7_75t_L`` that the constraints name, at 0 ps input transition, as the port budgets assume, and the clock pins take 25 ps. With the views of releases 2.1.1 and 3.0.1 (run 30) the check fails at both levels, because the hold of the inputs with long port wires reads more than 2 ps optimistic, as the table shows. The largest pessimistic differences are the early clock-to-output of ``axi_wr_bready`` in release 2.1 and the setup of ``axi_wr_wready`` in release 3.0. The earlier form of the check, on 36 ports with a 25 ps input transition and no driver, found at most 0.41 ps optimistic on the same models and could not see the fault.
+``make check-views`` of each level times 121 ports through the models and flat on the final layouts of run 32, for releases 2.1.2 and 3.0.2: every descriptor data bit, every scan chain, the descriptor handshakes and a sample of both AXI ports. Each data input is driven on both sides by the ``BUFx4_ASAP7_75t_L`` that the constraints name, at 0 ps input transition, as the port budgets assume, and the clock pins take 25 ps. With the views of releases 2.1.2 and 3.0.2 (run 32) the check fails at both levels, because the hold of a few inputs with long port wires reads more than 2 ps optimistic, as the table shows. The largest pessimistic differences are the setup of ``desc_data[61]`` in release 2.1.2 and the setup of ``axi_rd_rvalid`` in the shift mode of release 3.0.2.
 
-.. list-table:: Model against flat port timing, worst optimistic and worst pessimistic difference, and the values outside (``make check-views``)
+.. list-table:: Model against flat port timing, worst optimistic and worst pessimistic difference, and the values outside (``make check-views``, run 32)
    :header-rows: 1
 
    * - Release
      - Mode
      - SS
      - FF
-   * - 2.1
+   * - 2.1.2
      - functional
-     - 6.61 ps optimistic (``scan_in[12]`` hold), 13.68 ps pessimistic, 22 values at 12 ports outside
-     - 4.80 ps optimistic (``scan_in[12]`` hold), 7.72 ps pessimistic, 23 values at 14 ports outside
-   * - 2.1
+     - 2.78 ps optimistic (``scan_in[12]`` hold), 12.98 ps pessimistic, 9 values at 5 ports outside
+     - 2.96 ps optimistic (``scan_in[13]`` hold), 8.94 ps pessimistic, 10 values at 6 ports outside
+   * - 2.1.2
      - shift
-     - 6.61 ps optimistic (``scan_in[12]`` hold), 11.50 ps pessimistic, 22 values at 12 ports outside
-     - 4.80 ps optimistic (``scan_in[12]`` hold), 7.40 ps pessimistic, 23 values at 14 ports outside
-   * - 3.0
+     - 2.78 ps optimistic (``scan_in[12]`` hold), 12.98 ps pessimistic, 9 values at 5 ports outside
+     - 2.96 ps optimistic (``scan_in[13]`` hold), 8.94 ps pessimistic, 10 values at 6 ports outside
+   * - 3.0.2
      - functional
-     - 4.33 ps optimistic (``scan_in[8]`` hold), 13.62 ps pessimistic, 6 values at 3 ports outside
-     - 3.79 ps optimistic (``scan_in[7]`` hold), 7.28 ps pessimistic, 6 values at 3 ports outside
-   * - 3.0
+     - 5.04 ps optimistic (``scan_in[0]`` hold), 10.24 ps pessimistic, 10 values at 5 ports outside
+     - 4.37 ps optimistic (``axi_rd_arready`` hold), 7.01 ps pessimistic, 11 values at 6 ports outside
+   * - 3.0.2
      - shift
-     - 4.33 ps optimistic (``scan_in[8]`` hold), 13.62 ps pessimistic, 6 values at 3 ports outside
-     - 3.79 ps optimistic (``scan_in[7]`` hold), 7.28 ps pessimistic, 6 values at 3 ports outside
+     - 5.04 ps optimistic (``scan_in[0]`` hold), 15.47 ps pessimistic, 10 values at 5 ports outside
+     - 4.37 ps optimistic (``axi_rd_arready`` hold), 8.54 ps pessimistic, 11 values at 6 ports outside
 
 The models leave out the following:
 
-- Every path inside the block, from register to register and through the SRAMs. Run 19 signed these off flat with +29.7 ps of setup slack at SS and +8.4 ps of hold slack at FF.
+- Every path inside the block, from register to register and through the SRAMs. The sign-off of run 32 timed these flat with +14.3 ps of setup slack at SS and +9.6 ps of hold slack at FF.
 - Crosstalk. The block's sign-off has no crosstalk analysis, so neither its slack nor the model's arcs include crosstalk delay.
 - Clock uncertainty. The block's sign-off takes 30 ps (``core_clk``) or 35 ps (``fabric_clk``) for setup and 10 ps for hold. No port arc contains it, so your own uncertainty applies to every path through the block's ports. Only the minimum period of each clock includes the block's setup uncertainty.
 - Capture. Neither model covers ``test_mode`` at 1 with ``scan_en`` at 0, because capture is not a timed mode of the block's sign-off (section Test). Nor does either model cover a reset asserted while the chains shift.
@@ -351,9 +353,9 @@ The SRAM macros have a typical view only, which the block's sign-off uses at eve
 
 Time the top flat as well, with the block's netlist and its SPEF read for its instance (``read_spef -path``) at each corner, and read the flat results against the model as follows:
 
-- Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 19 leaves +8.4 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
+- Hold inside the block can read a few ps worse in flat timing than in its own sign-off, because your tree delivers the clock with its own slew and latency. Run 32 leaves +9.6 ps of hold slack at FF inside the block, and a flat hold path inside the block that falls below zero needs a fix in the block.
 - In a flat timing of the shift mode in OpenSTA, hold the SE pins of the block's scan flops at 1 rather than ``scan_en``. With ``scan_en`` held at 1, OpenSTA drops the unconditioned clock arc of the kit's clock gates and keeps only their falling-edge arcs, so every register behind a gate loses its clock and about 10,900 endpoints of release 2.1 go untimed. The model-against-flat check of ``make check-views`` holds the SE pins for this reason.
-- The model's input pins carry their port wires. Each input's capacitance is that of its whole port net, wire included, and its setup and hold arcs include that wire's delay and slew from an ideal source at the pin. Your timer adds the delay of the driving cell into that capacitance as one lumped load, while flat timing drives the wire's resistance and capacitance. On a long port wire the two sums differ. At release 2.1's ``scan_in[12]`` (16.5 fF and 2.06 kOhm of wire, falling, SS) the ``BUFx4_ASAP7_75t_L`` takes 20.8 ps into the model pin and the model's arc adds 12.5 ps of wire, against 29.8 ps and no wire delay flat. The input buffer then sees an 86.7 ps slew through the model against 72.3 ps flat and takes 3.0 ps longer, so the hold reads 6.0 ps optimistic in the trial. Release 3.0's ``scan_in[8]`` (14.7 fF) reads 5.4 ps optimistic in the same way. The models take no driving cell into account. A model written with every driving cell of the constraints kept came out identical, byte for byte.
+- The model's input pins carry their port wires. Each input's capacitance is that of its whole port net, wire included, and its setup and hold arcs include that wire's delay and slew from an ideal source at the pin. Your timer adds the delay of the driving cell into that capacitance as one lumped load, while flat timing drives the wire's resistance and capacitance. On a long port wire the two sums differ. At release 2.1.1's ``scan_in[12]`` (16.5 fF and 2.06 kOhm of wire, falling, SS) the ``BUFx4_ASAP7_75t_L`` took 20.8 ps into the model pin and the model's arc added 12.5 ps of wire, against 29.8 ps and no wire delay flat. The input buffer then saw an 86.7 ps slew through the model against 72.3 ps flat and took 3.0 ps longer, so the hold read 6.0 ps optimistic in the trial of run 30. Release 3.0.1's ``scan_in[8]`` (14.7 fF) read 5.4 ps optimistic in the same way. The models take no driving cell into account. A model written with every driving cell of the constraints kept came out identical, byte for byte.
 
 Test
 ----
@@ -382,7 +384,7 @@ Every register of the block is a scan flop except the synchronizer stages, which
 
 ``test_mode`` bypasses both reset synchronizers, so the reset inputs act directly on the registers. ``scan_en`` switches every scan flop to its scan input and opens every clock gate through its test enable, so that gated registers shift too. Hold both resets at 1 while you shift. The shift constraints hold them there and leave their paths untimed, because a reset that acts directly could not reach the other domain and the handshake outputs within its bound after the 2 ns port delay of the shift mode.
 
-Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No chain mixes the clocks, so none needs a lockup latch. The scan shift simulation of run 19 drove both clocks from one source and shifted every chain correctly. The scan cells have only an inverted output, so a chain inverts once for each flop. The table gives the length of each chain and whether it delivers its bits inverted.
+Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No chain mixes the clocks, so none needs a lockup latch. The scan shift simulation of run 32 drove both clocks from one source and shifted every chain correctly. The scan cells have only an inverted output, so a chain inverts once for each flop. The table gives the length of each chain and whether it delivers its bits inverted.
 
 .. include:: generated/scan_chains.rst
 
@@ -406,21 +408,21 @@ Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``fabric_clk``. No 
    * - Paths between the clocks
      - bounded in both directions by the shorter functional period, that of ``core_clk`` (841.7 ps)
 
-In run 19 the shift mode passed with +674.6 ps of setup slack at SS and +8.4 ps of hold slack at FF. Every macro clock gate opens with ``scan_en``, so the macros are clocked in shift.
+In run 32 the shift mode passed with +636.1 ps of setup slack at SS and +9.6 ps of hold slack at FF. Every macro clock gate opens with ``scan_en``, so the macros are clocked in shift.
 
 Capture is not a timed mode of the block's sign-off, and the equivalence and gate-level checks hold ``test_mode`` and ``scan_en`` at 0. The capture cycle is therefore unchecked, the reset bypass is exercised only by the shift simulation, and no test patterns are delivered with the block.
 
 Top-level trial
 ---------------
 
-``make trial`` tries the views as you receive them. It builds a top from the abstract, the timing models and the constraints of one level alone, with the block as a fixed macro in R0 in the middle of a die 2.880 um wider on every side, a port on the same edge and layer for every signal pin, a crossing net on every top M7 track that lies wholly inside a reserved band, and a VDD and VSS ring on M6 and M7 in the margin that is joined to every supply pin along the strap tables of section Power. The ring and its stubs need 1.614 um of the margin (1.608 um in release 2.1), and the rest rounds it to a common step of the track grids and the router's gcells. The trial then routes the top and counts the results. It runs no DRC or LVS of its own, because the block's sign-off runs them on the merged layout.
+``make trial`` tries the views as you receive them. It builds a top from the abstract, the timing models and the constraints of one level alone, with the block as a fixed macro in R0 in the middle of a die 2.880 um wider on every side, a port on the same edge and layer for every signal pin, a crossing net on every top M7 track that lies wholly inside a reserved band, and a VDD and VSS ring on M6 and M7 in the margin that is joined to every supply pin along the strap tables of section Power. The ring and its stubs need 1.614 um of the margin (1.608 um in release 2.1.2), and the rest rounds it to a common step of the track grids and the router's gcells. The trial then routes the top and counts the results. It runs no DRC or LVS of its own, because the block's sign-off runs them on the merged layout.
 
-.. list-table:: Top-level trial of the views (run 30)
+.. list-table:: Top-level trial of the views (run 32)
    :header-rows: 1
 
    * - Figure
-     - Release 3.0.1
-     - Release 2.1.1
+     - Release 3.0.2
+     - Release 2.1.2
    * - Die of the top
      - 203.400 x 146.970 um
      - 209.178 x 151.020 um
@@ -434,21 +436,21 @@ Top-level trial
      - none, none
      - none, none
    * - Port slack through the models against the block's own, SS and FF, both modes
-     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of seven scan inputs at SS and three at FF, up to 5.36 ps optimistic
-     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of seven ``desc_data`` bits and ``scan_in[6]``, ``scan_in[7]`` and ``scan_in[12]``, up to 5.99 ps optimistic
+     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of three AXI read inputs and three scan inputs at SS and of those and ``scan_in[8]`` at FF, up to 5.52 ps optimistic
+     - within 2 ps optimistic and 20 ps pessimistic, but for the hold of ``scan_in[2]``, ``scan_in[9]``, ``scan_in[12]`` and ``scan_in[13]`` at FF, up to 2.56 ps optimistic
 
 The abstracts of releases 2.1 and 3.0 carried 1,036 of 1,078 and 1,004 of 1,050 crossing nets straight, with M7 overflow and shorts at the band edges (run 29), because their M7 obstruction reached each band edge and the technology keeps 0.072 um between a wire and a wide obstruction. Since releases 2.1.1 and 3.0.1 the obstruction ends at the block's outermost M7 shape on each side of a gap, at least 0.096 um from the band edge, so every M7 track of a band is yours. Section Timing at the boundary gives the inputs whose hold needs margin or flat timing at your top.
 
 The two grades
 --------------
 
-Release 2.1 (1,188 MHz) and release 1.2 (1,039.5 MHz) have the same function, outline and pins, so either can stand in the same place of the SoC. Take the views of the grade that you build, because everything that depends on the clock or the layout differs. Release 2.1 replaces release 2.0 in the 1,188 MHz grade: it has release 2.0's function, period, pins and feed points and draws 26% less power, and its views come from a new layout.
+Release 2.1.2 (1,188 MHz) and release 1.2 (1,039.5 MHz) have the same function, outline and pins, so either can stand in the same place of the SoC. Take the views of the grade that you build, because everything that depends on the clock or the layout differs. In the 1,188 MHz grade, release 2.1.2 has release 2.0's function, period, pins and feed points and draws 26% less power, and its views come from a new layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 2.1 (runs 18 and 19)
+     - Release 2.1.2 (run 32)
      - Release 2.0 (runs 14 and 15)
      - Release 1.2 (runs 10 and 11)
    * - ``core_clk`` period
@@ -476,61 +478,61 @@ Release 2.1 (1,188 MHz) and release 1.2 (1,039.5 MHz) have the same function, ou
      - 430 ps descriptor, 500 ps AXI
      - 430 ps descriptor, 500 ps AXI
    * - Mean clock arrival at SS, ``core_clk`` and ``fabric_clk``
-     - 215.5 and 161.4 ps
+     - 216.3 and 169.4 ps
      - 208.8 and 157.5 ps
      - 225.7 and 151.4 ps (the tree of release 1.0)
    * - Power at the workload
-     - 70.5 mW, 43.0 mW of it in the macros
+     - 71.0 mW, 43.0 mW of it in the macros
      - 96.1 mW, 67.4 mW of it in the macros
      - 88.0 mW, 63.8 mW of it in the macros
    * - Static drop, VDD and VSS
-     - 1.89% and 1.84%
+     - 1.83% and 1.81%
      - 2.64% and 2.60%
      - 2.96% and 2.93%
 
-The timing models of release 2.1 are written at 0.8417 ns, and its netlists, parasitics and GDS come from a new layout. Its feed points are those of releases 2.0 and 1.2, so your grid joins every grade at the same places. The clock arrivals of release 2.1 lie 7 ps later on ``core_clk`` and 4 ps later on ``fabric_clk`` than release 2.0's, so a top balanced to release 2.0 needs its tree checked against release 2.1's timing models.
+The timing models of release 2.1.2 are written at 0.8417 ns, and its netlists, parasitics and GDS come from a new layout. Its feed points are those of releases 2.0 and 1.2, so your grid joins every grade at the same places. The clock arrivals of release 2.1.2 lie 7.5 ps later on ``core_clk`` and 11.9 ps later on ``fabric_clk`` than release 2.0's, so a top balanced to release 2.0 needs its tree checked against release 2.1.2's timing models.
 
-Release 3.0
------------
+Release 3.0.2
+-------------
 
-Release 3.0 (``tuxford_sru_2160p30``) is the two-pipeline derivative of the block for SoCs that upscale 1080p30 to 2160p30. It has release 2.1's ports, packet formats, AXI behaviour and results, bit for bit, and takes one window every 4,224 cycles of a 1,039.5 MHz ``core_clk``. It is a hard block of its own, smaller than release 2.1, with the same pins in the same order along the same edges but at other positions, so it does not drop into release 2.1's place. The interface document, section Two-pipeline derivative, gives what differs at the ports.
+Release 3.0.2 (``tuxford_sru_2160p30``) is the two-pipeline derivative of the block for SoCs that upscale 1080p30 to 2160p30. It has release 2.1.2's ports, packet formats, AXI behaviour and results, bit for bit, and takes one window every 4,224 cycles of a 1,039.5 MHz ``core_clk``. It is a hard block of its own, smaller than release 2.1.2, with the same pins in the same order along the same edges but at other positions, so it does not drop into release 2.1.2's place. The interface document, section Two-pipeline derivative, gives what differs at the ports.
 
-The layout of release 3.0 was closed in the working build (run 25), signed off there (run 26) and released from a clean checkout of commit 4bed9fd (run 27, release notes, section Release 3.0). The figures of this section come from run 26, the sign-off of run 25's layout, and the views and the tables from run 25's final DEF.
+Run 32 laid out release 3.0.2 and ran its sign-off in the working build, and the release is built from a clean clone of commit RELEASE_COMMIT_TBD (release notes, section Rebuilding a release). The figures of this section come from run 32, and the views and the tables from its final DEF, unless a figure names another run.
 
-Views of release 3.0
-~~~~~~~~~~~~~~~~~~~~
+Views of release 3.0.2
+~~~~~~~~~~~~~~~~~~~~~~
 
-``make LEVEL=2160p30 views`` writes the same views as release 2.1's, with the same file names, under ``build/2160p30/views/``. The abstract is written from the derivative's own layout with its own outline, and the timing models and constraints are written at 0.962 ns. Note that the file names, the LEF macro, the Liberty libraries (``tuxford_sru_SS`` and so on) and the Liberty cell have the names of release 2.1's, so a top must read the views of one product only. Release 3.0.1 adds the shift models, ``tuxford_sru_shift_SS.lib`` and so on. From run 25's layout the GDS is 68.1 MB, the abstract 69 KB, each timing model about 0.9 MB, the netlists 13.1 MB and 19.0 MB (with the physical-only cells), each SPEF 50.0 MB, and each constraint file 158 KB. The sign-off counts 41.23 pF of wire capacitance (run 26).
+``make LEVEL=2160p30 views`` writes the same views as release 2.1.2's, with the same file names, under ``build/2160p30/views/``. The abstract is written from the derivative's own layout with its own outline, and the timing models and constraints are written at 0.962 ns. Note that the file names, the LEF macro, the Liberty libraries (``tuxford_sru_SS`` and so on) and the Liberty cell have the names of release 2.1.2's, so a top must read the views of one product only. The shift models (``tuxford_sru_shift_SS.lib`` and so on) are written as well. From run 32's layout the GDS is 68.4 MB, the abstract 69 KB, each timing model 0.8 to 0.9 MB, the netlists 13.1 MB and 19.0 MB (with the physical-only cells), each SPEF 49.7 MB, and each constraint file 165 KB. The sign-off counts 41.80 pF of wire capacitance (run 32).
 
-``make LEVEL=2160p30 check-views`` holds the views to the derivative's final DEF with the checks of release 2.1 (section Hand-off views): the abstract against the DEF in size, pins and shapes, nothing on M8, M9 or in a reserved band, the arcs and minimum periods of each model against the functional constraints, ``core_clk`` at 0.962 ns in those constraints, and the port timing through the models against flat timing at SS and FF in both modes. Section Timing model gives the figures, and the hold of ``scan_in[7]``, ``scan_in[8]`` and ``scan_in[9]`` reads up to 4.33 ps optimistic there (run 30). ``make LEVEL=2160p30 check-views-test`` shows each check fail on a damaged copy. The comparison with release 1.2's abstract (``make views-compare``) belongs to the 1080p grades only, because the derivative's outline and pin positions differ from theirs by design, and it refuses ``LEVEL=2160p30``.
+``make LEVEL=2160p30 check-views`` holds the views to the derivative's final DEF with the checks of release 2.1.2 (section Hand-off views): the abstract against the DEF in size, pins and shapes, nothing on M8, M9 or in a reserved band, the arcs and minimum periods of each model against the functional constraints, ``core_clk`` at 0.962 ns in those constraints, and the port timing through the models against flat timing at SS and FF in both modes. Section Timing model gives the figures, and the hold of ``axi_rd_arready``, ``axi_rd_rresp[1]``, ``scan_in[0]``, ``scan_in[2]``, ``scan_in[7]`` and ``scan_in[8]`` reads up to 5.04 ps optimistic there (run 32). ``make LEVEL=2160p30 check-views-test`` shows each check fail on a damaged copy. The comparison with release 1.2's abstract (``make views-compare``) belongs to the 1080p grades only, because the derivative's outline and pin positions differ from theirs by design, and it refuses ``LEVEL=2160p30``.
 
-The tables of this section are generated by ``scripts/integration_tables.py`` into ``doc/generated/2160p30/``, apart from release 2.1's, and ``make LEVEL=2160p30 integration-tables-current`` fails if they are not those of the final DEF. Each table names the run of its layout.
+The tables of this section are generated by ``scripts/integration_tables.py`` into ``doc/generated/2160p30/``, apart from release 2.1.2's, and ``make LEVEL=2160p30 integration-tables-current`` fails if they are not those of the final DEF. Each table names the run of its layout.
 
-Outline and pins of release 3.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Outline and pins of release 3.0.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The die is 197.640 x 141.210 um, 5.5% smaller than release 2.1's, with the core 2.16 um inside it on every side. The block uses metal up to M7 and leaves M8 and M9 free, as release 2.1 does.
+The die is 197.640 x 141.210 um, 5.5% smaller than release 2.1.2's, with the core 2.16 um inside it on every side. The block uses metal up to M7 and leaves M8 and M9 free, as release 2.1.2 does.
 
 .. include:: generated/2160p30/outline.rst
 
-The pins are those of release 1.2's abstract, each on the same edge and layer, with the same shape, and in the same order along its edge. Their positions are spread over the shorter edges, so they differ from release 2.1's. Take each pin's position from the derivative's LEF.
+The pins are those of release 1.2's abstract, each on the same edge and layer, with the same shape, and in the same order along its edge. Their positions are spread over the shorter edges, so they differ from release 2.1.2's. Take each pin's position from the derivative's LEF.
 
 .. include:: generated/2160p30/pins.rst
 
-Power of release 3.0
-~~~~~~~~~~~~~~~~~~~~
+Power of release 3.0.2
+~~~~~~~~~~~~~~~~~~~~~~
 
-VDD and VSS are fed as in release 2.1, at the ends of the M7 straps on the north and south edges and of the M6 straps on the east and west edges, and the supply pins of the LEF are these strap ends. The derivative has 26 M6 straps per rail, and 54 VDD and 53 VSS straps on M7, four per rail in each gap between the reserved bands. That gives 160 feed points on VDD and 158 on VSS, against 166 on each rail in release 2.1. Join your grid to every one of them.
+VDD and VSS are fed as in release 2.1.2, at the ends of the M7 straps on the north and south edges and of the M6 straps on the east and west edges, and the supply pins of the LEF are these strap ends. The derivative has 26 M6 straps per rail, and 54 VDD and 53 VSS straps on M7, four per rail in each gap between the reserved bands. That gives 160 feed points on VDD and 158 on VSS, against 166 on each rail in release 2.1.2. Join your grid to every one of them.
 
 .. include:: generated/2160p30/straps.rst
 
-.. list-table:: Power and static IR drop at the workload (run 26)
+.. list-table:: Power and static IR drop at the workload (run 32)
    :header-rows: 1
 
    * - Figure
-     - Release 3.0
+     - Release 3.0.2
    * - Internal power of the cells
-     - 15.1 mW
+     - 15.0 mW
    * - Switching power
      - 5.3 mW
    * - Leakage
@@ -538,25 +540,25 @@ VDD and VSS are fed as in release 2.1, at the ends of the M7 straps on the north
    * - Macros' allowances
      - 33.0 mW
    * - Total at the typical corner
-     - 54.7 mW
+     - 54.6 mW
    * - of which the macros (Liberty and allowance)
      - 39.0 mW
    * - of which the clock tree
-     - 3.4 mW
+     - 3.2 mW
    * - Worst static drop, VDD and VSS
-     - 13.0 mV (1.85% of 0.70 V) on VDD, 12.8 mV (1.84%) on VSS, limit 3%
+     - 13.0 mV (1.86% of 0.70 V) on VDD, 13.1 mV (1.87%) on VSS, limit 3%
 
-The workload gives a window every 4,224 cycles, so the block draws this power at 246,094 windows/s. The macro figures rest on the SRAMs' typical Liberty and are estimates, and so is the drop. The worst drop of each rail lies at clock buffers in pipeline 0's column, between transpose RAM 0 and the spectrum RAM, where pipeline 0's cells are packed denser than the die average. VDD keeps 8.0 mV of margin there.
+The workload gives a window every 4,224 cycles, so the block draws this power at 246,094 windows/s. The macro figures rest on the SRAMs' typical Liberty and are estimates, and so is the drop. The worst drop of each rail lies at a clock buffer of ``core_clk`` between transpose RAM 0 and the spectrum RAM, near x = 75 um and y = 90 um. VDD keeps 8.0 mV of margin there.
 
-Reserved M7 bands of release 3.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reserved M7 bands of release 3.0.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bands are those of the SoC, 4.8 um wide on a 14.4 um pitch from the block's west edge. The derivative's die holds 14 of them, each whole. The last ends at 192.0 um, and the 5.64 um of die east of it carry two VDD straps and one VSS strap.
 
 .. include:: generated/2160p30/bands.rst
 
-Rate, latency and resets of release 3.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rate, latency and resets of release 3.0.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Connect ``core_clk`` to a 1,039.5 MHz clock (0.962 ns) and ``fabric_clk`` to the 800 MHz fabric clock, as asynchronous clocks.
 
@@ -564,8 +566,8 @@ Connect ``core_clk`` to a 1,039.5 MHz clock (0.962 ns) and ``fabric_clk`` to the
    :header-rows: 1
 
    * - Figure
-     - Release 3.0
-     - Release 2.1
+     - Release 3.0.2
+     - Release 2.1.2
    * - Window period and rate
      - 4,224 cycles of 0.962 ns (4,063.5 ns), 246,094 windows/s
      - 2,112 cycles of 0.8417 ns (1,777.8 ns), 562,500 windows/s
@@ -584,39 +586,39 @@ Connect ``core_clk`` to a 1,039.5 MHz clock (0.962 ns) and ``fabric_clk`` to the
 
 The read master keeps 32 bursts outstanding, so a window's 2 KB take two round trips of the read latency inside the window period. The bench's latency runs of ``make bench-latency`` at ``LEVEL=2160p30`` (run 28) kept the rate, 4,224 core cycles a window, at 1,900 ns of read latency (1,520 fabric cycles). At 2,090 ns (1,672 fabric cycles) a window took 4,361 cycles (4,195 ns), about two read latencies, so the rate falls in proportion to the latency above the limit. The write master stores 1 KB a window, so the write bandwidth falls by the same ratio.
 
-A window's ``desc_done`` comes about 2,112 core cycles later after its start than in release 2.1, because the current tile's transform follows the previous tile's on the same pipeline. The bench's limit on a lone window and the slowest lone window that it measured are given in the table (testbench document, section Checks).
+A window's ``desc_done`` comes about 2,112 core cycles later after its start than in release 2.1.2, because the current tile's transform follows the previous tile's on the same pipeline. The bench's limit on a lone window and the slowest lone window that it measured are given in the table (testbench document, section Checks).
 
-The reset rules, the reset sequence and the effect of each reset are those of release 2.1 (section Clocks and resets). At 0.962 ns and 1.25 ns the fabric clock sets the bound, so each reset must be held low for at least 20 ns with both clocks running.
+The reset rules, the reset sequence and the effect of each reset are those of release 2.1.2 (section Clocks and resets). At 0.962 ns and 1.25 ns the fabric clock sets the bound, so each reset must be held low for at least 20 ns with both clocks running.
 
-Timing at the boundary of release 3.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing at the boundary of release 3.0.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets are those of release 2.1, 430 ps on the descriptor port and 500 ps on the AXI ports, from the mean clock arrival at the block's registers, with a ``BUFx4_ASAP7_75t_L`` driver on every input and 10 fF on every output. Crossings and reset inputs are bounded by the period of the domain that each path enters, 0.962 ns into ``core_clk`` and 1.25 ns into ``fabric_clk``. That leaves 339.6 ps inside the block from ``core_rst_n`` to ``desc_ready`` and 500 ps from ``fabric_rst_n`` to the AXI handshakes, which run 26 met at SS with 58.9 ps and 268.7 ps to spare.
+The port budgets are those of release 2.1.2, 430 ps on the descriptor port and 500 ps on the AXI ports, from the mean clock arrival at the block's registers, with a ``BUFx4_ASAP7_75t_L`` driver on every input and 10 fF on every output. The paths between the clocks are bounded in both directions by the core period, 0.962 ns, and met that bound at SS with at least 625.7 ps to spare (run 32). Each reset input is bounded by the period of the domain that it enters, 0.962 ns into ``core_clk`` and 1.25 ns into ``fabric_clk``. That leaves 339.6 ps inside the block from ``core_rst_n`` to ``desc_ready`` and 500 ps from ``fabric_rst_n`` to the AXI handshakes, which run 32 met at SS with 86.9 ps and 323.5 ps to spare.
 
 .. include:: generated/2160p30/clock_arrival.rst
 
-At SS the mean arrival lies 13.5 ps later on ``core_clk`` and 1.2 ps earlier on ``fabric_clk`` than release 2.1's, so a top balanced to release 2.1 needs its tree checked against these timing models. Time the ports as section Timing at the boundary says, with these arrivals (``make LEVEL=2160p30 trial-timing``). The sign-off's port skew at SS is 10.1 ps on ``core_clk`` and 10.9 ps on ``fabric_clk``. As in release 2.1, ``axi_rd_rdata`` and ``axi_rd_rvalid`` end at the read FIFO's register file, so their setup and hold arcs at SS and FF rest on that macro's typical view and are estimates. No other port arc passes through a macro.
+At SS the mean arrival lies 0.8 ps later on ``core_clk`` and 19.2 ps earlier on ``fabric_clk`` than release 2.1.2's, so a top balanced to release 2.1.2 needs its tree checked against these timing models. Time the ports as section Timing at the boundary says, with these arrivals (``make LEVEL=2160p30 trial-timing``). The sign-off's port skew at SS is 18.7 ps on ``core_clk`` and 4.1 ps on ``fabric_clk`` (run 32). As in release 2.1.2, ``axi_rd_rdata`` and ``axi_rd_rvalid`` end at the read FIFO's register file, so their setup and hold arcs at SS and FF rest on that macro's typical view and are estimates. No other port arc passes through a macro.
 
 .. include:: generated/2160p30/port_paths.rst
 
-The timing models are those of section Timing model, written at 0.962 ns, with the same corners, arcs, derates and omissions. Run 26 signed off the paths inside the block flat with +58.9 ps of setup slack at SS and +9.6 ps of hold slack at FF. Each model's minimum period of ``core_clk`` is 909.0 ps at SS, 660.1 ps at TT and 524.4 ps at FF. It includes the paths through the SRAMs, whose timing at SS and FF is an estimate.
+The timing models are those of section Timing model, written at 0.962 ns, with the same corners, arcs, derates and omissions. The sign-off of run 32 timed the paths inside the block flat with +45.8 ps of setup slack at SS and +9.7 ps of hold slack at FF. Each model's minimum period of ``core_clk`` is 924.0 ps at SS, 659.2 ps at TT and 522.1 ps at FF (run 32). It includes the paths through the SRAMs, whose timing at SS and FF is an estimate.
 
-Test of release 3.0
-~~~~~~~~~~~~~~~~~~~
+Test of release 3.0.2
+~~~~~~~~~~~~~~~~~~~~~
 
-The test modes, the shift constraints and the chain clocks are those of section Test. The derivative's 16 chains hold 10,377 scan flops. In run 26 the shift mode passed with +726.2 ps of setup slack at SS and +9.6 ps of hold slack at FF, and the scan shift simulation of run 25's layout shifted every chain correctly.
+The test modes, the shift constraints and the chain clocks are those of section Test. The derivative's 16 chains hold 10,377 scan flops. In run 32 the shift mode passed with +779.0 ps of setup slack at SS and +9.7 ps of hold slack at FF, and the scan shift simulation of run 32's layout shifted every chain correctly.
 
 .. include:: generated/2160p30/scan_chains.rst
 
-What differs from release 2.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What differs from release 2.1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 3.0 (runs 25 and 26)
-     - Release 2.1 (runs 18 and 19)
+     - Release 3.0.2 (run 32)
+     - Release 2.1.2 (run 32)
    * - Outline
      - 197.640 x 141.210 um
      - 203.418 x 145.260 um
@@ -642,20 +644,20 @@ What differs from release 2.1
      - 1,900 ns, missed at 2,090 ns (run 28)
      - 850 ns, missed at 935 ns (run 28)
    * - Peak set and ``desc_done`` after the window's start
-     - peak set at 5,437 core cycles, ``desc_done`` about 2,112 cycles later than in release 2.1
+     - peak set at 5,437 core cycles, ``desc_done`` about 2,112 cycles later than in release 2.1.2
      - peak set at 3,325 core cycles
    * - Reset lengths
      - 16 cycles of each clock, 20 ns
      - the same
    * - Power at the workload
-     - 54.7 mW, 39.0 mW of it in the macros
-     - 70.5 mW, 43.0 mW of it in the macros
+     - 54.6 mW, 39.0 mW of it in the macros
+     - 71.0 mW, 43.0 mW of it in the macros
    * - Static drop, VDD and VSS
-     - 1.85% and 1.84%
-     - 1.89% and 1.84%
+     - 1.86% and 1.87%
+     - 1.83% and 1.81%
    * - Mean clock arrival at SS, ``core_clk`` and ``fabric_clk``
-     - 229.4 and 158.5 ps
-     - 215.5 and 161.4 ps
+     - 217.9 and 149.6 ps
+     - 216.3 and 169.4 ps
    * - Views
      - the same files and names under ``build/2160p30/views/``, written at 0.962 ns from the derivative's layout, with no comparison against release 1.2's abstract
      - ``build/views/``, the same pins and outline as release 1.2's abstract (``make views-compare``)
