@@ -351,6 +351,12 @@ module tuxford_sru_tb;
   int rready_low_cycles = 0;
   int fifo_full_cycles = 0;
 
+  // read FIFO through a core reset alone and its drain
+  bit drain_fifo_on = 0;
+  int drain_fifo_words = 0;
+  int drain_fabric_edges = 0;
+  int reads_open = 0;
+
   // W beat rate after a write stall
   int rate_beats_left = 0;
   bit rate_follow = 0;
@@ -529,12 +535,19 @@ module tuxford_sru_tb;
   endfunction
 
   always @(negedge core_rst_n) begin
+    // An error response on its way may still reach the flag before the reset clears it
+    if (timed_time.size() > 0 && error_state == 0) error_state = 2;
+    drain_fifo_words = fifo_model_on ? fifo_writes - fifo_pops_seen : 0;
+    drain_fifo_on = fabric_rst_n && !fabric_hit;
+    drain_fabric_edges = 0;
     reset_asserted(1);
     start_recovery(1, 0);
     if (!fabric_rst_n) error_state = 2;
   end
 
   always @(negedge fabric_rst_n) begin
+    drain_fifo_on = 0;
+    reads_open = 0;
     reset_asserted(0);
     start_recovery(0, 1);
     w_open.delete();
@@ -670,6 +683,7 @@ module tuxford_sru_tb;
       fail($sformatf("desc_ready rose before the drain ended (%0d read and %0d write bursts in flight, %0d W bursts open)",
                      reads, writes, w_open.size()));
     fabric_hit = 0;
+    drain_fifo_on = 0;
   endfunction
 
   // Core clock scoreboard
@@ -774,9 +788,14 @@ module tuxford_sru_tb;
       end
     end
 
-    // desc_error
+    // desc_error. A core reset clears the flag and is no error event, so a flag that is clear stays clear at
+    // every edge of the reset.
     if (!core_rst_n) begin
-      if (core_edges_since_reset > GRACE && desc_error) fail("desc_error is 1 during a core reset");
+      if (core_edges_since_reset > GRACE && desc_error)
+        fail("desc_error is 1 during a core reset");
+      else if (error_state == 0 && desc_error)
+        fail($sformatf("desc_error is 1 at core edge %0d of a core reset, with the flag clear and no error event due",
+                       core_edges_since_reset));
     end else if (core_cycle > clear_cycle + 1) begin
       if (error_state == 1 && desc_error) error_seen = 1;
       if (error_state == 0 && desc_error) fail("desc_error is 1 with no cause");
@@ -785,7 +804,7 @@ module tuxford_sru_tb;
         error_late_reported = 1;
       end
     end else if (core_cycle == clear_cycle + 1 && error_state == 0 && desc_error) begin
-      fail("desc_error still 1 in the cycle after a clear-error packet");
+      fail("desc_error still 1 in the cycle after a clear-error packet or core reset");
     end
 
     // desc_ready is 0 only for the slot and configuration rules, and for one decision cycle on a first beat
@@ -890,6 +909,25 @@ module tuxford_sru_tb;
         fifo_writes++;
         fifo_write_time.push_back($realtime);
       end
+    end
+
+    // Through a core reset alone and its drain the fabric side takes read beats and drops them, so rready is 1
+    // while bursts are outstanding. Until the fabric side sees the reset, the beats still enter the FIFO.
+    if (drain_fifo_on && fabric_rst_n) begin
+      drain_fabric_edges++;
+      full = drain_fabric_edges <= GRACE && drain_fifo_words >= READ_FIFO_WORDS;
+      if (reads_open > 0 && !full && !axi_rd_rready)
+        fail($sformatf("axi_rd_rready 0 at fabric edge %0d after core_rst_n fell, with %0d read bursts outstanding and at most %0d words in the read FIFO",
+                       drain_fabric_edges, reads_open, drain_fifo_words));
+      if (axi_rd_rvalid && axi_rd_rready && drain_fabric_edges <= GRACE) drain_fifo_words++;
+    end
+
+    // count the read bursts outstanding before this edge
+    if (!fabric_rst_n) begin
+      reads_open = 0;
+    end else begin
+      if (axi_rd_arvalid && axi_rd_arready) reads_open++;
+      if (axi_rd_rvalid && axi_rd_rready && axi_rd_rlast) reads_open--;
     end
 
     // After a write stall with the write FIFO full, a W beat follows every handshake whose next burst is open
