@@ -35,6 +35,9 @@ module tuxford_sru_tb;
   localparam int FILL_WINDOWS = 4;
   localparam int SWEEP_OFFSETS = 6;
   localparam int READ_FIFO_WORDS = 64;
+  localparam int FIFO_SWEEP_FIRST = 58;
+  localparam int FIFO_SWEEP_LAST = 69;
+  localparam int ERROR_TRIAL_PHASES = 5;
   localparam int RATE_BEATS = 64;
   localparam real SLOW_CORE_PERIOD_NS = 2.5;
   localparam logic [15:0] RESET_IN_PITCH = 16'd1920;
@@ -294,6 +297,7 @@ module tuxford_sru_tb;
   bit error_late_reported = 0;
   bit error_seen = 0;
   longint clear_cycle = -100;
+  int clear_flag_checks = 0;
 
   // error events with exact desc_error timing, oldest first
   realtime timed_time [$];
@@ -355,6 +359,8 @@ module tuxford_sru_tb;
   bit drain_fifo_on = 0;
   int drain_fifo_words = 0;
   int drain_fabric_edges = 0;
+  int drain_rready_checks = 0;
+  int drain_beats = 0;
   int reads_open = 0;
 
   // W beat rate after a write stall
@@ -791,6 +797,7 @@ module tuxford_sru_tb;
     // desc_error. A core reset clears the flag and is no error event, so a flag that is clear stays clear at
     // every edge of the reset.
     if (!core_rst_n) begin
+      if (error_state == 0) clear_flag_checks++;
       if (core_edges_since_reset > GRACE && desc_error)
         fail("desc_error is 1 during a core reset");
       else if (error_state == 0 && desc_error)
@@ -798,13 +805,15 @@ module tuxford_sru_tb;
                        core_edges_since_reset));
     end else if (core_cycle > clear_cycle + 1) begin
       if (error_state == 1 && desc_error) error_seen = 1;
+      if (error_state == 0) clear_flag_checks++;
       if (error_state == 0 && desc_error) fail("desc_error is 1 with no cause");
       if (error_state == 1 && !desc_error && core_cycle - error_cause_cycle > ERROR_DELAY && !error_late_reported) begin
         fail($sformatf("desc_error still 0 %0d cycles after a %s", ERROR_DELAY, error_cause));
         error_late_reported = 1;
       end
-    end else if (core_cycle == clear_cycle + 1 && error_state == 0 && desc_error) begin
-      fail("desc_error still 1 in the cycle after a clear-error packet or core reset");
+    end else if (core_cycle == clear_cycle + 1 && error_state == 0) begin
+      clear_flag_checks++;
+      if (desc_error) fail("desc_error still 1 in the cycle after a clear-error packet or core reset");
     end
 
     // desc_ready is 0 only for the slot and configuration rules, and for one decision cycle on a first beat
@@ -916,10 +925,16 @@ module tuxford_sru_tb;
     if (drain_fifo_on && fabric_rst_n) begin
       drain_fabric_edges++;
       full = drain_fabric_edges <= GRACE && drain_fifo_words >= READ_FIFO_WORDS;
-      if (reads_open > 0 && !full && !axi_rd_rready)
-        fail($sformatf("axi_rd_rready 0 at fabric edge %0d after core_rst_n fell, with %0d read bursts outstanding and at most %0d words in the read FIFO",
-                       drain_fabric_edges, reads_open, drain_fifo_words));
-      if (axi_rd_rvalid && axi_rd_rready && drain_fabric_edges <= GRACE) drain_fifo_words++;
+      if (reads_open > 0 && !full) begin
+        drain_rready_checks++;
+        if (!axi_rd_rready)
+          fail($sformatf("axi_rd_rready 0 at fabric edge %0d after core_rst_n fell, with %0d read bursts outstanding and at most %0d words in the read FIFO",
+                         drain_fabric_edges, reads_open, drain_fifo_words));
+      end
+      if (axi_rd_rvalid && axi_rd_rready) begin
+        drain_beats++;
+        if (drain_fabric_edges <= GRACE) drain_fifo_words++;
+      end
     end
 
     // count the read bursts outstanding before this edge
@@ -1918,6 +1933,102 @@ module tuxford_sru_tb;
       fail($sformatf("%0d desc_done pulses for %0d windows", done_count - case_start, window_count));
   endtask
 
+  // Core resets with the read FIFO's write count around 64, the middle of its pointer range, when the reset
+  // comes. The memory returns every burst 2 fabric cycles after its AR with the beats back to back, so the
+  // fabric side sees the reset two edges later with a count 2 higher.
+  task automatic read_fifo_reset_sweep();
+    int waited;
+    int checks;
+    int beats;
+    int open;
+    int latency;
+    int gaps [5];
+
+    latency = memory.read_latency;
+    gaps = memory.gap_percent;
+    memory.read_latency = 2;
+    memory.set_gaps(0, 0, 0, 0, 0);
+
+    // start from a reset so that the count is the FIFO's write pointer
+    apply_reset(1, 0, 0.0, "read FIFO pointers to 0");
+    wait_ready_after_reset(2000);
+    for (int words = FIFO_SWEEP_FIRST; words <= FIFO_SWEEP_LAST; words++) begin
+      push_window(0);
+      waited = 0;
+      do begin
+        @(posedge fabric_clk);
+        #(0.1ns);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("timeout waiting for %0d read beats in the read FIFO, %0d seen", words, fifo_writes));
+          finish_run();
+        end
+      end while (fifo_writes < words);
+      if (fifo_writes != words || !fifo_model_on)
+        fail($sformatf("the read FIFO count is %0d, not %0d, at the reset", fifo_writes, words));
+      if (!axi_rd_rvalid || reads_open == 0)
+        fail($sformatf("no read beat waits at the reset with %0d words written, so the beats are not back to back",
+                       words));
+      checks = drain_rready_checks;
+      beats = drain_beats;
+      open = reads_open;
+      apply_reset(1, 0, 0.0, $sformatf("%0d words written into the read FIFO, %0d read bursts outstanding", words,
+                                       open));
+      wait_ready_after_reset(2000 + 4 * memory.read_latency);
+      if (drain_rready_checks == checks)
+        fail($sformatf("axi_rd_rready was not checked after the core reset at %0d words", words));
+      if (drain_beats == beats) fail($sformatf("no read beat was taken after the core reset at %0d words", words));
+      $display("%0.3f ns: axi_rd_rready checked at %0d fabric edges with read bursts outstanding, %0d beats taken",
+               $realtime / 1ns, drain_rready_checks - checks, drain_beats - beats);
+    end
+    memory.read_latency = latency;
+    memory.gap_percent = gaps;
+  endtask
+
+  // Core resets alone with desc_error clear, at several phases of core_clk, idle and with two windows in flight.
+  // The flag is checked at every core edge from the fall until 40 cycles after desc_ready rises.
+  task automatic core_reset_error_trials();
+    real fraction;
+    longint start;
+    int checks;
+    string state;
+    string what;
+
+    for (int busy = 0; busy < 2; busy++) begin
+      for (int phase = 0; phase < ERROR_TRIAL_PHASES; phase++) begin
+        fraction = (2.0 * phase + 1.0) / (2.0 * ERROR_TRIAL_PHASES);
+        state = "idle";
+        if (busy) state = "two windows in flight";
+        what = $sformatf("%s, %0.1f of a core cycle after its edge", state, fraction);
+        if (busy) begin
+          push_window(0);
+          driver.push(descriptors[window_first_beat[1]]);
+          driver.push(descriptors[window_first_beat[1] + 1]);
+          while (live.size() < 2) @(posedge core_clk);
+          core_cycles(40 + 250 * phase);
+          if (live.size() != 2) fail($sformatf("%0d windows in flight at the core reset (%s)", live.size(), what));
+        end else if (!block_idle()) begin
+          fail($sformatf("the block is not idle at the core reset (%s)", what));
+        end
+        // settle the scoreboard of this edge before the counts are taken
+        @(posedge core_clk);
+        #(10ps);
+        if (desc_error || error_state != 0) fail($sformatf("desc_error is not clear before the core reset (%s)", what));
+        start = core_cycle;
+        checks = clear_flag_checks;
+        apply_reset(1, 0, fraction * core_period_ns - 0.06, what);
+        wait_ready_after_reset(2000 + 4 * memory.read_latency);
+        core_cycles(ERROR_DELAY);
+        #(10ps);
+        if (clear_flag_checks - checks != core_cycle - start)
+          fail($sformatf("desc_error was checked against a clear flag at %0d of %0d core edges (%s)",
+                         clear_flag_checks - checks, core_cycle - start, what));
+      end
+    end
+    $display("%0.3f ns: desc_error checked at every core edge of %0d core resets alone", $realtime / 1ns,
+             2 * ERROR_TRIAL_PHASES);
+  endtask
+
   task automatic run_reset(bit core, bit fabric);
     int flagged;
 
@@ -1958,6 +2069,12 @@ module tuxford_sru_tb;
     reset_during(core, fabric, "write");
     finish_case("the case after the resets");
     check_memory(test_name);
+
+    if (core && !fabric) begin
+      read_fifo_reset_sweep();
+      core_reset_error_trials();
+      check_one_window(0, "a window after the core reset trials");
+    end
 
     // A stray OKAY in the first cycle after the ready report of a fabric reset. A clear-error packet taken in the
     // first ready cycle removes the reset's own flag, so the stray must set it again at the exact edge.
