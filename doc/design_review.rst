@@ -202,7 +202,7 @@ The plan of release 2.0, the 1,188 MHz grade of release 1.2's function on a new 
      - Covered by
    * - 20, reset-to-handshake bound. One core period from ``fabric_rst_n`` to the AXI handshakes leaves about 92 ps inside the block against the 161 ps that the path takes, and no register may be added on it.
      - high
-     - The constraints bound each crossing and each reset input by the period of the domain that it enters: 1.25 ns into ``fabric_clk`` and 0.8417 ns into ``core_clk`` (``constraints/common.sdc``). The timing study treats the reset-to-handshake paths as a class of their own.
+     - The constraints bound each reset input by the period of the domain that it enters: 1.25 ns into ``fabric_clk`` and 0.8417 ns into ``core_clk`` (``constraints/common.sdc``). The timing study treats the reset-to-handshake paths as a class of their own.
      - the sign-off's sdc, constrained and slack checks of ``tuxford_sru_1188``; the class table and reset paths of the timing study (run 12)
    * - 21, port-visible control latencies. A stage on the paths behind ``desc_error``, ``desc_ready`` or the read FIFO's pointers fails the locked bench, which checks them to the cycle.
      - medium
@@ -336,7 +336,7 @@ The first full pass of release 3.0 (run 23) passed 28 checks of the sign-off, wi
      - the derivative's register list of run 21's synthesis; the coverage of run 26, 99.9% of lines (1,399 of 1,401), where these two lines are the only ones missed
    * - 43, hand-off views and integration notes. The derivative had no views, view checks or integration notes of its own, and release 2.1's views, written at 0.8417 ns in another outline, do not fit it.
      - medium
-     - ``make LEVEL=2160p30 views`` writes the views from the derivative's layout at 0.962 ns into ``build/2160p30/views/``. The view checks also hold the constraints' core period to the level's and each model's minimum period to its clock's. The integration notes have a section Release 3.0, with tables generated from the final DEF into ``doc/generated/2160p30/``.
+     - ``make LEVEL=2160p30 views`` writes the views from the derivative's layout at 0.962 ns into ``build/2160p30/views/``. The view checks also hold the constraints' core period to the level's and each model's minimum period to its clock's. The integration notes have a section Release 3.0.2, with tables generated from the final DEF into ``doc/generated/2160p30/``.
      - ``make LEVEL=2160p30 views check-views check-views-test`` on run 25's layout (every check passed and each failed on its damaged copy); ``make LEVEL=2160p30 integration-tables-current``, which fails when the tables are not those of the final DEF, among the level's checks in ``make signoff``
    * - 44, release from a clean checkout. Release 3.0 has no release commit, and ``release.mk`` has no SHA-256 of its final DEF, so ``make signoff RELEASE=3.0`` stops with a message and the derivative has not been built from a clean clone.
      - high
@@ -376,3 +376,29 @@ Releases 2.1 and 3.0 passed their view checks, which hold each view against the 
      - medium
      - The damaged cases are an obstructed band, a supply pin moved off its strap end, a setup arc cut by 30 ps and a top clock without its latency. The view checks keep their own test for dropped arcs.
      - ``make trial-test`` of both levels in ``make signoff``: the obstructed band counts 0 of 75 clean straight crossings, with 54 of its nets routed round the block and the rest across the obstruction with violations, the moved supply pin leaves one pin unjoined, the short setup arc and the clock without its arrival fail the slack comparison at that port's setup and at the inputs' hold
+
+Reset crossings of releases 2.1.1 and 3.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three faults were found in releases 2.1.1 and 3.0.1, which share the RTL and the constraints. Releases 2.1.2 and 3.0.2 mend them with a new layout of each product (run 32).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 50, error flag set by a core reset. The core reset synchronizer's output cleared the synchronizer of the fabric's running state between clock edges, a cycle before the descriptor unit entered its reset from the registered copy. The unit took the fall as a fabric reset, so ``desc_error`` was 1 for one cycle after every core reset alone.
+     - high
+     - The synchronizers of the other domain's running and ready reports are cleared by the synchronizer output and its registered copy together, so from the edge at which the logic's reset rises, and are released with the synchronizer output. ``window_reset`` and ``link_reset`` then change only at clock edges (specification, section Clocks, resets and modes).
+     - the bench's check of ``desc_error`` through core resets alone (testbench document), which fails on the RTL of releases 2.1.1 and 3.0.1
+   * - 51, read FIFO full for one cycle in a core reset. The write reset cleared the read pointer's synchronizer at once and the write pointer at the next edge, so with the write pointer at 64 modulo 128 the FIFO read as full and ``axi_rd_rready`` fell for a cycle while bursts were outstanding. A request crossing had the same gap, in which its source could overwrite a held payload that the destination was still taking.
+     - high
+     - A FIFO reads as not full on its write side and empty on its read side while the reset of that side is asserted, and a request crossing neither sends nor takes a request while its own side's reset is asserted.
+     - the bench's sweep of core resets over the count of words written into the read FIFO (testbench document), which fails on the RTL of releases 2.1.1 and 3.0.1
+   * - 52, Gray pointer skew bound by the fabric period. The paths from ``core_clk`` into ``fabric_clk`` were bounded by 1,250 ps, longer than the 841.7 ps and 962 ps between two changes of a pointer launched on ``core_clk``, so a layout could let the fabric side take a pointer value that was never written.
+     - medium
+     - The crossings between the clocks are bounded in both directions by the shorter period, that of ``core_clk``. The reset inputs keep the period of the domain that they enter.
+     - the sign-off's sdc, constrained and slack checks of both levels; ``make crossing-slack``, whose worst crossing in run 32 has 632.7 ps of slack at SS against 841.7 ps (release 2.1.2) and 625.7 ps against 962 ps (release 3.0.2)

@@ -802,9 +802,9 @@ These were found while the design was built and tested, and are not corrected. F
 
 - Every halving rounds half up, which adds about +0.25 of a unit per stage. Small high-frequency values that round alike in both spectra then give a stationary correlation peak at the zero vector, worth 100 to 600 in moving scenes. It takes one of the four peak places but never hides the zero vector, which is always a candidate.
 - The refinement still has a residual error of 0.24 quarter pel on the workload's texture and 0.52 over the whole study, in which broad peaks of the 0.25 band dominate (1.33 quarter pels, where the stationary peak at the zero vector often ranks first). The one-step threshold 7|A| >= B clears the motion case's whole-pixel pan of 12 pixels, whose ``|A| / B`` is 0.131, by only 9%. The candidate test still compares each vector by SAD.
-- The static drop of release 2.1 is 1.89% on VDD and 1.84% on VSS (run 19) against 3%, down from 2.64% and 2.60% in release 2.0. It rests on the interior M6 straps and on the clock buffers and gates standing beside an M5 strap of their row. The placed drop map of ``make ir-map`` reads about 1.4 times the sign-off figure and serves only to rank candidates. The analysis counts each macro's power twice (its Liberty power and the allowance of this specification), so the figures are conservative.
-- Global route of release 2.1 ends with one gcell edge one track over its adjusted capacity (the router's reserve of 25% of the tracks), with free tracks left on it, in the channel under the write FIFO's south corner, where read nets of tile RAMs 2 and 3 and the fusion's nets pass under the register file; detailed routing is clean. Release 2.0's final layout had none. The register files' pin edges, the channel under them and the pockets above them are where every overflow of run 18 lay. Keeping global placement out of the pockets, a 6 um band in front of the register files' pins and a region for the tile fetch and the read FIFO's read registers took the overflow from up to 15 edges to one; a lower placement density, a smaller M2 reserve, an untimed global route and a grid without the interior M6 straps did not remove it (run 18).
-- The worst clock pin of release 2.1 has 58.1 ps of slew at SS against the limit of 60 ps, at the clock pin of transpose RAM 1's gate, which hangs on a level-three net of the core tree. Release 2.0's worst was 53.5 ps. A gate whose raise would leave more than 45 ps of estimated slew takes a buffer of its own instead, as both fabric-clock gates do.
+- The static drop of release 2.1.2 is 1.83% on VDD and 1.81% on VSS (run 32) against 3%, down from 2.64% and 2.60% in release 2.0, and that of release 3.0.2 is 1.86% and 1.87%. It rests on the interior M6 straps and on the clock buffers and gates standing beside an M5 strap of their row. The placed drop map of ``make ir-map`` reads about 1.4 times the sign-off figure and serves only to rank candidates. The analysis counts each macro's power twice (its Liberty power and the allowance of this specification), so the figures are conservative.
+- Global route of release 2.1.2 ends with three gcell edges one track over their adjusted capacity (the router's reserve of 25% of the tracks) on M6 at x 58.1 to 59.9 um, y 63.3 um, with free tracks left on them, after the repairs at global route (run 32); detailed routing is clean. Release 2.1's layout had one such edge, in the channel under the write FIFO's south corner, and release 2.0's none. Release 3.0.2's global route ends with none. The register files' pin edges, the channel under them and the pockets above them are where every overflow of run 18 lay. Keeping global placement out of the pockets, a 6 um band in front of the register files' pins and a region for the tile fetch and the read FIFO's read registers took the overflow from up to 15 edges to one; a lower placement density, a smaller M2 reserve, an untimed global route and a grid without the interior M6 straps did not remove it (run 18).
+- The worst clock pin has 52.2 ps of slew at SS against the limit of 60 ps in release 2.1.2, at the clock pin of the peak refinement's gate, and 51.7 ps in release 3.0.2, at a leaf buffer (run 32). A memory clock gate whose estimated slew would exceed 45 ps where it hangs, or 40 ps in the derivative, takes a buffer of its own at its net's driver, because the routed slew on a branch net of the derivative's tree came out up to 18 ps above the estimate.
 - The power figure rests on the workload's activity on the final netlist, in which a gated macro clock toggles only in the cycles of an access, and on the macro Liberty's flat energy per clock edge. The macros' allowances (33.0 mW) do not change with the gating.
 - A write response is matched to a burst once that burst's last beat has been presented, not once it has been taken (interface, section Write responses). A memory that answers early, while the last beat waits for ``axi_wr_wready``, therefore completes the burst's window before its last beat is written, and the burst's own response is flagged as stray. Responses that break the AXI rules can thus end a window early but can no longer stop the write master, which release 1.1 did until a fabric reset.
 - The spare gates of release 2.0 stand in 36 clusters of 26 cells, all free (generated table, Spare gates). There is no spare flip-flop, so a change in metal alone cannot add a register.
@@ -814,9 +814,11 @@ These were found while the design was built and tested, and are not corrected. F
 - The write master's mutant that writes a burst record on every edge of the address gate is proved without effect at the ports only with ``scan_en`` at 0. With ``scan_en`` at 1 and 32 bursts awaiting their responses it can change ``desc_done``, which the interface leaves undefined in that state.
 - Until release 3.0, the bench's errors run needed a ready report in the early half of a core cycle in one of its trials, which depended on the absolute timing of a window. The bench now starts each of that run's two core resets at a moment that its own model of the reset release picks, so that the report lands once in each half of a core cycle whatever the window timing; the measured report still decides the run, and it holds at both schedules.
 - The fusion still reads the slot word straight from the slot select into its interpolation; at 0.8417 ns that path meets in the layout and is not registered, because a register there would lengthen the fusion by up to 64 cycles a window.
-- ``core_rst_n`` reaches ``desc_ready`` across the die through gates alone. The path misses at placement in every layout of runs 14 and 18 (-135.5 ps in release 2.1's) and meets from the tree on; at sign-off it is release 2.1's worst setup path, +29.7 ps (run 19).
+- ``core_rst_n`` reaches ``desc_ready`` across the die through gates alone. The path misses at placement in every layout of runs 14 and 18 (-135.5 ps in release 2.1's) and meets from the tree on. At sign-off it has +17.8 ps in release 2.1.2 and +86.9 ps in release 3.0.2 (run 32).
 - The registered copy of each synchronized reset is listed as a crossing of scheme other, which the sign-off takes on its reason and does not verify.
 - The SRAM models have typical timing and power only, so every timing, power and drop figure that touches a macro is an estimate at SS and FF. This includes the setup and hold arcs of ``axi_rd_rdata`` and ``axi_rd_rvalid`` in the timing models.
 - The abstract gives the supply pins only at the ends of the M7 and M6 straps on the die edge. The top-level trial (run 30) joins all of them with a ring and routes a crossing net on every band track, but it runs no DRC or LVS of its own, and the physical netlist is not compared with the layout by LVS. The TT timing models are checked for their arcs but not against timing.
-- The timing models lump each input's port wire into its pin capacitance and also count the wire's delay in their arcs, so a driver at the top sees more load than in the flat block. The hold of the inputs with the longest port wires (about 15 fF) reads up to 5.99 ps optimistic through the models in release 2.1.1 and 5.36 ps in release 3.0.1 against the block's own flat slack, over the 2 ps that the trial and the view check allow (run 30). Writing the models with the driving cells kept gave the same models, and no single scale of the pin capacitance removes it without making setup optimistic elsewhere. The integration notes list the ports.
+- The timing models lump each input's port wire into its pin capacitance and also count the wire's delay in their arcs, so a driver at the top sees more load than in the flat block. The hold of the inputs with the longest port wires reads up to 2.56 ps optimistic through the models in release 2.1.2 and 5.52 ps in release 3.0.2 against the block's own flat slack in the trial, and up to 2.96 ps and 5.04 ps in the view check, over the 2 ps that both allow (run 32). Writing the models with the driving cells kept gave the same models, and no single scale of the pin capacitance removes it without making setup optimistic elsewhere. The integration notes list the ports.
+- The read master counts every read beat that it accepts, also during the drain after a fabric reset. A beat of a burst issued before the reset that comes after it therefore upsets the count of outstanding bursts, and once the count wraps no further AR is issued and the block hangs. The masters have no IDs, so the interface requires the AXI slaves to be reset with ``fabric_rst_n`` instead (interface document, section Resets).
+- The bench's ``limits`` run fills the read FIFO with ``core_clk`` at 2.5 ns, slower than the 2.0 ns that the interface document supports. It sends no error event at that clock.
 - In the scan shift mode, with ``scan_en`` held at 1, the open timer passes no clock edge through the kit's clock gates, so the view check and the trial hold the scan flops' SE pins at 1 instead of the port when they time the flat block.
