@@ -59,7 +59,7 @@ Each reset input passes through a ``reset_sync`` in its own clock (asserted asyn
      - fabric
      - ``fabric_reset``, or the core domain in reset (synchronized); resets the fabric side of both FIFOs and the request crossings, and starts the drain of issued bursts
 
-The logic resets from registered copies of ``core_reset`` and ``fabric_reset``, so that the reset nets do not limit timing. The synchronizer outputs themselves only close the handshake outputs at once and carry each reset to the other domain. A synchronizer is never cleared before the logic that reads it is in reset:
+The logic resets from registered copies of ``core_reset`` and ``fabric_reset``, so that the reset nets do not limit timing. The synchronizer outputs themselves close the handshake outputs at once and carry each reset to the other domain. A synchronizer is never cleared before the reset of the logic that reads it is asserted:
 
 - The synchronizers of the other domain's running and ready reports are cleared while both the synchronizer output and its registered copy are asserted, so from the edge at which the registered copy rises, and are released with the synchronizer output.
 - ``window_reset`` and ``link_reset`` therefore change only at clock edges. They clear the pointer synchronizers of the FIFOs, the toggle synchronizers of the request crossings and the event synchronizers on their own side, and the logic beside them at the next edge. While its reset is asserted, a FIFO reads as not full on its write side and empty on its read side, a request crossing neither sends nor takes a request, and the descriptor unit takes no error event from the event synchronizers.
