@@ -5,7 +5,7 @@ Tuxford-SRU is delivered to the SoC top as a hard block. It is a rectangle of 20
 
 Releases 2.1.2 and 3.0.2 replace releases 2.1.1 and 3.0.1 with the same pins, outline and feed points. They carry a mend of the reset crossings in the RTL and a new layout, so take every view again (netlist, parasitics, timing models and GDS). The interface document, section Resets, and the specification, section Clocks, resets and modes, give the reset rules.
 
-Figures come from run 32, which laid out release 2.1.2 and ran its sign-off in the working build, unless a table names another run. The release is built from a clean clone of commit RELEASE_COMMIT_TBD. The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
+Figures come from run 32, which laid out release 2.1.2 and signed it off in the working build, unless a table names another run. The release notes give the release commit, from which a clean clone rebuilds the same final DEF (section Rebuilding a release). The tables that describe the layout are generated from the final DEF by ``scripts/integration_tables.py``, which also checks the layout against the grid's feed points, the band settings and the scan plan, and writes nothing if any of them disagrees. Run it again whenever the layout changes.
 
 Hand-off views
 --------------
@@ -497,7 +497,7 @@ Release 3.0.2
 
 Release 3.0.2 (``tuxford_sru_2160p30``) is the two-pipeline derivative of the block for SoCs that upscale 1080p30 to 2160p30. It has release 2.1.2's ports, packet formats, AXI behaviour and results, bit for bit, and takes one window every 4,224 cycles of a 1,039.5 MHz ``core_clk``. It is a hard block of its own, smaller than release 2.1.2, with the same pins in the same order along the same edges but at other positions, so it does not drop into release 2.1.2's place. The interface document, section Two-pipeline derivative, gives what differs at the ports.
 
-Run 32 laid out release 3.0.2 and ran its sign-off in the working build, and the release is built from a clean clone of commit RELEASE_COMMIT_TBD (release notes, section Rebuilding a release). The figures of this section come from run 32, and the views and the tables from its final DEF, unless a figure names another run.
+Run 32 laid out release 3.0.2 and signed it off in the working build, and the release notes give the release commit, from which a clean clone rebuilds the same final DEF (section Rebuilding a release). The figures of this section come from run 32, and the views and the tables from its final DEF, unless a figure names another run.
 
 Views of release 3.0.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,73 @@
 Tuxford-SRU releases
 ====================
 
+Releases 3.0.2 and 2.1.2
+------------------------
+
+Releases 3.0.2 (``tuxford_sru_2160p30``) and 2.1.2 (``tuxford_sru_2_1``) mend three faults of releases 3.0.1 and 2.1.1 in the reset crossings and in the constraints of the crossings, with a new layout of each product (run 32). Pins, outlines, feed points, the window schedule and the port behaviour outside resets are unchanged, but every view (netlist, parasitics, timing models, GDS) comes from the new layouts and must be taken again.
+
+What changed, and why:
+
+- A core reset alone set ``desc_error`` for one cycle. The synchronizer of the fabric's running state was cleared by the unregistered core reset, a cycle before the descriptor unit entered its reset from the registered copy, and the unit took the fall as a fabric reset. The synchronizers of the other domain's running and ready reports are now cleared by the synchronizer output and its registered copy together, so from the edge that raises the logic's reset, and are released with the synchronizer output, so the recovery after a reset keeps its length. ``window_reset`` and ``link_reset`` now change only at clock edges.
+- ``axi_rd_rready`` fell for one cycle when the fabric side saw a core reset with the read FIFO's write pointer at 64 modulo 128, because the reset cleared the read pointer's synchronizer at once and the write pointer only at the next edge. Each FIFO now reads as not full on its write side and empty on its read side while the reset of that side is asserted, and each request crossing neither sends nor takes a request while its own side's reset is asserted, which closes the same gap in the crossings of the request payloads.
+- The paths from ``core_clk`` into ``fabric_clk`` were bounded by 1,250 ps, longer than the time between two changes of a Gray pointer launched on ``core_clk``. The crossings between the clocks are now bounded in both directions by the core period, 0.8417 ns or 0.962 ns. The reset inputs keep the period of the domain that they enter.
+- The bench checks ``desc_error`` through core resets alone and sweeps core resets over the count of words written into the read FIFO. Both checks fail on the RTL of releases 2.1.1 and 3.0.1 (testbench document).
+- In the derivative, a memory clock gate whose estimated slew stays above 40 ps where it hangs in the tree takes a buffer of its own at its net's driver. Without it, two gates on a branch net of run 32's first layout gave 64.7 ps of clock slew at SS against 60 ps. The three-pipeline level keeps its limit of 45 ps, and no gate reached it.
+- The interface document states the slowest ``core_clk`` (2.0 ns), when a clear-error packet acts, the W beats after their AW, the address wrap of output rows, what read latency counts, the bounds of the waits at ``desc_ready`` and of the recovery after a reset, and that the AXI slaves must be reset with ``fabric_rst_n``.
+
+Figures of run 32, against those of releases 3.0.1 (run 26) and 2.1.1 (run 19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0.2
+     - Release 3.0.1
+     - Release 2.1.2
+     - Release 2.1.1
+   * - Setup at SS, ``core_clk``
+     - +45.8 ps
+     - +58.9 ps
+     - +14.3 ps
+     - +29.7 ps
+   * - Hold at FF
+     - +9.7 ps
+     - +9.6 ps
+     - +9.6 ps
+     - +8.5 ps
+   * - Worst crossing between the clocks at SS, against its bound
+     - +625.7 ps of 962 ps
+     - not bounded by the core period
+     - +632.7 ps of 841.7 ps
+     - not bounded by the core period
+   * - Shift setup at SS
+     - +779.0 ps
+     - +726.2 ps
+     - +636.1 ps
+     - +674.6 ps
+   * - Static drop, VDD and VSS
+     - 1.86% and 1.87%
+     - 1.85% and 1.84%
+     - 1.83% and 1.81%
+     - 1.89% and 1.84%
+   * - Power at the workload
+     - 54.6 mW
+     - 54.7 mW
+     - 71.0 mW
+     - 70.5 mW
+   * - Placed cells, SLVT share
+     - 47,427, 1.72%
+     - 46,843, 3.68%
+     - 55,499, 7.06%
+     - 54,974, 7.05%
+   * - Global-route overflow
+     - none
+     - none
+     - three gcell edges one track over their adjusted capacity
+     - one gcell edge
+
+Known limitation of releases 3.0.2 and 2.1.2, as of releases 3.0.1 and 2.1.1: the hold of the inputs with the longest port wires reads up to 5.52 ps (release 3.0.2) and 2.56 ps (release 2.1.2) optimistic through the timing models in the trial (run 32), and the trial and the view check fail on it. It stays in ``signoff/pending``. The specification's Known limitations give the others.
+
 Releases 3.0.1 and 2.1.1
 ------------------------
 
@@ -104,7 +171,7 @@ What changed, against release 2.1:
 - The outline is derived from the first synthesis (run 21), frozen at the RTL freeze after run 23 and locked as the goal on ``die_area_um2`` (27,908.0 to 27,909.5 um2). Transpose RAM 0, the spectrum RAM and transpose RAM 1 form the north row, the tile row keeps release 2.1's 7.63 um above the south edge, and the pins of release 1.2's abstract keep their edges, layers, shapes and order but are spread over the shorter edges. The grid has 25 interior M6 straps and four M7 straps per rail in each gap between the reserved bands.
 - The macro placement steps a macro east until no M5 strap pair straddles the edge of its grid halo, so that the grid keeps the via stacks of every strap to the rails beside the macro. Pipeline 0, the spectrum buffer and the spectrum RAM's wrapper are placed in the column between transpose RAM 0 and the spectrum RAM, whose pins both face it, and the clock-tree step releases the column (specification, section Outline of the derivative). Release 2.1's floorplan and grid are unchanged.
 - The bench takes its rate goal from the design file and resets the block between a window's two passes, and the unit benches of the FFT pipeline, the control and the window sequencer run with two pipelines beside the spectrum buffer's own bench and mutants.
-- The views are written from the derivative's layout at 0.962 ns into ``build/2160p30/views/``, and the integration tables into ``doc/generated/2160p30/`` (integration notes, section Release 3.0). The view checks also hold the constraints' core period to the level's and each model's minimum period to its clock's. The comparison with release 1.2's abstract does not apply, because the outline differs by design.
+- The views are written from the derivative's layout at 0.962 ns into ``build/2160p30/views/``, and the integration tables into ``doc/generated/2160p30/`` (integration notes, section Release 3.0.2). The view checks also hold the constraints' core period to the level's and each model's minimum period to its clock's. The comparison with release 1.2's abstract does not apply, because the outline differs by design.
 
 Not changed: the ports, the packet formats, the AXI behaviour, the results, the reset rules and lengths, the port budgets, the macro types and the gated macro clocks.
 

@@ -61,31 +61,31 @@ tuxford_sru_1_2,timed_endpoints,47992
 tuxford_sru_1_2,wire_length_um,293911
 tuxford_sru_2160p30,bench_latency_window_cycles,4224
 tuxford_sru_2160p30,bench_window_cycles,4224
-tuxford_sru_2160p30,cell_area_um2,7609.58
+tuxford_sru_2160p30,cell_area_um2,7661.95
 tuxford_sru_2160p30,core_area_um2,26463.6
 tuxford_sru_2160p30,die_area_um2,27908.7
 tuxford_sru_2160p30,excepted_endpoints,620
 tuxford_sru_2160p30,exceptions,10
-tuxford_sru_2160p30,hold_slack_ns,0.009571
+tuxford_sru_2160p30,hold_slack_ns,0.009711
 tuxford_sru_2160p30,max_delays_ns,2.212
 tuxford_sru_2160p30,period_ns,0.962
-tuxford_sru_2160p30,power_mw,54.6868
-tuxford_sru_2160p30,setup_slack_ns,0.058883
-tuxford_sru_2160p30,synth_cells,40894
+tuxford_sru_2160p30,power_mw,54.5806
+tuxford_sru_2160p30,setup_slack_ns,0.045785
+tuxford_sru_2160p30,synth_cells,40958
 tuxford_sru_2160p30,timed_endpoints,43958
-tuxford_sru_2160p30,wire_length_um,284135
+tuxford_sru_2160p30,wire_length_um,284258
 tuxford_sru_2_1,bench_latency_window_cycles,2112
 tuxford_sru_2_1,bench_window_cycles,2112
-tuxford_sru_2_1,cell_area_um2,8960.85
+tuxford_sru_2_1,cell_area_um2,8997.49
 tuxford_sru_2_1,core_area_um2,28060.9
 tuxford_sru_2_1,die_area_um2,29548.5
 tuxford_sru_2_1,excepted_endpoints,620
 tuxford_sru_2_1,exceptions,10
-tuxford_sru_2_1,hold_slack_ns,0.00845
+tuxford_sru_2_1,hold_slack_ns,0.009561
 tuxford_sru_2_1,max_delays_ns,2.0917
 tuxford_sru_2_1,period_ns,0.8417
-tuxford_sru_2_1,power_mw,70.5437
-tuxford_sru_2_1,setup_slack_ns,0.029688
-tuxford_sru_2_1,synth_cells,48765
+tuxford_sru_2_1,power_mw,70.9724
+tuxford_sru_2_1,setup_slack_ns,0.014254
+tuxford_sru_2_1,synth_cells,48707
 tuxford_sru_2_1,timed_endpoints,50538
-tuxford_sru_2_1,wire_length_um,312157
+tuxford_sru_2_1,wire_length_um,318702

@@ -6,48 +6,49 @@ One RTL builds two products with the same ports and the same results, bit for bi
 
 | Product | Sign-off level | FFT pipelines | `core_clk` | Window | Die | Current release |
 |---|---|---|---|---|---|---|
-| 1080p60 | `tuxford_sru_2_1` (`make LEVEL=2_1`) | 3 | 1,188 MHz (0.8417 ns) | 2,112 cycles | 203.418 x 145.260 um | 2.1.1 |
-| 2160p30 derivative | `tuxford_sru_2160p30` (`make LEVEL=2160p30`) | 2 | 1,039.5 MHz (0.962 ns) | 4,224 cycles | 197.640 x 141.210 um | 3.0.1 |
+| 1080p60 | `tuxford_sru_2_1` (`make LEVEL=2_1`) | 3 | 1,188 MHz (0.8417 ns) | 2,112 cycles | 203.418 x 145.260 um | 2.1.2 |
+| 2160p30 derivative | `tuxford_sru_2160p30` (`make LEVEL=2160p30`) | 2 | 1,039.5 MHz (0.962 ns) | 4,224 cycles | 197.640 x 141.210 um | 3.0.2 |
 
-Releases 2.1.1 and 3.0.1 change only the hand-off views of releases 2.1 and 3.0 and keep their final DEFs byte for byte. `doc/release.rst` holds each release's history and the figures of the older releases.
+Releases 2.1.2 and 3.0.2 mend three faults of the reset crossings and of the crossing constraints in both products, with a new layout of each. Pins, outlines, feed points and the port behaviour outside resets are those of releases 2.1.1 and 3.0.1. `doc/release.rst` holds each release's history and the figures of the older releases.
 
-<img src="doc/images/layout_3_0.png" width="400" alt="Layout of release 3.0 (run 25): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates">
+<img src="doc/images/layout_3_0_2.png" width="400" alt="Layout of release 3.0.2 (run 32): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates">
 
-The picture is release 3.0's final layout (run 25, `make picture LEVEL=2160p30`): the transpose and spectrum RAMs in the north row, the tile RAMs and the FIFOs' register files below them, and the reserved M7 bands over the cell density.
+The picture is release 3.0.2's final layout (run 32, `make picture LEVEL=2160p30`): the transpose and spectrum RAMs in the north row, the tile RAMs and the FIFOs' register files below them, and the reserved M7 bands over the cell density. `doc/images/layout_2_1_2.png` is release 2.1.2's.
 
 ## Targets and results
 
-Each release keeps its product's final DEF, so the layout's figures are those of run 26 (release 3.0.1, run 25's layout, commit 5724d8b) and run 19 (release 2.1.1, run 18's layout, commit 0ebad48). The release run (run 31, a clean clone of commit 00ba39b) rebuilt both DEFs byte for byte, gave the same sign-off figures with SIGNOFF PASS at both levels, and repeated the trial's figures of run 30 (commit 9453290).
+The figures are those of run 32, the layout and sign-off of both levels in the working build.
 
-| Target | Required | Release 3.0.1 | Release 2.1.1 | Source |
+| Target | Required | Release 3.0.2 | Release 2.1.2 | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 0.962 ns (3.0.1) or 0.8417 ns (2.1.1) | +58.9 ps | +29.7 ps | sign-off slack |
-| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +9.6 ps | +8.4 ps | sign-off slack |
-| Fabric clock, 800 MHz, 35 ps setup uncertainty | slack >= 0 | setup +161.6 ps, hold +10.2 ps | setup +324.3 ps, hold +10.1 ps | sign-off slack |
-| Scan shift at 100 MHz | slack >= 0 | setup +726.2 ps, hold +9.6 ps | setup +674.6 ps, hold +8.4 ps | sign-off slack |
-| Port budgets, 430 ps descriptor, 500 ps AXI | held | held, port skew 10.1 ps core, 10.9 ps fabric | held, port skew 12.6 ps | sign-off sdc, clocks |
-| Window rate | 4,224 cycles (3.0.1) or 2,112 (2.1.1) | 4,224, kept up to 1,900 ns of read latency (run 28) | 2,112, kept up to 850 ns of read latency (run 28) | bench workload and latency runs |
-| SLVT share | at most 28% | 3.68% | 7.05% | own targets check |
+| Core clock, setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 at 0.962 ns (3.0.2) or 0.8417 ns (2.1.2) | +45.8 ps | +14.3 ps | sign-off slack |
+| Core clock, hold at FF, 10 ps uncertainty | slack >= 0 | +9.7 ps | +9.6 ps | sign-off slack |
+| Fabric clock, 800 MHz, 35 ps setup uncertainty | slack >= 0 | setup +310.3 ps, hold +10.3 ps | setup +314.9 ps, hold +10.2 ps | sign-off slack |
+| Crossings between the clocks, bounded by the core period | slack >= 0 | +625.7 ps | +632.7 ps | `make crossing-slack` at SS |
+| Scan shift at 100 MHz | slack >= 0 | setup +779.0 ps, hold +9.7 ps | setup +636.1 ps, hold +9.6 ps | sign-off slack |
+| Port budgets, 430 ps descriptor, 500 ps AXI | held | held, port skew 18.7 ps core, 4.1 ps fabric | held, port skew 13.2 ps core, 9.7 ps fabric | sign-off sdc, clocks |
+| Window rate | 4,224 cycles (3.0.2) or 2,112 (2.1.2) | 4,224, kept up to 1,900 ns of read latency (run 28) | 2,112, kept up to 850 ns of read latency (run 28) | bench workload and latency runs |
+| SLVT share | at most 28% | 1.72% | 7.06% | own targets check |
 | Outline, width 1.4 times height | locked area | 197.640 x 141.210 um | 203.418 x 145.260 um | sign-off goals |
-| Static IR drop per rail | at most 3% | 1.85% VDD, 1.84% VSS | 1.89% VDD, 1.84% VSS | sign-off ir |
+| Static IR drop per rail | at most 3% | 1.86% VDD, 1.87% VSS | 1.83% VDD, 1.81% VSS | sign-off ir |
 | M8, M9 and reserved M7 bands | no shape | none | none | own layer check, view check |
-| Clock-tree slew at every corner and mode | at most 60 ps | 53.5 ps | 58.1 ps | own clock slew check |
-| Cells | about 42,000 (3.0.1) or 48,000 (2.1.1) | 46,843 placed | 54,974 placed | layout |
-| Global-route overflow, DRC, LVS | none, clean | none, clean, clean | one gcell edge one track over, clean, clean | layout, sign-off drc and lvs |
+| Clock-tree slew at every corner and mode | at most 60 ps | 51.7 ps | 52.2 ps | own clock slew check |
+| Cells | about 42,000 (3.0.2) or 48,000 (2.1.2) | 47,427 placed | 55,499 placed | layout |
+| Global-route overflow, DRC, LVS | none, clean | none, clean, clean | three gcell edges one track over, clean, clean | layout, sign-off drc and lvs |
 | Coverage, lines and branches | 90% | 99.9%, 98.2% | 100%, 98.5% | sign-off coverage |
 | Mutants, all and control | 85%, 70% | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| Power at the workload | 86.0 mW (2.1.1) | 54.7 mW | 70.5 mW | sign-off power |
+| Power at the workload | 86.0 mW (2.1.2) | 54.6 mW | 71.0 mW | sign-off power |
 | Top-level trial, crossing nets straight on M7 | every band track | 1,050 of 1,050 | 1,078 of 1,078 | trial |
 | Top-level trial, supply pins joined | every pin | 318 of 318 | 332 of 332 | trial |
-| Top-level trial, port slack through the models | within 2 ps optimistic, 20 ps pessimistic | setup held, hold up to 5.36 ps optimistic at 7 inputs | setup held, hold up to 5.99 ps optimistic at 10 inputs | trial, open |
+| Top-level trial, port slack through the models | within 2 ps optimistic, 20 ps pessimistic | setup held, hold up to 5.52 ps optimistic at 7 inputs | setup held, hold up to 2.56 ps optimistic at 4 scan inputs | trial, open |
 
 The SRAM models have typical timing and power only, so every figure that touches a macro is an estimate.
 
 ## What is closed and what is open
 
-Closed in releases 2.1.1 and 3.0.1 (runs 28 to 31): the hand-off views tried in a top built from them alone (`make trial`). The released abstracts lost up to three M7 tracks of each reserved band to the wide-metal spacing of their obstruction (run 29). The obstruction now ends at the block's outermost M7 shape, and every band track carries a straight crossing net in the trial (run 30). The scan shift mode has timing models of its own, and a table generated from the views gives the clock arrivals that the top's port delays count from. The bench measured the read latency that keeps the rate (run 28). Run 26's record gives the causes of the SLVT share and the `fabric_clk` margin that moved against run 23: both follow from the setup repair after the clock tree, which ran in run 23 and had nothing to repair in run 25's layout.
+Closed in releases 2.1.2 and 3.0.2 (run 32): a core reset alone no longer sets `desc_error` for a cycle, `axi_rd_rready` no longer falls for a cycle when the fabric side sees a core reset with the read FIFO's write pointer at 64 modulo 128, and the crossings from `core_clk` into `fabric_clk` are bounded by the core period, so that a Gray pointer's bits cannot skew by more than the time between two of its changes. Each domain's synchronizers of the other domain's state are now cleared only from the edge that raises the logic's registered reset, the FIFO flags and the request crossings are closed while their own side's reset is asserted, and the bench checks both faults, failing on the RTL of releases 2.1.1 and 3.0.1. The interface document now states the slowest `core_clk`, the bounds of the waits at `desc_ready` and of the reset recovery, and that the AXI slaves must be reset with `fabric_rst_n`.
 
-Open, and listed in `signoff/pending`: the hold of 3 to 10 inputs with long port wires reads up to 6.0 ps optimistic through the timing models, against the 2 ps allowed, in the trial and in the view check, which now drives every data input as the port budgets assume. The models lump each port's wire into its pin capacitance and also count the wire's delay in their arcs. Three attempts did not remove it, and the integration notes list the ports and the margin to add. `make signoff` therefore ends with an error at both levels although the sign-off command passes. The older limitations are in the specification's Known limitations, among them the typical-only SRAM models and, in release 2.1.1, one gcell edge of global route over its adjusted capacity.
+Open, and listed in `signoff/pending`: the hold of 4 to 7 inputs with long port wires reads up to 5.5 ps optimistic through the timing models, against the 2 ps allowed, in the trial and in the view check. The models lump each port's wire into its pin capacitance and also count the wire's delay in their arcs. Three attempts did not remove it, and the integration notes list the ports and the margin to add. `make signoff` therefore ends with an error at both levels although the sign-off command passes. The older limitations are in the specification's Known limitations, among them the typical-only SRAM models and, in release 2.1.2, three gcell edges of global route over their adjusted capacity.
 
 The integration notes (`doc/integration.rst`) are the guide for the SoC team: views, pins, power, bands, clocks, port timing and the trial.
 
@@ -59,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs the model's self-checks, the unit benches with their mutants and the bench with its window monitors. For the derivative it runs the sign-off command's lock, design, bench, mutant and coverage checks, the layout through global placement with the floorplan check, equivalence of the placed netlist with the RTL and the early sign-off. For the three-pipeline level it runs the lock, design and bench checks, the proof of its netlist against release 2.1's RTL and the early sign-off. Each project check also runs on a damaged copy that must fail. `.ci/run` installs what it needs and runs `make check`. It took 19.5 minutes in a fresh clone of commit 4ae9144 with an empty HOME, against the aim of 20.
+It runs the model's self-checks, the unit benches with their mutants and the bench with its window monitors. For the derivative it runs the sign-off command's lock, design, bench, mutant and coverage checks, the layout through global placement with the floorplan check, equivalence of the placed netlist with the RTL and the early sign-off. For the three-pipeline level it runs the lock, design and bench checks, the proof of its netlist against the RTL of release 2.1.2, the latest three-pipeline release, and the early sign-off. Each project check also runs on a damaged copy that must fail. `.ci/run` installs what it needs and runs `make check`. It took 19.5 minutes in a fresh clone of commit 4ae9144 with an empty HOME, against the aim of 20.
 
 Every target builds the level that `LEVEL` names (`2_1` by default, or `2160p30` in `build/2160p30/`).
 
@@ -75,5 +76,6 @@ Every target builds the level that `LEVEL` names (`2_1` by default, or `2160p30`
 | `make signoff SIGNOFF_FLAGS=--record`, then `--release` | a release run |
 | `make release-layout RELEASE=R`, `make signoff RELEASE=R` | release R rebuilt in a worktree of its commit, checked by its final DEF's SHA-256 and signed off by that commit's own make (release notes, section Rebuilding a release) |
 | `make picture`, `make integration-tables`, `make report` | the layout picture, the integration notes' tables, and slack, overflow, DRC, area and run time of each stage |
+| `make crossing-slack` | the worst setup slack of the paths between the two clocks at each corner, after `make signoff` |
 
-`doc/` holds the specification, the interface, the integration notes, the design review and the release notes, and `runs/` the runs table with a record of each run that decided something.
+`doc/` holds the specification, the interface, the integration notes, the design review and the release notes, and `runs/` the runs table with a record of each run that decided something. The functional patch of release 1.1 and the metal change of release 1.2 have no scripts in this tree, since no later layout needs them. They run at their release commits, 3c00a19 and 2c02672, through `make release-layout RELEASE=1.1` and `RELEASE=1.2`.
