@@ -1,4 +1,4 @@
-# Equivalence of the placed netlist with the RTL, and of the three-pipeline netlist with release 2.1's RTL
+# Equivalence of the placed netlist with the RTL, and of the three-pipeline netlist with the latest release's RTL
 
 EQCHECK ?= eqcheck
 EQUIV := $(LEVEL_BUILD)/equiv
@@ -129,11 +129,11 @@ equiv-test: $(EQUIV)/in/damaged.v $(EQUIV)/in/reference.v $(EQUIV_BY_Q)
 		echo "equiv-test: the flip-flops with clear and preset unswapped ended with exit $$status instead of a difference"; exit 1; \
 	fi
 
-# Main's three-pipeline netlist against the RTL of release 2.1, taken from its commit, and against a copy of that
+# Main's three-pipeline netlist against the RTL of release $(PROOF_RELEASE), taken from its commit, and against a copy of that
 # RTL with one operator changed, which must differ. The synthesized netlist keeps the scan outputs that the RTL
 # ties to zero, so these references keep them too.
 .PHONY: equiv-release equiv-release-test
-$(EQUIV)/in/release_2_1.v $(EQUIV)/in/release_2_1_damaged.v: $(EQUIV)/in/%.v: $(BUILD)/release-rtl/%/design.json \
+$(EQUIV)/in/release_proof.v $(EQUIV)/in/release_proof_damaged.v: $(EQUIV)/in/%.v: $(BUILD)/release-rtl/%/design.json \
 		$(PLATFORM)/.done tools/equiv.mk
 	mkdir -p $(EQUIV)/in
 	TMPDIR=/tmp $(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(EQUIV_THREADS) \
@@ -145,22 +145,22 @@ $(EQUIV)/in/synth.v: $(SYNTH)/$(TOP).v
 	mkdir -p $(EQUIV)/in
 	cp $< $@
 
-equiv-release: export EQUIV_JOB = $(call equiv_job,synth,release_2_1,release_2_1)
-equiv-release: $(EQUIV)/in/synth.v $(EQUIV)/in/release_2_1.v $(EQUIV_BY_Q)
+equiv-release: export EQUIV_JOB = $(call equiv_job,synth,release_proof,release_proof)
+equiv-release: $(EQUIV)/in/synth.v $(EQUIV)/in/release_proof.v $(EQUIV_BY_Q)
 	test "$(LEVEL)" = 2_1 || { echo "equiv-release: the proof takes the three-pipeline netlist of LEVEL=2_1"; exit 1; }
-	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/release_2_1.yaml
-	rm -f $(EQUIV)/release_2_1.json $(EQUIV)/release_2_1.log
-	cd -P $(EQUIV) && $(EQCHECK) --config release_2_1.yaml
+	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/release_proof.yaml
+	rm -f $(EQUIV)/release_proof.json $(EQUIV)/release_proof.log
+	cd -P $(EQUIV) && $(EQCHECK) --config release_proof.yaml
 
-equiv-release-test: export EQUIV_JOB = $(call equiv_job,synth,release_2_1_damaged,release_2_1_damaged)
-equiv-release-test: $(EQUIV)/in/synth.v $(EQUIV)/in/release_2_1_damaged.v $(EQUIV_BY_Q)
+equiv-release-test: export EQUIV_JOB = $(call equiv_job,synth,release_proof_damaged,release_proof_damaged)
+equiv-release-test: $(EQUIV)/in/synth.v $(EQUIV)/in/release_proof_damaged.v $(EQUIV_BY_Q)
 	test "$(LEVEL)" = 2_1 || { echo "equiv-release-test: the proof takes the three-pipeline netlist of LEVEL=2_1"; exit 1; }
-	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/release_2_1_damaged.yaml
-	rm -f $(EQUIV)/release_2_1_damaged.json $(EQUIV)/release_2_1_damaged.log
-	cd -P $(EQUIV) && $(EQCHECK) --config release_2_1_damaged.yaml; status=$$?; \
+	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV)/release_proof_damaged.yaml
+	rm -f $(EQUIV)/release_proof_damaged.json $(EQUIV)/release_proof_damaged.log
+	cd -P $(EQUIV) && $(EQCHECK) --config release_proof_damaged.yaml; status=$$?; \
 	if [ $$status -eq 1 ]; then \
-		echo "equiv-release-test: the netlist differs from release 2.1's RTL with one operator changed, as it must"; \
+		echo "equiv-release-test: the netlist differs from release $(PROOF_RELEASE)'s RTL with one operator changed, as it must"; \
 	else \
-		echo "equiv-release-test: release 2.1's RTL with one operator changed ended with exit $$status instead of a difference"; \
+		echo "equiv-release-test: release $(PROOF_RELEASE)'s RTL with one operator changed ended with exit $$status instead of a difference"; \
 		exit 1; \
 	fi
