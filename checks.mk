@@ -7,7 +7,7 @@ PLACED_DEF := $(RESULTS)/3_3_place_gp.def
 .PHONY: check check-level check-function check-model check-units check-units-2160p30 check-early signoff signoff-level
 
 # Landing checks of each level. The derivative runs its whole set, with its mutants, coverage and placement. The
-# three-pipeline level runs its bench, the proof that its RTL equals release 2.1's and the early check of its
+# three-pipeline level runs its bench, the proof that its RTL equals the latest release's and the early check of its
 # synthesized netlist, and leaves its mutants, coverage and placement to make signoff.
 ifeq ($(LEVEL),2160p30)
 FUNCTION_CHECKS := lock,design,bench,mutants,coverage

@@ -1,7 +1,7 @@
 # Releases. This tree builds both sign-off levels: tuxford_sru_2_1, the three-pipeline product, and
 # tuxford_sru_2160p30, the two-pipeline derivative. Each release whose commit is recorded below is rebuilt from its
 # release commit in a worktree under the build folder, and signed off there by its own configuration:
-# make signoff RELEASE=3.0.1 (or 2.1.1, 3.0, 2.1, 2.0, 1.2, 1.1, 1.0).
+# make signoff RELEASE=3.0.2 (or 2.1.2, 3.0.1, 2.1.1, 3.0, 2.1, 2.0, 1.2, 1.1, 1.0).
 
 RELEASE ?=
 RELEASES := $(BUILD)/releases
@@ -48,7 +48,19 @@ RELEASE_COMMIT_2.1.1 := 00ba39b5c8f77b1660b4dea016f61e3bdd49a767
 RELEASE_GOAL_2.1.1 := eco
 RELEASE_DEF_2.1.1 := build/layout/final.def
 RELEASE_DEF_SHA256_2.1.1 := $(RELEASE_DEF_SHA256_2.1)
-RELEASE_NAMES := 3.0.1, 2.1.1, 3.0, 2.1, 2.0, 1.2, 1.1 or 1.0
+# Releases 3.0.2 and 2.1.2 mend the reset crossings with a new layout of each product. Both come from one commit,
+# and each is rebuilt there for its own level alone.
+RELEASE_LEVEL_3.0.2 := 2160p30
+RELEASE_COMMIT_3.0.2 := 45120ca4c50009b23a17120c83993463fc3bf9f1
+RELEASE_GOAL_3.0.2 := eco
+RELEASE_DEF_3.0.2 := build/2160p30/layout/final.def
+RELEASE_DEF_SHA256_3.0.2 := 458edcd74eae0b09141302f70892aa57a251d495b9fd00ed823fa559381863b8
+RELEASE_LEVEL_2.1.2 := 2_1
+RELEASE_COMMIT_2.1.2 := 45120ca4c50009b23a17120c83993463fc3bf9f1
+RELEASE_GOAL_2.1.2 := eco
+RELEASE_DEF_2.1.2 := build/layout/final.def
+RELEASE_DEF_SHA256_2.1.2 := b77948f3a4b02a33c97613a27709a1720ddfeaaa0e8428a7afd63c9f583726ac
+RELEASE_NAMES := 3.0.2, 2.1.2, 3.0.1, 2.1.1, 3.0, 2.1, 2.0, 1.2, 1.1 or 1.0
 
 # Final layout of this tree's level, or the worktree of an older release
 ifeq ($(RELEASE),)
@@ -100,18 +112,19 @@ views-reference: release-layout
 		{ echo "views-reference: views/release_1_2/$(TOP).lef differs from release 1.2's abstract"; exit 1; }
 	echo "views-reference: views/release_1_2/$(TOP).lef is release 1.2's abstract"
 
-# Release 2.1's RTL and design file from its commit, and a copy with one operator changed,
-# for the proof that this tree's three-pipeline RTL equals release 2.1's
+# RTL and design file of the latest three-pipeline release from its commit, and a copy with one operator changed,
+# for the proof that this tree's three-pipeline RTL equals that release's
+PROOF_RELEASE := 2.1.2
 RELEASE_RTL := $(BUILD)/release-rtl
-$(RELEASE_RTL)/release_2_1/design.json: release.mk
-	git cat-file -e $(RELEASE_COMMIT_2.1)^{commit} 2>/dev/null || \
-		{ echo "release-rtl: commit $(RELEASE_COMMIT_2.1) of release 2.1 is not in this clone's history; clone with full history"; exit 1; }
+$(RELEASE_RTL)/release_proof/design.json: release.mk
+	git cat-file -e $(RELEASE_COMMIT_$(PROOF_RELEASE))^{commit} 2>/dev/null || \
+		{ echo "release-rtl: commit '$(RELEASE_COMMIT_$(PROOF_RELEASE))' of release $(PROOF_RELEASE) is not in this clone's history; clone with full history"; exit 1; }
 	rm -rf $(@D) && mkdir -p $(@D)
-	git archive $(RELEASE_COMMIT_2.1) design.json rtl | tar -x -C $(@D)
-	echo "release-rtl: release 2.1's RTL from commit $(RELEASE_COMMIT_2.1) in $(@D)"
+	git archive $(RELEASE_COMMIT_$(PROOF_RELEASE)) design.json rtl | tar -x -C $(@D)
+	echo "release-rtl: release $(PROOF_RELEASE)'s RTL from commit $(RELEASE_COMMIT_$(PROOF_RELEASE)) in $(@D)"
 
 # desc_ready takes an OR in place of the AND of the descriptor unit's ready and the released core reset
-$(RELEASE_RTL)/release_2_1_damaged/design.json: $(RELEASE_RTL)/release_2_1/design.json release.mk
+$(RELEASE_RTL)/release_proof_damaged/design.json: $(RELEASE_RTL)/release_proof/design.json release.mk
 	rm -rf $(@D) && cp -r $(<D) $(@D)
 	python3 -c 'import pathlib, sys; path = pathlib.Path(sys.argv[1]); text = path.read_text(); \
 		old = "assign desc_ready = descriptor_ready & ~core_reset;"; \

@@ -4,7 +4,7 @@ Tuxford-SRU releases
 Releases 3.0.2 and 2.1.2
 ------------------------
 
-Releases 3.0.2 (``tuxford_sru_2160p30``) and 2.1.2 (``tuxford_sru_2_1``) mend three faults of releases 3.0.1 and 2.1.1 in the reset crossings and in the constraints of the crossings, with a new layout of each product (run 32). Pins, outlines, feed points, the window schedule and the port behaviour outside resets are unchanged, but every view (netlist, parasitics, timing models, GDS) comes from the new layouts and must be taken again.
+Releases 3.0.2 (``tuxford_sru_2160p30``) and 2.1.2 (``tuxford_sru_2_1``) mend three faults of releases 3.0.1 and 2.1.1 in the reset crossings and in the constraints of the crossings, with a new layout of each product (run 32). Both come from commit 45120ca, and their final DEFs have the SHA-256 458edcd74eae0b09141302f70892aa57a251d495b9fd00ed823fa559381863b8 (release 3.0.2) and b77948f3a4b02a33c97613a27709a1720ddfeaaa0e8428a7afd63c9f583726ac (release 2.1.2). Pins, outlines, feed points, the window schedule and the port behaviour outside resets are unchanged, but every view (netlist, parasitics, timing models, GDS) comes from the new layouts and must be taken again.
 
 What changed, and why:
 
@@ -120,6 +120,14 @@ Each release is rebuilt and signed off from its own release commit, in a git wor
      - Commit
      - Rebuild and check against the final DEF's SHA-256
      - Sign-off
+   * - 3.0.2, reset crossings mended, new layout of the 2160p30 derivative
+     - 45120ca
+     - ``make release-layout RELEASE=3.0.2`` (458edcd7...)
+     - ``make signoff RELEASE=3.0.2``
+   * - 2.1.2, reset crossings mended, new layout of the 1080p60 product
+     - 45120ca
+     - ``make release-layout RELEASE=2.1.2`` (b77948f3...)
+     - ``make signoff RELEASE=2.1.2``
    * - 3.0.1, views of the 2160p30 derivative
      - 00ba39b
      - ``make release-layout RELEASE=3.0.1`` (22ab7b86...)
