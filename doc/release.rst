@@ -66,6 +66,8 @@ Figures of run 32, against those of releases 3.0.1 (run 26) and 2.1.1 (run 19):
      - three gcell edges one track over their adjusted capacity
      - one gcell edge
 
+The release run (run 33) built and signed off both levels from a fresh clone of commit 45120ca with an empty build folder in one ``make signoff`` of 70 minutes. Both final DEFs are run 32's byte for byte, and both sign-offs ended in SIGNOFF PASS with the lock compared and the record checked (29 passed each). The own checks, the view checks' damaged cases, the trial's routing part and every damaged case of the trial passed, and every unit mutant was killed or proved equivalent. ``make signoff`` ended with an error only for the two items in ``signoff/pending``. The sign-offs with ``--release`` on the same build ended in SIGNOFF PASS at both levels (29 passed each). ``make release-layout RELEASE=3.0.2`` and ``RELEASE=2.1.2`` rebuilt each DEF from commit 45120ca and matched its SHA-256.
+
 Known limitation of releases 3.0.2 and 2.1.2, as of releases 3.0.1 and 2.1.1: the hold of the inputs with the longest port wires reads up to 5.52 ps (release 3.0.2) and 2.56 ps (release 2.1.2) optimistic through the timing models in the trial (run 32), and the trial and the view check fail on it. It stays in ``signoff/pending``. The specification's Known limitations give the others.
 
 Releases 3.0.1 and 2.1.1

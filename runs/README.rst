@@ -303,3 +303,12 @@ Each row is one run that decided something, most of them layout runs; its record
      - 0
      - 7,662 and 8,997
      - 47,427 and 55,499
+   * - 33 releases 3.0.2 and 2.1.2 from a clean checkout
+     - sign-off PASS (both levels, ``--release``); trial and view check open on port hold
+     - +45.8 and +14.3 (sign-off)
+     - 0
+     - +9.7 and +9.6 (sign-off)
+     - 0 (3.0.2), three edges (2.1.2)
+     - 0
+     - 7,662 and 8,997
+     - 47,427 and 55,499

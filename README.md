@@ -9,7 +9,7 @@ One RTL builds two products with the same ports and the same results, bit for bi
 | 1080p60 | `tuxford_sru_2_1` (`make LEVEL=2_1`) | 3 | 1,188 MHz (0.8417 ns) | 2,112 cycles | 203.418 x 145.260 um | 2.1.2 |
 | 2160p30 derivative | `tuxford_sru_2160p30` (`make LEVEL=2160p30`) | 2 | 1,039.5 MHz (0.962 ns) | 4,224 cycles | 197.640 x 141.210 um | 3.0.2 |
 
-Releases 2.1.2 and 3.0.2 mend three faults of the reset crossings and of the crossing constraints in both products, with a new layout of each. Pins, outlines, feed points and the port behaviour outside resets are those of releases 2.1.1 and 3.0.1. `doc/release.rst` holds each release's history and the figures of the older releases.
+Releases 2.1.2 and 3.0.2 (commit 45120ca) mend three faults of the reset crossings and of the crossing constraints in both products, with a new layout of each. Pins, outlines, feed points and the port behaviour outside resets are those of releases 2.1.1 and 3.0.1. `doc/release.rst` holds each release's history and the figures of the older releases.
 
 <img src="doc/images/layout_3_0_2.png" width="400" alt="Layout of release 3.0.2 (run 32): macros, cell density, reserved M7 bands, M7 straps, spare gates and the macro clock gates">
 
@@ -17,7 +17,7 @@ The picture is release 3.0.2's final layout (run 32, `make picture LEVEL=2160p30
 
 ## Targets and results
 
-The figures are those of run 32, the layout and sign-off of both levels in the working build.
+The figures are those of run 32, the layout and sign-off of both levels in the working build. The release run (run 33, a clean clone of commit 45120ca) rebuilt both final DEFs byte for byte and ended in SIGNOFF PASS at both levels, with the lock, with the recorded figures and with `--release`.
 
 | Target | Required | Release 3.0.2 | Release 2.1.2 | Source |
 |---|---|---|---|---|
@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make check
 
-It runs the model's self-checks, the unit benches with their mutants and the bench with its window monitors. For the derivative it runs the sign-off command's lock, design, bench, mutant and coverage checks, the layout through global placement with the floorplan check, equivalence of the placed netlist with the RTL and the early sign-off. For the three-pipeline level it runs the lock, design and bench checks, the proof of its netlist against the RTL of release 2.1.2, the latest three-pipeline release, and the early sign-off. Each project check also runs on a damaged copy that must fail. `.ci/run` installs what it needs and runs `make check`. It took 19.5 minutes in a fresh clone of commit 4ae9144 with an empty HOME, against the aim of 20.
+It runs the model's self-checks, the unit benches with their mutants and the bench with its window monitors. For the derivative it runs the sign-off command's lock, design, bench, mutant and coverage checks, the layout through global placement with the floorplan check, equivalence of the placed netlist with the RTL and the early sign-off. For the three-pipeline level it runs the lock, design and bench checks, the proof of its netlist against the RTL of release 2.1.2, the latest three-pipeline release, and the early sign-off. Each project check also runs on a damaged copy that must fail. `.ci/run` installs what it needs and runs `make check`. It took 20.6 minutes in a fresh clone of commit a81ee13 with an empty HOME, beside the release run, against the aim of 20.
 
 Every target builds the level that `LEVEL` names (`2_1` by default, or `2160p30` in `build/2160p30/`).
 
